@@ -1,0 +1,156 @@
+Keta-PDR interface
+==================
+
+This is what the block shows at its ports and registers. The behaviour behind
+it is given in the Keta-PDR specification.
+
+Ports
+-----
+
+=====================  =====  =========  =====================================================
+port                   dir    clock      description
+=====================  =====  =========  =====================================================
+laneN_clk (N = 0..3)   in                recovered word clock of lane N, 27.777 ns
+laneN_rst_n            in     async      lane N reset, active low
+laneN_data[15:0]       in     laneN_clk  lane word, valid 2.5 to 12.0 ns after the lane clock
+                                         edge at the pin; one word on every edge
+core_clk               in                core clock, 8.474 ns
+core_rst_n             in     async      core reset, active low; core_clk must run while low
+slot_strobe            out    core_clk   one-cycle pulse at the start of each pen slot
+hop_sel[2:0]           out    core_clk   hop table index in use; changes only in the cycle
+                                         in which slot_strobe is high
+result_data[31:0]      out    core_clk   result stream word
+result_valid           out    core_clk   result_data and result_last are valid
+result_last            out    core_clk   last word of a packet
+result_ready           in     core_clk   the receiver takes the word
+pclk                   in                APB clock, 20.0 ns
+presetn                in     async      APB reset, active low
+paddr[11:0]            in     pclk       byte address; bits 1:0 are ignored
+psel, penable, pwrite  in     pclk       APB3 control
+pwdata[31:0]           in     pclk       write data
+prdata[31:0]           out    pclk       read data, valid with pready in the access phase
+pready                 out    pclk       transfer complete
+pslverr                out    pclk       transfer failed, valid with pready
+test_mode              in     static     1 in scan test; bypasses the reset synchronizers
+scan_en                in     test_clk   scan shift enable; test enable of the clock gates
+scan_in[7:0]           in     test_clk   scan chain inputs
+scan_out[7:0]          out    test_clk   scan chain outputs (0 until the chains are stitched)
+=====================  =====  =========  =====================================================
+
+A word that arrives while its lane is in reset is not written. The result stream
+is idle (result_valid low) while the core is in reset, and APB accesses that need
+the core fail with PSLVERR while it is.
+
+Result stream
+~~~~~~~~~~~~~
+
+A packet has 67 words (header, 64 pen magnitudes, two noise totals), as given in
+the specification, section Result unit. result_valid stays high from the first
+to the last word of a packet unless the FIFO runs empty, which it cannot once a
+packet has started, because a packet is written into the FIFO faster than it can
+be read. result_data and result_last hold their value while result_valid is high
+and result_ready low. Bursts whose packet could not be taken whole are missing
+from the stream, and their burst numbers are skipped.
+
+APB transfers
+-------------
+
+Every transfer that needs only the pclk domain completes in its first access
+cycle (no wait state) with PSLVERR low. A transfer that needs the core (a
+template window access through WIN_DATA, or a read of CORE_STATUS,
+RESULT_STATUS or LOOP_STATUS) holds PREADY low until the core has answered,
+typically 100 to 250 ns. If the core is in reset when the access phase starts,
+or enters reset before the core has answered, the transfer completes at once
+with PSLVERR high and PRDATA zero. Unmapped addresses read zero and ignore
+writes, with PSLVERR low. Writes to read-only registers are ignored.
+
+Registers
+---------
+
+=======  =============  ======  =========  ==================================================
+offset   name           access  reset      fields
+=======  =============  ======  =========  ==================================================
+0x000    ID             RO      0x50445231 block identifier
+0x004    CTRL           RW      0x0        0: learn_en, 1: slot_en, 2: hop_en
+0x008    LEARN          RW      0x4        3:0 leak_shift (0 acts as 1, 9 to 15 act as 8)
+0x00C    FRAME          RW      0x100      11:0 frame_lines, initial loop period in lines
+0x010    SLOT           RW      0x0102     7:0 slot_lead (lines), 15:8 slot_lines (lines)
+0x014    LOOP           RW      0x42       2:0 kp_shift, 6:4 ki_shift
+0x018    HOP            RW      0x0        2:0 fixed hop index, used while hop_en is 0
+0x020    HOP_FREQ0..7   RW      0x0        23:0 NCO frequency word of hop entry i, at
++4i                                        0x020 + 4 i
+0x040    CORE_STATUS    RO      core       1:0 deskew state (0 search, 1 wait, 2 locked),
+                                           7:4 lane reset levels as the core sees them,
+                                           15:8 search count, 31:16 frame count
+0x044    RESULT_STATUS  RO      core       15:0 overrun count, 23:16 window count,
+                                           26:24 hop_sel
+0x048    LOOP_STATUS    RO      core       19:0 loop period estimate P (12.8 lines)
+0x050    EVENTS         W1C     0x0        3:0 overflow of lanes 0 to 3, 7:4 tag error of
+                                           lanes 0 to 3, 8 alignment error
+0x060    WIN_ADDR       RW      0x0        8:0 template word, 10:9 lane
+0x064    WIN_DATA       RW      core       15:0 template word at WIN_ADDR; after each access
+                                           that completes without PSLVERR, WIN_ADDR[8:0]
+                                           increments (wrapping within the lane)
+=======  =============  ======  =========  ==================================================
+
+"core" in the reset column means that the value lives in the core, is reset by
+the core reset and is read through the core access handshake. Counters wrap.
+
+Configuration registers (CTRL to HOP_FREQ7) reach the core as one set through
+the configuration handshake after every write, after presetn is released and
+after the core leaves reset, within about 250 ns. A write during a transfer is
+sent in the next transfer. The core never sees a mix of two sets. The hop table
+and hop_sel are latched at the start of each window, so a change takes effect
+at the next window.
+
+Where requests meet
+-------------------
+
+APB template write and the learning update of the same word (DR-3)
+  An APB write to a word whose learning update is in flight (read by the
+  pipeline and not yet written back) cancels that write-back, and the APB value
+  stands. An APB write that reaches the SRAM before the pipeline reads the word
+  is updated by that row like any template value. After the write the word
+  therefore holds the APB value, or the APB value with exactly one update, and
+  never a value derived from the template that the write replaced. Which of the
+  two depends on the phase of the APB access against the row slots and is free.
+
+APB template read and a pending update of the same word
+  The read returns the word as the SRAM holds it when the access is made, before
+  or after the pending write-back. The order is free.
+
+Result reads and pending write-backs at a window end (DR-1)
+  The result unit's first read of a closed bank waits until every accumulation
+  of that window has been written back, whatever the channel on which the window
+  ends. Packets always equal the sums of whole windows.
+
+APB accesses while the core is in reset (DR-8)
+  An access to WIN_DATA, CORE_STATUS, RESULT_STATUS or LOOP_STATUS that starts
+  while the core is in reset completes at once with PSLVERR, and no memory word
+  changes. Configuration registers, WIN_ADDR and EVENTS stay accessible and keep
+  their values. A core access that is in flight when the core reset begins also
+  completes with PSLVERR; for a template write the word then holds the old or
+  the new value, and the write is never repeated after the reset.
+
+presetn in mid-transfer (DR-8)
+  presetn ends the APB transfer (PREADY and PSLVERR return to their idle values
+  and the registers to their defaults), but does not clear the held request of
+  either handshake. A configuration transfer in flight completes with the old or
+  the new set and never a mix, and the defaults follow once presetn is released.
+  A core access in flight completes in the core exactly as requested (a template
+  write writes the requested word with the requested data, or nothing if the
+  core reset intervenes), and its answer is discarded. A core access started
+  after presetn is released waits until that answer has returned.
+
+Result overrun (DR-9)
+  When a window closes while the output FIFO still holds words of an earlier
+  packet, the new packet is dropped whole and RESULT_STATUS.overrun counts it.
+  A packet in the stream is never a mix of two bursts, and every packet that
+  appears is complete.
+
+Lane errors and the alignment error (DR-2)
+  Each event sets its bit in EVENTS, which stays set until software writes one
+  to it. An event that arrives in the same pclk cycle as the clearing write sets
+  the bit again, so no event is lost. Each overflow in the wait or locked state
+  and each alignment error also restarts the deskew search, which
+  CORE_STATUS.search_count counts.

@@ -1,0 +1,556 @@
+Keta-PDR specification
+======================
+
+Keta-PDR is the digital receive block of an in-cell touch and pen controller.
+Four AFE clusters each send one 16-bit word per cycle of their own recovered
+36 MHz clock. The block buffers each lane in its own clock domain, aligns the
+four lanes on the display line marker and processes one aligned four-lane row
+every three cycles of the 118 MHz core clock. The learned display noise is
+subtracted from every sample, and the result is correlated against the pen
+frequency and two scan frequencies. Burst magnitudes and noise totals leave on
+a 32-bit valid/ready stream. A slot timer drives the pen-slot strobe and the
+hop select back to the AFE. Registers sit on APB3 in their own clock domain.
+
+The block is implemented flat as one level, ``pdr``, in IHP SG13G2. Ports and
+registers are listed in the interface description (Keta-PDR interface). This
+document gives the behaviour behind them, the clocking and floorplan, and the
+derivation of the main sizes and margins.
+
+Data path
+---------
+
+Lane word
+~~~~~~~~~
+
+=======  ===========================================================
+bits     field
+=======  ===========================================================
+11:0     sample, unsigned ADC code
+13:12    channel tag, the low two bits of the channel number
+14       line marker, set on the first word of each display line
+15       frame marker, set together with the line marker on the first
+         line of a frame
+=======  ===========================================================
+
+Each lane carries channels 0 to 15 in order and repeats. A display line is
+nominally 512 words, which is 32 samples of each channel, and starts with
+channel 0. Lines may be shorter or longer. The word index of a word is its
+distance from the last line marker (0 for the marker word itself), its
+channel is the word index modulo 16, and its phase bin is the word index
+divided by 16, held at 31 for longer lines.
+
+Lane receive (lane_rx, one per lane, laneN_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input register captures ``laneN_data`` at every rising edge of
+``laneN_clk``. The registered word is written into the elastic buffer at the
+next edge, so a word launched at lane edge 0 is captured at edge 1 and written
+at edge 2. The binary and Gray write pointers are both registered at the write
+edge (the next Gray value is computed from the next binary value), because a
+Gray register behind the binary one would add a lane cycle to the
+marker-to-strobe path.
+
+The channel counter is 0 for a word with the line marker and otherwise
+increments modulo 16. The tag check compares bits 13:12 of every word with the
+low two bits of the channel counter. It is armed by the first line marker after
+a lane or core reset and is silent before that. A mismatch sends one tag-error
+event.
+
+A word is written when the lane is out of reset and the buffer is not full. The
+write side sees the buffer as full when the write pointer is EB_DEPTH ahead of
+its synchronized copy of the read pointer. A word that arrives at a full buffer
+is dropped. The first dropped word of a run of drops sends one overflow event.
+
+Events cross to the core as toggles (one flip-flop per event kind that changes
+state once per event), so that no event is lost and none is repeated.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+Each lane has EB_DEPTH words of 16 flip-flops, written in the lane domain and
+read by the core through a multiplexer. ``EB_DEPTH`` is a parameter of ``pdr``
+and takes 8, 16 or 32. An elaboration assertion rejects any other value,
+because a Gray pointer that wraps at a count other than a power of two changes
+more than one bit at the wrap. Pointers have log2(EB_DEPTH) + 1 bits. The Gray
+write pointer is synchronized into the core by a two-flop synchronizer, and the
+core's Gray read pointer into the lane domain alike. An RTL assertion at each of
+the eight synchronizer outputs checks that the synchronized pointer changes by
+at most one bit from one cycle to the next, the wrap included (DR-7). The words
+themselves are read by the core only below the synchronized write pointer, so
+they are stable whenever they are used.
+
+The buffer pointers are reset only by the core reset, which reaches each lane
+domain through a reset synchronizer. Both pointers of a buffer therefore clear
+together, and no Gray bus is followed across a jump.
+
+The core side (eb_read) keeps the Gray and binary read pointers, compares the
+Gray read pointer with the synchronized write pointer for the empty flag, and
+presents the head word. A pop advances the read pointer at the pop edge.
+
+Deskew (deskew, core_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The deskew has three states: search, wait and locked. It keeps a held flag for
+each lane.
+
+* Search and wait. A lane that is not held and not empty either pops its head
+  word (discarding it) or, if the head word carries the line marker, becomes
+  held and keeps the word. The state is wait while at least one lane is held.
+  When all four lanes are held the state becomes locked. Discards do not wait
+  for row slots, so a lane can lose one word a core cycle.
+* Locked. A row is popped from all four buffers together when all four are
+  non-empty and the previous row slot has ended. The first row popped is the
+  row of the four held markers.
+
+The deskew returns to search, clearing every held flag, in these cases:
+
+* any lane is in reset (the synchronized lane reset level). While a lane is in
+  reset the deskew stays in search and discards the words of all four lanes,
+  markers included, so no buffer fills and no overflow is raised (DR-6);
+* an overflow event from any lane while in wait or locked. On the way from
+  wait to search the held marker words are popped, so the next search starts
+  past them. Without this a search that starts between the lanes' markers can
+  lock one line off again and again (the lane holding the older marker
+  overflows while the others wait for the next one);
+* a popped row whose four line-marker bits differ while locked. This means a
+  lane lost or gained a word, which no buffer flag shows. The row is discarded
+  and an alignment-error event is sent.
+
+Overflow events in search and all tag-error events change no state. Every event
+sets its sticky bit in the APB registers (DR-2). Each entry into search from
+wait or locked increments the search counter, which reads in the core status.
+
+Each popped row carries the four 12-bit samples, the row's channel and phase
+bin (from the deskew's row counter, which is 0 at a row with the line marker
+and saturates at 511), the line marker and the frame marker of lane 0.
+
+The line-marker event for the slot timer does not wait for a row slot. In the
+locked state it is registered in the first cycle in which all four lanes are
+non-empty and all four head words carry the line marker, once for each such
+row, with the frame marker of lane 0.
+
+Row slots
+~~~~~~~~~
+
+The core works in row slots of three cycles. A slot starts with the pop of a
+row, at the earliest in the cycle after the previous slot's last cycle, so the
+core accepts at most 118 / 3 = 39.33 M rows/s against the 36 M rows/s that the
+lanes deliver. Between slots the core can be idle. A row popped at edge P is
+held in the deskew's row register from P. The template SRAM's input registers
+take its read address at P + 1, and its slot cycles 0, 1 and 2 start at edges
+P + 2, P + 3 and P + 4. The next pop can be at P + 3 at the earliest, so
+back-to-back slots follow each other without a gap.
+
+Noise template (noise_template, one per lane)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has a 512x16 single-port SRAM holding its template in 12.4 fixed
+point (a template word of 16 x c equals an ADC code c). The word address is
+{channel, phase bin}, channel in bits 8:5.
+
+For a row with sample ``s`` (12 bits) and template word ``t`` read at the row's
+address:
+
+* ``d = 16 s - t`` (signed),
+* the corrected sample ``x = d >>> 4`` (arithmetic shift, 13 bits signed, from
+  -4096 to 4095), passed to the correlator,
+* with learning enabled and the row outside a pen-slot window, the template is
+  updated to ``t + ((d + r) >>> L)``, where ``L`` is LEAK_SHIFT (1 to 8) and
+  ``r`` is the dither (DR-4).
+
+The dither ``r`` is bits L-1:0 of a 16-bit Fibonacci LFSR with the taps of
+x^16 + x^14 + x^13 + x^11 + 1 (the new bit 0 is bit 15 ^ bit 13 ^ bit 12 ^ bit
+10, shifted in from the right), seeded to 0xACE1 by the core reset. It steps
+once for every row popped in the locked state, and a row uses the value before
+its step. All four lanes use the same dither. Because ``r`` is uniform over the
+2^L values below 2^L, the expected step is exactly d / 2^L and truncation leaves
+no dead band. The new value always lies between ``t`` and ``16 s``, so it needs
+no clamp.
+
+SRAM port schedule. The SRAM inputs are driven by registers with no logic
+behind them, and the read data is registered at the macro pins (DR-13). The
+macro samples the row's read at the edge that starts slot cycle 0 of its slot
+and an APB window access at the edge that starts slot cycle 1. The read data is
+registered at the edge starting cycle 1, and the update is computed in cycle 1.
+The write-back therefore cannot use cycle 2 of its own slot. It is sampled at
+the edge starting cycle 2 of the next slot, or, when no slot follows, at the
+first idle edge after the update is ready. An idle edge with no pending
+write-back serves a waiting APB access.
+
+APB collision rule (DR-3). The pipeline's write-back of a word is cancelled when
+an APB write to the same word was sampled by the SRAM at any edge between the
+row's read and its write-back, in the same slot or the next. The APB value then
+stands. An APB write sampled before the row's read is seen by the read, and the
+row's update applies to it. So after an APB write to a word under learning, the
+word holds either the APB value or the APB value with one update, and never a
+value derived from the template that the APB write replaced. An APB read
+returns the word as the SRAM holds it at the read's edge, which can be before or
+after a pending write-back; the order is free.
+
+A channel's rows are 16 rows apart, so a row's read never meets a pending
+write-back to its own address.
+
+NCO (nco)
+~~~~~~~~~
+
+Three 24-bit phase accumulators serve the pen frequency and scan frequencies A
+and B. Their frequency words are HOP_FREQ[hop_sel], HOP_FREQ[scan A] and
+HOP_FREQ[scan B], latched at the start of each pen-slot window. The phase of the
+k-th row of a window (k = 0 for the window's first row) is k x FREQ modulo
+2^24. The sine and cosine come from one shared quarter-wave table of 32 entries,
+indexed by the top seven phase bits ``p``:
+
+* ``T[i] = round(511 sin(2 pi (i + 0.5) / 128))`` for i = 0 to 31, which is 13,
+  38, 63, 87, 112, 136, 160, 184, 207, 230, 252, 273, 294, 314, 334, 352, 370,
+  387, 403, 418, 432, 445, 456, 467, 477, 485, 492, 499, 503, 507, 510, 511;
+* ``sin(p)`` is T[i], T[31 - i], -T[i] and -T[31 - i] for quadrants p[6:5] = 0
+  to 3, with i = p[4:0];
+* ``cos(p) = sin((p + 32) mod 128)``.
+
+Values are 10-bit signed. The table has no zero, so no frequency loses a sample.
+
+Correlator (correlator, one per lane)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The correlator runs one slot behind the template. In its slot cycles 0, 1 and 2
+it handles the pen frequency (f = 0), scan A (f = 1) and scan B (f = 2), one
+complex multiply per lane per cycle, but only for rows inside a pen-slot window.
+For the corrected sample ``x`` and the table values of frequency f:
+
+* ``I += (x cos) >>> 8`` and ``Q += (x sin) >>> 8``, each saturated to 16-bit
+  signed (-32768 to 32767);
+* the first row of each channel in a window starts from zero rather than from
+  the stored word, so the banks need no clearing.
+
+The accumulators of the current and the previous burst sit in two banks of a
+256x32 two-port SRAM per lane, I in bits 31:16 and Q in bits 15:0, at address
+{0, bank, f[1:0], channel[3:0]}, so 96 of the 256 words are used. Each word is
+read on port A and written back on port B a fixed number of cycles later. Rows
+of one channel are 16 rows apart, so no read meets a pending write to its
+address, and the SRAM wrapper stops simulation if a port A read and a port B
+write ever address one word in the same cycle.
+
+When a window closes, the bank swap and the result unit's first read wait a
+fixed drain count after the last accumulating read, so that every write-back
+has landed (DR-1). The drain count is the read-to-write-back latency plus one
+cycle.
+
+Slot timer (slot_timer)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The slot timer counts line-marker events in a 16-bit line count ``n`` (the
+count after the event) and frame events in a 16-bit frame count. It runs a
+second-order loop that predicts the line count of the next frame marker, and
+it opens the pen-slot window SLOT_LEAD lines ahead of that prediction, in the
+display blanking before the frame starts.
+
+Loop state: the period estimate ``P`` (20 bits, 12.8 fixed point, in lines)
+and the prediction ``F`` (24 bits, 16.8 fixed point, modulo 2^24). While
+CTRL.slot_en is 0, ``P`` is FRAME_LINES x 256 and the loop is not started. With
+slot_en set, at each frame event with line count ``n``:
+
+* if the loop is not started: ``F = 256 n + P``, and it is started;
+* otherwise: ``e = 256 n - F`` as a 24-bit signed value, then
+  ``P = P + (e >>> KI)`` saturated to 0 to 2^20 - 1, then
+  ``F = F + (e >>> KP) + P`` (with the new P), modulo 2^24.
+
+Strobe. At each line-marker event with line count ``n``, while the loop is
+started and before that event's own loop update, a strobe is due when
+``(F[23:8] - n) mod 2^16`` equals SLOT_LEAD. ``slot_strobe`` is then high for
+exactly one core cycle, registered in the cycle after the line-marker event.
+The strobe opens a window of SLOT_LINES lines: the rows from the strobe line's
+marker row up to, not including, the marker row SLOT_LINES lines later. With
+SLOT_LINES = 0 no window opens. A strobe that falls inside an open window, or on
+the line that closes one, is still sent but does not extend or open a window.
+A row takes the window state of its line, as the slot timer holds it two edges
+after the row's pop edge.
+
+Each window is one burst. The window count (8 bits) increments when a window
+closes, and gives the burst number of its packet.
+
+Hop control (hop_control)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hop table has eight frequency words (HOP_FREQ0 to HOP_FREQ7). The window
+with burst number w scans entries ``scan A = 2w mod 8`` and
+``scan B = (2w + 1) mod 8``. Hop control keeps a 22-bit noise record for each
+entry, set to 2^22 - 1 by the core reset. When a packet has been built its two
+noise totals replace the records of its scan entries, and the next hop is the
+entry with the smallest record (the lowest index on a tie). ``hop_sel`` is
+updated at each strobe: to the next hop while CTRL.hop_en is set, and to
+HOP.fixed otherwise. A dropped packet updates no record. The decision of a
+window is in force at the first strobe after its packet is built, which with
+any sensible frame takes a few hundred core cycles after the window closes.
+
+Result unit (result_unit)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the drain count the result unit reads the closed bank, one word per
+cycle whenever port A is free (in idle cycles and outside windows), and builds
+one packet of 67 words:
+
+=======  ====================================================================
+word     contents
+=======  ====================================================================
+0        header: bits 31:28 = 0xA, 27:20 burst number, 19:17 hop_sel of the
+         window, 16:14 scan A index, 13:11 scan B index, 10:0 zero
+1-64     pen magnitude of lane l, channel c at word 1 + 16 l + c, in bits 15:0
+65       noise total of scan A in bits 21:0
+66       noise total of scan B in bits 21:0
+=======  ====================================================================
+
+The magnitude of an I, Q pair is ``max(|I|, |Q|) + (min(|I|, |Q|) >> 1)``
+(16 bits, at most 49,152). A noise total is the sum of the 64 magnitudes of that
+frequency. ``result_last`` is high with word 66.
+
+The output FIFO holds exactly one packet (67 words). A packet is built only
+when the FIFO is empty at the end of the drain count, and otherwise that
+burst's packet is dropped whole and the 16-bit overrun counter advances (DR-9).
+If a window closes while the previous packet is still being read from its bank,
+the bank swap is skipped, the new burst's packet is dropped and counted, and
+the next window accumulates into the same bank again. A stalled stream
+therefore never mixes bursts. The stream follows the usual valid/ready rules:
+``result_data`` and ``result_last`` hold while ``result_valid`` is high and
+``result_ready`` low.
+
+APB registers (apb_regs, pclk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB3 slave holds the configuration and status registers and reaches the
+core through two request and acknowledge handshakes. The configuration
+handshake copies every configuration register to the core as one set whenever
+one of them is written, when presetn is released and when the core leaves
+reset. A core access (a template window access or a core status read) has its
+own handshake, and its APB transfer is held with PREADY low until the core
+answers. The register map and every collision outcome are given in the
+interface description.
+
+Clocks, resets and modes
+------------------------
+
+=========================  =======================  ==========  =========================
+clock                      source                   period, ns  pins
+=========================  =======================  ==========  =========================
+core_clk                   chip PLL                 8.474       east, north of the keep-out
+lane0_clk to lane3_clk     AFE receivers            27.777      south, each lane's group
+pclk                       MCU subsystem            20.0        north
+test_clk (shift mode)      tester, on all six pins  40.0
+=========================  =======================  ==========  =========================
+
+The lane clocks are frequency-locked to each other with unknown phase. All
+functional clocks are asynchronous to each other. Every domain has its own
+active-low asynchronous reset pin, synchronized in its domain by a reset
+synchronizer with asynchronous assertion and synchronous release. In shift mode
+``test_mode`` bypasses every reset synchronizer.
+
+Lane reset. ``laneN_rst_n`` clears the lane's input register, channel counter
+and tag check and stops writes, but keeps the write pointer. It never reaches
+the core asynchronously: the core sees it as a level through a two-flop
+synchronizer. While any lane is in reset the deskew stays in search and
+discards all lanes' words (DR-5, DR-6). After the reset ends the lane writes
+again from its first word, the deskew searches all four lanes for a line
+marker, and the lane's tag check restarts at its first line marker.
+
+Core reset. ``core_rst_n`` clears every core register, the slot loop, the
+result unit and the elastic buffer pointers (in every lane domain too, through
+each lane's copy of the core reset). The SRAM input registers (enables,
+addresses and data) have no asynchronous reset. They are cleared synchronously
+by a two-flop synchronizer of core_rst_n whose assertion is also synchronous,
+and the asynchronous reset of the logic that feeds them is asserted one cycle
+later, from the output of that synchronizer. A reset that arrives in mid-cycle
+therefore never turns a half-loaded address or data word into an access. The
+core clock must run while core_rst_n is low for the reset to reach the core.
+While the core is in reset the result stream is idle, and APB accesses that
+need the core complete at once with PSLVERR. The configuration registers
+survive a core reset and are sent to the core again when it leaves reset.
+
+A core access that is already in flight when the core reset begins also ends
+with PSLVERR. For a template write the word may then hold the old or the new
+value, because the SRAM may have sampled the write before the reset. The access
+is never repeated after the reset. PSLVERR for an access started while the core
+is in reset always means that no memory word changed.
+
+pclk reset. ``presetn`` returns the APB registers to their defaults, and the
+defaults are sent to the core once presetn is released. The request toggles and
+holding registers of both handshakes are not cleared by presetn, only by the
+core reset (through the pclk copy of the core reset), so a configuration
+transfer in flight completes with the old or the new configuration and never a
+mix, and a core access in flight completes in the core as it was requested
+(DR-8). After presetn is released, a new core access waits until the
+acknowledge of any access in flight has returned.
+
+Modes. Sign-off times two modes. In ``func`` the functional clocks run and
+``test_mode`` and ``scan_en`` are 0. In ``shift`` ``test_mode`` = 1 and
+``scan_en`` = 1, the resets are held inactive and test_clk at 25 MHz runs on all
+six clock pins. Clock gates are sg13g2_slgcp_1 cells behind a wrapper, with
+their test enable on ``scan_en``.
+
+Crossings
+---------
+
+=====================================  ==========================================  ==========
+crossing                               scheme                                      bound
+=====================================  ==========================================  ==========
+lane write pointer to core (x4), Gray  two-flop synchronizer                       6.0 ns, bit
+                                                                                   skew 2.0 ns
+core read pointer to lane (x4), Gray   two-flop synchronizer                       as above
+elastic buffer words read by the core  qualified by the synchronized write         6.0 ns
+                                       pointer
+lane overflow and tag-error events     toggle, two-flop synchronizer, edge detect  6.0 ns
+lane reset level to core               two-flop synchronizer, used synchronously   6.0 ns
+core events and status to pclk         toggle, two-flop synchronizer, edge detect  6.0 ns
+configuration to core                  request and acknowledge toggles, data held  6.0 ns
+core access (window, status)           request and acknowledge toggles, data held  6.0 ns
+core reset level to pclk               reset synchronizer                          6.0 ns
+reset pins and cross-domain resets     reset synchronizer                          6.0 ns
+=====================================  ==========================================  ==========
+
+Every bound is a set_max_delay with -ignore_clock_latency and no hold check.
+The first synchronizer stage of each Gray bus is placed beside the Gray register
+that drives it. Eight Gray buses exist at any depth.
+
+Marker-to-strobe latency
+------------------------
+
+The bound from the last lane's line marker at the pins to slot_strobe is
+2 x 27.777 + 8 x 8.474 = 123.35 ns. Time zero is the lane clock edge at the pin
+that launches the marker word.
+
+===============================================================  =============
+step                                                             worst, ns
+===============================================================  =============
+input register captures the word (lane edge 1)                   27.78
+buffer write and Gray pointer update (lane edge 2, plus 2.7 ns   58.26
+of lane clock insertion)
+Gray bits at the first synchronizer stage (6.0 ns bound)         64.26
+first stage captures (up to one core cycle of phase)             72.73
+second stage                                                     81.21
+deskew registers the line-marker event                           89.68
+slot timer registers slot_strobe                                 98.15
+slot_strobe at the pin (clock-to-output and output path, about   about 100.6
+2.5 ns after the core clock edge)
+===============================================================  =============
+
+A metastable first stage adds one core cycle (8.47 ns), which leaves about
+14 ns of margin. No stage may be added on this path. The testbench measures the
+time at the ports over random lane-to-core phases, and the static part (the
+insertion delays and the output path) comes from the timing reports.
+
+Skew absorbed by the elastic buffers
+------------------------------------
+
+The deskew aligns lanes whose line markers arrive up to EB_DEPTH - 6 words
+apart, which is plus or minus (EB_DEPTH / 2 - 3) words about their mean. In the
+locked state the latest lane paces the pops, and the earliest lane holds its
+skew in words plus the words that it writes while a pop travels back to it.
+Counted from the latest lane's write edge of a row's word (worst case at the
+slow corner):
+
+=========================================================  ==========
+step                                                       ns
+=========================================================  ==========
+Gray write pointer at the core synchronizer (bound)        6.0
+first stage captures (up to one core cycle of phase)       14.47
+second stage shows the word                                22.95
+the read pointer moves at the next edge (pop)              31.42
+previous slot still running (at most two core cycles)      48.37
+Gray read pointer at the lane synchronizer (bound)         54.37
+first lane-domain stage (up to one lane cycle of phase)    82.15
+second stage                                               109.93
+freed word usable by the next write                        137.70
+=========================================================  ==========
+
+If the latest lane lags by s words plus a fraction of a word (up to one lane
+cycle, 27.78 ns), the earliest lane writes its last word before the row's word
+is freed at most 137.70 + 27.78 = 165.48 ns after the latest lane's write, which
+is within six lane cycles (166.66 ns). Its occupancy then stays at or below
+s + 6 - 1, so a skew of s = EB_DEPTH - 6 words never overflows, with about 1.2 ns
+of margin in the worst combination of phases. Without the slot wait the margin
+is about 18 ns. A register added anywhere on this loop takes the margin away,
+which is why none may be added to the pop path (DR-12). At EB_DEPTH = 16 this is
+10 words, or plus or minus 5.
+
+Memories
+--------
+
+==========================  ==================================  ==================================
+instance                    macro                               use
+==========================  ==================================  ==================================
+4 x template SRAM           RM_IHPSG13_1P_512x16_c2_bm_bist     address {channel, phase bin}
+                            (236.8 x 191.34 um)
+4 x accumulator SRAM        RM_IHPSG13_2P_256x32_c2_bm_bist     address {0, bank, frequency,
+                            (702.83 x 136.97 um)                channel}, 96 of 256 words used
+==========================  ==================================  ==================================
+
+Each macro sits behind a wrapper that ties the BIST inputs inactive, the bit
+masks to all ones and A_DLY and B_DLY to 1. Both ports of the two-port macro are
+clocked by core_clk. The read data arrive late in the cycle (6.25 to 6.39 ns
+after the clock for the 512x16 and 5.25 to 5.39 ns for the 256x32 at the slow
+corner), so every SRAM output is registered at the macro pins with no logic in
+front of that register. The SRAM inputs need up to 1.03 ns of hold at the slow
+corner, and hold repair is planned for them (DR-13).
+
+Floorplan
+---------
+
+The die is a rectangle of about 3:2, wide east to west, sized from the
+synthesized area at a starting utilization of 52%, counted as standard cells and
+macros over the core area less the keep-out. The 160 x 160 um PLL keep-out at
+the south-east corner carries a placement blockage, no rows, and routing and
+grid obstructions on Metal1 to Metal5, so no rail, strap, via or signal wire
+lies in it (DR-11).
+
+Data flows from south to north. The lane front ends, their elastic buffers and
+read sides, the deskew and the template logic form a band along the south edge,
+lane 0 to lane 3 from west to east, with no macro in it, so the Gray buses stay
+short. The slot timer and hop control sit east of lane 3, between the lane band
+and the keep-out. The four template SRAMs stand in a row above the lane band,
+each over its lane, pins facing south. The multipliers and the NCO fill the
+middle band. The four accumulator SRAMs form two rows at the north. The upper
+row is flush with the north core edge with pins facing south (lane 1 west,
+lane 2 east), and the lower row is flipped with pins facing north (lane 0 west,
+lane 3 east), so the correlators' accumulate logic shares the channel between
+the rows. The gap between the west and east macros holds the result unit, the
+APB registers and their pins on the north edge. Macros keep the orientations N,
+FN, S and FS only, since a rotated macro's Metal4 supply stripes would run
+parallel to the Metal5 straps (DR-10). The SRAMs block Metal1 to Metal4 and
+Metal5 runs east to west, so no signal crosses a macro from south to north, and
+the gaps between macros carry every such route. Macros are kept at least 40 um
+apart, with halos.
+
+Pins: the lanes on the south edge in lane order, slot_strobe and hop_sel east
+of lane 3, core_clk and core_rst_n on the east edge just north of the keep-out,
+the result stream and APB on the north edge, and the test ports on the west
+edge.
+
+Clock trees, power and scan
+---------------------------
+
+The core clock runs from the east pin to the centre on a planned trunk of
+buffers, and a balanced tree below the trunk reaches every core register and
+all eight SRAM clock pins (0.6 ns of skew and 2.7 ns of insertion at the slow
+corner). Each lane tree stays within its lane's part of the band (0.5 ns and
+2.7 ns).
+
+The grid has Metal1 followpins, horizontal Metal5 straps that also cross the
+SRAMs' vertical Metal4 supply pins, vertical TopMetal1 and horizontal TopMetal2
+straps, and block supply pins on TopMetal2. Nothing of the grid below TopMetal1
+enters the keep-out. Signals route on Metal2 to Metal5. Static IR drop is at
+most 2% on VDD and on VSS.
+
+Scan flip-flops are sg13g2_sdfrbpq_1, swapped in after the floorplan. They are
+stitched by location after a first global placement into eight chains
+(scan_in[7:0] to scan_out[7:0]), each within one clock domain, so no lockup
+latch is needed, and no chain ends on a synchronizer's first stage. scan_en
+gets a buffer tree. Until the chains are stitched, scan_out is tied low.
+
+Sizes
+-----
+
+The plan is about 31,000 placed cells at EB_DEPTH = 16. The largest parts are
+the eight multipliers of the correlators, the elastic buffer storage
+(4 x EB_DEPTH x 16 flip-flops) and the result packet FIFO (67 x 32
+flip-flops). The eight macros take 566,300 um2. Cells are counted at the first
+synthesis and again after placement, and EB_DEPTH is set to whichever of 8, 16
+or 32 brings the placed count nearest 31,000. The counts and the choice are kept
+in the run records.
