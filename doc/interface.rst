@@ -61,7 +61,10 @@ template window access through WIN_DATA, or a read of CORE_STATUS,
 RESULT_STATUS or LOOP_STATUS) holds PREADY low until the core has answered,
 typically 100 to 250 ns. If the core is in reset when the access phase starts,
 or enters reset before the core has answered, the transfer completes at once
-with PSLVERR high and PRDATA zero. Unmapped addresses read zero and ignore
+with PSLVERR high and PRDATA zero. The pclk side sees the core leave reset up
+to three pclk cycles (60 ns) after core_rst_n rises, and a core access that
+starts in that time also fails at once with PSLVERR. A transfer whose setup
+phase overlaps presetn can take one or two wait states. Unmapped addresses read zero and ignore
 writes, with PSLVERR low. Writes to read-only registers are ignored.
 
 Registers
@@ -80,7 +83,8 @@ offset   name           access  reset      fields
 0x020    HOP_FREQ0..7   RW      0x0        23:0 NCO frequency word of hop entry i, at
 +4i                                        0x020 + 4 i
 0x040    CORE_STATUS    RO      core       1:0 deskew state (0 search, 1 wait, 2 locked),
-                                           7:4 lane reset levels as the core sees them,
+                                           7:4 laneN_rst_n as the core sees it (1 means
+                                           the lane is out of reset),
                                            15:8 search count, 31:16 frame count
 0x044    RESULT_STATUS  RO      core       15:0 overrun count, 23:16 window count,
                                            26:24 hop_sel

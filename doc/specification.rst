@@ -34,7 +34,9 @@ bits     field
 
 Each lane carries channels 0 to 15 in order and repeats. A display line is
 nominally 512 words, which is 32 samples of each channel, and starts with
-channel 0. Lines may be shorter or longer. The word index of a word is its
+channel 0. Lines may be shorter or longer, but never shorter than 16 words,
+because the template and accumulator schedules rely on a channel's rows being
+far enough apart. The word index of a word is its
 distance from the last line marker (0 for the marker word itself), its
 channel is the word index modulo 16, and its phase bin is the word index
 divided by 16, held at 31 for longer lines.
@@ -74,8 +76,12 @@ because a Gray pointer that wraps at a count other than a power of two changes
 more than one bit at the wrap. Pointers have log2(EB_DEPTH) + 1 bits. The Gray
 write pointer is synchronized into the core by a two-flop synchronizer, and the
 core's Gray read pointer into the lane domain alike. An RTL assertion at each of
-the eight synchronizer outputs checks that the synchronized pointer changes by
-at most one bit from one cycle to the next, the wrap included (DR-7). The words
+the eight synchronizer outputs checks that the synchronized pointer only moves
+forward, by at most one position (one bit) a cycle for the write pointer in the
+core, and by at most four positions a cycle for the read pointer in a lane,
+because up to four pops fit in one lane cycle. Each position is one bit of Gray
+change, the wrap included, so a code that is not one of the pointer's recent
+values fails the check (DR-7). The words
 themselves are read by the core only below the synchronized write pointer, so
 they are stable whenever they are used.
 
@@ -112,17 +118,21 @@ The deskew returns to search, clearing every held flag, in these cases:
   past them. Without this a search that starts between the lanes' markers can
   lock one line off again and again (the lane holding the older marker
   overflows while the others wait for the next one);
-* a popped row whose four line-marker bits differ while locked. This means a
-  lane lost or gained a word, which no buffer flag shows. The row is discarded
-  and an alignment-error event is sent.
+* a head row whose four line-marker bits differ while locked. This means a
+  lane lost or gained a word, which no buffer flag shows. The row is not popped
+  and an alignment-error event is sent. The search that follows holds the lanes
+  whose head word is already the marker, so the deskew locks again on that same
+  line and no healthy lane overflows.
 
 Overflow events in search and all tag-error events change no state. Every event
 sets its sticky bit in the APB registers (DR-2). Each entry into search from
 wait or locked increments the search counter, which reads in the core status.
 
 Each popped row carries the four 12-bit samples, the row's channel and phase
-bin (from the deskew's row counter, which is 0 at a row with the line marker
-and saturates at 511), the line marker and the frame marker of lane 0.
+bin, the line marker and the frame marker of lane 0. The deskew's row counter
+is 0 at a row with the line marker. The channel is the counter modulo 16 and
+cycles for as long as the line lasts, and the phase bin is the counter divided
+by 16, held at 31.
 
 The line-marker event for the slot timer does not wait for a row slot. In the
 locked state it is registered in the first cycle in which all four lanes are
@@ -256,7 +266,11 @@ slot_en set, at each frame event with line count ``n``:
 
 Strobe. At each line-marker event with line count ``n``, while the loop is
 started and before that event's own loop update, a strobe is due when
-``(F[23:8] - n) mod 2^16`` equals SLOT_LEAD. ``slot_strobe`` is then high for
+``(N - n) mod 2^16`` equals SLOT_LEAD, where ``N = ((F + 128) mod 2^24) >> 8``
+is the prediction rounded to the nearest line. Rounding matters because the loop
+settles with F a fraction of a line below the true frame start whenever
+FRAME_LINES differs from the frame length, and truncation would then strobe one
+line early. ``slot_strobe`` is then high for
 exactly one core cycle, registered in the cycle after the line-marker event.
 The strobe opens a window of SLOT_LINES lines: the rows from the strobe line's
 marker row up to, not including, the marker row SLOT_LINES lines later. With
@@ -359,7 +373,10 @@ by a two-flop synchronizer of core_rst_n whose assertion is also synchronous,
 and the asynchronous reset of the logic that feeds them is asserted one cycle
 later, from the output of that synchronizer. A reset that arrives in mid-cycle
 therefore never turns a half-loaded address or data word into an access. The
-core clock must run while core_rst_n is low for the reset to reach the core.
+core clock must run while core_rst_n is low, and core_rst_n must stay low for at
+least four core cycles, for the reset to reach the core. The core's copy of the
+configuration resets to the register defaults, so between the end of a core reset
+and the arrival of the next configuration set the core runs with the defaults.
 While the core is in reset the result stream is idle, and APB accesses that
 need the core complete at once with PSLVERR. The configuration registers
 survive a core reset and are sent to the core again when it leaves reset.
@@ -371,9 +388,13 @@ is never repeated after the reset. PSLVERR for an access started while the core
 is in reset always means that no memory word changed.
 
 pclk reset. ``presetn`` returns the APB registers to their defaults, and the
-defaults are sent to the core once presetn is released. The request toggles and
-holding registers of both handshakes are not cleared by presetn, only by the
-core reset (through the pclk copy of the core reset), so a configuration
+defaults are sent to the core once presetn is released. The request toggles of
+both handshakes are not cleared by presetn, only by the core reset (through the
+pclk copy of the core reset). Their holding registers have no reset at all and
+are loaded with every request. The pclk copy of the core reset asserts at the
+pin, a few core cycles before the core itself, and clearing the held address and
+data at that moment could let a request launched just before the reset reach the
+core half cleared. So a configuration
 transfer in flight completes with the old or the new configuration and never a
 mix, and a core access in flight completes in the core as it was requested
 (DR-8). After presetn is released, a new core access waits until the

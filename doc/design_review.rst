@@ -1,0 +1,194 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, in three
+parts: ordinary operation, limits and errors and mode changes, and budgets. A
+second reading of the plan and the requirements added six cases (R2-1 to R2-6).
+Each row gives the failing case, its severity, the fix or the reason for none,
+and the test or run that covers it. Bench runs are named as the testbench names
+them (``test=workload`` and so on). Runs of the layout flow are named in the run
+records.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A window that ends on channel 0 leaves three write-backs pending on port B
+       while the result unit, free to use port A, reads the same word in the same
+       cycle. The two-port macro has no conflict handling.
+     - serious
+     - The bank swap and the result unit's first read wait a drain count of the
+       read-to-write-back latency plus one cycle after the last accumulating read.
+     - ``test=window_end``: windows ending on each of the 16 channel positions,
+       packets against the model, with the SRAM wrapper's same-address assertion
+       stopping the run.
+   * - DR-2
+     - Sticky lane flags held in the lane domain with no path back can never be
+       cleared. As a level they keep the deskew searching, and on an edge a
+       second overflow is missed.
+     - serious
+     - Lane errors cross as toggle events. Sticky bits live in the APB EVENTS
+       register and are cleared by writing one. The deskew acts on each overflow
+       event.
+     - ``test=errors``: two overflows and two tag errors on one lane with a clear
+       between, expecting two flags and two searches.
+   * - DR-3
+     - With learning on, an APB write to the word under update in slot cycle 1 is
+       overwritten by the pipeline's write-back after PREADY and OKAY.
+     - serious
+     - The pipeline's write-back is cancelled and the APB value stands. R2-3
+       widens the rule across slots.
+     - ``test=apb``: writes of 16 C to a word whose samples are all C, at many
+       phases against the row slots, read back unchanged.
+   * - DR-4
+     - A truncating update with a shift of 8 and a steady sample of 1000 stops
+       15.9 codes short from below.
+     - minor
+     - Dithered rounding from a 16-bit LFSR, LEAK_SHIFT 1 to 8.
+     - Model unit checks at LEAK_SHIFT = 8 from below and from above, converging
+       within one code; ``test=workload`` compares the learned template with the
+       model.
+   * - DR-5
+     - A lane reset that reaches the deskew asynchronously 0.2 ns before a pop
+       edge corrupts another lane's read pointer.
+     - serious
+     - A lane reset never reaches the core asynchronously. It stops writes and
+       keeps the write pointer. Pointers are reset only by the core reset, on
+       both sides. The core takes the lane reset as a synchronized level.
+     - ``test=resets``: each lane reset alone in mid-traffic, with the other
+       lanes' flags checked and a word in the first lane cycle after the reset.
+   * - DR-6
+     - Holding lane 1 in reset for 1 us lets the healthy lanes overflow after
+       389 ns, and a tag check restarting mid-line flags an error three times in
+       four.
+     - serious
+     - While any lane is in reset the deskew discards all four lanes' words and
+       no overflow is raised. The tag check is armed again at the first line
+       marker.
+     - ``test=resets``: lane 1 held in reset for 2 us in mid-traffic, no flag on
+       the other lanes.
+   * - DR-7
+     - At depth 24 the pointer wraps at 48 and Gray 47 to 0 changes three bits,
+       so the core can see 16 words that do not exist.
+     - serious
+     - EB_DEPTH is 8, 16 or 32, checked at elaboration.
+     - RTL assertions on all eight synchronized pointers (at most one bit per
+       cycle, wrap included), active in every bench run.
+   * - DR-8
+     - presetn 15 ns after a configuration write clears the held data while the
+       core loads them. A core reset cuts a template window write in its setup
+       window.
+     - serious
+     - Handshake request toggles and holding registers are not cleared by
+       presetn. SRAM input registers are cleared synchronously. PSLVERR for an
+       access started in core reset means that no word changed (see R2-5).
+     - ``test=resets``: presetn swept 0 to 60 ns after a configuration write, and
+       a core reset across a window write.
+   * - DR-9
+     - With result_ready low across a burst, the rest of burst n's packet carries
+       partial sums of burst n + 2.
+     - serious
+     - The output FIFO holds one whole packet. A packet that cannot be taken whole
+       is dropped whole and counted.
+     - ``test=backpressure``: result_ready low across two bursts, packets against
+       the model by burst number, overrun count checked.
+   * - DR-10
+     - At R90 an accumulator SRAM's Metal4 supply stripes run parallel to the
+       Metal5 straps and nothing connects them.
+     - serious
+     - Macros keep N, FN, S and FS. The accumulator SRAMs form two facing rows at
+       the north.
+     - Flow check of every macro supply pin, and the floorplan check of macro
+       orientations, both in CI.
+   * - DR-11
+     - Rows are not cut by a placement blockage, so 43 followpins and about 86
+       via stacks land in the PLL keep-out.
+     - serious
+     - No rows in the keep-out, and routing and grid obstructions on Metal1 to
+       Metal5.
+     - Floorplan check in CI that fails on any row or Metal1 to Metal5 shape in
+       the keep-out.
+   * - DR-12
+     - The last lane's word needs time to reach the pop and come back to the
+       earliest lane, which leaves little margin on the EB_DEPTH - 6 rule.
+     - minor
+     - The specification derives the rule from the pop timing (section Skew
+       absorbed by the elastic buffers) and no register is added to the pop path.
+     - ``test=skew`` at exactly EB_DEPTH - 6 words with the latest lane just
+       missing a core edge, no overflow; ``test=skew_over`` one word beyond.
+   * - DR-13
+     - The 512x16 macro gives data 6.25 to 6.56 ns after its clock at the slow
+       corner, and its inputs need up to 1.03 ns of hold.
+     - serious
+     - Every SRAM output is registered at the macro pins with no logic in front,
+       and hold repair is planned on the SRAM inputs.
+     - Placed timing at the slow corner and hold at both corners, with the SRAM
+       paths listed in the run record.
+   * - R2-1
+     - Depth 16, lane 3 eight words behind. A search that starts after lanes 0
+       to 2 passed marker n holds lane 3's marker n while the others wait for
+       n + 1. Lane 3 overflows, which only the locked state acted on, so the
+       deskew locks lane 3 one line old, overflows again, and repeats every line.
+     - serious
+     - An overflow in the wait state also returns to search, and the held marker
+       words are popped on the way, so all four lanes find the next marker.
+     - ``test=resets``: a lane reset released between the lanes' markers with
+       lane 3 lagging, expecting lock at the next line and no further search.
+   * - R2-2
+     - The core reset asserts asynchronously in mid-cycle while the registers
+       that drive the SRAM take it as a synchronous clear, so the SRAM can see an
+       enable with a partly cleared address. Simulation clears all bits together
+       and static timing does not check the assertion.
+     - serious
+     - SRAM input registers have no asynchronous reset and are cleared by a
+       two-flop synchronizer that also asserts synchronously. The asynchronous
+       reset of the logic that feeds them asserts one cycle later, from that
+       synchronizer.
+     - Structural check of the synthesized netlist that every register driving an
+       SRAM input has no asynchronous reset (not yet built); ``test=resets`` core
+       reset across a window write.
+   * - R2-3
+     - The template write-back of a row lands in cycle 2 of the next slot, so an
+       APB write to that word in the row's own slot is overwritten by a value from
+       the old template, and the same-slot rule cancels nothing.
+     - serious
+     - The write-back is cancelled when an APB write to its word is sampled at any
+       edge between the row's read and its write-back.
+     - ``test=apb`` collision case, swept over phases.
+   * - R2-4
+     - Once locked, a lane that loses a word stays one word off for good. No
+       buffer overflows, and the two-bit tag soon matches again.
+     - serious
+     - In the locked state the four line-marker bits of every popped row are
+       compared. A mismatch raises the alignment-error event and restarts the
+       search.
+     - ``test=errors``: one word dropped from lane 2 in the locked state,
+       expecting the alignment flag, one search and aligned rows after it.
+   * - R2-5
+     - A template write that the SRAM has already taken when the core reset
+       begins must end with PSLVERR, but PSLVERR was also to mean that no word
+       changed.
+     - minor
+     - The interface now says that such a write ends with PSLVERR and leaves the
+       old or the new word, and is never repeated. The promise stands for accesses
+       started while the core is in reset.
+     - ``test=resets`` core reset across a window write, accepting old or new.
+   * - R2-6
+     - presetn clears the memory-window request and held address and data while
+       the core loads them, so the core can write a partly cleared word to an
+       unrelated address, and a cleared toggle looks like a new request.
+     - serious
+     - The configuration handshake's rule applies to the core access handshake
+       too: presetn leaves the request and held data alone until the core
+       answers, and new accesses wait for that answer.
+     - ``test=resets``: presetn during a window write, the word written as
+       requested and its neighbours unchanged.

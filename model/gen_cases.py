@@ -1,0 +1,380 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import pdr_model as model
+
+NOMINAL_PERIOD_PS = 27777
+FAST_PERIOD_PS = 25510
+LINE_WORDS = 64
+FRAME_LINES = 6
+USED_BINS = LINE_WORDS // model.CHANNELS
+IDLE_CHECK_WORDS = 2048
+PACKET_BUILD_ROWS = 48
+
+# a channel is sampled every 16 rows, so the hop table stays below half that rate
+HOP_FREQ = [((3 + 5 * i) << 20) // 80 + 0x0123 * (i + 1) for i in range(8)]
+
+CASES = ("workload", "capacity", "skew", "skew_over", "window_end", "backpressure", "apb", "errors", "resets")
+
+
+def configuration(learn=False, slot=False, hop=False, leak_shift=4, frame_lines=FRAME_LINES,
+                  slot_lead=2, slot_lines=1, kp_shift=2, ki_shift=4, hop_fixed=0, hop_freq=HOP_FREQ):
+    writes = [
+        (model.ADDRESS_LEARN, leak_shift),
+        (model.ADDRESS_FRAME, frame_lines),
+        (model.ADDRESS_SLOT, (slot_lines << 8) | slot_lead),
+        (model.ADDRESS_LOOP, (ki_shift << 4) | kp_shift),
+        (model.ADDRESS_HOP, hop_fixed),
+    ]
+    writes += [(model.ADDRESS_HOP_FREQ + 4 * i, hop_freq[i]) for i in range(8)]
+    writes.append((model.ADDRESS_CTRL, int(learn) | (int(slot) << 1) | (int(hop) << 2)))
+    return writes
+
+
+def layout(frames, pre_lines=2, post_lines=2, line_words=LINE_WORDS, frame_lines=FRAME_LINES):
+    lines = [(line_words, False)] * pre_lines
+    for _ in range(frames):
+        lines += [(line_words, True)] + [(line_words, False)] * (frame_lines - 1)
+    if post_lines:
+        lines += [(line_words, True)] + [(line_words, False)] * (post_lines - 1)
+    return lines
+
+
+def row_positions(lines):
+    positions = []
+    for length, frame in lines:
+        for index in range(length):
+            positions.append((index, frame and index == 0))
+    return positions
+
+
+def clamp12(value):
+    return max(0, min(4095, int(round(value))))
+
+
+def lane_streams(rng, lines, offsets, sample):
+    positions = row_positions(lines)
+    content = [[] for _ in range(model.LANES)]
+    for row, (index, frame) in enumerate(positions):
+        channel = index % model.CHANNELS
+        phase_bin = min(index // model.CHANNELS, model.BINS - 1)
+        for lane in range(model.LANES):
+            value = sample(lane, row, channel, phase_bin)
+            content[lane].append(model.lane_word(value, channel, line=index == 0, frame=frame))
+
+    # words before the first marker are the tail of an earlier line
+    total = max(offsets) + len(positions)
+    streams = []
+    for lane in range(model.LANES):
+        prefix = [model.lane_word(rng.randrange(4096), (model.CHANNELS - offsets[lane] + j) % model.CHANNELS)
+                  for j in range(offsets[lane])]
+        stream = prefix + content[lane]
+        streams.append(stream + [0] * (total - len(stream)))
+    return streams
+
+
+def display_pattern(rng, base=1600, spread=250):
+    pattern = []
+    for lane in range(model.LANES):
+        pattern.append([[base + rng.randint(-spread, spread) + int(150 * math.sin(2 * math.pi * (b / USED_BINS + c / 16)))
+                         for b in range(USED_BINS)] for c in range(model.CHANNELS)])
+    return pattern
+
+
+def template_from(pattern, rng, error_codes):
+    template = []
+    for lane in range(model.LANES):
+        words = [0] * model.TEMPLATE_WORDS
+        for channel in range(model.CHANNELS):
+            for phase_bin in range(USED_BINS):
+                code = pattern[lane][channel][phase_bin] + rng.randint(-error_codes, error_codes)
+                words[(channel << 5) | phase_bin] = 16 * max(0, min(4095, code))
+        template.append(words)
+    return template
+
+
+def tone(amplitude, frequency_word, k, phase=0.0):
+    return amplitude * math.cos(2 * math.pi * k * frequency_word / (1 << 24) + phase)
+
+
+# display noise, interferers at two hop entries and the pen in its windows
+PEN_AMPLITUDE = {(1, 4): 300.0, (1, 5): 300.0, (1, 6): 240.0, (1, 7): 120.0, (2, 5): 180.0, (2, 6): 150.0}
+INTERFERERS = ((1, 250.0), (6, 180.0))
+
+
+class Scene:
+    def __init__(self, rng, rows, noise=4.0, hop_freq=HOP_FREQ):
+        self.pattern = display_pattern(rng)
+        self.noise = [[int(round(rng.gauss(0, noise))) for _ in range(model.LANES)] for _ in range(rows)]
+        self.interferers = [(hop_freq[entry], amplitude, rng.random() * 2 * math.pi) for entry, amplitude in INTERFERERS]
+        self.pen = PEN_AMPLITUDE
+        self.hop_freq = hop_freq
+        self.trace = None
+        self.hop_by_burst = {}
+
+    def sample(self, lane, row, channel, phase_bin):
+        value = self.pattern[lane][channel][min(phase_bin, USED_BINS - 1)] + self.noise[row][lane]
+        for frequency_word, amplitude, phase in self.interferers:
+            value += tone(amplitude, frequency_word, row, phase)
+        if self.trace is not None and row < len(self.trace):
+            burst, k = self.trace[row][2], self.trace[row][3]
+            amplitude = self.pen.get((lane, channel))
+            if burst is not None and amplitude and burst in self.hop_by_burst:
+                value += tone(amplitude, self.hop_freq[self.hop_by_burst[burst]], k, 0.7)
+        return clamp12(value)
+
+
+# the pen follows the hop selection of each window, which depends on earlier packets
+def settle_pen(rng_state, lines, offsets, scene, template, registers, eb_depth):
+    rng = random.Random()
+    for _ in range(64):
+        rng.setstate(rng_state)
+        lanes = lane_streams(rng, lines, offsets, scene.sample)
+        core = model.run_model(lanes, template, registers, eb_depth=eb_depth, trace=True)
+        hop_by_burst = {window["burst"]: window["hop_sel"] for window in core.windows}
+        if scene.trace is not None and hop_by_burst == scene.hop_by_burst:
+            return lanes
+        scene.trace = core.trace
+        scene.hop_by_burst = hop_by_burst
+    raise RuntimeError("pen placement does not settle")
+
+
+def scene_case(seed, frames, offsets, registers, eb_depth, pre_lines=2, post_lines=2, error_codes=12):
+    rng = random.Random(seed)
+    lines = layout(frames, pre_lines, post_lines)
+    rows = sum(length for length, _ in lines)
+    scene = Scene(rng, rows)
+    template = template_from(scene.pattern, rng, error_codes)
+    lanes = settle_pen(rng.getstate(), lines, offsets, scene, template, registers, eb_depth)
+    return lanes, template, lines
+
+
+def check_structure(name, core, lines):
+    problems = []
+    if core.window is not None:
+        problems.append("a window is still open at the end of the stream")
+    for window in core.windows:
+        if not window["complete"]:
+            problems.append("burst %d misses a channel" % window["burst"])
+
+    # accumulators and template words are read back after their last update
+    trace = core.trace
+    last_seen = {}
+    for row, (channel, phase_bin, burst, _) in enumerate(trace):
+        if row and trace[row - 1][:2] == (channel, phase_bin):
+            problems.append("row %d reads the template word of the row before it" % row)
+        if burst is not None:
+            key = (burst, channel)
+            if key in last_seen and row - last_seen[key] < model.CHANNELS:
+                problems.append("burst %d has channel %d rows %d apart" % (burst, channel, row - last_seen[key]))
+            last_seen[key] = row
+
+    # a packet is built during the line that closes its window
+    starts = []
+    position = 0
+    for length, _ in lines:
+        starts.append(position)
+        position += length
+    for window in core.windows:
+        close = window["last_row"] + 1
+        if close in starts:
+            index = starts.index(close)
+            if lines[index][0] < PACKET_BUILD_ROWS:
+                problems.append("burst %d closes on a line of %d words" % (window["burst"], lines[index][0]))
+
+    if problems:
+        raise RuntimeError("%s: %s" % (name, "; ".join(problems)))
+
+
+def write_hex(path, values, digits):
+    with open(path, "w") as handle:
+        for value in values:
+            handle.write("%0*x\n" % (digits, value))
+
+
+def write_case(root, name, lanes, registers, template, lines, eb_depth, period_ps=NOMINAL_PERIOD_PS, read_back=False):
+    core = model.run_model(lanes, template, registers, eb_depth=eb_depth, trace=True)
+    check_structure(name, core, lines)
+
+    # the bench sends idle words after the stream, which must change nothing
+    tail = model.run_model(lanes, template, registers, eb_depth=eb_depth, idle_words=IDLE_CHECK_WORDS)
+    if (tail.template, tail.packets, tail.strobes) != (core.template, core.packets, core.strobes):
+        raise RuntimeError("%s: idle words after the stream change the expected results" % name)
+
+    locks = list(core.deskew.first_markers)
+    results = core.result_words()
+    meta = [len(lanes[0]), len(registers), len(results), len(core.strobes)] + locks
+    meta += [len(core.packets), eb_depth, period_ps, model.LANES * model.TEMPLATE_WORDS if read_back else 0,
+             len(core.windows), 0, 0, 0]
+
+    folder = os.path.join(root, name)
+    os.makedirs(folder, exist_ok=True)
+    write_hex(os.path.join(folder, "meta.hex"), meta, 8)
+    packed = [sum(lanes[n][i] << (16 * n) for n in range(model.LANES)) for i in range(len(lanes[0]))]
+    write_hex(os.path.join(folder, "lanes.hex"), packed, 16)
+    write_hex(os.path.join(folder, "regs.hex"), [(address << 32) | data for address, data in registers], 12)
+    write_hex(os.path.join(folder, "template.hex"), [word for lane in template for word in lane], 4)
+    write_hex(os.path.join(folder, "expect.hex"), results, 8)
+    write_hex(os.path.join(folder, "strobes.hex"), [(hop << 28) | row for hop, row in core.strobes], 8)
+    write_hex(os.path.join(folder, "template_final.hex"), [word for lane in core.template for word in lane], 4)
+    return core
+
+
+# cases
+def case_workload(root, eb_depth):
+    registers = configuration(learn=True, slot=True, hop=True, leak_shift=4, frame_lines=7)
+    lanes, template, lines = scene_case(101, 9, [1, 0, 2, 1], registers, eb_depth)
+    return write_case(root, "workload", lanes, registers, template, lines, eb_depth, read_back=True)
+
+
+def case_capacity(root, eb_depth):
+    rng = random.Random(102)
+    registers = configuration()
+    lines = layout(11, pre_lines=1, post_lines=1)
+    pattern = display_pattern(rng)
+    template = template_from(pattern, rng, 30)
+
+    def sample(lane, row, channel, phase_bin):
+        return clamp12(pattern[lane][channel][phase_bin] + rng.gauss(0, 4))
+
+    lanes = lane_streams(rng, lines, [0, 1, 2, 1], sample)
+    return write_case(root, "capacity", lanes, registers, template, lines, eb_depth, period_ps=FAST_PERIOD_PS)
+
+
+# windows of six lines put every second strobe on the line that closes a window
+def skew_case(root, name, eb_depth, lag, seed):
+    registers = configuration(learn=True, slot=True, hop=True, leak_shift=5, slot_lines=6)
+    offsets = [2, 2, 2, 2 + lag]
+    lanes, template, lines = scene_case(seed, 4, offsets, registers, eb_depth)
+    return write_case(root, name, lanes, registers, template, lines, eb_depth)
+
+
+def case_skew(root, eb_depth):
+    return skew_case(root, "skew", eb_depth, eb_depth - 6, 103)
+
+
+def case_skew_over(root, eb_depth):
+    return skew_case(root, "skew_over", eb_depth, eb_depth - 5, 104)
+
+
+def case_window_end(root, eb_depth):
+    rng = random.Random(105)
+    hop_freq = [0] + HOP_FREQ[1:]
+    registers = configuration(slot=True, hop=True, slot_lines=2, hop_freq=hop_freq)
+    ends = list(range(model.CHANNELS))
+    rng.shuffle(ends)
+
+    # the second window line is cut so that its last row is channel c
+    lines = [(LINE_WORDS, False)]
+    for end in ends:
+        lines += [(LINE_WORDS, True)] + [(LINE_WORDS, False)] * (FRAME_LINES - 2) + [(49 + end, False)]
+    lines += [(LINE_WORDS, True), (LINE_WORDS, False)]
+
+    pattern = display_pattern(rng)
+    template = template_from(pattern, rng, 20)
+    for channel in range(8, 12):
+        for phase_bin in range(USED_BINS):
+            pattern[2][channel][phase_bin] = 4000
+            template[2][(channel << 5) | phase_bin] = 16 * 40
+    for channel in range(2):
+        for phase_bin in range(USED_BINS):
+            pattern[3][channel][phase_bin] = 5
+            template[3][(channel << 5) | phase_bin] = 16 * 4050
+
+    def sample(lane, row, channel, phase_bin):
+        value = pattern[lane][channel][phase_bin] + rng.gauss(0, 6) + tone(90, hop_freq[3], row)
+        return clamp12(value)
+
+    lanes = lane_streams(rng, lines, [0, 2, 1, 1], sample)
+    core = write_case(root, "window_end", lanes, registers, template, lines, eb_depth)
+    last_channels = sorted(core.trace[window["last_row"]][0] for window in core.windows)
+    if last_channels != list(range(model.CHANNELS)):
+        raise RuntimeError("window_end: windows end on channels %s" % last_channels)
+    return core
+
+
+def case_backpressure(root, eb_depth):
+    registers = configuration(learn=True, slot=True, hop=False, hop_fixed=5, leak_shift=4, frame_lines=5, slot_lines=7)
+    lanes, template, lines = scene_case(106, 8, [0, 1, 1, 2], registers, eb_depth)
+    return write_case(root, "backpressure", lanes, registers, template, lines, eb_depth)
+
+
+APB_LANE = 0
+APB_CHANNEL = 5
+APB_SAMPLE = 0x321
+
+
+def case_apb(root, eb_depth):
+    rng = random.Random(107)
+    registers = configuration(learn=True, leak_shift=8)
+    lines = layout(10, pre_lines=1, post_lines=0)
+    template = [[0] * model.TEMPLATE_WORDS for _ in range(model.LANES)]
+    for lane in range(model.LANES):
+        for channel in range(model.CHANNELS):
+            for phase_bin in range(USED_BINS):
+                if (lane, channel) != (APB_LANE, APB_CHANNEL):
+                    template[lane][(channel << 5) | phase_bin] = 16 * rng.randrange(4096)
+
+    def sample(lane, row, channel, phase_bin):
+        if (lane, channel) == (APB_LANE, APB_CHANNEL):
+            return APB_SAMPLE
+        return rng.randrange(4096)
+
+    lanes = lane_streams(rng, lines, [0, 1, 0, 1], sample)
+    core = write_case(root, "apb", lanes, registers, template, lines, eb_depth, read_back=True)
+    for phase_bin in range(USED_BINS):
+        word = core.template[APB_LANE][(APB_CHANNEL << 5) | phase_bin]
+        if abs(word - 16 * APB_SAMPLE) < 16 * 256:
+            raise RuntimeError("apb: lane 0 channel 5 learns too close to 16 C without a write")
+    return core
+
+
+def steady_case(root, name, seed, eb_depth):
+    rng = random.Random(seed)
+    registers = configuration()
+    lines = layout(8, pre_lines=1, post_lines=1)
+    pattern = display_pattern(rng)
+    template = template_from(pattern, rng, 30)
+
+    def sample(lane, row, channel, phase_bin):
+        return clamp12(pattern[lane][channel][phase_bin] + rng.gauss(0, 4))
+
+    lanes = lane_streams(rng, lines, [1, 0, 1, 2], sample)
+    return write_case(root, name, lanes, registers, template, lines, eb_depth)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test case folders from the reference model.")
+    parser.add_argument("--eb-depth", type=int, default=16, choices=(8, 16, 32), help="EB_DEPTH the cases are made for")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"),
+                        help="folder that receives one folder per case")
+    parser.add_argument("cases", nargs="*", default=list(CASES), help="cases to write (all by default)")
+    arguments = parser.parse_args()
+
+    builders = {
+        "workload": case_workload,
+        "capacity": case_capacity,
+        "skew": case_skew,
+        "skew_over": case_skew_over,
+        "window_end": case_window_end,
+        "backpressure": case_backpressure,
+        "apb": case_apb,
+        "errors": lambda root, eb_depth: steady_case(root, "errors", 108, eb_depth),
+        "resets": lambda root, eb_depth: steady_case(root, "resets", 109, eb_depth),
+    }
+    for name in arguments.cases:
+        if name not in builders:
+            parser.error("unknown case %s" % name)
+        core = builders[name](arguments.out, arguments.eb_depth)
+        print("%-13s rows %5d  windows %2d  packets %2d  strobes %2d" % (
+            name, core.row_index, len(core.windows), len(core.packets), len(core.strobes)))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
