@@ -1,0 +1,110 @@
+TOP := pdr
+EB_DEPTH ?= 16
+THREADS ?= 2
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+.DEFAULT_GOAL := synth
+.PHONY: synth equiv check-bounds early bench-signoff signoff-validate FORCE
+
+include tools/tools.mk
+
+# kit views, slow corner
+PDK_IHP := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TECH_LEF := $(PDK_IHP)/sg13g2_stdcell/lef/sg13g2_tech.lef
+STD_SLOW_LIB := $(PDK_IHP)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACROS := RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+MACRO_SLOW_LIBS := $(foreach macro,$(MACROS),$(PDK_IHP)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+# sources, as design.json lists them
+design_list = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d.get("$(1)") or []))')
+RTL_FILES ?= $(call design_list,files)
+RTL_INCLUDES ?= $(call design_list,inc)
+RTL_DEFINES ?= $(call design_list,defines)
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+
+export EB_DEPTH RTL_FILES RTL_INCLUDES RTL_DEFINES STD_SLOW_LIB MACRO_SLOW_LIBS TECH_LEF
+
+# content stamps: a stamp file is rewritten only when the hash of its inputs or
+# settings changes, so a stage is redone on new content and not on a new date
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# synthesis
+SYNTH_DIR := build/synth$(if $(filter-out 16,$(EB_DEPTH)),/eb$(EB_DEPTH))
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk \
+               $(STD_SLOW_LIB) $(MACRO_SLOW_LIBS) $(TECH_LEF)
+SYNTH_SETTINGS = top=$(TOP) eb_depth=$(EB_DEPTH) effort=$(SYNTH_EFFORT) \
+                 includes=$(RTL_INCLUDES) defines=$(RTL_DEFINES) $(TOOL_VERSIONS)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $@ $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
+	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/cells.rpt
+
+$(SYNTH_NETLIST): export SYNTH_DIR := $(SYNTH_DIR)
+$(SYNTH_NETLIST): export SYNTH_TOP := $(TOP)
+$(SYNTH_NETLIST): export SYNTH_THREADS := $(THREADS)
+$(SYNTH_NETLIST): export SYNTH_SDC := $(FUNC_SDC)
+$(SYNTH_NETLIST): export SDC_HELPER_DIR := /opt/signoff
+$(SYNTH_NETLIST): export SYNTH_EFFORT := $(SYNTH_EFFORT)
+
+synth: $(SYNTH_NETLIST)
+
+# equivalence of a netlist with the RTL; the layout flow points EQUIV_NETLIST at its own
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_HINTS ?= $(SYNTH_DIR)/hints
+EQUIV_DIR ?= $(SYNTH_DIR)/equiv
+EQUIV_SCAN ?= 0
+EQUIV_GOLDEN_X ?= free
+EQUIV_CLOCKS := core_clk lane0_clk lane1_clk lane2_clk lane3_clk pclk
+
+EQUIV_INPUTS = $(EQUIV_NETLIST) $(RTL_FILES) tools/equiv.sh tools/tools.mk
+EQUIV_SETTINGS = eb_depth=$(EB_DEPTH) scan=$(EQUIV_SCAN) golden_x=$(EQUIV_GOLDEN_X) $(TOOL_VERSIONS)
+
+$(EQUIV_DIR)/inputs.sha256: $(EQUIV_NETLIST) FORCE
+	$(call stamp,$(EQUIV_INPUTS),$(EQUIV_SETTINGS))
+
+$(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
+	rm -f $@
+	$(EQUIV_CMD) $(EQUIV_NETLIST) $(EQUIV_HINTS) $(EQUIV_DIR)
+	cp $< $@
+
+$(EQUIV_DIR)/pass: export SYNTH_TOP := $(TOP)
+$(EQUIV_DIR)/pass: export EQUIV_THREADS := $(THREADS)
+$(EQUIV_DIR)/pass: export EQUIV_CLOCKS := $(EQUIV_CLOCKS)
+$(EQUIV_DIR)/pass: export EQUIV_SCAN := $(EQUIV_SCAN)
+$(EQUIV_DIR)/pass: export EQUIV_GOLDEN_X := $(EQUIV_GOLDEN_X)
+
+equiv: $(EQUIV_DIR)/pass
+
+# every crossing of the functional constraints bounded, on a netlist
+BOUNDS_NETLIST ?= $(SYNTH_NETLIST)
+BOUNDS_SDC ?= $(FUNC_SDC)
+
+check-bounds: $(BOUNDS_NETLIST)
+	LIBERTY="$(STD_SLOW_LIB) $(MACRO_SLOW_LIBS)" NETLIST=$(BOUNDS_NETLIST) SDC=$(BOUNDS_SDC) TOP=$(TOP) \
+	    sta -no_init -no_splash -exit constraints/check_bounds.tcl
+
+-include flow/flow.mk
+-include tb/tb.mk
+
+# sign-off runs; flow/flow.mk sets PLACED_DEF
+EARLY_INPUT = $(or $(wildcard $(PLACED_DEF)),$(SYNTH_NETLIST))
+EARLY_OUT = build/signoff_early$(if $(wildcard $(PLACED_DEF)),,_syn)
+
+early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_INPUT) --out $(EARLY_OUT)
+
+bench-signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff_bench
+
+signoff-validate:
+	signoff validate $(SIGNOFF_CONFIG)
