@@ -45,10 +45,10 @@ Result stream
 ~~~~~~~~~~~~~
 
 A packet has 67 words (header, 64 pen magnitudes, two noise totals), as given in
-the specification, section Result unit. result_valid stays high from the first
-to the last word of a packet unless the FIFO runs empty, which it cannot once a
-packet has started, because a packet is written into the FIFO faster than it can
-be read. result_data and result_last hold their value while result_valid is high
+the specification, section Result unit. A packet enters the stream only when all of its words are in the FIFO, so
+result_valid stays high from the first to the last word of a packet, and the
+first word follows the window's end by about 200 core cycles plus the drain
+count. result_data and result_last hold their value while result_valid is high
 and result_ready low. Bursts whose packet could not be taken whole are missing
 from the stream, and their burst numbers are skipped.
 

@@ -34,9 +34,11 @@ bits     field
 
 Each lane carries channels 0 to 15 in order and repeats. A display line is
 nominally 512 words, which is 32 samples of each channel, and starts with
-channel 0. Lines may be shorter or longer, but never shorter than 16 words,
-because the template and accumulator schedules rely on a channel's rows being
-far enough apart. The word index of a word is its
+channel 0. Lines may be shorter or longer, but not shorter than 16 words, the
+length for which the slot timer's loop and the window rules are specified. The
+template and accumulator pipelines still keep their memories consistent on
+shorter lines, because a row that meets the pending write-back of its own word
+in the next slot takes the new value through a bypass. The word index of a word is its
 distance from the last line marker (0 for the marker word itself), its
 channel is the word index modulo 16, and its phase bin is the word index
 divided by 16, held at 31 for longer lines.
@@ -197,8 +199,8 @@ value derived from the template that the APB write replaced. An APB read
 returns the word as the SRAM holds it at the read's edge, which can be before or
 after a pending write-back; the order is free.
 
-A channel's rows are 16 rows apart, so a row's read never meets a pending
-write-back to its own address.
+A channel's rows are at least 16 rows apart on lines of the specified length,
+so a row's read never meets a pending write-back to its own address there.
 
 NCO (nco)
 ~~~~~~~~~
@@ -317,8 +319,9 @@ The magnitude of an I, Q pair is ``max(|I|, |Q|) + (min(|I|, |Q|) >> 1)``
 (16 bits, at most 49,152). A noise total is the sum of the 64 magnitudes of that
 frequency. ``result_last`` is high with word 66.
 
-The output FIFO holds exactly one packet (67 words). A packet is built only
-when the FIFO is empty at the end of the drain count, and otherwise that
+The output FIFO holds exactly one packet (67 words), and a packet is offered to
+the stream only once it is whole. A new packet is built only when every word of
+the previous one has been taken by the receiver at the end of the drain count, and otherwise that
 burst's packet is dropped whole and the 16-bit overrun counter advances (DR-9).
 If a window closes while the previous packet is still being read from its bank,
 the bank swap is skipped, the new burst's packet is dropped and counted, and
