@@ -1,0 +1,67 @@
+export DESIGN_NAME = pdr
+export DESIGN_NICKNAME = pdr
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# memories
+export TEMPLATE_SRAM = RM_IHPSG13_1P_512x16_c2_bm_bist
+export ACCUMULATOR_SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAMS = $(TEMPLATE_SRAM) $(ACCUMULATOR_SRAM)
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+
+# corners
+export CORNERS = slow fast
+
+# floorplan
+export FLOORPLAN_UTILIZATION = 52
+export FLOORPLAN_UTILIZATION_TOLERANCE = 2
+export FLOORPLAN_ASPECT = 1.5
+export CORE_MARGIN_UM = 10
+export PLL_KEEPOUT = 160
+export KEEPOUT_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5
+export MACRO_HALO = 10
+export MACRO_SPACING = 40
+export BAND_MIN = 60
+export AFE_ZONE = 40
+export PIN_PITCH = 2.4
+export PIN_LAYER_NS = Metal2
+export PIN_LAYER_EW = Metal3
+export FLOORPLAN_SETTINGS = $(WORK_HOME)/floorplan/floorplan.tcl
+-include $(WORK_HOME)/floorplan/floorplan.mk
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/rows.tcl
+
+# rows are cut MACRO_HALO around each macro; the macro placer adds no soft
+# blockages of its own, which would empty the channel between the accumulators
+export MACRO_PLACE_HALO = 0 0
+
+# scan flops, swapped after the floorplan and before the grid
+export SCAN_FLOP_PATTERN = sg13g2_dfrbpq_*
+export SCAN_FLOP_CELL = sg13g2_sdfrbpq_1
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_TIE_CELL = sg13g2_tielo
+export SCAN_TIE_FANOUT = 8
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/pdn_check.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_post.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/detail_place_post.tcl
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# hold repair after the clock tree; the SRAM inputs need the extra margin
+export HOLD_SLACK_MARGIN = 0.1

@@ -1,0 +1,119 @@
+PNR_WORK := $(CURDIR)/build/pnr
+PNR_RESULTS := $(PNR_WORK)/results/ihp-sg13g2/pdr/base
+PNR_REPORTS := $(PNR_WORK)/reports/ihp-sg13g2/pdr/base
+PNR_STAMPS := $(PNR_WORK)/stamps
+PNR_FLOORPLAN := $(PNR_WORK)/floorplan
+PNR_THREADS := 6
+PNR_NETLIST ?= $(SYNTH_NETLIST)
+PNR_SDC ?= $(FUNC_SDC)
+PNR_PYTHON ?= python3
+
+PNR_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+PNR_SRAMS = RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+PNR_LEFS = $(PNR_PLATFORM)/lef/sg13g2_tech.lef $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef \
+           $(foreach sram,$(PNR_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
+
+# every call of the layout flow; the netlist and constraints are copied in by
+# this file, so the flow never runs its own synthesis. The synthesis settings
+# exported by the top Makefile are dropped, since the flow reads TECH_LEF too.
+PNR_FLOW = $(if $(PNR_FLOW_VARS),,$(error PNR_FLOW_VARS is empty: the layout tool comes from tools/tools.mk)) \
+           env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u TECH_LEF -u STD_SLOW_LIB -u MACRO_SLOW_LIBS \
+           $(MAKE) --no-print-directory \
+           -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+           WORK_HOME=$(PNR_WORK) FLOW_VARIANT=base NUM_CORES=$(PNR_THREADS) \
+           SDC_FILE=$(PNR_RESULTS)/1_2_yosys.sdc $(PNR_FLOW_VARS) \
+           -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
+
+PNR_PLACED_DEF := $(PNR_RESULTS)/3_place.def
+PNR_GLOBAL_DEF := $(PNR_RESULTS)/3_3_place_gp.def
+PNR_GLOBAL_NETLIST := $(PNR_RESULTS)/3_3_place_gp.v
+
+# sign-off's early run takes the last placement there is; CI stops at global placement
+PLACED_DEF := $(firstword $(wildcard $(PNR_PLACED_DEF)) $(PNR_GLOBAL_DEF))
+
+.PHONY: floorplan place picture check-floorplan check-floorplan-bad ci-place equiv-place pnr-inputs pnr-clean
+
+# stages are redone from the first one whose scripts or settings changed
+PNR_STAGES := netlist floorplan macros rows pdn place
+pnr_files_netlist = $(PNR_NETLIST) $(PNR_SDC) flow/flow.mk
+pnr_files_floorplan = flow/config.mk flow/floorplan.py flow/scripts/floorplan.tcl \
+                      $(PNR_FLOORPLAN)/floorplan.mk $(PNR_FLOORPLAN)/floorplan.tcl
+pnr_files_macros = flow/scripts/macros.tcl
+pnr_files_rows = flow/scripts/rows.tcl
+pnr_files_pdn = flow/scripts/pdn.tcl flow/scripts/pdn_check.tcl
+pnr_files_place = flow/scripts/global_place_post.tcl flow/scripts/detail_place_post.tcl
+pnr_outputs_netlist = 1_* 2_* 3_*
+pnr_outputs_floorplan = 2_* 3_*
+pnr_outputs_macros = 2_2_* 2_3_* 2_4_* 2_floorplan.* 3_*
+pnr_outputs_rows = 2_3_* 2_4_* 2_floorplan.* 3_*
+pnr_outputs_pdn = 2_4_* 2_floorplan.* 3_*
+pnr_outputs_place = 3_*
+
+.PRECIOUS: $(PNR_STAMPS)/%.sha256 $(PNR_STAMPS)/%.done
+
+$(PNR_STAMPS)/%.sha256: FORCE
+	$(call stamp,$(pnr_files_$*),$(FLOW_HOME) $(PNR_FLOW_VARS))
+
+$(PNR_STAMPS)/%.done: $(PNR_STAMPS)/%.sha256
+	mkdir -p $(PNR_RESULTS)
+	cd $(PNR_RESULTS) && rm -f $(pnr_outputs_$*)
+	touch $@
+
+$(PNR_STAMPS)/floorplan.sha256: $(PNR_FLOORPLAN)/floorplan.mk
+
+$(PNR_FLOORPLAN)/floorplan.mk: $(PNR_NETLIST) flow/floorplan.py flow/config.mk
+	$(PNR_PYTHON) flow/floorplan.py --netlist $(PNR_NETLIST) --config flow/config.mk \
+	    $(addprefix --lef ,$(PNR_LEFS)) --out $(PNR_FLOORPLAN)
+
+$(PNR_RESULTS)/1_2_yosys.v: $(PNR_STAMPS)/netlist.done
+	cp $(PNR_NETLIST) $@
+
+$(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_STAMPS)/netlist.done
+	cp $(PNR_SDC) $@
+
+pnr-inputs: $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc \
+            $(foreach stage,$(PNR_STAGES),$(PNR_STAMPS)/$(stage).done)
+
+floorplan: pnr-inputs
+	$(PNR_FLOW) floorplan
+
+place: floorplan
+	$(PNR_FLOW) place
+	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report
+
+picture: $(PNR_REPORTS)/place.png
+
+$(PNR_REPORTS)/place.png: $(PNR_PLACED_DEF) flow/scripts/picture.tcl
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_PLACED_DEF) PICTURE_PNG=$@.new.png PICTURE_LEFS="$(PNR_LEFS)" \
+	    openroad -no_init -no_splash -threads $(PNR_THREADS) -exit flow/scripts/picture.tcl
+	@size=$$(stat -c %s $@.new.png) && echo "$@: $$size bytes" && test $$size -lt 300000
+	mv $@.new.png $@
+
+check-floorplan:
+	$(PNR_PYTHON) scripts/check_floorplan.py --config flow/config.mk \
+	    --floorplan-def $(PNR_RESULTS)/2_floorplan.def --placed-def $(PNR_PLACED_DEF) \
+	    --scan-report $(PNR_REPORTS)/2_1_scan_swap.rpt $(addprefix --lef ,$(PNR_LEFS))
+
+# the check must reject the bad floorplan in tests/cases with every fault it holds
+check-floorplan-bad:
+	$(PNR_PYTHON) scripts/check_floorplan.py --config flow/config.mk --expect-fail tests/cases/check_floorplan_bad.faults \
+	    --floorplan-def tests/cases/check_floorplan_bad.def --placed-def tests/cases/check_floorplan_bad.def \
+	    $(addprefix --lef ,$(PNR_LEFS))
+
+$(PNR_GLOBAL_DEF) $(PNR_GLOBAL_NETLIST) &: floorplan
+	$(PNR_FLOW) 3_3_place_gp
+
+ci-place: $(PNR_GLOBAL_DEF) check-floorplan-bad
+	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=3_ci_checks
+	$(PNR_PYTHON) scripts/check_floorplan.py --config flow/config.mk \
+	    --floorplan-def $(PNR_RESULTS)/2_floorplan.def --placed-def $(PNR_GLOBAL_DEF) \
+	    --scan-report $(PNR_REPORTS)/2_1_scan_swap.rpt $(addprefix --lef ,$(PNR_LEFS))
+
+# the netlist of the last step that CI runs against the RTL, scan held off
+equiv-place: $(PNR_GLOBAL_NETLIST)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_GLOBAL_NETLIST) EQUIV_DIR=$(PNR_WORK)/equiv EQUIV_SCAN=1
+
+pnr-clean:
+	rm -rf $(PNR_WORK)/results $(PNR_WORK)/logs $(PNR_WORK)/reports $(PNR_WORK)/objects \
+	    $(PNR_STAMPS) $(PNR_FLOORPLAN)

@@ -1,0 +1,613 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+LANE_PORTS = re.compile(r"^lane([0-3])_(clk|rst_n|data\[\d+\])$")
+AFE_PORTS = re.compile(r"^(slot_strobe|hop_sel\[\d+\])$")
+CORE_PORTS = re.compile(r"^(core_clk|core_rst_n)$")
+NORTH_PORTS = re.compile(r"^(result_\w+(\[\d+\])?|pclk|presetn|paddr\[\d+\]|psel|penable|pwrite|pwdata\[\d+\]|prdata\[\d+\]|pready|pslverr)$")
+TEST_PORTS = re.compile(r"^(test_mode|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$")
+SUPPLY_PINS = ("VDD!", "VDDARRAY!", "VSS!")
+SUPPLY_NETS = {"VDD!": "VDD", "VDDARRAY!": "VDD", "VSS!": "VSS"}
+CORE_NORTH_SLACK_UM = 60.0
+
+
+def read_make_settings(path):
+    settings = {}
+    pattern = re.compile(r"^\s*(?:export\s+)?([A-Z][A-Z0-9_]*)\s*(?:\?=|:=|=)\s*(.*?)\s*$")
+    for line in Path(path).read_text().splitlines():
+        match = pattern.match(line.split("#", 1)[0])
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+class Lef:
+    def __init__(self, paths):
+        self.sizes = {}
+        self.pins = defaultdict(lambda: defaultdict(list))
+        self.vias = {}
+        self.layers = []
+        self.widths = {}
+        for path in paths:
+            self.read(path)
+
+    def read(self, path):
+        macro = pin = via = layer = rule = None
+        for line in Path(path).read_text().splitlines():
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            key = words[0]
+            if key == "MACRO":
+                macro = words[1]
+            elif key.upper() == "VIARULE":
+                rule = words[1]
+            elif key == "LAYER" and macro is None and via is None and rule is None and len(words) == 2:
+                layer = words[1]
+                if layer not in self.layers:
+                    self.layers.append(layer)
+            elif key == "WIDTH" and layer and macro is None and len(words) == 2 and layer not in self.widths:
+                self.widths[layer] = float(words[1])
+            elif key == "VIA" and macro is None:
+                via = words[1]
+                self.vias[via] = []
+            elif key == "SIZE" and macro:
+                self.sizes[macro] = (float(words[1]), float(words[3]))
+            elif key == "PIN" and macro:
+                pin = words[1]
+            elif key == "LAYER" and (pin or via):
+                layer_of_shape = words[1]
+            elif key == "RECT" and via:
+                self.vias[via].append((layer_of_shape, *map(float, words[1:5])))
+            elif key == "RECT" and pin and macro:
+                self.pins[macro][pin].append((layer_of_shape, *map(float, words[1:5])))
+            elif key == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == macro:
+                    macro = None
+                elif words[1] == via:
+                    via = None
+                elif words[1] == rule:
+                    rule = None
+                elif words[1] == layer:
+                    layer = None
+
+
+def tokens_of(text):
+    return text.replace("(", " ( ").replace(")", " ) ").split()
+
+
+class Def:
+    def __init__(self, path, lef):
+        self.path = path
+        self.lef = lef
+        self.dbu = 1000.0
+        self.die = None
+        self.rows = []
+        self.components = []
+        self.pins = []
+        self.shapes = []
+        self.blockages = []
+        self.via_boxes = {}
+        self.via_layers = {}
+        self.read(Path(path).read_text())
+
+    def read(self, text):
+        units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+        if units:
+            self.dbu = float(units.group(1))
+        die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+        if not die:
+            raise ValueError(f"{self.path}: no DIEAREA")
+        self.die = tuple(int(value) / self.dbu for value in die.groups())
+        for match in re.finditer(r"^ROW\s+(\S+)\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(\S+)\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
+            name, site, x, y, _, count_x, count_y, _, _ = match.groups()
+            width, height = self.lef.sizes.get(site, (0.48, 3.78))
+            x, y = int(x) / self.dbu, int(y) / self.dbu
+            self.rows.append((name, x, y, x + int(count_x) * width, y + int(count_y) * height))
+        self.read_vias(self.section(text, "VIAS"))
+        self.read_components(self.section(text, "COMPONENTS"))
+        self.read_pins(self.section(text, "PINS"))
+        self.read_routes(self.section(text, "SPECIALNETS"), special=True)
+        self.read_routes(self.section(text, "NETS"), special=False)
+        for statement in self.section(text, "BLOCKAGES").split(";"):
+            layer = re.search(r"LAYER\s+(\S+)", statement)
+            rect = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+            if "PLACEMENT" in statement and rect:
+                self.blockages.append(("placement", *self.box(rect)))
+            elif layer and rect:
+                self.blockages.append((layer.group(1), *self.box(rect)))
+
+    def box(self, points):
+        (x0, y0), (x1, y1) = points[:2]
+        return (min(int(x0), int(x1)) / self.dbu, min(int(y0), int(y1)) / self.dbu,
+                max(int(x0), int(x1)) / self.dbu, max(int(y0), int(y1)) / self.dbu)
+
+    @staticmethod
+    def section(text, name):
+        match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.S | re.M)
+        return match.group(1) if match else ""
+
+    def read_vias(self, text):
+        for statement in text.split(";"):
+            words = tokens_of(statement)
+            if len(words) < 2 or words[0] != "-":
+                continue
+            name = words[1]
+            fields = " ".join(words)
+            layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", fields)
+            if layers:
+                cut = [float(v) for v in re.search(r"\+ CUTSIZE (\S+) (\S+)", fields).groups()]
+                spacing = [float(v) for v in re.search(r"\+ CUTSPACING (\S+) (\S+)", fields).groups()]
+                enclosure = [float(v) for v in re.search(r"\+ ENCLOSURE (\S+) (\S+) (\S+) (\S+)", fields).groups()]
+                rowcol = re.search(r"\+ ROWCOL (\d+) (\d+)", fields)
+                rows, cols = (int(rowcol.group(1)), int(rowcol.group(2))) if rowcol else (1, 1)
+                width = cols * cut[0] + (cols - 1) * spacing[0]
+                height = rows * cut[1] + (rows - 1) * spacing[1]
+                half_x = (width / 2 + max(enclosure[0], enclosure[2])) / self.dbu
+                half_y = (height / 2 + max(enclosure[1], enclosure[3])) / self.dbu
+                self.via_boxes[name] = (-half_x, -half_y, half_x, half_y)
+                self.via_layers[name] = (layers.group(1), layers.group(3))
+            else:
+                rects = re.findall(r"\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", fields)
+                if rects:
+                    xs = [int(r[i]) / self.dbu for r in rects for i in (1, 3)]
+                    ys = [int(r[i]) / self.dbu for r in rects for i in (2, 4)]
+                    self.via_boxes[name] = (min(xs), min(ys), max(xs), max(ys))
+                    self.via_layers[name] = tuple(sorted({r[0] for r in rects}))
+
+    def via_extent(self, name):
+        if name in self.via_boxes:
+            return self.via_boxes[name], self.via_layers[name]
+        shapes = self.lef.vias.get(name)
+        if not shapes:
+            raise ValueError(f"{self.path}: via {name} is defined nowhere")
+        box = (min(s[1] for s in shapes), min(s[2] for s in shapes), max(s[3] for s in shapes), max(s[4] for s in shapes))
+        return box, tuple(sorted({s[0] for s in shapes}))
+
+    def read_components(self, text):
+        for statement in text.split(";"):
+            words = tokens_of(statement)
+            if len(words) < 3 or words[0] != "-":
+                continue
+            name, master = words[1], words[2].replace("\\", "")
+            name = name.replace("\\", "")
+            status = location = orient = None
+            for index, word in enumerate(words):
+                if word in ("PLACED", "FIXED", "COVER", "FIRM") and words[index + 1] == "(":
+                    status = word
+                    location = (int(words[index + 2]) / self.dbu, int(words[index + 3]) / self.dbu)
+                    orient = words[index + 5]
+            if master not in self.lef.sizes:
+                raise ValueError(f"{self.path}: master {master} of {name} is in no LEF")
+            width, height = self.lef.sizes[master]
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            box = None
+            if location:
+                box = (location[0], location[1], location[0] + width, location[1] + height)
+            self.components.append({"name": name, "master": master, "status": status, "orient": orient, "box": box})
+
+    def read_pins(self, text):
+        for statement in re.split(r";\s*\n", text):
+            words = tokens_of(statement)
+            if len(words) < 2 or words[0] != "-":
+                continue
+            fields = " ".join(words)
+            name = words[1].replace("\\", "")
+            use = re.search(r"\+ USE (\S+)", fields)
+            special = "+ SPECIAL" in fields or (use and use.group(1) in ("POWER", "GROUND"))
+            placed = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", fields)
+            layers = re.findall(r"\+ LAYER (\S+)", fields)
+            location = (int(placed.group(1)) / self.dbu, int(placed.group(2)) / self.dbu) if placed else None
+            self.pins.append({"name": name, "special": bool(special), "location": location, "layers": layers})
+
+    def read_routes(self, text, special):
+        for statement in re.split(r";\s*\n", text):
+            words = tokens_of(statement)
+            if len(words) < 2 or words[0] != "-":
+                continue
+            net = words[1]
+            index = 2
+            while index < len(words):
+                if words[index] in ("ROUTED", "FIXED", "COVER", "NEW", "SHIELD") and index + 1 < len(words):
+                    if words[index] == "SHIELD":
+                        index += 1
+                    index = self.read_path(net, words, index + 1, special)
+                elif words[index] == "RECT" and words[index - 1] == "+":
+                    layer = words[index + 1]
+                    box = self.box([(words[index + 3], words[index + 4]), (words[index + 7], words[index + 8])])
+                    self.shapes.append((net, layer, box, special, "rect"))
+                    index += 10
+                else:
+                    index += 1
+
+    def read_path(self, net, words, index, special):
+        layer = words[index]
+        index += 1
+        width = self.lef.widths.get(layer, 0.2)
+        if index < len(words) and re.fullmatch(r"\d+", words[index]):
+            width = int(words[index]) / self.dbu
+            index += 1
+        last = None
+        while index < len(words):
+            word = words[index]
+            if word in ("NEW", "ROUTED", "FIXED", "COVER", "SHIELD") or (word == "+" and words[index + 1] not in ("SHAPE", "STYLE", "MASK")):
+                break
+            if word == "+":
+                index += 3
+                continue
+            if word == "(":
+                x = words[index + 1]
+                y = words[index + 2]
+                point = (last[0] if x == "*" else int(x) / self.dbu, last[1] if y == "*" else int(y) / self.dbu)
+                if last is not None and point != last and width > 0:
+                    half = width / 2
+                    box = (min(last[0], point[0]) - half, min(last[1], point[1]) - half,
+                           max(last[0], point[0]) + half, max(last[1], point[1]) + half)
+                    if last[0] != point[0] and last[1] != point[1]:
+                        raise ValueError(f"{self.path}: diagonal wire on net {net}")
+                    if special:
+                        if last[1] == point[1]:
+                            box = (box[0] + half, box[1], box[2] - half, box[3])
+                        else:
+                            box = (box[0], box[1] + half, box[2], box[3] - half)
+                    self.shapes.append((net, layer, box, special, "wire"))
+                last = point
+                close = words.index(")", index)
+                index = close + 1
+                continue
+            if word == "RECT":
+                close = words.index(")", index + 2)
+                index = close + 1
+                continue
+            if last is not None and re.fullmatch(r"[A-Za-z_][\w$\[\]]*", word) and word not in ("VIRTUAL", "MASK"):
+                extent, layers = self.via_extent(word)
+                box = (last[0] + extent[0], last[1] + extent[1], last[0] + extent[2], last[1] + extent[3])
+                for via_layer in layers:
+                    self.shapes.append((net, via_layer, box, special, "via:" + word))
+            index += 1
+        return index
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def covers(outer, inner):
+    return (outer[0] <= inner[0] + 1e-3 and outer[1] <= inner[1] + 1e-3
+            and outer[2] >= inner[2] - 1e-3 and outer[3] >= inner[3] - 1e-3)
+
+
+def transform(rect, box, orient, size):
+    x0, y0, x1, y1 = rect
+    width, height = size
+    if orient == "N":
+        return (box[0] + x0, box[1] + y0, box[0] + x1, box[1] + y1)
+    if orient == "S":
+        return (box[0] + width - x1, box[1] + height - y1, box[0] + width - x0, box[1] + height - y0)
+    if orient == "FN":
+        return (box[0] + width - x1, box[1] + y0, box[0] + width - x0, box[1] + y1)
+    if orient == "FS":
+        return (box[0] + x0, box[1] + height - y1, box[0] + x1, box[1] + height - y0)
+    return None
+
+
+class Checker:
+    def __init__(self, config, lef, floorplan, placed, scan_report):
+        self.config = config
+        self.lef = lef
+        self.floorplan = floorplan
+        self.placed = placed
+        self.scan_report = scan_report
+        self.faults = []
+        self.notes = []
+        die = placed.die
+        size = float(config["PLL_KEEPOUT"])
+        self.keepout = (die[2] - size, die[1], die[2], die[1] + size)
+        self.keepout_layers = config["KEEPOUT_LAYERS"].split()
+
+    def fault(self, kind, text):
+        self.faults.append((kind, text))
+
+    def core_of(self, design):
+        if not design.rows:
+            self.fault("rows", f"{design.path}: no rows")
+            return design.die
+        rows = design.rows
+        return (min(r[1] for r in rows), min(r[2] for r in rows), max(r[3] for r in rows), max(r[4] for r in rows))
+
+    def utilization(self):
+        design = self.floorplan
+        core = self.core_of(design)
+        keepout = self.keepout
+        overlap_x = max(0.0, min(keepout[2], core[2]) - max(keepout[0], core[0]))
+        overlap_y = max(0.0, min(keepout[3], core[3]) - max(keepout[1], core[1]))
+        free = (core[2] - core[0]) * (core[3] - core[1]) - overlap_x * overlap_y
+        used = sum(self.lef.sizes[c["master"]][0] * self.lef.sizes[c["master"]][1]
+                   for c in design.components if not c["master"].startswith(("sg13g2_fill", "sg13g2_decap")))
+        percent = 100 * used / free
+        target = float(self.config["FLOORPLAN_UTILIZATION"])
+        tolerance = float(self.config["FLOORPLAN_UTILIZATION_TOLERANCE"])
+        if abs(percent - target) > tolerance:
+            self.fault("utilization", f"utilization at the floorplan is {percent:.2f}%, target {target:.0f} +- {tolerance:.0f}%")
+        self.notes.append(f"utilization at the floorplan {percent:.2f}% of {free:.0f} um2 (core less keep-out)")
+        width, height = core[2] - core[0], core[3] - core[1]
+        aspect = width / height
+        if abs(aspect - float(self.config["FLOORPLAN_ASPECT"])) > 0.1:
+            self.fault("aspect", f"core is {width:.1f} x {height:.1f} um, aspect {aspect:.2f}")
+
+    def keepout_empty(self):
+        keepout = self.keepout
+        for design in {id(d): d for d in (self.floorplan, self.placed)}.values():
+            for row in design.rows:
+                if overlaps(row[1:], keepout):
+                    self.fault("keepout_row", f"{design.path}: row {row[0]} enters the keep-out")
+            for component in design.components:
+                if component["box"] and overlaps(component["box"], keepout):
+                    self.fault("keepout_cell", f"{design.path}: {component['name']} lies in the keep-out")
+            for net, layer, box, _, kind in design.shapes:
+                if layer in self.keepout_layers and overlaps(box, keepout):
+                    self.fault("keepout_shape", f"{design.path}: {kind} of net {net} on {layer} in the keep-out")
+            for pin in design.pins:
+                if pin["location"] and any(layer in self.keepout_layers for layer in pin["layers"]):
+                    x, y = pin["location"]
+                    if keepout[0] <= x <= keepout[2] and keepout[1] <= y <= keepout[3]:
+                        self.fault("keepout_pin", f"{design.path}: pin {pin['name']} in the keep-out")
+            blocked = {layer for layer, *box in design.blockages if covers(box, keepout)}
+            missing = [layer for layer in self.keepout_layers if layer not in blocked]
+            if missing:
+                self.fault("keepout_obstruction", f"{design.path}: no obstruction over the keep-out on {' '.join(missing)}")
+            core = self.core_of(self.floorplan)
+            inside = (max(keepout[0], core[0]), max(keepout[1], core[1]), min(keepout[2], core[2]), min(keepout[3], core[3]))
+            if not any(kind == "placement" and covers(box, inside) for kind, *box in design.blockages):
+                self.fault("keepout_blockage", f"{design.path}: no placement blockage over the keep-out")
+
+    def macros(self):
+        design = self.placed
+        core = self.core_of(self.floorplan)
+        spacing = float(self.config["MACRO_SPACING"])
+        macros = {}
+        for component in design.components:
+            if component["master"].startswith("RM_IHPSG13_"):
+                macros[component["name"]] = component
+        if len(macros) != 8:
+            self.fault("macro_count", f"{len(macros)} macros, 8 expected")
+        lanes = {}
+        for name, macro in macros.items():
+            box, orient = macro["box"], macro["orient"]
+            if box is None or macro["status"] not in ("FIXED", "FIRM", "COVER"):
+                self.fault("macro_fixed", f"macro {name} is not placed and fixed")
+                continue
+            if orient not in ("N", "FN", "S", "FS"):
+                self.fault("macro_orientation", f"macro {name} has orientation {orient}")
+            if box[0] < core[0] - 1e-3 or box[1] < core[1] - 1e-3 or box[2] > core[2] + 1e-3 or box[3] > core[3] + 1e-3:
+                self.fault("macro_core", f"macro {name} lies outside the core")
+            if overlaps(box, self.keepout):
+                self.fault("macro_keepout", f"macro {name} lies in the keep-out")
+            if box[1] < core[1] + float(self.config["BAND_MIN"]):
+                self.fault("macro_lane_band", f"macro {name} stands in the south lane band")
+            match = re.match(r"^u_(tmpl|corr)([0-3])\.", name)
+            if not match:
+                self.fault("macro_name", f"macro {name} belongs to no lane")
+                continue
+            lanes[(match.group(1), int(match.group(2)))] = macro
+        names = sorted(macros)
+        for index, first in enumerate(names):
+            for second in names[index + 1:]:
+                a, b = macros[first]["box"], macros[second]["box"]
+                if a is None or b is None:
+                    continue
+                gap = max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3])
+                if gap < 0:
+                    self.fault("macro_overlap", f"macros {first} and {second} overlap")
+                elif gap < spacing - 1e-3:
+                    self.fault("macro_spacing", f"macros {first} and {second} are {gap:.1f} um apart")
+
+        # pins face the logic: templates south, upper accumulators south, lower ones north
+        for lane in range(4):
+            if ("tmpl", lane) in lanes and self.facing(lanes[("tmpl", lane)]) != "south":
+                self.fault("macro_orientation", f"template SRAM of lane {lane} does not face south")
+        templates = [lanes[("tmpl", lane)]["box"] for lane in range(4) if ("tmpl", lane) in lanes]
+        if len(templates) == 4 and any(templates[i][0] >= templates[i + 1][0] for i in range(3)):
+            self.fault("macro_order", "template SRAMs are not lane 0 to lane 3 from west to east")
+        rows = {"upper": {1: "west", 2: "east"}, "lower": {0: "west", 3: "east"}}
+        boxes = {lane: lanes[("corr", lane)]["box"] for lane in range(4) if ("corr", lane) in lanes}
+        if len(boxes) == 4:
+            if abs(max(boxes[1][3], boxes[2][3]) - core[3]) > 1e-3 or abs(boxes[1][3] - boxes[2][3]) > 1e-3:
+                self.fault("macro_rows", "upper accumulator row is not flush with the north core edge")
+            if not max(boxes[0][3], boxes[3][3]) < min(boxes[1][1], boxes[2][1]):
+                self.fault("macro_rows", "accumulators of lanes 0 and 3 are not below those of lanes 1 and 2")
+            for row, sides in rows.items():
+                west = [lane for lane, side in sides.items() if side == "west"][0]
+                east = [lane for lane, side in sides.items() if side == "east"][0]
+                if not boxes[west][2] < boxes[east][0]:
+                    self.fault("macro_order", f"{row} accumulator row is not lane {west} west, lane {east} east")
+            for lane, wanted in ((1, "south"), (2, "south"), (0, "north"), (3, "north")):
+                if self.facing(lanes[("corr", lane)]) != wanted:
+                    self.fault("macro_orientation", f"accumulator SRAM of lane {lane} does not face {wanted}")
+        self.supply_pins(macros)
+        return boxes
+
+    def facing(self, macro):
+        size = self.lef.sizes[macro["master"]]
+        centres = []
+        for pin, rects in self.lef.pins[macro["master"]].items():
+            if pin in SUPPLY_PINS:
+                continue
+            for rect in rects:
+                placed = transform(rect[1:], macro["box"], macro["orient"], size)
+                if placed is None:
+                    return None
+                centres.append(((placed[0] + placed[2]) / 2, (placed[1] + placed[3]) / 2))
+        if not centres:
+            return None
+        box = macro["box"]
+        x = sum(c[0] for c in centres) / len(centres) - (box[0] + box[2]) / 2
+        y = sum(c[1] for c in centres) / len(centres) - (box[1] + box[3]) / 2
+        if abs(y) >= abs(x):
+            return "south" if y < 0 else "north"
+        return "west" if x < 0 else "east"
+
+    def supply_pins(self, macros):
+        vias = defaultdict(list)
+        for net, layer, box, special, kind in self.floorplan.shapes:
+            if special and kind.startswith("via:") and layer == "Metal4":
+                vias[net].append(box)
+        for name, macro in macros.items():
+            if macro["box"] is None:
+                continue
+            size = self.lef.sizes[macro["master"]]
+            for pin in SUPPLY_PINS:
+                rects = [transform(r[1:], macro["box"], macro["orient"], size)
+                         for r in self.lef.pins[macro["master"]][pin] if r[0] == "Metal4"]
+                if not rects or None in rects:
+                    self.fault("supply_pin", f"{name}/{pin} has no Metal4 shape to check")
+                    continue
+                net = SUPPLY_NETS[pin]
+                joined = sum(1 for rect in rects if any(overlaps(rect, via) for via in vias[net]))
+                if joined == 0:
+                    self.fault("supply_pin", f"{name}/{pin} has no via to the grid")
+                elif joined < len(rects):
+                    self.fault("supply_pin", f"{name}/{pin}: {len(rects) - joined} of {len(rects)} stripes without a via")
+
+    def pin_sides(self, accumulators):
+        design = self.placed
+        die = design.die
+        sides = {}
+        for pin in design.pins:
+            if pin["special"]:
+                continue
+            if pin["location"] is None:
+                self.fault("pin_unplaced", f"pin {pin['name']} is not placed")
+                continue
+            x, y = pin["location"]
+            distance = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+            sides[pin["name"]] = (min(distance, key=distance.get), x, y)
+            routing = [layer for layer in pin["layers"]
+                       if not self.layer_between(layer, self.config["MIN_ROUTING_LAYER"], self.config["MAX_ROUTING_LAYER"])]
+            if routing:
+                self.fault("pin_layer", f"pin {pin['name']} on {' '.join(routing)}")
+        expected = [(LANE_PORTS, "south"), (AFE_PORTS, "south"), (CORE_PORTS, "east"), (NORTH_PORTS, "north"), (TEST_PORTS, "west")]
+        lane_x = defaultdict(list)
+        afe_x = []
+        for name, (side, x, y) in sides.items():
+            wanted = next((edge for pattern, edge in expected if pattern.match(name)), None)
+            if wanted is None:
+                self.fault("pin_unknown", f"pin {name} belongs to no interface")
+            elif side != wanted:
+                self.fault("pin_side", f"pin {name} is on the {side} edge, not the {wanted}")
+            lane = LANE_PORTS.match(name)
+            if lane:
+                lane_x[int(lane.group(1))].append(x)
+            if AFE_PORTS.match(name):
+                afe_x.append(x)
+            if CORE_PORTS.match(name) and not self.keepout[3] <= y <= self.keepout[3] + CORE_NORTH_SLACK_UM:
+                self.fault("pin_core", f"pin {name} is not just north of the keep-out (y {y:.1f} um)")
+            if NORTH_PORTS.match(name) and len(accumulators) == 4:
+                gap = (accumulators[1][2], accumulators[2][0])
+                if not gap[0] < x < gap[1]:
+                    self.fault("pin_gap", f"pin {name} is not in the gap between the accumulator SRAMs")
+        for lane in range(3):
+            if lane_x[lane] and lane_x[lane + 1] and max(lane_x[lane]) >= min(lane_x[lane + 1]):
+                self.fault("pin_lane_order", f"lane {lane} pins are not all west of lane {lane + 1} pins")
+        if afe_x and any(lane_x.values()):
+            if min(afe_x) <= max(max(v) for v in lane_x.values() if v):
+                self.fault("pin_afe", "slot and hop pins are not east of lane 3")
+            if max(afe_x) >= self.keepout[0]:
+                self.fault("pin_afe", "slot and hop pins are not west of the keep-out")
+        self.notes.append(f"{len(sides)} signal pins on their edges")
+
+    def layer_between(self, layer, low, high):
+        order = [name for name in self.lef.layers if name.startswith(("Metal", "TopMetal"))]
+        if layer not in order or low not in order or high not in order:
+            self.fault("layers", f"layer {layer}, {low} or {high} is not a routing layer of the technology")
+            return False
+        return order.index(low) <= order.index(layer) <= order.index(high)
+
+    def scan(self):
+        design = self.placed
+        plain = [c for c in design.components if re.match(r"^sg13g2_(df|dlh|dll)", c["master"])]
+        scan = [c for c in design.components if c["master"].startswith("sg13g2_sdf")]
+        for component in plain[:20]:
+            self.fault("scan_flop", f"{component['name']} is a {component['master']}, not a scan flop")
+        if len(plain) > 20:
+            self.fault("scan_flop", f"{len(plain) - 20} more registers that are not scan flops")
+        if self.scan_report:
+            counts = dict(line.split() for line in Path(self.scan_report).read_text().splitlines() if line.strip())
+            if int(counts["scan_flops"]) != len(scan):
+                self.fault("scan_count", f"{counts['scan_flops']} flops were swapped, {len(scan)} scan flops are placed")
+        ties = sum(1 for c in design.components if c["name"].startswith("scan_tie_"))
+        self.notes.append(f"{len(scan)} scan flops")
+        if ties:
+            self.notes.append(f"chains not judged: not stitched yet, scan data held low by {ties} tie cells")
+
+    def routing_layers(self):
+        low, high = self.config["MIN_ROUTING_LAYER"], self.config["MAX_ROUTING_LAYER"]
+        if (low, high) != ("Metal2", "Metal5"):
+            self.fault("routing_layers", f"the flow routes signals on {low} to {high}, not Metal2 to Metal5")
+        for net, layer, _, special, kind in self.placed.shapes:
+            if not special and kind == "wire" and not self.layer_between(layer, low, high):
+                self.fault("routing_layers", f"net {net} has a wire on {layer}")
+                break
+
+    def run(self):
+        self.utilization()
+        self.keepout_empty()
+        accumulators = self.macros()
+        self.pin_sides(accumulators)
+        self.scan()
+        self.routing_layers()
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--floorplan-def", required=True)
+    parser.add_argument("--placed-def", required=True)
+    parser.add_argument("--scan-report")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--expect-fail", help="file of the fault kinds that the input must show")
+    args = parser.parse_args()
+
+    try:
+        config = read_make_settings(args.config)
+        lef = Lef(args.lef)
+        floorplan = Def(args.floorplan_def, lef)
+        placed = floorplan if args.placed_def == args.floorplan_def else Def(args.placed_def, lef)
+        checker = Checker(config, lef, floorplan, placed, args.scan_report)
+        checker.run()
+    except (OSError, KeyError, ValueError, IndexError) as error:
+        print(f"check_floorplan: cannot check: {error!r}")
+        return 2
+
+    for note in checker.notes:
+        print(f"note: {note}")
+    label = "rejected" if args.expect_fail else "FAULT"
+    for kind, text in checker.faults:
+        print(f"{label} {kind}: {text}")
+
+    if args.expect_fail:
+        wanted = {line.split("#")[0].strip() for line in Path(args.expect_fail).read_text().splitlines()} - {""}
+        found = {kind for kind, _ in checker.faults}
+        missed = sorted(wanted - found)
+        if missed:
+            print(f"check_floorplan: the bad input should show {', '.join(missed)}")
+            return 1
+        print(f"check_floorplan: the bad input shows all {len(wanted)} expected kinds of fault")
+        return 0
+
+    if checker.faults:
+        print(f"check_floorplan: {len(checker.faults)} faults")
+        return 1
+    print("check_floorplan: floorplan and scan targets met")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
