@@ -108,3 +108,28 @@ bench-signoff:
 
 signoff-validate:
 	signoff validate $(SIGNOFF_CONFIG)
+
+# reference model: its own checks, and every case folder against it
+model-check:
+	python3 model/test_model.py
+	python3 model/pdr_model.py tests/cases
+
+# SRAM pins: inputs from registers without an asynchronous reset, read data
+# into registers only; the bad netlist in tests/cases must fail
+SRAM_PINS_NETLIST ?= $(SYNTH_NETLIST)
+
+check-sram-pins: $(SRAM_PINS_NETLIST)
+	python3 scripts/check_sram_pins.py $(SRAM_PINS_NETLIST)
+
+check-sram-pins-bad:
+	@if python3 scripts/check_sram_pins.py --macros 1 tests/cases/check_sram_pins_bad.v > build/check_sram_pins_bad.log 2>&1; then \
+	    echo "check_sram_pins passed a bad netlist"; exit 1; \
+	else \
+	    grep -c '^FAIL' build/check_sram_pins_bad.log | xargs echo "check_sram_pins rejects the bad netlist, faults:"; \
+	fi
+
+# what CI runs on every landing
+ci: model-check bench-signoff ci-place equiv-place check-bounds check-sram-pins check-sram-pins-bad
+	$(MAKE) --no-print-directory early
+
+.PHONY: model-check check-sram-pins check-sram-pins-bad ci
