@@ -3,6 +3,7 @@ export DESIGN_NICKNAME = pdr
 export PLATFORM = ihp-sg13g2
 
 FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+export FLOW_SCRIPTS = $(FLOW_DIR)/scripts
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # memories
@@ -28,6 +29,9 @@ export KEEPOUT_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5
 export MACRO_HALO = 10
 export MACRO_SPACING = 40
 export BAND_MIN = 60
+# the east accumulators stand off the east core edge, so that routes around
+# them find a channel there (1 um = about four vertical tracks)
+export EAST_CHANNEL = 30
 export AFE_ZONE = 40
 export PIN_PITCH = 2.4
 export PIN_LAYER_NS = Metal2
@@ -37,6 +41,7 @@ export FLOORPLAN_SETTINGS = $(WORK_HOME)/floorplan/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/scripts/rows.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
 
 # rows are cut MACRO_HALO around each macro; the macro placer adds no soft
 # blockages of its own, which would empty the channel between the accumulators
@@ -49,8 +54,12 @@ export SCAN_ENABLE_PORT = scan_en
 export SCAN_TIE_CELL = sg13g2_tielo
 export SCAN_TIE_FANOUT = 8
 
-# power grid
+# power grid; Metal5 straps across the core leave about nine tracks in ten to
+# the signals. Each strap lies midway between two Metal1 rails, on the row grid:
+# over a rail, the grid finds no way up from the rails around it (PDN-0179).
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+export PDN_METAL5_PITCH = 52.92
+export PDN_METAL5_OFFSET = 9.45
 export POST_PDN_TCL = $(FLOW_DIR)/scripts/pdn_check.tcl
 
 # placement
@@ -59,9 +68,17 @@ export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/detail_place_post.tcl
 
-# routing
+# scan chains, numbered as the constraints number them; a synchronizer stage
+# never ends a chain
+export SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk lane0_clk lane1_clk lane2_clk lane3_clk pclk
+export SCAN_CHAIN_FLOPS = sg13g2_sdfrbpq_*
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export SCAN_PORT_BUFFER = sg13g2_buf_2
+export SCAN_TAIL_EXCLUDE = *.stage[0-9]*
+
+# routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# hold repair after the clock tree; the SRAM inputs need the extra margin
-export HOLD_SLACK_MARGIN = 0.1
+include $(FLOW_DIR)/clock.mk $(FLOW_DIR)/route.mk

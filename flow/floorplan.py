@@ -169,6 +169,7 @@ def main():
     halo = float(config["MACRO_HALO"])
     spacing = float(config["MACRO_SPACING"])
     band_min = float(config["BAND_MIN"])
+    east_channel = float(config["EAST_CHANNEL"])
     pin_pitch = float(config["PIN_PITCH"])
     scan_from = config["SCAN_FLOP_PATTERN"].split()
     scan_cell = config["SCAN_FLOP_CELL"]
@@ -229,7 +230,7 @@ def main():
     north_pins = sum(bits for port, bits in read_ports(args.netlist).items()
                      if port.startswith(("result_", "p")))
     gap_min = max(spacing, north_pins * pin_pitch + 2 * halo)
-    width_min = max(2 * accumulator_width + gap_min,
+    width_min = max(2 * accumulator_width + gap_min + east_channel,
                     keepout_x + 4 * (template_width + spacing))
     height_min = (band_min + template_height + band_min + 2 * accumulator_height
                   + band_min + 4 * halo)
@@ -256,7 +257,7 @@ def main():
     channel_area = correlator_area / 2
 
     # what the result unit and the registers cannot fit beside the accumulator rows spills south
-    gap_width = width - 2 * (accumulator_width + halo)
+    gap_width = width - 2 * (accumulator_width + halo) - east_channel
     spill = max(0.0, north_area - density * gap_width * 2 * (accumulator_height + 2 * halo))
     channel_area += spill / 2
     middle_area += spill / 2
@@ -293,7 +294,7 @@ def main():
         centre = (lane + 0.5) * lane_span
         slots[f"template{lane}"] = (snap(centre - template_width / 2, site_width), snap(template_y, row_height), template_orient)
     slots["accumulator0"] = (0.0, lower_y, lower_orient)
-    east_x = snap(width - accumulator_width, site_width, down=True)
+    east_x = snap(width - accumulator_width - east_channel, site_width, down=True)
     slots["accumulator3"] = (east_x, lower_y, lower_orient)
     slots["accumulator1"] = (0.0, upper_y, upper_orient)
     slots["accumulator2"] = (east_x, upper_y, upper_orient)
@@ -309,7 +310,7 @@ def main():
     groups.append(("south", afe_east - 4 * pin_pitch, afe_east, ["slot_strobe", "hop_sel*"]))
     groups.append(("east", keepout + 2 * pin_pitch, keepout + 4 * pin_pitch, ["core_clk", "core_rst_n"]))
     gap_west = margin_x + accumulator_width + halo
-    gap_east = margin_x + width - accumulator_width - halo
+    gap_east = margin_x + east_x - halo
     gap_middle = (gap_west + gap_east) / 2
     groups.append(("north", gap_west + pin_pitch, gap_middle - pin_pitch / 2,
                    ["pclk", "presetn", "psel", "penable", "pwrite", "pready", "pslverr",

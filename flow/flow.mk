@@ -3,7 +3,7 @@ PNR_RESULTS := $(PNR_WORK)/results/ihp-sg13g2/pdr/base
 PNR_REPORTS := $(PNR_WORK)/reports/ihp-sg13g2/pdr/base
 PNR_STAMPS := $(PNR_WORK)/stamps
 PNR_FLOORPLAN := $(PNR_WORK)/floorplan
-PNR_THREADS := 6
+PNR_THREADS := 8
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_SDC ?= $(FUNC_SDC)
 PNR_PYTHON ?= python3
@@ -16,43 +16,54 @@ PNR_LEFS = $(PNR_PLATFORM)/lef/sg13g2_tech.lef $(PNR_PLATFORM)/lef/sg13g2_stdcel
 # every call of the layout flow; the netlist and constraints are copied in by
 # this file, so the flow never runs its own synthesis. The synthesis settings
 # exported by the top Makefile are dropped, since the flow reads TECH_LEF too.
+-include tools/pnr.mk
+
 PNR_FLOW = $(if $(PNR_FLOW_VARS),,$(error PNR_FLOW_VARS is empty: the layout tool comes from tools/tools.mk)) \
            env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u TECH_LEF -u STD_SLOW_LIB -u MACRO_SLOW_LIBS \
            $(MAKE) --no-print-directory \
            -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
            WORK_HOME=$(PNR_WORK) FLOW_VARIANT=base NUM_CORES=$(PNR_THREADS) \
-           SDC_FILE=$(PNR_RESULTS)/1_2_yosys.sdc $(PNR_FLOW_VARS) \
+           SDC_FILE=$(PNR_RESULTS)/1_2_yosys.sdc $(PNR_FLOW_VARS) $(PNR_LAYOUT_VARS) \
            -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
 PNR_PLACED_DEF := $(PNR_RESULTS)/3_place.def
+PNR_FINAL_DEF := $(PNR_RESULTS)/6_final.def
 PNR_GLOBAL_DEF := $(PNR_RESULTS)/3_3_place_gp.def
 PNR_GLOBAL_NETLIST := $(PNR_RESULTS)/3_3_place_gp.v
 
 # sign-off's early run takes the last placement there is; CI stops at global placement
 PLACED_DEF := $(firstword $(wildcard $(PNR_PLACED_DEF)) $(PNR_GLOBAL_DEF))
 
-.PHONY: floorplan place picture check-floorplan check-floorplan-bad ci-place equiv-place pnr-inputs pnr-clean
+.PHONY: floorplan place cts route gds picture picture-routed check-floorplan check-floorplan-bad \
+        check-clock-trees check-clock-trees-bad ci-place equiv-place pnr-inputs pnr-clean
 
 # stages are redone from the first one whose scripts or settings changed
-PNR_STAGES := netlist floorplan macros rows pdn place
+PNR_STAGES := netlist floorplan macros rows pdn place cts route final
 pnr_files_netlist = $(PNR_NETLIST) $(PNR_SDC) flow/flow.mk
-pnr_files_floorplan = flow/config.mk flow/floorplan.py flow/scripts/floorplan.tcl \
+pnr_files_floorplan = flow/config.mk flow/floorplan.py flow/scripts/floorplan.tcl flow/scripts/tracks.tcl \
                       $(PNR_FLOORPLAN)/floorplan.mk $(PNR_FLOORPLAN)/floorplan.tcl
 pnr_files_macros = flow/scripts/macros.tcl
 pnr_files_rows = flow/scripts/rows.tcl
 pnr_files_pdn = flow/scripts/pdn.tcl flow/scripts/pdn_check.tcl
 pnr_files_place = flow/scripts/global_place_post.tcl flow/scripts/detail_place_post.tcl
-pnr_outputs_netlist = 1_* 2_* 3_*
-pnr_outputs_floorplan = 2_* 3_*
-pnr_outputs_macros = 2_2_* 2_3_* 2_4_* 2_floorplan.* 3_*
-pnr_outputs_rows = 2_3_* 2_4_* 2_floorplan.* 3_*
-pnr_outputs_pdn = 2_4_* 2_floorplan.* 3_*
-pnr_outputs_place = 3_*
+pnr_files_cts = flow/clock.mk flow/scripts/clock_trunk.tcl flow/scripts/clock_tree_post.tcl
+pnr_files_route = flow/route.mk flow/scripts/global_route_pre.tcl
+pnr_files_final = flow/scripts/final_report_post.tcl flow/scripts/timing_report.tcl
+pnr_later = 4_* 5_* 6_* route.guide
+pnr_outputs_netlist = 1_* 2_* 3_* $(pnr_later)
+pnr_outputs_floorplan = 2_* 3_* $(pnr_later)
+pnr_outputs_macros = 2_2_* 2_3_* 2_4_* 2_floorplan.* 3_* $(pnr_later)
+pnr_outputs_rows = 2_3_* 2_4_* 2_floorplan.* 3_* $(pnr_later)
+pnr_outputs_pdn = 2_4_* 2_floorplan.* 3_* $(pnr_later)
+pnr_outputs_place = 3_* $(pnr_later)
+pnr_outputs_cts = $(pnr_later)
+pnr_outputs_route = 5_* 6_* route.guide
+pnr_outputs_final = 6_*
 
 .PRECIOUS: $(PNR_STAMPS)/%.sha256 $(PNR_STAMPS)/%.done
 
 $(PNR_STAMPS)/%.sha256: FORCE
-	$(call stamp,$(pnr_files_$*),$(FLOW_HOME) $(PNR_FLOW_VARS))
+	$(call stamp,$(pnr_files_$*),$(FLOW_HOME) $(PNR_FLOW_VARS) $(PNR_LAYOUT_VARS))
 
 $(PNR_STAMPS)/%.done: $(PNR_STAMPS)/%.sha256
 	mkdir -p $(PNR_RESULTS)
@@ -81,25 +92,57 @@ place: floorplan
 	$(PNR_FLOW) place
 	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report
 
+# clock tree, setup and hold repair at both corners
+cts: place
+	$(PNR_FLOW) cts
+
+route: cts
+	$(PNR_FLOW) route
+
+# final reports, the final DEF and netlist, and the GDS merged by KLayout
+gds: route
+	$(PNR_FLOW) finish
+
+# pictures by script, under 300 kB each
 picture: $(PNR_REPORTS)/place.png
+picture-routed: $(PNR_REPORTS)/route.png
+
+$(PNR_REPORTS)/place.png: PICTURE_SCRIPT = flow/scripts/picture.tcl
+$(PNR_REPORTS)/route.png: PICTURE_SCRIPT = flow/scripts/picture_routed.tcl
 
 $(PNR_REPORTS)/place.png: $(PNR_PLACED_DEF) flow/scripts/picture.tcl
+$(PNR_REPORTS)/route.png: $(PNR_FINAL_DEF) flow/scripts/picture_routed.tcl
+
+$(PNR_REPORTS)/place.png $(PNR_REPORTS)/route.png:
 	rm -f $@
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_PLACED_DEF) PICTURE_PNG=$@.new.png PICTURE_LEFS="$(PNR_LEFS)" \
-	    openroad -no_init -no_splash -threads $(PNR_THREADS) -exit flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@.new.png PICTURE_LEFS="$(PNR_LEFS)" \
+	    openroad -no_init -no_splash -threads $(PNR_THREADS) -exit $(PICTURE_SCRIPT)
 	@size=$$(stat -c %s $@.new.png) && echo "$@: $$size bytes" && test $$size -lt 300000
 	mv $@.new.png $@
+
+# skew and insertion of every tree at both corners against the specification's limits
+check-clock-trees:
+	$(PNR_PYTHON) scripts/check_clock_trees.py $(PNR_REPORTS)/6_final_clock_trees.rpt
+
+# the check must reject a report with a clock missing and one over a limit
+check-clock-trees-bad:
+	@if $(PNR_PYTHON) scripts/check_clock_trees.py tests/cases/check_clock_trees_missing.rpt; then \
+	    echo "check_clock_trees passed a report with a clock missing"; exit 1; fi
+	@if $(PNR_PYTHON) scripts/check_clock_trees.py tests/cases/check_clock_trees_over.rpt; then \
+	    echo "check_clock_trees passed a report over its limits"; exit 1; fi
+	@echo "check_clock_trees rejects both bad reports"
 
 check-floorplan:
 	$(PNR_PYTHON) scripts/check_floorplan.py --config flow/config.mk \
 	    --floorplan-def $(PNR_RESULTS)/2_floorplan.def --placed-def $(PNR_PLACED_DEF) \
-	    --scan-report $(PNR_REPORTS)/2_1_scan_swap.rpt $(addprefix --lef ,$(PNR_LEFS))
+	    --scan-report $(PNR_REPORTS)/2_1_scan_swap.rpt --chain-report $(PNR_REPORTS)/3_3_scan_chains.rpt \
+	    $(addprefix --lef ,$(PNR_LEFS))
 
 # the check must reject the bad floorplan in tests/cases with every fault it holds
 check-floorplan-bad:
 	$(PNR_PYTHON) scripts/check_floorplan.py --config flow/config.mk --expect-fail tests/cases/check_floorplan_bad.faults \
 	    --floorplan-def tests/cases/check_floorplan_bad.def --placed-def tests/cases/check_floorplan_bad.def \
-	    $(addprefix --lef ,$(PNR_LEFS))
+	    --chain-report tests/cases/check_floorplan_bad_chains.rpt $(addprefix --lef ,$(PNR_LEFS))
 
 $(PNR_GLOBAL_DEF) $(PNR_GLOBAL_NETLIST) &: floorplan
 	$(PNR_FLOW) 3_3_place_gp
@@ -108,7 +151,8 @@ ci-place: $(PNR_GLOBAL_DEF) check-floorplan-bad
 	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=3_ci_checks
 	$(PNR_PYTHON) scripts/check_floorplan.py --config flow/config.mk \
 	    --floorplan-def $(PNR_RESULTS)/2_floorplan.def --placed-def $(PNR_GLOBAL_DEF) \
-	    --scan-report $(PNR_REPORTS)/2_1_scan_swap.rpt $(addprefix --lef ,$(PNR_LEFS))
+	    --scan-report $(PNR_REPORTS)/2_1_scan_swap.rpt --chain-report $(PNR_REPORTS)/3_3_scan_chains.rpt \
+	    $(addprefix --lef ,$(PNR_LEFS))
 
 # the netlist of the last step that CI runs against the RTL, scan held off
 equiv-place: $(PNR_GLOBAL_NETLIST)

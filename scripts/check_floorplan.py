@@ -299,8 +299,9 @@ def transform(rect, box, orient, size):
 
 
 class Checker:
-    def __init__(self, config, lef, floorplan, placed, scan_report):
+    def __init__(self, config, lef, floorplan, placed, scan_report, chain_report):
         self.config = config
+        self.chain_report = chain_report
         self.lef = lef
         self.floorplan = floorplan
         self.placed = placed
@@ -544,8 +545,31 @@ class Checker:
                 self.fault("scan_count", f"{counts['scan_flops']} flops were swapped, {len(scan)} scan flops are placed")
         ties = sum(1 for c in design.components if c["name"].startswith("scan_tie_"))
         self.notes.append(f"{len(scan)} scan flops")
-        if ties:
+        if ties and not self.chain_report:
             self.notes.append(f"chains not judged: not stitched yet, scan data held low by {ties} tie cells")
+        elif ties:
+            self.fault("scan_ties", f"{ties} scan data tie cells are left after stitching")
+        if self.chain_report:
+            self.chains(len(scan))
+
+    def chains(self, flops):
+        wanted = self.config["SCAN_CHAIN_CLOCKS"].split()
+        rows = [line.split() for line in Path(self.chain_report).read_text().splitlines()[1:] if line.strip()]
+        clocks = [row[1] for row in rows]
+        if clocks != wanted:
+            self.fault("scan_chains", f"chains run on {' '.join(clocks)}, not {' '.join(wanted)}")
+        lengths = defaultdict(list)
+        for row in rows:
+            lengths[row[1]].append(int(row[2]))
+            if re.search(r"\.stage\d", row[5]):
+                self.fault("scan_tail", f"chain {row[0]} ends on the synchronizer stage {row[5]}")
+        for clock, counts in lengths.items():
+            if max(counts) - min(counts) > 1:
+                self.fault("scan_balance", f"the {clock} chains hold {' '.join(map(str, counts))} flops")
+        total = sum(int(row[2]) for row in rows)
+        if total != flops:
+            self.fault("scan_count", f"chains hold {total} flops, {flops} scan flops are placed")
+        self.notes.append(f"{len(rows)} chains of {' '.join(row[2] for row in rows)} flops")
 
     def routing_layers(self):
         low, high = self.config["MIN_ROUTING_LAYER"], self.config["MAX_ROUTING_LAYER"]
@@ -571,6 +595,7 @@ def main():
     parser.add_argument("--floorplan-def", required=True)
     parser.add_argument("--placed-def", required=True)
     parser.add_argument("--scan-report")
+    parser.add_argument("--chain-report")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--expect-fail", help="file of the fault kinds that the input must show")
     args = parser.parse_args()
@@ -580,7 +605,7 @@ def main():
         lef = Lef(args.lef)
         floorplan = Def(args.floorplan_def, lef)
         placed = floorplan if args.placed_def == args.floorplan_def else Def(args.placed_def, lef)
-        checker = Checker(config, lef, floorplan, placed, args.scan_report)
+        checker = Checker(config, lef, floorplan, placed, args.scan_report, args.chain_report)
         checker.run()
     except (OSError, KeyError, ValueError, IndexError) as error:
         print(f"check_floorplan: cannot check: {error!r}")

@@ -1,0 +1,2 @@
+source $::env(FLOW_SCRIPTS)/timing_report.tcl
+timing_report 6_final

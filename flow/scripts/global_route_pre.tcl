@@ -1,0 +1,8 @@
+# Metal2 and Metal3 carry most pin access, so the router keeps some of them back
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# clock nets that reach no register or macro, the trunk and the upper tree, on Metal4 and Metal5
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
