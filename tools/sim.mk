@@ -8,4 +8,4 @@ $(BENCH_SIM_LIST): design.json $(BENCH_SOURCES)
 	@printf '%s\n' --timescale 1ns/1ps $(BENCH_OPTIONS) $(BENCH_SOURCES) > $@
 
 bench-sim: $(BENCH_SIM_LIST)
-	@$(call bench_verdict,poppy,$(POPPY) sim -f $(BENCH_SIM_LIST) --seed $(POPPY_SEED) --threads 1 --build-threads $(THREADS))
+	@$(call bench_verdict,poppy,$(POPPY) sim -f $(BENCH_SIM_LIST) --seed $(POPPY_SEED) --threads 1 --build-threads $(THREADS),^ERROR)
