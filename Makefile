@@ -1,5 +1,5 @@
 TOP := pdr
-EB_DEPTH ?= 16
+EB_DEPTH ?= 8
 THREADS ?= 2
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
@@ -34,7 +34,7 @@ define stamp
 endef
 
 # synthesis
-SYNTH_DIR := build/synth$(if $(filter-out 16,$(EB_DEPTH)),/eb$(EB_DEPTH))
+SYNTH_DIR := build/synth$(if $(filter-out 8,$(EB_DEPTH)),/eb$(EB_DEPTH))
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk \
                $(STD_SLOW_LIB) $(MACRO_SLOW_LIBS) $(TECH_LEF)
@@ -95,6 +95,8 @@ check-bounds: $(BOUNDS_NETLIST)
 
 -include flow/flow.mk
 -include tb/tb.mk
+-include scripts/reports.mk
+-include tests/tests.mk
 
 # sign-off runs; flow/flow.mk sets PLACED_DEF
 EARLY_INPUT = $(or $(wildcard $(PLACED_DEF)),$(SYNTH_NETLIST))
