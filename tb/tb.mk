@@ -1,0 +1,54 @@
+# testbench: every run that design.json lists, from the repository root
+.PHONY: bench bench-sim
+
+BENCH_DIR := build/tb
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_EXE := $(BENCH_DIR)/obj/$(BENCH_TOP)
+
+# kit models for simulation; the clock-gate cell is modelled in tb/models
+SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_MODELS := $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
+                $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                tb/models/sg13g2_slgcp_1.v
+BENCH_SOURCES = $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES)
+BENCH_OPTIONS = -DFUNCTIONAL $(addprefix -I,$(RTL_INCLUDES) tb) $(addprefix -D,$(RTL_DEFINES)) --top-module $(BENCH_TOP)
+
+# one line per run, its plusargs joined by commas
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(",".join(p.split()) for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+$(BENCH_EXE): design.json $(BENCH_SOURCES)
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps $(BENCH_OPTIONS) \
+	  --Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) $(BENCH_SOURCES) > $(BENCH_DIR)/verilate.log 2>&1 \
+	  || { grep -m 20 '%Error' $(BENCH_DIR)/verilate.log; exit 1; }
+
+# a run passes when it exits 0 and its last line of its own is BENCH PASS; the
+# third argument is the simulator's error pattern
+define bench_verdict
+	status=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/$$(echo $$run | tr -d '+' | tr '=,' '_-').$(1).log; \
+	  start=$$(date +%s.%N); \
+	  $(2) $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  code=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(grep -v '^- ' $$log | grep -v '^$$' | tail -1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|$(3)' $$log; then \
+	    printf '%-24s pass  %6.2f s\n' $$run $$seconds; \
+	  else \
+	    printf '%-24s FAIL  %6.2f s  %s\n' $$run $$seconds "$$(grep -m 1 'BENCH FAIL\|$(3)' $$log)"; \
+	    status=1; \
+	  fi; \
+	  grep '^FIGURE' $$log | sed 's/^/    /'; \
+	done; \
+	exit $$status
+endef
+
+bench: $(BENCH_EXE)
+	@$(call bench_verdict,verilator,$(BENCH_EXE),%Error)
+
+-include tools/sim.mk
