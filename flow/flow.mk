@@ -70,13 +70,16 @@ $(PNR_STAMPS)/%.done: $(PNR_STAMPS)/%.sha256
 	cd $(PNR_RESULTS) && rm -f $(pnr_outputs_$*)
 	touch $@
 
+# the netlist must be rebuilt before its content is hashed
+$(PNR_STAMPS)/netlist.sha256: $(PNR_NETLIST) $(PNR_SDC)
+
 $(PNR_STAMPS)/floorplan.sha256: $(PNR_FLOORPLAN)/floorplan.mk
 
 $(PNR_FLOORPLAN)/floorplan.mk: $(PNR_NETLIST) flow/floorplan.py flow/config.mk
 	$(PNR_PYTHON) flow/floorplan.py --netlist $(PNR_NETLIST) --config flow/config.mk \
 	    $(addprefix --lef ,$(PNR_LEFS)) --out $(PNR_FLOORPLAN)
 
-$(PNR_RESULTS)/1_2_yosys.v: $(PNR_STAMPS)/netlist.done
+$(PNR_RESULTS)/1_2_yosys.v: $(PNR_STAMPS)/netlist.done $(PNR_NETLIST)
 	cp $(PNR_NETLIST) $@
 
 $(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_STAMPS)/netlist.done
