@@ -491,8 +491,10 @@ is within six lane cycles (166.66 ns). Its occupancy then stays at or below
 s + 6 - 1, so a skew of s = EB_DEPTH - 6 words never overflows, with about 1.2 ns
 of margin in the worst combination of phases. Without the slot wait the margin
 is about 18 ns. A register added anywhere on this loop takes the margin away,
-which is why none may be added to the pop path (DR-12). At EB_DEPTH = 16 this is
-10 words, or plus or minus 5.
+which is why none may be added to the pop path (DR-12). At the chosen depth of 8 this
+is 2 words, or plus or minus 1, and at 16 it would be 10 words. Zero-delay
+simulation has neither the crossing delays nor the slot wait, so there the
+first overflow comes only at EB_DEPTH - 3 words of spread.
 
 Memories
 --------
@@ -571,10 +573,21 @@ gets a buffer tree. Until the chains are stitched, scan_out is tied low.
 Sizes
 -----
 
-The plan is about 31,000 placed cells at EB_DEPTH = 16. The largest parts are
+The plan was about 31,000 placed cells at EB_DEPTH = 16. The largest parts are
 the eight multipliers of the correlators, the elastic buffer storage
 (4 x EB_DEPTH x 16 flip-flops) and the result packet FIFO (67 x 32
-flip-flops). The eight macros take 566,300 um2. Cells are counted at the first
-synthesis and again after placement, and EB_DEPTH is set to whichever of 8, 16
-or 32 brings the placed count nearest 31,000. The counts and the choice are kept
-in the run records.
+flip-flops). The eight macros take 566,300 um2. Cells were counted at the first
+synthesis and again after placement with the scan chains stitched (every
+standard cell, buffers and tie cells included, macros and fill not):
+
+========  ===========  ==========
+EB_DEPTH  synthesized  placed
+========  ===========  ==========
+8         27,215       32,478
+16        28,371       33,413
+32        30,300       35,883
+========  ===========  ==========
+
+EB_DEPTH is therefore 8, the depth nearest the planned 31,000, and the planned
+size is corrected to about 32,500 placed cells. The runs are recorded with the
+layout runs.

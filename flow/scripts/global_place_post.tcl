@@ -85,14 +85,30 @@ foreach clock [lsort -unique $chain_clocks] {
 
 # a synchronizer stage never ends a chain, since scan_out would then be a second
 # path out of the first stage; the last other flop takes its place at the end
-proc move_tail {ordered pattern} {
+# a flop whose reset pin is tied off holds an unknown value after reset, and at
+# a chain's tail that value would reach scan_out
+proc has_reset {block name} {
+    set net [[[$block findInst $name] findITerm RESET_B] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc move_tail {block ordered pattern} {
     for {set index [expr {[llength $ordered] - 1}]} {$index >= 0} {incr index -1} {
-        if {![string match $pattern [lindex $ordered $index 2]]} {
+        set name [lindex $ordered $index 2]
+        if {![string match $pattern $name] && [has_reset $block $name]} {
             break
         }
     }
     if {$index < 0} {
-        error "a scan chain holds only synchronizer stages"
+        error "a scan chain holds no flop with a reset outside the synchronizer stages"
     }
     return [concat [lreplace $ordered $index $index] [list [lindex $ordered $index]]]
 }
@@ -133,7 +149,7 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
     set clock [lindex $chain_clocks $chain]
     set index [expr {[dict exists $used $clock] ? [dict get $used $clock] : 0}]
     dict set used $clock [expr {$index + 1}]
-    set ordered [move_tail [lindex [dict get $chains $clock] $index] $::env(SCAN_TAIL_EXCLUDE)]
+    set ordered [move_tail $block [lindex [dict get $chains $clock] $index] $::env(SCAN_TAIL_EXCLUDE)]
 
     set in_port [$block findBTerm "$::env(SCAN_IN_PORT)\[$chain\]"]
     set out_port [$block findBTerm "$::env(SCAN_OUT_PORT)\[$chain\]"]
@@ -145,9 +161,9 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
         set in_net [odb::dbNet_create $block "$::env(SCAN_IN_PORT)\[$chain\]"]
         $in_port connect $in_net
     }
-    set buffer [port_buffer $block $buffer_master scan_input_$chain $in_port $core]
+    set buffer [port_buffer $block $buffer_master scan_in_buffer_$chain $in_port $core]
     [$buffer findITerm A] connect $in_net
-    set previous [odb::dbNet_create $block scan_input_$chain]
+    set previous [odb::dbNet_create $block scan_in_net_$chain]
     [$buffer findITerm X] connect $previous
 
     set length 0.0
@@ -180,7 +196,7 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
         $out_port connect $out_net
     }
     remove_tie $out_net
-    set buffer [port_buffer $block $buffer_master scan_output_$chain $out_port $core]
+    set buffer [port_buffer $block $buffer_master scan_out_buffer_$chain $out_port $core]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm X] connect $out_net
     set length [expr {$length + abs([[$out_port getBBox] xMin] / $dbu - $last_x) + abs([[$out_port getBBox] yMin] / $dbu - $last_y)}]

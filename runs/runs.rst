@@ -1,0 +1,97 @@
+Runs
+====
+
+Every run of the layout flow that decided something. Timing is the flow's own
+(its extraction, 5% derates and the clock uncertainties of the constraints);
+the sign-off command's figures are in the records that name it. Hold before the
+clock tree is with ideal clocks. Area is standard cells plus macros, and the
+cell count leaves out fill and the eight macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - EB_DEPTH
+     - stage reached
+     - setup WNS slow, ns
+     - TNS, ns
+     - hold WNS slow / fast, ns
+     - overflow
+     - DRC
+     - area, um2
+     - cells
+   * - S1
+     - 4f8cc01
+     - 16
+     - synthesis
+     - +0.21 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 1,112,903
+     - 28,371
+   * - P1
+     - be154b1
+     - 16
+     - placement, scan swapped, not stitched
+     - +1.307
+     - 0
+     - -0.636 / -0.258
+     - n/a
+     - n/a
+     - 1,253,595
+     - 34,184
+   * - P8
+     - 023890c
+     - 8
+     - placement, chains stitched
+     - +1.198
+     - 0
+     - -0.653 / -0.265
+     - n/a
+     - n/a
+     - 1,213,874
+     - 32,478
+   * - P16
+     - 023890c
+     - 16
+     - placement, chains stitched
+     - +1.307
+     - 0
+     - -0.537 / -0.216
+     - n/a
+     - n/a
+     - 1,248,222
+     - 33,413
+   * - P32
+     - 023890c
+     - 32
+     - placement, chains stitched
+     - +1.301
+     - 0
+     - -0.541 / -0.217
+     - n/a
+     - n/a
+     - 1,319,488
+     - 35,883
+   * - R1
+     - b1d7d9e
+     - 8
+     - GDS
+     - +1.415
+     - 0
+     - +0.118 / +0.052
+     - 0
+     - 0
+     - 1,213,874 placed
+     - 33,794
+
+Records
+-------
+
+* First placement (P1): the run record "First placement".
+* EB_DEPTH (S1, P8, P16, P32): the run record "Elastic buffer depth".
+* Routed layout and its own reports (R1): the run record "Routed layout".
+* Sign-off of R1: the run record "Sign-off of the routed layout".
