@@ -124,15 +124,18 @@ Findings
      - The specification derives the rule from the pop timing (section Skew
        absorbed by the elastic buffers) and no register is added to the pop path.
      - ``test=skew`` at exactly EB_DEPTH - 6 words with the latest lane just
-       missing a core edge, no overflow; ``test=skew_over`` one word beyond.
+       missing a core edge, no overflow; ``test=skew_sweep`` at spreads from 0 to
+       the full rule with each lane latest in turn; ``test=skew_over`` one word
+       beyond, which fails in zero-delay simulation and is a listed miss.
    * - DR-13
      - The 512x16 macro gives data 6.25 to 6.56 ns after its clock at the slow
        corner, and its inputs need up to 1.03 ns of hold.
      - serious
      - Every SRAM output is registered at the macro pins with no logic in front,
        and hold repair is planned on the SRAM inputs.
-     - Placed timing at the slow corner and hold at both corners, with the SRAM
-       paths listed in the run record.
+     - Placed and routed timing at the slow corner and hold at both corners,
+       with every SRAM input pin listed (run records "First placement" and
+       "Routed layout"); ``make check-sram-pins`` for the registers at the pins.
    * - R2-1
      - Depth 16, lane 3 eight words behind. A search that starts after lanes 0
        to 2 passed marker n holds lane 3's marker n while the others wait for
@@ -141,8 +144,9 @@ Findings
      - serious
      - An overflow in the wait state also returns to search, and the held marker
        words are popped on the way, so all four lanes find the next marker.
-     - ``test=resets``: a lane reset released between the lanes' markers with
-       lane 3 lagging, expecting lock at the next line and no further search.
+     - ``test=realign``: traffic started and a lane 0 reset released between the
+       lanes' markers with lane 3 lagging, expecting one overflow of lane 3, lock
+       at the next line, packets equal to the model's and no further search.
    * - R2-2
      - The core reset asserts asynchronously in mid-cycle while the registers
        that drive the SRAM take it as a synchronous clear, so the SRAM can see an
@@ -153,9 +157,10 @@ Findings
        two-flop synchronizer that also asserts synchronously. The asynchronous
        reset of the logic that feeds them asserts one cycle later, from that
        synchronizer.
-     - Structural check of the synthesized netlist that every register driving an
-       SRAM input has no asynchronous reset (not yet built); ``test=resets`` core
-       reset across a window write.
+     - ``make check-sram-pins``: every register that drives an SRAM input in the
+       synthesized netlist has no asynchronous reset, and every read data bit
+       goes to register inputs only (shown failing on a bad netlist);
+       ``test=resets`` core reset across a window write.
    * - R2-3
      - The template write-back of a row lands in cycle 2 of the next slot, so an
        APB write to that word in the row's own slot is overwritten by a value from
@@ -190,5 +195,10 @@ Findings
      - The configuration handshake's rule applies to the core access handshake
        too: presetn leaves the request and held data alone until the core
        answers, and new accesses wait for that answer.
-     - ``test=resets``: presetn during a window write, the word written as
-       requested and its neighbours unchanged.
+     - ``test=resets``: presetn at 23 phases of a window write, the word written
+       as requested and its neighbours unchanged. The run found that a transfer
+       cut by presetn and still on the bus was launched again while the APB
+       logic was in reset; core accesses are now launched only once the APB
+       state machine runs again. A presetn edge inside the setup window of the
+       launch edge itself can still leave the request toggle metastable; no
+       test can show that, and it is left as a known weakness.

@@ -258,8 +258,10 @@ display blanking before the frame starts.
 
 Loop state: the period estimate ``P`` (20 bits, 12.8 fixed point, in lines)
 and the prediction ``F`` (24 bits, 16.8 fixed point, modulo 2^24). While
-CTRL.slot_en is 0, ``P`` is FRAME_LINES x 256 and the loop is not started. With
-slot_en set, at each frame event with line count ``n``:
+CTRL.slot_en is 0 the loop is not started, and until it starts ``P`` follows
+FRAME_LINES x 256, so a configuration that arrives after a core reset sets the
+period it starts from. With slot_en set, at each frame event with line count
+``n``:
 
 * if the loop is not started: ``F = 256 n + P``, and it is started;
 * otherwise: ``e = 256 n - F`` as a 24-bit signed value, then
