@@ -56,7 +56,9 @@
       "+test=apb",
       "+test=backpressure",
       "+test=window_end",
-      "+test=errors"
+      "+test=errors",
+      "+test=realign",
+      "+test=skew_sweep"
     ]
   },
   "spec": "doc/specification.rst",

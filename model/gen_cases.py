@@ -19,7 +19,8 @@ PACKET_BUILD_ROWS = 48
 # a channel is sampled every 16 rows, so the hop table stays below half that rate
 HOP_FREQ = [((3 + 5 * i) << 20) // 80 + 0x0123 * (i + 1) for i in range(8)]
 
-CASES = ("workload", "capacity", "skew", "skew_over", "window_end", "backpressure", "apb", "errors", "resets")
+CASES = ("workload", "capacity", "skew", "skew_over", "window_end", "backpressure", "apb", "errors", "resets",
+         "realign", "skew_sweep")
 
 
 def configuration(learn=False, slot=False, hop=False, leak_shift=4, frame_lines=FRAME_LINES,
@@ -57,7 +58,7 @@ def clamp12(value):
     return max(0, min(4095, int(round(value))))
 
 
-def lane_streams(rng, lines, offsets, sample):
+def lane_streams(rng, lines, offsets, sample, prefix_markers=()):
     positions = row_positions(lines)
     content = [[] for _ in range(model.LANES)]
     for row, (index, frame) in enumerate(positions):
@@ -73,6 +74,9 @@ def lane_streams(rng, lines, offsets, sample):
     for lane in range(model.LANES):
         prefix = [model.lane_word(rng.randrange(4096), (model.CHANNELS - offsets[lane] + j) % model.CHANNELS)
                   for j in range(offsets[lane])]
+        for marked_lane, index in prefix_markers:
+            if marked_lane == lane:
+                prefix[index] |= model.LINE_MARKER
         stream = prefix + content[lane]
         streams.append(stream + [0] * (total - len(stream)))
     return streams
@@ -130,11 +134,11 @@ class Scene:
 
 
 # the pen follows the hop selection of each window, which depends on earlier packets
-def settle_pen(rng_state, lines, offsets, scene, template, registers, eb_depth):
+def settle_pen(rng_state, lines, offsets, scene, template, registers, eb_depth, prefix_markers=()):
     rng = random.Random()
     for _ in range(64):
         rng.setstate(rng_state)
-        lanes = lane_streams(rng, lines, offsets, scene.sample)
+        lanes = lane_streams(rng, lines, offsets, scene.sample, prefix_markers)
         core = model.run_model(lanes, template, registers, eb_depth=eb_depth, trace=True)
         hop_by_burst = {window["burst"]: window["hop_sel"] for window in core.windows}
         if scene.trace is not None and hop_by_burst == scene.hop_by_burst:
@@ -144,13 +148,14 @@ def settle_pen(rng_state, lines, offsets, scene, template, registers, eb_depth):
     raise RuntimeError("pen placement does not settle")
 
 
-def scene_case(seed, frames, offsets, registers, eb_depth, pre_lines=2, post_lines=2, error_codes=12):
+def scene_case(seed, frames, offsets, registers, eb_depth, pre_lines=2, post_lines=2, error_codes=12,
+               frame_lines=FRAME_LINES, prefix_markers=()):
     rng = random.Random(seed)
-    lines = layout(frames, pre_lines, post_lines)
+    lines = layout(frames, pre_lines, post_lines, frame_lines=frame_lines)
     rows = sum(length for length, _ in lines)
     scene = Scene(rng, rows)
     template = template_from(scene.pattern, rng, error_codes)
-    lanes = settle_pen(rng.getstate(), lines, offsets, scene, template, registers, eb_depth)
+    lanes = settle_pen(rng.getstate(), lines, offsets, scene, template, registers, eb_depth, prefix_markers)
     return lanes, template, lines
 
 
@@ -206,7 +211,7 @@ def write_case(root, name, lanes, registers, template, lines, eb_depth, period_p
     if (tail.template, tail.packets, tail.strobes) != (core.template, core.packets, core.strobes):
         raise RuntimeError("%s: idle words after the stream change the expected results" % name)
 
-    locks = list(core.deskew.first_markers)
+    locks = list(core.deskew.locks[0] if core.deskew.locks else core.deskew.first_markers)
     results = core.result_words()
     meta = [len(lanes[0]), len(registers), len(results), len(core.strobes)] + locks
     meta += [len(core.packets), eb_depth, period_ps, model.LANES * model.TEMPLATE_WORDS if read_back else 0,
@@ -334,6 +339,35 @@ def case_apb(root, eb_depth):
     return core
 
 
+# lanes 0 to 2 start one word past a line marker and lane 3, lagging by the
+# full skew, sends that line's marker, so the first search holds lane 3 alone
+# and must restart at the next line; plain lines at the end leave room for the
+# same case after a lane reset
+def case_realign(root, eb_depth):
+    registers = configuration(learn=True, slot=True, hop=True, leak_shift=5, slot_lines=6)
+    lag = eb_depth - 6
+    tail = LINE_WORDS - 1
+    offsets = [tail, tail, tail, tail + lag]
+    lanes, template, lines = scene_case(112, 4, offsets, registers, eb_depth, post_lines=22,
+                                        prefix_markers=[(3, lag - 1)])
+    core = write_case(root, "realign", lanes, registers, template, lines, eb_depth)
+    if core.deskew.search_count != 1 or core.deskew.locks != [tuple(offsets)]:
+        raise RuntimeError("realign: search count %d, locks %s" % (core.deskew.search_count, core.deskew.locks))
+    return core
+
+
+# the testbench sends this stream once for every lane offset of the sweep,
+# with a core reset between, so learning is off and every pass expects the
+# same packet and strobe
+def case_skew_sweep(root, eb_depth):
+    registers = configuration(slot=True, hop=True, frame_lines=4, slot_lead=1, slot_lines=2)
+    lanes, template, lines = scene_case(113, 1, [2, 2, 2, 2], registers, eb_depth, pre_lines=1, frame_lines=4)
+    core = write_case(root, "skew_sweep", lanes, registers, template, lines, eb_depth)
+    if len(core.packets) != 1 or len(core.strobes) != 1:
+        raise RuntimeError("skew_sweep: %d packets, %d strobes" % (len(core.packets), len(core.strobes)))
+    return core
+
+
 def steady_case(root, name, seed, eb_depth):
     rng = random.Random(seed)
     registers = configuration()
@@ -366,6 +400,8 @@ def main():
         "apb": case_apb,
         "errors": lambda root, eb_depth: steady_case(root, "errors", 108, eb_depth),
         "resets": lambda root, eb_depth: steady_case(root, "resets", 109, eb_depth),
+        "realign": case_realign,
+        "skew_sweep": case_skew_sweep,
     }
     for name in arguments.cases:
         if name not in builders:

@@ -471,7 +471,7 @@ def check_case(folder):
     if len(lanes[0]) != meta[0]:
         problems.append("lanes.hex has %d words, meta says %d" % (len(lanes[0]), meta[0]))
     core = run_model(lanes, template, registers, eb_depth=meta[9])
-    locks = list(core.deskew.first_markers or ())
+    locks = list(core.deskew.locks[0] if core.deskew.locks else core.deskew.first_markers or ())
     summary = {
         "rows": core.row_index,
         "overflows": core.deskew.overflows,
@@ -484,7 +484,7 @@ def check_case(folder):
     }
 
     if locks != meta[4:8]:
-        problems.append("first markers %s, meta says %s" % (locks, meta[4:8]))
+        problems.append("first lock at %s, meta says %s" % (locks, meta[4:8]))
     expect = read_hex(os.path.join(folder, "expect.hex"))
     if expect != core.result_words() or meta[2] != len(expect) or meta[8] != len(core.packets):
         problems.append("result stream differs from the model")
