@@ -135,3 +135,18 @@ ci: model-check bench-signoff ci-place equiv-place check-bounds check-sram-pins 
 	$(MAKE) --no-print-directory early
 
 .PHONY: model-check check-sram-pins check-sram-pins-bad ci
+
+# the whole block from a clean checkout to GDS, then the sign-off command and
+# the project's own checks of what it does not measure
+FINAL_NETLIST = $(PNR_RESULTS)/6_final.v
+
+equiv-final: gds
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_DIR=$(PNR_WORK)/equiv_final EQUIV_SCAN=1
+
+signoff: gds bench
+	-signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/$(TOP) > build/signoff.log 2>&1; tail -40 build/signoff.log
+	$(MAKE) --no-print-directory -k equiv-final check-floorplan check-clock-trees report-gray report-marker-strobe \
+	    scan-shift scan-shift-bad reset-x reset-x-bad check-sram-pins SRAM_PINS_NETLIST=$(FINAL_NETLIST)
+	@grep -E '^SIGNOFF (PASS|OPEN)' build/signoff.log
+
+.PHONY: equiv-final signoff

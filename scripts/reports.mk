@@ -1,0 +1,52 @@
+# hand-off reports on the routed layout
+.PHONY: report-gray report-gray-bad report-marker-strobe report-marker-strobe-bad
+
+REPORT_DIR := build/reports
+REPORT_LAYOUT ?= build/pnr/results/ihp-sg13g2/pdr/base
+REPORT_NETLIST ?= $(REPORT_LAYOUT)/6_final.v
+REPORT_SPEF ?= $(REPORT_LAYOUT)/6_final.spef
+REPORT_PARASITICS ?= build/signoff/pdr/parasitics
+REPORT_SDC ?= constraints/func.sdc
+REPORT_EB_DEPTH ?= $(EB_DEPTH)
+REPORT_BENCH_LOG ?= build/tb/test_workload.verilator.log
+REPORT_FACTS := $(REPORT_DIR)/gray_buses.slow.facts $(REPORT_DIR)/gray_buses.fast.facts
+
+# sign-off's own parasitics of a corner are taken where present
+REPORT_GRAY = python3 scripts/report_gray_buses.py --netlist $(REPORT_NETLIST) --spef $(REPORT_SPEF) \
+              --parasitics $(REPORT_PARASITICS) --sdc $(REPORT_SDC) --eb-depth $(REPORT_EB_DEPTH) --work $(REPORT_DIR)
+REPORT_MARKER_STROBE = python3 scripts/report_marker_strobe.py --timing $(REPORT_DIR)/gray_buses.slow.facts \
+                       --eb-depth $(REPORT_EB_DEPTH)
+
+# timing facts at both corners, one timer session each
+$(REPORT_FACTS) &: $(REPORT_NETLIST) $(REPORT_SPEF) $(wildcard $(REPORT_PARASITICS)/*.spef) $(REPORT_SDC) \
+                   scripts/report_gray_buses.tcl scripts/report_gray_buses.py
+	$(REPORT_GRAY) --measure-only
+
+report-gray: $(REPORT_FACTS)
+	$(REPORT_GRAY) --facts $(REPORT_FACTS) --out $(REPORT_DIR)/gray_buses.rpt
+
+# the report must reject the bad facts in tests/cases and a skew limit of 0.1 ns
+report-gray-bad: $(REPORT_FACTS)
+	@$(REPORT_GRAY) --facts tests/cases/report_gray_buses_bad.facts --out $(REPORT_DIR)/gray_buses_bad.rpt \
+	    > $(REPORT_DIR)/gray_buses_bad.log; status=$$?; grep '^FAIL' $(REPORT_DIR)/gray_buses_bad.log; \
+	    if [ $$status -ne 1 ]; then echo "report_gray_buses ended with $$status on bad facts, 1 expected"; exit 1; fi
+	@$(REPORT_GRAY) --facts $(REPORT_FACTS) --skew-limit 0.1 --out $(REPORT_DIR)/gray_buses_tight.rpt \
+	    > $(REPORT_DIR)/gray_buses_tight.log; status=$$?; grep '^FAIL' $(REPORT_DIR)/gray_buses_tight.log; \
+	    if [ $$status -ne 1 ]; then echo "report_gray_buses ended with $$status at a 0.1 ns skew limit, 1 expected"; exit 1; fi
+	@echo "report_gray_buses rejects the bad facts and the 0.1 ns skew limit"
+
+report-marker-strobe: $(REPORT_DIR)/gray_buses.slow.facts
+	$(REPORT_MARKER_STROBE) --bench-log $(REPORT_BENCH_LOG) --out $(REPORT_DIR)/marker_strobe.rpt
+
+# the report must reject a figure over the bound, a failed bench run and a bound of 90 ns
+report-marker-strobe-bad: $(REPORT_DIR)/gray_buses.slow.facts
+	@$(REPORT_MARKER_STROBE) --bench-log tests/cases/report_marker_strobe_over.log --out $(REPORT_DIR)/marker_strobe_over.rpt \
+	    > $(REPORT_DIR)/marker_strobe_over.log; status=$$?; grep '^FAIL' $(REPORT_DIR)/marker_strobe_over.log; \
+	    if [ $$status -ne 1 ]; then echo "report_marker_strobe ended with $$status on a figure over the bound, 1 expected"; exit 1; fi
+	@$(REPORT_MARKER_STROBE) --bench-log tests/cases/report_marker_strobe_fail.log --out $(REPORT_DIR)/marker_strobe_fail.rpt; \
+	    status=$$?; \
+	    if [ $$status -ne 2 ]; then echo "report_marker_strobe ended with $$status on a failed bench run, 2 expected"; exit 1; fi
+	@$(REPORT_MARKER_STROBE) --bench-log $(REPORT_BENCH_LOG) --bound 90 --out $(REPORT_DIR)/marker_strobe_tight.rpt \
+	    > $(REPORT_DIR)/marker_strobe_tight.log; status=$$?; grep '^FAIL' $(REPORT_DIR)/marker_strobe_tight.log; \
+	    if [ $$status -ne 1 ]; then echo "report_marker_strobe ended with $$status at a 90 ns bound, 1 expected"; exit 1; fi
+	@echo "report_marker_strobe rejects the figure over the bound, the failed run and the 90 ns bound"
