@@ -1,3 +1,5 @@
 # options of the layout tool's own, passed to the flow's steps
 PNR_CTS_OPTIONS = -max_skew 0.3
-PNR_LAYOUT_VARS = CTS_TOOL_OPTIONS='$(PNR_CTS_OPTIONS)'
+# the hold repair of the ECO pads only the ends that miss its margin
+PNR_ECO_HOLD_OPTIONS = -hold_missed_only
+PNR_LAYOUT_VARS = CTS_TOOL_OPTIONS='$(PNR_CTS_OPTIONS)' ECO_HOLD_TOOL_OPTIONS='$(PNR_ECO_HOLD_OPTIONS)'
