@@ -81,4 +81,4 @@ export SCAN_TAIL_EXCLUDE = *.stage[0-9]*
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-include $(FLOW_DIR)/clock.mk $(FLOW_DIR)/route.mk
+include $(FLOW_DIR)/clock.mk $(FLOW_DIR)/route.mk $(FLOW_DIR)/eco.mk

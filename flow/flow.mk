@@ -34,11 +34,11 @@ PNR_GLOBAL_NETLIST := $(PNR_RESULTS)/3_3_place_gp.v
 # sign-off's early run takes the last placement there is; CI stops at global placement
 PLACED_DEF := $(firstword $(wildcard $(PNR_PLACED_DEF)) $(PNR_GLOBAL_DEF))
 
-.PHONY: floorplan place cts route gds picture picture-routed check-floorplan check-floorplan-bad \
+.PHONY: floorplan place cts route eco gds picture picture-routed check-floorplan check-floorplan-bad \
         check-clock-trees check-clock-trees-bad ci-place equiv-place pnr-inputs pnr-clean
 
 # stages are redone from the first one whose scripts or settings changed
-PNR_STAGES := netlist floorplan macros rows pdn place cts route final
+PNR_STAGES := netlist floorplan macros rows pdn place cts route eco final
 pnr_files_netlist = $(PNR_NETLIST) $(PNR_SDC) flow/flow.mk
 pnr_files_floorplan = flow/config.mk flow/floorplan.py flow/scripts/floorplan.tcl flow/scripts/tracks.tcl \
                       $(PNR_FLOORPLAN)/floorplan.mk $(PNR_FLOORPLAN)/floorplan.tcl
@@ -48,6 +48,7 @@ pnr_files_pdn = flow/scripts/pdn.tcl flow/scripts/pdn_check.tcl
 pnr_files_place = flow/scripts/global_place_post.tcl flow/scripts/detail_place_post.tcl
 pnr_files_cts = flow/clock.mk flow/scripts/clock_trunk.tcl flow/scripts/clock_tree_post.tcl
 pnr_files_route = flow/route.mk flow/scripts/global_route_pre.tcl
+pnr_files_eco = flow/eco.mk flow/scripts/eco.tcl flow/scripts/eco_check.tcl flow/scripts/eco_timing.tcl $(SHIFT_SDC)
 pnr_files_final = flow/scripts/final_report_post.tcl flow/scripts/timing_report.tcl
 pnr_later = 4_* 5_* 6_* route.guide
 pnr_outputs_netlist = 1_* 2_* 3_* $(pnr_later)
@@ -58,6 +59,7 @@ pnr_outputs_pdn = 2_4_* 2_floorplan.* 3_* $(pnr_later)
 pnr_outputs_place = 3_* $(pnr_later)
 pnr_outputs_cts = $(pnr_later)
 pnr_outputs_route = 5_* 6_* route.guide
+pnr_outputs_eco = 5_4_* 6_*
 pnr_outputs_final = 6_*
 
 .PRECIOUS: $(PNR_STAMPS)/%.sha256 $(PNR_STAMPS)/%.done
@@ -99,11 +101,31 @@ place: floorplan
 cts: place
 	$(PNR_FLOW) cts
 
-route: cts
+route: $(PNR_RESULTS)/5_route.odb
+
+$(PNR_RESULTS)/5_route.odb: cts
 	$(PNR_FLOW) route
 
+# hold repair of the shift mode on the routed database. Its result takes the
+# place of the fill step's database, a copy of the routed one since the flow
+# adds no metal fill, so the final stage reads it.
+eco: $(PNR_RESULTS)/6_1_fill.odb
+
+$(PNR_RESULTS)/6_1_fill.odb: $(PNR_RESULTS)/5_4_eco.odb
+	cp $< $@
+
+# the second session times both modes on the result, and removes it if the
+# functional mode fails
+PNR_ECO_VARS = ECO_SHIFT_SDC=$(CURDIR)/$(SHIFT_SDC) ECO_FUNC_SDC=$(CURDIR)/$(PNR_SDC)
+
+$(PNR_RESULTS)/5_4_eco.odb: $(PNR_RESULTS)/5_route.odb $(PNR_STAMPS)/eco.done
+	rm -f $@
+	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(PNR_ECO_VARS)
+	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check $(PNR_ECO_VARS)
+	test -f $@
+
 # final reports, the final DEF and netlist, and the GDS merged by KLayout
-gds: route
+gds: eco
 	$(PNR_FLOW) finish
 
 # pictures by script, under 300 kB each

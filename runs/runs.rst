@@ -87,6 +87,17 @@ cell count leaves out fill and the eight macros.
      - 0
      - 1,213,874 placed
      - 33,794
+   * - E1
+     - after 3ef2ccd
+     - 8
+     - GDS, shift hold repaired on the routed database
+     - +1.387
+     - 0
+     - +0.126 / +0.055
+     - 0
+     - 0
+     - 1,247,219
+     - 34,253
 
 Records
 -------
@@ -95,3 +106,4 @@ Records
 * EB_DEPTH (S1, P8, P16, P32): the run record "Elastic buffer depth".
 * Routed layout and its own reports (R1): the run record "Routed layout".
 * Sign-off of R1: the run record "Sign-off of the routed layout".
+* Hold of the shift mode (E1): the run record "Hold repair of the shift mode".

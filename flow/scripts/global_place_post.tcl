@@ -207,6 +207,13 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
 
 global_connect
 
+# setup repair takes out buffers that it finds on no late path, and every scan
+# port must keep one; only a wired cell can be held
+for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
+    [$block findInst scan_in_buffer_$chain] setDoNotTouch 1
+    [$block findInst scan_out_buffer_$chain] setDoNotTouch 1
+}
+
 set left [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] scan_tie_*]]
 if {$left > 0} {
     error "$left scan data tie cells are left after stitching"
