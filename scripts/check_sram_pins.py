@@ -18,6 +18,7 @@ FUNCTIONAL_INPUTS = re.compile(r"^[AB]_(ADDR|DIN|MEN|WEN|REN)$")
 READ_DATA = re.compile(r"^[AB]_DOUT$")
 REGISTER = re.compile(r"^sg13g2_s?dfrbp")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate|dlyg)")
+INVERTER = re.compile(r"^sg13g2_inv_")
 TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
 TIE_HIGH = "sg13g2_tiehi"
 
@@ -114,13 +115,18 @@ def main():
                 if FUNCTIONAL_INPUTS.match(pin):
                     if constant(net):
                         continue
+                    # buffers and inverter pairs from the layout's repair are allowed
                     driver = drivers.get(net)
                     hops = 0
-                    while driver and BUFFER.match(driver[0]) and hops < 16:
+                    inversions = 0
+                    while driver and (BUFFER.match(driver[0]) or INVERTER.match(driver[0])) and hops < 16:
+                        inversions += 1 if INVERTER.match(driver[0]) else 0
                         net = resolve(by_name[driver[1]][1]["A"][0])
                         driver = drivers.get(net)
                         hops += 1
-                    if driver is None:
+                    if inversions % 2:
+                        faults.append(f"{label}: driven through an odd number of inverters")
+                    elif driver is None:
                         faults.append(f"{label}: no driver found for net {net}")
                     elif TIE.match(driver[0]):
                         continue
