@@ -572,6 +572,17 @@ stitched by location after a first global placement into eight chains
 latch is needed, and no chain ends on a synchronizer's first stage. scan_en
 gets a buffer tree. Until the chains are stitched, scan_out is tied low.
 
+Sign-off
+--------
+
+The block is one flat level, so the sign-off command's own timing of the
+routed layout is its flat timing, with extracted parasitics at the slow,
+typical and fast corners, 5% derates and the constraints of both modes. Each
+target that the command does not measure has a check of its own: the clock
+tree skew and insertion, the Gray bus delay and bit skew, the marker-to-strobe
+total, the scan shift through every chain, the four-state reset run, the SRAM
+pin rule, and the floorplan and scan targets.
+
 Sizes
 -----
 
