@@ -97,6 +97,7 @@ check-bounds: $(BOUNDS_NETLIST)
 -include tb/tb.mk
 -include scripts/reports.mk
 -include tests/tests.mk
+-include flow/views.mk
 
 # sign-off runs; flow/flow.mk sets PLACED_DEF
 EARLY_INPUT = $(or $(wildcard $(PLACED_DEF)),$(SYNTH_NETLIST))
