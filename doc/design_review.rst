@@ -30,7 +30,10 @@ Findings
        read-to-write-back latency plus one cycle after the last accumulating read.
      - ``test=window_end``: windows ending on each of the 16 channel positions,
        packets against the model, with the SRAM wrapper's same-address assertion
-       stopping the run.
+       stopping the run. A drain count cut from 4 to 1 still gives the same
+       packets, because the result unit's first read reaches port A three
+       register stages after the drain ends; the count itself cannot be seen
+       at the ports.
    * - DR-2
      - Sticky lane flags held in the lane domain with no path back can never be
        cleared. As a level they keep the deskew searching, and on an edge a
