@@ -88,7 +88,7 @@ cell count leaves out fill and the eight macros.
      - 1,213,874 placed
      - 33,794
    * - E1
-     - after 3ef2ccd
+     - e3209aa
      - 8
      - GDS, shift hold repaired on the routed database
      - +1.387
@@ -105,5 +105,9 @@ Records
 * First placement (P1): the run record "First placement".
 * EB_DEPTH (S1, P8, P16, P32): the run record "Elastic buffer depth".
 * Routed layout and its own reports (R1): the run record "Routed layout".
-* Sign-off of R1: the run record "Sign-off of the routed layout".
 * Hold of the shift mode (E1): the run record "Hold repair of the shift mode".
+* Sign-off of E1, and what the first sign-off of R1 found: the run records
+  "Sign-off of the routed layout" and "Routed layout".
+* The bench's skew deliverable: the run record "Skew sweep".
+* Hand-off reports of E1: ``runs/reports/gray_buses.rpt`` (``make report-gray``)
+  and ``runs/reports/marker_strobe.rpt`` (``make report-marker-strobe``).
