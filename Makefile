@@ -147,7 +147,8 @@ equiv-final: gds
 signoff: gds bench
 	-signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/$(TOP) > build/signoff.log 2>&1; tail -40 build/signoff.log
 	$(MAKE) --no-print-directory -k equiv-final check-floorplan check-clock-trees report-gray report-marker-strobe \
-	    scan-shift scan-shift-bad reset-x reset-x-bad check-sram-pins SRAM_PINS_NETLIST=$(FINAL_NETLIST)
+	    scan-shift scan-shift-bad reset-x reset-x-bad reset-x-routed check-sram-pins views \
+	    SRAM_PINS_NETLIST=$(FINAL_NETLIST)
 	@grep -E '^SIGNOFF (PASS|OPEN)' build/signoff.log
 
 .PHONY: equiv-final signoff
