@@ -109,5 +109,7 @@ Records
 * Sign-off of E1, and what the first sign-off of R1 found: the run records
   "Sign-off of the routed layout" and "Routed layout".
 * The bench's skew deliverable: the run record "Skew sweep".
+* ``make signoff`` from a clean checkout: the run record "make signoff from a
+  clean checkout".
 * Hand-off reports of E1: ``runs/reports/gray_buses.rpt`` (``make report-gray``)
   and ``runs/reports/marker_strobe.rpt`` (``make report-marker-strobe``).

@@ -70,7 +70,9 @@ Open:
 * DRC with the kit's extra rules has no verdict: run in six single-core parts,
   five found nothing on the R1 layout, and the sixth had not finished after 104
   minutes there; on E1 they were still running when this was written.
-* `make signoff` has not yet been run from a clean checkout.
+* `make signoff` ran once from a clean checkout, without the DRC extra rules
+  (run record "make signoff from a clean checkout"); it reproduced E1's
+  figures exactly.
 * The design's hazards that no test can show are listed in the review table
   (`doc/design_review.rst`).
 
