@@ -74,7 +74,7 @@ Open:
   (run record "make signoff from a clean checkout"); it reproduced E1's
   figures exactly.
 * The design's hazards that no test can show are listed in the review table
-  (`doc/design_review.rst`).
+  (Design review, in `doc/`).
 
 
 ## Building and testing
@@ -94,11 +94,12 @@ placed DEF.
 Other targets: `make synth`, `make place`, `make gds` (synthesis to GDS in about
 two minutes), `make views` (GDS, abstract LEF, Liberty at the slow, typical and
 fast corners, netlist, SPEF and the constraints of both modes, described in
-`doc/integration.rst`), `make signoff`, `make bench`, `make report-gray`, `make report-marker-strobe`,
+the integration notes, Keta-PDR integration), `make signoff`, `make bench`, `make report-gray`, `make report-marker-strobe`,
 `make check-clock-trees`, `make scan-shift`, `make reset-x`. Results go to
 `build/`, which may be a link to a cache folder.
 
 Needed tools: the `signoff` command (the project's sign-off), OpenROAD with the
 OpenROAD flow scripts and OpenSTA, KLayout, Verilator, Python 3 and the IHP
 SG13G2 kit, plus the team's synthesis, layout, simulation and equivalence tools.
-Which tool runs each step, and their versions, are listed in `tools/README.rst`.
+Which tool runs each step, and their versions, are listed in the README of
+`tools/`.
