@@ -64,7 +64,9 @@ or enters reset before the core has answered, the transfer completes at once
 with PSLVERR high and PRDATA zero. The pclk side sees the core leave reset up
 to three pclk cycles (60 ns) after core_rst_n rises, and a core access that
 starts in that time also fails at once with PSLVERR. A transfer whose setup
-phase overlaps presetn can take one or two wait states. Unmapped addresses read zero and ignore
+phase overlaps presetn, or follows its release within two pclk cycles, takes up
+to three wait states, because the APB logic leaves reset two cycles after the
+pin and starts transfers one cycle after that. Unmapped addresses read zero and ignore
 writes, with PSLVERR low. Writes to read-only registers are ignored.
 
 Registers
