@@ -72,32 +72,32 @@ writes, with PSLVERR low. Writes to read-only registers are ignored.
 Registers
 ---------
 
-=======  =============  ======  =========  ==================================================
-offset   name           access  reset      fields
-=======  =============  ======  =========  ==================================================
-0x000    ID             RO      0x50445231 block identifier
-0x004    CTRL           RW      0x0        0: learn_en, 1: slot_en, 2: hop_en
-0x008    LEARN          RW      0x4        3:0 leak_shift (0 acts as 1, 9 to 15 act as 8)
-0x00C    FRAME          RW      0x100      11:0 frame_lines, initial loop period in lines
-0x010    SLOT           RW      0x0102     7:0 slot_lead (lines), 15:8 slot_lines (lines)
-0x014    LOOP           RW      0x42       2:0 kp_shift, 6:4 ki_shift
-0x018    HOP            RW      0x0        2:0 fixed hop index, used while hop_en is 0
-0x020    HOP_FREQ0..7   RW      0x0        23:0 NCO frequency word of hop entry i, at
-+4i                                        0x020 + 4 i
-0x040    CORE_STATUS    RO      core       1:0 deskew state (0 search, 1 wait, 2 locked),
-                                           7:4 laneN_rst_n as the core sees it (1 means
-                                           the lane is out of reset),
-                                           15:8 search count, 31:16 frame count
-0x044    RESULT_STATUS  RO      core       15:0 overrun count, 23:16 window count,
-                                           26:24 hop_sel
-0x048    LOOP_STATUS    RO      core       19:0 loop period estimate P (12.8 lines)
-0x050    EVENTS         W1C     0x0        3:0 overflow of lanes 0 to 3, 7:4 tag error of
-                                           lanes 0 to 3, 8 alignment error
-0x060    WIN_ADDR       RW      0x0        8:0 template word, 10:9 lane
-0x064    WIN_DATA       RW      core       15:0 template word at WIN_ADDR; after each access
-                                           that completes without PSLVERR, WIN_ADDR[8:0]
-                                           increments (wrapping within the lane)
-=======  =============  ======  =========  ==================================================
+=======  =============  ======  ==========  ==================================================
+offset   name           access  reset       fields
+=======  =============  ======  ==========  ==================================================
+0x000    ID             RO      0x50445231  block identifier
+0x004    CTRL           RW      0x0         0: learn_en, 1: slot_en, 2: hop_en
+0x008    LEARN          RW      0x4         3:0 leak_shift (0 acts as 1, 9 to 15 act as 8)
+0x00C    FRAME          RW      0x100       11:0 frame_lines, initial loop period in lines
+0x010    SLOT           RW      0x0102      7:0 slot_lead (lines), 15:8 slot_lines (lines)
+0x014    LOOP           RW      0x42        2:0 kp_shift, 6:4 ki_shift
+0x018    HOP            RW      0x0         2:0 fixed hop index, used while hop_en is 0
+0x020    HOP_FREQ0..7   RW      0x0         23:0 NCO frequency word of hop entry i, at
+                                            0x020 + 4 i
+0x040    CORE_STATUS    RO      core        1:0 deskew state (0 search, 1 wait, 2 locked),
+                                            7:4 laneN_rst_n as the core sees it (1 means
+                                            the lane is out of reset),
+                                            15:8 search count, 31:16 frame count
+0x044    RESULT_STATUS  RO      core        15:0 overrun count, 23:16 window count,
+                                            26:24 hop_sel
+0x048    LOOP_STATUS    RO      core        19:0 loop period estimate P (12.8 lines)
+0x050    EVENTS         W1C     0x0         3:0 overflow of lanes 0 to 3, 7:4 tag error of
+                                            lanes 0 to 3, 8 alignment error
+0x060    WIN_ADDR       RW      0x0         8:0 template word, 10:9 lane
+0x064    WIN_DATA       RW      core        15:0 template word at WIN_ADDR; after each access
+                                            that completes without PSLVERR, WIN_ADDR[8:0]
+                                            increments (wrapping within the lane)
+=======  =============  ======  ==========  ==================================================
 
 "core" in the reset column means that the value lives in the core, is reset by
 the core reset and is read through the core access handshake. Counters wrap.
