@@ -57,8 +57,9 @@ on the E1 GDS in a run of its own with the extra rules left out, and passed
 (``PASS  drc  3 of 3 items passed, 559 s``). The extra rules run in six
 parts, each on one core. On the R1 layout five of them found nothing and the
 sixth (extra4) had not finished after 104 minutes when that run was stopped.
-On E1 the extra parts were still running when these records were written, so
-the whole run has no verdict for them yet. The signal routing and the cells
+On E1 five of the six extra parts found no marker; the sixth, which holds
+the latch-up rules LU.c and LU.c1, was still running after 80 minutes when
+these records were written, so the whole run has no DRC verdict yet. The signal routing and the cells
 did not change between R1 and E1 except for the 359 hold cells of the ECO and
 the rerouted nets.
 

@@ -67,9 +67,10 @@ Open:
   coverage and mutant analyses and the gate simulations need every run to pass,
   they cannot report for now.
 * Coverage has therefore not been measured, and RTL freeze is not declared.
-* DRC with the kit's extra rules has no verdict: run in six single-core parts,
-  five found nothing on the R1 layout, and the sixth had not finished after 104
-  minutes there; on E1 they were still running when this was written.
+* DRC with the kit's extra rules has no verdict yet. They run in six parts on
+  one core each; on E1 five parts found nothing (no marker), and the sixth, the
+  latch-up rules LU.c and LU.c1, was still running after 80 minutes when this
+  was written (it had not finished after 104 minutes on R1 either).
 * `make signoff` ran once from a clean checkout, without the DRC extra rules
   (run record "make signoff from a clean checkout"); it reproduced E1's
   figures exactly.
