@@ -30,7 +30,7 @@ routing        pass       0 router violations
 antenna        pass
 power, ir      pass       worst static drop 0.92 mV on VDD and on VSS (0.09%)
 lvs            pass       11 of 11; the SRAMs are the kit's black boxes
-drc            see below
+drc            pass       3 of 3 with the extra rules, 7,101 s
 bench          open       18 of 19; test=skew_over is a listed miss
 gatesim        fail       20 of 22; test=skew_over on the synthesized and the
                           final netlist, listed
@@ -38,9 +38,8 @@ coverage,      error      need every bench run to pass; listed
 mutants
 goals          pass       bench_capacity_rows_per_us 39.2,
                           bench_marker_strobe_ns 88.56
-record         error      no row in runs/signoff.csv yet; a recording run of
-                          the timing, layout, power and bench checks then
-                          wrote the file (11 figures, power 21.3 mW)
+record         pass       17 of 17, against runs/signoff.csv written by
+                          recording runs on the same layout
 =============  =========  ====================================================
 
 Some lines of the run::
@@ -52,16 +51,22 @@ Some lines of the run::
           fail synth/test=skew_over: fails from seed1, seed2, seed3, ones: BENCH FAIL
           skew_over: skew of EB_DEPTH - 5 words raised no overflow (EVENTS 000)
 
-DRC. The kit's main deck (front end, back end, wells and the tiled rules) ran
-on the E1 GDS in a run of its own with the extra rules left out, and passed
-(``PASS  drc  3 of 3 items passed, 559 s``). The extra rules run in six
-parts, each on one core. On the R1 layout five of them found nothing and the
-sixth (extra4) had not finished after 104 minutes when that run was stopped.
-On E1 five of the six extra parts found no marker; the sixth, which holds
-the latch-up rules LU.c and LU.c1, was still running after 80 minutes when
-these records were written, so the whole run has no DRC verdict yet. The signal routing and the cells
-did not change between R1 and E1 except for the 359 hold cells of the ECO and
-the rerouted nets.
+DRC. The kit's main deck and its extra rules passed on the E1 GDS. The extra
+rules run in six parts, each on one core, and the part that holds the latch-up
+rules LU.c and LU.c1 took most of the two hours of the run. The main deck alone
+also passed in a run of its own without the extra rules (559 s).
+
+The whole run ended::
+
+  PASS  drc          3 of 3 items passed, 7101 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF FAIL pdr (not signed off): 26 passed; failed: coverage, mutants,
+  gatesim; open: bench
+
+The run had the pending list of that time, with the bench row only; the rows
+for gate simulation, coverage and mutants were added after it, so the same run
+now reads OPEN on them. The record check passed against the figures of the
+recording runs.
 
 Not covered by this run: density (not asked for a block), the scan shift and
 the four-state reset run (project checks, both pass on E1: ``make

@@ -37,18 +37,18 @@ The run records in `runs/` give the details.
 | static IR drop, VDD and VSS | 2% | 0.09% each | sign-off, E1 |
 | cells | about 31,000 placed | 32,478 placed, 34,253 routed, EB_DEPTH 8 | runs P8, E1 |
 | LVS, routing, antennas | clean | clean (0 router violations) | sign-off, E1 |
-| DRC, the kit's main deck | clean | clean | sign-off `--only drc` without the extra rules, E1 |
+| DRC, the kit's main and extra rules | clean | clean (the extra rules took 2 hours) | sign-off, E1 |
 | power at the slow corner, workload | none set | 21.3 mW | sign-off, E1 |
 | equivalence, routed netlist against RTL, scan held off | equivalent | equivalent | `make equiv-final`, E1 |
 
 
 ## Closed and open
 
-Signed off: no. The sign-off command's whole run on E1 failed only on items
-that now stand in `signoff/pending` with their figures (the run itself had only
-the bench row, and its record check found no `runs/signoff.csv`, which a
-recording run then wrote). Its DRC extra rules were still running when these
-figures were written.
+Signed off: no. The sign-off command's whole run on E1 (26 checks passed,
+DRC with the kit's extra rules included) failed only on the bench, gate
+simulation, coverage and mutant items that the listed miss below holds open;
+they stand in `signoff/pending` with their figures, which the run itself did
+not have yet, so its verdict read SIGNOFF FAIL rather than OPEN.
 
 Closed: every unit and macro at full size; timing in both modes at all three
 corners; crossings; equivalence (layout netlist against synthesis, and against
@@ -67,10 +67,6 @@ Open:
   coverage and mutant analyses and the gate simulations need every run to pass,
   they cannot report for now.
 * Coverage has therefore not been measured, and RTL freeze is not declared.
-* DRC with the kit's extra rules has no verdict yet. They run in six parts on
-  one core each; on E1 five parts found nothing (no marker), and the sixth, the
-  latch-up rules LU.c and LU.c1, was still running after 80 minutes when this
-  was written (it had not finished after 104 minutes on R1 either).
 * `make signoff` ran once from a clean checkout, without the DRC extra rules
   (run record "make signoff from a clean checkout"); it reproduced E1's
   figures exactly.
