@@ -52,7 +52,8 @@ not have yet, so its verdict read SIGNOFF FAIL rather than OPEN.
 
 Closed: every unit and macro at full size; timing in both modes at all three
 corners; crossings; equivalence (layout netlist against synthesis, and against
-the RTL); structure; electrical limits; placement, grid, routing, antennas, LVS;
+the RTL); structure; electrical limits; placement, grid, routing, antennas, DRC
+(main and extra rules), LVS;
 power and static IR drop; clock trees, Gray buses and marker-to-strobe against
 their bounds; the scan shift simulation through all eight chains of the routed
 netlist and the four-state reset run; the early sign-off run and the floorplan
