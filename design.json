@@ -58,7 +58,8 @@
       "+test=window_end",
       "+test=errors",
       "+test=realign",
-      "+test=skew_sweep"
+      "+test=skew_sweep",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

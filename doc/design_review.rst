@@ -51,7 +51,8 @@ Findings
      - The pipeline's write-back is cancelled and the APB value stands. R2-3
        widens the rule across slots.
      - ``test=apb``: writes of 16 C to a word whose samples are all C, at many
-       phases against the row slots, read back unchanged.
+       phases against the row slots, read back unchanged; the lanes take turns,
+       so each lane's template unit meets 28 writes over the whole sweep.
    * - DR-4
      - A truncating update with a shift of 8 and a steady sample of 1000 stops
        15.9 codes short from below.
@@ -171,7 +172,7 @@ Findings
      - serious
      - The write-back is cancelled when an APB write to its word is sampled at any
        edge between the row's read and its write-back.
-     - ``test=apb`` collision case, swept over phases.
+     - ``test=apb`` collision case, swept over phases on every lane.
    * - R2-4
      - Once locked, a lane that loses a word stays one word off for good. No
        buffer overflows, and the two-bit tag soon matches again.

@@ -20,7 +20,7 @@ PACKET_BUILD_ROWS = 48
 HOP_FREQ = [((3 + 5 * i) << 20) // 80 + 0x0123 * (i + 1) for i in range(8)]
 
 CASES = ("workload", "capacity", "skew", "skew_over", "window_end", "backpressure", "apb", "errors", "resets",
-         "realign", "skew_sweep")
+         "realign", "skew_sweep", "test_mode")
 
 
 def configuration(learn=False, slot=False, hop=False, leak_shift=4, frame_lines=FRAME_LINES,
@@ -149,9 +149,10 @@ def settle_pen(rng_state, lines, offsets, scene, template, registers, eb_depth, 
 
 
 def scene_case(seed, frames, offsets, registers, eb_depth, pre_lines=2, post_lines=2, error_codes=12,
-               frame_lines=FRAME_LINES, prefix_markers=()):
+               frame_lines=FRAME_LINES, prefix_markers=(), lead_lines=()):
     rng = random.Random(seed)
     lines = layout(frames, pre_lines, post_lines, frame_lines=frame_lines)
+    lines = lines[:1] + list(lead_lines) + lines[1:]
     rows = sum(length for length, _ in lines)
     scene = Scene(rng, rows)
     template = template_from(scene.pattern, rng, error_codes)
@@ -159,7 +160,7 @@ def scene_case(seed, frames, offsets, registers, eb_depth, pre_lines=2, post_lin
     return lanes, template, lines
 
 
-def check_structure(name, core, lines):
+def check_structure(name, core, lines, short_lines=False):
     problems = []
     if core.window is not None:
         problems.append("a window is still open at the end of the stream")
@@ -171,7 +172,7 @@ def check_structure(name, core, lines):
     trace = core.trace
     last_seen = {}
     for row, (channel, phase_bin, burst, _) in enumerate(trace):
-        if row and trace[row - 1][:2] == (channel, phase_bin):
+        if row and trace[row - 1][:2] == (channel, phase_bin) and not (short_lines and burst is None):
             problems.append("row %d reads the template word of the row before it" % row)
         if burst is not None:
             key = (burst, channel)
@@ -202,9 +203,10 @@ def write_hex(path, values, digits):
             handle.write("%0*x\n" % (digits, value))
 
 
-def write_case(root, name, lanes, registers, template, lines, eb_depth, period_ps=NOMINAL_PERIOD_PS, read_back=False):
+def write_case(root, name, lanes, registers, template, lines, eb_depth, period_ps=NOMINAL_PERIOD_PS, read_back=False,
+               short_lines=False):
     core = model.run_model(lanes, template, registers, eb_depth=eb_depth, trace=True)
-    check_structure(name, core, lines)
+    check_structure(name, core, lines, short_lines)
 
     # the bench sends idle words after the stream, which must change nothing
     tail = model.run_model(lanes, template, registers, eb_depth=eb_depth, idle_words=IDLE_CHECK_WORDS)
@@ -309,7 +311,8 @@ def case_backpressure(root, eb_depth):
     return write_case(root, "backpressure", lanes, registers, template, lines, eb_depth)
 
 
-APB_LANE = 0
+# channel 5 of every lane carries a constant sample, so that the testbench can
+# write its template words against the rows of each lane's template unit
 APB_CHANNEL = 5
 APB_SAMPLE = 0x321
 
@@ -317,25 +320,26 @@ APB_SAMPLE = 0x321
 def case_apb(root, eb_depth):
     rng = random.Random(107)
     registers = configuration(learn=True, leak_shift=8)
-    lines = layout(10, pre_lines=1, post_lines=0)
+    lines = layout(20, pre_lines=1, post_lines=0)
     template = [[0] * model.TEMPLATE_WORDS for _ in range(model.LANES)]
     for lane in range(model.LANES):
         for channel in range(model.CHANNELS):
             for phase_bin in range(USED_BINS):
-                if (lane, channel) != (APB_LANE, APB_CHANNEL):
+                if channel != APB_CHANNEL:
                     template[lane][(channel << 5) | phase_bin] = 16 * rng.randrange(4096)
 
     def sample(lane, row, channel, phase_bin):
-        if (lane, channel) == (APB_LANE, APB_CHANNEL):
+        if channel == APB_CHANNEL:
             return APB_SAMPLE
         return rng.randrange(4096)
 
     lanes = lane_streams(rng, lines, [0, 1, 0, 1], sample)
     core = write_case(root, "apb", lanes, registers, template, lines, eb_depth, read_back=True)
-    for phase_bin in range(USED_BINS):
-        word = core.template[APB_LANE][(APB_CHANNEL << 5) | phase_bin]
-        if abs(word - 16 * APB_SAMPLE) < 16 * 256:
-            raise RuntimeError("apb: lane 0 channel 5 learns too close to 16 C without a write")
+    for lane in range(model.LANES):
+        for phase_bin in range(USED_BINS):
+            word = core.template[lane][(APB_CHANNEL << 5) | phase_bin]
+            if abs(word - 16 * APB_SAMPLE) < 16 * 256:
+                raise RuntimeError("apb: lane %d channel 5 learns too close to 16 C without a write" % lane)
     return core
 
 
@@ -365,6 +369,25 @@ def case_skew_sweep(root, eb_depth):
     core = write_case(root, "skew_sweep", lanes, registers, template, lines, eb_depth)
     if len(core.packets) != 1 or len(core.strobes) != 1:
         raise RuntimeError("skew_sweep: %d packets, %d strobes" % (len(core.packets), len(core.strobes)))
+    return core
+
+
+# a short scene with learning, slot windows and hops, run by the testbench in
+# the scan capture set-up (test_mode = 1, scan_en = 0). Before the first frame,
+# lines of 1 to 3 words make rows read a template word whose write-back from
+# the row before is still pending, which the template pipeline's bypass serves;
+# the testbench reads the whole template back at the end.
+TEST_MODE_LEAD_LINES = ((1, False), (1, False), (2, False), (17, False), (1, False), (3, False))
+
+
+def case_test_mode(root, eb_depth):
+    registers = configuration(learn=True, slot=True, hop=True, leak_shift=2, slot_lines=6)
+    lanes, template, lines = scene_case(114, 4, [1, 0, 1, 2], registers, eb_depth, lead_lines=TEST_MODE_LEAD_LINES)
+    core = write_case(root, "test_mode", lanes, registers, template, lines, eb_depth, read_back=True, short_lines=True)
+    trace = core.trace
+    bypassed = sum(1 for row in range(1, len(trace)) if trace[row - 1][:2] == trace[row][:2])
+    if bypassed < 3:
+        raise RuntimeError("test_mode: only %d rows read the word of the row before them" % bypassed)
     return core
 
 
@@ -402,6 +425,7 @@ def main():
         "resets": lambda root, eb_depth: steady_case(root, "resets", 109, eb_depth),
         "realign": case_realign,
         "skew_sweep": case_skew_sweep,
+        "test_mode": case_test_mode,
     }
     for name in arguments.cases:
         if name not in builders:
