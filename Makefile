@@ -106,8 +106,10 @@ EARLY_OUT = build/signoff_early$(if $(wildcard $(PLACED_DEF)),,_syn)
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_INPUT) --out $(EARLY_OUT)
 
+# coverage is judged from RTL freeze on; while a run is a listed miss it stays
+# open on its pending row, and coverage-passing measures the other runs
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage --out build/signoff_bench
 
 signoff-validate:
 	signoff validate $(SIGNOFF_CONFIG)
@@ -134,6 +136,7 @@ check-sram-pins-bad:
 # what CI runs on every landing
 ci: model-check bench-signoff ci-place equiv-place check-bounds check-sram-pins check-sram-pins-bad
 	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory coverage-passing mutants-passing THREADS=$(PASSING_THREADS)
 
 .PHONY: model-check check-sram-pins check-sram-pins-bad ci
 
@@ -152,6 +155,7 @@ signoff: gds
 	$(MAKE) --no-print-directory -k equiv-final check-floorplan check-clock-trees report-gray report-marker-strobe \
 	    scan-shift scan-shift-bad reset-x reset-x-bad reset-x-routed check-sram-pins views \
 	    SRAM_PINS_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory -k coverage-passing mutants-passing THREADS=$(PASSING_THREADS)
 	@grep -E '^SIGNOFF (PASS|OPEN)' build/signoff.log
 
 .PHONY: equiv-final signoff
