@@ -604,3 +604,16 @@ EB_DEPTH  synthesized  placed
 EB_DEPTH is therefore 8, the depth nearest the planned 31,000, and the planned
 size is corrected to about 32,500 placed cells. The runs are recorded with the
 layout runs.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands since commit 968eb61, the last change to the
+RTL, with EB_DEPTH = 8. At that RTL synthesis gives 27,146 cells, the placed
+layout 32,048 and the routed layout 34,253 (layout run E1; the counts above
+came from earlier RTL). Coverage was measured before the freeze by the
+sign-off command on every bench run that passes: 98.93% of lines and 98.59%
+of branches, against 90%. The sign-off's own coverage check of the block stays
+open while test=skew_over is a listed miss, since it needs every run to pass.
+From the freeze on, CI runs the coverage check, and an RTL change needs a
+reason from a report, a review or a failing test.
