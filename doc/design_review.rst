@@ -203,6 +203,10 @@ Findings
        as requested and its neighbours unchanged. The run found that a transfer
        cut by presetn and still on the bus was launched again while the APB
        logic was in reset; core accesses are now launched only once the APB
-       state machine runs again. A presetn edge inside the setup window of the
+       state machine runs again. Twelve 3 ns presetn pulses just after a launch,
+       six of them followed by a core reset at swept times, make the held
+       transfer start again while the first access is still in flight: it
+       waits for that answer, then writes its own word (or ends with PSLVERR
+       and changes nothing). A presetn edge inside the setup window of the
        launch edge itself can still leave the request toggle metastable; no
        test can show that, and it is left as a known weakness.

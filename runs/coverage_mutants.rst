@@ -87,16 +87,29 @@ These were worked through from the RTL; no simulation or proof settled them
   and no read sees another value; only the core cycle of the answer moves, and
   the interface leaves the wait states of a window access free.
 
+Third measurement
+-----------------
+
+The second measurement left the QUEUED state of the APB logic unreached: a
+core access that must wait for the answer of one cut by presetn, which the
+interface promises (section Where requests meet, presetn in mid-transfer).
+``test=resets`` now ends with twelve 3 ns presetn pulses just after a window
+write has been launched. The master holds its transfer, the APB logic takes it
+up again once it runs and must wait for the access in flight; six of the
+pulses are followed by a core reset at swept times, under which all six taken-up
+transfers ended with PSLVERR and left their word unchanged. Both simulators
+pass the run. Coverage then (``make coverage-passing``):
+
+::
+
+  pass lines: 99.358 % (at least 90), 928 of 934 covered
+  pass branches: 99.061 % (at least 90), 422 of 426 covered
+
 Not covered
 -----------
 
-The six branches that no run reaches (coverage/uncovered.txt):
+The four branches that no run reaches (coverage/uncovered.txt):
 
-* ``apb_regs`` QUEUED state (two branches): a second core access while one cut
-  by presetn is still in flight. An access after presetn can start only once
-  the reset synchronizer has released and the state machine runs again, and in
-  no trial of the presetn sweep did that come before the answer of the access
-  in flight; the state is a guard that no run reaches.
 * ``core_regs`` default of the access decode: the two-bit operation code has
   four defined values.
 * ``correlator`` accumulator bypass: needs two rows of one channel fewer than
