@@ -609,9 +609,9 @@ RTL freeze
 ----------
 
 The RTL is frozen as it stands since commit 968eb61, the last change to the
-RTL, with EB_DEPTH = 8. At that RTL synthesis gives 27,146 cells, the placed
-layout 32,048 and the routed layout 34,253 (layout run E1; the counts above
-came from earlier RTL). Coverage was measured before the freeze by the
+RTL, with EB_DEPTH = 8. At that RTL synthesis gives 27,138 standard cells,
+the placed layout 32,048 and the routed layout 34,253 (layout runs E1 and E2;
+the counts above came from earlier RTL). Coverage of that RTL, measured by the
 sign-off command on every bench run that passes: 99.36% of lines and 99.06%
 of branches, against 90%. The sign-off's own coverage check of the block stays
 open while test=skew_over is a listed miss, since it needs every run to pass.

@@ -98,6 +98,18 @@ cell count leaves out fill and the eight macros.
      - 0
      - 1,247,219
      - 34,253
+   * - E2
+     - 7dec713
+     - 8
+     - GDS from a clean checkout (``make signoff``), RTL frozen; the same DEF
+       as E1
+     - +1.387
+     - 0
+     - +0.126 / +0.055
+     - 0
+     - 0
+     - 1,247,219
+     - 34,253
 
 Records
 -------
@@ -110,6 +122,9 @@ Records
   "Sign-off of the routed layout" and "Routed layout".
 * The bench's skew deliverable: the run record "Skew sweep".
 * ``make signoff`` from a clean checkout: the run record "make signoff from a
-  clean checkout".
+  clean checkout" (without the DRC extra rules), and for E2, with them, the
+  run record "make signoff at RTL freeze".
+* Coverage and mutants on the runs that pass: the run record "Coverage and
+  mutants".
 * Hand-off reports of E1: ``runs/reports/gray_buses.rpt`` (``make report-gray``)
   and ``runs/reports/marker_strobe.rpt`` (``make report-marker-strobe``).

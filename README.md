@@ -18,59 +18,72 @@ The specification, the interface description and the review table are in
 
 ## Targets and results
 
-Figures come from commit e3209aa (run E1, the layout flow's own report, and
-the sign-off command's run on that layout) unless the table names another run.
-The run records in `runs/` give the details.
+The layout figures come from runs E1 (commit e3209aa) and E2, `make signoff`
+from a clean checkout of commit 7dec713 with the RTL frozen since 968eb61,
+which rebuilt the same DEF: the layout flow's own reports, the sign-off
+command's whole runs on that layout (both with the kit's extra DRC rules) and
+the project's own checks. Rows that name one run come from that run. Coverage
+and mutants come from commit 1238040 (`make coverage-passing`, `make
+mutants-passing`). The run records in `runs/` give the details.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, setup at the slow corner | 8.474 ns, slack >= 0 | +1.388 ns (typ +2.986, fast +3.665) | sign-off, E1 |
-| hold, both modes, every corner | >= 0 | func +0.036 ns, shift +0.036 ns (fast) | sign-off, E1 |
+| core clock, setup at the slow corner | 8.474 ns, slack >= 0 | +1.388 ns (typ +2.986, fast +3.665) | sign-off, E1, E2 |
+| hold, both modes, every corner | >= 0 | func +0.036 ns, shift +0.036 ns (fast) | sign-off, E1, E2 |
 | shift mode setup (test_clk 40 ns) | slack >= 0 | +18.89 ns | sign-off, E1 |
-| core tree skew / insertion, slow | 0.6 / 2.7 ns | 0.384 / 1.635 ns | `make check-clock-trees`, E1 |
-| lane trees skew / insertion, slow | 0.5 / 2.7 ns | worst 0.050 / 0.814 ns | `make check-clock-trees`, E1 |
-| Gray bus datapath / bit skew, slow and fast | 6.0 / 2.0 ns | worst 1.361 / 0.285 ns | `make report-gray`, sign-off's parasitics, E1 |
-| marker-to-strobe latency | 123.35 ns | 91.8 ns (bench 88.4 + static 3.4) | `make report-marker-strobe`, E1 |
+| core tree skew / insertion, slow | 0.6 / 2.7 ns | 0.342 / 1.500 ns (fast 0.180 / 0.696) | `make check-clock-trees`, E2 |
+| lane trees skew / insertion, slow | 0.5 / 2.7 ns | worst 0.042 / 0.708 ns | `make check-clock-trees`, E2 |
+| Gray bus datapath / bit skew, slow and fast | 6.0 / 2.0 ns | worst 1.361 / 0.285 ns | `make report-gray`, sign-off's parasitics, E1, E2 |
+| marker-to-strobe latency | 123.35 ns | 91.8 ns (bench 88.4 + static 3.4) | `make report-marker-strobe`, E1, E2 |
 | row capacity, all lanes at 39.2 MHz | >= 39.0 M rows/s | 39.2, no word dropped | bench `test=capacity` |
 | skew absorbed (EB_DEPTH - 6) | 2 words at depth 8 | aligned at 0 to 2.93 words, 49 passes | bench `test=skew_sweep` |
-| starting utilization | 52% | 51.88% floorplan, 51.67% placed, 53.11% routed | flow, E1 |
-| static IR drop, VDD and VSS | 2% | 0.09% each | sign-off, E1 |
-| cells | about 31,000 placed | 32,478 placed, 34,253 routed, EB_DEPTH 8 | runs P8, E1 |
-| LVS, routing, antennas | clean | clean (0 router violations) | sign-off, E1 |
-| DRC, the kit's main and extra rules | clean | clean (the extra rules took 2 hours) | sign-off, E1 |
-| power at the slow corner, workload | none set | 21.3 mW | sign-off, E1 |
-| equivalence, routed netlist against RTL, scan held off | equivalent | equivalent | `make equiv-final`, E1 |
+| starting utilization | 52% | 51.87% floorplan, 51.56% placed, 53.11% routed | flow, E2 |
+| static IR drop, VDD and VSS | 2% | 0.09% each | sign-off, E1, E2 |
+| cells | about 31,000 placed | 27,138 synthesized, 32,048 placed, 34,253 routed, EB_DEPTH 8 | flow, E1, E2 |
+| LVS, routing, antennas | clean | clean (0 router violations) | sign-off, E1, E2 |
+| DRC, the kit's main and extra rules | clean | clean (the extra rules took 2 to 3 hours) | sign-off, E1, E2 |
+| power at the slow corner, workload | none set | 21.3 mW | sign-off, E1, E2 |
+| equivalence, routed netlist against RTL, scan held off | equivalent | equivalent | `make equiv-final`, E1, E2 |
+| coverage, the eleven runs that pass | 90% of lines and branches | 99.36% of lines, 99.06% of branches | `make coverage-passing` |
+| mutants, the eleven runs that pass | 85% of all, 70% of control | 29 of 30, 19 of 20 | `make mutants-passing` |
 
 
 ## Closed and open
 
-Signed off: no. The sign-off command's whole run on E1 (26 checks passed,
-DRC with the kit's extra rules included) failed only on the bench, gate
-simulation, coverage and mutant items that the listed miss below holds open;
-they stand in `signoff/pending` with their figures, which the run itself did
-not have yet, so its verdict read SIGNOFF FAIL rather than OPEN.
+Signed off: no. The sign-off command's whole run (E1, and again E2 from a
+clean checkout) passes every check but the bench, gate simulation, coverage
+and mutant items that the listed miss below holds open; they stand in
+`signoff/pending` with their figures.
+
+RTL freeze: the RTL is frozen as it stands since commit 968eb61, with
+EB_DEPTH = 8 (specification, section RTL freeze). Later RTL changes need a
+reason from a report, a review or a failing test.
 
 Closed: every unit and macro at full size; timing in both modes at all three
 corners; crossings; equivalence (layout netlist against synthesis, and against
 the RTL); structure; electrical limits; placement, grid, routing, antennas, DRC
-(main and extra rules), LVS;
-power and static IR drop; clock trees, Gray buses and marker-to-strobe against
-their bounds; the scan shift simulation through all eight chains of the routed
-netlist and the four-state reset run; the early sign-off run and the floorplan
-and scan check in CI.
+(main and extra rules), LVS; power and static IR drop; clock trees, Gray buses
+and marker-to-strobe against their bounds; the scan shift simulation through
+all eight chains of the routed netlist and the four-state reset run; every
+bench run but one on the RTL and on both netlists; coverage and mutants
+measured on the runs that pass; the early sign-off run and the floorplan and
+scan check in CI.
 
 Open:
 
 * The bench run `test=skew_over` fails. It expects an overflow at one word
   beyond the skew rule (EB_DEPTH - 5), which the design guarantees only under
   worst-case crossing delays; in zero-delay simulation the first overflow comes
-  at EB_DEPTH - 3 words. The run stays in as a listed miss. Because sign-off's
-  coverage and mutant analyses and the gate simulations need every run to pass,
-  they cannot report for now.
-* Coverage has therefore not been measured, and RTL freeze is not declared.
-* `make signoff` ran once from a clean checkout, without the DRC extra rules
-  (run record "make signoff from a clean checkout"); it reproduced E1's
-  figures exactly.
+  at EB_DEPTH - 3 words. No design can make that expectation hold without
+  giving up the rule itself at worst-case delays, so the expectation needs a
+  decision; the run stays in as a listed miss.
+* Because the sign-off's coverage, mutant and gate-simulation checks need every
+  run to pass, the block's own coverage and mutant checks do not report. The
+  same checks of the same command on a configuration that leaves out only that
+  run (`make coverage-passing`, `make mutants-passing`, both in CI) give the
+  figures above. Two mutants survive; both change nothing at the ports (run
+  record "Coverage and mutants"), and four branches are not reached, each with
+  its reason there.
 * The design's hazards that no test can show are listed in the review table
   (Design review, in `doc/`).
 
@@ -81,13 +94,13 @@ The test command, which CI runs from a clean checkout:
 
     make ci
 
-It runs the model's own checks, the sign-off command's lock, design and bench
-checks, the layout flow through global placement with its checks (unconstrained
+It runs the model's own checks, the sign-off command's lock, design, bench and
+coverage checks, the layout flow through global placement with its checks (unconstrained
 endpoints, unmatched constraints, illegal macros, unconnected supplies, and the
 floorplan and scan check, also shown failing on a bad floorplan), equivalence of
 that netlist with the RTL, the crossing bounds of the constraints, the SRAM pin
 check (also shown failing on a bad netlist) and the early sign-off run on the
-placed DEF.
+placed DEF, then coverage and mutants on the runs that pass.
 
 Other targets: `make synth`, `make place`, `make gds` (synthesis to GDS in about
 two minutes), `make views` (GDS, abstract LEF, Liberty at the slow, typical and
