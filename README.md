@@ -107,8 +107,10 @@ two minutes), `make views` (GDS, abstract LEF, Liberty at the slow, typical and
 fast corners, netlist, SPEF and the constraints of both modes, described in the
 integration notes, Keta-PDR integration), `make signoff`, `make bench`,
 `make report-gray`, `make report-marker-strobe`, `make check-clock-trees`,
-`make scan-shift` and `make reset-x`. Results go to `build/`, which may be a
-link to a cache folder.
+`make scan-shift`, `make reset-x`, `make coverage-passing` and
+`make mutants-passing`. `make signoff` takes about three and a half hours
+(run E2), most of it in the kit's extra DRC rules. Results go to `build/`,
+which may be a link to a cache folder.
 
 Needed tools: the `signoff` command (the project's sign-off), OpenROAD with the
 OpenROAD flow scripts and OpenSTA, KLayout, Verilator, Python 3 and the IHP
