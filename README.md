@@ -108,7 +108,7 @@ fast corners, netlist, SPEF and the constraints of both modes, described in the
 integration notes, Keta-PDR integration), `make signoff`, `make bench`,
 `make report-gray`, `make report-marker-strobe`, `make check-clock-trees`,
 `make scan-shift`, `make reset-x`, `make coverage-passing` and
-`make mutants-passing`. `make signoff` takes about three and a half hours
+`make mutants-passing`. `make signoff` takes about three and a quarter hours
 (run E2), most of it in the kit's extra DRC rules. Results go to `build/`,
 which may be a link to a cache folder.
 
