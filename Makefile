@@ -98,6 +98,7 @@ check-bounds: $(BOUNDS_NETLIST)
 -include scripts/reports.mk
 -include tests/tests.mk
 -include flow/views.mk
+-include flow/pictures.mk
 
 # sign-off runs; flow/flow.mk sets PLACED_DEF
 EARLY_INPUT = $(or $(wildcard $(PLACED_DEF)),$(SYNTH_NETLIST))

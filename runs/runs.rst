@@ -128,3 +128,6 @@ Records
   mutants".
 * Hand-off reports of E1: ``runs/reports/gray_buses.rpt`` (``make report-gray``)
   and ``runs/reports/marker_strobe.rpt`` (``make report-marker-strobe``).
+* Pictures of E1: ``runs/place_E1.png``, the placement density (``make
+  picture``), and ``runs/layout_routed.png``, the routed layout (``make
+  picture-routed``).
