@@ -128,6 +128,10 @@ Records
   mutants".
 * Hand-off reports of E1: ``runs/reports/gray_buses.rpt`` (``make report-gray``)
   and ``runs/reports/marker_strobe.rpt`` (``make report-marker-strobe``).
+* Antenna values at the pins: ``runs/reports/pin_antennas.rpt`` (``make
+  report-pin-antennas``, on the abstract that ``make views`` wrote from the
+  layout built from commit 3f05239, whose final netlist is E1's byte for
+  byte).
 * Pictures of E1: ``runs/place_E1.png``, the placement density (``make
   picture``), and ``runs/layout_routed.png``, the routed layout (``make
   picture-routed``).

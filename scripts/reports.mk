@@ -50,3 +50,24 @@ report-marker-strobe-bad: $(REPORT_DIR)/gray_buses.slow.facts
 	    > $(REPORT_DIR)/marker_strobe_tight.log; status=$$?; grep '^FAIL' $(REPORT_DIR)/marker_strobe_tight.log; \
 	    if [ $$status -ne 1 ]; then echo "report_marker_strobe ended with $$status at a 90 ns bound, 1 expected"; exit 1; fi
 	@echo "report_marker_strobe rejects the figure over the bound, the failed run and the 90 ns bound"
+
+# antenna values at the pins of the abstract, with the loads behind each input
+.PHONY: report-pin-antennas report-pin-antennas-bad
+
+REPORT_ABSTRACT ?= build/views/$(TOP).lef
+REPORT_DEF ?= $(REPORT_LAYOUT)/6_final.def
+REPORT_CELL_LEFS = $(PNR_LEFS)
+REPORT_PIN_ANTENNAS = python3 scripts/report_pin_antennas.py --def $(REPORT_DEF) $(addprefix --lef ,$(REPORT_CELL_LEFS))
+
+report-pin-antennas: $(REPORT_ABSTRACT)
+	$(REPORT_PIN_ANTENNAS) --abstract $(REPORT_ABSTRACT) --out $(REPORT_DIR)/pin_antennas.rpt
+
+# the report must refuse an abstract that lacks one pin of the layout
+report-pin-antennas-bad: $(REPORT_ABSTRACT)
+	@mkdir -p $(REPORT_DIR)
+	awk '/^  PIN psel$$/ { skip = 1 } !skip { print } /^  END psel$$/ { skip = 0 }' $(REPORT_ABSTRACT) \
+	    > $(REPORT_DIR)/pin_antennas_bad.lef
+	@$(REPORT_PIN_ANTENNAS) --abstract $(REPORT_DIR)/pin_antennas_bad.lef --out $(REPORT_DIR)/pin_antennas_bad.rpt \
+	    > $(REPORT_DIR)/pin_antennas_bad.log; status=$$?; cat $(REPORT_DIR)/pin_antennas_bad.log; \
+	    if [ $$status -ne 2 ]; then echo "report_pin_antennas ended with $$status on an abstract without psel, 2 expected"; exit 1; fi
+	@echo "report_pin_antennas refuses the abstract without psel"
