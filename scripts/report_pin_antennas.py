@@ -6,13 +6,22 @@ import sys
 from pathlib import Path
 
 EXPLANATION = """\
-Values are those of the abstract: gate and diffusion area at each pin in um2, and the largest
-cumulative area ratio that the block's own wiring of the pin's net reaches (ANTENNAMAXAREACAR,
-with its layer). The cells on each pin's net, the loads of an input or the driver of an output,
+Values are those of the abstract: gate and diffusion area at each pin in um2, the lowest layer
+at which a gate or diffusion joins the pin's net ("joins"), and the largest cumulative area
+ratio that the block's own wiring of the net reaches (ANTENNAMAXAREACAR, with its layer). The cells on each pin's net, the loads of an input or the driver of an output,
 are read from the final DEF: their count, their masters, and the distance from the pin's centre
 to the farthest one's centre (x plus y). Antenna cells (sg13g2_antennanp) are counted apart."""
 
 DIODE = "sg13g2_antennanp"
+
+
+# output pins by the lowest layer at which their driver joins the net
+def joined(outputs, layer_order):
+    counts = {}
+    for _, pin, _, _, _ in outputs:
+        layer = min(pin["joins"], key=layer_order.index) if pin["joins"] else "none"
+        counts[layer] = counts.get(layer, 0) + 1
+    return sorted(counts.items(), key=lambda item: layer_order.index(item[0]) if item[0] in layer_order else 99)
 
 
 def natural(name):
@@ -32,7 +41,7 @@ def read_abstract(path):
         if not words:
             continue
         if words[0] == "PIN":
-            pin = {"direction": None, "use": "SIGNAL", "gate": 0.0, "diff": 0.0, "car": (0.0, "")}
+            pin = {"direction": None, "use": "SIGNAL", "gate": 0.0, "diff": 0.0, "joins": [], "car": (0.0, "-")}
             pins[words[1]] = pin
         elif pin is None:
             continue
@@ -40,15 +49,24 @@ def read_abstract(path):
             pin["direction"] = words[1].lower()
         elif words[0] == "USE":
             pin["use"] = words[1]
-        elif words[0] == "ANTENNAGATEAREA":
-            pin["gate"] += float(words[1])
-        elif words[0] == "ANTENNADIFFAREA":
-            pin["diff"] += float(words[1])
+        elif words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA"):
+            pin["gate" if words[0] == "ANTENNAGATEAREA" else "diff"] += float(words[1])
+            pin["joins"].append(words[3])
         elif words[0] == "ANTENNAMAXAREACAR" and float(words[1]) > pin["car"][0]:
             pin["car"] = (float(words[1]), words[3])
         elif words[0] == "END" and len(words) == 2 and words[1] in pins:
             pin = None
     return {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
+
+
+def read_layers(paths):
+    layers = []
+    for path in paths:
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"] and len(words) == 2 and words[1] not in layers:
+                layers.append(words[1])
+    return layers
 
 
 def read_sizes(paths):
@@ -129,6 +147,7 @@ def main():
     try:
         abstract = read_abstract(args.abstract)
         sizes = read_sizes(args.lef)
+        layer_order = read_layers(args.lef)
         cells, pins, loads = read_layout(args.def_file, sizes)
         unknown = sorted({cells[name][0] for name in cells} - set(sizes))
         if unknown:
@@ -138,6 +157,9 @@ def main():
             raise ValueError(f"pins in only one of the abstract and the DEF: {', '.join(missing[:8])}")
         if not abstract:
             raise ValueError(f"{args.abstract} has no signal pin")
+        joins = {layer for pin in abstract.values() for layer in pin["joins"]}
+        if joins - set(layer_order):
+            raise ValueError(f"layers {', '.join(sorted(joins - set(layer_order)))} are not in the LEFs given")
     except (OSError, ValueError, IndexError) as error:
         print(f"report_pin_antennas: cannot report: {error}")
         return 2
@@ -145,7 +167,7 @@ def main():
     lines = ["Pin antennas of the block, written by make report-pin-antennas (scripts/report_pin_antennas.py)",
              f"abstract {args.abstract} (sha256 {digest(args.abstract)})",
              f"cells from {args.def_file} (sha256 {digest(args.def_file)})", EXPLANATION, "",
-             f"{'pin':<16} {'dir':<6} {'gate':>7} {'diff':>7} {'max CAR':>8} {'layer':<9} {'cells':>5} "
+             f"{'pin':<16} {'dir':<6} {'gate':>7} {'diff':>7} {'joins':<9} {'max CAR':>8} {'layer':<9} {'cells':>5} "
              f"{'farthest um':>11}  masters"]
     summary = {"input": [], "output": []}
     for name, pin in sorted(abstract.items(), key=lambda item: natural(item[0])):
@@ -156,7 +178,8 @@ def main():
         farthest = max((abs(cx - x) + abs(cy - y) for _, cx, cy in gates), default=0.0)
         kinds = sorted({master for master, _, _ in gates}) + ([f"{len(diodes)} diode"] if diodes else [])
         car, layer = pin["car"]
-        lines.append(f"{name:<16} {pin['direction']:<6} {pin['gate']:>7.4f} {pin['diff']:>7.4f} {car:>8.1f} "
+        joins = min(pin["joins"], key=layer_order.index) if pin["joins"] else "-"
+        lines.append(f"{name:<16} {pin['direction']:<6} {pin['gate']:>7.4f} {pin['diff']:>7.4f} {joins:<9} {car:>8.1f} "
                      f"{layer:<9} {len(gates):>5} {farthest:>11.1f}  {' '.join(kinds) or '-'}")
         summary.setdefault(pin["direction"], []).append((name, pin, len(gates), farthest, bool(diodes)))
 
@@ -174,7 +197,8 @@ def main():
               f"read inputs with one load: {single}; farthest load {far[0]:.1f} um from its pin ({far[1]})",
               f"inputs with a diode: {', '.join(diodes) or 'none'}",
               f"largest ratio on an input without a diode: {max(plain)[0]:.1f} ({max(plain)[1]})",
-              f"outputs: {len(outputs)}, with diffusion area: {sum(1 for _, pin, _, _, _ in outputs if pin['diff'] > 0)}"]
+              f"outputs: {len(outputs)}, with diffusion area: {sum(1 for _, pin, _, _, _ in outputs if pin['diff'] > 0)}; "
+              f"driver joins at " + ", ".join(f"{layer} {count}" for layer, count in joined(outputs, layer_order))]
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines[-6:]))
