@@ -1,22 +1,54 @@
 Keta-PDR integration
 ====================
 
-Keta-PDR is delivered to chip integration as one hard block, ``pdr``, of
-1903.68 x 1281.42 um in IHP SG13G2. Its ports and their behaviour are given in
-the interface description (Keta-PDR interface). The views below are written by
-``make views`` into ``build/views/`` from the routed database of the layout flow
-(``6_final`` of the ``base`` variant). They carry no sign-off status of their
-own: they describe whatever layout the flow last produced.
+Keta-PDR is delivered to chip integration as one hard block, ``pdr``, in IHP
+SG13G2. Its ports and their behaviour are given in the interface description
+(Keta-PDR interface), and the behaviour behind them in the specification
+(Keta-PDR specification). This document gives what the chip's top level needs
+besides: the outline and pins, the clocks, resets and constraints, the supply,
+what the top may route over the block, and the antenna values at the pins.
+
+Figures name the layout that made them. Run E2 is ``make signoff`` from a
+clean checkout of commit 7dec713 (run record "make signoff at RTL freeze").
+The views, the pin list and the antenna report quoted here were written by
+``make views`` and ``make report-pin-antennas`` from the layout rebuilt from
+commit 3f05239, whose final netlist is byte for byte that of runs E1 and E2
+and whose flow reports give the same figures. Every figure from a layout run is
+marked *(refresh on the final run)*: the final signed-off run replaces it.
+
+Outline and keep-out
+--------------------
+
+The block is a rectangle of 1903.68 x 1281.42 um (2,439,414 um2) with its
+origin at the south-west corner, fixed at RTL freeze. The PLL keep-out covers
+x = 1743.68 to 1903.68 um and y = 0 to 160 um, the south-east corner of the
+outline. The layout flow places a placement blockage there, cuts the rows
+around it and obstructs Metal1 to Metal5 over it, so no cell, rail, via or
+signal wire of the block lies in it (review item DR-11, checked by the
+floorplan check in CI on the floorplan and the placement). The block's
+TopMetal1 and TopMetal2 supply straps, and the TopVia2 cuts between them, do
+cross it. KLayout's reading of the final DEF of the rebuilt layout found no
+Metal1 to Metal5 shape in the keep-out, only those straps and cuts.
+*(refresh on the final run)*
+
+The abstract treats the keep-out like the rest of the outline (section Routing
+over the block), so a PLL that the top places there overlaps the block's
+abstract on every layer.
 
 Views
 -----
+
+``make views`` writes the hand-off views into ``build/views/`` from the routed
+database of the layout flow (``6_final`` of the ``base`` variant). They carry no
+sign-off status of their own: they describe whatever layout the flow last
+produced.
 
 ==========================  ==============================================  ==================================
 file                        content                                         made by
 ==========================  ==============================================  ==================================
 ``pdr.gds``                 layout, SRAMs and standard cells merged         copy of the flow's final GDS
-``pdr.lef``                 abstract: outline, pins, supply pins,           ``write_abstract_lef
-                            obstructions                                    -bloat_occupied_layers`` on the
+``pdr.lef``                 abstract: outline, pins with their antenna      ``write_abstract_lef
+                            values, supply pins, obstructions               -bloat_occupied_layers`` on the
                                                                             final database
 ``pdr_pins.txt``            every signal pin with its edge, layer and       the same session as the abstract
                             centre, in order along each edge
@@ -36,70 +68,22 @@ the abstract and both the slow and fast models have exactly the netlist's
 module ports with the netlist's directions, and that every delay arc of the
 fast model is shorter than the same arc of the slow model. ``make views-bad``
 removes one pin from a copy of the abstract under ``build/views/bad/`` and
-fails unless the check rejects it.
+fails unless the check rejects it. On the rebuilt layout the check passed with
+10 views, 214 ports and 344 of 344 delay arcs shorter at the fast corner.
+*(refresh on the final run)*
 
-Corners
--------
-
-Each model is written from the libraries of its own corner only.
-
-=======  ===================================  ===================================
-model    standard cells                       SRAMs
-=======  ===================================  ===================================
-slow     ``sg13g2_stdcell_slow_1p08V_125C``   ``*_slow_1p08V_125C``
-typ      ``sg13g2_stdcell_typ_1p20V_25C``     ``*_typ_1p20V_25C``
-fast     ``sg13g2_stdcell_fast_1p32V_m40C``   ``*_fast_1p32V_m55C``
-=======  ===================================  ===================================
-
-The kit has no fast SRAM view at -40 C, so the fast model pairs the cells at
--40 C with the SRAMs at -55 C, as the layout flow does.
-
-Timing models
--------------
-
-Each model comes from a session of its own with one corner loaded. With
-several corners in one session, the model generator gives the fast model the
-slow corner's clock-to-output times, which hides hold misses at the top.
-
-The session reads the final database and the flow's SPEF, marks the clock tree
-as built, reads the functional constraints and propagates every clock. Port
-budgets then count from the mean clock arrival of the registers, as in the
-flow after the clock tree and in sign-off. Every ``set_driving_cell`` line is
-removed from the constraints first, because the model generator counts the
-clock port's driving cell into every arc, which would make hold at the top look
-better than in flat timing. Source latency is set to zero. Output loads stay at
-the constraints' 20 fF, but the output arcs are tables over load.
-
-The models hold the clock tree of each clock pin as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs, so a top-level tree can balance against them.
-At an input transition of 0.1 ns the models written from the current layout
-give these insertion delays (early to late, ns):
-
-=============  =============  =============  =============
-clock pin      slow           typ            fast
-=============  =============  =============  =============
-core_clk       1.10 to 1.45   0.72 to 0.95   0.50 to 0.69
-lane0_clk      0.55 to 0.59   0.36 to 0.39   0.26 to 0.27
-lane1_clk      0.56 to 0.60   0.37 to 0.40   0.26 to 0.28
-lane2_clk      0.52 to 0.57   0.34 to 0.38   0.24 to 0.26
-lane3_clk      0.53 to 0.58   0.36 to 0.39   0.25 to 0.27
-pclk           0.77 to 0.83   0.51 to 0.55   0.36 to 0.38
-=============  =============  =============  =============
-
-Inputs that the logic never reads (``lane1_data[15]`` to ``lane3_data[15]``,
-``paddr[1:0]``, ``pwdata[31:24]``) and the static test inputs ``test_mode``
-and ``scan_en`` have no arcs. The reset inputs have setup (recovery) arcs
-against the clocks of the registers they reach and no hold arcs, since the
-constraints declare no hold relation for them.
+``make report-pin-antennas`` adds ``build/reports/pin_antennas.rpt``, the
+antenna values of every pin of the abstract with the cells behind it (section
+Antennas). The report of the rebuilt layout is kept with the run records as
+``runs/reports/pin_antennas.rpt``.
 
 Pin placement
 -------------
 
 Signal pins sit on Metal2 on the north and south edges and on Metal3 on the
-east and west edges. Positions are pin centres, measured from the block's
-south-west corner along the edge. The PLL keep-out covers x = 1743.68 to
-1903.68 um and y = 0 to 160 um of the outline. The layout flow blocks it for
-cells and for Metal1 to Metal5, and no pin lies in it.
+east and west edges. Each pin is 0.2 um wide and reaches 0.72 um into the
+outline from its edge. Positions are pin centres, measured from the block's
+south-west corner along the edge, and no pin lies in the keep-out.
 
 ======  =====  ======  ====================  =============================================
 group   edge   layer   position (um)         order
@@ -120,48 +104,398 @@ test    west   Metal3  y 561.96 to 605.22    test_mode, scan_en, scan_in[0] to [
 ======  =====  ======  ====================  =============================================
 
 Each order runs west to east on the south and north edges and south to north
-on the east and west edges. The lanes are thus placed in order from west to
-east, and the AFE outputs lie east of lane 3, just west of the keep-out.
-``pdr_pins.txt`` gives every pin's position.
+on the east and west edges. The floorplan scripts place the groups from the
+outline, which is fixed at RTL freeze, so the positions hold for the final
+layout.
 
-The supply pins VDD and VSS are the block's TopMetal2 stripes, which run east
-to west across the whole width, and the ends of its TopMetal1 straps at the
-north and south edges. The abstract obstructs every layer from Metal1 to
-TopMetal2 over the whole outline, the keep-out included, so the top routes no
-signal across the block and joins its grid at the TopMetal2 stripes.
+Lane pin order. The four lane groups lie on the south edge in lane order, lane
+0 at the west end, 423.36 um apart, each under its own template SRAM. Within a
+group the pins run west to east as laneN_rst_n, laneN_clk and laneN_data[0] to
+laneN_data[15], 43.2 um in all, so each lane's clock pin sits beside its reset
+and its data bits. The AFE cluster that serves lane N must reach the south
+edge at lane N's group, with its clock and data routed alike, because the
+lane data budget counts from the lane clock at the pin (section Constraints).
+slot_strobe and hop_sel[2:0] lie east of lane 3, just west of the keep-out.
 
-Clocks and modes
-----------------
+.. include:: pins.rst
 
-=========  ==========  =============  ============================================
-mode       clock       period (ns)    pins
-=========  ==========  =============  ============================================
-func       core_clk    8.474          core_clk
-func       laneN_clk   27.777         lane0_clk to lane3_clk, one clock each
-func       pclk        20.0           pclk
-shift      test_clk    40.0           all six clock pins
-=========  ==========  =============  ============================================
+Clocks
+------
 
-In the functional mode the four lane clocks are frequency-locked to each other
-with unknown phase and asynchronous to core_clk and pclk, which are
-asynchronous to each other too. Every crossing inside the block is bounded by
-the block's own constraints. The functional mode holds ``test_mode`` and
-``scan_en`` at 0 by case analysis.
+=======  ==========  ===========  ===============================================
+mode     clock       period (ns)  pin
+=======  ==========  ===========  ===============================================
+func     core_clk    8.474        core_clk, east edge, y = 164.64 um
+func     lane0_clk   27.777       lane0_clk, south edge, x = 202.56 um
+func     lane1_clk   27.777       lane1_clk, south edge, x = 625.92 um
+func     lane2_clk   27.777       lane2_clk, south edge, x = 1049.76 um
+func     lane3_clk   27.777       lane3_clk, south edge, x = 1473.12 um
+func     pclk        20.0         pclk, north edge, x = 725.28 um
+shift    test_clk    40.0         all six clock pins
+=======  ==========  ===========  ===============================================
 
-In the scan shift mode the tester holds ``test_mode`` and ``scan_en`` at 1 and
-every reset input inactive, and each port has 40% of the test clock period
-outside the block. Scan chains 0 to 2 are clocked by core_clk, 3 to 6 by
-lane0_clk to lane3_clk and 7 by pclk, so each chain shifts on the clock pin of
-its own domain.
+core_clk comes from the chip PLL, the lane clocks from the AFE receivers and
+pclk from the MCU subsystem. The four lane clocks are frequency-locked to each
+other with unknown phase and asynchronous to core_clk and pclk, which are
+asynchronous to each other too. Every crossing inside the block has its own
+synchronizer and its own bound in the block's constraints, so the top adds no
+relation between these clocks. In the scan shift mode the tester drives one
+test clock of 25 MHz into all six pins (section Memories and test).
 
-The project's constraints place their port delays against the mean clock
-arrival of the block's registers, which a helper of the sign-off command
-computes once the clock tree is built. The hand-off files are written by the
-timer after reading them on the final layout at the slow corner, so every port
-delay there already carries that arrival as a number and the files need no
-helper. They name leaf pins and registers of the final netlist and are meant
-for timing the block's netlist with its SPEF. The exceptions' reasons are in
-the project's own constraint files, not in these.
+Insertion delays. Each clock pin feeds a tree that is built and balanced inside
+the block. A top-level tree that balances its own registers against the
+block's must count each clock pin as a sink with the delays below behind it.
+The project's clock tree check (``make check-clock-trees``) reads them from the
+layout flow's final report: the arrival at every register and SRAM clock pin
+measured from the clock pin, earliest to latest, in ns.
+
+=========  ======  =========================  =========================  ===========
+clock pin  sinks   slow, min to max (skew)    fast, min to max (skew)    limit, slow
+=========  ======  =========================  =========================  ===========
+core_clk   5,415   1.159 to 1.500 (0.342)     0.516 to 0.696 (0.180)     0.6 / 2.7
+lane0_clk  155     0.663 to 0.688 (0.024)     0.286 to 0.294 (0.008)     0.5 / 2.7
+lane1_clk  146     0.610 to 0.642 (0.032)     0.261 to 0.273 (0.012)     0.5 / 2.7
+lane2_clk  146     0.663 to 0.705 (0.042)     0.281 to 0.301 (0.020)     0.5 / 2.7
+lane3_clk  146     0.675 to 0.708 (0.033)     0.286 to 0.302 (0.016)     0.5 / 2.7
+pclk       599     0.829 to 0.873 (0.044)     0.370 to 0.384 (0.013)     none set
+=========  ======  =========================  =========================  ===========
+
+Run E2 (run record "make signoff at RTL freeze"); the rebuilt layout gives
+the same figures. *(refresh on the final run)*
+
+The core_clk sinks include the twelve clock pins of the eight SRAMs, which the
+tree reaches at 1.159 to 1.227 ns at the slow corner (0.516 to 0.530 fast, run
+E2). The limits are the specification's skew and insertion limits (Keta-PDR
+specification, section Clock trees, power and scan); the specification sets
+none for pclk.
+
+The flow reports no typical corner. The timing models carry each tree at all
+three corners as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs,
+which a top-level tree builder reads. At an input transition of 0.1 ns they
+give, earliest to latest of rise and fall, in ns:
+
+=========  ==============  ==============  ==============
+clock pin  slow            typ             fast
+=========  ==============  ==============  ==============
+core_clk   1.077 to 1.453  0.717 to 0.956  0.502 to 0.689
+lane0_clk  0.537 to 0.589  0.360 to 0.392  0.250 to 0.274
+lane1_clk  0.543 to 0.604  0.361 to 0.399  0.249 to 0.276
+lane2_clk  0.485 to 0.573  0.325 to 0.381  0.224 to 0.265
+lane3_clk  0.499 to 0.582  0.336 to 0.387  0.233 to 0.271
+pclk       0.755 to 0.827  0.509 to 0.548  0.358 to 0.384
+=========  ==============  ==============  ==============
+
+Timing models written from the rebuilt layout. *(refresh on the final run)*
+
+Resets
+------
+
+Every domain has its own active-low reset pin. Each is asserted
+asynchronously and released through a reset synchronizer in its own domain,
+so the top may assert and release a reset at any time without timing it
+against the block's clocks. Because assertion needs no clock, the top must
+drive each reset pin free of glitches. No port accepts a transfer while the
+logic behind it is in reset.
+
+==============  =========  ======================================================  ============================================
+pin             domain     what the reset alone does                               what it leaves
+==============  =========  ======================================================  ============================================
+laneN_rst_n     laneN_clk  clears lane N's input register, channel counter and     the lane's write pointer; while any lane is
+                           tag check and stops its writes; words that arrive in    in reset the deskew discards the words of
+                           reset are not written                                   all four lanes and raises no overflow, and
+                                                                                   searches for a line marker once it ends
+core_rst_n      core_clk   clears every core register, the slot loop, the result   the configuration registers of the pclk
+                           unit and the elastic buffer pointers (in the lane       domain, which are sent to the core again
+                           domains too); the result stream is idle and APB         when it leaves reset
+                           accesses that need the core end with PSLVERR
+presetn         pclk       returns the APB registers to their defaults, ends a     the request toggles and held words of both
+                           transfer in progress, and sends the defaults to the     handshakes, so a configuration or core
+                           core once released                                      access in flight completes in the core
+==============  =========  ======================================================  ============================================
+
+core_clk must run while core_rst_n is low, and core_rst_n must stay low for at
+least four core cycles for the reset to reach the core. A core access that
+starts within three pclk cycles (60 ns) after core_rst_n rises also ends with
+PSLVERR. A transfer
+whose setup phase overlaps presetn, or follows its release within two pclk
+cycles, takes up to three wait states. The full rules, with every outcome where
+requests meet a reset, are in the specification (Keta-PDR specification,
+section Clocks, resets and modes) and the interface description (Keta-PDR
+interface, sections APB transfers and Where requests meet).
+
+The specification asks for no order between the resets, since each one alone
+has a defined outcome. After power-up the top asserts all six and may release
+them in any order, with core_clk running during core_rst_n. The elastic buffer
+pointers in a lane domain are released by a reset synchronizer on that lane's
+own clock, so a lane whose clock has not started writes nothing until it
+does.
+
+In functional operation test_mode and scan_en must be held at 0. In the scan
+shift mode the tester holds test_mode and scan_en at 1 and every reset pin at
+1 (inactive); test_mode then bypasses the reset synchronizers.
+
+Constraints
+-----------
+
+The project's constraints are arranged by mode, ``constraints/func.sdc`` and
+``constraints/shift.sdc``, and the sign-off command times both at the slow,
+typical and fast corners with 5% early and late derates on cells and nets.
+
+In the functional mode the clocks are those above with the specification's
+uncertainties (setup 0.25 ns on core_clk, 0.6 ns on the lane clocks, 0.5 ns on
+pclk, hold 0.05 ns on each), and test_mode and scan_en are held at 0 by case
+analysis. Each input is driven by a ``sg13g2_buf_4`` and each output loads
+20 fF. The port budgets are the specification's:
+
+=======================================  ===========================  ===========================================
+ports                                    budget outside the block     counted from
+=======================================  ===========================  ===========================================
+laneN_data[15:0]                         valid 2.5 to 12.0 ns after   the laneN_clk edge at the pin
+                                         the clock edge
+slot_strobe, hop_sel[2:0]                output delay 4.2 ns          the mean core_clk arrival at the registers
+result_data, result_valid, result_last   output delay 3.8 ns          as above
+result_ready                             input delay 3.4 ns           as above
+paddr, psel, penable, pwrite, pwdata     input delay 9.0 ns           the mean pclk arrival at the registers
+prdata, pready, pslverr                  output delay 9.0 ns          as above
+scan_in[N], scan_out[N]                  40% of the period of         the mean arrival of that chain's clock
+                                         chain N's clock
+scan_en                                  40% of the core_clk period   the mean core_clk arrival
+=======================================  ===========================  ===========================================
+
+Except for the lane data, every budget counts from the mean clock arrival of
+the block's registers, not from the clock pin. The constraints get that
+arrival from a helper of the sign-off command (``at_mean_arrival``), which
+names the register nearest the mean as ``-reference_pin`` once the tree is
+built. The reset pins and every crossing inside the block carry a 6.0 ns
+``set_max_delay -ignore_clock_latency`` bound with no hold check. Each
+exception has its written reason in the constraint file.
+
+In the scan shift mode one clock, test_clk of 40.0 ns, is defined on all six
+clock pins, test_mode and scan_en are held at 1 and every reset pin at 1 by
+case analysis, and every port has 40% of the period (16.0 ns) outside the
+block. Chains 0 to 2 are clocked by core_clk, 3 to 6 by lane0_clk to lane3_clk
+and 7 by pclk, so each chain shifts on the clock pin of its own domain.
+
+The hand-off files ``sdc/pdr_func.sdc`` and ``sdc/pdr_shift.sdc`` are these
+constraints as the timer reads them on the final layout at the slow corner,
+written out. Each ``at_mean_arrival`` call is resolved there to its clock and
+its reference register, for example ``-clock pclk -reference_pin
+u_apb.prdata[13]$_DFF_PP0_/CLK``, so the files source no helper and stand
+alone. They name leaf pins and registers of the final netlist. The top uses
+them in two ways:
+
+* For flat timing of the chip with the block's netlist and SPEF, the top takes
+  the block's exceptions from ``sdc/pdr_func.sdc`` (the crossing and reset
+  bounds) with the block's instance path in front of every pin and cell name.
+  Without them the crossings inside the block are timed as ordinary paths and
+  fail.
+* For timing with the Liberty models, the top meets the models' input setup
+  and hold arcs and reads their output arcs. The port budgets above are the
+  block's side of the same interface, and the top's paths to and from the
+  block must fit in what they leave: for the APB inputs, 9.0 ns after pclk
+  reaches the block's registers, which is about 0.85 ns after pclk reaches the
+  pin at the slow corner (run E2).
+
+The exceptions' reasons are in the project's constraint files, not in the
+hand-off files.
+
+Timing models
+-------------
+
+Each model is written from the libraries of its own corner only.
+
+=======  ===================================  ===================================
+model    standard cells                       SRAMs
+=======  ===================================  ===================================
+slow     ``sg13g2_stdcell_slow_1p08V_125C``   ``*_slow_1p08V_125C``
+typ      ``sg13g2_stdcell_typ_1p20V_25C``     ``*_typ_1p20V_25C``
+fast     ``sg13g2_stdcell_fast_1p32V_m40C``   ``*_fast_1p32V_m55C``
+=======  ===================================  ===================================
+
+The kit has no fast SRAM view at -40 C, so the fast model pairs the cells at
+-40 C with the SRAMs at -55 C, as the layout flow does. Each model comes from a
+session of its own with one corner loaded. With several corners in one
+session, the model generator gives the fast model the slow corner's
+clock-to-output times, which hides hold misses at the top.
+
+The session reads the final database and the flow's SPEF, marks the clock tree
+as built, reads the functional constraints and propagates every clock. Port
+budgets then count from the mean clock arrival of the registers, as in the
+flow after the clock tree and in sign-off. Every ``set_driving_cell`` line is
+removed from the constraints first, because the model generator counts the
+clock port's driving cell into every arc, which would make hold at the top look
+better than in flat timing. Source latency is set to zero. Output loads stay at
+the constraints' 20 fF, but the output arcs are tables over load.
+
+Inputs that the logic never reads (``lane1_data[15]`` to ``lane3_data[15]``,
+``paddr[1:0]``, ``pwdata[31:24]``) and the static test inputs ``test_mode``
+and ``scan_en`` have no arcs. The reset inputs have setup (recovery) arcs
+against the clocks of the registers they reach and no hold arcs, since the
+constraints declare no hold relation for them.
+
+Supply and power grid
+---------------------
+
+The block has one supply, VDD, and one ground, VSS, for the standard cells and
+the SRAMs alike. Its grid is built from these layers:
+
+==========  ===========  ===============================================================
+layer       direction    use
+==========  ===========  ===============================================================
+Metal1      horizontal   followpins on every cell row, 0.44 um
+Metal5      horizontal   straps of 2.4 um, each net at a 52.92 um pitch over the core and at
+                         16.8 um over each SRAM, where they cross the macros' Metal4 supply
+                         pins
+TopMetal1   vertical     straps of 2.2 um, each net at a 75.6 um pitch, to the north and
+                         south edges
+TopMetal2   horizontal   stripes of 2.2 um, each net at a 75.6 um pitch, across the whole
+                         width, which are the block's supply pins
+==========  ===========  ===============================================================
+
+Nothing of the grid below TopMetal1 enters the keep-out. The abstract's supply
+pins are:
+
+* VDD: 16 TopMetal2 stripes, 0 to 1903.68 um long, centred at
+  y = 62.74 + 75.6 k um (k = 0 to 15), and 25 TopMetal1 strap ends at each of
+  the north and south edges, centred at x = 61.48 + 75.6 k um (k = 0 to 24).
+* VSS: 17 TopMetal2 stripes centred at y = 24.94 + 75.6 k um (k = 0 to 16), and
+  25 TopMetal1 strap ends at each of the north and south edges, centred at
+  x = 23.68 + 75.6 k um.
+
+What the top's grid must connect. The abstract obstructs TopMetal1 and
+TopMetal2 over the whole outline, and TopMetal2 is the kit's top metal, so the
+top can neither reach the stripes from above nor cross the block with its own
+straps. It joins the block at the edges. Its TopMetal2 straps continue the
+block's stripes at the west and east edges, at the same y and at least 2.2 um
+wide, and its TopMetal1 straps meet the block's TopMetal1 ends at the north
+and south edges. The top should join every VDD and VSS stripe, at both ends
+where its grid allows.
+
+Static IR drop. The requirements allow 2% of the supply per rail, counted over
+the whole path from the chip's supply to each cell, so the chip's grid and the
+block share it. The sign-off command feeds the block over its supply pins on
+their highest layer, the whole TopMetal2 stripes, and measured a worst static
+drop of 0.09% on VDD and on VSS at the slow corner (1.08 V) with the
+workload's activity (run E2; 0.92 mV in run E1's record). The block was signed
+off against the whole 2%, not against a share. It claims 0.1% per rail, its
+measured drop rounded up, which leaves 1.9% (20.5 mV at 1.08 V) for the chip's
+grid from its supply pads to the block's TopMetal2 stripes. The block draws
+21.3 mW at the slow corner in the workload (run E2), about 19.7 mA per rail.
+*(refresh on the final run)*
+
+The block's drop when it is fed only at the ends of its stripes and straps, as
+the top feeds it, was not measured, so the 0.1% holds for the feed that
+sign-off assumes. The chip's own sign-off, which sees the whole path, settles
+it.
+
+Routing over the block
+----------------------
+
+None. The abstract obstructs every layer from Metal1 to TopMetal2 over the
+whole outline, the keep-out included (``write_abstract_lef
+-bloat_occupied_layers`` obstructs each layer that the block uses, and it uses
+all seven). The top routes no signal and no supply across the block and
+reaches each signal pin from outside the outline on the pin's own layer. Inside
+the block, signals route on Metal2 to Metal5, and the SRAMs block Metal1 to
+Metal4.
+
+Antennas
+--------
+
+The abstract carries antenna values at the pins, from the routed database. The
+figures below are those of the rebuilt layout's abstract and of
+``make report-pin-antennas`` on it. *(refresh on the final run)*
+
+* ``ANTENNAGATEAREA`` at each of the 121 inputs that the logic reads: 0.1807 um2
+  at 88 of them (one ``sg13g2_buf_1``), 0.2132 um2 at 24 (one
+  ``sg13g2_buf_2``), and more at the clock pins, up to 3.99 um2 at lane2_clk.
+  The 13 unread inputs (section Timing models) have no gate and no value.
+* ``ANTENNADIFFAREA`` at every one of the 80 outputs, 0.707 to 0.709 um2 (the
+  drain of the output buffer), and 2.0154 um2 at the four inputs that carry an
+  antenna diode (``sg13g2_antennanp``): paddr[3], paddr[5], penable and
+  pwdata[13].
+* ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` per layer, and
+  ``ANTENNAMAXAREACAR``, the cumulative area ratio that the block's own wiring
+  of each pin's net already reaches.
+
+Each gate and diffusion area is given with the layer at which it joins the
+pin's net. Of the 80 output drivers, 5 join on Metal2, 19 on Metal3, 9 on
+Metal4 and 47 only on Metal5, so on the layers below that one the top's part of
+an output net is not yet tied to the block's driver.
+
+How the inputs are protected. Every read input drives a single buffer, except
+the clock pins, which drive their trees' root buffers, scan_en, which drives an
+inverter, and test_mode, which drives seven cells. That buffer is not always
+near its pin. In the final layout of the rebuilt run, the lane data buffers
+lie up to 187 um from their pins, and the APB inputs paddr[2], paddr[3],
+paddr[5], penable, psel, pwrite and pwdata[3] reach buffers 778 to 883 um away
+(test_mode's farthest load is 1,600 um away). The block's own wire on those
+nets is long, and its ratio at the pin is high:
+
+==============  ==========  =========  ===========
+pin             ratio       layer      diode
+==============  ==========  =========  ===========
+penable         288.4       Metal5     yes
+paddr[5]        239.5       Metal5     yes
+paddr[3]        233.0       Metal5     yes
+psel            196.0       Metal5     no
+lane3_data[9]   184.8       Metal5     no
+pwdata[3]       176.1       Metal5     no
+lane3_data[10]  175.6       Metal3     no
+pwdata[13]      175.3       Metal4     yes
+pwrite          171.2       Metal5     no
+test_mode       164.8       Metal5     no
+core_rst_n      154.4       Metal5     no
+==============  ==========  =========  ===========
+
+From ``runs/reports/pin_antennas.rpt`` of the rebuilt layout, which lists
+every pin. *(refresh on the final run)*
+
+The kit's limit on the cumulative ratio of metal to gate area is 200 without a
+diode. An input near it, such as psel at 196.0 with a gate of 0.1807 um2,
+admits less than 1 um2 of further metal, which a top-level wire of a few
+micrometres on Metal2 already adds. 30 read inputs are above a ratio of 100
+and 11 above 150. The top must therefore run its antenna check and repair with
+the abstract's values and their layers, which count the block's part of each
+net, or place an antenna diode next to each read input pin on its side. A check
+that reads only the gate area and ignores ``ANTENNAMAXAREACAR``, or ignores the
+layer at which an output's driver joins, will pass nets that break the rule in
+the merged GDS. The sign-off command's antenna check of the block covered the
+block's own wiring only, with nothing connected at the pins.
+
+Memories and test
+-----------------
+
+The eight SRAMs (four ``RM_IHPSG13_1P_512x16_c2_bm_bist`` template memories
+and four ``RM_IHPSG13_2P_256x32_c2_bm_bist`` accumulators) sit behind wrappers
+that tie their test and control pins as follows (Keta-PDR specification,
+section Memories):
+
+==================================================  ======================================================
+pins                                                tied
+==================================================  ======================================================
+``*_BIST_EN``, ``*_BIST_CLK``, ``*_BIST_MEN``,      0: the BIST port of every macro is unused and inactive
+``*_BIST_WEN``, ``*_BIST_REN``, ``*_BIST_ADDR``,
+``*_BIST_DIN``, ``*_BIST_BM``
+``A_BM``, ``B_BM`` (bit masks)                      all ones: every write writes the whole word
+``A_DLY``, ``B_DLY``                                1
+``A_WEN``, ``A_DIN`` of the accumulators            0: port A only reads
+``B_REN`` of the accumulators                       0: port B only writes; ``B_DOUT`` is left open
+==================================================  ======================================================
+
+No BIST pin reaches the block's ports, so a memory test controller of the chip
+cannot reach the macros through their BIST ports. The template memories can be written and read through the
+APB window (WIN_ADDR and WIN_DATA, Keta-PDR interface, section Registers). The
+accumulator memories have no APB access and are seen only through the result
+packets.
+
+Scan covers the block's flip-flops, not the macros. The eight chains
+(scan_in[7:0] to scan_out[7:0]) hold 1,801, 1,801, 1,801, 155, 146, 146, 146
+and 599 flip-flops, 6,595 in all, and each stays in one clock domain, so no
+lockup latch is needed (run E2, ``make check-floorplan``).
+*(refresh on the final run)* The project's scan shift simulation of the
+routed netlist (``make scan-shift``) shifts through all eight chains. Capture
+and test patterns are not part of the delivery.
 
 Caveats
 -------
