@@ -1,0 +1,125 @@
+Keta-PDR release notes
+======================
+
+Release 1.0
+-----------
+
+Release 1.0 hands Keta-PDR, the digital receive block ``pdr`` of an in-cell
+touch and pen controller in IHP SG13G2, to chip integration as one hard block.
+It holds four AFE lanes of 36 MHz with their elastic buffers (EB_DEPTH = 8)
+and deskew, a 118 MHz core with eight SRAM macros, the 32-bit result stream
+and the APB3 registers. The RTL is frozen as it stands since commit 968eb61
+(Keta-PDR specification, section RTL freeze). How the chip's top level uses the
+block is given in the integration notes (Keta-PDR integration).
+
+Views
+~~~~~
+
+``make views`` writes the views into ``build/views/`` from the routed layout
+and ends with its own check of them against the netlist.
+
+===================  ==========================================================================
+view                 content
+===================  ==========================================================================
+GDS                  the layout, with the SRAMs and the standard cells merged
+abstract LEF         outline, signal pins with their antenna values, supply pins on TopMetal2
+                     and TopMetal1, obstructions on every layer over the whole outline
+Liberty              timing models of the functional mode at the slow, typical and fast corners,
+                     each written in a session with its own corner alone
+routed netlist       the final netlist, flat
+SPEF                 parasitics of the final routing for each corner
+constraints          the ``func`` and ``shift`` modes as timed on the final layout, with the
+                     sign-off helper's calls resolved, so the files stand alone
+pin list             every signal pin with its edge, layer and position
+===================  ==========================================================================
+
+Limits
+~~~~~~
+
+The block is signed off by the sign-off command against its locked limits
+(``signoff/pdr.limits.toml``), which hold the specification's targets. The
+targets that the command does not measure are held by the project's own
+checks, named in the last column.
+
+===========================  ========================================================  ==========================
+item                         limit                                                     judged by
+===========================  ========================================================  ==========================
+clocks                       core_clk 8.474 ns (118 MHz), lane0_clk to lane3_clk       sign-off
+                             27.777 ns (36 MHz), pclk 20.0 ns (50 MHz); test_clk
+                             40.0 ns (25 MHz) on all six clock pins in shift mode
+clock uncertainty            setup 0.25 ns (core), 0.6 ns (lanes), 0.5 ns (APB and     sign-off
+                             test); hold 0.05 ns
+modes and corners            ``func`` and ``shift``, setup and hold at the slow        sign-off
+                             (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
+                             (1.32 V, -40 C) corners with extracted parasitics and
+                             5% early and late derates
+port budgets                 lane data valid 2.5 to 12.0 ns after the lane clock at    sign-off
+                             the pin; result outputs 3.8 ns and result_ready 3.4 ns;
+                             slot_strobe and hop_sel 4.2 ns; APB 9.0 ns; test ports
+                             40% of their clock; sg13g2_buf_4 drivers, 20 fF loads
+crossings                    a 6.0 ns bound on every crossing                          sign-off
+Gray pointer buses           6.0 ns datapath and 2.0 ns bit skew, slow and fast        ``make report-gray``
+clock trees, slow corner     core_clk 0.6 ns skew and 2.7 ns insertion, each lane      ``make check-clock-trees``
+                             0.5 ns and 2.7 ns
+marker-to-strobe latency     123.35 ns (2 x 27.777 + 8 x 8.474)                        sign-off goal, ``make
+                                                                                       report-marker-strobe``
+row capacity                 39.0 M rows/s or more                                     sign-off goal
+die area                     2,440,000 um2 (the outline of 1903.68 x 1281.42 um,       sign-off goal
+                             2,439,414 um2, fixed at RTL freeze)
+utilization                  52% at the start                                          floorplan check
+size                         62,000 cells at most                                      sign-off
+static IR drop               2% per rail at the slow corner, with the workload's       sign-off
+                             activity
+layers                       signals on Metal2 to Metal5, supply pins on TopMetal2     sign-off, floorplan check
+layout                       DRC with the kit's main and extra rules, LVS, antennas    sign-off
+                             and routing clean, with no waiver
+verification                 the bench on the RTL and on both netlists, both           sign-off, ``make
+                             netlists equivalent to the RTL, 90% of lines and          equiv-final``
+                             branches covered, 85% of all mutants and 70% of control
+                             mutants caught
+===========================  ========================================================  ==========================
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The bench run ``test=skew_over`` fails and stays in as a listed miss. It
+  expects an overflow one word beyond the skew rule, which the design
+  guarantees only under worst-case crossing delays. While it fails, the
+  sign-off command's bench, gate simulation, coverage and mutant checks stay
+  open on their pending rows. On the other eleven runs coverage is 99.36% of
+  lines and 99.06% of branches, and 29 of 30 and 19 of 20 mutants are caught
+  (``make coverage-passing``, ``make mutants-passing``, commit 1238040).
+* The skew rule, EB_DEPTH - 6 = 2 words at depth 8, holds with about 1.2 ns of
+  margin in the worst combination of phases (Keta-PDR specification, section
+  Skew absorbed by the elastic buffers; review item DR-12). No register may be
+  added to the pop path.
+* The drain count that keeps the result unit's reads behind the last
+  accumulator write-backs (review item DR-1) cannot be seen at the ports. A
+  count cut from 4 to 1 gives the same packets, and the surviving mutant 22
+  touches it (run record "Coverage and mutants").
+* Each tied SRAM pin has a tie cell of its own, where one cell could hold many:
+  1,276 of the 1,800 tie cells in the layout rebuilt from commit 3f05239, about
+  9,260 um2.
+* Four branches are never reached, among them the correlator's accumulator
+  bypass, which only lines shorter than 16 words need. It is not tested (run
+  record "Coverage and mutants").
+* A presetn edge inside the setup window of a core access's launch edge can
+  leave the request toggle metastable. No test can show it (review item R2-6).
+* The SRAMs' BIST ports are tied inactive, so no memory test controller of the
+  chip reaches them. The template memories are reached through the APB window,
+  the accumulator memories only through the result packets.
+* The Liberty models cover the functional mode only.
+* Several inputs, the APB inputs among them, have their input buffer far from
+  the pin (up to 883 um), so the block's own wire brings their antenna ratio
+  close to the kit's limit (196.0 at psel without a diode). The top must use
+  the abstract's antenna values or add a diode at each input.
+* The static IR drop of 0.09% was measured with the whole TopMetal2 stripes as
+  the supply. Fed only at the edges, as the top feeds the block, it was not
+  measured.
+* The abstract shows the PLL keep-out as occupied on every layer.
+
+Sign-off run
+~~~~~~~~~~~~
+
+To be filled from the release run: the release commit, the name of the run
+and the sign-off command's verdict.
