@@ -82,6 +82,10 @@ verification                 the bench on the RTL and on both netlists, both    
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
+Figures from a layout run are marked *(refresh on the final run)*: they come
+from run E2 or from the layout rebuilt from commit 3f05239, and the release run
+replaces them.
+
 * The bench run ``test=skew_over`` fails and stays in as a listed miss. It
   expects an overflow one word beyond the skew rule, which the design
   guarantees only under worst-case crossing delays. While it fails, the
@@ -99,7 +103,7 @@ Known limitations
   touches it (run record "Coverage and mutants").
 * Each tied SRAM pin has a tie cell of its own, where one cell could hold many:
   1,276 of the 1,800 tie cells in the layout rebuilt from commit 3f05239, about
-  9,260 um2.
+  9,260 um2. *(refresh on the final run)*
 * Four branches are never reached, among them the correlator's accumulator
   bypass, which only lines shorter than 16 words need. It is not tested (run
   record "Coverage and mutants").
@@ -112,10 +116,11 @@ Known limitations
 * Several inputs, the APB inputs among them, have their input buffer far from
   the pin (up to 883 um), so the block's own wire brings their antenna ratio
   close to the kit's limit (196.0 at psel without a diode). The top must use
-  the abstract's antenna values or add a diode at each input.
-* The static IR drop of 0.09% was measured with the whole TopMetal2 stripes as
-  the supply. Fed only at the edges, as the top feeds the block, it was not
-  measured.
+  the abstract's antenna values or add a diode at each input (Keta-PDR
+  integration, section Antennas). *(refresh on the final run)*
+* The static IR drop of 0.09% (run E2) was measured with the whole TopMetal2
+  stripes as the supply. Fed only at the edges, as the top feeds the block, it
+  was not measured. *(refresh on the final run)*
 * The abstract shows the PLL keep-out as occupied on every layer.
 
 Sign-off run
