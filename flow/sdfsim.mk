@@ -2,7 +2,7 @@
 # skew runs at spreads up to the skew that EB_DEPTH absorbs (specification,
 # section Skew absorbed by the elastic buffers), through the real delays of
 # the Gray pointer loop. SDF_LAYOUT points at another layout's results.
-.PHONY: sdf
+.PHONY: sdf skew-sdf skew-sdf-bad
 
 SDF_LAYOUT ?= build/pnr/results/ihp-sg13g2/$(TOP)/base
 SDF_DIR ?= build/sdf
@@ -31,3 +31,46 @@ $(SDF_FILE): $(SDF_DIR)/inputs.sha256
 	@test -s $@
 
 sdf: $(SDF_FILE)
+
+# the runs; one line each, plusargs joined by commas
+SKEW_SDF_RUNS ?= test=skew_sweep test=skew
+SKEW_SDF_SEED ?= 1
+SKEW_SDF_OUT ?= $(SDF_DIR)/runs
+
+# a probe, empty in the check: GLOB=NS adds NS to every wire of the SDF that
+# ends on a pin matching GLOB, such as the Gray write pointer of one lane into
+# its core synchronizer (u_ebr3.u_wsync.stage1*/D=20)
+SKEW_SDF_STRETCH ?=
+
+# The netlist leaves out the antenna diodes, whose wires the SDF holds, and
+# the bench never reads scan_out, whose port wires are then not applied. The
+# SRAM models have a clock-to-output row for each BIST port (one on the
+# single-port macro, two on the two-port one) that the Liberty views lack;
+# BIST is tied off by the wrappers, so those rows keep the model's value.
+SKEW_SDF_OPTIONS = --netlist $(SDF_NETLIST) --def $(SDF_DEF) \
+                   --testbench $(BENCH_FILES) $(addprefix --include ,tb) \
+                   $(addprefix --library ,$(KIT_CELL_LIBRARIES)) $(addprefix --model ,$(KIT_SRAM_MODELS)) \
+                   --top $(BENCH_TOP) --scope $(BENCH_TOP).dut --period-ns $(BENCH_PERIOD_NS) \
+                   --seed $(SKEW_SDF_SEED) --simulator '$(SIM_SDF_RUN)' --report '$(SIM_SDF_REPORT)' \
+                   --error-mark '$(SIM_ERROR_MARK)' \
+                   --physical-only 'sg13g2_antenna*' --physical-only 'sg13g2_fill*' --physical-only 'sg13g2_decap*' \
+                   --unread-port 'scan_out*' \
+                   --macro-default-rows RM_IHPSG13_1P_512x16_c2_bm_bist=1 \
+                   --macro-default-rows RM_IHPSG13_2P_256x32_c2_bm_bist=2
+
+skew-sdf: $(SDF_FILE)
+	python3 tests/skew_sdf/skew_sdf.py $(SKEW_SDF_OPTIONS) --sdf $(SDF_FILE) \
+	    $(addprefix --run ,$(SKEW_SDF_RUNS)) $(addprefix --stretch-wires ,$(SKEW_SDF_STRETCH)) --out $(SKEW_SDF_OUT)
+
+# the check must reject an SDF in which one cell entry names an instance that
+# the netlist lacks, here the first stage of lane 0's write pointer
+# synchronizer, which the simulator itself lets pass; and a run of the skew
+# case whose first expected result word is wrong
+SKEW_SDF_BAD_INSTANCE = u_ebr0.u_wsync.stage1[0]$$_DFF_PP0_
+
+skew-sdf-bad: $(SDF_FILE)
+	python3 tests/skew_sdf/skew_sdf.py $(SKEW_SDF_OPTIONS) --sdf $(SDF_FILE) --run test=skew \
+	    --rename-instance '$(SKEW_SDF_BAD_INSTANCE)=$(subst stage1,stage9,$(SKEW_SDF_BAD_INSTANCE))' \
+	    --expect-fail annotation --out $(SDF_DIR)/bad_sdf
+	python3 tests/skew_sdf/skew_sdf.py $(SKEW_SDF_OPTIONS) --sdf $(SDF_FILE) --run test=skew \
+	    --bad-case tests/cases/skew --expect-fail bench --out $(SDF_DIR)/bad_case
