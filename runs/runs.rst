@@ -120,7 +120,9 @@ Records
 * Hold of the shift mode (E1): the run record "Hold repair of the shift mode".
 * Sign-off of E1, and what the first sign-off of R1 found: the run records
   "Sign-off of the routed layout" and "Routed layout".
-* The bench's skew deliverable: the run record "Skew sweep".
+* The bench's skew deliverable: the run record "Skew sweep", and on the
+  routed netlist with the slow corner's delays annotated, the run record
+  "Skew runs with the slow corner's delays".
 * ``make signoff`` from a clean checkout: the run record "make signoff from a
   clean checkout" (without the DRC extra rules), and for E2, with them, the
   run record "make signoff at RTL freeze".
