@@ -94,7 +94,12 @@ Findings
      - serious
      - Handshake request toggles and holding registers are not cleared by
        presetn. SRAM input registers are cleared synchronously. PSLVERR for an
-       access started in core reset means that no word changed (see R2-5).
+       access started in core reset means that no word changed (see R2-5). The
+       R2-6 change is not applied to the configuration handshake: a presetn
+       edge in the setup and hold window of the edge that launches a set loads
+       it from registers that presetn is clearing, and the core can run with a
+       mix of the old set and the defaults until the defaults follow. This is
+       a known weakness, which zero-delay simulation cannot show.
      - ``test=resets``: presetn swept 0 to 60 ns after a configuration write, and
        a core reset across a window write.
    * - DR-9
@@ -198,15 +203,39 @@ Findings
      - serious
      - The configuration handshake's rule applies to the core access handshake
        too: presetn leaves the request and held data alone until the core
-       answers, and new accesses wait for that answer.
+       answers, and new accesses wait for that answer. That left a presetn edge
+       in the setup and hold window of the launch edge: the request toggle and
+       its 30 held flops load on an enable that presetn changes in that window,
+       while presetn also clears WIN_ADDR, which feeds the held address. Each
+       held flop could take the new value, keep the old one or, in the
+       address, take the cleared bit, and the toggle could flip, so the core
+       could write a mix of the old and the new address and data, a word that
+       no access asked for. The held request is
+       now loaded one pclk edge before the request moves, and the request moves
+       only from a flag that presetn clears, which the APB reset still holds
+       clear at the next edge. A second flag that neither reset clears keeps
+       the held request from loading again at that edge. What remains is
+       settled as R2-5 is: presetn at the request edge leaves the access made
+       as requested or not made, and presetn in the first cycle after the
+       launch drops it (specification, section Clocks, resets and modes;
+       interface, section Where requests meet).
      - ``test=resets``: presetn at 23 phases of a window write, the word written
-       as requested and its neighbours unchanged. The run found that a transfer
-       cut by presetn and still on the bus was launched again while the APB
-       logic was in reset; core accesses are now launched only once the APB
-       state machine runs again. Twelve 3 ns presetn pulses just after a launch,
-       six of them followed by a core reset at swept times, make the held
-       transfer start again while the first access is still in flight: it
-       waits for that answer, then writes its own word (or ends with PSLVERR
-       and changes nothing). A presetn edge inside the setup window of the
-       launch edge itself can still leave the request toggle metastable; no
-       test can show that, and it is left as a known weakness.
+       as requested once its request has moved, unchanged before that, and its
+       neighbours unchanged. The run found that a transfer cut by presetn and
+       still on the bus was launched again while the APB logic was in reset;
+       core accesses are now launched only once the APB state machine runs
+       again. Twelve 3 ns presetn pulses after a launch, six of them followed
+       by a core reset at swept times, make the held transfer start again: in
+       the first cycle the first access is dropped, in the second it is in
+       flight and the transfer waits for its answer, then writes its own word
+       (or ends with PSLVERR and changes nothing). 32 presetn edges at 0.25 ns
+       steps across the launch and request edges of window writes, each after
+       a write or a read of another word with other data, leave the word
+       written as requested or unchanged and every word that a mix of the two
+       addresses can name unchanged (8 made, 24 not made). An RTL assertion,
+       active in every bench run, holds that the request moves only at an edge
+       after the flag was set, and never at an edge that loads the held words
+       (seen failing on RTL whose request moves at the launch edge).
+       Zero-delay simulation cannot load a word partly, so the sweep shows the
+       outcomes on either side of each edge, and the assertion the structure
+       that rules a partial load out.

@@ -138,15 +138,30 @@ APB accesses while the core is in reset (DR-8)
   completes with PSLVERR; for a template write the word then holds the old or
   the new value, and the write is never repeated after the reset.
 
-presetn in mid-transfer (DR-8)
+presetn in mid-transfer (DR-8, R2-6)
   presetn ends the APB transfer (PREADY and PSLVERR return to their idle values
   and the registers to their defaults), but does not clear the held request of
   either handshake. A configuration transfer in flight completes with the old or
   the new set and never a mix, and the defaults follow once presetn is released.
-  A core access in flight completes in the core exactly as requested (a template
-  write writes the requested word with the requested data, or nothing if the
-  core reset intervenes), and its answer is discarded. A core access started
-  after presetn is released waits until that answer has returned.
+  The exception is a presetn edge within the setup and hold time of a pclk edge
+  at which a set is launched (presetn itself launches one at the next edge): the
+  core can then take a mix of the old set and the defaults, and runs with it
+  until the defaults follow. This is a known weakness (design review, row DR-8).
+  A core access is passed to the core one pclk cycle after it is launched. It is
+  launched at the rising pclk edge that ends the setup phase, or, while an
+  earlier access is in flight, at the edge after that access's answer has
+  returned, so it is passed at the end of the first cycle of the access phase
+  when it need not wait. If presetn is asserted before the access is passed, the
+  access is dropped and no memory word changes. If presetn is asserted after it,
+  the access is in flight and completes in the core exactly as requested (a
+  template write writes the requested word with the requested data, or nothing
+  if the core reset intervenes), and its answer is discarded. If presetn is
+  asserted within the setup and hold time of the edge at which the access is
+  passed, the access is either made as requested or dropped, so a template write
+  then leaves the old or the new word. presetn never causes a partial access,
+  such as a write of the new data to the old address. A core access started
+  after presetn is released waits until the answer of any access in flight has
+  returned.
 
 Result overrun (DR-9)
   When a window closes while the output FIFO still holds words of an earlier

@@ -341,8 +341,14 @@ handshake copies every configuration register to the core as one set whenever
 one of them is written, when presetn is released and when the core leaves
 reset. A core access (a template window access or a core status read) has its
 own handshake, and its APB transfer is held with PREADY low until the core
-answers. The register map and every collision outcome are given in the
-interface description.
+answers. The access is launched at the edge that ends the transfer's setup
+phase, or, while an earlier access is in flight, at the edge after that
+access's answer has returned. At the launch edge the held request (write flag,
+operation, address and data) is loaded and a pending flag is set, and the
+request toggle moves at the next edge, one pclk cycle later (R2-6, see section
+Clocks, resets and modes). No other access is launched at that next edge. The
+register map and every collision outcome are
+given in the interface description.
 
 Clocks, resets and modes
 ------------------------
@@ -404,6 +410,38 @@ transfer in flight completes with the old or the new configuration and never a
 mix, and a core access in flight completes in the core as it was requested
 (DR-8). After presetn is released, a new core access waits until the
 acknowledge of any access in flight has returned.
+
+presetn clears the pending flag of a core access, and the request toggle moves
+only at an edge where that flag was set, so the held request is loaded one
+whole pclk cycle before the request moves (R2-6). A presetn edge in the setup
+and hold window of the launch edge can leave the held request partly loaded,
+but the APB reset is then still asserted at the next edge, because its
+synchronizer releases only at the second edge after presetn rises. The flag is
+therefore clear at that edge, the request does not move and no access is made.
+A presetn edge between the two edges also clears the flag, and the access is
+not made. A presetn edge in the window of the request edge finds the held
+request loaded in full one cycle earlier, so the access is either made as it
+was requested or not made at all. The request toggle may go metastable there
+and settle either way, and the core's two-flop synchronizer gives it the time
+to settle. For a template write the word then holds the old or the new value.
+The held request is not loaded again at the request edge, because a second
+flag, set at the launch edge like the pending flag but cleared by neither
+reset, keeps the launch condition false there. presetn clears the state
+machine, the running flag and the pending flag at once, and without that flag
+a skew between those clears could pulse the load enable of the held request at
+that edge. A core reset in the window of the launch edge holds the request toggle in reset
+through the next edge in the same way. So presetn can drop a core access or
+let it complete, but never make the core perform an access that was not
+requested in full. An access is in flight, in the sense of the paragraph above,
+once its request has moved.
+
+The configuration handshake has no such flag. presetn sets the configuration
+pending flag at once, so a set is launched at the next pclk edge, loaded from
+the registers that presetn is clearing. A presetn edge in the setup and hold
+window of that edge, or of the launch edge of a set that a write started, can
+load the held set partly, and the core then runs with a mix of the old set and
+the defaults until the defaults follow one handshake later, within about
+250 ns. This is a known weakness (design review, row DR-8).
 
 Modes. Sign-off times two modes. In ``func`` the functional clocks run and
 ``test_mode`` and ``scan_en`` are 0. In ``shift`` ``test_mode`` = 1 and
@@ -608,12 +646,28 @@ layout runs.
 RTL freeze
 ----------
 
-The RTL is frozen as it stands since commit 968eb61, the last change to the
-RTL, with EB_DEPTH = 8. At that RTL synthesis gives 27,138 standard cells,
-the placed layout 32,048 and the routed layout 34,253 (layout runs E1 and E2;
-the counts above came from earlier RTL). Coverage of that RTL, measured by the
-sign-off command on every bench run that passes: 99.36% of lines and 99.06%
-of branches, against 90%. The sign-off's own coverage check of the block stays
-open while test=skew_over is a listed miss, since it needs every run to pass.
-From the freeze on, CI runs the coverage check, and an RTL change needs a
-reason from a report, a review or a failing test.
+The RTL is frozen as it stands since commit 968eb61, the last change to the RTL
+before the R2-6 change below, with EB_DEPTH = 8. At that RTL synthesis gives
+27,138 standard cells, the placed layout 32,048 and the routed layout 34,253
+(layout runs E1 and E2; the counts above came from earlier RTL). Coverage of
+that RTL, measured by the sign-off command on every bench run that passes:
+99.36% of lines and 99.06% of branches, against 90%. The sign-off's own
+coverage check of the block stays open while test=skew_over is a listed miss,
+since it needs every run to pass. From the freeze on, CI runs the coverage
+check, and an RTL change needs a reason from a report, a review or a failing
+test.
+
+The RTL changed after the freeze for design review row R2-6 (the R2-6 change,
+in the APB logic alone). A core access now loads its held request and sets a
+pending flag that presetn clears at the launch edge, and its request toggle
+moves one pclk edge later from that flag (section Clocks, resets and modes).
+This adds two flip-flops, and one pclk cycle to every core access. At the
+changed RTL synthesis gives 27,129 standard cells (``make synth``, which gives
+27,138 again for the frozen RTL), and ``make equiv`` proves that netlist equal
+to the RTL. Coverage on the bench runs that pass is 99.36% of lines (933 of
+939) and 99.06% of branches (``make coverage-passing``), and 29 of 30 and 19 of
+20 mutants are caught, with the same two survivors (``make mutants-passing``).
+The workload run's marker-to-strobe figure reads 89.2 ns (``make bench``)
+against 88.4 ns at the frozen RTL. The longer core accesses of the set-up start
+the lane traffic about 100 us later, at another phase against the core clock.
+The placed and routed counts and the layout runs above are of the frozen RTL.

@@ -56,8 +56,9 @@ and mutant items that the listed miss below holds open; they stand in
 `signoff/pending` with their figures.
 
 RTL freeze: the RTL is frozen as it stands since commit 968eb61, with
-EB_DEPTH = 8 (specification, section RTL freeze). Later RTL changes need a
-reason from a report, a review or a failing test.
+EB_DEPTH = 8 (specification, section RTL freeze), and changed after it only
+for design review row R2-6. Later RTL changes need a reason from a report, a
+review or a failing test.
 
 Closed: every unit and macro at full size; timing in both modes at all three
 corners; crossings; equivalence (layout netlist against synthesis, and against
