@@ -94,12 +94,17 @@ Findings
      - serious
      - Handshake request toggles and holding registers are not cleared by
        presetn. SRAM input registers are cleared synchronously. PSLVERR for an
-       access started in core reset means that no word changed (see R2-5). The
-       R2-6 change is not applied to the configuration handshake: a presetn
-       edge in the setup and hold window of the edge that launches a set loads
-       it from registers that presetn is clearing, and the core can run with a
-       mix of the old set and the defaults until the defaults follow. This is
-       a known weakness, which zero-delay simulation cannot show.
+       access started in core reset means that no word changed (see R2-5). A
+       presetn edge in the setup and hold window of the edge that launches a
+       set could load it from registers that presetn is clearing, and the core
+       could have run with a mix of the old set and the defaults until the
+       defaults followed. The R2-6 change is applied to the configuration
+       handshake too: the set is loaded one edge before its request moves, the
+       request moves only from a flag that presetn clears, and a flag that
+       neither reset clears keeps the next edge free of a launch. A bench
+       assertion checks that the request moves only one edge after a launch
+       and never with the set; zero-delay simulation cannot show a partial
+       load itself.
      - ``test=resets``: presetn swept 0 to 60 ns after a configuration write, and
        a core reset across a window write.
    * - DR-9

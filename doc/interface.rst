@@ -143,10 +143,9 @@ presetn in mid-transfer (DR-8, R2-6)
   and the registers to their defaults), but does not clear the held request of
   either handshake. A configuration transfer in flight completes with the old or
   the new set and never a mix, and the defaults follow once presetn is released.
-  The exception is a presetn edge within the setup and hold time of a pclk edge
-  at which a set is launched (presetn itself launches one at the next edge): the
-  core can then take a mix of the old set and the defaults, and runs with it
-  until the defaults follow. This is a known weakness (design review, row DR-8).
+  A set is loaded one pclk edge before its request moves, and presetn holds the
+  request still, so a presetn edge near a launch gives the core the whole old set
+  or nothing before the defaults, never a mix (design review, row DR-8).
   A core access is passed to the core one pclk cycle after it is launched. It is
   launched at the rising pclk edge that ends the setup phase, or, while an
   earlier access is in flight, at the edge after that access's answer has

@@ -435,13 +435,14 @@ let it complete, but never make the core perform an access that was not
 requested in full. An access is in flight, in the sense of the paragraph above,
 once its request has moved.
 
-The configuration handshake has no such flag. presetn sets the configuration
-pending flag at once, so a set is launched at the next pclk edge, loaded from
-the registers that presetn is clearing. A presetn edge in the setup and hold
-window of that edge, or of the launch edge of a set that a write started, can
-load the held set partly, and the core then runs with a mix of the old set and
-the defaults until the defaults follow one handshake later, within about
-250 ns. This is a known weakness (design review, row DR-8).
+The configuration handshake has the same two flags (design review, row DR-8).
+presetn sets the configuration pending flag at once, and a set is launched only
+while the APB reset is released, so presetn launches the defaults once it is
+released. A presetn edge in the setup and hold window of the edge that launches
+a set can load the held set partly, but the request then does not move, and the
+defaults follow. A presetn edge in the window of the edge after it finds the
+set loaded in full: the core takes the whole old set or nothing, and the
+defaults follow one handshake later.
 
 Modes. Sign-off times two modes. In ``func`` the functional clocks run and
 ``test_mode`` and ``scan_en`` are 0. In ``shift`` ``test_mode`` = 1 and
@@ -657,17 +658,12 @@ since it needs every run to pass. From the freeze on, CI runs the coverage
 check, and an RTL change needs a reason from a report, a review or a failing
 test.
 
-The RTL changed after the freeze for design review row R2-6 (the R2-6 change,
-in the APB logic alone). A core access now loads its held request and sets a
-pending flag that presetn clears at the launch edge, and its request toggle
-moves one pclk edge later from that flag (section Clocks, resets and modes).
-This adds two flip-flops, and one pclk cycle to every core access. At the
-changed RTL synthesis gives 27,129 standard cells (``make synth``, which gives
-27,138 again for the frozen RTL), and ``make equiv`` proves that netlist equal
-to the RTL. Coverage on the bench runs that pass is 99.36% of lines (933 of
-939) and 99.06% of branches (``make coverage-passing``), and 29 of 30 and 19 of
-20 mutants are caught, with the same two survivors (``make mutants-passing``).
-The workload run's marker-to-strobe figure reads 89.2 ns (``make bench``)
-against 88.4 ns at the frozen RTL. The longer core accesses of the set-up start
-the lane traffic about 100 us later, at another phase against the core clock.
-The placed and routed counts and the layout runs above are of the frozen RTL.
+The RTL changed after the freeze for design review rows R2-6 and DR-8 (the
+R2-6 change, in the APB logic alone). A core access, and likewise a
+configuration set, now loads its held words and sets a launch flag that presetn
+clears at the launch edge, and its request toggle moves one pclk edge later
+from that flag; a second flag that neither reset clears keeps that next edge
+free of another launch (section Clocks, resets and modes). This adds four
+flip-flops, and one pclk cycle to every core access and every configuration
+set. The figures of the changed RTL are in the README and the run record of
+the release run.
