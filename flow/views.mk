@@ -1,10 +1,11 @@
 # hand-off views of the routed block
-.PHONY: views views-bad
+.PHONY: views views-bad pin-table
 
 VIEWS_DIR := build/views
 VIEWS_LAYOUT ?= build/pnr/results/ihp-sg13g2/$(TOP)/base
 VIEWS_DB = $(VIEWS_LAYOUT)/6_final.odb
 VIEWS_SPEF = $(VIEWS_LAYOUT)/6_final.spef
+VIEWS_DEF = $(VIEWS_LAYOUT)/6_final.def
 VIEWS_CORNERS := slow fast typ
 
 # kit libraries of each corner; the SRAMs' fast view is at -55 C
@@ -65,6 +66,12 @@ VIEWS_CHECK = python3 flow/scripts/check_views.py --top $(TOP)
 views: $(VIEWS)
 	$(VIEWS_CHECK) --netlist $(VIEWS_DIR)/$(TOP).v --lef $(VIEWS_DIR)/$(TOP).lef \
 	    --slow $(VIEWS_DIR)/$(TOP)_slow.lib --fast $(VIEWS_DIR)/$(TOP)_fast.lib $(VIEWS)
+
+# the committed pin table of the integration notes, from the routed DEF
+VIEWS_PIN_TABLE := doc/pins.rst
+
+pin-table: $(VIEWS_DEF)
+	python3 flow/scripts/pin_table.py --def $(VIEWS_DEF) --out $(VIEWS_PIN_TABLE)
 
 # the check must reject an abstract that lacks one port
 views-bad: $(VIEWS)
