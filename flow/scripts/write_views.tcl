@@ -33,16 +33,40 @@ if {$::env(VIEW) eq "abstract"} {
     exit
 }
 
-# timing model of one corner, or the constraints of one mode as timed
-foreach library $::env(VIEWS_LIBS) {
-    read_liberty $library
+# parasitics of the routed metal, one extraction with the platform's rules
+if {$::env(VIEW) eq "extract"} {
+    read_db $::env(VIEWS_DB)
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(VIEWS_RULES)
+    write_spef $::env(VIEWS_OUT)
+    exit
+}
+
+# timing model of one corner, or the constraints of one mode as timed. The
+# bad view of the check loads two corners into one session on purpose.
+if {$::env(VIEW) eq "two_corners"} {
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach library $::env(VIEWS_LIBS_[string toupper $corner]) {
+            read_liberty -corner $corner $library
+        }
+    }
+} else {
+    foreach library $::env(VIEWS_LIBS) {
+        read_liberty $library
+    }
 }
 read_db $::env(VIEWS_DB)
 
 # port budgets count from the built tree, as after the flow's clock tree stage
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
-read_spef $::env(VIEWS_SPEF)
+if {$::env(VIEW) eq "two_corners"} {
+    read_spef -corner slow $::env(VIEWS_SPEF_SLOW)
+    read_spef -corner fast $::env(VIEWS_SPEF_FAST)
+} else {
+    read_spef $::env(VIEWS_SPEF)
+}
 
 # the helper functions of the constraints are resolved here, so the hand-off
 # constraints stand alone
@@ -58,4 +82,9 @@ set_clock_latency -source 0 [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 set model $::env(VIEWS_MODEL)
-write_timing_model -library_name [file rootname [file tail $model]] -cell_name [[ord::get_db_block] getName] $model
+set names [list -library_name [file rootname [file tail $model]] -cell_name [[ord::get_db_block] getName]]
+if {$::env(VIEW) eq "two_corners"} {
+    write_timing_model {*}$names -corner fast $model
+} else {
+    write_timing_model {*}$names $model
+}
