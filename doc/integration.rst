@@ -57,20 +57,24 @@ file                        content                                         made
 ``pdr_typ.lib``             timing model, typical corner                    as above
 ``pdr_fast.lib``            timing model, fast corner                       as above
 ``pdr.v``                   final netlist, flat                             copy of the flow's final netlist
-``pdr.spef``                parasitics of the final routing                 copy of the flow's extraction
+``pdr_CORNER.spef``         parasitics of the final routing, one file for   one extraction with the kit's
+                            each of slow, typ and fast                      calibrated rules, capacitance
+                                                                            scaled per corner (views notes)
 ``sdc/pdr_func.sdc``        functional mode constraints                     the project's constraints as timed
                                                                             on the final layout, written out
 ``sdc/pdr_shift.sdc``       scan shift mode constraints                     as above
 ==========================  ==============================================  ==================================
 
-``make views`` ends with a check that every view exists and is not empty, that
-the abstract and both the slow and fast models have exactly the netlist's
-module ports with the netlist's directions, and that every delay arc of the
-fast model is shorter than the same arc of the slow model. ``make views-bad``
-removes one pin from a copy of the abstract under ``build/views/bad/`` and
-fails unless the check rejects it. On the rebuilt layout the check passed with
-10 views, 214 ports and 344 of 344 delay arcs shorter at the fast corner.
-*(refresh on the final run)*
+``make views`` ends with the project's own check of the views against the
+block (Keta-PDR views, section The check): the abstract's outline, pin names,
+directions, sides, layers, positions and order along each edge equal the
+routed DEF's and the pin table below; each model's ports equal the netlist's;
+and at each corner every setup, hold, clock-to-output and clock-tree arc of the
+model agrees with flat timing of the routed block within 15 ps. ``make
+views-bad`` fails unless the check rejects four bad views: an abstract without
+one pin, a pin table with two pins swapped, a fast model written in a session
+with both corners loaded, and the slow model given as the fast one. Figures of
+the check are in the views notes. *(refresh on the final run)*
 
 ``make report-pin-antennas`` adds ``build/reports/pin_antennas.rpt``, the
 antenna values of every pin of the abstract with the cells behind it (section
@@ -315,16 +319,17 @@ fast     ``sg13g2_stdcell_fast_1p32V_m40C``   ``*_fast_1p32V_m55C``
 The kit has no fast SRAM view at -40 C, so the fast model pairs the cells at
 -40 C with the SRAMs at -55 C, as the layout flow does. Each model comes from a
 session of its own with one corner loaded. With several corners in one
-session, the model generator gives the fast model the slow corner's
+session, a model generator can give the fast model the slow corner's
 clock-to-output times, which hides hold misses at the top.
 
 The session reads the final database and the flow's SPEF, marks the clock tree
 as built, reads the functional constraints and propagates every clock. Port
 budgets then count from the mean clock arrival of the registers, as in the
 flow after the clock tree and in sign-off. Every ``set_driving_cell`` line is
-removed from the constraints first, because the model generator counts the
+removed from the constraints first, because a model generator can count the
 clock port's driving cell into every arc, which would make hold at the top look
-better than in flat timing. Source latency is set to zero. Output loads stay at
+better than in flat timing (here the models came out the same with and
+without them). Source latency is set to zero. Output loads stay at
 the constraints' 20 fF, but the output arcs are tables over load.
 
 Inputs that the logic never reads (``lane1_data[15]`` to ``lane3_data[15]``,
@@ -505,12 +510,13 @@ Caveats
 * The model generator leaves out exceptions given with ``-to`` or
   ``-through``. In these constraints all of them end on synchronizer inputs or
   clocks inside the block, so no port arc depends on them.
-* The SPEF comes from one extraction with the platform's rules and serves all
-  three models. The sign-off command extracts its own parasitics, so figures
-  from the models can differ from sign-off's.
+* The kit has one calibrated set of extraction rules. The three SPEF files
+  come from one extraction with it, with capacitance scaled by 1.12 (slow) and
+  0.88 (fast) as the sign-off command scales its own; resistance is the same
+  at every corner. No corner is extracted with rules of its own.
 * The Verilog netlist leaves out the four antenna diodes (``ANTENNA_1`` to
   ``ANTENNA_4``, ``sg13g2_antennanp``) that the final database holds at input
-  ports. Reading ``pdr.v`` with ``pdr.spef`` in OpenSTA gives 18 warnings
+  ports. Reading ``pdr.v`` with ``pdr_slow.spef`` in OpenSTA gives 18 warnings
   about them, and their pin capacitance is not counted. The timing models are
   written from the database, which holds them.
 * The abstract shows the PLL keep-out as occupied on every layer, and the
