@@ -107,8 +107,12 @@ replaces them.
 * Four branches are never reached, among them the correlator's accumulator
   bypass, which only lines shorter than 16 words need. It is not tested (run
   record "Coverage and mutants").
-* A presetn edge inside the setup window of a core access's launch edge can
-  leave the request toggle metastable. No test can show it (review item R2-6).
+* A presetn edge within one pclk cycle of a core access's launch, or of a
+  configuration set's, leaves it done or not done: the held words are loaded
+  one edge before the request moves, so never partly (review items R2-6 and
+  DR-8). A request that presetn catches in its own setup window may resolve
+  either way in the core's synchronizer; a bench assertion checks the order of
+  load and request, and zero-delay simulation cannot show a partial load.
 * The SRAMs' BIST ports are tied inactive, so no memory test controller of the
   chip reaches them. The template memories are reached through the APB window,
   the accumulator memories only through the result packets.
