@@ -204,7 +204,7 @@ def write_hex(path, values, digits):
 
 
 def write_case(root, name, lanes, registers, template, lines, eb_depth, period_ps=NOMINAL_PERIOD_PS, read_back=False,
-               short_lines=False):
+               short_lines=False, skew_attempts=0):
     core = model.run_model(lanes, template, registers, eb_depth=eb_depth, trace=True)
     check_structure(name, core, lines, short_lines)
 
@@ -217,7 +217,14 @@ def write_case(root, name, lanes, registers, template, lines, eb_depth, period_p
     results = core.result_words()
     meta = [len(lanes[0]), len(registers), len(results), len(core.strobes)] + locks
     meta += [len(core.packets), eb_depth, period_ps, model.LANES * model.TEMPLATE_WORDS if read_back else 0,
-             len(core.windows), 0, 0, 0]
+             len(core.windows)]
+    if skew_attempts:
+        outcomes = model.check_outcomes(lanes, template, registers, eb_depth, skew_attempts)
+        if outcomes != (core.packets, core.strobes, core.template):
+            raise RuntimeError("%s: the outcomes beyond the skew rule differ from the aligned run" % name)
+        meta += [skew_attempts, round(1000 * model.skew_limit_ns(eb_depth)), round(1000 * model.certain_overflow_ns(eb_depth))]
+    else:
+        meta += [0, 0, 0]
 
     folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
@@ -265,8 +272,24 @@ def case_skew(root, eb_depth):
     return skew_case(root, "skew", eb_depth, eb_depth - 6, 103)
 
 
+# the testbench sends this stream once for every spread, lane and phase of
+# its sweep beyond the skew rule, with a core reset between passes: the two
+# plain lines before the frame meet the spread under test, then the testbench
+# brings the lanes together, so the frame, the strobe and the packet follow a
+# lock that holds. Learning is off and the first frame marker comes after the
+# two lines, so every outcome that the skew rule allows for their two lock
+# attempts gives the same packet and strobe, which the generator checks.
+SKEW_OVER_ATTEMPTS = 2
+
+
 def case_skew_over(root, eb_depth):
-    return skew_case(root, "skew_over", eb_depth, eb_depth - 5, 104)
+    registers = configuration(slot=True, hop=True, frame_lines=4, slot_lead=1, slot_lines=2)
+    lanes, template, lines = scene_case(104, 1, [2, 2, 2, 2], registers, eb_depth, pre_lines=SKEW_OVER_ATTEMPTS,
+                                        frame_lines=4)
+    core = write_case(root, "skew_over", lanes, registers, template, lines, eb_depth, skew_attempts=SKEW_OVER_ATTEMPTS)
+    if len(core.packets) != 1 or len(core.strobes) != 1:
+        raise RuntimeError("skew_over: %d packets, %d strobes" % (len(core.packets), len(core.strobes)))
+    return core
 
 
 def case_window_end(root, eb_depth):

@@ -173,21 +173,65 @@ class Registers:
 
 
 class Row:
-    __slots__ = ("samples", "line", "frame", "positions")
+    __slots__ = ("samples", "line", "frame", "positions", "index")
 
-    def __init__(self, words, positions):
+    def __init__(self, words, positions, index=0):
         self.samples = [word & 0xFFF for word in words]
         self.line = bool(words[0] & LINE_MARKER)
         self.frame = bool(words[0] & FRAME_MARKER)
         self.positions = positions
+        self.index = index
+
+
+# Skew rule (specification, section Skew absorbed by the elastic buffers).
+# Spreads are the time from the earliest lane's line marker to the latest
+# lane's at the pins. Below EB_DEPTH - 5 lane cycles the rows are aligned at
+# every delay and phase. From the certain-overflow spread on, every lock
+# attempt ends in an overflow of the earliest lane and a new search. In between
+# the outcome depends on delays and phases, and either is correct.
+LANE_PERIOD_NS = 27.777
+CORE_PERIOD_NS = 8.474
+# clock arrival that can shorten the pop loop: lane insertion difference,
+# core tree skew, lane tree skew (their limits)
+CLOCK_ALLOWANCE_NS = 2.7 + 0.6 + 0.5
+
+
+def skew_limit_ns(eb_depth):
+    return (eb_depth - 5) * LANE_PERIOD_NS
+
+
+def certain_overflow_ns(eb_depth):
+    return (eb_depth - 2) * LANE_PERIOD_NS - 3 * CORE_PERIOD_NS + CLOCK_ALLOWANCE_NS
+
+
+def skew_outcome(spread_ns, eb_depth):
+    if spread_ns < skew_limit_ns(eb_depth):
+        return "aligned"
+    if spread_ns >= certain_overflow_ns(eb_depth):
+        return "overflow"
+    return "either"
 
 
 class Deskew:
-    def __init__(self, lanes, eb_depth=16):
+    """Row-level deskew. A lock attempt is each search that finds a line
+    marker on all four lanes. Its outcome is the rule's where the rule fixes
+    one, and otherwise is given in outcomes, one entry per attempt from the
+    first: None for a lock that holds, or k for an overflow of the earliest
+    lane after k rows of the attempt were popped (0: before the lock, so no
+    row and no line event). Marker positions s words apart stand for a
+    spread of s to s + 1 lane cycles, since the clock phases are not known.
+    lag, where given, is the spread in lane cycles that the testbench sets by
+    clock timing for the attempts listed in outcomes, on top of the marker
+    positions, and fixes their spread exactly."""
+
+    def __init__(self, lanes, eb_depth=16, outcomes=(), lag=None):
         self.lanes = lanes
         self.eb_depth = eb_depth
+        self.outcomes = list(outcomes)
+        self.lag = lag
         self.first_markers = None
         self.locks = []
+        self.attempts = 0
         self.search_count = 0
         self.overflows = 0
         self.alignment_errors = 0
@@ -202,6 +246,37 @@ class Deskew:
             markers.append(position)
         return markers
 
+    def attempt_outcome(self, markers):
+        attempt = self.attempts
+        self.attempts += 1
+        given = attempt < len(self.outcomes)
+        words = max(markers) - min(markers)
+        if given and self.lag is not None:
+            # the testbench's timing fixes the spread
+            narrowest = widest = skew_outcome((words + self.lag) * LANE_PERIOD_NS, self.eb_depth)
+            words += self.lag
+        else:
+            # marker positions alone: the clock phases add up to one lane cycle
+            narrowest = skew_outcome(words * LANE_PERIOD_NS, self.eb_depth)
+            widest = skew_outcome((words + 1 - 1e-9) * LANE_PERIOD_NS, self.eb_depth)
+        if not given:
+            if widest == "aligned":
+                return None
+            if narrowest == "overflow":
+                return 0
+            raise ValueError("lock attempt %d: a spread of %.3f words is beyond the skew rule and short of certain "
+                             "overflow, so its outcome must be given" % (attempt, words))
+        outcome = self.outcomes[attempt]
+        if outcome is None and narrowest == "overflow":
+            raise ValueError("lock attempt %d: a lock that holds at a spread of %.3f words, where overflow is certain"
+                             % (attempt, words))
+        if outcome is not None and widest == "aligned":
+            raise ValueError("lock attempt %d: an overflow at a spread of %.3f words, within the skew rule"
+                             % (attempt, words))
+        if outcome is not None and not 0 <= outcome < self.eb_depth:
+            raise ValueError("lock attempt %d: %r rows before the overflow" % (attempt, outcome))
+        return outcome
+
     def rows(self):
         positions = [0] * LANES
         while True:
@@ -211,13 +286,27 @@ class Deskew:
             if self.first_markers is None:
                 self.first_markers = tuple(markers)
 
-            # a held lane overflows while a lane further than the skew rule
-            # allows still searches, and the held markers are dropped
-            limit = min(markers) + self.eb_depth - 6
-            if max(markers) > limit:
+            # the earliest lane overflows after cut rows (or before the lock),
+            # and the search starts again past the markers; a lane further
+            # than EB_DEPTH - 6 words from the latest may hold an older marker
+            cut = self.attempt_outcome(markers)
+            if cut is not None:
                 self.overflows += 1
                 self.search_count += 1
-                positions = [marker + 1 if marker <= limit else marker for marker in markers]
+                if cut == 0:
+                    limit = min(markers) + self.eb_depth - 6
+                    positions = [marker + 1 if marker <= limit else marker for marker in markers]
+                    continue
+                self.locks.append(tuple(markers))
+                for r in range(cut):
+                    current = tuple(marker + r for marker in markers)
+                    if any(current[n] >= len(self.lanes[n]) for n in range(LANES)):
+                        return
+                    words = [self.lanes[n][current[n]] for n in range(LANES)]
+                    if r > 0 and any(word & LINE_MARKER for word in words):
+                        break
+                    yield Row(words, current, current[0] - self.first_markers[0])
+                positions = [marker + 1 for marker in markers]
                 continue
 
             positions = markers
@@ -234,7 +323,7 @@ class Deskew:
                     self.search_count += 1
                     positions = list(current)
                     break
-                yield Row(words, current)
+                yield Row(words, current, current[0] - self.first_markers[0])
             else:
                 return
 
@@ -246,6 +335,7 @@ class Core:
 
         self.lfsr = LFSR_SEED
         self.row_index = 0
+        self.stream_row = 0
         self.word_index = 0
 
         self.line_count = 0
@@ -312,7 +402,7 @@ class Core:
             self.hop_sel = min(range(8), key=lambda entry: (self.records[entry], entry))
         else:
             self.hop_sel = config.hop_fixed
-        self.strobes.append((self.hop_sel, self.row_index))
+        self.strobes.append((self.hop_sel, self.stream_row))
 
         if self.window is None and not closing and config.slot_lines > 0:
             burst = self.window_count
@@ -371,7 +461,12 @@ class Core:
         if row is None:
             self.lfsr = lfsr_step(self.lfsr)
             self.row_index += 1
+            self.stream_row += 1
             return
+
+        # a strobe names the stream row of its line marker, counted from the
+        # first line marker of lane 0, also where searches skipped rows
+        self.stream_row = row.index
 
         if row.line:
             self.word_index = 0
@@ -435,19 +530,60 @@ class Core:
         return (self.window_count << 16) | (self.hop_sel << 24)
 
 
-def run_model(lanes, template, registers, eb_depth=16, trace=False, idle_words=0):
+def run_model(lanes, template, registers, eb_depth=16, trace=False, idle_words=0, outcomes=(), lag=None):
     apb = Registers([list(lane) for lane in template])
     for address, data in registers:
         apb.write(address, data)
     streams = [list(stream) + [0] * idle_words for stream in lanes]
     core = Core(apb.effective(), apb.template)
-    core.deskew = Deskew(streams, eb_depth)
+    core.deskew = Deskew(streams, eb_depth, outcomes, lag)
     core.registers = apb
     apb.template = core.template
     apb.core = core
     if trace:
         core.trace = []
     return core.run(core.deskew.rows())
+
+
+def outcome_patterns(eb_depth, attempts):
+    """Every outcome of the first attempts lock attempts that the skew rule
+    allows beyond EB_DEPTH - 6 words, each with the lag (lane cycles) at which
+    it may happen: a lock that holds at the first attempt, or overflows
+    after 0 to EB_DEPTH - 1 rows at the first attempts and then a lock that
+    holds (free range), or overflows at every attempt (from certain overflow
+    on, and in the free range too)."""
+    free = skew_limit_ns(eb_depth) / LANE_PERIOD_NS
+    certain = certain_overflow_ns(eb_depth) / LANE_PERIOD_NS
+    cuts = range(eb_depth)
+    patterns = [(free, (None,))]
+    prefixes = [()]
+    for _ in range(attempts):
+        prefixes = [prefix + (k,) for prefix in prefixes for k in cuts]
+        for prefix in prefixes:
+            if len(prefix) < attempts:
+                patterns.append((free, prefix + (None,)))
+            else:
+                patterns.append((free, prefix))
+                patterns.append((certain, prefix))
+    return patterns
+
+
+def check_outcomes(lanes, template, registers, eb_depth, attempts):
+    """Runs the model for every allowed outcome of the first attempts lock
+    attempts and returns the packets, strobes and final template, which must
+    be the same for all of them; raises ValueError where they differ."""
+    reference = None
+    for lag, outcomes in outcome_patterns(eb_depth, attempts):
+        core = run_model(lanes, template, registers, eb_depth=eb_depth, outcomes=outcomes, lag=lag)
+        if core.deskew.attempts < len(outcomes):
+            raise ValueError("the stream ends before lock attempt %d" % len(outcomes))
+        results = (core.packets, core.strobes, core.template)
+        if reference is None:
+            reference = results
+        elif results != reference:
+            what = [name for name, a, b in zip(("packets", "strobes", "template"), results, reference) if a != b]
+            raise ValueError("outcomes %s at a lag of %.3f words change the %s" % (outcomes, lag, " and ".join(what)))
+    return reference
 
 
 def read_hex(path):
@@ -497,6 +633,19 @@ def check_case(folder):
     final = read_hex(os.path.join(folder, "template_final.hex"))
     if final != [word for lane in core.template for word in lane]:
         problems.append("final template differs from the model")
+
+    # a case run beyond the skew rule for its first meta[13] lock attempts
+    # expects the same results from every outcome that the rule allows
+    if meta[13]:
+        if meta[14:16] != [round(1000 * skew_limit_ns(meta[9])), round(1000 * certain_overflow_ns(meta[9]))]:
+            problems.append("skew limits %s ps, the rule gives %d and %d" % (
+                meta[14:16], round(1000 * skew_limit_ns(meta[9])), round(1000 * certain_overflow_ns(meta[9]))))
+        try:
+            results = check_outcomes(lanes, template, registers, meta[9], meta[13])
+            if results != (core.packets, core.strobes, core.template):
+                problems.append("the outcomes beyond the skew rule differ from the aligned run")
+        except ValueError as error:
+            problems.append(str(error))
     return summary, problems, core
 
 

@@ -159,11 +159,67 @@ def test_deskew_discards_words_before_first_marker():
 
 
 def test_skew_rule_limits_lock():
+    assert abs(model.skew_limit_ns(8) - 3 * 27.777) < 1e-9
+    assert abs(model.certain_overflow_ns(8) - (6 * 27.777 - 3 * 8.474 + 3.8)) < 1e-9
     for depth in (8, 16, 32):
         fits = model.Deskew(steady_lanes(frames_of(2), (0, 0, 0, depth - 6)), depth)
         assert len(list(fits.rows())) == 12 * 64 and fits.overflows == 0
-        over = model.Deskew(steady_lanes(frames_of(2), (0, 0, 0, depth - 5)), depth)
-        assert list(over.rows()) == [] and over.overflows >= 2 and over.locks == []
+
+        # beyond the rule and short of certain overflow the outcome is free,
+        # so the model wants it given
+        for lag in (depth - 5, depth - 3):
+            free = model.Deskew(steady_lanes(frames_of(2), (0, 0, 0, lag)), depth)
+            try:
+                list(free.rows())
+                raise AssertionError("a free outcome at %d words was taken without being given" % lag)
+            except ValueError:
+                pass
+            held = model.Deskew(steady_lanes(frames_of(2), (0, 0, 0, lag)), depth, outcomes=(None,))
+            assert len(list(held.rows())) == 12 * 64 and held.overflows == 0 and held.search_count == 0
+            cut = model.Deskew(steady_lanes(frames_of(2), (0, 0, 0, lag)), depth, outcomes=(3, None))
+            rows = list(cut.rows())
+            assert cut.overflows == 1 and cut.search_count == 1 and len(rows) == 3 + 11 * 64
+            assert [row.index for row in rows[:4]] == [0, 1, 2, 64]
+            assert cut.locks == [(0, 0, 0, lag), (64, 64, 64, 64 + lag)]
+
+        # from certain overflow on, every lock attempt overflows, and a lock
+        # that holds is refused
+        over = model.Deskew(steady_lanes(frames_of(2), (0, 0, 0, depth - 2)), depth)
+        assert list(over.rows()) == [] and over.overflows == over.attempts >= 2 and over.locks == []
+        held = model.Deskew(steady_lanes(frames_of(2), (0, 0, 0, depth - 2)), depth, outcomes=(None,))
+        try:
+            list(held.rows())
+            raise AssertionError("a lock that holds at %d words was taken" % (depth - 2))
+        except ValueError:
+            pass
+
+        # an overflow within the rule is refused, also as a lag of the timing
+        for lanes, lag in ((steady_lanes(frames_of(2), (0, 0, 0, depth - 6)), 0.0),
+                           (steady_lanes(frames_of(2)), depth - 5.5)):
+            early = model.Deskew(lanes, depth, outcomes=(1,), lag=lag)
+            try:
+                list(early.rows())
+                raise AssertionError("an overflow within the skew rule was taken")
+            except ValueError:
+                pass
+
+
+# a stream whose first two lines carry no frame marker gives one packet and
+# one strobe whatever those two lock attempts do; with the frame marker on the
+# first line a lost line event moves the strobe, which the check must refuse
+def test_outcomes_beyond_rule_give_same_results():
+    registers = slot_registers(frame_lines=4, lead=1, lines=2, hop=True)
+    sample = lambda lane, row, channel: (row * 37 + lane * 101) % 4096
+    good = steady_lanes([(64, False)] * 2 + frames_of(1, frame_lines=4) + [(64, True), (64, False)], sample=sample)
+    packets, strobes, _ = model.check_outcomes(good, zero_template(), registers, 8, 2)
+    assert len(packets) == 1 and len(strobes) == 1
+    assert len(model.outcome_patterns(8, 2)) == 1 + 8 + 2 * 64
+    bad = steady_lanes(frames_of(2, frame_lines=4) + [(64, True), (64, False)], sample=sample)
+    try:
+        model.check_outcomes(bad, zero_template(), registers, 8, 2)
+        raise AssertionError("outcomes that move the strobe were taken as equal")
+    except ValueError:
+        pass
 
 
 def test_alignment_error_restarts_search():
