@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, in three
 parts: ordinary operation, limits and errors and mode changes, and budgets. A
-second reading of the plan and the requirements added six cases (R2-1 to R2-6).
+second reading of the plan and the requirements added six cases (R2-1 to R2-6),
+and a failing bench run added DR-14.
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Bench runs are named as the testbench names
 them (``test=workload`` and so on). Runs of the layout flow are named in the run
@@ -129,8 +130,8 @@ Findings
        absorbed by the elastic buffers) and no register is added to the pop path.
      - ``test=skew`` at exactly EB_DEPTH - 6 words with the latest lane just
        missing a core edge, no overflow; ``test=skew_sweep`` at spreads from 0 to
-       the full rule with each lane latest in turn; ``test=skew_over`` one word
-       beyond, which fails in zero-delay simulation and is a listed miss.
+       the full rule with each lane latest in turn; spreads beyond the rule in
+       DR-14.
    * - DR-13
      - The 512x16 macro gives data 6.25 to 6.56 ns after its clock at the slow
        corner, and its inputs need up to 1.03 ns of hold.
@@ -210,3 +211,32 @@ Findings
        and changes nothing). A presetn edge inside the setup window of the
        launch edge itself can still leave the request toggle metastable; no
        test can show that, and it is left as a known weakness.
+   * - DR-14
+     - The plan said that a spread beyond EB_DEPTH - 6 words overflows the
+       earliest lane, and ``test=skew_over`` expected an overflow at
+       EB_DEPTH - 5 words. The rule is derived at worst-case crossing delays and
+       slot waits; zero-delay simulation has neither, and there nothing
+       overflows before 4.78 lane cycles of spread at depth 8, so the run failed
+       at 3.93 words (EVENTS 000). No design can promise that overflow without
+       giving up the rule at worst-case delays.
+     - serious (an expectation that no correct design meets)
+     - Beyond the rule the outcome is free: aligned rows, or an overflow of the
+       earliest lane, flagged in EVENTS, and a new search; never a lock on rows
+       that mix two sampling instants, nor a packet or strobe from such rows.
+       From the certain-overflow spread, (EB_DEPTH - 2) lane cycles less three
+       core cycles plus 3.8 ns of clock allowance (5.22 lane cycles at depth 8),
+       the flag and a new search are required at every lock attempt
+       (specification, section Skew absorbed by the elastic buffers). The edge
+       count there also puts the rule's worst-case margin at 16.7 ns, where the
+       first count gave 1.2 ns. A window cut short by such searches still sends
+       a packet, partly of an earlier burst's words; the overflow flag marks it.
+     - ``test=skew_over``: spreads in quarter words from EB_DEPTH - 5 words to
+       two words past the certain-overflow spread, each lane latest in turn, the
+       latest marker's write edge in each third of the core cycle; the outcome
+       of each pass is printed, a misaligned lock, an overflow within the rule,
+       a flag without a search or the reverse, and a packet or strobe other than
+       the model's fail, and from the certain-overflow spread on every lock
+       attempt must overflow. The model gives the same packet and strobe for
+       every outcome that the rule allows, which the case generator checks.
+       Copies of the RTL whose deskew ignores the overflow, or whose lane
+       raises no overflow event, fail the run.

@@ -486,17 +486,110 @@ second stage                                               109.93
 freed word usable by the next write                        137.70
 =========================================================  ==========
 
-If the latest lane lags by s words plus a fraction of a word (up to one lane
-cycle, 27.78 ns), the earliest lane writes its last word before the row's word
-is freed at most 137.70 + 27.78 = 165.48 ns after the latest lane's write, which
-is within six lane cycles (166.66 ns). Its occupancy then stays at or below
-s + 6 - 1, so a skew of s = EB_DEPTH - 6 words never overflows, with about 1.2 ns
-of margin in the worst combination of phases. Without the slot wait the margin
-is about 18 ns. A register added anywhere on this loop takes the margin away,
-which is why none may be added to the pop path (DR-12). At the chosen depth of 8 this
-is 2 words, or plus or minus 1, and at 16 it would be 10 words. Zero-delay
-simulation has neither the crossing delays nor the slot wait, so there the
-first overflow comes only at EB_DEPTH - 3 words of spread.
+The spread S is counted at the pins, from the launch edge of the earliest
+lane's line-marker word to that of the latest lane's. Counted edge by edge,
+the earliest lane (marker written at its edge E0, word k at Ek) writes the
+word EB_DEPTH rows past a row only if the first stage of its read-pointer
+synchronizer has already taken the pop of that row at its own edge
+E(EB_DEPTH - 2): the second stage shows it at the next edge, and the write at
+the edge after that sees the freed word. The lane's wait for its first stage is
+part of this count, because the stage and the writes run on the same lane
+edges. The row's word is therefore freed in time exactly when
+
+    S + loop < (EB_DEPTH - 2) x 27.777 ns,
+
+where loop is the time from the latest lane's write edge of the row's word
+to the arrival of the pop at the earliest lane's synchronizer (the table
+above up to 54.37 ns), and S is taken at the registers. Clock arrival makes S
+at the registers differ from S at the pins by up to 2.7 ns (two lane
+insertion delays, each within 2.7 ns), and the skew of the core tree (0.6 ns)
+and of the lane tree (0.5 ns) between a synchronizer stage and the registers
+beside it moves each end of the loop by up to 1.1 ns more, 3.8 ns in all.
+
+* Within the rule. The longest loop is the table's 54.37 ns, 62.84 ns with a
+  metastable first stage, and 66.64 ns with the clock allowance, so no row
+  overflows while S < (EB_DEPTH - 2) x 27.777 - 66.64 ns, which is 100.0 ns
+  (3.60 lane cycles) at EB_DEPTH = 8. The rule, EB_DEPTH - 6 words plus any
+  fraction (S < (EB_DEPTH - 5) x 27.777 = 83.33 ns at depth 8), holds with
+  16.7 ns of margin. An earlier count of the same table added the lane's wait
+  for its first stage as one more lane cycle and gave 1.2 ns; the edge count
+  above is the exact one, and zero-delay simulation agrees with it (below). A
+  register added anywhere on this loop costs 8.47 ns of the margin, and none
+  may be added to the pop path (DR-12). At the chosen depth of 8 the rule is 2
+  words, or plus or minus 1, and at 16 it would be 10 words.
+* Beyond the rule (DR-14). The requirements fix only the skew that is
+  absorbed. For a spread of (EB_DEPTH - 5) lane cycles or more the outcome
+  depends on the crossing delays and on the phases of the lane clocks against
+  the core clock. Either the rows are aligned as within the rule, or the
+  earliest lane overflows: its overflow bit is set in EVENTS, the deskew
+  returns from wait or locked to search, counts the search and looks for the
+  next line marker. A lock on rows that mix two sampling instants, and a
+  packet or a strobe built from such rows, are never allowed.
+* Certain overflow. From the spread given below on, every lock attempt ends
+  in an overflow of the earliest lane, its flag and a new search, at every
+  delay and phase, and no packet or strobe comes from mixed rows.
+
+At a lock attempt the earliest lane holds its marker and writes EB_DEPTH - 1
+more words. The loop of the marker row has no slot wait, since no row was
+popped in search, but one more core cycle: the write pointer's first
+synchronizer stage captures at the first core edge after the Gray pointer
+arrives (the wait phi, more than 0 and at most one core cycle), then come the
+second stage, the lock edge and the pop edge. The pop reaches the earliest
+lane's synchronizer at
+
+    t_w + d_w + phi + 3 x 8.474 ns + d_r
+
+after the latest lane's marker write edge t_w, with d_w and d_r the two Gray
+bus delays (0 to 6.0 ns). Crossing delays, a longer phi, a metastable stage and,
+for the rows after a lock, slot waits only lengthen the loop, so they move the
+first overflow to smaller spreads: at the worst case above it can come from
+100.0 ns (3.60 lane cycles) on. The shortest loop is that of zero delay with
+the write edge just before a core edge, 3 x 8.474 = 25.42 ns, and zero delay is
+therefore the latest case for overflow. Less the clock allowance, it sets the
+spread from which the marker row overflows at every delay and phase:
+
+    S_certain = (EB_DEPTH - 2) x 27.777 - 3 x 8.474 + 3.8 ns,
+
+145.04 ns or 5.22 lane cycles at EB_DEPTH = 8 (367.3 ns or 13.22 lane cycles
+at 16). A spread of EB_DEPTH - 2 words plus any fraction therefore always
+overflows, and so does EB_DEPTH - 3 words plus more than 0.22 of a word. The
+free range, where either outcome is correct, runs from (EB_DEPTH - 5) lane
+cycles (83.33 ns) to S_certain (145.04 ns): 3 to 5.22 lane cycles at depth 8.
+
+With zero delay and ideal clocks the marker row overflows when
+S + phi >= (EB_DEPTH - 2) x 27.777 - 3 x 8.474, which is 141.24 ns at depth 8:
+for some phases from 132.77 ns (4.78 lane cycles, phi a whole core cycle) and
+for all from 141.24 ns (5.08). The rows after a lock have a loop one core cycle
+shorter and, at zero delay, no slot wait, so there a lock that holds at its
+attempt holds for the rest of the stream. test=skew_over measures these
+figures on the RTL (run record "Skew beyond the rule").
+
+No mixed row is popped. The word that a full buffer drops is the newest of its
+lane, EB_DEPTH rows past the oldest row still held, so every row before it is
+whole. The row that would take the next word of that lane is popped only
+after the latest lane's word of that row has been written, S after the drop,
+and has crossed, while the overflow toggle leaves its lane at the drop edge and
+crosses a synchronizer of the same two stages under the same 6.0 ns bound. The
+deskew then neither pops a row nor locks in that cycle and returns to search.
+Beyond the rule S is at least 83.3 ns, far more than the one core cycle that
+the two crossings can differ by. A lock needs the line marker at the head of
+all four buffers. A lane that holds the marker of an earlier line than the
+others overflows in the wait state before their markers come, as long as a
+line is longer than the spread plus EB_DEPTH words, and the held markers are
+dropped (R2-1). Should a lane still come out one word off, the locked state's
+marker comparison raises the alignment error at the next line marker (R2-4).
+
+Each lock attempt that locks before its overflow raises the line-marker event
+of its line, as a lock that holds does, and the rows popped before the
+overflow pass through the template and correlator as whole rows. In
+zero-delay simulation the lock comes first up to a spread of about EB_DEPTH
+lane cycles; longer delays or a wider spread bring the overflow first, in the
+wait state, which pops the held markers (R2-1). A window whose lines are cut
+short by such searches closes on its line count and sends a packet: its words
+hold the sums of the whole rows that it received and, for channels that no row
+of the window reached, the accumulator words that the bank last held, from an
+earlier burst. Such a packet is not a whole burst; the overflow bit in EVENTS,
+set during that burst, marks it.
 
 Memories
 --------
