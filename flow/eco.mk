@@ -7,6 +7,13 @@ export ECO_CORNERS = slow typ fast
 export ECO_HOLD_MARGIN = 0.05
 export ECO_HOLD_ARGS = -hold_margin $(ECO_HOLD_MARGIN) $(ECO_HOLD_TOOL_OPTIONS)
 
-# a hold buffer adds up to about 1 ns at the slow corner, so nets of functional
-# paths under 2 ns of setup slack get none in the first pass
-export ECO_FUNC_SETUP_GUARD = 2.0
+# a hold buffer adds up to about 1 ns at the slow corner, and the lane-to-core
+# word paths (6 ns bound) took up to 1.9 ns of delay cells for the shift mode's
+# hold, so nets of functional paths under 3.5 ns of setup slack get none in the
+# first pass (2.0 left 1.14 ns on such a path, 3.5 left 1.28 ns, 4.5 left 1.14 ns,
+# on the layout of the R2-6 change)
+export ECO_FUNC_SETUP_GUARD = 3.5
+
+# post-route slew repair margin in percent; the flow's extraction reads less
+# capacitance than the sign-off's at the slow corner
+export ECO_SLEW_MARGIN = 15

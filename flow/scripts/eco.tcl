@@ -55,6 +55,10 @@ foreach net $guarded {
     $net setDoNotTouch 0
 }
 
+# slew and capacitance, with a margin: the sign-off's extraction reads 12%
+# more capacitance at the slow corner than the flow's
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+
 # ends whose every path runs on guarded nets
 repair_timing -hold {*}$::env(ECO_HOLD_ARGS) -verbose
 
