@@ -1,6 +1,7 @@
 TOP := pdr
 EB_DEPTH ?= 8
 THREADS ?= 2
+CI_MUTANT_THREADS ?= 8
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .DEFAULT_GOAL := synth
@@ -98,6 +99,7 @@ check-bounds: $(BOUNDS_NETLIST)
 -include scripts/reports.mk
 -include tests/tests.mk
 -include flow/views.mk
+-include flow/sdfsim.mk
 -include flow/pictures.mk
 
 # sign-off runs; flow/flow.mk sets PLACED_DEF
@@ -107,8 +109,7 @@ EARLY_OUT = build/signoff_early$(if $(wildcard $(PLACED_DEF)),,_syn)
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_INPUT) --out $(EARLY_OUT)
 
-# coverage is judged from RTL freeze on; while a run is a listed miss it stays
-# open on its pending row, and coverage-passing measures the other runs
+# the bench and its coverage, judged by the sign-off command
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage --out build/signoff_bench
 
@@ -137,7 +138,7 @@ check-sram-pins-bad:
 # what CI runs on every landing
 ci: model-check bench-signoff ci-place equiv-place check-bounds check-sram-pins check-sram-pins-bad
 	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory coverage-passing mutants-passing THREADS=$(PASSING_THREADS)
+	$(MAKE) --no-print-directory mutants THREADS=$(CI_MUTANT_THREADS)
 
 .PHONY: model-check check-sram-pins check-sram-pins-bad ci
 
@@ -152,11 +153,10 @@ equiv-final: gds
 # list; here the runs only have to leave their logs for the reports
 signoff: gds
 	-$(MAKE) --no-print-directory bench
-	-signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/$(TOP) > build/signoff.log 2>&1; tail -40 build/signoff.log
+	-signoff run $(SIGNOFF_CONFIG) -j 8 --release --out build/signoff/$(TOP) > build/signoff.log 2>&1; tail -40 build/signoff.log
 	$(MAKE) --no-print-directory -k equiv-final check-floorplan check-clock-trees report-gray report-marker-strobe \
-	    scan-shift scan-shift-bad reset-x reset-x-bad reset-x-routed check-sram-pins views \
+	    scan-shift scan-shift-bad reset-x reset-x-bad reset-x-routed check-sram-pins views views-bad skew-sdf skew-sdf-bad \
 	    SRAM_PINS_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) --no-print-directory -k coverage-passing mutants-passing THREADS=$(PASSING_THREADS)
-	@grep -E '^SIGNOFF (PASS|OPEN)' build/signoff.log
+	@grep -E '^SIGNOFF PASS' build/signoff.log
 
 .PHONY: equiv-final signoff

@@ -53,22 +53,12 @@ bench: $(BENCH_EXE)
 
 -include tools/sim.mk
 
-# coverage and mutants of the runs that pass. The sign-off's coverage and mutant
-# checks need every run to pass; while a run is a listed miss in signoff/pending,
-# this configuration leaves that run out (and only that), so that the other runs'
-# gaps are measured and answered. It is not the sign-off: the block's own
-# configuration keeps every run and its rows stay open.
-PASSING_DIR := build/passing
-PASSING_THREADS ?= 8
-PASSING_CONFIG := $(PASSING_DIR)/$(TOP)-passing.toml
+# the sign-off's coverage and mutant checks of the block, each in its own
+# output folder; both need every bench run to pass
+coverage:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only coverage --out build/signoff_coverage -v
 
-$(PASSING_CONFIG): FORCE
-	python3 scripts/passing_config.py $(SIGNOFF_CONFIG) $(PASSING_DIR)
+mutants:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only mutants --out build/signoff_mutants -v
 
-coverage-passing: $(PASSING_CONFIG)
-	signoff run $(PASSING_CONFIG) -j $(THREADS) --only coverage --out $(PASSING_DIR)/coverage -v
-
-mutants-passing: $(PASSING_CONFIG)
-	signoff run $(PASSING_CONFIG) -j $(THREADS) --only mutants --out $(PASSING_DIR)/mutants -v
-
-.PHONY: coverage-passing mutants-passing
+.PHONY: coverage mutants
