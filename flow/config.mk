@@ -23,6 +23,9 @@ export CORNERS = slow fast
 export FLOORPLAN_UTILIZATION = 52
 export FLOORPLAN_UTILIZATION_TOLERANCE = 2
 export FLOORPLAN_ASPECT = 1.5
+# the core fixed at RTL freeze (run E2: die 1903.68 x 1281.42 um at 52%); later
+# RTL keeps this outline, which the limits hold as a goal on the die area
+export FLOORPLAN_CORE_UM = 1883.52 1258.74
 export CORE_MARGIN_UM = 10
 export PLL_KEEPOUT = 160
 export KEEPOUT_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5

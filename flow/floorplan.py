@@ -237,6 +237,16 @@ def main():
     limited = width < width_min or height < height_min
     width = snap(max(width, width_min), site_width, up=True)
     height = snap(max(height, height_min), row_height, up=True)
+
+    # an outline fixed once (at RTL freeze) stands for the one from the area
+    fixed = config.get("FLOORPLAN_CORE_UM", "").split()
+    if fixed:
+        width, height = (float(value) for value in fixed)
+        if width < width_min or height < height_min:
+            sys.exit(f"floorplan: the fixed core {width} x {height} um is smaller than "
+                     f"the macro rows and pin groups need ({width_min:.2f} x {height_min:.2f} um)")
+        if snap(width, site_width) != width or snap(height, row_height) != height:
+            sys.exit(f"floorplan: the fixed core {width} x {height} um is off the site and row grid")
     core_area = width * height - keepout_x * keepout_y
     die_width = round(width + 2 * margin_x, 4)
     die_height = round(height + 2 * margin_y, 4)
