@@ -103,7 +103,7 @@ APB     north  Metal2  x 725.28 to 935.52    pclk, presetn, psel, penable, pwrit
                                              prdata[0] to [31]
 result  north  Metal2  x 937.92 to 1148.16   result_valid, result_last, result_ready,
                                              result_data[0] to [31]
-test    west   Metal3  y 561.96 to 605.22    test_mode, scan_en, scan_in[0] to [7],
+test    west   Metal3  y 558.18 to 601.44    test_mode, scan_en, scan_in[0] to [7],
                                              scan_out[0] to [7]
 ======  =====  ======  ====================  =============================================
 
