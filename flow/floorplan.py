@@ -126,7 +126,7 @@ def units_by_connection(netlist, instances, fanout_limit=32):
     for _ in range(50):
         labelled = []
         for name in open_cells:
-            votes = Counter(labels[other] for token in nets.get(name, ())
+            votes = Counter(labels[other] for token in sorted(nets.get(name, ()))
                             if len(members[token]) <= fanout_limit
                             for other in members[token] if other != name and labels[other])
             if votes:
