@@ -106,17 +106,30 @@ coverage checks, the layout flow through global placement with its checks (uncon
 endpoints, unmatched constraints, illegal macros, unconnected supplies, and the
 floorplan and scan check, also shown failing on a bad floorplan), equivalence of
 that netlist with the RTL, the crossing bounds of the constraints, the SRAM pin
-check (also shown failing on a bad netlist) and the early sign-off run on the
-placed DEF, then coverage and mutants on the runs that pass.
+check (also shown failing on a bad netlist), the early sign-off run on the
+placed DEF and the sign-off command's mutant check. CI does not route: the
+gate simulations, timing, electrical, power, IR drop, DRC, LVS and the
+project's own layout checks run only in `make signoff`.
 
-Other targets: `make synth`, `make place`, `make gds` (synthesis to GDS in about
-two minutes), `make views` (GDS, abstract LEF, Liberty at the slow, typical and
-fast corners, netlist, SPEF and the constraints of both modes, described in the
-integration notes, Keta-PDR integration), `make signoff`, `make bench`,
-`make report-gray`, `make report-marker-strobe`, `make check-clock-trees`,
-`make scan-shift`, `make reset-x`, `make coverage-passing` and
-`make mutants-passing`. `make signoff` takes about three and a quarter hours
-(run E2), most of it in the kit's extra DRC rules. Results go to `build/`,
+`make signoff` builds the block from synthesis to GDS, runs the bench, runs
+the sign-off command with `--release` (nothing may be open), then the
+project's own checks: equivalence of the routed netlist with the RTL, the
+floorplan check, clock trees and Gray buses at both corners, marker-to-strobe,
+the scan shift through all eight chains and the four-state reset runs on the
+routed netlist, the SRAM pin check, the views with their check (`make views`,
+`make views-bad`) and the skew runs on the routed netlist with the slow
+corner's delays (`make skew-sdf`, `make skew-sdf-bad`). It passes only on
+SIGNOFF PASS. It takes about three and a quarter hours, most of it in the
+kit's extra DRC rules.
+
+Other targets: `make synth`, `make place`, `make gds` (synthesis to GDS in
+about seven minutes), `make views` (GDS, abstract LEF, Liberty at the slow,
+typical and fast corners, netlist, SPEF for each corner and the constraints
+of both modes, described in the views notes and the integration notes),
+`make bench`, `make coverage`, `make mutants`, `make report-gray`,
+`make report-marker-strobe`, `make check-clock-trees`, `make scan-shift`,
+`make reset-x`, `make skew-sdf`, `make pin-table`, `make picture-floorplan`
+and `make picture-routed`. Results go to `build/`,
 which may be a link to a cache folder.
 
 Needed tools: the `signoff` command (the project's sign-off), OpenROAD with the
