@@ -121,6 +121,8 @@ Records
 * Sign-off of E1, and what the first sign-off of R1 found: the run records
   "Sign-off of the routed layout" and "Routed layout".
 * The bench's skew deliverable: the run record "Skew sweep".
+* Spreads beyond the skew rule (``test=skew_over``, DR-14), on the RTL and
+  the gate-level netlists: the run record "Skew beyond the rule".
 * ``make signoff`` from a clean checkout: the run record "make signoff from a
   clean checkout" (without the DRC extra rules), and for E2, with them, the
   run record "make signoff at RTL freeze".

@@ -71,12 +71,15 @@ scan check in CI.
 
 Open:
 
-* The bench run `test=skew_over` fails. It expects an overflow at one word
-  beyond the skew rule (EB_DEPTH - 5), which the design guarantees only under
-  worst-case crossing delays; in zero-delay simulation the first overflow comes
-  at EB_DEPTH - 3 words. No design can make that expectation hold without
-  giving up the rule itself at worst-case delays, so the expectation needs a
-  decision; the run stays in as a listed miss.
+* Beyond the skew rule the outcome is free, aligned rows or a flagged
+  overflow and a new search, and from the certain-overflow spread (5.22 lane
+  cycles at depth 8) the flag and a new search are required (specification,
+  section Skew absorbed by the elastic buffers; review row DR-14). The bench
+  run `test=skew_over`, which had expected an overflow at EB_DEPTH - 5 words,
+  is now a sweep of that rule and passes on the RTL and on both netlists (run
+  record "Skew beyond the rule"). A window cut short by such searches still
+  sends a packet, partly made of an earlier burst's words; the overflow flag
+  marks it.
 * Because the sign-off's coverage, mutant and gate-simulation checks need every
   run to pass, the block's own coverage and mutant checks do not report. The
   same checks of the same command on a configuration that leaves out only that
