@@ -230,13 +230,16 @@ Findings
        count there also puts the rule's worst-case margin at 16.7 ns, where the
        first count gave 1.2 ns. A window cut short by such searches still sends
        a packet, partly of an earlier burst's words; the overflow flag marks it.
-     - ``test=skew_over``: spreads in quarter words from EB_DEPTH - 5 words to
-       two words past the certain-overflow spread, each lane latest in turn, the
-       latest marker's write edge in each third of the core cycle; the outcome
+     - ``test=skew_over``: spreads from EB_DEPTH - 5 words to two words past
+       the certain-overflow spread, in quarter words within a word of it and
+       half words elsewhere, each lane latest in turn, the latest marker's
+       write edge in each third of the core cycle; the outcome
        of each pass is printed, a misaligned lock, an overflow within the rule,
        a flag without a search or the reverse, and a packet or strobe other than
        the model's fail, and from the certain-overflow spread on every lock
        attempt must overflow. The model gives the same packet and strobe for
        every outcome that the rule allows, which the case generator checks.
-       Copies of the RTL whose deskew ignores the overflow, or whose lane
-       raises no overflow event, fail the run.
+       The run passes on the RTL and, in the sign-off's gate simulations, on
+       the synthesized and the final netlist (run record "Skew beyond the
+       rule"). Copies of the RTL whose deskew ignores the overflow, or whose
+       lane raises no overflow event, fail the run.

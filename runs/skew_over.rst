@@ -93,63 +93,76 @@ The new run on the RTL
 
 ``test=skew_over`` now sends the ``skew_over`` case once for each spread from
 EB_DEPTH - 5 words (meta[14] of the case, 3 lane cycles) to two words past the
-certain-overflow spread (meta[15]) in quarter words, 3 to 7.25 lane cycles,
-each lane latest in turn, with the latest marker's write edge in each third of
-the core cycle (chosen at random within it): 216 passes. The other lanes share
-the earliest time on odd steps and are spread evenly below the latest on even
-ones. The case's two plain lines meet the spread; then the other lanes are
-held back to the latest lane's timing, in cycles stretched by at most half a
-lane cycle, and the frame gives one strobe and one packet after a lock that
-holds. A pass fails on an alignment error (a lock that mixed sampling
-instants), a tag error, an overflow of a lane that lags the latest by less
-than the rule, an overflow flag without a new search or the reverse, more
-searches than lines, a packet or strobe other than the model's, a search
-count or EVENTS that changes after the lanes come together, and, from the
-certain-overflow spread on, any lock attempt that does not overflow (search
-count below 2 after the two lines).
+certain-overflow spread (meta[15], 5.22 lane cycles), in quarter words within
+one word of that spread and in half words elsewhere (3, 3.5, 4, 4.5, 4.75, 5,
+5.25, 5.5, 5.75, 6, 6.25, 6.75 and 7.25 lane cycles), each lane latest in
+turn, with the latest marker's write edge in each third of the core cycle
+(chosen at random within it): 156 passes. The other lanes share the earliest
+time on odd steps and are spread evenly below the latest on even ones. The
+case's two plain lines meet the spread; then the other lanes are held back to
+the latest lane's timing, in cycles stretched by at most half a lane cycle,
+and the frame gives one strobe and one packet after a lock that holds. A pass
+fails on an alignment error (a lock that mixed sampling instants), a tag
+error, an overflow of a lane that lags the latest by less than the rule, an
+overflow flag without a new search or the reverse, more searches than lines,
+a packet or strobe other than the model's, a search count or EVENTS that
+changes after the lanes come together, and, from the certain-overflow spread
+on, any lock attempt that does not overflow (search count below 2 after the
+two lines).
 
-Run with ``make bench THREADS=4`` at commit 8f89ccc (all twelve runs pass,
-``test=skew_over`` in 11.6 s on a loaded machine, 8.8 s on a quieter one;
-4.43 ms of simulated time). Per spread, of 12 passes:
+Run with ``make bench THREADS=4`` at commit 00c2016: all twelve runs pass,
+``test=skew_over`` in 9.3 s (3.19 ms of simulated time). Per spread, of 12
+passes:
 
 =================  ==================  =======  ==============================
 spread, lane       range               aligned  overflow and new search
 cycles
 =================  ==================  =======  ==============================
-3.00 to 4.75       free                12       0
-5.00               free                3        9 (search count 1 or 2)
+3.0 to 4.75        free                12       0
+5.0                free                4        8 (search count 1 or 2)
 5.25 to 7.25       certain overflow    0        12 (search count 2 every time)
 =================  ==================  =======  ==============================
 
-In all 216 passes the packet and the strobe were the model's, no alignment or
+In all 156 passes the packet and the strobe were the model's, no alignment or
 tag error was flagged, and only lanes at least 3 lane cycles behind the latest
-overflowed. At 5.0 lane cycles the passes overflowed exactly where the
-zero-delay condition of the specification puts it, with the write edge at most
-6.12 ns after a core edge (9 of 12), and held where it came later (8304, 7688
-and 6360 ps). Some lines of the output::
+overflowed (at 7.25 lane cycles with the lanes spread evenly, the lane 4.83
+lane cycles behind overflowed in one pass besides the earliest). At 5.0 lane
+cycles the passes overflowed exactly where the zero-delay condition of the
+specification puts it, with the write edge at most 6.12 ns after a core edge,
+and held where it came later. Some lines of the output::
 
     skew_over: spread 3.000 words (free), lane 3 latest, lanes at 0.000 1.000 2.000 3.000 words, write edge 1249 ps after a core edge: aligned, locked on row 0 with no overflow; then 1 packet and 1 strobe as the model
-    skew_over: spread 5.000 words (free), lane 1 latest, lanes at 0.000 5.000 1.667 3.333 words, write edge 328 ps after a core edge: overflow of lane 0, search count 1 after 2 lines; then 1 packet and 1 strobe as the model
-    skew_over: spread 5.000 words (free), lane 3 latest, lanes at 0.000 1.667 3.333 5.000 words, write edge 7688 ps after a core edge: aligned, locked on row 0 with no overflow; then 1 packet and 1 strobe as the model
-    skew_over: spread 7.250 words (certain overflow), lane 2 latest, lanes at 0.000 0.000 7.250 0.000 words, write edge 293 ps after a core edge: overflow of lane 0 1 3, search count 2 after 2 lines; then 1 packet and 1 strobe as the model
-    skew_over: 216 passes from 3.000 to 7.250 words (certain overflow from 5.222), 99 aligned, 117 with overflow and new search, 216 packets and 216 strobes as the model
+    skew_over: spread 5.000 words (free), lane 1 latest, lanes at 0.000 5.000 0.000 0.000 words, write edge 525 ps after a core edge: overflow of lane 0 2 3, search count 1 after 2 lines; then 1 packet and 1 strobe as the model
+    skew_over: spread 5.000 words (free), lane 3 latest, lanes at 0.000 0.000 0.000 5.000 words, write edge 7813 ps after a core edge: aligned, locked on row 0 with no overflow; then 1 packet and 1 strobe as the model
+    skew_over: spread 7.250 words (certain overflow), lane 2 latest, lanes at 0.000 2.417 7.250 4.833 words, write edge 2646 ps after a core edge: overflow of lane 0 1, search count 2 after 2 lines; then 1 packet and 1 strobe as the model
+    skew_over: 156 passes from 3.000 to 7.250 words (certain overflow from 5.222), 64 aligned, 92 with overflow and new search, 156 packets and 156 strobes as the model
     BENCH PASS
 
-The run was seen to fail on bad inputs, each built outside the repository:
-a deskew that ignores overflow events in the locked state (``alignment error
-at a spread of 5.000 words, so a lock mixed two sampling instants (EVENTS
-102)``), a lane that raises no overflow event (the same at 5.000 words, EVENTS
-100), and a case whose certain-overflow spread was set to 4 lane cycles (``a
-spread of 4.000 words, where overflow is certain, gave EVENTS 000 and 0 new
-searches in 2 lines``).
+The first version of the run (commit 8f89ccc) stepped in quarter words
+throughout, 18 spreads and 216 passes, with the same outcome per spread (3 of
+12 aligned at 5.0 lane cycles there) in 8.8 to 11.6 s. The sign-off command
+(``signoff run signoff/pdr.toml --only lock,design,bench,coverage -j 4 --out
+build/so_bench``) measured 36.3 s for all twelve runs together with it, on a
+loaded machine, against the 40 s that the bench may take; the half-word steps
+away from the certain-overflow spread leave room.
 
-The same two runs were repeated in an uncommitted copy of the bench at
-commit 8f89ccc that follows every word through the four buffers by the
-stream index that the bench sent, and counts the locked rows whose four words
-have different indices:
+The run at commit 00c2016 was seen to fail on bad inputs, each built outside
+the repository, and to pass without them: a deskew that ignores overflow
+events in the locked state (``alignment error at a spread of 5.000 words, so
+a lock mixed two sampling instants (EVENTS 10e)``), a lane that raises no
+overflow event (the same at 5.000 words, EVENTS 100), and a case whose
+certain-overflow spread was set to 4 lane cycles (``a spread of 4.250 words,
+where overflow is certain, gave EVENTS 000 and 0 new searches in 2 lines``;
+the step that prints as 4.000 falls 1 ps short of it). The 216-pass version
+failed on the same three at 5.000, 5.000 and 4.000 words.
 
-* ``test=skew_over`` as above: BENCH PASS, 112,985 rows popped in the locked
-  state, 0 mixed, 0 tracking errors.
+The run, and a sweep without bringing the lanes together, were repeated in an
+uncommitted copy of the bench at commit 8f89ccc that follows every word
+through the four buffers by the stream index that the bench sent, and counts
+the locked rows whose four words have different indices:
+
+* ``test=skew_over`` in its 216-pass version: BENCH PASS, 112,985 rows popped
+  in the locked state, 0 mixed, 0 tracking errors.
 * The ``skew_over`` stream sent without bringing the lanes together, so that
   all eight lines meet the spread, from 3 to 7.25 lane cycles in eighths, each
   lane latest in turn at four phases (560 passes): 172,843 locked rows, 0
@@ -166,34 +179,37 @@ Gate-level netlists
 -------------------
 
 The sign-off command's gate simulations ran on the synthesized and the final
-netlist of a layout rebuilt in this worktree from the unchanged RTL, at
-commit 8f89ccc, with ``make gds THREADS=4 PNR_THREADS=4`` (7 minutes; the
-synthesized netlist has 27,146 cells and the final netlist 34,249 standard-cell
-instances, against 27,138 and 34,253 in run E2, so it is not E2's layout byte
-for byte), and then ``signoff run signoff/pdr.toml --only gatesim -j 4 --out
-build/so_gatesim`` (18 minutes)::
+netlist of a layout rebuilt in this worktree from the unchanged RTL, with
+``make gds THREADS=4 PNR_THREADS=4`` (7 minutes; the synthesized netlist has
+27,146 cells and the final netlist 34,249 standard-cell instances, against
+27,138 and 34,253 in run E2, so it is not E2's layout byte for byte), and
+then ``signoff run signoff/pdr.toml --only gatesim -j 4 --out
+build/so_gatesim2`` at commit 00c2016 (15 minutes)::
 
-    PASS  gatesim      24 of 24 items passed, 1092 s
+    PASS  gatesim      24 of 24 items passed, 883 s
     SIGNOFF PARTIAL pdr (not signed off): 1 passed; not run: lock, design, bench, ...
 
 Every run passed on both netlists from the three random starts and from all
 ones, ``test=skew_over`` included:
 
-* synthesized netlist: 216 passes from each start, 100 aligned and 116 with
-  overflow and new search (the starts reseed the random phases), every packet
-  and strobe the model's, about 50 s a start;
-* final netlist: the same 216 passes with the same outcome in every pass as
-  the synthesized netlist from the same start, about 280 s a start.
+* synthesized netlist: 156 passes from each start, every packet and strobe
+  the model's, 64 aligned and 92 with overflow and new search from all ones
+  and seed 1, 63 and 93 from seeds 2 and 3 (the starts reseed the random
+  phases), 36 to 43 s a start;
+* final netlist: the same 156 passes with the same outcome in every pass as
+  the synthesized netlist from the same start, 215 to 221 s a start.
 
 Per spread the netlists gave what the RTL gave: 12 aligned passes at every
-spread from 3 to 4.75 lane cycles, 4 aligned and 8 with overflow at 5.0 from
-every start, and overflow with a search count of 2 in every pass from 5.25 on.
-Over the RTL run and the eight netlist runs, 1,944 passes, the first line of
+spread from 3 to 4.75 lane cycles, 3 or 4 aligned and the rest with overflow
+at 5.0, and overflow with a search count of 2 in every pass from 5.25 on.
+Over the RTL run and the eight netlist runs, 1,404 passes, the first line of
 every pass overflowed exactly when the zero-delay condition of the
 specification, S + phi + 3 x 8.474 ns >= 6 x 27.777 ns with phi the time from
-the latest marker's write edge to the next core edge, says it does. These are
-zero-delay simulations of the netlists (cells from Liberty, no delay), so they
-check the netlists' function, not the delays of the derivation.
+the latest marker's write edge to the next core edge, says it does. The
+216-pass version of commit 8f89ccc had also passed all 24 items on the same
+netlists (``--out build/so_gatesim``, 1,092 s). These are zero-delay
+simulations of the netlists (cells from Liberty, no delay), so they check the
+netlists' function, not the delays of the derivation.
 
 Not checked
 -----------
@@ -201,7 +217,7 @@ Not checked
 This is zero-delay simulation. It shows that the design flags and searches
 where the rule requires it and never mixes rows, but not the position of the
 first overflow at real delays, which the specification derives. Not run:
-spreads between the quarter steps other than at random phases, lanes whose
+spreads between the steps, lanes whose
 clocks drift against each other, any depth other than 8, and the overflow
 arriving before the lock (spreads of about EB_DEPTH lane cycles and more at
 zero delay). The bench brings the lanes together after two lines by stretching

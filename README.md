@@ -65,7 +65,7 @@ the RTL); structure; electrical limits; placement, grid, routing, antennas, DRC
 (main and extra rules), LVS; power and static IR drop; clock trees, Gray buses
 and marker-to-strobe against their bounds; the scan shift simulation through
 all eight chains of the routed netlist and the four-state reset run; every
-bench run but one on the RTL and on both netlists; coverage and mutants
+bench run on the RTL and on both netlists; coverage and mutants
 measured on the runs that pass; the early sign-off run and the floorplan and
 scan check in CI.
 
