@@ -123,6 +123,8 @@ Records
 * The bench's skew deliverable: the run record "Skew sweep", and on the
   routed netlist with the slow corner's delays annotated, the run record
   "Skew runs with the slow corner's delays".
+* Spreads beyond the skew rule (``test=skew_over``, DR-14), on the RTL and
+  the gate-level netlists: the run record "Skew beyond the rule".
 * ``make signoff`` from a clean checkout: the run record "make signoff from a
   clean checkout" (without the DRC extra rules), and for E2, with them, the
   run record "make signoff at RTL freeze".
