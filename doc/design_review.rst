@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work, in three
 parts: ordinary operation, limits and errors and mode changes, and budgets. A
 second reading of the plan and the requirements added six cases (R2-1 to R2-6),
-and a failing bench run added DR-14.
+and a failing bench run added DR-14; a probe of that run added DR-15.
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Bench runs are named as the testbench names
 them (``test=workload`` and so on). Runs of the layout flow are named in the run
@@ -277,3 +277,15 @@ Findings
        the synthesized and the final netlist (run record "Skew beyond the
        rule"). Copies of the RTL whose deskew ignores the overflow, or whose
        lane raises no overflow event, fail the run.
+   * - DR-15
+     - A window cut short by new deskew searches (spreads beyond the skew rule,
+       or an alignment error) still sends its packet when it closes. The
+       channels that its lines did not reach keep the accumulator words of an
+       earlier burst, so the packet mixes two bursts; a probe of
+       ``test=skew_over`` counted 53 of 67 words stale in one such packet.
+     - moderate (software sees the overflow or alignment flag in EVENTS)
+     - None in release 1.0: the interface description states the exception and
+       that the flag in EVENTS marks such a packet. Dropping or marking the
+       packet in the result stream needs a decision on the stream's format.
+     - Open. ``test=skew_over`` compares every packet with the model, which
+       follows the design here; no run checks that such a packet is dropped.

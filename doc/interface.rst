@@ -166,7 +166,10 @@ Result overrun (DR-9)
   When a window closes while the output FIFO still holds words of an earlier
   packet, the new packet is dropped whole and RESULT_STATUS.overrun counts it.
   A packet in the stream is never a mix of two bursts, and every packet that
-  appears is complete.
+  appears is complete. The exception is a window cut short by new deskew
+  searches (an overflow or an alignment error in EVENTS): its packet is still
+  sent, and the channels that its lines did not reach carry an earlier burst's
+  accumulator words (design review, row DR-15).
 
 Lane errors and the alignment error (DR-2)
   Each event sets its bit in EVENTS, which stays set until software writes one
