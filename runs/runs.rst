@@ -134,6 +134,6 @@ Records
   report-pin-antennas``, on the abstract that ``make views`` wrote from the
   layout built from commit 3f05239, whose final netlist is E1's byte for
   byte).
-* Pictures of E1: ``runs/place_E1.png``, the placement density (``make
-  picture``), and ``runs/layout_routed.png``, the routed layout (``make
-  picture-routed``).
+* Pictures: ``runs/place_E1.png``, the placement density of E1 (``make
+  picture``), and ``runs/layout_routed.png``, the release layout (commit
+  b042311, run R1.0) routed (``make picture-routed``).

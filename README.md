@@ -13,11 +13,11 @@ SRAM macros and EB_DEPTH = 8.
 
 ![floorplan of pdr](doc/floorplan.png)
 
-*Floorplan of the placed layout built from commit 3f05239: the eight SRAMs
+*Floorplan of the release layout (commit b042311, run R1.0), placed: the eight SRAMs
 with their orientation and pin edge, the placed standard cells, the signal
 pins grouped by edge and the PLL keep-out, routing left out
-(`make picture-floorplan`). The routed layout of run E1 is
-`runs/layout_routed.png` (`make picture-routed`).*
+(`make picture-floorplan`). The release layout (commit b042311, run R1.0)
+routed is `runs/layout_routed.png` (`make picture-routed`).*
 
 The specification, the interface description and the review table are in
 `doc/`. Run records are in `runs/`.
