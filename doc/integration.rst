@@ -156,20 +156,20 @@ measured from the clock pin, earliest to latest, in ns.
 =========  ======  =========================  =========================  ===========
 clock pin  sinks   slow, min to max (skew)    fast, min to max (skew)    limit, slow
 =========  ======  =========================  =========================  ===========
-core_clk   5,415   1.159 to 1.500 (0.342)     0.516 to 0.696 (0.180)     0.6 / 2.7
-lane0_clk  155     0.663 to 0.688 (0.024)     0.286 to 0.294 (0.008)     0.5 / 2.7
-lane1_clk  146     0.610 to 0.642 (0.032)     0.261 to 0.273 (0.012)     0.5 / 2.7
-lane2_clk  146     0.663 to 0.705 (0.042)     0.281 to 0.301 (0.020)     0.5 / 2.7
-lane3_clk  146     0.675 to 0.708 (0.033)     0.286 to 0.302 (0.016)     0.5 / 2.7
-pclk       599     0.829 to 0.873 (0.044)     0.370 to 0.384 (0.013)     none set
+core_clk   5,415   1.125 to 1.554 (0.428)     0.508 to 0.680 (0.171)     0.6 / 2.7
+lane0_clk  155     0.602 to 0.643 (0.041)     0.259 to 0.275 (0.016)     0.5 / 2.7
+lane1_clk  146     0.639 to 0.666 (0.027)     0.271 to 0.284 (0.013)     0.5 / 2.7
+lane2_clk  146     0.680 to 0.709 (0.028)     0.294 to 0.303 (0.010)     0.5 / 2.7
+lane3_clk  146     0.804 to 0.826 (0.022)     0.341 to 0.350 (0.010)     0.5 / 2.7
+pclk       603     0.734 to 0.760 (0.027)     0.327 to 0.340 (0.013)     none set
 =========  ======  =========================  =========================  ===========
 
-Run E2 (run record "make signoff at RTL freeze"); the rebuilt layout gives
-the same figures. *(refresh on the final run)*
+The release layout (commit b042311, run R1.0), ``make check-clock-trees`` on
+the flow's final report.
 
 The core_clk sinks include the twelve clock pins of the eight SRAMs, which the
-tree reaches at 1.159 to 1.227 ns at the slow corner (0.516 to 0.530 fast, run
-E2). The limits are the specification's skew and insertion limits (Keta-PDR
+tree reaches at 1.125 to 1.273 ns at the slow corner (0.508 to 0.552 fast, the
+release layout, commit b042311, run R1.0). The limits are the specification's skew and insertion limits (Keta-PDR
 specification, section Clock trees, power and scan); the specification sets
 none for pclk.
 
@@ -181,15 +181,16 @@ give, earliest to latest of rise and fall, in ns:
 =========  ==============  ==============  ==============
 clock pin  slow            typ             fast
 =========  ==============  ==============  ==============
-core_clk   1.077 to 1.453  0.717 to 0.956  0.502 to 0.689
-lane0_clk  0.537 to 0.589  0.360 to 0.392  0.250 to 0.274
-lane1_clk  0.543 to 0.604  0.361 to 0.399  0.249 to 0.276
-lane2_clk  0.485 to 0.573  0.325 to 0.381  0.224 to 0.265
-lane3_clk  0.499 to 0.582  0.336 to 0.387  0.233 to 0.271
-pclk       0.755 to 0.827  0.509 to 0.548  0.358 to 0.384
+core_clk   1.099 to 1.544  0.705 to 0.982  0.481 to 0.659
+lane0_clk  0.539 to 0.603  0.358 to 0.397  0.246 to 0.274
+lane1_clk  0.550 to 0.611  0.365 to 0.402  0.250 to 0.277
+lane2_clk  0.533 to 0.586  0.356 to 0.387  0.247 to 0.269
+lane3_clk  0.673 to 0.740  0.442 to 0.483  0.302 to 0.331
+pclk       0.711 to 0.760  0.461 to 0.503  0.316 to 0.348
 =========  ==============  ==============  ==============
 
-Timing models written from the rebuilt layout. *(refresh on the final run)*
+Timing models written by ``make views`` from the release layout (commit
+b042311, run R1.0).
 
 Resets
 ------
@@ -284,7 +285,7 @@ The hand-off files ``sdc/pdr_func.sdc`` and ``sdc/pdr_shift.sdc`` are these
 constraints as the timer reads them on the final layout at the slow corner,
 written out. Each ``at_mean_arrival`` call is resolved there to its clock and
 its reference register, for example ``-clock pclk -reference_pin
-u_apb.prdata[13]$_DFF_PP0_/CLK``, so the files source no helper and stand
+u_apb.hop_freq[116]$_DFFE_PP0P_/CLK``, so the files source no helper and stand
 alone. They name leaf pins and registers of the final netlist. The top uses
 them in two ways:
 
@@ -297,8 +298,8 @@ them in two ways:
   and hold arcs and reads their output arcs. The port budgets above are the
   block's side of the same interface, and the top's paths to and from the
   block must fit in what they leave: for the APB inputs, 9.0 ns after pclk
-  reaches the block's registers, which is about 0.85 ns after pclk reaches the
-  pin at the slow corner (run E2).
+  reaches the block's registers, which is about 0.75 ns after pclk reaches the
+  pin at the slow corner (the release layout, commit b042311, run R1.0).
 
 The exceptions' reasons are in the project's constraint files, not in the
 hand-off files.
@@ -408,59 +409,58 @@ Antennas
 --------
 
 The abstract carries antenna values at the pins, from the routed database. The
-figures below are those of the rebuilt layout's abstract and of
-``make report-pin-antennas`` on it. *(refresh on the final run)*
+figures below are those of the abstract of the release layout (commit b042311,
+run R1.0) and of ``make report-pin-antennas`` on it.
 
 * ``ANTENNAGATEAREA`` at each of the 121 inputs that the logic reads: 0.1807 um2
-  at 88 of them (one ``sg13g2_buf_1``), 0.2132 um2 at 24 (one
-  ``sg13g2_buf_2``), and more at the clock pins, up to 3.99 um2 at lane2_clk.
-  The 13 unread inputs (section Timing models) have no gate and no value.
+  at 100 of them (one ``sg13g2_buf_1``), 0.2132 um2 at 12 (one
+  ``sg13g2_buf_2``), and more at the other nine: the six clock pins (up to
+  3.627 um2 at lane2_clk), lane2_rst_n (one ``sg13g2_buf_4``), scan_en and
+  test_mode. The 13 unread inputs (section Timing models) have no gate and no
+  value.
 * ``ANTENNADIFFAREA`` at every one of the 80 outputs, 0.707 to 0.709 um2 (the
   drain of the output buffer), and 2.0154 um2 at the four inputs that carry an
-  antenna diode (``sg13g2_antennanp``): paddr[3], paddr[5], penable and
-  pwdata[13].
+  antenna diode (``sg13g2_antennanp``): lane3_data[1], lane3_data[10],
+  lane3_data[14] and result_ready.
 * ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` per layer, and
   ``ANTENNAMAXAREACAR``, the cumulative area ratio that the block's own wiring
   of each pin's net already reaches.
 
 Each gate and diffusion area is given with the layer at which it joins the
-pin's net. Of the 80 output drivers, 5 join on Metal2, 19 on Metal3, 9 on
+pin's net. Of the 80 output drivers, 1 joins on Metal2, 12 on Metal3, 20 on
 Metal4 and 47 only on Metal5, so on the layers below that one the top's part of
 an output net is not yet tied to the block's driver.
 
 How the inputs are protected. Every read input drives a single buffer, except
 the clock pins, which drive their trees' root buffers, scan_en, which drives an
-inverter, and test_mode, which drives seven cells. That buffer is not always
-near its pin. In the final layout of the rebuilt run, the lane data buffers
-lie up to 187 um from their pins, and the APB inputs paddr[2], paddr[3],
-paddr[5], penable, psel, pwrite and pwdata[3] reach buffers 778 to 883 um away
-(test_mode's farthest load is 1,600 um away). The block's own wire on those
-nets is long, and its ratio at the pin is high:
+inverter and one scan flip-flop, and test_mode, which drives seven cells. That
+buffer is not always near its pin. In the release layout, the lane data
+buffers lie up to 295 um from their pins (lane3_data[12]), the APB inputs
+paddr[2], paddr[3], paddr[5] and penable reach buffers 621 to 668 um away,
+result_ready one 653 um away, and test_mode's farthest load is 1,286 um away.
+A far buffer does not by itself give a high ratio at the pin (paddr[5], 662 um
+from its buffer, has 11.2). The highest ratios are these:
 
 ==============  ==========  =========  ===========
 pin             ratio       layer      diode
 ==============  ==========  =========  ===========
-penable         288.4       Metal5     yes
-paddr[5]        239.5       Metal5     yes
-paddr[3]        233.0       Metal5     yes
-psel            196.0       Metal5     no
-lane3_data[9]   184.8       Metal5     no
-pwdata[3]       176.1       Metal5     no
-lane3_data[10]  175.6       Metal3     no
-pwdata[13]      175.3       Metal4     yes
-pwrite          171.2       Metal5     no
-test_mode       164.8       Metal5     no
-core_rst_n      154.4       Metal5     no
+result_ready    559.0       Metal4     yes
+lane3_data[14]  267.5       Metal5     yes
+lane3_data[10]  209.3       Metal5     yes
+lane3_data[0]   197.3       Metal5     no
+lane3_data[1]   197.1       Metal3     yes
+lane1_data[5]   169.7       Metal3     no
+lane1_data[4]   150.6       Metal3     no
 ==============  ==========  =========  ===========
 
-From ``runs/reports/pin_antennas.rpt`` of the rebuilt layout, which lists
-every pin. *(refresh on the final run)*
+From ``runs/reports/pin_antennas.rpt`` of the release layout, which lists every
+pin.
 
 The kit's limit on the cumulative ratio of metal to gate area is 200 without a
-diode. An input near it, such as psel at 196.0 with a gate of 0.1807 um2,
-admits less than 1 um2 of further metal, which a top-level wire of a few
-micrometres on Metal2 already adds. 30 read inputs are above a ratio of 100
-and 11 above 150. The top must therefore run its antenna check and repair with
+diode. An input near it, such as lane3_data[0] at 197.3 with a gate of
+0.1807 um2, admits less than 0.5 um2 of further metal, which a top-level wire
+of a few micrometres on Metal2 already adds. 28 read inputs are above a ratio
+of 100 and 7 above 150. The top must therefore run its antenna check and repair with
 the abstract's values and their layers, which count the block's part of each
 net, or place an antenna diode next to each read input pin on its side. A check
 that reads only the gate area and ignores ``ANTENNAMAXAREACAR``, or ignores the

@@ -118,10 +118,11 @@ replaces them.
   the accumulator memories only through the result packets.
 * The Liberty models cover the functional mode only.
 * Several inputs, the APB inputs among them, have their input buffer far from
-  the pin (up to 883 um), so the block's own wire brings their antenna ratio
-  close to the kit's limit (196.0 at psel without a diode). The top must use
-  the abstract's antenna values or add a diode at each input (Keta-PDR
-  integration, section Antennas). *(refresh on the final run)*
+  the pin (up to 668 um, at paddr[3]), and the block's own wire brings the
+  antenna ratio of some inputs close to the kit's limit (197.3 at
+  lane3_data[0] without a diode, in the release layout, commit b042311, run
+  R1.0). The top must use the abstract's antenna values or add a diode at each
+  input (Keta-PDR integration, section Antennas).
 * The static IR drop of 0.09% (run E2) was measured with the whole TopMetal2
   stripes as the supply. Fed only at the edges, as the top feeds the block, it
   was not measured. *(refresh on the final run)*

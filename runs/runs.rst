@@ -132,8 +132,7 @@ Records
   and ``runs/reports/marker_strobe.rpt`` (``make report-marker-strobe``).
 * Antenna values at the pins: ``runs/reports/pin_antennas.rpt`` (``make
   report-pin-antennas``, on the abstract that ``make views`` wrote from the
-  layout built from commit 3f05239, whose final netlist is E1's byte for
-  byte).
+  release layout, commit b042311, run R1.0).
 * Pictures: ``runs/place_E1.png``, the placement density of E1 (``make
   picture``), and ``runs/layout_routed.png``, the release layout (commit
   b042311, run R1.0) routed (``make picture-routed``).
