@@ -8,13 +8,15 @@ SG13G2. Its ports and their behaviour are given in the interface description
 besides: the outline and pins, the clocks, resets and constraints, the supply,
 what the top may route over the block, and the antenna values at the pins.
 
-Figures name the layout that made them. Run E2 is ``make signoff`` from a
-clean checkout of commit 7dec713 (run record "make signoff at RTL freeze").
-The views, the pin list and the antenna report quoted here were written by
-``make views`` and ``make report-pin-antennas`` from the layout rebuilt from
-commit 3f05239, whose final netlist is byte for byte that of runs E1 and E2
-and whose flow reports give the same figures. Every figure from a layout run is
-marked *(refresh on the final run)*: the final signed-off run replaces it.
+Figures name the layout that made them. The figures of the layout, the
+layout flow's reports, the views, the pin list, the antenna report, the clock
+trees and the scan chains come from the release layout (commit b042311, run
+R1.0): its flow reports, and ``make views``, ``make report-pin-antennas``,
+``make check-clock-trees`` and ``make check-floorplan`` on it. Figures that
+only the sign-off command's own run gives (static IR drop, power) are not yet
+available for the release layout: they still come from run E2, ``make
+signoff`` from a clean checkout of commit 7dec713 (run record "make signoff at
+RTL freeze"), and are marked *(sign-off figure: refreshed from run R1.0)*.
 
 Outline and keep-out
 --------------------
@@ -27,9 +29,9 @@ around it and obstructs Metal1 to Metal5 over it, so no cell, rail, via or
 signal wire of the block lies in it (review item DR-11, checked by the
 floorplan check in CI on the floorplan and the placement). The block's
 TopMetal1 and TopMetal2 supply straps, and the TopVia2 cuts between them, do
-cross it. KLayout's reading of the final DEF of the rebuilt layout found no
-Metal1 to Metal5 shape in the keep-out, only those straps and cuts.
-*(refresh on the final run)*
+cross it. KLayout's reading of the final DEF of the release layout (commit
+b042311, run R1.0) found no Metal1 to Metal5 shape and no cut below TopVia2 in
+the keep-out, only those straps and eight TopVia2 cuts.
 
 The abstract treats the keep-out like the rest of the outline (section Routing
 over the block), so a PLL that the top places there overlaps the block's
@@ -74,11 +76,12 @@ model agrees with flat timing of the routed block within 15 ps. ``make
 views-bad`` fails unless the check rejects four bad views: an abstract without
 one pin, a pin table with two pins swapped, a fast model written in a session
 with both corners loaded, and the slow model given as the fast one. Figures of
-the check are in the views notes. *(refresh on the final run)*
+the check on the release layout (commit b042311, run R1.0) are in the views
+notes.
 
 ``make report-pin-antennas`` adds ``build/reports/pin_antennas.rpt``, the
 antenna values of every pin of the abstract with the cells behind it (section
-Antennas). The report of the rebuilt layout is kept with the run records as
+Antennas). The report of the release layout is kept with the run records as
 ``runs/reports/pin_antennas.rpt``.
 
 Pin placement
@@ -329,8 +332,8 @@ budgets then count from the mean clock arrival of the registers, as in the
 flow after the clock tree and in sign-off. Every ``set_driving_cell`` line is
 removed from the constraints first, because a model generator can count the
 clock port's driving cell into every arc, which would make hold at the top look
-better than in flat timing (here the models came out the same with and
-without them). Source latency is set to zero. Output loads stay at
+better than in flat timing (on the layout built from commit 3f05239 the models
+came out the same with and without them; not repeated on the release layout). Source latency is set to zero. Output loads stay at
 the constraints' 20 fF, but the output arcs are tables over load.
 
 Inputs that the logic never reads (``lane1_data[15]`` to ``lane3_data[15]``,
@@ -387,7 +390,7 @@ off against the whole 2%, not against a share. It claims 0.1% per rail, its
 measured drop rounded up, which leaves 1.9% (20.5 mV at 1.08 V) for the chip's
 grid from its supply pads to the block's TopMetal2 stripes. The block draws
 21.3 mW at the slow corner in the workload (run E2), about 19.7 mA per rail.
-*(refresh on the final run)*
+*(sign-off figure: refreshed from run R1.0)*
 
 The block's drop when it is fed only at the ends of its stripes and straps, as
 the top feeds it, was not measured, so the 0.1% holds for the feed that
@@ -496,10 +499,11 @@ packets.
 
 Scan covers the block's flip-flops, not the macros. The eight chains
 (scan_in[7:0] to scan_out[7:0]) hold 1,801, 1,801, 1,801, 155, 146, 146, 146
-and 599 flip-flops, 6,595 in all, and each stays in one clock domain, so no
-lockup latch is needed (run E2, ``make check-floorplan``).
-*(refresh on the final run)* The project's scan shift simulation of the
-routed netlist (``make scan-shift``) shifts through all eight chains. Capture
+and 603 flip-flops, 6,599 in all, and each stays in one clock domain, so no
+lockup latch is needed (the release layout, commit b042311, run R1.0, ``make
+check-floorplan``). The project's scan shift simulation of the
+routed netlist (``make scan-shift``) shifts through all eight chains of the
+release layout, 6,599 flip-flops in 3,730 shift cycles. Capture
 and test patterns are not part of the delivery.
 
 Caveats

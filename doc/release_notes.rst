@@ -82,9 +82,10 @@ verification                 the bench on the RTL and on both netlists, both    
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-Figures from a layout run are marked *(refresh on the final run)*: they come
-from run E2 or from the layout rebuilt from commit 3f05239, and the release run
-replaces them.
+Figures from the layout come from the release layout (commit b042311, run
+R1.0). Figures that only the sign-off command's own run gives are not yet
+available for it: they come from run E2 and are marked *(sign-off figure:
+refreshed from run R1.0)*.
 
 * The bench run ``test=skew_over`` fails and stays in as a listed miss. It
   expects an overflow one word beyond the skew rule, which the design
@@ -102,8 +103,8 @@ replaces them.
   count cut from 4 to 1 gives the same packets, and the surviving mutant 22
   touches it (run record "Coverage and mutants").
 * Each tied SRAM pin has a tie cell of its own, where one cell could hold many:
-  1,276 of the 1,800 tie cells in the layout rebuilt from commit 3f05239, about
-  9,260 um2. *(refresh on the final run)*
+  1,276 of the 1,767 tie cells in the release layout (commit b042311, run
+  R1.0), about 9,260 um2.
 * Four branches are never reached, among them the correlator's accumulator
   bypass, which only lines shorter than 16 words need. It is not tested (run
   record "Coverage and mutants").
@@ -125,7 +126,7 @@ replaces them.
   input (Keta-PDR integration, section Antennas).
 * The static IR drop of 0.09% (run E2) was measured with the whole TopMetal2
   stripes as the supply. Fed only at the edges, as the top feeds the block, it
-  was not measured. *(refresh on the final run)*
+  was not measured. *(sign-off figure: refreshed from run R1.0)*
 * The abstract shows the PLL keep-out as occupied on every layer.
 
 Sign-off run

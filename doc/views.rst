@@ -8,8 +8,8 @@ taken from ``VIEWS_LAYOUT``, by default ``build/pnr/results/ihp-sg13g2/pdr/base`
 of the checkout that runs the target. How a top level uses the views is
 described in the integration notes (Keta-PDR integration).
 
-The figures below come from the layout built from commit 3f05239. They will be
-refreshed on the final signed-off layout.
+The figures below come from the release layout (commit b042311, run R1.0),
+except where a section names the layout built from commit 3f05239.
 
 Views
 -----
@@ -76,17 +76,19 @@ marks the clock tree as built, reads the functional constraints without their
 to zero. Port budgets then count from the mean clock arrival of the registers,
 as in the flow after the clock tree and in sign-off.
 
-Both traps that the sign-off command's closing notes describe were tried on
-this layout with the router's model writer:
+Both traps that the sign-off command's closing notes describe were tried with
+the router's model writer:
 
 * A fast model written in a session with the slow and fast corners loaded
   (``write_timing_model -corner fast``) kept the fast corner's port arcs. It
   took the slow corner's minimum period for every clock pin instead
-  (7.448 ns for 3.243 ns at ``core_clk``). Without ``-corner`` the writer
-  refuses a session with two corners.
+  (7.490 ns for 3.215 ns at ``core_clk`` on the release layout, ``make
+  views-bad``). Without ``-corner`` the writer refuses a session with two
+  corners (layout built from commit 3f05239).
 * A slow model written from the constraints with ``set_driving_cell`` equals
-  the one written without it, apart from its library name. The lines are
-  removed all the same.
+  the one written without it, apart from its library name (layout built from
+  commit 3f05239; not repeated on the release layout). The lines are removed
+  all the same.
 
 The delay arcs of the models (clock to output and the clock tree paths) carry
 no on-chip variation derate, and the top applies its own derate to them. The
@@ -137,47 +139,50 @@ cover.
 Tolerance
 ~~~~~~~~~
 
-The tolerance is 15 ps on every compared figure. On this layout the models
-agree with flat timing to 9.1 ps at most (a setup arc, ``paddr[2]``), to
-2.5 ps on clock to output, 0.3 ps on hold and within 0.1 ps on the clock tree.
-The faults that the check exists for are far larger. The slow model offered as
-the fast one is off by up to 2.1 ns, and a slow model written with the fast
-corner's SPEF by up to 331 ps (553 faults). 15 ps is also under a third of the
-50 ps hold uncertainty that the constraints give every clock.
+The tolerance is 15 ps on every compared figure. On the release layout the
+models agree with flat timing to 9.6 ps at most (a setup arc, ``paddr[7]``),
+to 2.2 ps on clock to output, 0.3 ps on hold and within 0.1 ps on the clock
+tree. The faults that the check exists for are far larger. The slow model
+offered as the fast one is off by up to 2.2 ns on the release layout, and a
+slow model written with the fast corner's SPEF was off by up to 331 ps
+(553 faults) on the layout built from commit 3f05239. 15 ps is also under a
+third of the 50 ps hold uncertainty that the constraints give every clock.
 
 Results
 ~~~~~~~
 
-``make views THREADS=3`` on the layout built from commit 3f05239, with
-``VIEWS_LAYOUT`` pointed at it, passed with no fault. Largest difference
-between model and flat timing, in ps, over 780 compared arcs a corner (222
-setup, 214 hold, 160 of each clock-to-output kind, 24 clock tree):
+``make views THREADS=3`` on the release layout (commit b042311, run R1.0)
+passed with no fault. Largest difference between model and flat timing, in
+ps, over 780 compared arcs a corner (222 setup, 214 hold, 160 of each
+clock-to-output kind, 24 clock tree):
 
 ======  ======  ======  ==================  ====================  ===========
 corner  setup   hold    clock to output,    clock to output,      clock tree
                         latest              earliest
 ======  ======  ======  ==================  ====================  ===========
-slow    9.1     0.3     2.5                 2.2                   0.0
-typ     8.3     0.3     1.9                 1.5                   0.0
-fast    7.5     0.3     1.4                 0.9                   0.0
+slow    9.6     0.3     2.2                 1.0                   0.0
+typ     8.9     0.3     1.8                 0.9                   0.0
+fast    6.4     0.3     1.4                 0.8                   0.0
 ======  ======  ======  ==================  ====================  ===========
 
-The setup arcs of the APB inputs are up to 9 ps below the flat figure, so they
-are that much optimistic for the top. The cause was not found.
+The setup arcs of the APB inputs differ from the flat figure by up to 9.6 ps
+at the slow corner: above it at ``paddr[7]`` and ``paddr[9]``, which is
+pessimistic for the top, and up to 5.9 ps below it at ``paddr[5]``, which is
+that much optimistic. The cause was not found.
 
 Fifteen ports have no arc in any model and no path in flat timing: the unread
 inputs ``lane1_data[15]`` to ``lane3_data[15]``, ``paddr[1:0]`` and
 ``pwdata[31:24]``, and ``test_mode`` and ``scan_en``, which the functional mode
 holds by case analysis. No output's worst path starts at an input, and a
 separate query of the database at the slow corner found no path from an input
-to an output that passes no register, so the models need no combinational
-arc.
+to an output that passes no register (layout built from commit 3f05239; not
+repeated on the release layout), so the models need no combinational arc.
 
 Bad views
 ~~~~~~~~~
 
 ``make views-bad`` runs the check on four bad views and fails unless each one
-fails on its own fault. Results on the same layout:
+fails on its own fault. Results on the release layout:
 
 =========================  ==================================================  =========================================
 case                       bad view                                            first fault
@@ -186,17 +191,25 @@ case                       bad view                                            f
 ``swapped_pins``           pin table with ``lane1_data[3]`` and ``[4]``        order along the south edge (3 faults)
                            swapped
 ``two_corners``            fast model from a session with both corners         minimum period of ``core_clk`` not below
-                                                                               the slow one (6 faults)
-``slow_arcs_as_fast``      the slow model given as the fast one                ``hop_sel[0]`` clock to output 2.965 ns
-                                                                               against 1.168 ns flat (737 faults)
+                                                                               the slow one (4 faults)
+``slow_arcs_as_fast``      the slow model given as the fast one                ``hop_sel[0]`` clock to output 2.667 ns
+                                                                               against 1.098 ns flat (740 faults)
 =========================  ==================================================  =========================================
+
+In ``two_corners`` the bad model has the slow corner's minimum period at all
+six clock pins, but the check reports four of them (``core_clk``,
+``lane1_clk``, ``lane3_clk`` and ``pclk``). At ``lane0_clk`` and ``lane2_clk``
+the bad model's figure lies 0.01 ps below the slow model's, and the corner
+order check, which asks only that the fast figure be below the slow one,
+lets them pass. The case still fails on the other four, but a model from a
+two-corner session whose minimum periods all came out a rounding step below
+the slow ones would pass the check.
 
 Runtime
 ~~~~~~~
 
-With three threads, ``make views`` took 5 min 22 s from an empty
-``build/views`` (about 20 s for each model, 6 s for the extraction and 75 s
-for each corner's flat timing). ``make views-bad`` then took 55 s.
+With three threads, ``make views`` took 4 min 26 s on the release layout,
+writing every view anew. ``make views-bad`` then took 46 s.
 
 Estimates
 ---------
@@ -206,8 +219,8 @@ a typical-only SRAM model. The fast SRAM views are characterised at -55 C,
 while the fast cells are at -40 C, and every figure of the fast model that
 involves an SRAM pin is an estimate for that reason. No compared port arc
 passes through an SRAM. Among the compared figures only the earliest clock
-tree arrival of ``core_clk`` ends at an SRAM clock pin (``A_CLK`` of
-``u_corr2.u_sram.u_macro``), and at the fast corner it is an estimate.
+tree arrival of ``core_clk`` ends at an SRAM clock pin (``B_CLK`` of
+``u_corr3.u_sram.u_macro``), and at the fast corner it is an estimate.
 
 The flat figures and the models come from the same database and the same SPEF,
 so an error of the extraction itself is common to both and not seen by the
