@@ -8,8 +8,8 @@ Release 1.0 hands Keta-PDR, the digital receive block ``pdr`` of an in-cell
 touch and pen controller in IHP SG13G2, to chip integration as one hard block.
 It holds four AFE lanes of 36 MHz with their elastic buffers (EB_DEPTH = 8)
 and deskew, a 118 MHz core with eight SRAM macros, the 32-bit result stream
-and the APB3 registers. The RTL is frozen as it stands since commit 968eb61
-(Keta-PDR specification, section RTL freeze). How the chip's top level uses the
+and the APB3 registers. The RTL is frozen since commit 968eb61 and changed after it only for review
+items R2-6 and DR-8 (Keta-PDR specification, section RTL freeze). How the chip's top level uses the
 block is given in the integration notes (Keta-PDR integration).
 
 Views
@@ -87,17 +87,18 @@ R1.0). Figures that only the sign-off command's own run gives are not yet
 available for it: they come from run E2 and are marked *(sign-off figure:
 refreshed from run R1.0)*.
 
-* The bench run ``test=skew_over`` fails and stays in as a listed miss. It
-  expects an overflow one word beyond the skew rule, which the design
-  guarantees only under worst-case crossing delays. While it fails, the
-  sign-off command's bench, gate simulation, coverage and mutant checks stay
-  open on their pending rows. On the other eleven runs coverage is 99.36% of
-  lines and 99.06% of branches, and 29 of 30 and 19 of 20 mutants are caught
-  (``make coverage-passing``, ``make mutants-passing``, commit 1238040).
-* The skew rule, EB_DEPTH - 6 = 2 words at depth 8, holds with about 1.2 ns of
-  margin in the worst combination of phases (Keta-PDR specification, section
-  Skew absorbed by the elastic buffers; review item DR-12). No register may be
-  added to the pop path.
+* Beyond the skew rule (EB_DEPTH - 6 = 2 words at depth 8) the outcome is
+  free: aligned rows, or a flagged overflow of the earliest lane and a new
+  search; from 5.22 lane cycles of spread the flag and the search are
+  certain (Keta-PDR specification, section Skew absorbed by the elastic
+  buffers; review item DR-14). The rule's worst-case margin rests on that
+  section's count (16.7 ns; an earlier count gave 1.2 ns) and on the Gray
+  bus report; the skew runs with the slow corner's delays annotated use one
+  corner and the flow's single extraction, with timing checks off. No
+  register may be added to the pop path.
+* A window cut short by such searches, or by an alignment error, still sends
+  its packet; the channels that its lines did not reach carry an earlier
+  burst's accumulator words (review item DR-15). The flag in EVENTS marks it.
 * The drain count that keeps the result unit's reads behind the last
   accumulator write-backs (review item DR-1) cannot be seen at the ports. A
   count cut from 4 to 1 gives the same packets, and the surviving mutant 22

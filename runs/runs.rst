@@ -110,6 +110,18 @@ cell count leaves out fill and the eight macros.
      - 0
      - 1,247,219
      - 34,253
+   * - R1.0
+     - b042311
+     - 8
+     - GDS from a clean checkout (``make signoff``), release 1.0: the R2-6
+       change, the outline of RTL freeze held fixed, slew repair in the ECO
+     - +1.355
+     - 0
+     - +0.115 / +0.046
+     - 0
+     - 0
+     - 1,247,339
+     - 34,068
 
 Records
 -------
