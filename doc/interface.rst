@@ -37,6 +37,12 @@ scan_in[7:0]           in     test_clk   scan chain inputs
 scan_out[7:0]          out    test_clk   scan chain outputs (0 until the chains are stitched)
 =====================  =====  =========  =====================================================
 
+In the functional mode each scan output shows the last flip-flop of its chain.
+The layout's chain 0 ends on a register of template SRAM read data, which no
+reset defines, so scan_out has no defined value in the functional mode; a
+simulation that starts the SRAMs unknown shows it unknown until the template
+is learned.
+
 A word that arrives while its lane is in reset is not written. The result stream
 is idle (result_valid low) while the core is in reset, and APB accesses that need
 the core fail with PSLVERR while it is.

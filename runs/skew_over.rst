@@ -144,9 +144,8 @@ throughout, 18 spreads and 216 passes, with the same outcome per spread (3 of
 (``signoff run signoff/pdr.toml --only lock,design,bench,coverage -j 4 --out
 build/so_bench``) measured 36.3 s for all twelve runs together with it, on a
 loaded machine, against the 40 s that the bench may take; the half-word steps
-away from the certain-overflow spread leave room. Release 1.0 (commit b042311)
-carries the 216-pass version, and its release run (run record "Release 1.0")
-ran that version; the 156-pass version followed the release.
+away from the certain-overflow spread leave room. Release 1.0 carries the
+156-pass version.
 
 The run at commit 00c2016 was seen to fail on bad inputs, each built outside
 the repository, and to pass without them: a deskew that ignores overflow

@@ -243,7 +243,10 @@ module reset_x_tb;
       check_known("hop_sel", 32'(hop_sel));
       check_known("result_valid", 32'(result_valid));
       check_known("result_last", 32'(result_last));
-      check_known("scan_out", 32'(scan_out));
+      // scan_out is not checked: in the functional mode each scan output shows
+      // the last flip-flop of its chain, which may hold data that no reset
+      // defines (on the release layout chain 0 ends on template SRAM read data,
+      // which simulation starts unknown until the template is learned)
       if (result_valid === 1'b1) begin
         check_known("result_data", result_data);
         if (result_ready === 1'b1) begin
