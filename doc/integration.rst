@@ -10,13 +10,11 @@ what the top may route over the block, and the antenna values at the pins.
 
 Figures name the layout that made them. The figures of the layout, the
 layout flow's reports, the views, the pin list, the antenna report, the clock
-trees and the scan chains come from the release layout (commit b042311, run
+trees and the scan chains come from the release layout (commit 9a2b26d, run
 R1.0): its flow reports, and ``make views``, ``make report-pin-antennas``,
-``make check-clock-trees`` and ``make check-floorplan`` on it. Figures that
-only the sign-off command's own run gives (static IR drop, power) are not yet
-available for the release layout: they still come from run E2, ``make
-signoff`` from a clean checkout of commit 7dec713 (run record "make signoff at
-RTL freeze"), and are marked *(sign-off figure: refreshed from run R1.0)*.
+``make check-clock-trees`` and ``make check-floorplan`` on it. Static IR drop
+and power come from the sign-off command's run in R1.0 (run record "Release
+1.0").
 
 Outline and keep-out
 --------------------
@@ -30,7 +28,7 @@ signal wire of the block lies in it (review item DR-11, checked by the
 floorplan check in CI on the floorplan and the placement). The block's
 TopMetal1 and TopMetal2 supply straps, and the TopVia2 cuts between them, do
 cross it. KLayout's reading of the final DEF of the release layout (commit
-b042311, run R1.0) found no Metal1 to Metal5 shape and no cut below TopVia2 in
+9a2b26d, run R1.0) found no Metal1 to Metal5 shape and no cut below TopVia2 in
 the keep-out, only those straps and eight TopVia2 cuts.
 
 The abstract treats the keep-out like the rest of the outline (section Routing
@@ -76,7 +74,7 @@ model agrees with flat timing of the routed block within 15 ps. ``make
 views-bad`` fails unless the check rejects four bad views: an abstract without
 one pin, a pin table with two pins swapped, a fast model written in a session
 with both corners loaded, and the slow model given as the fast one. Figures of
-the check on the release layout (commit b042311, run R1.0) are in the views
+the check on the release layout (commit 9a2b26d, run R1.0) are in the views
 notes.
 
 ``make report-pin-antennas`` adds ``build/reports/pin_antennas.rpt``, the
@@ -167,12 +165,12 @@ lane3_clk  146     0.804 to 0.826 (0.022)     0.341 to 0.350 (0.010)     0.5 / 2
 pclk       603     0.734 to 0.760 (0.027)     0.327 to 0.340 (0.013)     none set
 =========  ======  =========================  =========================  ===========
 
-The release layout (commit b042311, run R1.0), ``make check-clock-trees`` on
+The release layout (commit 9a2b26d, run R1.0), ``make check-clock-trees`` on
 the flow's final report.
 
 The core_clk sinks include the twelve clock pins of the eight SRAMs, which the
 tree reaches at 1.125 to 1.273 ns at the slow corner (0.508 to 0.552 fast, the
-release layout, commit b042311, run R1.0). The limits are the specification's skew and insertion limits (Keta-PDR
+release layout, commit 9a2b26d, run R1.0). The limits are the specification's skew and insertion limits (Keta-PDR
 specification, section Clock trees, power and scan); the specification sets
 none for pclk.
 
@@ -193,7 +191,7 @@ pclk       0.711 to 0.760  0.461 to 0.503  0.316 to 0.348
 =========  ==============  ==============  ==============
 
 Timing models written by ``make views`` from the release layout (commit
-b042311, run R1.0).
+9a2b26d, run R1.0).
 
 Resets
 ------
@@ -302,7 +300,7 @@ them in two ways:
   block's side of the same interface, and the top's paths to and from the
   block must fit in what they leave: for the APB inputs, 9.0 ns after pclk
   reaches the block's registers, which is about 0.75 ns after pclk reaches the
-  pin at the slow corner (the release layout, commit b042311, run R1.0).
+  pin at the slow corner (the release layout, commit 9a2b26d, run R1.0).
 
 The exceptions' reasons are in the project's constraint files, not in the
 hand-off files.
@@ -384,16 +382,16 @@ Static IR drop. The requirements allow 2% of the supply per rail, counted over
 the whole path from the chip's supply to each cell, so the chip's grid and the
 block share it. The sign-off command feeds the block over its supply pins on
 their highest layer, the whole TopMetal2 stripes, and measured a worst static
-drop of 0.09% on VDD and on VSS at the slow corner (1.08 V) with the
-workload's activity (run E2; 0.92 mV in run E1's record). The block was signed
-off against the whole 2%, not against a share. It claims 0.1% per rail, its
-measured drop rounded up, which leaves 1.9% (20.5 mV at 1.08 V) for the chip's
-grid from its supply pads to the block's TopMetal2 stripes. The block draws
-21.3 mW at the slow corner in the workload (run E2), about 19.7 mA per rail.
-*(sign-off figure: refreshed from run R1.0)*
+drop of 0.094% on VDD (1.01 mV) and 0.129% on VSS (1.39 mV) at the slow corner
+(1.08 V) with the workload's activity (run R1.0). The block was signed off
+against the whole 2%, not against a share. It claims 0.15% per rail, its
+measured drop rounded up, which leaves 1.85% (20.0 mV at 1.08 V) for the
+chip's grid from its supply pads to the block's TopMetal2 stripes. The block
+draws 21.4 mW at the slow corner in the workload (run R1.0), about 19.8 mA per
+rail.
 
 The block's drop when it is fed only at the ends of its stripes and straps, as
-the top feeds it, was not measured, so the 0.1% holds for the feed that
+the top feeds it, was not measured, so the 0.15% holds for the feed that
 sign-off assumes. The chip's own sign-off, which sees the whole path, settles
 it.
 
@@ -412,7 +410,7 @@ Antennas
 --------
 
 The abstract carries antenna values at the pins, from the routed database. The
-figures below are those of the abstract of the release layout (commit b042311,
+figures below are those of the abstract of the release layout (commit 9a2b26d,
 run R1.0) and of ``make report-pin-antennas`` on it.
 
 * ``ANTENNAGATEAREA`` at each of the 121 inputs that the logic reads: 0.1807 um2
@@ -500,7 +498,7 @@ packets.
 Scan covers the block's flip-flops, not the macros. The eight chains
 (scan_in[7:0] to scan_out[7:0]) hold 1,801, 1,801, 1,801, 155, 146, 146, 146
 and 603 flip-flops, 6,599 in all, and each stays in one clock domain, so no
-lockup latch is needed (the release layout, commit b042311, run R1.0, ``make
+lockup latch is needed (the release layout, commit 9a2b26d, run R1.0, ``make
 check-floorplan``). The project's scan shift simulation of the
 routed netlist (``make scan-shift``) shifts through all eight chains of the
 release layout, 6,599 flip-flops in 3,730 shift cycles. Capture

@@ -82,10 +82,8 @@ verification                 the bench on the RTL and on both netlists, both    
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-Figures from the layout come from the release layout (commit b042311, run
-R1.0). Figures that only the sign-off command's own run gives are not yet
-available for it: they come from run E2 and are marked *(sign-off figure:
-refreshed from run R1.0)*.
+Figures come from the release layout (commit 9a2b26d) and its release run
+R1.0.
 
 * Beyond the skew rule (EB_DEPTH - 6 = 2 words at depth 8) the outcome is
   free: aligned rows, or a flagged overflow of the earliest lane and a new
@@ -104,7 +102,7 @@ refreshed from run R1.0)*.
   count cut from 4 to 1 gives the same packets, and the surviving mutant 22
   touches it (run record "Coverage and mutants").
 * Each tied SRAM pin has a tie cell of its own, where one cell could hold many:
-  1,276 of the 1,767 tie cells in the release layout (commit b042311, run
+  1,276 of the 1,767 tie cells in the release layout (commit 9a2b26d, run
   R1.0), about 9,260 um2.
 * Four branches are never reached, among them the correlator's accumulator
   bypass, which only lines shorter than 16 words need. It is not tested (run
@@ -122,16 +120,25 @@ refreshed from run R1.0)*.
 * Several inputs, the APB inputs among them, have their input buffer far from
   the pin (up to 668 um, at paddr[3]), and the block's own wire brings the
   antenna ratio of some inputs close to the kit's limit (197.3 at
-  lane3_data[0] without a diode, in the release layout, commit b042311, run
+  lane3_data[0] without a diode, in the release layout, commit 9a2b26d, run
   R1.0). The top must use the abstract's antenna values or add a diode at each
   input (Keta-PDR integration, section Antennas).
-* The static IR drop of 0.09% (run E2) was measured with the whole TopMetal2
-  stripes as the supply. Fed only at the edges, as the top feeds the block, it
-  was not measured. *(sign-off figure: refreshed from run R1.0)*
+* The static IR drop (0.094% on VDD, 0.129% on VSS, run R1.0) was measured
+  with the whole TopMetal2 stripes as the supply. Fed only at the edges, as the
+  top feeds the block, it was not measured.
+* The sign-off command's release mode does not run the kit's extra DRC rules
+  on a block of over 10,000 cells, so run R1.0 checked the main rules only.
+  The extra rules passed on the layout of RTL freeze (run E2), not on the
+  release layout.
 * The abstract shows the PLL keep-out as occupied on every layer.
 
 Sign-off run
 ~~~~~~~~~~~~
 
-To be filled from the release run: the release commit, the name of the run
-and the sign-off command's verdict.
+Release 1.0 is commit 9a2b26d, tagged ``v1.0``. Run R1.0, ``make signoff``
+from a clean checkout of that commit, ran the sign-off command with
+``--release`` and ended with ``SIGNOFF PASS pdr: 30 passed; not applicable:
+frozen, rebuilt, levels, faults``, and every own check of the project passed
+(run record "Release 1.0"). The pending list is empty. The release mode of the
+sign-off command does not run the kit's extra DRC rules on a block of this
+size; they were last run, clean, on the layout of RTL freeze (run E2).

@@ -745,11 +745,10 @@ before the R2-6 change below, with EB_DEPTH = 8. At that RTL synthesis gives
 27,138 standard cells, the placed layout 32,048 and the routed layout 34,253
 (layout runs E1 and E2; the counts above came from earlier RTL). Coverage of
 that RTL, measured by the sign-off command on every bench run that passes:
-99.36% of lines and 99.06% of branches, against 90%. The sign-off's own
-coverage check of the block stays open while test=skew_over is a listed miss,
-since it needs every run to pass. From the freeze on, CI runs the coverage
-check, and an RTL change needs a reason from a report, a review or a failing
-test.
+99.36% of lines and 99.06% of branches, against 90%; the sign-off's own
+coverage check reported once test=skew_over passed (review row DR-14). From
+the freeze on, CI runs the coverage check, and an RTL change needs a reason
+from a report, a review or a failing test.
 
 The RTL changed after the freeze for design review rows R2-6 and DR-8 (the
 R2-6 change, in the APB logic alone). A core access, and likewise a
@@ -758,5 +757,8 @@ clears at the launch edge, and its request toggle moves one pclk edge later
 from that flag; a second flag that neither reset clears keeps that next edge
 free of another launch (section Clocks, resets and modes). This adds four
 flip-flops, and one pclk cycle to every core access and every configuration
-set. The figures of the changed RTL are in the README and the run record of
-the release run.
+set. At the changed RTL synthesis gives 27,142 standard cells, the placed
+layout 32,068 and the routed layout 34,068, within the outline of RTL freeze;
+coverage is 99.37% of lines and 99.07% of branches and 29 of 30 and 19 of 20
+mutants are caught (release run R1.0, commit 9a2b26d; run record "Release
+1.0").

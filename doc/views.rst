@@ -8,7 +8,7 @@ taken from ``VIEWS_LAYOUT``, by default ``build/pnr/results/ihp-sg13g2/pdr/base`
 of the checkout that runs the target. How a top level uses the views is
 described in the integration notes (Keta-PDR integration).
 
-The figures below come from the release layout (commit b042311, run R1.0),
+The figures below come from the release layout (commit 9a2b26d, run R1.0),
 except where a section names the layout built from commit 3f05239.
 
 Views
@@ -151,7 +151,7 @@ third of the 50 ps hold uncertainty that the constraints give every clock.
 Results
 ~~~~~~~
 
-``make views THREADS=3`` on the release layout (commit b042311, run R1.0)
+``make views THREADS=3`` on the release layout (commit 9a2b26d, run R1.0)
 passed with no fault. Largest difference between model and flat timing, in
 ps, over 780 compared arcs a corner (222 setup, 214 hold, 160 of each
 clock-to-output kind, 24 clock tree):

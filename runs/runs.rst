@@ -111,7 +111,7 @@ cell count leaves out fill and the eight macros.
      - 1,247,219
      - 34,253
    * - R1.0
-     - b042311
+     - 9a2b26d
      - 8
      - GDS from a clean checkout (``make signoff``), release 1.0: the R2-6
        change, the outline of RTL freeze held fixed, slew repair in the ECO
@@ -140,13 +140,15 @@ Records
 * ``make signoff`` from a clean checkout: the run record "make signoff from a
   clean checkout" (without the DRC extra rules), and for E2, with them, the
   run record "make signoff at RTL freeze".
+* Release 1.0 (R1.0, and the first attempt R1.0a): the run record "Release
+  1.0".
 * Coverage and mutants on the runs that pass: the run record "Coverage and
   mutants".
 * Hand-off reports of E1: ``runs/reports/gray_buses.rpt`` (``make report-gray``)
   and ``runs/reports/marker_strobe.rpt`` (``make report-marker-strobe``).
 * Antenna values at the pins: ``runs/reports/pin_antennas.rpt`` (``make
   report-pin-antennas``, on the abstract that ``make views`` wrote from the
-  release layout, commit b042311, run R1.0).
+  release layout, commit 9a2b26d, run R1.0).
 * Pictures: ``runs/place_E1.png``, the placement density of E1 (``make
   picture``), and ``runs/layout_routed.png``, the release layout (commit
-  b042311, run R1.0) routed (``make picture-routed``).
+  9a2b26d, run R1.0) routed (``make picture-routed``).

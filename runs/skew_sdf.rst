@@ -253,3 +253,16 @@ Weaknesses and what is not covered
   inside the core tree's insertion at the slow corner, so with delays a
   change of it could be taken at that same edge. The skew runs hold it at 1;
   a run with backpressure on the annotated netlist would need its drive moved.
+
+On the release layout
+---------------------
+
+``make signoff`` of run R1.0 (commit 9a2b26d, run record "Release 1.0") ran
+``make skew-sdf`` and ``make skew-sdf-bad`` on the release layout with the
+same scripts: the SDF session read worst slack +1.114 ns (setup) and +0.096 ns
+(hold) and reported 128 drivers without parasitics; the target's own
+annotation check of what the simulator applied passed;
+test=skew_sweep passed with all 49 passes aligned on row 0, search count 0 and
+EVENTS 000, 49 packets and 49 strobes as the model (193.2 s of simulation),
+and test=skew passed (26.6 s). The damaged SDF was rejected with 7 annotation
+faults and the wrong case with 3 bench faults.
