@@ -34,8 +34,8 @@ limits and the known limitations (all in `doc/`).
 ## Targets and results
 
 Figures come from run R1.0 unless a row names another source: the layout
-flow's own reports, the sign-off command's whole run with the kit's extra DRC
-rules, and the project's own checks, on the layout built from commit 9a2b26d.
+flow's own reports, the sign-off command's whole run with `--release` (the
+kit's main DRC rules), and the project's own checks, on the layout built from commit 9a2b26d.
 The run records in `runs/` give the details; run E2 (commit 7dec713, RTL
 freeze) is the run before it.
 
@@ -54,7 +54,7 @@ freeze) is the run before it.
 | die area | at most 2,440,000 um2 | 2,439,413 um2 (1903.68 x 1281.42 um, the outline of RTL freeze) | sign-off goal |
 | starting utilization | 52% | 51.89% floorplan, 51.58% placed, 53.11% routed | flow |
 | static IR drop, VDD and VSS | 2% | 0.094% VDD, 0.129% VSS | sign-off |
-| cells | about 31,000 placed | 27,150 synthesized, 32,068 placed, 34,068 routed, EB_DEPTH 8 | flow |
+| cells | about 31,000 placed | 27,142 synthesized, 32,068 placed, 34,068 routed, EB_DEPTH 8 | flow |
 | LVS, routing, antennas | clean | clean (0 router violations, 0 antenna faults) | sign-off |
 | DRC, the kit's main and extra rules | clean | main rules clean; the extra rules are not run by a release of over 10,000 cells (clean on E2's layout, not run on this one) | sign-off |
 | power at the slow corner, workload | none set | 21.4 mW | sign-off |
