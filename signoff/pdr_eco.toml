@@ -6,3 +6,33 @@ design = "eco/design.json"
 synth = "build/eco/synth/pdr.v"
 def = "build/pnr/results/ihp-sg13g2/pdr/eco/6_final.def"
 gds = "build/pnr/results/ihp-sg13g2/pdr/eco/6_final.gds"
+
+# release 1.0's routed database is the start of the ECO
+[frozen]
+start = "build/pnr/results/ihp-sg13g2/pdr/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 1.1 is a functional ECO on release 1.0's layout"
+
+# the ECO's own targets, from its edit list: six registers, thirteen gates of
+# their logic and nine gates of the changed logic; no frozen cell moves, is
+# removed or is resized. The ECO stage counted 54 nets to route again and the
+# sign-off 62 on the first ECO layout (RE1).
+[[goal]]
+figure = "cells_added"
+max = 28
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 70
