@@ -141,6 +141,7 @@ check-sram-pins-bad:
 ci: model-check bench-signoff ci-place equiv-place check-bounds check-sram-pins check-sram-pins-bad
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory mutants THREADS=$(CI_MUTANT_THREADS)
+	$(MAKE) --no-print-directory eco-model-check eco-bench-signoff
 
 .PHONY: model-check check-sram-pins check-sram-pins-bad ci
 
@@ -151,14 +152,23 @@ FINAL_NETLIST = $(PNR_RESULTS)/6_final.v
 equiv-final: gds
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_DIR=$(PNR_WORK)/equiv_final EQUIV_SCAN=1
 
-# the bench's own verdicts are judged by the sign-off run, against its pending
-# list; here the runs only have to leave their logs for the reports
-signoff: gds
+# release 1.0: the frozen layout and its own configuration. The bench's own
+# verdicts are judged by the sign-off run, against its pending list; here the
+# runs only have to leave their logs for the reports.
+signoff-1.0: gds
 	-$(MAKE) --no-print-directory bench
-	-signoff run $(SIGNOFF_CONFIG) -j 8 --release --out build/signoff/$(TOP) > build/signoff.log 2>&1; tail -40 build/signoff.log
+	-signoff run $(SIGNOFF_CONFIG) -j 8 --release --out build/signoff/$(TOP) > build/signoff-1.0.log 2>&1; tail -40 build/signoff-1.0.log
 	$(MAKE) --no-print-directory -k equiv-final check-floorplan check-clock-trees report-gray report-marker-strobe \
 	    scan-shift scan-shift-bad reset-x reset-x-bad reset-x-routed check-sram-pins views views-bad skew-sdf skew-sdf-bad \
 	    SRAM_PINS_NETLIST=$(FINAL_NETLIST)
+	@grep -E '^SIGNOFF PASS' build/signoff-1.0.log
+
+# release 1.1: the frozen layout rebuilt byte for byte, the ECO on it, then the
+# ECO's configuration and the project's own checks on the ECO's layout
+signoff: eco-layout
+	-$(MAKE) --no-print-directory eco-bench
+	-signoff run $(ECO_CONFIG) -j 8 --release --out $(ECO_SIGNOFF_OUT) > build/signoff.log 2>&1; tail -40 build/signoff.log
+	$(MAKE) --no-print-directory -k eco-equiv eco-checks
 	@grep -E '^SIGNOFF PASS' build/signoff.log
 
-.PHONY: equiv-final signoff
+.PHONY: equiv-final signoff signoff-1.0

@@ -55,8 +55,9 @@ the specification, section Result unit. A packet enters the stream only when all
 result_valid stays high from the first to the last word of a packet, and the
 first word follows the window's end by about 200 core cycles plus the drain
 count. result_data and result_last hold their value while result_valid is high
-and result_ready low. Bursts whose packet could not be taken whole are missing
-from the stream, and their burst numbers are skipped.
+and result_ready low. Bursts whose packet could not be taken whole, and from
+release 1.1 bursts whose window was cut by a deskew search, are missing from
+the stream, and their burst numbers are skipped.
 
 APB transfers
 -------------
@@ -95,7 +96,8 @@ offset   name           access  reset       fields
                                             the lane is out of reset),
                                             15:8 search count, 31:16 frame count
 0x044    RESULT_STATUS  RO      core        15:0 overrun count, 23:16 window count,
-                                            26:24 hop_sel
+                                            26:24 hop_sel, 31:27 cut count (release
+                                            1.1; reads zero in release 1.0)
 0x048    LOOP_STATUS    RO      core        19:0 loop period estimate P (12.8 lines)
 0x050    EVENTS         W1C     0x0         3:0 overflow of lanes 0 to 3, 7:4 tag error of
                                             lanes 0 to 3, 8 alignment error
@@ -172,10 +174,21 @@ Result overrun (DR-9)
   When a window closes while the output FIFO still holds words of an earlier
   packet, the new packet is dropped whole and RESULT_STATUS.overrun counts it.
   A packet in the stream is never a mix of two bursts, and every packet that
-  appears is complete. The exception is a window cut short by new deskew
-  searches (an overflow or an alignment error in EVENTS): its packet is still
-  sent, and the channels that its lines did not reach carry an earlier burst's
-  accumulator words (design review, row DR-15).
+  appears is complete. In release 1.0 a window cut short by new deskew searches
+  was the exception; release 1.1 drops its packet (next entry).
+
+Deskew search during a window (DR-15, release 1.1)
+  A window in which the deskew searches (after an overflow or an alignment
+  error, which EVENTS shows, or a lane reset) sends no packet. Its packet is
+  dropped whole at the end of the window's drain count, its burst number is
+  skipped, and RESULT_STATUS.cut advances by one (5 bits, wrapping). Such a
+  window does not count as an overrun, even when the FIFO is busy. A search
+  that starts after the window's closing line marker, during the drain count,
+  or between windows while the previous packet is being read or waits in the
+  FIFO, drops nothing; that packet is sent whole. The first whole window after
+  a cut gives a packet that holds its own burst alone. The cycle-exact rule is
+  given in the specification, section Result unit. A core reset clears both
+  counts and loses the window in progress and any packet not yet taken.
 
 Lane errors and the alignment error (DR-2)
   Each event sets its bit in EVENTS, which stays set until software writes one

@@ -328,7 +328,48 @@ burst's packet is dropped whole and the 16-bit overrun counter advances (DR-9).
 If a window closes while the previous packet is still being read from its bank,
 the bank swap is skipped, the new burst's packet is dropped and counted, and
 the next window accumulates into the same bank again. A stalled stream
-therefore never mixes bursts. The stream follows the usual valid/ready rules:
+therefore never mixes bursts.
+
+A window during which the deskew searches is cut (DR-15, from release 1.1).
+The result unit sets a cut flag in every core cycle in which the slot timer
+holds the window open and the deskew state is search, so a search entered on an
+overflow, an alignment error or a lane reset cuts the window whose rows it
+interrupts. At the end of that window's drain count the flag drops the packet
+whole, as an overrun does: no header, no bank swap, no read and no noise
+totals, so its burst number is missing from the stream and the hop records
+keep their values. The 5-bit cut counter advances instead (RESULT_STATUS bits
+31:27), and the overrun counter counts only whole windows that find the FIFO
+busy. The end of the drain count clears the flag. The next whole window
+accumulates into the same bank and starts each channel from zero, so its
+packet holds only its own burst. In release 1.0 the packet of a cut window was
+sent, and the channels that its lines did not reach carried an earlier burst's
+sums.
+
+Because the flag follows the registered deskew state, the cut is decided edge
+by edge. In the table, an edge is the core clock edge at which the deskew state
+changes to search.
+
+================================================  =============================
+edge                                              outcome
+================================================  =============================
+the edge that opens the window, or any later      the window's packet is dropped
+edge up to the one that raises the window's       and counted as cut
+closing line-marker event
+the edge that closes the window, one cycle after  the packet is sent; every row
+the closing line-marker event                     of the window was taken
+an edge during the drain count                    the packet is sent whole
+an edge while the previous packet is read from    that packet is sent whole; a
+its bank or waits in the FIFO                     window open at the time is
+                                                  dropped and counted as cut
+                                                  only
+================================================  =============================
+
+A core reset in any of these places clears the window, the cut flag and both
+counters, and empties the FIFO, so the packet in the building and the window in
+progress are lost. The first whole window after the deskew locks again gives a
+complete packet.
+
+The stream follows the usual valid/ready rules:
 ``result_data`` and ``result_last`` hold while ``result_valid`` is high and
 ``result_ready`` low.
 

@@ -39,3 +39,12 @@ eco-model-check: $(ECO_SRC)/done
 # the patched bench, judged by the sign-off command with the ECO's configuration
 eco-bench-signoff: $(ECO_SRC)/done
 	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out $(ECO_WORK)/signoff_bench
+
+# the patched bench in the simulator, for the logs that the reports read
+ECO_BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(",".join(p.split()) for p in json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"]))')
+
+eco-bench: $(ECO_SRC)/done
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_WORK)/tb BENCH_FILES=$(ECO_SRC)/tb/pdr_tb.sv \
+	    RTL_FILES="$(call eco_design_list,files)" BENCH_RUNS="$(ECO_BENCH_RUNS)"
+
+.PHONY: eco-bench

@@ -47,3 +47,21 @@ eco-layout: frozen-layout eco-synth
 eco-equiv: eco-layout
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_FINAL_NETLIST) EQUIV_HINTS=$(ECO_SYNTH_DIR)/hints \
 	    EQUIV_DIR=$(PNR_WORK)/equiv_eco EQUIV_SCAN=1 RTL_FILES="$(call eco_design_list,files)"
+
+# the project's own checks on the ECO's layout. The floorplan check reads the
+# frozen floorplan and placement, which the frozen check of the sign-off holds.
+ECO_SIGNOFF_OUT := build/signoff/pdr-eco
+ECO_CASES := $(ECO_SRC)/tests/cases
+ECO_CHECK_VARS = PNR_REPORTS=$(ECO_PNR_REPORTS) REPORT_LAYOUT=$(ECO_PNR_RESULTS) \
+                 REPORT_PARASITICS=$(ECO_SIGNOFF_OUT)/parasitics REPORT_BENCH_LOG=$(ECO_WORK)/tb/test_workload.verilator.log \
+                 SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_CHAIN_REPORT=$(ECO_PNR_REPORTS)/5_5_scan_chains.rpt \
+                 SRAM_PINS_NETLIST=$(ECO_FINAL_NETLIST) VIEWS_LAYOUT=$(ECO_PNR_RESULTS) SDF_LAYOUT=$(ECO_PNR_RESULTS) \
+                 RTL_FILES="$(call eco_design_list,files)" BENCH_FILES=$(ECO_SRC)/tb/pdr_tb.sv \
+                 SKEW_SDF_RUNS="test=skew_sweep,cases=$(ECO_CASES) test=skew,cases=$(ECO_CASES)" SKEW_SDF_CASES=$(ECO_CASES)
+
+eco-checks:
+	$(MAKE) --no-print-directory -k check-floorplan
+	$(MAKE) --no-print-directory -k check-clock-trees report-gray report-marker-strobe scan-shift scan-shift-bad \
+	    reset-x reset-x-bad reset-x-routed check-sram-pins views views-bad skew-sdf skew-sdf-bad $(ECO_CHECK_VARS)
+
+.PHONY: eco-checks

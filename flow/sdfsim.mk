@@ -36,6 +36,7 @@ sdf: $(SDF_FILE)
 SKEW_SDF_RUNS ?= test=skew_sweep test=skew
 SKEW_SDF_SEED ?= 1
 SKEW_SDF_OUT ?= $(SDF_DIR)/runs
+SKEW_SDF_CASES ?= tests/cases
 
 # a probe, empty in the check: GLOB=NS adds NS to every wire of the SDF that
 # ends on a pin matching GLOB, such as the Gray write pointer of one lane into
@@ -73,4 +74,4 @@ skew-sdf-bad: $(SDF_FILE)
 	    --rename-instance '$(SKEW_SDF_BAD_INSTANCE)=$(subst stage1,stage9,$(SKEW_SDF_BAD_INSTANCE))' \
 	    --expect-fail annotation --out $(SDF_DIR)/bad_sdf
 	python3 tests/skew_sdf/skew_sdf.py $(SKEW_SDF_OPTIONS) --sdf $(SDF_FILE) --run test=skew \
-	    --bad-case tests/cases/skew --expect-fail bench --out $(SDF_DIR)/bad_case
+	    --bad-case $(SKEW_SDF_CASES)/skew --expect-fail bench --out $(SDF_DIR)/bad_case
