@@ -2,10 +2,14 @@ include = ["signoff/pdr.limits.toml", "signoff/pdr.common.toml"]
 name = "pdr-eco"
 design = "eco/design.json"
 
+# a copy of a layout can be judged with -D layout=FOLDER
+[vars]
+layout = "build/pnr/results/ihp-sg13g2/pdr/eco"
+
 [files]
 synth = "build/eco/synth/pdr.v"
-def = "build/pnr/results/ihp-sg13g2/pdr/eco/6_final.def"
-gds = "build/pnr/results/ihp-sg13g2/pdr/eco/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # release 1.0's routed database is the start of the ECO
 [frozen]
