@@ -40,11 +40,17 @@ eco-model-check: $(ECO_SRC)/done
 eco-bench-signoff: $(ECO_SRC)/done
 	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out $(ECO_WORK)/signoff_bench
 
-# the patched bench in the simulator, for the logs that the reports read
-ECO_BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(",".join(p.split()) for p in json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"]))')
+# the patched bench in the simulator, for the logs that the reports read. The
+# runs start in the patched copy, whose tests/cases is then the bench's default.
+ECO_BENCH_DIR := $(CURDIR)/$(ECO_WORK)/tb
+ECO_BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(",".join(a for a in p.split() if not a.startswith("+cases=")) for p in json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"]))')
+ECO_BENCH_VARS = BENCH_DIR=$(ECO_BENCH_DIR) BENCH_FILES=$(ECO_SRC)/tb/pdr_tb.sv RTL_FILES="$(call eco_design_list,files)"
 
 eco-bench: $(ECO_SRC)/done
-	$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_WORK)/tb BENCH_FILES=$(ECO_SRC)/tb/pdr_tb.sv \
-	    RTL_FILES="$(call eco_design_list,files)" BENCH_RUNS="$(ECO_BENCH_RUNS)"
+	$(MAKE) --no-print-directory $(ECO_BENCH_DIR)/obj/$(BENCH_TOP) $(ECO_BENCH_VARS)
+	$(MAKE) --no-print-directory eco-bench-runs $(ECO_BENCH_VARS) BENCH_RUNS="$(ECO_BENCH_RUNS)"
 
-.PHONY: eco-bench
+eco-bench-runs:
+	@$(call bench_verdict,verilator,cd $(CURDIR)/$(ECO_SRC) && $(ECO_BENCH_DIR)/obj/$(BENCH_TOP),%Error)
+
+.PHONY: eco-bench eco-bench-runs
