@@ -18,12 +18,12 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.1 is a functional ECO on release 1.0's layout"
 
 # the ECO's own targets, from its edit list: six registers, thirteen gates of
-# their logic and nine gates of the changed logic; no frozen cell moves, is
-# removed or is resized. The ECO stage counted 54 nets to route again and the
-# sign-off 62 on the first ECO layout (RE1).
+# their logic, nine gates of the changed logic and a clock leaf buffer for the
+# new registers; no frozen cell moves, is removed or is resized. Of the nets,
+# the ECO stage counted 54 to route again and the sign-off 65 (ECO layout RE2).
 [[goal]]
 figure = "cells_added"
-max = 28
+max = 29
 
 [[goal]]
 figure = "cells_moved"

@@ -176,6 +176,55 @@ proc place_near {inst} {
     return $count
 }
 
+# new cells start at the mean of the frozen pins they connect to, those that
+# reach only new cells in a later round; further rounds move each new cell to
+# the mean of all its pins, so that a chain of new cells between distant
+# frozen pins spreads along it rather than leaving one long wire
+for {set round 0} {$round < 4} {incr round} {
+    foreach inst $added {
+        if {[$inst getPlacementStatus] eq "NONE"} {
+            place_near $inst
+        }
+    }
+}
+for {set round 0} {$round < 8} {incr round} {
+    foreach inst $added {
+        place_near $inst
+    }
+}
+
+# clock, reset and scan enable of each new register from the nearest frozen
+# register of the core domain whose nets have room under the fanout limit
+proc sinks {net} {
+    llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc place_near {inst} {
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set peer [$other getInst]
+            if {$peer ne $inst && [$peer getPlacementStatus] ne "NONE"} {
+                lassign [$peer getLocation] px py
+                incr x $px
+                incr y $py
+                incr count
+            }
+        }
+    }
+    if {$count > 0} {
+        $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+        $inst setPlacementStatus PLACED
+    }
+    return $count
+}
+
 # new cells start at the mean of the pins they connect to, those that reach
 # only new cells in a later round
 for {set round 0} {$round < 4} {incr round} {
@@ -186,9 +235,8 @@ for {set round 0} {$round < 4} {incr round} {
     }
 }
 
-# clock, reset and scan enable of each new register from the nets of the
-# frozen core registers: clock leaves of the drained flag's trunk, nets with
-# room under the fanout limit, nearest by their driver
+# reset and scan enable of each new register from the nets of the frozen core
+# registers with room under the fanout limit, nearest by their driver
 set reference [$block findInst {u_corr0.drained$_DFF_PP0_}]
 regsub {^clknet_leaf_[0-9]+_} [[[$reference findITerm CLK] getNet] getName] {} trunk
 set core_registers {}
@@ -203,16 +251,55 @@ foreach inst [$block getInsts] {
     }
     lappend core_registers $inst
 }
+# the new registers hang on a clock leaf of their own, a copy of the nearest
+# leaf buffer of that trunk whose input net has room, so that no frozen leaf
+# gains a distant sink
+set x 0
+set y 0
+foreach inst $registers {
+    lassign [$inst getLocation] rx ry
+    incr x $rx
+    incr y $ry
+}
+set x [expr {$x / [llength $registers]}]
+set y [expr {$y / [llength $registers]}]
+set leaf ""
+foreach net [$block getNets] {
+    if {![string match clknet_leaf_*_$trunk [$net getName]]} {
+        continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set parent [[$driver findITerm A] getNet]
+    if {[sinks $parent] >= $::env(ECO_MAX_FANOUT)} {
+        continue
+    }
+    lassign [$driver getLocation] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$leaf eq "" || $distance < $leaf_distance} {
+        set leaf $driver
+        set leaf_distance $distance
+    }
+}
+set clock_buffer [new_cell eco_clock_leaf [[$leaf getMaster] getName]]
+connect $clock_buffer A [[$leaf findITerm A] getNet]
+set clock_net [find_net eco eco_clock_leaf_net]
+$clock_net setSigType CLOCK
+connect $clock_buffer X $clock_net
+$clock_buffer setLocation $x $y
+$clock_buffer setPlacementStatus PLACED
+foreach inst $registers {
+    connect $inst CLK $clock_net
+}
+puts [format "clock: %d registers on a copy of %s, %.1f um away, fed from %s" [llength $registers] \
+    [$leaf getName] [expr {$leaf_distance / 1000.0}] [[[$leaf findITerm A] getNet] getName]]
+
 foreach inst $registers {
     lassign [$inst getLocation] x y
-    foreach pin {CLK RESET_B SCE} {
+    foreach pin {RESET_B SCE} {
         set best ""
         set best_distance 0
         foreach peer $core_registers {
             set net [[$peer findITerm $pin] getNet]
-            if {$pin eq "CLK" && ![string match clknet_leaf_*_$trunk [$net getName]]} {
-                continue
-            }
             if {[sinks $net] >= $::env(ECO_MAX_FANOUT)} {
                 continue
             }
