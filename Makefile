@@ -160,7 +160,7 @@ signoff-1.0: gds
 	-signoff run $(SIGNOFF_CONFIG) -j 8 --release --out build/signoff/$(TOP) > build/signoff-1.0.log 2>&1; tail -40 build/signoff-1.0.log
 	$(MAKE) --no-print-directory -k equiv-final check-floorplan check-clock-trees report-gray report-marker-strobe \
 	    scan-shift scan-shift-bad reset-x reset-x-bad reset-x-routed check-sram-pins views views-bad skew-sdf skew-sdf-bad \
-	    SRAM_PINS_NETLIST=$(FINAL_NETLIST)
+	    SRAM_PINS_NETLIST=$(FINAL_NETLIST) VIEWS_LAYOUT=$(PNR_RESULTS)
 	@grep -E '^SIGNOFF PASS' build/signoff-1.0.log
 
 # release 1.1: the frozen layout rebuilt byte for byte, the ECO on it, then the
