@@ -71,3 +71,50 @@ report-pin-antennas-bad: $(REPORT_ABSTRACT)
 	    > $(REPORT_DIR)/pin_antennas_bad.log; status=$$?; cat $(REPORT_DIR)/pin_antennas_bad.log; \
 	    if [ $$status -ne 2 ]; then echo "report_pin_antennas ended with $$status on an abstract without psel, 2 expected"; exit 1; fi
 	@echo "report_pin_antennas refuses the abstract without psel"
+
+# the hand-off views of one release against those of the previous one, each
+# folder written by make views with its own VIEWS_LAYOUT and VIEWS_DIR
+.PHONY: report-views-change report-views-change-bad
+
+REPORT_VIEWS_OLD ?= build/views_1_0
+REPORT_VIEWS_NEW ?= build/views_1_1
+REPORT_VIEWS_OLD_LAYOUT ?= build/pnr/results/ihp-sg13g2/$(TOP)/base
+REPORT_VIEWS_NEW_LAYOUT ?= build/pnr/results/ihp-sg13g2/$(TOP)/eco
+REPORT_VIEWS_CHANGE_OUT ?= $(REPORT_DIR)/views_change.rpt
+REPORT_VIEWS_CHANGE = python3 scripts/report_views_change.py --top $(TOP) --slew $(VIEWS_CHECK_SLEW) --load $(VIEWS_CHECK_LOAD) \
+                      --old 1.0 $(REPORT_VIEWS_OLD) --old-layout "$(REPORT_VIEWS_OLD_LAYOUT)"
+
+report-views-change:
+	$(REPORT_VIEWS_CHANGE) --new 1.1 $(REPORT_VIEWS_NEW) --new-layout "$(REPORT_VIEWS_NEW_LAYOUT)" --out $(REPORT_VIEWS_CHANGE_OUT) \
+	    --command "make report-views-change REPORT_VIEWS_OLD=$(REPORT_VIEWS_OLD) REPORT_VIEWS_NEW=$(REPORT_VIEWS_NEW)"
+
+# bad views, each a copy of the new folder with one fault: a slow model
+# without result_valid, an abstract with psel moved by 1 um, and a folder
+# without its typical model
+VIEWS_CHANGE_BAD := $(REPORT_DIR)/views_change_bad
+views_change_copy = rm -rf $(VIEWS_CHANGE_BAD)/$(1); mkdir -p $(VIEWS_CHANGE_BAD)/$(1); \
+                    for file in $(abspath $(REPORT_VIEWS_NEW))/*; do ln -s $$file $(VIEWS_CHANGE_BAD)/$(1)/; done
+views_change_case = $(REPORT_VIEWS_CHANGE) --new bad $(VIEWS_CHANGE_BAD)/$(1) --new-layout "$(REPORT_VIEWS_NEW_LAYOUT), $(1)" \
+                        --out $(VIEWS_CHANGE_BAD)/$(1).rpt > $(VIEWS_CHANGE_BAD)/$(1).log; status=$$?; \
+                    if [ $$status -ne $(2) ]; then echo "report_views_change ended with $$status on $(1), $(2) expected"; exit 1; fi
+
+report-views-change-bad:
+	@$(call views_change_copy,missing_pin)
+	rm $(VIEWS_CHANGE_BAD)/missing_pin/$(TOP)_slow.lib
+	awk '/^    pin\("result_valid"\) \{$$/ { skip = 1 } !skip { print } skip && /^    \}$$/ { skip = 0 }' \
+	    $(REPORT_VIEWS_NEW)/$(TOP)_slow.lib > $(VIEWS_CHANGE_BAD)/missing_pin/$(TOP)_slow.lib
+	! cmp -s $(REPORT_VIEWS_NEW)/$(TOP)_slow.lib $(VIEWS_CHANGE_BAD)/missing_pin/$(TOP)_slow.lib
+	@$(call views_change_case,missing_pin,1)
+	grep '^  result_valid: only in 1.0$$' $(VIEWS_CHANGE_BAD)/missing_pin.rpt
+	grep '^Arcs only in 1.0, slow corner: [1-9]' $(VIEWS_CHANGE_BAD)/missing_pin.rpt
+	@$(call views_change_copy,moved_pin)
+	rm $(VIEWS_CHANGE_BAD)/moved_pin/$(TOP).lef
+	awk '/^  PIN psel$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 1; $$4 += 1 } /^  END psel$$/ { pin = 0 } { print }' \
+	    $(REPORT_VIEWS_NEW)/$(TOP).lef > $(VIEWS_CHANGE_BAD)/moved_pin/$(TOP).lef
+	@$(call views_change_case,moved_pin,1)
+	grep '^psel .* differs: rect bad ' $(VIEWS_CHANGE_BAD)/moved_pin.rpt
+	@$(call views_change_copy,missing_file)
+	rm $(VIEWS_CHANGE_BAD)/missing_file/$(TOP)_typ.lib
+	@$(call views_change_case,missing_file,2)
+	cat $(VIEWS_CHANGE_BAD)/missing_file.log
+	@echo "report_views_change shows the missing pin and the moved pin, and refuses the folder without its typical model"

@@ -89,7 +89,7 @@ def lef_macro(path, top):
         x = round((left + right) / 2 + origin[0], 3)
         y = round((bottom + top_edge) / 2 + origin[1], 3)
         placed.append({"name": pin["name"], "direction": pin["direction"], "layer": layer, "x": x, "y": y,
-                       "edge": edge_of(x, y, (0, 0) + size)})
+                       "rect": (left, bottom, right, top_edge), "edge": edge_of(x, y, (0, 0) + size)})
     return size, ordered(placed)
 
 
@@ -348,6 +348,12 @@ def cell_derates(path):
     return derates
 
 
+# the one point at which a model's tables are read: input slew, and the output's total load
+def reference_point(slew, load):
+    return {"related_pin_transition": slew, "constrained_pin_transition": slew,
+            "input_net_transition": slew, "total_output_net_capacitance": load}
+
+
 def compare_timing(corner, arcs, capacitance, conditions, figures, derates, tolerance_ps, faults):
     compared = []
     for key in sorted(arcs.keys() | figures.keys(), key=str):
@@ -360,9 +366,7 @@ def compare_timing(corner, arcs, capacitance, conditions, figures, derates, tole
         if key not in arcs:
             faults.append(f"{label}: flat timing gives {flat:.3f} ns (to or from {other}), the view has no arc")
             continue
-        point = {"related_pin_transition": conditions["slew"], "constrained_pin_transition": conditions["slew"],
-                 "input_net_transition": conditions["slew"],
-                 "total_output_net_capacitance": conditions["load"] + capacitance[port]}
+        point = reference_point(conditions["slew"], conditions["load"] + capacitance[port])
         view = arcs[key].lookup(point) * (derates[DERATED[side]] if side in DERATED else 1.0)
         compared.append((abs(view - flat), label))
         if abs(view - flat) > tolerance_ps / 1000:
