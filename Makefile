@@ -168,7 +168,7 @@ signoff-1.0: gds
 signoff: eco-layout
 	-$(MAKE) --no-print-directory eco-bench
 	-signoff run $(ECO_CONFIG) -j 8 --release --out $(ECO_SIGNOFF_OUT) > build/signoff.log 2>&1; tail -40 build/signoff.log
-	$(MAKE) --no-print-directory -k eco-equiv eco-checks
+	$(MAKE) --no-print-directory -k eco-equiv eco-checks eco-views-change
 	@grep -E '^SIGNOFF PASS' build/signoff.log
 
 .PHONY: equiv-final signoff signoff-1.0

@@ -65,3 +65,10 @@ eco-checks:
 	    reset-x reset-x-bad reset-x-routed check-sram-pins views views-bad skew-sdf skew-sdf-bad $(ECO_CHECK_VARS)
 
 .PHONY: eco-checks
+
+# release 1.0's views beside release 1.1's, and what changed for the integrator
+eco-views-change:
+	$(MAKE) --no-print-directory views VIEWS_DIR=build/views_1_0 VIEWS_LAYOUT=$(PNR_RESULTS)
+	$(MAKE) --no-print-directory report-views-change REPORT_VIEWS_OLD=build/views_1_0 REPORT_VIEWS_NEW=build/views
+
+.PHONY: eco-views-change
