@@ -28,14 +28,20 @@ foreach net [$block getNets] {
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
-# edits, with every net found by its register or port
+# edits, with every net found by its register or port. Names from the
+# synthesis keep their brackets escaped in the database, as the frozen names do.
+proc database_name {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
 proc find_net {kind reference} {
     set block [ord::get_db_block]
     switch $kind {
         eco {
-            set net [$block findNet $reference]
+            set name [database_name $reference]
+            set net [$block findNet $name]
             if {$net eq "NULL"} {
-                set net [odb::dbNet_create $block $reference]
+                set net [odb::dbNet_create $block $name]
             }
         }
         port {
@@ -43,7 +49,7 @@ proc find_net {kind reference} {
         }
         register {
             lassign $reference name pin
-            set inst [$block findInst $name]
+            set inst [$block findInst [database_name $name]]
             if {$inst eq "NULL"} {
                 error "no register $name"
             }
@@ -66,6 +72,7 @@ proc connect {inst pin net} {
 
 proc new_cell {name master} {
     set block [ord::get_db_block]
+    set name [database_name $name]
     set cell [[ord::get_db] findMaster $master]
     if {$cell eq "NULL" || [$block findInst $name] ne "NULL"} {
         error "cannot add $master $name"
@@ -94,7 +101,7 @@ proc eco_gate {name master pins} {
 }
 
 proc eco_register_input {name kind reference} {
-    connect [[ord::get_db_block] findInst $name] D [find_net $kind $reference]
+    connect [[ord::get_db_block] findInst [database_name $name]] D [find_net $kind $reference]
 }
 
 set added {}
@@ -134,7 +141,7 @@ connect $select A [find_net eco eco_execute]
 connect $select B [find_net eco eco_result_status]
 connect $select X [find_net eco eco_result_select]
 for {set bit 0} {$bit < 5} {incr bit} {
-    set register [$block findInst "u_core_regs.access_rdata\[[expr {27 + $bit}]\]\$_DFFE_PP0P_"]
+    set register [$block findInst [database_name "u_core_regs.access_rdata\[[expr {27 + $bit}]\]\$_DFFE_PP0P_"]]
     set frozen [[$register findITerm D] getNet]
     set gate [new_cell eco_status_cut_$bit sg13g2_a21o_1]
     connect $gate A1 [find_net eco eco_result_select]
