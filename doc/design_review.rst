@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, in three
 parts: ordinary operation, limits and errors and mode changes, and budgets. A
 second reading of the plan and the requirements added six cases (R2-1 to R2-6),
-and a failing bench run added DR-14; a probe of that run added DR-15.
+and a failing bench run added DR-14; a probe of that run added DR-15, which
+release 1.1 fixes.
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Bench runs are named as the testbench names
 them (``test=workload`` and so on). Runs of the layout flow are named in the run
@@ -284,8 +285,18 @@ Findings
        earlier burst, so the packet mixes two bursts; a probe of
        ``test=skew_over`` counted 53 of 67 words stale in one such packet.
      - moderate (software sees the overflow or alignment flag in EVENTS)
-     - None in release 1.0: the interface description states the exception and
-       that the flag in EVENTS marks such a packet. Dropping or marking the
-       packet in the result stream needs a decision on the stream's format.
-     - Open. ``test=skew_over`` compares every packet with the model, which
-       follows the design here; no run checks that such a packet is dropped.
+     - Release 1.0: none; the interface description stated the exception.
+       Release 1.1, a functional ECO on release 1.0's layout: a window in
+       which the deskew state is search is cut, its packet is dropped whole at
+       the end of its drain count as an overrun's is, its burst number is
+       skipped and the cut count in RESULT_STATUS bits 31:27 advances; the
+       overrun count no longer counts cut windows (specification, section
+       Result unit, which gives the outcome at each edge).
+     - Release 1.1, on the patched RTL and, in the sign-off's gate
+       simulations, on the synthesized and the ECO's netlist (run R1.1):
+       ``test=skew_over`` sends the cut-window case from the certain-overflow
+       spread on (no packet for the cut window, the cut count reads one, the
+       next window equals the model's); ``test=window_end`` sweeps lane resets
+       cycle by cycle across a window's opening and closing edges, cuts a
+       window while the previous packet waits in the FIFO, and places a core
+       reset at each edge, in the drain count, the build and the FIFO.

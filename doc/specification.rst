@@ -803,3 +803,14 @@ layout 32,068 and the routed layout 34,068, within the outline of RTL freeze;
 coverage is 99.37% of lines and 99.07% of branches and 29 of 30 and 19 of 20
 mutants are caught (release run R1.0, commit 9a2b26d; run record "Release
 1.0").
+
+Release 1.1 changes the result unit for design review row DR-15 (section
+Result unit) and leaves the RTL of release 1.0 in place. The change stands as
+a patch to a copy of that RTL, of its testbench and of its reference model,
+and the layout of release 1.0 is changed by a functional ECO: the frozen
+database is rebuilt byte for byte, and the new cells are added to it without
+moving a cell of release 1.0. The patched RTL adds six flip-flops (the cut flag
+and the 5-bit cut counter) and synthesizes to 27,153 standard cells; the ECO
+adds 29 cells to the routed layout, the six flip-flops as scan flip-flops on
+core chain 1, their logic, the changed logic and a clock leaf buffer for them
+(run record "Release 1.1").
