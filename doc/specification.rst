@@ -364,6 +364,13 @@ its bank or waits in the FIFO                     window open at the time is
                                                   only
 ================================================  =============================
 
+A window can be open while the previous packet waits in the FIFO. While the
+previous packet is still read from its bank, a window is open only if it
+opens within about 200 core cycles of the end of the previous drain count. A
+window opens one line after the previous one closes at the earliest, so
+only very short lines reach that case; the bench, whose lines have 64 words,
+does not.
+
 A core reset in any of these places clears the window, the cut flag and both
 counters, and empties the FIFO, so the packet in the building and the window in
 progress are lost. The first whole window after the deskew locks again gives a
