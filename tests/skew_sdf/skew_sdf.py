@@ -195,13 +195,13 @@ def simulate(template, fields, log_path, timeout):
     if not command:
         fail("no simulator command")
     start = time.monotonic()
-    try:
-        with open(log_path, "w") as log:
+    with open(log_path, "w") as log:
+        try:
             code = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout).returncode
-    except FileNotFoundError:
-        fail(f"the simulator {command[0]} is not installed")
-    except subprocess.TimeoutExpired:
-        fail(f"the simulation ran past {timeout} s, see {log_path}")
+        except FileNotFoundError:
+            fail(f"the simulator {command[0]} is not installed")
+        except subprocess.TimeoutExpired:
+            fail(f"the simulation ran past {timeout} s, see {log_path}")
     return code, time.monotonic() - start, log_path.read_text(errors="replace").splitlines()
 
 
@@ -360,7 +360,7 @@ def main():
     summary = []
     for run in args.run:
         plusargs = run.split(",") + extra_plusargs
-        name = "_".join(plusarg.replace("=", "_") for plusarg in run.split(","))
+        name = "_".join(plusarg.replace("=", "_").replace("/", "-") for plusarg in run.split(","))
         test = next((plusarg.split("=", 1)[1] for plusarg in plusargs if plusarg.startswith("test=")), None)
         log_path = args.out / f"{name}.log"
         fields = {"top": args.top, "list": file_list, "seed": args.seed, "scope": args.scope, "sdf": sdf.resolve()}
