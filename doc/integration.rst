@@ -8,13 +8,63 @@ SG13G2. Its ports and their behaviour are given in the interface description
 besides: the outline and pins, the clocks, resets and constraints, the supply,
 what the top may route over the block, and the antenna values at the pins.
 
-Figures name the layout that made them. The figures of the layout, the
-layout flow's reports, the views, the pin list, the antenna report, the clock
-trees and the scan chains come from the release layout (commit 9a2b26d, run
-R1.0): its flow reports, and ``make views``, ``make report-pin-antennas``,
-``make check-clock-trees`` and ``make check-floorplan`` on it. Static IR drop
-and power come from the sign-off command's run in R1.0 (run record "Release
-1.0").
+The block delivered is release 1.1, a functional ECO on the layout of
+release 1.0 that keeps its outline, pins and placement and adds 29 cells
+(section Changes in release 1.1). Figures name the layout that made them.
+Where the ECO cannot change a figure (the outline, the pins, the abstract, the
+antenna values at the pins) or left it unchanged, this document gives the
+figure of the release 1.0 layout (commit 9a2b26d, run R1.0): its flow
+reports, and ``make views``, ``make report-pin-antennas``, ``make
+check-clock-trees`` and ``make check-floorplan`` on it, with static IR drop
+and power from the sign-off command's run in R1.0 (run record "Release
+1.0"). The figures that the ECO moved are given for the release 1.1 layout
+(commit a9bf0d2, run R1.1, run record "Release 1.1").
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 changes the result unit (review item DR-15; interface
+description, section Where requests meet) by a functional ECO on the routed
+layout of release 1.0. It adds 29 standard cells: six scan flip-flops with
+their logic, the changed logic and a clock leaf buffer. No cell of release 1.0
+is moved, removed or resized, and the sign-off command's frozen check found
+ports, pins, pin order, outline and placement unchanged. ``make
+report-views-change`` compared the views of release 1.0's layout with those of
+release 1.1's, both written by ``make views`` in run R1.1 (commit a9bf0d2,
+report ``runs/reports/views_change_1_1.rpt``).
+
+Pins and outline. The abstract of release 1.1 equals that of release 1.0
+byte for byte: the outline of 1903.68 x 1281.42 um, the 214 signal pins with
+their direction, layer and rectangle, the supply pins, obstructions and
+antenna values. The pin table of section Pin placement holds for both.
+
+Timing models. Each model holds 804 arcs in both releases, and no arc is in
+one model only; the constraints of both modes are unchanged. Arcs are read at
+the views check's point (input slew 0.0966 ns, output load 20 fF), without
+derates. Changes from release 1.0 to release 1.1, in ps:
+
+======  ============  ==============================  ============================  ==========================
+corner  arcs changed  largest clock-to-output change  largest setup or hold change  largest clock arc change
+        (of 804)
+======  ============  ==============================  ============================  ==========================
+slow    258           +7.7 (``prdata[26]`` from       +1.8 (setup of                +0.1 (minimum pulse width
+                      ``pclk``)                       ``core_rst_n`` to ``pclk``)   of ``core_clk``)
+typ     252           +4.4 (``prdata[26]``)           +1.0 (the same)               +0.1 (the same)
+fast    246           +2.5 (``prdata[26]``)           +0.6 (the same)               +1.6 (minimum period of
+                                                                                    ``core_clk``)
+======  ============  ==============================  ============================  ==========================
+
+The smallest change is -1.5 ps at the slow corner (``hop_sel[2]`` from
+``core_clk``). Output transition tables, the SPEF and the GDS are not
+compared.
+
+What the top level does. The views of release 1.1 replace those of release
+1.0 file for file. Placement, pin access and routing at the top need no
+change; top timing is run again with the new models, or with the new netlist
+and SPEF. Scan chain 1 (``scan_in[1]`` to ``scan_out[1]``) holds six
+flip-flops more, 1,807, so test patterns made for the release 1.0 netlist do
+not fit release 1.1 (section Memories and test). Software reads the cut count
+in RESULT_STATUS bits 31:27, which read zero in release 1.0.
 
 Outline and keep-out
 --------------------
@@ -496,13 +546,14 @@ accumulator memories have no APB access and are seen only through the result
 packets.
 
 Scan covers the block's flip-flops, not the macros. The eight chains
-(scan_in[7:0] to scan_out[7:0]) hold 1,801, 1,801, 1,801, 155, 146, 146, 146
-and 603 flip-flops, 6,599 in all, and each stays in one clock domain, so no
-lockup latch is needed (the release layout, commit 9a2b26d, run R1.0, ``make
-check-floorplan``). The project's scan shift simulation of the
-routed netlist (``make scan-shift``) shifts through all eight chains of the
-release layout, 6,599 flip-flops in 3,730 shift cycles. Capture
-and test patterns are not part of the delivery.
+(scan_in[7:0] to scan_out[7:0]) hold 1,801, 1,807, 1,801, 155, 146, 146, 146
+and 603 flip-flops, 6,605 in all, and each stays in one clock domain, so no
+lockup latch is needed (the release 1.1 layout, commit a9bf0d2, run R1.1, the
+ECO stage's trace of the chains; chain 1 held 1,801 in release 1.0). The
+project's scan shift simulation of the routed netlist (``make scan-shift``)
+shifts through all eight chains of the release 1.1 layout, 6,605 flip-flops
+in 3,742 shift cycles. Capture and test patterns are not part of the
+delivery.
 
 Caveats
 -------

@@ -1,6 +1,77 @@
 Keta-PDR release notes
 ======================
 
+Release 1.1
+-----------
+
+Release 1.1 fixes review item DR-15: a window in which the deskew searches
+(after an overflow, an alignment error or a lane reset) no longer sends a
+packet that mixes its burst with an earlier one. Its packet is dropped whole,
+its burst number is skipped, and a new 5-bit cut count in RESULT_STATUS bits
+31:27 advances; the overrun count no longer counts such windows (Keta-PDR
+specification, section Result unit, with the outcome at each edge, and the
+interface description, section Where requests meet). Nothing else changes
+at the ports or in the registers.
+
+The change is a functional ECO on the routed layout of release 1.0, whose RTL
+stays frozen: 29 cells are added (six scan flip-flops on core chain 1, their
+logic, the changed logic and a clock leaf buffer), and no cell of release 1.0
+is moved, removed or resized. Ports, pins, pin order and the outline are those
+of release 1.0, as the sign-off command's frozen check shows.
+
+For the integrator
+~~~~~~~~~~~~~~~~~~
+
+The views of release 1.1 replace those of release 1.0 file for file. The
+abstract is unchanged, and every arc of the timing models moves by a few
+picoseconds at most (Keta-PDR integration, section Changes in release 1.1).
+Scan chain 1 holds six flip-flops more (1,807), so a scan flush of the block
+takes 3,742 shift cycles.
+
+Known limitations of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.0 below stand, except the one on DR-15. In addition:
+
+* The bench checks the DR-15 edges from the ports and registers, since the
+  sign-off's bench rules forbid reading inside the block: it places each
+  search by the lane reset's latency and the strobe times. A copy of the bench
+  that read the deskew state confirmed every class of the committed sweeps;
+  that copy is not part of the project.
+* A window that is open while the previous packet is still read from its bank
+  is not reached by the bench (its lines of 64 words leave no such window);
+  a window open while the previous packet waits in the FIFO is.
+* The bench's cut-window case assumes that each lock attempt locks before it
+  overflows, as zero-delay simulation gives; at real crossing delays an
+  overflow first would lose a line event and move the strobes.
+* Of the mutants drawn, two fell on the new logic of the result unit and both
+  were caught; a cut window counted as an overrun, or a window never cut, was
+  not drawn. The new bench fails on release 1.0's RTL at the first cut pass of
+  each of its two runs.
+* The patched bench takes about 36 s of the 40 s that the sign-off allows
+  for all runs together, on a loaded machine.
+
+The kit's extra DRC rules
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's drc check ran without ``--release``, so with the kit's
+extra rules, on release 1.0's layout and on the ECO layout whose geometry
+release 1.1 has (run record "The kit's extra DRC rules"). Every part of the main and extra rules that finished found no marker on
+either layout, so there was no marker to fix; the latch-up rules LU.c and
+LU.c1 did not finish within the command's 180-minute time-out on either
+layout and are not judged.
+
+Sign-off run
+~~~~~~~~~~~~
+
+Release 1.1 is commit a9bf0d2, tagged ``v1.1``. Run R1.1, ``make signoff``
+from a clean checkout of that commit, rebuilt release 1.0's layout (DEF
+SHA-256 3981bc6b..., as in R1.0), applied the ECO, ran the sign-off command
+with the ECO's configuration and ``--release``, which ended with ``SIGNOFF
+PASS pdr-eco: 31 passed; not applicable: rebuilt, levels, faults``, and every
+own check of the project passed on the ECO's layout (run record "Release
+1.1").
+
 Release 1.0
 -----------
 
@@ -128,8 +199,12 @@ R1.0.
   top feeds the block, it was not measured.
 * The sign-off command's release mode does not run the kit's extra DRC rules
   on a block of over 10,000 cells, so run R1.0 checked the main rules only.
-  The extra rules passed on the layout of RTL freeze (run E2), not on the
-  release layout.
+  The extra rules passed on the layout of RTL freeze (run E2). A later run of
+  the sign-off's drc check without ``--release`` on the release layout found
+  no marker in any part of the main or extra rules that finished; the
+  latch-up rules LU.c and LU.c1 did not finish within the command's
+  180-minute time-out and are not judged (run record "The kit's extra DRC
+  rules").
 * The abstract shows the PLL keep-out as occupied on every layer.
 
 Sign-off run

@@ -122,6 +122,42 @@ cell count leaves out fill and the eight macros.
      - 0
      - 1,247,339
      - 34,068
+   * - RE1
+     - 09b1426
+     - 8
+     - functional ECO of release 1.1 on R1.0's routed database (28 cells
+       added, none moved), GDS
+     - +1.355
+     - 0
+     - +0.115 / +0.046
+     - 0
+     - 0
+     - not kept
+     - 34,096
+   * - RE2
+     - a532904
+     - 8
+     - the ECO with a clock leaf of its own for the new registers, new cells
+       spread between their pins (29 cells added), GDS
+     - +1.355
+     - 0
+     - +0.115 / +0.046
+     - 0
+     - 0
+     - 1,247,972
+     - 34,097
+   * - RE3, R1.1
+     - 7e4c8d7, a9bf0d2
+     - 8
+     - RE2 with escaped names; R1.1 is ``make signoff`` from a clean checkout,
+       release 1.1
+     - +1.355
+     - 0
+     - +0.115 / +0.046
+     - 0
+     - 0
+     - 1,247,972
+     - 34,097
 
 Records
 -------
@@ -142,10 +178,17 @@ Records
   run record "make signoff at RTL freeze".
 * Release 1.0 (R1.0, and the first attempt R1.0a): the run record "Release
   1.0".
+* Release 1.1, its ECO layouts (RE1 to RE3) and its release run R1.1: the run
+  record "Release 1.1"; the kit's extra DRC rules on release 1.0's layout and
+  on the ECO layout: the run record "The kit's extra DRC rules".
 * Coverage and mutants on the runs that pass: the run record "Coverage and
   mutants".
 * Hand-off reports of E1: ``runs/reports/gray_buses.rpt`` (``make report-gray``)
   and ``runs/reports/marker_strobe.rpt`` (``make report-marker-strobe``).
+  Release 1.1 (run R1.1): ``runs/reports/gray_buses_1_1.rpt``,
+  ``runs/reports/marker_strobe_1_1.rpt``, and release 1.1's views against
+  release 1.0's, ``runs/reports/views_change_1_1.rpt`` (``make
+  report-views-change``).
 * Antenna values at the pins: ``runs/reports/pin_antennas.rpt`` (``make
   report-pin-antennas``, on the abstract that ``make views`` wrote from the
   release layout, commit 9a2b26d, run R1.0).

@@ -1,0 +1,60 @@
+The kit's extra DRC rules
+=========================
+
+The sign-off command's ``--release`` leaves the kit's extra DRC rules out for
+a block of over 10,000 cells, so runs R1.0 and R1.1 checked the main rules
+only, and the extra rules had last run on the layout of RTL freeze (run E2).
+Here the command's drc check ran without ``--release``, which runs the main
+and the extra rules, each layout in a run of its own:
+
+* release 1.0's layout: ``signoff run signoff/pdr.toml --only drc`` in a
+  clean clone of commit 9a2b26d, on the layout of run R1.0 (DEF SHA-256
+  3981bc6b...), started 20:38;
+* the ECO layout: ``signoff run signoff/pdr_eco.toml -D layout=... --only drc``
+  on a copy of ECO layout RE2, started 21:33. RE2's geometry is that of
+  release 1.1: RE3 and the release run's ECO layout (DEF SHA-256 784e8d0b...)
+  differ from RE2 only in the names of the new registers, and their GDS
+  records are equal to RE2's but for the time stamps of the library and cell
+  records.
+
+Both runs shared the machine with the release runs and the layout work, so
+every deck ran slower than on an idle machine.
+
+Decks and markers
+-----------------
+
+The kit's deck runs in parts; the markers of each part are in the run's
+``drc/*.lyrdb``.
+
+===========  =======================================================  ============  ================
+part         rules                                                    release 1.0   ECO layout (RE2)
+===========  =======================================================  ============  ================
+front        main, front end (41 rules: Act, Gat, Cnt, pSD, TGO ...)  0             0
+back         main, back end (540 rules: M1 to TM2, vias, Pad, Seal,   0             0
+             fill, off-grid and acute-angle checks)
+wells        main, NW and NBL (9 rules)                               0             0
+extra0       extra, front end (179 rules: NW, Act, Gat, Cnt, Rsil,    0             0
+             Rppd, npn13G2, Sal, EXTB ...)
+extra1       extra, latch-up LU.a                                     0             0
+extra2       extra, latch-up LU.d                                     0             0
+extra3       extra, latch-up LU.d1                                    0             0
+extra4       extra, latch-up LU.c and LU.c1                           not finished  not finished
+extra5       extra, back end (88 rules: M1 to M5, vias, fill, Slt)    0             0
+===========  =======================================================  ============  ================
+
+Release 1.0's run ended after 185 minutes, and the ECO layout's after 187,
+each with the same line::
+
+  ERROR drc          2 of 3 items passed, 11101 s
+          error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out); see .../drc/extra4.log
+
+(11,240 s for the ECO layout). On both, the two GDS items passed (every shape
+and cell of the database is in the GDS), and every part but extra4 finished
+with no marker; extra0 alone took 166 and 159 minutes. extra4, the latch-up rules LU.c and LU.c1, which runs flat on one
+thread, had not finished when the command's time-out of 180 minutes stopped
+it, so those two rules are not judged on either layout. The command's time-out
+for a deck, 180 minutes here, is its base time-out times the patience of 3
+that it reports; the configurations set no patience of their own. A run with
+a larger ``patience`` in the configuration, on an otherwise idle machine, is
+what remains to be done. No marker was found, so the release note of release 1.0
+lists none, and there was no marker to fix in the ECO layout.
