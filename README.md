@@ -40,11 +40,13 @@ most (integration notes, section Changes in release 1.1). `make views` writes
 the hand-off views from the ECO's layout.
 
 Release 1.0 is commit 9a2b26d, tagged `v1.0`, signed off by run R1.0 (run
-record "Release 1.0"). It can be rebuilt and signed off from this checkout
-with `make signoff-1.0` (its own configuration, `signoff/pdr.toml`, on the
-frozen layout), or from a checkout of `v1.0` with `make signoff`. Every
-`make signoff` of 1.1 rebuilds 1.0's layout first and stops unless its DEF
-is byte for byte the one of R1.0 (SHA-256 3981bc6b...).
+record "Release 1.0"). It is rebuilt from a checkout of `v1.0` with
+`make signoff`, as in R1.0. In this checkout `make signoff-1.0` runs the same
+steps with release 1.0's own configuration (`signoff/pdr.toml`) on the frozen
+layout; that target has not been run as a whole since it took the place of
+1.0's `make signoff`. Every `make signoff` of 1.1 rebuilds 1.0's layout first
+and stops unless its DEF is byte for byte the one of R1.0 (SHA-256
+3981bc6b...), which R1.1 confirmed.
 
 The views that chip integration takes are described in the views notes and
 the integration notes, and the release note lists the limits and the known
