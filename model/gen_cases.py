@@ -20,7 +20,7 @@ PACKET_BUILD_ROWS = 48
 HOP_FREQ = [((3 + 5 * i) << 20) // 80 + 0x0123 * (i + 1) for i in range(8)]
 
 CASES = ("workload", "capacity", "skew", "skew_over", "window_end", "backpressure", "apb", "errors", "resets",
-         "realign", "skew_sweep", "test_mode")
+         "realign", "skew_sweep", "test_mode", "window_cut", "window_edges")
 
 
 def configuration(learn=False, slot=False, hop=False, leak_shift=4, frame_lines=FRAME_LINES,
@@ -160,16 +160,16 @@ def scene_case(seed, frames, offsets, registers, eb_depth, pre_lines=2, post_lin
     return lanes, template, lines
 
 
-def check_structure(name, core, lines, short_lines=False):
+def check_structure(name, core, lines, short_lines=False, rows=True):
     problems = []
     if core.window is not None:
         problems.append("a window is still open at the end of the stream")
     for window in core.windows:
-        if not window["complete"]:
+        if not window["complete"] and not window["cut"]:
             problems.append("burst %d misses a channel" % window["burst"])
 
     # accumulators and template words are read back after their last update
-    trace = core.trace
+    trace = core.trace if rows else []
     last_seen = {}
     for row, (channel, phase_bin, burst, _) in enumerate(trace):
         if row and trace[row - 1][:2] == (channel, phase_bin) and not (short_lines and burst is None):
@@ -187,6 +187,8 @@ def check_structure(name, core, lines, short_lines=False):
         starts.append(position)
         position += length
     for window in core.windows:
+        if window["cut"]:
+            continue
         close = window["last_row"] + 1
         if close in starts:
             index = starts.index(close)
@@ -204,12 +206,24 @@ def write_hex(path, values, digits):
 
 
 def write_case(root, name, lanes, registers, template, lines, eb_depth, period_ps=NOMINAL_PERIOD_PS, read_back=False,
-               short_lines=False, skew_attempts=0):
-    core = model.run_model(lanes, template, registers, eb_depth=eb_depth, trace=True)
-    check_structure(name, core, lines, short_lines)
+               short_lines=False, skew_attempts=0, cut_attempts=0):
+    # a case cut at certain overflow is written for its lock-first outcomes
+    outcomes = ()
+    lag = None
+    if cut_attempts:
+        lag, outcomes = model.lock_first_patterns(eb_depth, cut_attempts)[0]
+    core = model.run_model(lanes, template, registers, eb_depth=eb_depth, trace=True, outcomes=outcomes, lag=lag)
+    check_structure(name, core, lines, short_lines, rows=not cut_attempts)
+
+    # rows on either side of a search are a line apart in time, so the row
+    # rules hold the aligned stream
+    if cut_attempts:
+        check_structure(name, model.run_model(lanes, template, registers, eb_depth=eb_depth, trace=True), lines,
+                        short_lines)
 
     # the bench sends idle words after the stream, which must change nothing
-    tail = model.run_model(lanes, template, registers, eb_depth=eb_depth, idle_words=IDLE_CHECK_WORDS)
+    tail = model.run_model(lanes, template, registers, eb_depth=eb_depth, idle_words=IDLE_CHECK_WORDS,
+                           outcomes=outcomes, lag=lag)
     if (tail.template, tail.packets, tail.strobes) != (core.template, core.packets, core.strobes):
         raise RuntimeError("%s: idle words after the stream change the expected results" % name)
 
@@ -223,6 +237,12 @@ def write_case(root, name, lanes, registers, template, lines, eb_depth, period_p
         if outcomes != (core.packets, core.strobes, core.template):
             raise RuntimeError("%s: the outcomes beyond the skew rule differ from the aligned run" % name)
         meta += [skew_attempts, round(1000 * model.skew_limit_ns(eb_depth)), round(1000 * model.certain_overflow_ns(eb_depth))]
+    elif cut_attempts:
+        outcomes = model.check_lock_first(lanes, template, registers, eb_depth, cut_attempts)
+        if outcomes != (core.packets, core.strobes, core.template):
+            raise RuntimeError("%s: the lock-first outcomes at certain overflow differ" % name)
+        meta += [model.LOCK_FIRST | cut_attempts, round(1000 * model.skew_limit_ns(eb_depth)),
+                 round(1000 * model.certain_overflow_ns(eb_depth))]
     else:
         meta += [0, 0, 0]
 
@@ -414,6 +434,51 @@ def case_test_mode(root, eb_depth):
     return core
 
 
+# design review row DR-15: the skew_over kind of stream in frames of two
+# lines, whose first four lines, the second window line included, meet a
+# spread from the certain-overflow spread on. Every lock attempt there
+# overflows, so the first window is cut by new searches and dropped; the
+# testbench then brings the lanes together, and the next window is whole.
+CUT_ATTEMPTS = 4
+
+
+def case_window_cut(root, eb_depth):
+    registers = configuration(slot=True, hop=True, frame_lines=2, slot_lead=1, slot_lines=2)
+    lanes, template, lines = scene_case(115, 4, [2, 2, 2, 2], registers, eb_depth, pre_lines=1, post_lines=0,
+                                        frame_lines=2)
+    core = write_case(root, "window_cut", lanes, registers, template, lines, eb_depth, cut_attempts=CUT_ATTEMPTS)
+    cut = [window["cut"] for window in core.windows]
+    if cut != [True, False] or len(core.packets) != 1 or core.deskew.search_count != CUT_ATTEMPTS:
+        raise RuntimeError("window_cut: windows cut %s, %d packets, search count %d" % (
+            cut, len(core.packets), core.deskew.search_count))
+    return core
+
+
+# windows of two lines in frames of two, so that the line that closes a
+# window also gives a strobe, which opens nothing. Every line carries the same
+# samples, and learning is off with a fixed hop, so a whole window gives the
+# packet of its burst number wherever it lies: the testbench cuts windows
+# with lane resets and core resets at swept cycles, which can move later
+# windows by a line.
+def case_window_edges(root, eb_depth):
+    rng = random.Random(116)
+    registers = configuration(slot=True, hop=False, hop_fixed=3, frame_lines=2, slot_lead=1, slot_lines=2)
+    lines = layout(6, pre_lines=1, post_lines=0, frame_lines=2)
+    pattern = display_pattern(rng)
+    template = template_from(pattern, rng, 20)
+
+    def sample(lane, row, channel, phase_bin):
+        index = model.CHANNELS * phase_bin + channel
+        return clamp12(pattern[lane][channel][phase_bin] + tone(120 + 40 * lane, HOP_FREQ[3], index))
+
+    lanes = lane_streams(rng, lines, [1, 1, 1, 1], sample)
+    core = write_case(root, "window_edges", lanes, registers, template, lines, eb_depth)
+    if len(core.packets) != 3 or len(core.strobes) != 6 or any(packet[1:65] != core.packets[0][1:65] for packet in core.packets):
+        raise RuntimeError("window_edges: %d packets, %d strobes, or pen magnitudes that differ between packets" % (
+            len(core.packets), len(core.strobes)))
+    return core
+
+
 def steady_case(root, name, seed, eb_depth):
     rng = random.Random(seed)
     registers = configuration()
@@ -449,6 +514,8 @@ def main():
         "realign": case_realign,
         "skew_sweep": case_skew_sweep,
         "test_mode": case_test_mode,
+        "window_cut": case_window_cut,
+        "window_edges": case_window_edges,
     }
     for name in arguments.cases:
         if name not in builders:

@@ -346,6 +346,8 @@ class Core:
 
         self.window = None
         self.window_count = 0
+        self.cut_count = 0
+        self.searches_seen = 0
         self.bank = 0
         self.banks = [[[[None] * CHANNELS for _ in range(FREQUENCIES)] for _ in range(LANES)] for _ in range(2)]
         self.hop_sel = 0
@@ -417,11 +419,30 @@ class Core:
                 "rows": 0,
                 "first_row": self.row_index,
                 "touched": set(),
+                "cut": False,
             }
 
     def close_window(self):
         window = self.window
         self.window = None
+        record = {
+            "burst": window["burst"],
+            "hop_sel": window["hop_sel"],
+            "first_row": window["first_row"],
+            "last_row": self.row_index - 1,
+            "rows": window["rows"],
+            "complete": len(window["touched"]) == CHANNELS,
+            "cut": window["cut"],
+        }
+        self.windows.append(record)
+        self.window_count = (self.window_count + 1) & 0xFF
+
+        # a window cut by a deskew search is dropped whole at the end of its
+        # drain count: no packet, no bank swap and no noise records
+        if window["cut"]:
+            self.cut_count = (self.cut_count + 1) & 0x1F
+            return
+
         bank = self.banks[self.bank]
         self.bank ^= 1
 
@@ -445,15 +466,6 @@ class Core:
 
         self.packets.append(words)
         self.pending_records = [(window["scan"][0], totals[0]), (window["scan"][1], totals[1])]
-        self.windows.append({
-            "burst": window["burst"],
-            "hop_sel": window["hop_sel"],
-            "first_row": window["first_row"],
-            "last_row": self.row_index - 1,
-            "rows": window["rows"],
-            "complete": len(window["touched"]) == CHANNELS,
-        })
-        self.window_count = (self.window_count + 1) & 0xFF
 
     # row pipeline
     def row(self, row):
@@ -467,6 +479,13 @@ class Core:
         # a strobe names the stream row of its line marker, counted from the
         # first line marker of lane 0, also where searches skipped rows
         self.stream_row = row.index
+
+        # a search entered since the last row, while a window is open, cuts
+        # it; one entered after the row that closed a window does not
+        if self.deskew is not None:
+            if self.deskew.search_count != self.searches_seen and self.window is not None:
+                self.window["cut"] = True
+            self.searches_seen = self.deskew.search_count
 
         if row.line:
             self.word_index = 0
@@ -527,7 +546,7 @@ class Core:
         return state | ((self.deskew.search_count & 0xFF) << 8) | (self.frame_count << 16)
 
     def result_status(self):
-        return (self.window_count << 16) | (self.hop_sel << 24)
+        return (self.window_count << 16) | (self.hop_sel << 24) | (self.cut_count << 27)
 
 
 def run_model(lanes, template, registers, eb_depth=16, trace=False, idle_words=0, outcomes=(), lag=None):
@@ -586,6 +605,40 @@ def check_outcomes(lanes, template, registers, eb_depth, attempts):
     return reference
 
 
+# meta[13] bit 8: the case's lock attempts beyond the skew rule are made from
+# the certain-overflow spread on, each locking before its overflow, as
+# zero-delay simulation gives below about EB_DEPTH lane cycles
+LOCK_FIRST = 0x100
+
+
+def lock_first_patterns(eb_depth, attempts):
+    """Outcomes of the first attempts lock attempts at the certain-overflow
+    spread in which every attempt locks and overflows after 1 to EB_DEPTH - 1
+    rows: every count alike, and the counts staggered."""
+    lag = certain_overflow_ns(eb_depth) / LANE_PERIOD_NS
+    patterns = [(lag, (k,) * attempts) for k in range(1, eb_depth)]
+    patterns += [(lag, tuple((k + j) % (eb_depth - 1) + 1 for j in range(attempts))) for k in range(eb_depth - 1)]
+    return patterns
+
+
+def check_lock_first(lanes, template, registers, eb_depth, attempts):
+    """Runs the model for every lock-first outcome of the first attempts lock
+    attempts and returns the packets, strobes and final template, which must
+    be the same for all of them; raises ValueError where they differ."""
+    reference = None
+    for lag, outcomes in lock_first_patterns(eb_depth, attempts):
+        core = run_model(lanes, template, registers, eb_depth=eb_depth, outcomes=outcomes, lag=lag)
+        if core.deskew.attempts < len(outcomes):
+            raise ValueError("the stream ends before lock attempt %d" % len(outcomes))
+        results = (core.packets, core.strobes, core.template)
+        if reference is None:
+            reference = results
+        elif results != reference:
+            what = [name for name, a, b in zip(("packets", "strobes", "template"), results, reference) if a != b]
+            raise ValueError("outcomes %s change the %s" % (outcomes, " and ".join(what)))
+    return reference
+
+
 def read_hex(path):
     with open(path) as handle:
         return [int(line, 16) for line in handle.read().split()]
@@ -606,7 +659,13 @@ def check_case(folder):
     problems = []
     if len(lanes[0]) != meta[0]:
         problems.append("lanes.hex has %d words, meta says %d" % (len(lanes[0]), meta[0]))
-    core = run_model(lanes, template, registers, eb_depth=meta[9])
+    attempts = meta[13] & 0xFF
+    lock_first = bool(meta[13] & LOCK_FIRST)
+    if lock_first:
+        lag, outcomes = lock_first_patterns(meta[9], attempts)[0]
+        core = run_model(lanes, template, registers, eb_depth=meta[9], outcomes=outcomes, lag=lag)
+    else:
+        core = run_model(lanes, template, registers, eb_depth=meta[9])
     locks = list(core.deskew.locks[0] if core.deskew.locks else core.deskew.first_markers or ())
     summary = {
         "rows": core.row_index,
@@ -615,6 +674,7 @@ def check_case(folder):
         "packets": len(core.packets),
         "strobes": len(core.strobes),
         "frames": core.frame_count,
+        "cut": core.cut_count,
         "period": core.period,
         "hop_sel": core.hop_sel,
     }
@@ -635,13 +695,17 @@ def check_case(folder):
         problems.append("final template differs from the model")
 
     # a case run beyond the skew rule for its first meta[13] lock attempts
-    # expects the same results from every outcome that the rule allows
-    if meta[13]:
+    # expects the same results from every outcome that the rule allows, or
+    # from every lock-first outcome at certain overflow
+    if attempts:
         if meta[14:16] != [round(1000 * skew_limit_ns(meta[9])), round(1000 * certain_overflow_ns(meta[9]))]:
             problems.append("skew limits %s ps, the rule gives %d and %d" % (
                 meta[14:16], round(1000 * skew_limit_ns(meta[9])), round(1000 * certain_overflow_ns(meta[9]))))
         try:
-            results = check_outcomes(lanes, template, registers, meta[9], meta[13])
+            if lock_first:
+                results = check_lock_first(lanes, template, registers, meta[9], attempts)
+            else:
+                results = check_outcomes(lanes, template, registers, meta[9], attempts)
             if results != (core.packets, core.strobes, core.template):
                 problems.append("the outcomes beyond the skew rule differ from the aligned run")
         except ValueError as error:

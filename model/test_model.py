@@ -9,7 +9,7 @@ import pdr_model as model
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 CASE_NAMES = ("workload", "capacity", "skew", "skew_over", "window_end", "backpressure", "apb", "errors", "resets",
-              "realign", "skew_sweep")
+              "realign", "skew_sweep", "window_cut", "window_edges")
 
 # quarter-wave table as the specification lists it
 LISTED_TABLE = (13, 38, 63, 87, 112, 136, 160, 184, 207, 230, 252, 273, 294, 314, 334, 352,
@@ -360,6 +360,66 @@ def test_magnitude():
     assert model.magnitude(-32768, -32768) == 49152
     assert model.magnitude(3, -10) == 11
     assert model.magnitude(0, 0) == 0
+
+
+# windows cut by a deskew search (design review row DR-15)
+def cut_stream(lost_row=None):
+    sample = lambda lane, row, channel: 500 + 40 * channel + 100 * lane
+    lanes = steady_lanes(frames_of(4) + [(64, True)], sample=sample)
+    if lost_row is not None:
+        del lanes[2][lost_row]
+    return model.run_model(lanes, zero_template(), slot_registers(lines=2))
+
+
+def test_search_inside_window_drops_its_packet():
+    whole = cut_stream()
+    assert [window["first_row"] for window in whole.windows] == [256, 640, 1024, 1408]
+    assert [packet[0] >> 20 & 0xFF for packet in whole.packets] == [0, 1, 2, 3] and whole.cut_count == 0
+
+    # a word lost in the first window line shows at the second line's marker,
+    # and one lost in the last line at the closing marker, before its event
+    for lost_row in (640 + 20, 704 + 20):
+        core = cut_stream(lost_row)
+        assert core.deskew.alignment_errors == 1 and core.deskew.search_count == 1
+        assert [window["cut"] for window in core.windows] == [False, True, False, False]
+        assert [packet[0] >> 20 & 0xFF for packet in core.packets] == [0, 2, 3]
+        assert core.packets == [whole.packets[0], whole.packets[2], whole.packets[3]]
+        assert core.cut_count == 1 and core.window_count == 4
+        assert core.result_status() == (1 << 27) | (4 << 16)
+        assert core.strobes == whole.strobes
+
+
+def test_search_after_window_close_keeps_its_packet():
+    whole = cut_stream()
+    core = cut_stream(768 + 20)
+    assert core.deskew.alignment_errors == 1 and core.cut_count == 0
+    assert core.packets == whole.packets and core.result_status() == 4 << 16
+
+
+def test_cut_window_keeps_bank_and_records():
+    core = model.Core(model.Config({model.ADDRESS_CTRL: 6}), zero_template())
+    core.records = [9, 5, 7, 5, 5, 8, 9, 9]
+    for _ in range(33):
+        core.strobe(False)
+        core.window["cut"] = True
+        core.close_window()
+    assert core.packets == [] and core.pending_records == [] and core.bank == 0
+    assert core.cut_count == 1 and core.window_count == 33 and len(core.windows) == 33
+    assert core.result_status() >> 27 == 1
+
+
+# a window cut at certain overflow gives the same results for every
+# lock-first outcome; an outcome that loses a line event is not one of them
+def test_lock_first_outcomes_at_certain_overflow():
+    registers = slot_registers(frame_lines=2, lead=1, lines=2, hop=True)
+    sample = lambda lane, row, channel: (row * 37 + lane * 101) % 4096
+    lanes = steady_lanes([(64, False)] + frames_of(4, frame_lines=2), sample=sample)
+    packets, strobes, _ = model.check_lock_first(lanes, zero_template(), registers, 8, 4)
+    assert [packet[0] >> 20 & 0xFF for packet in packets] == [1] and len(strobes) == 4
+    assert all(0 not in outcomes for _, outcomes in model.lock_first_patterns(8, 4))
+    lost = model.run_model(lanes, zero_template(), registers, eb_depth=8, outcomes=(1, 0, 1, 1),
+                           lag=model.certain_overflow_ns(8) / model.LANE_PERIOD_NS)
+    assert lost.strobes != strobes
 
 
 # hop control
