@@ -44,6 +44,29 @@ export FLOORPLAN_SETTINGS = $(WORK_HOME)/floorplan/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/scripts/rows.tcl
+
+# buffers at the pins (specification, Floorplan): one for each signal port but
+# the clocks, within PIN_BUFFER_REACH (x plus y) of its pin, placed and fixed
+# with the rows; the flow's own port buffering is then off
+export PIN_BUFFER_CELL = sg13g2_buf_4
+export PIN_BUFFER_REACH = 50
+export PIN_BUFFER_SKIP = core_clk lane0_clk lane1_clk lane2_clk lane3_clk pclk
+export DONT_BUFFER_PORTS = 1
+
+# shared tie cells (specification, Floorplan): the Liberty fanout limit of 8
+# loads, each within 70 um of its tie; ties are gathered after global placement
+# and placed 15 um nearer than that, which legalizing may spend
+export TIE_MAX_FANOUT = 8
+export TIE_REACH = 70
+export TIE_PLACE_MARGIN = 15
+export SHARED_TIE_CELLS = lo sg13g2_tielo L_LO hi sg13g2_tiehi L_HI
+
+# spare cells (specification, Floorplan): every row within SPARE_REACH (x plus
+# y) of a group's centre; groups are planned with SPARE_PLAN_MARGIN to spare
+export SPARE_REACH = 200
+export SPARE_PLAN_MARGIN = 10
+export SPARE_MIX = sg13g2_dfrbpq_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_a21o_1 1 sg13g2_inv_1 1 \
+                   sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_buf_1 1
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
 
 # rows are cut MACRO_HALO around each macro; the macro placer adds no soft

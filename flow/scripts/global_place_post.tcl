@@ -113,14 +113,8 @@ proc move_tail {block ordered pattern} {
     return [concat [lreplace $ordered $index $index] [list [lindex $ordered $index]]]
 }
 
-# stitching: scan_in through a buffer, each SCD from the Q before it, scan_out
-# through a buffer; the tie cells that held SCD and scan_out low go
-set buffer_master [$db findMaster $::env(SCAN_PORT_BUFFER)]
-if {$buffer_master eq "NULL"} {
-    error "scan port buffer $::env(SCAN_PORT_BUFFER) not found"
-}
-set core [$block getCoreArea]
-
+# stitching: scan_in through its pin buffer, each SCD from the Q before it,
+# scan_out through its pin buffer; the tie cells that held SCD and scan_out low go
 proc remove_tie {net} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -133,13 +127,11 @@ proc remove_tie {net} {
     }
 }
 
-proc port_buffer {block master name bterm core} {
-    set box [$bterm getBBox]
-    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$box xMin]))}]
-    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$box yMin]))}]
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+proc pin_buffer {block port} {
+    set inst [$block findInst "pinbuf_[regsub -all {\[(\d+)\]} $port {_\1}]"]
+    if {$inst eq "NULL"} {
+        error "port $port has no pin buffer"
+    }
     return $inst
 }
 
@@ -156,15 +148,12 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
     if {$in_port eq "NULL" || $out_port eq "NULL"} {
         error "scan ports of chain $chain not found"
     }
-    set in_net [$in_port getNet]
-    if {$in_net eq "NULL"} {
-        set in_net [odb::dbNet_create $block "$::env(SCAN_IN_PORT)\[$chain\]"]
-        $in_port connect $in_net
+    set buffer [pin_buffer $block "$::env(SCAN_IN_PORT)\[$chain\]"]
+    set previous [[$buffer findITerm X] getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block scan_in_net_$chain]
+        [$buffer findITerm X] connect $previous
     }
-    set buffer [port_buffer $block $buffer_master scan_in_buffer_$chain $in_port $core]
-    [$buffer findITerm A] connect $in_net
-    set previous [odb::dbNet_create $block scan_in_net_$chain]
-    [$buffer findITerm X] connect $previous
 
     set length 0.0
     set last_x [expr {[[$in_port getBBox] xMin] / $dbu}]
@@ -190,15 +179,15 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
         set last_y $y
     }
 
-    set out_net [$out_port getNet]
-    if {$out_net eq "NULL"} {
-        set out_net [odb::dbNet_create $block "$::env(SCAN_OUT_PORT)\[$chain\]"]
-        $out_port connect $out_net
+    set buffer [pin_buffer $block "$::env(SCAN_OUT_PORT)\[$chain\]"]
+    $buffer setDoNotTouch 0
+    set old [[$buffer findITerm A] getNet]
+    if {$old ne "NULL"} {
+        [$buffer findITerm A] disconnect
+        remove_tie $old
     }
-    remove_tie $out_net
-    set buffer [port_buffer $block $buffer_master scan_out_buffer_$chain $out_port $core]
     [$buffer findITerm A] connect $previous
-    [$buffer findITerm X] connect $out_net
+    $buffer setDoNotTouch 1
     set length [expr {$length + abs([[$out_port getBBox] xMin] / $dbu - $last_x) + abs([[$out_port getBBox] yMin] / $dbu - $last_y)}]
 
     lappend report_lines [format "%-5d %-9s %6d %9.0f  %s  %s" $chain $clock [llength $ordered] $length \
@@ -207,12 +196,8 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
 
 global_connect
 
-# setup repair takes out buffers that it finds on no late path, and every scan
-# port must keep one; only a wired cell can be held
-for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
-    [$block findInst scan_in_buffer_$chain] setDoNotTouch 1
-    [$block findInst scan_out_buffer_$chain] setDoNotTouch 1
-}
+source $::env(FLOW_SCRIPTS)/share_ties.tcl
+global_connect
 
 set left [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] scan_tie_*]]
 if {$left > 0} {

@@ -26,3 +26,7 @@ foreach row [$block getRows] {
     incr cut
 }
 puts "$cut rows cut at the keep-out"
+
+# cells that the flow places and fixes itself before global placement
+source $::env(FLOW_SCRIPTS)/pin_buffers.tcl
+source $::env(FLOW_SCRIPTS)/spare_cells.tcl

@@ -1,0 +1,156 @@
+# spare cells: groups of small cells spread over the rows, placed
+# and fixed before global placement, so that a later change can be made in the
+# metal layers alone. Every input is tied low and every output left open.
+# Until the shared ties are gathered after global placement (which then gives
+# these inputs ties of at most TIE_MAX_FANOUT loads), the inputs of a group
+# hang on one tie cell of the group. The flops are plain flops with reset, so
+# the scan insertion never takes them. Groups are named spare_gNN and their
+# cells spare_gNN_CELL_K.
+source $::env(FLOW_SCRIPTS)/site_map.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round($::env(SPARE_REACH) * $dbu)}]
+lassign $::env(TIELO_CELL_AND_PORT) tie_name tie_pin
+set tie_master [$db findMaster $tie_name]
+if {$tie_master eq "NULL"} {
+    error "tie cell $tie_name not found"
+}
+
+# the mix of one group, widest first, so that the small cells fill round the flops
+set mix {}
+foreach {name count} $::env(SPARE_MIX) {
+    set master [$db findMaster $name]
+    if {$master eq "NULL"} {
+        error "spare cell $name not found"
+    }
+    lappend mix [list $master $count [$master getWidth]]
+}
+set mix [lsort -integer -decreasing -index 2 $mix]
+
+site_map::build $block
+
+set ::spare_groups {}
+proc spare_group {block mix tie_master tie_pin cx cy} {
+    set index [llength $::spare_groups]
+    set group [format spare_g%02d $index]
+    set inputs {}
+    set x0 {}
+    foreach entry $mix {
+        lassign $entry master count
+        set cell [regsub {^sg13g2_} [$master getName] {}]
+        for {set k 0} {$k < $count} {incr k} {
+            set inst [odb::dbInst_create $block $master ${group}_${cell}_$k]
+            site_map::place $inst $cx $cy
+            set box [$inst getBBox]
+            if {$x0 eq {}} {
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+            } else {
+                set x0 [expr {min($x0, [$box xMin])}]
+                set y0 [expr {min($y0, [$box yMin])}]
+                set x1 [expr {max($x1, [$box xMax])}]
+                set y1 [expr {max($y1, [$box yMax])}]
+            }
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend inputs $iterm
+                }
+            }
+        }
+    }
+    set gx [expr {($x0 + $x1) / 2}]
+    set gy [expr {($y0 + $y1) / 2}]
+    set tie [odb::dbInst_create $block $tie_master tie_${group}]
+    site_map::place $tie $gx $gy
+    set net [odb::dbNet_create $block tie_${group}]
+    [$tie findITerm $tie_pin] connect $net
+    foreach iterm $inputs {
+        $iterm connect $net
+    }
+    lappend ::spare_groups [list $group $gx $gy [llength $inputs]]
+    return [list $gx $gy]
+}
+
+# the groups' centres: a cover of the rows by diamonds of SPARE_REACH less
+# SPARE_PLAN_MARGIN; the check below samples every STEP, so the margin left
+# over to a group's spread round its point is SPARE_PLAN_MARGIN less half a STEP
+set step [expr {round(10 * $dbu)}]
+set rows_file $::env(OBJECTS_DIR)/spare_rows.txt
+set file [open $rows_file w]
+foreach row [site_map::rows] {
+    lassign $row y x0 x1 site_width orient height
+    puts $file [format "%.3f %.3f %.3f %.3f" [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] \
+        [expr {$y / double($dbu)}] [expr {$height / double($dbu)}]]
+}
+close $file
+set plan_reach [expr {$::env(SPARE_REACH) - $::env(SPARE_PLAN_MARGIN)}]
+set points [exec python3 $::env(FLOW_SCRIPTS)/spare_points.py $rows_file --reach $plan_reach]
+foreach {x y} $points {
+    spare_group $block $mix $tie_master $tie_pin [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+}
+set grid_groups [llength $::spare_groups]
+
+# coverage: points every STEP along the middle of every row that takes cells;
+# each must lie within SPARE_REACH less half a STEP of a group's centre. Where some do
+# not, the first of them in row order picks, among the open points within
+# reach of it, the one that covers the most open points, and a group goes there.
+set limit [expr {$reach - $step / 2}]
+set left {}
+foreach row [site_map::rows] {
+    lassign $row y x0 x1 site_width orient height
+    for {set x [expr {$x0 + $step / 2}]} {$x < $x1} {incr x $step} {
+        lappend left [list $x [expr {$y + $height / 2}]]
+    }
+}
+proc outside {points gx gy limit} {
+    set out {}
+    foreach point $points {
+        lassign $point x y
+        if {abs($x - $gx) + abs($y - $gy) > $limit} {
+            lappend out $point
+        }
+    }
+    return $out
+}
+foreach group $::spare_groups {
+    lassign $group name gx gy
+    set left [outside $left $gx $gy $limit]
+}
+while {[llength $left] > 0} {
+    if {[llength $::spare_groups] >= 100} {
+        error "spare cells: 100 groups and still [llength $left] row points uncovered"
+    }
+    lassign [lindex $left 0] px py
+    set best {}
+    set best_count -1
+    foreach candidate $left {
+        lassign $candidate cx cy
+        if {abs($cx - $px) + abs($cy - $py) > $limit} {
+            continue
+        }
+        set count [expr {[llength $left] - [llength [outside $left $cx $cy $limit]]}]
+        if {$count > $best_count} {
+            set best_count $count
+            set best $candidate
+        }
+    }
+    lassign $best cx cy
+    lassign [spare_group $block $mix $tie_master $tie_pin $cx $cy] gx gy
+    set left [outside $left $gx $gy $limit]
+}
+
+set cells 0
+foreach entry $mix {
+    incr cells [lindex $entry 1]
+}
+set report [open $::env(REPORTS_DIR)/2_3_spare_cells.rpt w]
+puts $report "group       centre_x_um  centre_y_um  inputs"
+foreach group $::spare_groups {
+    lassign $group name gx gy inputs
+    puts $report [format "%-10s %12.2f %12.2f %7d" $name [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}] $inputs]
+}
+puts $report [format "groups %d (%d planned, %d added for coverage), %d spare cells, mix: %s" [llength $::spare_groups] \
+    $grid_groups [expr {[llength $::spare_groups] - $grid_groups}] [expr {$cells * [llength $::spare_groups]}] $::env(SPARE_MIX)]
+close $report
+puts [format "spare cells: %d groups of %d cells, %d of them planned" [llength $::spare_groups] $cells $grid_groups]
