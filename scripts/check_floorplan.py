@@ -13,6 +13,24 @@ TEST_PORTS = re.compile(r"^(test_mode|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$")
 SUPPLY_PINS = ("VDD!", "VDDARRAY!", "VSS!")
 SUPPLY_NETS = {"VDD!": "VDD", "VDDARRAY!": "VDD", "VSS!": "VSS"}
 CORE_NORTH_SLACK_UM = 60.0
+LISTED = 20
+RULES = ("floorplan", "macros", "pins", "scan", "layers", "pin_buffers", "ties", "spares")
+
+# pin buffers, shared tie cells and spare cells, all fixed before global placement
+CLOCK_PORTS = ("core_clk", "lane0_clk", "lane1_clk", "lane2_clk", "lane3_clk", "pclk")
+PIN_BUFFER = "sg13g2_buf_4"
+PIN_BUFFER_REACH_UM = 50.0
+TIE_CELLS = {"sg13g2_tielo": "lo", "sg13g2_tiehi": "hi"}
+TIE_NAME = re.compile(r"^tie_(lo|hi)_\d+$")
+SPARE_TIE_NAME = re.compile(r"^tie_spare_g(\d+)_\d+$")
+# default_max_fanout of the cell library
+TIE_FANOUT = 8
+TIE_REACH_UM = 60.0
+SPARE_NAME = re.compile(r"^spare_g(\d+)_(\w+)_(\d+)$")
+SPARE_KINDS = ("dfrbpq_1", "nand2_1", "nor2_1", "a21o_1", "inv_1", "mux2_1", "xor2_1", "buf_1")
+SPARE_REACH_UM = 200.0
+SCAN_PINS = ("SCD", "SCE")
+SCAN_PORTS = re.compile(r"^(scan_en|scan_in\[\d+\]|scan_out\[\d+\])$")
 
 
 def read_make_settings(path):
@@ -28,7 +46,9 @@ def read_make_settings(path):
 class Lef:
     def __init__(self, paths):
         self.sizes = {}
+        self.classes = {}
         self.pins = defaultdict(lambda: defaultdict(list))
+        self.directions = defaultdict(dict)
         self.vias = {}
         self.layers = []
         self.widths = {}
@@ -57,8 +77,12 @@ class Lef:
                 self.vias[via] = []
             elif key == "SIZE" and macro:
                 self.sizes[macro] = (float(words[1]), float(words[3]))
+            elif key == "CLASS" and macro and pin is None:
+                self.classes[macro] = words[1]
             elif key == "PIN" and macro:
                 pin = words[1]
+            elif key == "DIRECTION" and macro and pin:
+                self.directions[macro][pin] = words[1]
             elif key == "LAYER" and (pin or via):
                 layer_of_shape = words[1]
             elif key == "RECT" and via:
@@ -83,14 +107,18 @@ def tokens_of(text):
 
 
 class Def:
-    def __init__(self, path, lef):
+    def __init__(self, path, lef, wires=True):
         self.path = path
         self.lef = lef
+        self.wires = wires
         self.dbu = 1000.0
         self.die = None
         self.rows = []
         self.components = []
+        self.cells = {}
         self.pins = []
+        self.nets = defaultdict(list)
+        self.connections = defaultdict(dict)
         self.shapes = []
         self.blockages = []
         self.via_boxes = {}
@@ -191,7 +219,9 @@ class Def:
             box = None
             if location:
                 box = (location[0], location[1], location[0] + width, location[1] + height)
-            self.components.append({"name": name, "master": master, "status": status, "orient": orient, "box": box})
+            component = {"name": name, "master": master, "status": status, "orient": orient, "box": box}
+            self.components.append(component)
+            self.cells[name] = component
 
     def read_pins(self, text):
         for statement in re.split(r";\s*\n", text):
@@ -205,7 +235,16 @@ class Def:
             placed = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", fields)
             layers = re.findall(r"\+ LAYER (\S+)", fields)
             location = (int(placed.group(1)) / self.dbu, int(placed.group(2)) / self.dbu) if placed else None
-            self.pins.append({"name": name, "special": bool(special), "location": location, "layers": layers})
+            net = re.search(r"\+ NET (\S+)", fields)
+            direction = re.search(r"\+ DIRECTION (\S+)", fields)
+            shape = re.search(r"\+ LAYER \S+ (?:\+ \S+ \S+ )*\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", fields)
+            centre = None
+            if placed and shape:
+                x0, y0, x1, y1 = (int(value) for value in shape.groups())
+                centre = pin_centre(placed.group(1), placed.group(2), (x0 + x1) / 2, (y0 + y1) / 2, placed.group(3), self.dbu)
+            self.pins.append({"name": name, "special": bool(special), "location": location, "layers": layers,
+                              "net": net.group(1).replace("\\", "") if net else None,
+                              "direction": direction.group(1) if direction else None, "centre": centre})
 
     def read_routes(self, text, special):
         for statement in re.split(r";\s*\n", text):
@@ -214,6 +253,10 @@ class Def:
                 continue
             net = words[1]
             index = 2
+            if not special:
+                index = self.read_connections(net.replace("\\", ""), words)
+            if not self.wires:
+                continue
             while index < len(words):
                 if words[index] in ("ROUTED", "FIXED", "COVER", "NEW", "SHIELD") and index + 1 < len(words):
                     if words[index] == "SHIELD":
@@ -226,6 +269,19 @@ class Def:
                     index += 10
                 else:
                     index += 1
+
+    def read_connections(self, net, words):
+        index = 2
+        while index + 3 < len(words) and words[index] == "(":
+            close = words.index(")", index)
+            instance, pin = words[index + 1].replace("\\", ""), words[index + 2].replace("\\", "")
+            self.nets[net].append((instance, pin))
+            if instance != "PIN":
+                self.connections[instance][pin] = net
+            index = close + 1
+        if net not in self.nets:
+            self.nets[net] = []
+        return index
 
     def read_path(self, net, words, index, special):
         layer = words[index]
@@ -275,6 +331,29 @@ class Def:
         return index
 
 
+# a pin shape's offset turns with the pin's orientation
+def pin_centre(x, y, dx, dy, orient, dbu):
+    turned = {"N": (dx, dy), "S": (-dx, -dy), "W": (-dy, dx), "E": (dy, -dx),
+              "FN": (-dx, dy), "FS": (dx, -dy), "FW": (dy, dx), "FE": (-dy, -dx)}[orient]
+    return ((int(x) + turned[0]) / dbu, (int(y) + turned[1]) / dbu)
+
+
+def plural(count, noun):
+    return f"{count} {noun}" if count == 1 else f"{count} {noun}s"
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def centre_of(box):
+    return None if box is None else ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def physical_only(component):
+    return component["name"].startswith("FILLER") or component["master"].startswith(("sg13g2_fill", "sg13g2_decap"))
+
+
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
@@ -312,9 +391,43 @@ class Checker:
         size = float(config["PLL_KEEPOUT"])
         self.keepout = (die[2] - size, die[1], die[2], die[1] + size)
         self.keepout_layers = config["KEEPOUT_LAYERS"].split()
+        self.ports = {pin["name"]: pin for pin in placed.pins}
 
     def fault(self, kind, text):
         self.faults.append((kind, text))
+
+    def faults_listed(self, kind, texts):
+        for text in texts[:LISTED]:
+            self.fault(kind, text)
+        if len(texts) > LISTED:
+            self.fault(kind, f"{len(texts) - LISTED} more of this kind")
+
+    def drives(self, instance, pin):
+        if instance == "PIN":
+            return pin in self.ports and self.ports[pin]["direction"] == "INPUT"
+        cell = self.placed.cells.get(instance)
+        if cell is None:
+            raise ValueError(f"{self.placed.path}: a net names {instance}/{pin}, which is no component")
+        return self.lef.directions[cell["master"]].get(pin) == "OUTPUT"
+
+    # a macro's pin is measured at the centre of its shapes, a standard cell at its own centre
+    def point_of(self, instance, pin):
+        if instance == "PIN":
+            return self.ports[pin]["centre"] if pin in self.ports else None
+        cell = self.placed.cells[instance]
+        if self.lef.classes.get(cell["master"]) != "BLOCK" or cell["box"] is None:
+            return centre_of(cell["box"])
+        size = self.lef.sizes[cell["master"]]
+        shapes = [transform(rect[1:], cell["box"], cell["orient"], size) for rect in self.lef.pins[cell["master"]].get(pin, [])]
+        if not shapes or None in shapes:
+            return None
+        return ((min(s[0] for s in shapes) + max(s[2] for s in shapes)) / 2,
+                (min(s[1] for s in shapes) + max(s[3] for s in shapes)) / 2)
+
+    @staticmethod
+    def pin_list(pins):
+        text = ", ".join(f"{instance}/{pin}" for instance, pin in pins[:4])
+        return text + (f" and {len(pins) - 4} more" if len(pins) > 4 else "")
 
     def core_of(self, design):
         if not design.rows:
@@ -533,7 +646,8 @@ class Checker:
 
     def scan(self):
         design = self.placed
-        plain = [c for c in design.components if re.match(r"^sg13g2_(df|dlh|dll)", c["master"])]
+        plain = [c for c in design.components
+                 if re.match(r"^sg13g2_(df|dlh|dll)", c["master"]) and not c["name"].startswith("spare_")]
         scan = [c for c in design.components if c["master"].startswith("sg13g2_sdf")]
         for component in plain[:20]:
             self.fault("scan_flop", f"{component['name']} is a {component['master']}, not a scan flop")
@@ -580,13 +694,241 @@ class Checker:
                 self.fault("routing_layers", f"net {net} has a wire on {layer}")
                 break
 
-    def run(self):
-        self.utilization()
-        self.keepout_empty()
-        accumulators = self.macros()
-        self.pin_sides(accumulators)
-        self.scan()
-        self.routing_layers()
+    def pin_buffers(self):
+        design = self.placed
+        buffers = {c["name"]: c for c in design.components if c["name"].startswith("pinbuf_")}
+        if not buffers:
+            self.fault("pinbuf_absent", f"{design.path}: no pinbuf_ instance, so no port has its pin buffer")
+        served = set()
+        worst = (-1.0, None)
+        counts = {"INPUT": 0, "OUTPUT": 0}
+        unread = []
+        found = defaultdict(list)
+        for port in design.pins:
+            name = port["name"]
+            if port["special"] or name in CLOCK_PORTS:
+                continue
+            wanted = "pinbuf_" + re.sub(r"\[(\d+)\]$", r"_\1", name)
+            others = [pin for pin in design.nets.get(port["net"], []) if pin != ("PIN", name)]
+            marks = sum(map(len, found.values()))
+            if port["direction"] == "INPUT":
+                if not others:
+                    unread.append(name)
+                    continue
+                if len(others) > 1:
+                    found["pinbuf_loads"].append(f"input {name} reaches {len(others)} pins ({self.pin_list(others)}), not {wanted}/A alone")
+                elif others[0] != (wanted, "A"):
+                    found["pinbuf_missing"].append(f"input {name} reaches {self.pin_list(others)}, not {wanted}/A")
+            elif port["direction"] == "OUTPUT":
+                drivers = [pin for pin in others if self.drives(*pin)]
+                loads = [pin for pin in others if pin not in drivers]
+                if not drivers:
+                    found["pinbuf_missing"].append(f"output {name} has no driver")
+                elif drivers != [(wanted, "X")]:
+                    found["pinbuf_driver"].append(f"output {name} is driven by {self.pin_list(drivers)}, not by {wanted}/X")
+                if loads:
+                    found["pinbuf_loads"].append(f"output {name} shares its net with {self.pin_list(loads)}")
+            else:
+                found["pinbuf_direction"].append(f"signal port {name} has direction {port['direction']}")
+                continue
+            counts[port["direction"]] += 1
+            served.add(wanted)
+            buffer = buffers.get(wanted)
+            if buffer is None:
+                if sum(map(len, found.values())) == marks:
+                    found["pinbuf_missing"].append(f"port {name} has no {wanted}")
+                continue
+            if buffer["master"] != PIN_BUFFER:
+                found["pinbuf_master"].append(f"{wanted} is a {buffer['master']}, not a {PIN_BUFFER}")
+            if buffer["status"] != "FIXED":
+                found["pinbuf_fixed"].append(f"{wanted} is not fixed")
+            centre = centre_of(buffer["box"])
+            if centre is None or port["centre"] is None:
+                found["pinbuf_distance"].append(f"{wanted} or pin {name} is not placed, so their distance cannot be measured")
+                continue
+            reach = distance(centre, port["centre"])
+            worst = max(worst, (reach, wanted))
+            if reach > PIN_BUFFER_REACH_UM:
+                found["pinbuf_distance"].append(f"{wanted} is {reach:.1f} um from pin {name}, over {PIN_BUFFER_REACH_UM:.0f} um")
+        for name in sorted(set(buffers) - served):
+            found["pinbuf_name"].append(f"{name} buffers no signal port")
+        for kind, texts in found.items():
+            self.faults_listed(kind, texts)
+        text = f"pin buffers checked on {plural(counts['INPUT'], 'read input')} and {plural(counts['OUTPUT'], 'output')}"
+        if worst[1]:
+            text += f", worst distance to the pin {worst[0]:.1f} um ({worst[1]})"
+        if unread:
+            text += f"; {plural(len(unread), 'input')} read by no cell ({', '.join(unread[:8])}{' ...' if len(unread) > 8 else ''})"
+        self.notes.append(text)
+        self.clock_pins()
+
+    def clock_pins(self):
+        design = self.placed
+        for clock in CLOCK_PORTS:
+            port = self.ports.get(clock)
+            if port is None:
+                self.fault("clock_pin", f"clock port {clock} is missing")
+                continue
+            reached = []
+            for instance, _ in design.nets.get(port["net"], []):
+                centre = None if instance == "PIN" else centre_of(design.cells[instance]["box"])
+                if centre and port["centre"]:
+                    reached.append((distance(centre, port["centre"]), instance))
+            if not reached:
+                self.fault("clock_pin", f"clock pin {clock} drives no placed cell, so its distance cannot be reported")
+                continue
+            reached.sort()
+            text = f"clock pin {clock} drives {plural(len(reached), 'cell')}, the nearest {reached[0][1]} at {reached[0][0]:.1f} um"
+            if len(reached) > 1:
+                text += f", the farthest {reached[-1][1]} at {reached[-1][0]:.1f} um"
+            self.notes.append(text)
+
+    def ties(self):
+        design = self.placed
+        ties = [c for c in design.components if c["master"] in TIE_CELLS]
+        if not ties:
+            self.fault("tie_absent", f"{design.path}: no tie cell")
+            return
+        found = defaultdict(list)
+        largest = (-1, None)
+        farthest = (-1.0, None)
+        for tie in sorted(ties, key=lambda c: c["name"]):
+            name, level = tie["name"], TIE_CELLS[tie["master"]]
+            plain, spare = TIE_NAME.match(name), SPARE_TIE_NAME.match(name)
+            if not (plain or spare) or (plain and plain.group(1) != level):
+                found["tie_name"].append(f"{name} is a {tie['master']}, named neither tie_{level}_<n> nor tie_spare_g<NN>_<k>")
+            if tie["status"] != "FIXED":
+                found["tie_fixed"].append(f"{name} is not fixed")
+            output = next((pin for pin, way in self.lef.directions[tie["master"]].items() if way == "OUTPUT"), None)
+            net = design.connections[name].get(output)
+            loads = [pin for pin in design.nets.get(net, []) if pin != (name, output)]
+            if not loads:
+                found["tie_unused"].append(f"{name} drives nothing")
+                continue
+            largest = max(largest, (len(loads), name))
+            if len(loads) > TIE_FANOUT:
+                found["tie_fanout"].append(f"{name} drives {len(loads)} loads, over {TIE_FANOUT}")
+            groups = {SPARE_NAME.match(instance).group(1) for instance, _ in loads if SPARE_NAME.match(instance)}
+            others = [pin for pin in loads if not SPARE_NAME.match(pin[0])]
+            if spare and (others or groups - {spare.group(1)}):
+                found["tie_name"].append(f"{name} also ties {self.pin_list(others) or 'spare group ' + ' '.join(sorted(groups))}, outside spare group g{spare.group(1)}")
+            elif not spare and groups:
+                found["tie_name"].append(f"{name} ties spare cells of group g{' g'.join(sorted(groups))}, and is not named tie_spare_g<NN>_<k>")
+            origin = centre_of(tie["box"])
+            for instance, pin in loads:
+                point = self.point_of(instance, pin)
+                if origin is None or point is None:
+                    found["tie_distance"].append(f"{name} or its load {instance}/{pin} cannot be located")
+                    continue
+                reach = distance(origin, point)
+                farthest = max(farthest, (reach, f"{name} to {instance}/{pin}"))
+                if reach > TIE_REACH_UM:
+                    found["tie_distance"].append(f"{instance}/{pin} is {reach:.1f} um from {name}, over {TIE_REACH_UM:.0f} um")
+        for kind, texts in found.items():
+            self.faults_listed(kind, texts)
+        low = sum(1 for tie in ties if TIE_CELLS[tie["master"]] == "lo")
+        text = f"{len(ties)} tie cells ({low} low, {len(ties) - low} high)"
+        if largest[1]:
+            text += f", largest fanout {largest[0]} ({largest[1]}), farthest load {farthest[0]:.1f} um ({farthest[1]})"
+        self.notes.append(text)
+
+    def spares(self):
+        design = self.placed
+        halo = float(self.config["MACRO_HALO"])
+        macros = [c for c in design.components if self.lef.classes.get(c["master"]) == "BLOCK" and c["box"]]
+        tied = set()
+        scan = set()
+        for net, pins in design.nets.items():
+            for instance, pin in pins:
+                if instance != "PIN" and self.drives(instance, pin) and design.cells[instance]["master"] in TIE_CELLS:
+                    tied.add(net)
+                if (pin in SCAN_PINS and not instance.startswith("spare_")) or (instance == "PIN" and SCAN_PORTS.match(pin)):
+                    scan.add(net)
+        found = defaultdict(list)
+        groups = defaultdict(list)
+        kinds = defaultdict(int)
+        for cell in design.components:
+            name = cell["name"]
+            if not name.startswith("spare_"):
+                continue
+            match = SPARE_NAME.match(name)
+            if not match:
+                found["spare_name"].append(f"{name} is not named spare_g<NN>_<cell>_<k>")
+                continue
+            group, kind = match.group(1), match.group(2)
+            if kind not in SPARE_KINDS:
+                found["spare_master"].append(f"{name}: {kind} is none of the spare kinds")
+            elif cell["master"] != f"sg13g2_{kind}":
+                found["spare_master"].append(f"{name} is a {cell['master']}, not a sg13g2_{kind}")
+            if cell["master"].startswith("sg13g2_sdf"):
+                found["spare_scan"].append(f"{name} is a scan flop")
+            if cell["status"] != "FIXED":
+                found["spare_fixed"].append(f"{name} is not fixed")
+            for pin, way in sorted(self.lef.directions[cell["master"]].items()):
+                net = design.connections[name].get(pin)
+                if way == "INPUT" and net not in tied:
+                    found["spare_input"].append(f"{name}/{pin} is on {'net ' + net if net else 'no net'}, not on a tie cell's net")
+                if way == "OUTPUT" and net and any(other != (name, pin) for other in design.nets[net]):
+                    found["spare_output"].append(f"{name}/{pin} drives net {net} ({self.pin_list([p for p in design.nets[net] if p != (name, pin)])})")
+                if net in scan:
+                    found["spare_scan"].append(f"{name}/{pin} is on net {net} of the scan chains")
+            box = cell["box"]
+            if box is None:
+                found["spare_fixed"].append(f"{name} is not placed")
+                continue
+            for macro in macros:
+                around = (macro["box"][0] - halo, macro["box"][1] - halo, macro["box"][2] + halo, macro["box"][3] + halo)
+                if overlaps(box, around):
+                    found["spare_macro"].append(f"{name} overlaps {macro['name']} or its {halo:.0f} um halo")
+            if overlaps(box, self.keepout):
+                found["spare_keepout"].append(f"{name} lies in the PLL keep-out")
+            groups[group].append(box)
+            kinds[kind] += 1
+        if not groups:
+            self.fault("spare_absent", f"{design.path}: no spare group")
+        centres = {group: ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                           (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2) for group, boxes in groups.items()}
+        worst = (-1.0, None, None)
+        uncovered = []
+        for cell in design.components if centres else []:
+            if (physical_only(cell) or cell["master"] in TIE_CELLS or cell["name"].startswith("spare_")
+                    or self.lef.classes.get(cell["master"]) == "BLOCK"):
+                continue
+            centre = centre_of(cell["box"])
+            if centre is None:
+                uncovered.append((float("inf"), f"{cell['name']} is not placed, so its spare group cannot be found"))
+                continue
+            reach, group = min((distance(centre, point), group) for group, point in centres.items())
+            worst = max(worst, (reach, cell["name"], group))
+            if reach > SPARE_REACH_UM:
+                uncovered.append((reach, f"{cell['name']} is {reach:.1f} um from the nearest spare group centre (g{group}), over {SPARE_REACH_UM:.0f} um"))
+        found["spare_coverage"] = [text for _, text in sorted(uncovered, key=lambda item: -item[0])]
+        for kind, texts in found.items():
+            self.faults_listed(kind, texts)
+        if groups:
+            mix = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
+            text = f"{len(groups)} spare groups of {sum(kinds.values())} cells ({mix})"
+            if worst[1]:
+                text += f", worst distance to a group centre {worst[0]:.1f} um ({worst[1]}, g{worst[2]})"
+            self.notes.append(text)
+
+    def run(self, rules=RULES):
+        if "floorplan" in rules:
+            self.utilization()
+            self.keepout_empty()
+        accumulators = self.macros() if "macros" in rules else {}
+        if "pins" in rules:
+            self.pin_sides(accumulators)
+        if "scan" in rules:
+            self.scan()
+        if "layers" in rules:
+            self.routing_layers()
+        if "pin_buffers" in rules:
+            self.pin_buffers()
+        if "ties" in rules:
+            self.ties()
+        if "spares" in rules:
+            self.spares()
 
 
 def main():
@@ -598,7 +940,11 @@ def main():
     parser.add_argument("--chain-report")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--expect-fail", help="file of the fault kinds that the input must show")
+    parser.add_argument("--rules", default=",".join(RULES), help=f"rule sets to apply, of {','.join(RULES)}")
     args = parser.parse_args()
+    rules = args.rules.split(",")
+    if set(rules) - set(RULES):
+        parser.error(f"unknown rule sets {' '.join(sorted(set(rules) - set(RULES)))}")
 
     try:
         config = read_make_settings(args.config)
@@ -606,7 +952,7 @@ def main():
         floorplan = Def(args.floorplan_def, lef)
         placed = floorplan if args.placed_def == args.floorplan_def else Def(args.placed_def, lef)
         checker = Checker(config, lef, floorplan, placed, args.scan_report, args.chain_report)
-        checker.run()
+        checker.run(rules)
     except (OSError, KeyError, ValueError, IndexError) as error:
         print(f"check_floorplan: cannot check: {error!r}")
         return 2
@@ -630,7 +976,10 @@ def main():
     if checker.faults:
         print(f"check_floorplan: {len(checker.faults)} faults")
         return 1
-    print("check_floorplan: floorplan and scan targets met")
+    if set(rules) == set(RULES):
+        print("check_floorplan: floorplan and scan targets met")
+    else:
+        print(f"check_floorplan: targets of {', '.join(rules)} met")
     return 0
 
 
