@@ -118,3 +118,17 @@ report-views-change-bad:
 	@$(call views_change_case,missing_file,2)
 	cat $(VIEWS_CHANGE_BAD)/missing_file.log
 	@echo "report_views_change shows the missing pin and the moved pin, and refuses the folder without its typical model"
+
+# the floorplan check's rules on pin buffers, tie cells and spare cells: a
+# small good case must pass them, and a case without any of the three must fail
+.PHONY: check-floorplan-good check-floorplan-absent
+
+CHECK_FLOORPLAN_CASE = $(PNR_PYTHON) scripts/check_floorplan.py --config flow/config.mk --rules pin_buffers,ties,spares \
+                       $(addprefix --lef ,$(PNR_LEFS))
+
+check-floorplan-good:
+	$(CHECK_FLOORPLAN_CASE) --floorplan-def tests/cases/check_floorplan_good.def --placed-def tests/cases/check_floorplan_good.def
+
+check-floorplan-absent:
+	$(CHECK_FLOORPLAN_CASE) --expect-fail tests/cases/check_floorplan_absent.faults \
+	    --floorplan-def tests/cases/check_floorplan_absent.def --placed-def tests/cases/check_floorplan_absent.def
