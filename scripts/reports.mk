@@ -132,3 +132,22 @@ check-floorplan-good:
 check-floorplan-absent:
 	$(CHECK_FLOORPLAN_CASE) --expect-fail tests/cases/check_floorplan_absent.faults \
 	    --floorplan-def tests/cases/check_floorplan_absent.def --placed-def tests/cases/check_floorplan_absent.def
+
+# free spare cells near a point
+.PHONY: spare-cells-bad
+
+SPARE_CELLS = $(PNR_PYTHON) scripts/spare_cells.py $(addprefix --lef ,$(REPORT_CELL_LEFS))
+
+# the nearest free nand2_1 of the spare case skips the spare in use and the one
+# with an input on logic; an unknown kind and a layout without spares are refused
+spare-cells-bad:
+	@mkdir -p $(REPORT_DIR)
+	$(SPARE_CELLS) --def tests/cases/spare_cells.def nand2_1 250 150 > $(REPORT_DIR)/spare_cells_case.log
+	cat $(REPORT_DIR)/spare_cells_case.log
+	grep -q '^spare_g01_nand2_1_0 ' $(REPORT_DIR)/spare_cells_case.log
+	! grep -q 'spare_g01_nand2_1_1\|spare_g02_nand2_1_0' $(REPORT_DIR)/spare_cells_case.log
+	@$(SPARE_CELLS) --def tests/cases/spare_cells.def nand5_1 250 150; status=$$?; \
+	    if [ $$status -ne 2 ]; then echo "spare_cells ended with $$status on an unknown kind, 2 expected"; exit 1; fi
+	@$(SPARE_CELLS) --def tests/cases/check_floorplan_absent.def nand2_1 250 150; status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "spare_cells ended with $$status on a layout without spares, 1 expected"; exit 1; fi
+	@echo "spare_cells lists the free spares only, and refuses the unknown kind and the layout without spares"
