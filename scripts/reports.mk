@@ -151,3 +151,25 @@ spare-cells-bad:
 	@$(SPARE_CELLS) --def tests/cases/check_floorplan_absent.def nand2_1 250 150; status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "spare_cells ended with $$status on a layout without spares, 1 expected"; exit 1; fi
 	@echo "spare_cells lists the free spares only, and refuses the unknown kind and the layout without spares"
+
+# cell composition of a layout by category, with its tie and spare cells; an
+# ECO layout takes the base netlist first and the ECO's after it
+.PHONY: report-cells report-cells-bad
+
+REPORT_CELLS_NETLISTS ?= $(REPORT_LAYOUT)/1_2_yosys.v
+REPORT_CELLS = $(PNR_PYTHON) scripts/report_cells.py $(addprefix --lef ,$(REPORT_CELL_LEFS))
+
+report-cells:
+	$(REPORT_CELLS) --def $(REPORT_DEF) $(addprefix --netlist ,$(REPORT_CELLS_NETLISTS)) --out $(REPORT_DIR)/cells.rpt
+
+# the small spare case reports its eight spares, and the report refuses it
+# once its netlist lacks the gate _12_
+report-cells-bad:
+	@mkdir -p $(REPORT_DIR)
+	$(REPORT_CELLS) --def tests/cases/spare_cells.def --netlist tests/cases/spare_cells.v > $(REPORT_DIR)/cells_case.rpt
+	grep '^Spare cells: 8,' $(REPORT_DIR)/cells_case.rpt
+	grep -v ' _12_ ' tests/cases/spare_cells.v > $(REPORT_DIR)/cells_bad.v
+	@$(REPORT_CELLS) --def tests/cases/spare_cells.def --netlist $(REPORT_DIR)/cells_bad.v > $(REPORT_DIR)/cells_bad.log; \
+	    status=$$?; cat $(REPORT_DIR)/cells_bad.log; \
+	    if [ $$status -ne 2 ]; then echo "report_cells ended with $$status on a cell outside every category, 2 expected"; exit 1; fi
+	@echo "report_cells reports the spare case and refuses it with _12_ outside every category"
