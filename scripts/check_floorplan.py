@@ -949,8 +949,9 @@ def main():
     try:
         config = read_make_settings(args.config)
         lef = Lef(args.lef)
-        floorplan = Def(args.floorplan_def, lef)
-        placed = floorplan if args.placed_def == args.floorplan_def else Def(args.placed_def, lef)
+        wires = bool({"floorplan", "macros", "layers"} & set(rules))
+        floorplan = Def(args.floorplan_def, lef, wires)
+        placed = floorplan if args.placed_def == args.floorplan_def else Def(args.placed_def, lef, wires)
         checker = Checker(config, lef, floorplan, placed, args.scan_report, args.chain_report)
         checker.run(rules)
     except (OSError, KeyError, ValueError, IndexError) as error:

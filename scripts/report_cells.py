@@ -147,7 +147,7 @@ def main():
         design = Def(args.layout, lef, wires=False)
         netlists = [netlist_cells(path) for path in args.netlist]
     except (OSError, KeyError, ValueError, IndexError) as error:
-        print(f"report_cells: cannot report: {error!r}")
+        print(f"report_cells: cannot report: {error}")
         return 2
 
     synthesized = {}

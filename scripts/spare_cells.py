@@ -29,7 +29,7 @@ def main():
         lef = Lef(args.lef)
         design = Def(args.layout, lef, wires=False)
     except (OSError, KeyError, ValueError, IndexError) as error:
-        print(f"spare_cells: cannot read the layout: {error!r}")
+        print(f"spare_cells: cannot read the layout: {error}")
         return 2
 
     def tied(net):
