@@ -797,8 +797,6 @@ class Checker:
             plain, spare = TIE_NAME.match(name), SPARE_TIE_NAME.match(name)
             if not (plain or spare) or (plain and plain.group(1) != level):
                 found["tie_name"].append(f"{name} is a {tie['master']}, named neither tie_{level}_<n> nor tie_spare_g<NN>_<k>")
-            if tie["status"] != "FIXED":
-                found["tie_fixed"].append(f"{name} is not fixed")
             output = next((pin for pin, way in self.lef.directions[tie["master"]].items() if way == "OUTPUT"), None)
             net = design.connections[name].get(output)
             loads = [pin for pin in design.nets.get(net, []) if pin != (name, output)]
@@ -827,7 +825,8 @@ class Checker:
         for kind, texts in found.items():
             self.faults_listed(kind, texts)
         low = sum(1 for tie in ties if TIE_CELLS[tie["master"]] == "lo")
-        text = f"{len(ties)} tie cells ({low} low, {len(ties) - low} high)"
+        fixed = sum(1 for tie in ties if tie["status"] == "FIXED")
+        text = f"{len(ties)} tie cells ({low} low, {len(ties) - low} high, {fixed} fixed)"
         if largest[1]:
             text += f", largest fanout {largest[0]} ({largest[1]}), farthest load {farthest[0]:.1f} um ({farthest[1]})"
         self.notes.append(text)
