@@ -127,8 +127,15 @@ def routed_lengths(text, nets, dbu):
     return lengths
 
 
-def number(value):
-    return f"{value:,.0f}" if abs(value) >= 100 else f"{value:,.1f}"
+# g00 to g05, g07 for the groups 00 to 05 and 07
+def ranges(groups):
+    runs = []
+    for group in groups:
+        if runs and int(group) == int(runs[-1][1]) + 1:
+            runs[-1][1] = group
+        else:
+            runs.append([group, group])
+    return ", ".join(f"g{first}" if first == last else f"g{first} to g{last}" for first, last in runs)
 
 
 def main():
@@ -251,9 +258,13 @@ def main():
             kinds.update(counts)
         lines.append("By kind: " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
         lines.append(f"By group ({len(by_group)} groups):")
+        alike = defaultdict(list)
         for group in sorted(by_group, key=int):
-            counts = by_group[group]
-            lines.append(f"  g{group}: {sum(counts.values())} cells, " + ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())))
+            alike[tuple(sorted(by_group[group].items()))].append(group)
+        for mix, members in alike.items():
+            each = " each" if len(members) > 1 else ""
+            lines.append(f"  {ranges(members)}: {sum(count for _, count in mix)} cells{each}, "
+                         + ", ".join(f"{kind} {count}" for kind, count in mix))
 
     report = "\n".join(lines) + "\n"
     print(report, end="")
