@@ -703,6 +703,7 @@ class Checker:
         worst = (-1.0, None)
         counts = {"INPUT": 0, "OUTPUT": 0}
         unread = []
+        idle = []
         found = defaultdict(list)
         for port in design.pins:
             name = port["name"]
@@ -719,6 +720,8 @@ class Checker:
                     found["pinbuf_loads"].append(f"input {name} reaches {len(others)} pins ({self.pin_list(others)}), not {wanted}/A alone")
                 elif others[0] != (wanted, "A"):
                     found["pinbuf_missing"].append(f"input {name} reaches {self.pin_list(others)}, not {wanted}/A")
+                elif len(design.nets.get(design.connections[wanted].get("X"), [])) < 2:
+                    idle.append(wanted)
             elif port["direction"] == "OUTPUT":
                 drivers = [pin for pin in others if self.drives(*pin)]
                 loads = [pin for pin in others if pin not in drivers]
@@ -757,6 +760,8 @@ class Checker:
         text = f"pin buffers checked on {plural(counts['INPUT'], 'read input')} and {plural(counts['OUTPUT'], 'output')}"
         if worst[1]:
             text += f", worst distance to the pin {worst[0]:.1f} um ({worst[1]})"
+        if idle:
+            text += f"; {plural(len(idle), 'input buffer')} without a load ({', '.join(idle[:8])}{' ...' if len(idle) > 8 else ''})"
         if unread:
             text += f"; {plural(len(unread), 'input')} read by no cell ({', '.join(unread[:8])}{' ...' if len(unread) > 8 else ''})"
         self.notes.append(text)
