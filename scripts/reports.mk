@@ -118,3 +118,58 @@ report-views-change-bad:
 	@$(call views_change_case,missing_file,2)
 	cat $(VIEWS_CHANGE_BAD)/missing_file.log
 	@echo "report_views_change shows the missing pin and the moved pin, and refuses the folder without its typical model"
+
+# the floorplan check's rules on pin buffers, tie cells and spare cells: a
+# small good case must pass them, and a case without any of the three must fail
+.PHONY: check-floorplan-good check-floorplan-absent
+
+CHECK_FLOORPLAN_CASE = $(PNR_PYTHON) scripts/check_floorplan.py --config flow/config.mk --rules pin_buffers,ties,spares \
+                       $(addprefix --lef ,$(PNR_LEFS))
+
+check-floorplan-good:
+	$(CHECK_FLOORPLAN_CASE) --floorplan-def tests/cases/check_floorplan_good.def --placed-def tests/cases/check_floorplan_good.def
+
+check-floorplan-absent:
+	$(CHECK_FLOORPLAN_CASE) --expect-fail tests/cases/check_floorplan_absent.faults \
+	    --floorplan-def tests/cases/check_floorplan_absent.def --placed-def tests/cases/check_floorplan_absent.def
+
+# free spare cells near a point
+.PHONY: spare-cells-bad
+
+SPARE_CELLS = $(PNR_PYTHON) scripts/spare_cells.py $(addprefix --lef ,$(REPORT_CELL_LEFS))
+
+# the nearest free nand2_1 of the spare case skips the spare in use and the one
+# with an input on logic; an unknown kind and a layout without spares are refused
+spare-cells-bad:
+	@mkdir -p $(REPORT_DIR)
+	$(SPARE_CELLS) --def tests/cases/spare_cells.def nand2_1 250 150 > $(REPORT_DIR)/spare_cells_case.log
+	cat $(REPORT_DIR)/spare_cells_case.log
+	grep -q '^spare_g01_nand2_1_0 ' $(REPORT_DIR)/spare_cells_case.log
+	! grep -q 'spare_g01_nand2_1_1\|spare_g02_nand2_1_0' $(REPORT_DIR)/spare_cells_case.log
+	@$(SPARE_CELLS) --def tests/cases/spare_cells.def nand5_1 250 150; status=$$?; \
+	    if [ $$status -ne 2 ]; then echo "spare_cells ended with $$status on an unknown kind, 2 expected"; exit 1; fi
+	@$(SPARE_CELLS) --def tests/cases/check_floorplan_absent.def nand2_1 250 150; status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "spare_cells ended with $$status on a layout without spares, 1 expected"; exit 1; fi
+	@echo "spare_cells lists the free spares only, and refuses the unknown kind and the layout without spares"
+
+# cell composition of a layout by category, with its tie and spare cells; an
+# ECO layout takes the base netlist first and the ECO's after it
+.PHONY: report-cells report-cells-bad
+
+REPORT_CELLS_NETLISTS ?= $(REPORT_LAYOUT)/1_2_yosys.v
+REPORT_CELLS = $(PNR_PYTHON) scripts/report_cells.py $(addprefix --lef ,$(REPORT_CELL_LEFS))
+
+report-cells:
+	$(REPORT_CELLS) --def $(REPORT_DEF) $(addprefix --netlist ,$(REPORT_CELLS_NETLISTS)) --out $(REPORT_DIR)/cells.rpt
+
+# the small spare case reports its eight spares, and the report refuses it
+# once its netlist lacks the gate _12_
+report-cells-bad:
+	@mkdir -p $(REPORT_DIR)
+	$(REPORT_CELLS) --def tests/cases/spare_cells.def --netlist tests/cases/spare_cells.v > $(REPORT_DIR)/cells_case.rpt
+	grep '^Spare cells: 8,' $(REPORT_DIR)/cells_case.rpt
+	grep -v ' _12_ ' tests/cases/spare_cells.v > $(REPORT_DIR)/cells_bad.v
+	@$(REPORT_CELLS) --def tests/cases/spare_cells.def --netlist $(REPORT_DIR)/cells_bad.v > $(REPORT_DIR)/cells_bad.log; \
+	    status=$$?; cat $(REPORT_DIR)/cells_bad.log; \
+	    if [ $$status -ne 2 ]; then echo "report_cells ended with $$status on a cell outside every category, 2 expected"; exit 1; fi
+	@echo "report_cells reports the spare case and refuses it with _12_ outside every category"
