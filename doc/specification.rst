@@ -731,6 +731,88 @@ of lane 3, core_clk and core_rst_n on the east edge just north of the keep-out,
 the result stream and APB on the north edge, and the test ports on the west
 edge.
 
+Boundary cells, tie cells and spare cells (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Buffers at the pins. Every signal input port that logic reads drives one
+buffer and nothing else, and every signal output port is driven by one buffer
+that drives nothing else. Each is an sg13g2_buf_4, placed at the free sites
+nearest its pin and fixed before global placement, with its centre within
+50 um (x plus y) of the pin's centre; the placement tool then neither moves,
+sizes nor removes it, nor buffers the port's own wire. The block's wiring of a
+port therefore ends within about 50 um of the pin, so the port's antenna
+ratio and its timing no longer depend on the placement inside the block. The
+six clock ports (core_clk, lane0_clk to lane3_clk, pclk) are left out: they
+keep their clock tree roots. Inputs that no logic reads (lane1_data[15] to
+lane3_data[15], paddr[1:0] and pwdata[31:24]) get no buffer; the scan inputs
+get theirs, since the chains read them once stitched. The port budgets are
+unchanged, and no constraint was added for these cells.
+
+Shared tie cells. A tie cell (sg13g2_tielo or sg13g2_tiehi) drives at most
+N = 8 pins, all within R = 70 um (x plus y) of its centre:
+
+* N is the cell library's default_max_fanout of 8 (no tie cell states a limit
+  of its own).
+* R must take eight pins of the sparsest tied SRAM pin group. That is A_BM of
+  the 512x16 macro, tied high, one pin in every 11.24 um: eight pins span
+  78.7 um, so a tie at their middle lies 39.3 um from the outer two along the
+  edge. The macro's 10 um halo and one row (3.78 um) lie between the pins and
+  the nearest site, so the farthest pin is 53.1 um away. A margin of 5 um for
+  the difference between the pin centres of the layout tool and of the
+  floorplan check, and the rest of the step to a round figure, give 70 um.
+* Electrically such a net is small. Eight pins of at most 14.0 fF (the
+  largest input capacitance of either SRAM's slow view; the tied standard
+  cell inputs are smaller) and at most 8 x 70 um of wire at 0.173 fF/um come
+  to at most 209 fF. That is under the library's default_max_capacitance of
+  0.3 pF, and a constant net has no slew.
+
+The floorplan step still gives every tied pin a tie cell of its own, so that
+global placement sees short two-pin nets. After global placement those go,
+and the tied pins of each kind are gathered again. A pin starts a group, which
+takes the nearest others, up to N, within R less 5 um. The tie is placed and
+fixed at the free sites nearest the middle of its pins (out of a macro's halo
+for SRAM pins), and every pin is measured from there. Groups of under N / 2
+pins then give their pins to other groups with room within reach. The tie
+cells and their nets are held, so that no later repair gathers or buffers
+them again.
+
+Spare cells. Groups of eight spare cells, one each of sg13g2_dfrbpq_1 (a
+flip-flop with reset), nand2_1, nor2_1, a21o_1 (AND-OR), inv_1, mux2_1, xor2_1
+and buf_1, are placed and fixed before global placement. Every standard cell
+lies within 200 um (x plus y) of a group's centre (the middle of the group's
+bounding box). The group centres are planned as a cover of the rows:
+
+* Diamonds of one radius tile the plane on a staggered grid.
+* Each shift of that grid, in 20 um steps, is tried. Grid points whose diamond
+  holds a row move to the nearest row, and any part left open is covered
+  greedily.
+* The shift with the fewest groups wins.
+
+The plan uses a radius of 190 um. A check of the placed rows then samples
+every 10 um of every row, and adds a group wherever a point lies over 195 um
+from every centre. Rows shorter than 40 um (the stubs beside the macros,
+which the supply grid does not reach) take no spare cell.
+
+Each group's 17 inputs are tied low: the flop's D, clock and reset (the flop
+is held in reset), and every gate input. Its outputs are left open. Until
+global placement the inputs hang on ties of the group's own; after it they
+share the tie cells of the logic round them. Spare cells are named
+spare_gNN_CELL_K (for example spare_g07_nand2_1_0), so that a query by name
+finds them. They are plain cells, not scan flops, so the scan insertion and
+the chains never take them. The gates are held against repair; the flops are
+not, since the clock tree builder stops at a held flop.
+
+A metal-only change takes a spare cell so:
+
+1. The nearest free cell of the kind is found with ``scripts/spare_cells.py``
+   (kind, point).
+2. Its inputs are taken off their tie net and joined to the new drivers, and
+   its output to the new loads.
+3. Every net whose pins changed is routed again with the front-end layers and
+   every placement unchanged.
+
+The spare cells come to about 1.2% of the block's cells.
+
 Clock trees, power and scan
 ---------------------------
 

@@ -23,9 +23,10 @@ PIN_BUFFER_REACH_UM = 50.0
 TIE_CELLS = {"sg13g2_tielo": "lo", "sg13g2_tiehi": "hi"}
 TIE_NAME = re.compile(r"^tie_(lo|hi)_\d+$")
 SPARE_TIE_NAME = re.compile(r"^tie_spare_g(\d+)_\d+$")
-# default_max_fanout of the cell library
+# the specification's figures (Floorplan): the cell library's default_max_fanout,
+# and the reach that holds eight pins of the sparsest tied SRAM pin group
 TIE_FANOUT = 8
-TIE_REACH_UM = 60.0
+TIE_REACH_UM = 70.0
 SPARE_NAME = re.compile(r"^spare_g(\d+)_(\w+)_(\d+)$")
 SPARE_KINDS = ("dfrbpq_1", "nand2_1", "nor2_1", "a21o_1", "inv_1", "mux2_1", "xor2_1", "buf_1")
 SPARE_REACH_UM = 200.0
@@ -811,12 +812,7 @@ class Checker:
             largest = max(largest, (len(loads), name))
             if len(loads) > TIE_FANOUT:
                 found["tie_fanout"].append(f"{name} drives {len(loads)} loads, over {TIE_FANOUT}")
-            groups = {SPARE_NAME.match(instance).group(1) for instance, _ in loads if SPARE_NAME.match(instance)}
-            others = [pin for pin in loads if not SPARE_NAME.match(pin[0])]
-            if spare and (others or groups - {spare.group(1)}):
-                found["tie_name"].append(f"{name} also ties {self.pin_list(others) or 'spare group ' + ' '.join(sorted(groups))}, outside spare group g{spare.group(1)}")
-            elif not spare and groups:
-                found["tie_name"].append(f"{name} ties spare cells of group g{' g'.join(sorted(groups))}, and is not named tie_spare_g<NN>_<k>")
+            # spare inputs share the ties of the logic round them
             origin = centre_of(tie["box"])
             for instance, pin in loads:
                 point = self.point_of(instance, pin)

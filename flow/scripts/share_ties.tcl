@@ -4,10 +4,11 @@ source $::env(FLOW_SCRIPTS)/site_map.tcl
 # its own, so that global placement sees short two-pin nets. Once the cells
 # have their places, those ties go, and the tied pins are gathered again: each
 # new tie drives at most TIE_MAX_FANOUT pins, all within TIE_REACH less
-# TIE_PLACE_MARGIN of it (x plus y). The tie goes to the nearest row position
-# (a tie at macro pins lies out of the macro's halo so), and the pins that it
-# takes are measured from there, so that legalizing the tie within its row may
-# spend the margin and keep every pin within TIE_REACH. The spare cells' inputs, held by ties of their own group
+# TIE_PLACE_MARGIN of it (x plus y). The tie is placed and fixed at the free
+# sites nearest the middle of its pins (a tie at macro pins lies out of the
+# macro's halo so), and the pins that it takes are measured from there; the
+# margin covers the difference between the pin centres measured here and by
+# the floorplan check. The spare cells' inputs, held by ties of their own group
 # until now, are gathered with the rest.
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -15,7 +16,7 @@ set dbu [$block getDbUnitsPerMicron]
 set fanout $::env(TIE_MAX_FANOUT)
 set reach [expr {round(($::env(TIE_REACH) - $::env(TIE_PLACE_MARGIN)) * $dbu)}]
 set core [$block getCoreArea]
-site_map::build $block 40 0
+site_map::build $block 40 fixed
 
 proc pin_centre {iterm} {
     set box [$iterm getBBox]
@@ -90,9 +91,13 @@ foreach {kind tie_name tie_pin} $::env(SHARED_TIE_CELLS) {
         # wait for a later group. Should the first pin be one of them, the
         # tie goes to the row position nearest that pin instead.
         foreach centre [list [list $cx $cy] [list $sx $sy]] {
-            lassign [site_map::nearest $master {*}$centre] orient x y
-            set tx [expr {$x + [$master getWidth] / 2}]
-            set ty [expr {$y + [$master getHeight] / 2}]
+            lassign [site_map::find {*}$centre [$master getWidth] [$master getHeight]] row site_x distance
+            if {$row < 0} {
+                error "no free sites for a tie cell"
+            }
+            lassign [lindex [site_map::rows] $row] site_y x0 x1 site_width orient
+            set tx [expr {$site_x + [$master getWidth] / 2}]
+            set ty [expr {$site_y + [$master getHeight] / 2}]
             set kept_near {}
             foreach entry $near {
                 lassign [lindex $left [lindex $entry 0]] b x y
@@ -110,6 +115,7 @@ foreach {kind tie_name tie_pin} $::env(SHARED_TIE_CELLS) {
         }
         set near $kept_near
         set kept [lmap entry $near {lindex $left [lindex $entry 0]}]
+        site_map::take $row $site_x [$master getWidth]
         lappend groups [list $tx $ty $kept $orient]
 
         set taken [lsort -integer -decreasing [lmap entry $near {lindex $entry 0}]]
@@ -173,7 +179,7 @@ foreach {kind tie_name tie_pin} $::env(SHARED_TIE_CELLS) {
         set tie [odb::dbInst_create $block $master $name]
         $tie setOrient $orient
         $tie setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
-        $tie setPlacementStatus PLACED
+        $tie setPlacementStatus FIRM
         set net [odb::dbNet_create $block $name]
         [$tie findITerm $tie_pin] connect $net
         foreach member $members {

@@ -10,7 +10,7 @@ namespace eval site_map {
 # rows as {y x0 x1 site_width orient height}, and the sites that placed
 # standard cells already take. Rows shorter than MIN_ROW um (the stubs in the
 # channels beside the macros, which the grid does not reach) take none. With
-# OCCUPIED 0 the placed cells are not counted (rows alone).
+# OCCUPIED fixed only the fixed cells take sites.
 proc site_map::build {block {min_row 40} {occupied 1}} {
     variable rows
     variable taken
@@ -28,11 +28,11 @@ proc site_map::build {block {min_row 40} {occupied 1}} {
     for {set index 0} {$index < [llength $rows]} {incr index} {
         set taken($index) {}
     }
-    if {!$occupied} {
-        return
-    }
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getType] eq "BLOCK" || ![$inst isPlaced]} {
+            continue
+        }
+        if {$occupied eq "fixed" && ![$inst isFixed]} {
             continue
         }
         set box [$inst getBBox]
@@ -112,17 +112,6 @@ proc site_map::rows {} {
 proc site_map::take {index x width} {
     variable taken
     set taken($index) [lsort -integer -index 0 [concat $taken($index) [list [list $x [expr {$x + $width}]]]]]
-}
-
-# the row position nearest CX CY for a cell of MASTER: {orient x y}
-proc site_map::nearest {master cx cy} {
-    variable rows
-    lassign [find $cx $cy [$master getWidth] [$master getHeight]] index x distance
-    if {$index < 0} {
-        error "no row near $cx $cy"
-    }
-    lassign [lindex $rows $index] y x0 x1 site_width orient
-    return [list $orient $x $y]
 }
 
 # places INST at the nearest free sites to CX CY and fixes it; returns the

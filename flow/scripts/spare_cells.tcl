@@ -2,8 +2,9 @@
 # and fixed before global placement, so that a later change can be made in the
 # metal layers alone. Every input is tied low and every output left open.
 # Until the shared ties are gathered after global placement (which then gives
-# these inputs ties of at most TIE_MAX_FANOUT loads), the inputs of a group
-# hang on one tie cell of the group. The flops are plain flops with reset, so
+# these inputs ties of the logic round them), the inputs of a group hang on
+# tie cells of the group, TIE_MAX_FANOUT inputs each, so that the timing-driven
+# placement's repair finds no fanout to mend on them. The flops are plain flops with reset, so
 # the scan insertion never takes them. Groups are named spare_gNN and their
 # cells spare_gNN_CELL_K.
 source $::env(FLOW_SCRIPTS)/site_map.tcl
@@ -61,12 +62,14 @@ proc spare_group {block mix tie_master tie_pin cx cy} {
     }
     set gx [expr {($x0 + $x1) / 2}]
     set gy [expr {($y0 + $y1) / 2}]
-    set tie [odb::dbInst_create $block $tie_master tie_${group}]
-    site_map::place $tie $gx $gy
-    set net [odb::dbNet_create $block tie_${group}]
-    [$tie findITerm $tie_pin] connect $net
-    foreach iterm $inputs {
-        $iterm connect $net
+    for {set start 0; set k 0} {$start < [llength $inputs]} {incr start $::env(TIE_MAX_FANOUT); incr k} {
+        set tie [odb::dbInst_create $block $tie_master tie_${group}_$k]
+        site_map::place $tie $gx $gy
+        set net [odb::dbNet_create $block tie_${group}_$k]
+        [$tie findITerm $tie_pin] connect $net
+        foreach iterm [lrange $inputs $start [expr {$start + $::env(TIE_MAX_FANOUT) - 1}]] {
+            $iterm connect $net
+        }
     }
     lappend ::spare_groups [list $group $gx $gy [llength $inputs]]
     return [list $gx $gy]
