@@ -72,41 +72,47 @@ report-pin-antennas-bad: $(REPORT_ABSTRACT)
 	    if [ $$status -ne 2 ]; then echo "report_pin_antennas ended with $$status on an abstract without psel, 2 expected"; exit 1; fi
 	@echo "report_pin_antennas refuses the abstract without psel"
 
-# the hand-off views of one release against those of the previous one, each
-# folder written by make views with its own VIEWS_LAYOUT and VIEWS_DIR
+# the hand-off views of this layout against a reference folder of views, such
+# as those that make views wrote in the previous release's own run:
+# make report-views-change REPORT_VIEWS_OLD=FOLDER
 .PHONY: report-views-change report-views-change-bad
 
-REPORT_VIEWS_OLD ?= build/views_1_0
-REPORT_VIEWS_NEW ?= build/views_1_1
-REPORT_VIEWS_OLD_LAYOUT ?= build/pnr/results/ihp-sg13g2/$(TOP)/base
-REPORT_VIEWS_NEW_LAYOUT ?= build/pnr/results/ihp-sg13g2/$(TOP)/eco
+REPORT_VIEWS_OLD ?=
+REPORT_VIEWS_OLD_NAME ?= 1.1
+REPORT_VIEWS_OLD_LAYOUT ?= the layout of release $(REPORT_VIEWS_OLD_NAME)
+REPORT_VIEWS_NEW ?= build/views
+REPORT_VIEWS_NEW_NAME ?= 1.2
+REPORT_VIEWS_NEW_LAYOUT ?= $(VIEWS_LAYOUT)
 REPORT_VIEWS_CHANGE_OUT ?= $(REPORT_DIR)/views_change.rpt
-REPORT_VIEWS_CHANGE = python3 scripts/report_views_change.py --top $(TOP) --slew $(VIEWS_CHECK_SLEW) --load $(VIEWS_CHECK_LOAD) \
-                      --old 1.0 $(REPORT_VIEWS_OLD) --old-layout "$(REPORT_VIEWS_OLD_LAYOUT)"
+REPORT_VIEWS_FILES := $(addprefix $(REPORT_VIEWS_NEW)/$(TOP),.lef .v .gds _slow.lib _typ.lib _fast.lib)
+REPORT_VIEWS_CHANGE = python3 scripts/report_views_change.py --top $(TOP) --slew $(VIEWS_CHECK_SLEW) --load $(VIEWS_CHECK_LOAD)
 
-report-views-change:
-	$(REPORT_VIEWS_CHANGE) --new 1.1 $(REPORT_VIEWS_NEW) --new-layout "$(REPORT_VIEWS_NEW_LAYOUT)" --out $(REPORT_VIEWS_CHANGE_OUT) \
-	    --command "make report-views-change REPORT_VIEWS_OLD=$(REPORT_VIEWS_OLD) REPORT_VIEWS_NEW=$(REPORT_VIEWS_NEW)"
+report-views-change: $(REPORT_VIEWS_FILES)
+	@test -n "$(REPORT_VIEWS_OLD)" || { echo "report-views-change: give the reference views as REPORT_VIEWS_OLD=FOLDER"; exit 2; }
+	$(REPORT_VIEWS_CHANGE) --old $(REPORT_VIEWS_OLD_NAME) $(REPORT_VIEWS_OLD) --old-layout "$(REPORT_VIEWS_OLD_LAYOUT)" \
+	    --new $(REPORT_VIEWS_NEW_NAME) $(REPORT_VIEWS_NEW) --new-layout "$(REPORT_VIEWS_NEW_LAYOUT)" --out $(REPORT_VIEWS_CHANGE_OUT) \
+	    --command "make report-views-change REPORT_VIEWS_OLD=$(REPORT_VIEWS_OLD)"
 
-# bad views, each a copy of the new folder with one fault: a slow model
-# without result_valid, an abstract with psel moved by 1 um, and a folder
-# without its typical model
+# this layout's views against copies of themselves with one fault each: a
+# slow model without result_valid, an abstract with psel moved by 1 um, and a
+# folder without its typical model; no reference folder is needed
 VIEWS_CHANGE_BAD := $(REPORT_DIR)/views_change_bad
 views_change_copy = rm -rf $(VIEWS_CHANGE_BAD)/$(1); mkdir -p $(VIEWS_CHANGE_BAD)/$(1); \
                     for file in $(abspath $(REPORT_VIEWS_NEW))/*; do ln -s $$file $(VIEWS_CHANGE_BAD)/$(1)/; done
-views_change_case = $(REPORT_VIEWS_CHANGE) --new bad $(VIEWS_CHANGE_BAD)/$(1) --new-layout "$(REPORT_VIEWS_NEW_LAYOUT), $(1)" \
+views_change_case = $(REPORT_VIEWS_CHANGE) --old $(REPORT_VIEWS_NEW_NAME) $(REPORT_VIEWS_NEW) --old-layout "$(REPORT_VIEWS_NEW_LAYOUT)" \
+                        --new bad $(VIEWS_CHANGE_BAD)/$(1) --new-layout "$(REPORT_VIEWS_NEW_LAYOUT), $(1)" \
                         --out $(VIEWS_CHANGE_BAD)/$(1).rpt > $(VIEWS_CHANGE_BAD)/$(1).log; status=$$?; \
                     if [ $$status -ne $(2) ]; then echo "report_views_change ended with $$status on $(1), $(2) expected"; exit 1; fi
 
-report-views-change-bad:
+report-views-change-bad: $(REPORT_VIEWS_FILES)
 	@$(call views_change_copy,missing_pin)
 	rm $(VIEWS_CHANGE_BAD)/missing_pin/$(TOP)_slow.lib
 	awk '/^    pin\("result_valid"\) \{$$/ { skip = 1 } !skip { print } skip && /^    \}$$/ { skip = 0 }' \
 	    $(REPORT_VIEWS_NEW)/$(TOP)_slow.lib > $(VIEWS_CHANGE_BAD)/missing_pin/$(TOP)_slow.lib
 	! cmp -s $(REPORT_VIEWS_NEW)/$(TOP)_slow.lib $(VIEWS_CHANGE_BAD)/missing_pin/$(TOP)_slow.lib
 	@$(call views_change_case,missing_pin,1)
-	grep '^  result_valid: only in 1.0$$' $(VIEWS_CHANGE_BAD)/missing_pin.rpt
-	grep '^Arcs only in 1.0, slow corner: [1-9]' $(VIEWS_CHANGE_BAD)/missing_pin.rpt
+	grep '^  result_valid: only in $(REPORT_VIEWS_NEW_NAME)$$' $(VIEWS_CHANGE_BAD)/missing_pin.rpt
+	grep '^Arcs only in $(REPORT_VIEWS_NEW_NAME), slow corner: [1-9]' $(VIEWS_CHANGE_BAD)/missing_pin.rpt
 	@$(call views_change_copy,moved_pin)
 	rm $(VIEWS_CHANGE_BAD)/moved_pin/$(TOP).lef
 	awk '/^  PIN psel$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 1; $$4 += 1 } /^  END psel$$/ { pin = 0 } { print }' \
