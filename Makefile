@@ -152,23 +152,29 @@ FINAL_NETLIST = $(PNR_RESULTS)/6_final.v
 equiv-final: gds
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_DIR=$(PNR_WORK)/equiv_final EQUIV_SCAN=1
 
-# release 1.0: the frozen layout and its own configuration. The bench's own
-# verdicts are judged by the sign-off run, against its pending list; here the
-# runs only have to leave their logs for the reports.
-signoff-1.0: gds
-	-$(MAKE) --no-print-directory bench
-	-signoff run $(SIGNOFF_CONFIG) -j 8 --release --out build/signoff/$(TOP) > build/signoff-1.0.log 2>&1; tail -40 build/signoff-1.0.log
-	$(MAKE) --no-print-directory -k equiv-final check-floorplan check-clock-trees report-gray report-marker-strobe \
-	    scan-shift scan-shift-bad reset-x reset-x-bad reset-x-routed check-sram-pins views views-bad skew-sdf skew-sdf-bad \
-	    SRAM_PINS_NETLIST=$(FINAL_NETLIST) VIEWS_LAYOUT=$(PNR_RESULTS)
-	@grep -E '^SIGNOFF PASS' build/signoff-1.0.log
+# the project's own checks on the routed layout, after the sign-off command;
+# each is a make target, and all run even when one fails
+SIGNOFF_CHECKS := equiv-final check-floorplan check-clock-trees check-clock-trees-bad \
+                  report-gray report-gray-bad report-marker-strobe report-marker-strobe-bad \
+                  scan-shift scan-shift-bad reset-x reset-x-bad reset-x-routed check-sram-pins \
+                  views views-bad report-pin-antennas report-pin-antennas-bad report-views-change-bad \
+                  skew-sdf skew-sdf-bad
 
-# release 1.1: the frozen layout rebuilt byte for byte, the ECO on it, then the
-# ECO's configuration and the project's own checks on the ECO's layout
-signoff: eco-layout
-	-$(MAKE) --no-print-directory eco-bench
-	-signoff run $(ECO_CONFIG) -j 8 --release --out $(ECO_SIGNOFF_OUT) > build/signoff.log 2>&1; tail -40 build/signoff.log
-	$(MAKE) --no-print-directory -k eco-equiv eco-checks eco-views-change
+# checks of the layout's additions in this release: buffers at the pins,
+# shared tie cells and spare cells
+SIGNOFF_LAYOUT_CHECKS :=
+
+# the views against those of the previous release, where a folder of them is given
+SIGNOFF_VIEWS_CHANGE = $(if $(REPORT_VIEWS_OLD),report-views-change)
+
+# the bench's own verdicts are judged by the sign-off run, against its pending
+# list; here the runs only have to leave their logs for the reports
+signoff: gds
+	-$(MAKE) --no-print-directory bench
+	-signoff run $(SIGNOFF_CONFIG) -j 8 --release --out build/signoff/$(TOP) > build/signoff.log 2>&1; tail -40 build/signoff.log
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) $(SIGNOFF_LAYOUT_CHECKS) $(SIGNOFF_VIEWS_CHANGE) \
+	    SRAM_PINS_NETLIST=$(FINAL_NETLIST)
+	@$(if $(REPORT_VIEWS_OLD),,echo "report-views-change not run: no reference views given (REPORT_VIEWS_OLD=FOLDER)")
 	@grep -E '^SIGNOFF PASS' build/signoff.log
 
-.PHONY: equiv-final signoff signoff-1.0
+.PHONY: equiv-final signoff

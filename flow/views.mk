@@ -1,8 +1,8 @@
-# hand-off views of release 1.1's ECO layout, or of the layout in VIEWS_LAYOUT
+# hand-off views of the routed layout, or of the layout in VIEWS_LAYOUT
 .PHONY: views views-bad pin-table
 
 VIEWS_DIR := build/views
-VIEWS_LAYOUT ?= build/pnr/results/ihp-sg13g2/$(TOP)/eco
+VIEWS_LAYOUT ?= build/pnr/results/ihp-sg13g2/$(TOP)/base
 VIEWS_DB = $(VIEWS_LAYOUT)/6_final.odb
 VIEWS_DEF = $(VIEWS_LAYOUT)/6_final.def
 VIEWS_CORNERS := slow fast typ
