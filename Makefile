@@ -101,8 +101,6 @@ check-bounds: $(BOUNDS_NETLIST)
 -include flow/views.mk
 -include flow/sdfsim.mk
 -include flow/pictures.mk
--include eco/eco.mk
--include flow/eco_release.mk
 
 # sign-off runs; flow/flow.mk sets PLACED_DEF
 EARLY_INPUT = $(or $(wildcard $(PLACED_DEF)),$(SYNTH_NETLIST))
@@ -141,7 +139,6 @@ check-sram-pins-bad:
 ci: model-check bench-signoff ci-place equiv-place check-bounds check-sram-pins check-sram-pins-bad
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory mutants THREADS=$(CI_MUTANT_THREADS)
-	$(MAKE) --no-print-directory eco-model-check eco-bench-signoff
 
 .PHONY: model-check check-sram-pins check-sram-pins-bad ci
 
