@@ -48,7 +48,7 @@ export TAPCELL_TCL = $(FLOW_DIR)/scripts/rows.tcl
 # buffers at the pins (specification, Floorplan): one for each signal port but
 # the clocks, within PIN_BUFFER_REACH (x plus y) of its pin, placed and fixed
 # with the rows; the flow's own port buffering is then off
-export PIN_BUFFER_CELL = sg13g2_buf_4
+export PIN_BUFFER_CELL = sg13g2_buf_1
 export PIN_BUFFER_REACH = 50
 export PIN_BUFFER_SKIP = core_clk lane0_clk lane1_clk lane2_clk lane3_clk pclk
 export DONT_BUFFER_PORTS = 1
@@ -64,7 +64,7 @@ export SHARED_TIE_CELLS = lo sg13g2_tielo L_LO hi sg13g2_tiehi L_HI
 # spare cells (specification, Floorplan): every row within SPARE_REACH (x plus
 # y) of a group's centre; groups are planned with SPARE_PLAN_MARGIN to spare
 export SPARE_REACH = 200
-export SPARE_PLAN_MARGIN = 10
+export SPARE_PLAN_MARGIN = 5
 export SPARE_MIX = sg13g2_dfrbpq_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_a21o_1 1 sg13g2_inv_1 1 \
                    sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_buf_1 1
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl

@@ -50,11 +50,20 @@ each with the same line::
 
 (11,240 s for the ECO layout). On both, the two GDS items passed (every shape
 and cell of the database is in the GDS), and every part but extra4 finished
-with no marker; extra0 alone took 166 and 159 minutes. extra4, the latch-up rules LU.c and LU.c1, which runs flat on one
-thread, had not finished when the command's time-out of 180 minutes stopped
-it, so those two rules are not judged on either layout. The command's time-out
-for a deck, 180 minutes here, is its base time-out times the patience of 3
-that it reports; the configurations set no patience of their own. A run with
-a larger ``patience`` in the configuration, on an otherwise idle machine, is
-what remains to be done. No marker was found, so the release note of release 1.0
+with no marker; extra0 alone took 166 and 159 minutes. extra4, the latch-up
+rules LU.c and LU.c1, which runs flat on one thread, had not finished when the
+command's time-out stopped it, so those two rules are not judged on either
+layout.
+
+The time-out, read again. An earlier version of this record took the 180
+minutes for a base time-out tripled by a patience of 3. That was wrong. On a
+die of over 1 mm2 the sign-off command gives each deck 180 minutes at a
+patience of 1, and neither configuration set a patience, so 1 was in force.
+"(patience = 3 triples every time-out)" in the command's message is a hint of
+how to raise it, not the setting of the run. The sign-off command's help,
+section "The verdict", says that ``patience = N`` at the top level of a
+configuration multiplies every tool's time-out. The runs in "Release 1.1's
+layout with a patience of 2" below set it so.
+
+No marker was found, so the release note of release 1.0
 lists none, and there was no marker to fix in the ECO layout.

@@ -18,7 +18,7 @@ RULES = ("floorplan", "macros", "pins", "scan", "layers", "pin_buffers", "ties",
 
 # pin buffers, shared tie cells and spare cells, all fixed before global placement
 CLOCK_PORTS = ("core_clk", "lane0_clk", "lane1_clk", "lane2_clk", "lane3_clk", "pclk")
-PIN_BUFFER = "sg13g2_buf_4"
+PIN_BUFFER = "sg13g2_buf_1"
 PIN_BUFFER_REACH_UM = 50.0
 TIE_CELLS = {"sg13g2_tielo": "lo", "sg13g2_tiehi": "hi"}
 TIE_NAME = re.compile(r"^tie_(lo|hi)_\d+$")

@@ -124,13 +124,14 @@ foreach {kind tie_name tie_pin} $::env(SHARED_TIE_CELLS) {
         }
     }
 
-    # a group of under half the fanout gives its pins, where each can go, to
-    # the nearest other groups with room whose tie lies within reach of it
+    # a group with room gives its pins, where each can go, to the nearest
+    # other groups with room whose tie lies within reach of it, the smallest
+    # groups first
     set sizes [lmap group $groups {llength [lindex $group 2]}]
     set order [lsort -integer -indices $sizes]
     foreach g $order {
         set members [lindex $groups $g 2]
-        if {[llength $members] == 0 || [llength $members] > $fanout / 2} {
+        if {[llength $members] == 0 || [llength $members] >= $fanout} {
             continue
         }
         set moves {}
@@ -180,7 +181,8 @@ foreach {kind tie_name tie_pin} $::env(SHARED_TIE_CELLS) {
         $tie setOrient $orient
         $tie setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
         $tie setPlacementStatus FIRM
-        set net [odb::dbNet_create $block $name]
+        # a net never takes the name of a cell, which a netlist cannot hold
+        set net [odb::dbNet_create $block ${name}_net]
         [$tie findITerm $tie_pin] connect $net
         foreach member $members {
             lassign $member b px py iterm

@@ -65,7 +65,7 @@ proc spare_group {block mix tie_master tie_pin cx cy} {
     for {set start 0; set k 0} {$start < [llength $inputs]} {incr start $::env(TIE_MAX_FANOUT); incr k} {
         set tie [odb::dbInst_create $block $tie_master tie_${group}_$k]
         site_map::place $tie $gx $gy
-        set net [odb::dbNet_create $block tie_${group}_$k]
+        set net [odb::dbNet_create $block tie_${group}_${k}_net]
         [$tie findITerm $tie_pin] connect $net
         foreach iterm [lrange $inputs $start [expr {$start + $::env(TIE_MAX_FANOUT) - 1}]] {
             $iterm connect $net
@@ -88,7 +88,7 @@ foreach row [site_map::rows] {
 }
 close $file
 set plan_reach [expr {$::env(SPARE_REACH) - $::env(SPARE_PLAN_MARGIN)}]
-set points [exec python3 $::env(FLOW_SCRIPTS)/spare_points.py $rows_file --reach $plan_reach]
+set points [exec python3 $::env(FLOW_SCRIPTS)/spare_points.py $rows_file --reach $plan_reach --bin 5 --shift 10]
 foreach {x y} $points {
     spare_group $block $mix $tie_master $tie_pin [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
 }

@@ -16,8 +16,8 @@ COMPONENTS 30 ;
     - u_corr2.u_sram.u_macro RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 1200000 1100000 ) N ;
     - u_corr3.u_sram.u_macro RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 1200000 800000 ) FS ;
     - u_lane3.in_word_reg sg13g2_dfrbpq_1 + PLACED ( 1900000 50000 ) N ;
-    - pinbuf_psel sg13g2_buf_4 + FIXED ( 998080 1200000 ) N ;
-    - pinbuf_penable sg13g2_buf_4 + FIXED ( 1018080 1290000 ) FS ;
+    - pinbuf_psel sg13g2_buf_1 + FIXED ( 998080 1200000 ) N ;
+    - pinbuf_penable sg13g2_buf_1 + FIXED ( 1018080 1290000 ) FS ;
     - _30_ sg13g2_nand2_1 + PLACED ( 1038080 1280000 ) N ;
     - _31_ sg13g2_nand2_1 + PLACED ( 1010000 1270000 ) N ;
     - tie_lo_0 sg13g2_tielo + FIXED ( 420000 650000 ) N ;

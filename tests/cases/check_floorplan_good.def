@@ -17,10 +17,10 @@ COMPONENTS 41 ;
     - _21_ sg13g2_nor2_1 + PLACED ( 242400 147420 ) N ;
     - _22_ sg13g2_nor2_1 + PLACED ( 244800 147420 ) N ;
     - _23_ sg13g2_nor2_1 + PLACED ( 247200 147420 ) N ;
-    - pinbuf_lane0_data_0 sg13g2_buf_4 + FIXED ( 78080 11340 ) N ;
-    - pinbuf_slot_strobe sg13g2_buf_4 + FIXED ( 558080 11340 ) N ;
-    - pinbuf_psel sg13g2_buf_4 + FIXED ( 598080 585900 ) FS ;
-    - pinbuf_prdata_0 sg13g2_buf_4 + FIXED ( 618080 585900 ) FS ;
+    - pinbuf_lane0_data_0 sg13g2_buf_1 + FIXED ( 78080 11340 ) N ;
+    - pinbuf_slot_strobe sg13g2_buf_1 + FIXED ( 558080 11340 ) N ;
+    - pinbuf_psel sg13g2_buf_1 + FIXED ( 598080 585900 ) FS ;
+    - pinbuf_prdata_0 sg13g2_buf_1 + FIXED ( 618080 585900 ) FS ;
     - tie_lo_0 sg13g2_tielo + FIXED ( 298560 147420 ) N ;
     - tie_lo_1 sg13g2_tielo + FIXED ( 214320 506520 ) N ;
     - tie_hi_0 sg13g2_tiehi + FIXED ( 460320 215460 ) N ;
