@@ -2,4 +2,7 @@
 PNR_CTS_OPTIONS = -max_skew 0.3
 # the hold repair of the ECO pads only the ends that miss its margin
 PNR_ECO_HOLD_OPTIONS = -hold_missed_only
-PNR_LAYOUT_VARS = CTS_TOOL_OPTIONS='$(PNR_CTS_OPTIONS)' ECO_HOLD_TOOL_OPTIONS='$(PNR_ECO_HOLD_OPTIONS)'
+# the repair after global routing changes the cells of failing paths alone
+PNR_GRT_REPAIR_OPTIONS = -few_cells
+PNR_LAYOUT_VARS = CTS_TOOL_OPTIONS='$(PNR_CTS_OPTIONS)' ECO_HOLD_TOOL_OPTIONS='$(PNR_ECO_HOLD_OPTIONS)' \
+                  GRT_REPAIR_TOOL_OPTIONS='$(PNR_GRT_REPAIR_OPTIONS)'
