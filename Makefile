@@ -136,7 +136,8 @@ check-sram-pins-bad:
 	fi
 
 # what CI runs on every landing
-ci: model-check bench-signoff ci-place equiv-place check-bounds check-sram-pins check-sram-pins-bad
+ci: model-check bench-signoff ci-place equiv-place check-bounds check-sram-pins check-sram-pins-bad \
+    check-floorplan-good check-floorplan-absent report-cells-bad spare-cells-bad
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory mutants THREADS=$(CI_MUTANT_THREADS)
 
@@ -159,7 +160,7 @@ SIGNOFF_CHECKS := equiv-final check-floorplan check-clock-trees check-clock-tree
 
 # checks of the layout's additions in this release: buffers at the pins,
 # shared tie cells and spare cells
-SIGNOFF_LAYOUT_CHECKS :=
+SIGNOFF_LAYOUT_CHECKS := report-cells check-floorplan-good check-floorplan-absent report-cells-bad spare-cells-bad
 
 # the views against those of the previous release, where a folder of them is given
 SIGNOFF_VIEWS_CHANGE = $(if $(REPORT_VIEWS_OLD),report-views-change)

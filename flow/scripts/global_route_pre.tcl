@@ -6,3 +6,14 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # clock nets that reach no register or macro, the trunk and the upper tree, on Metal4 and Metal5
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
+
+# the timing repair after global routing mends the paths that fail its margins
+# and leaves the others as they are: with no failing path it had rebuilt met
+# paths with 497 buffers (0.3% of the cell area) on the second layout of
+# release 1.2. GRT_REPAIR_TOOL_OPTIONS holds the layout tool's option for that.
+if {[info commands ::repair_timing_helper_flow] eq ""} {
+    rename ::repair_timing_helper ::repair_timing_helper_flow
+    proc ::repair_timing_helper {args} {
+        ::repair_timing_helper_flow {*}$args {*}$::env(GRT_REPAIR_TOOL_OPTIONS)
+    }
+}
