@@ -11,7 +11,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # and leaves the others as they are: with no failing path it had rebuilt met
 # paths with 497 buffers (0.3% of the cell area) on the second layout of
 # release 1.2. GRT_REPAIR_TOOL_OPTIONS holds the layout tool's option for that.
-if {[info commands ::repair_timing_helper_flow] eq ""} {
+# Scripts outside the flow's steps that source this file have no such helper.
+if {[info commands ::repair_timing_helper] ne "" && [info commands ::repair_timing_helper_flow] eq ""} {
     rename ::repair_timing_helper ::repair_timing_helper_flow
     proc ::repair_timing_helper {args} {
         ::repair_timing_helper_flow {*}$args {*}$::env(GRT_REPAIR_TOOL_OPTIONS)
