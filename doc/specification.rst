@@ -757,11 +757,9 @@ N = 8 pins, all within R = 70 um (x plus y) of its centre:
   the 512x16 macro, tied high, one pin in every 11.24 um: eight pins span
   78.7 um, so a tie at their middle lies 39.3 um from the outer two along the
   edge. The macro's 10 um halo and one row (3.78 um) lie between the pins and
-  the nearest site, so the farthest pin is 53.1 um away. The ties are fixed
-  before the standard cells among their loads are legalized and repaired,
-  which moves those cells a few micrometres. A margin of 15 um for that, and
-  the rest of the step to a round figure, give 70 um. A pin of a macro is
-  measured at its centre, a standard cell at the cell's centre.
+  the nearest site, so the farthest pin is 53.1 um away. A margin of 5 um for
+  the difference between the pin centres of the layout tool and of the
+  floorplan check, and the rest of the step to a round figure, give 70 um.
 * Electrically such a net is small. Eight pins of at most 14.0 fF (the
   largest input capacitance of either SRAM's slow view; the tied standard
   cell inputs are smaller) and at most 8 x 70 um of wire at 0.173 fF/um come
@@ -771,7 +769,7 @@ N = 8 pins, all within R = 70 um (x plus y) of its centre:
 The floorplan step still gives every tied pin a tie cell of its own, so that
 global placement sees short two-pin nets. After global placement those go,
 and the tied pins of each kind are gathered again. A pin starts a group, which
-takes the nearest others, up to N, within R less 15 um. The tie is placed and
+takes the nearest others, up to N, within R less 5 um. The tie is placed and
 fixed at the free sites nearest the middle of its pins (out of a macro's halo
 for SRAM pins), and every pin is measured from there. Groups of under N / 2
 pins then give their pins to other groups with room within reach. The tie

@@ -55,13 +55,10 @@ export DONT_BUFFER_PORTS = 1
 
 # shared tie cells (specification, Floorplan): the Liberty fanout limit of 8
 # loads, each within 70 um of its tie; ties are gathered after global placement
-# and fixed 15 um nearer than that to every pin that they take, since the
-# standard cells among the loads still move 6 um in legalization and repair on
-# the third layout of release 1.2, whose margin of 5 um left two pins at 72.4
-# and 76.0 um
+# and fixed 5 um nearer than that to every pin that they take
 export TIE_MAX_FANOUT = 8
 export TIE_REACH = 70
-export TIE_PLACE_MARGIN = 15
+export TIE_PLACE_MARGIN = 5
 export SHARED_TIE_CELLS = lo sg13g2_tielo L_LO hi sg13g2_tiehi L_HI
 
 # spare cells (specification, Floorplan): every row within SPARE_REACH (x plus

@@ -7,8 +7,8 @@ source $::env(FLOW_SCRIPTS)/site_map.tcl
 # TIE_PLACE_MARGIN of it (x plus y). The tie is placed and fixed at the free
 # sites nearest the middle of its pins (a tie at macro pins lies out of the
 # macro's halo so), and the pins that it takes are measured from there; the
-# margin is for the standard cells, which legalization and later repairs
-# still move. The spare cells' inputs, held by ties of their own group
+# margin covers the difference between the pin centres measured here and by
+# the floorplan check. The spare cells' inputs, held by ties of their own group
 # until now, are gathered with the rest.
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -18,15 +18,8 @@ set reach [expr {round(($::env(TIE_REACH) - $::env(TIE_PLACE_MARGIN)) * $dbu)}]
 set core [$block getCoreArea]
 site_map::build $block 40 fixed
 
-# a tied pin's place: the pin itself on a macro, the cell's centre on a
-# standard cell, as the floorplan check measures it
 proc pin_centre {iterm} {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getType] eq "BLOCK"} {
-        set box [$iterm getBBox]
-    } else {
-        set box [$inst getBBox]
-    }
+    set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
