@@ -17,3 +17,8 @@ export ECO_FUNC_SETUP_GUARD = 3.5
 # post-route slew repair margin in percent; the flow's extraction reads less
 # capacitance than the sign-off's at the slow corner
 export ECO_SLEW_MARGIN = 15
+
+# tied pins that placement moved beyond the tie cells' reach (specification,
+# Floorplan) are tied again on the routed database, from a tie with room at
+# least this much nearer, or from a new tie beside the pin
+export TIE_ECO_MARGIN = 10

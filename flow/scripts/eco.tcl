@@ -62,6 +62,9 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_M
 # ends whose every path runs on guarded nets
 repair_timing -hold {*}$::env(ECO_HOLD_ARGS) -verbose
 
+# tied pins that moved beyond the tie cells' reach
+source $::env(FLOW_SCRIPTS)/tie_reach.tcl
+
 # new and resized cells are legalized, every other cell stays where it is
 set held {}
 foreach inst [$block getInsts] {
