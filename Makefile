@@ -160,7 +160,7 @@ SIGNOFF_CHECKS := equiv-final check-floorplan check-clock-trees check-clock-tree
 
 # checks of the layout's additions in this release: buffers at the pins,
 # shared tie cells and spare cells
-SIGNOFF_LAYOUT_CHECKS := report-cells check-floorplan-good check-floorplan-absent report-cells-bad spare-cells-bad
+SIGNOFF_LAYOUT_CHECKS := check-floorplan-final report-cells check-floorplan-good check-floorplan-absent report-cells-bad spare-cells-bad
 
 # the views against those of the previous release, where a folder of them is given
 SIGNOFF_VIEWS_CHANGE = $(if $(REPORT_VIEWS_OLD),report-views-change)

@@ -757,9 +757,10 @@ N = 8 pins, all within R = 70 um (x plus y) of its centre:
   the 512x16 macro, tied high, one pin in every 11.24 um: eight pins span
   78.7 um, so a tie at their middle lies 39.3 um from the outer two along the
   edge. The macro's 10 um halo and one row (3.78 um) lie between the pins and
-  the nearest site, so the farthest pin is 53.1 um away. A margin of 5 um for
-  the difference between the pin centres of the layout tool and of the
-  floorplan check, and the rest of the step to a round figure, give 70 um.
+  the nearest site, so the farthest pin is 53.1 um away. A margin for the
+  gathering (below) and the rest of the step to a round figure give 70 um.
+  A pin of a macro is measured at its centre, a standard cell at the cell's
+  centre.
 * Electrically such a net is small. Eight pins of at most 14.0 fF (the
   largest input capacitance of either SRAM's slow view; the tied standard
   cell inputs are smaller) and at most 8 x 70 um of wire at 0.173 fF/um come
@@ -771,10 +772,13 @@ global placement sees short two-pin nets. After global placement those go,
 and the tied pins of each kind are gathered again. A pin starts a group, which
 takes the nearest others, up to N, within R less 5 um. The tie is placed and
 fixed at the free sites nearest the middle of its pins (out of a macro's halo
-for SRAM pins), and every pin is measured from there. Groups of under N / 2
-pins then give their pins to other groups with room within reach. The tie
-cells and their nets are held, so that no later repair gathers or buffers
-them again.
+for SRAM pins), and every pin is measured from there. Groups with room then
+give their pins, where each can go, to other groups with room within reach,
+the smallest first. The tie cells and their nets are held, so that no later
+repair gathers or buffers them again. Legalization and repair still move the
+standard cells among the loads. So the post-route ECO stage ties again every
+pin that lies beyond R, from the nearest tie of its kind with room within
+R less 10 um, or from a new tie beside it, and routes those nets again.
 
 Spare cells. Groups of eight spare cells, one each of sg13g2_dfrbpq_1 (a
 flip-flop with reset), nand2_1, nor2_1, a21o_1 (AND-OR), inv_1, mux2_1, xor2_1
@@ -783,12 +787,12 @@ lies within 200 um (x plus y) of a group's centre (the middle of the group's
 bounding box). The group centres are planned as a cover of the rows:
 
 * Diamonds of one radius tile the plane on a staggered grid.
-* Each shift of that grid, in 20 um steps, is tried. Grid points whose diamond
+* Each shift of that grid, in 10 um steps on 5 um bins, is tried. Grid points whose diamond
   holds a row move to the nearest row, and any part left open is covered
   greedily.
 * The shift with the fewest groups wins.
 
-The plan uses a radius of 190 um. A check of the placed rows then samples
+The plan uses a radius of 195 um. A check of the placed rows then samples
 every 10 um of every row, and adds a group wherever a point lies over 195 um
 from every centre. Rows shorter than 40 um (the stubs beside the macros,
 which the supply grid does not reach) take no spare cell.

@@ -34,7 +34,7 @@ PNR_GLOBAL_NETLIST := $(PNR_RESULTS)/3_3_place_gp.v
 # sign-off's early run takes the last placement there is; CI stops at global placement
 PLACED_DEF := $(firstword $(wildcard $(PNR_PLACED_DEF)) $(PNR_GLOBAL_DEF))
 
-.PHONY: floorplan place cts route eco gds picture picture-routed check-floorplan check-floorplan-bad \
+.PHONY: floorplan place cts route eco gds picture picture-routed check-floorplan check-floorplan-final check-floorplan-bad \
         check-clock-trees check-clock-trees-bad ci-place equiv-place pnr-inputs pnr-clean
 
 # stages are redone from the first one whose scripts or settings changed
@@ -157,11 +157,21 @@ check-clock-trees-bad:
 	    echo "check_clock_trees passed a report over its limits"; exit 1; fi
 	@echo "check_clock_trees rejects both bad reports"
 
+# the placed layout against every rule but the tie cells' reach, which the
+# routed layout is held to, since the ECO stage ties again the pins that
+# legalization moved beyond it
 check-floorplan:
 	$(PNR_PYTHON) scripts/check_floorplan.py --config flow/config.mk \
 	    --floorplan-def $(PNR_RESULTS)/2_floorplan.def --placed-def $(PNR_PLACED_DEF) \
 	    --scan-report $(PNR_REPORTS)/2_1_scan_swap.rpt --chain-report $(PNR_REPORTS)/3_3_scan_chains.rpt \
-	    $(addprefix --lef ,$(PNR_LEFS))
+	    --rules floorplan,macros,pins,scan,layers,pin_buffers,spares $(addprefix --lef ,$(PNR_LEFS))
+
+# the routed layout against the rules of the buffers at the pins, the tie cells
+# and the spare cells
+check-floorplan-final:
+	$(PNR_PYTHON) scripts/check_floorplan.py --config flow/config.mk \
+	    --floorplan-def $(PNR_FINAL_DEF) --placed-def $(PNR_FINAL_DEF) \
+	    --rules pin_buffers,ties,spares $(addprefix --lef ,$(PNR_LEFS))
 
 # the check must reject the bad floorplan in tests/cases with every fault it holds
 check-floorplan-bad:

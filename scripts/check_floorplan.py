@@ -21,7 +21,8 @@ CLOCK_PORTS = ("core_clk", "lane0_clk", "lane1_clk", "lane2_clk", "lane3_clk", "
 PIN_BUFFER = "sg13g2_buf_1"
 PIN_BUFFER_REACH_UM = 50.0
 TIE_CELLS = {"sg13g2_tielo": "lo", "sg13g2_tiehi": "hi"}
-TIE_NAME = re.compile(r"^tie_(lo|hi)_\d+$")
+# tie_lo_N and tie_hi_N from the gathering, tie_lo_eco_N and tie_hi_eco_N from the ECO stage
+TIE_NAME = re.compile(r"^tie_(lo|hi)_(?:eco_)?\d+$")
 SPARE_TIE_NAME = re.compile(r"^tie_spare_g(\d+)_\d+$")
 # the specification's figures (Floorplan): the cell library's default_max_fanout,
 # and the reach that holds eight pins of the sparsest tied SRAM pin group
@@ -802,7 +803,7 @@ class Checker:
             name, level = tie["name"], TIE_CELLS[tie["master"]]
             plain, spare = TIE_NAME.match(name), SPARE_TIE_NAME.match(name)
             if not (plain or spare) or (plain and plain.group(1) != level):
-                found["tie_name"].append(f"{name} is a {tie['master']}, named neither tie_{level}_<n> nor tie_spare_g<NN>_<k>")
+                found["tie_name"].append(f"{name} is a {tie['master']}, named neither tie_{level}_<n>, tie_{level}_eco_<n> nor tie_spare_g<NN>_<k>")
             output = next((pin for pin, way in self.lef.directions[tie["master"]].items() if way == "OUTPUT"), None)
             net = design.connections[name].get(output)
             loads = [pin for pin in design.nets.get(net, []) if pin != (name, output)]
