@@ -182,12 +182,16 @@ check-floorplan-bad:
 $(PNR_GLOBAL_DEF) $(PNR_GLOBAL_NETLIST) &: floorplan
 	$(PNR_FLOW) 3_3_place_gp
 
+# the global placement against every rule but the tie cells' reach: the ties
+# are gathered by their pins' centres and the check measures a standard cell
+# at its centre, and the ECO stage after routing mends what is beyond reach
+# then, which make signoff's check-floorplan-final judges
 ci-place: $(PNR_GLOBAL_DEF) check-floorplan-bad
 	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=3_ci_checks
 	$(PNR_PYTHON) scripts/check_floorplan.py --config flow/config.mk \
 	    --floorplan-def $(PNR_RESULTS)/2_floorplan.def --placed-def $(PNR_GLOBAL_DEF) \
 	    --scan-report $(PNR_REPORTS)/2_1_scan_swap.rpt --chain-report $(PNR_REPORTS)/3_3_scan_chains.rpt \
-	    $(addprefix --lef ,$(PNR_LEFS))
+	    --rules floorplan,macros,pins,scan,layers,pin_buffers,spares $(addprefix --lef ,$(PNR_LEFS))
 
 # the netlist of the last step that CI runs against the RTL, scan held off
 equiv-place: $(PNR_GLOBAL_NETLIST)
