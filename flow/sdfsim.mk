@@ -43,8 +43,10 @@ SKEW_SDF_CASES ?= tests/cases
 # its core synchronizer (u_ebr3.u_wsync.stage1*/D=20)
 SKEW_SDF_STRETCH ?=
 
-# The netlist leaves out the antenna diodes, whose wires the SDF holds, and
-# the bench never reads scan_out, whose port wires are then not applied. The
+# The netlist leaves out the antenna diodes, whose wires the SDF holds. A wire
+# into an output port whose delay rounds to zero at the run's 1 ps precision
+# may stay unapplied: the simulator drops such port wires (release 1.2's pin
+# buffers give every output port a wire of 0.2 ps). The
 # SRAM models have a clock-to-output row for each BIST port (one on the
 # single-port macro, two on the two-port one) that the Liberty views lack;
 # BIST is tied off by the wrappers, so those rows keep the model's value.
@@ -55,7 +57,7 @@ SKEW_SDF_OPTIONS = --netlist $(SDF_NETLIST) --def $(SDF_DEF) \
                    --seed $(SKEW_SDF_SEED) --simulator '$(SIM_SDF_RUN)' --report '$(SIM_SDF_REPORT)' \
                    --error-mark '$(SIM_ERROR_MARK)' \
                    --physical-only 'sg13g2_antenna*' --physical-only 'sg13g2_fill*' --physical-only 'sg13g2_decap*' \
-                   --unread-port 'scan_out*' \
+                   --precision-ns 0.001 \
                    --macro-default-rows RM_IHPSG13_1P_512x16_c2_bm_bist=1 \
                    --macro-default-rows RM_IHPSG13_2P_256x32_c2_bm_bist=2
 

@@ -8,8 +8,10 @@ annotated on the bench's instance of the block. A run passes only when
 * the annotation is whole: every CELL entry found with its cell type, every
   IOPATH and TIMINGCHECK entry applied, and every INTERCONNECT entry applied
   except those that end on a physical-only cell that the netlist leaves out
-  (antenna diodes, found in the DEF) or on an output port that the bench
-  leaves unread; instances annotated in part only where a macro's model has
+  (antenna diodes, found in the DEF); a wire into an output port whose every
+  value rounds to zero at the run's time precision (--precision-ns) may stay
+  unapplied, since the simulator drops such a port wire and its delay is
+  none; instances annotated in part only where a macro's model has
   path rows that its Liberty view lacks, as many as --macro-default-rows gives;
   no SDF error;
 * the simulation exits 0, the bench prints BENCH PASS and no BENCH FAIL, and no
@@ -58,6 +60,7 @@ INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", re.M)
 PORT = re.compile(r"^\s*output\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;", re.M)
 MODULE = re.compile(r"^\s*module\s+(\w+)", re.M)
 SDF_INTERCONNECT = re.compile(r"^\s*\(INTERCONNECT\s+(\S+)\s+(\S+)\s")
+SDF_NUMBER = re.compile(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?")
 SDF_HEADER = re.compile(r"^\s*\((DESIGN|VOLTAGE|PROCESS|TEMPERATURE|TIMESCALE|DIVIDER)\s+(.*)\)\s*$")
 
 
@@ -116,10 +119,10 @@ def read_def_components(path, names):
     return masters
 
 
-def read_sdf(path, top, instances, outputs, def_path, physical_only, unread_ports):
+def read_sdf(path, top, instances, outputs, def_path, physical_only, precision_ns):
     header = {}
     physical = []
-    unread = []
+    zero_port = []
     interconnects = 0
     with open(path, errors="replace") as handle:
         for line in handle:
@@ -131,8 +134,12 @@ def read_sdf(path, top, instances, outputs, def_path, physical_only, unread_port
                            if "/" in end and end.rsplit("/", 1)[0] not in instances]
                 if missing:
                     physical.append(missing[-1])
-                elif ends[1] in outputs and any(fnmatch.fnmatchcase(ends[1], pattern) for pattern in unread_ports):
-                    unread.append(ends[1])
+                elif ends[1] in outputs:
+                    values = [float(value) for value in SDF_NUMBER.findall(line[match.end():])]
+                    if not values:
+                        fail(f"{path}: no delay in the wire entry '{line.strip()}'")
+                    if all(abs(value) < precision_ns / 2 for value in values):
+                        zero_port.append(ends[1])
                 continue
             if not header.get("CELLS"):
                 match = SDF_HEADER.match(line)
@@ -150,7 +157,7 @@ def read_sdf(path, top, instances, outputs, def_path, physical_only, unread_port
         if master is None or not any(fnmatch.fnmatchcase(master, pattern) for pattern in physical_only):
             fail(f"{path} has a wire to {instance}, which is neither in the netlist nor a physical-only cell "
                  f"of the layout (DEF master {master})")
-    return header, interconnects, physical, unread
+    return header, interconnects, physical, zero_port
 
 
 def rename_instance(source, target, old, new):
@@ -230,7 +237,8 @@ def annotation_faults(report_command, log_path, sdf, scope, expected):
         "iopaths_applied": figures["iopaths"],
         "checks_applied": figures["checks"],
         "interconnects_unresolved": expected["physical"],
-        "interconnects_applied": figures["interconnects"] - expected["physical"] - expected["unread"],
+        "interconnects_applied": (figures["interconnects"] - expected["physical"] - expected["zero_port"],
+                                  figures["interconnects"] - expected["physical"]),
         "not_applied_warning": expected["physical"],
         "skipped": 0,
         "parse_errors": 0,
@@ -241,7 +249,10 @@ def annotation_faults(report_command, log_path, sdf, scope, expected):
     }
     for key, value in wanted.items():
         seen = report.get(key, figures.get(key))
-        if seen != value:
+        if isinstance(value, tuple):
+            if seen is None or not value[0] <= seen <= value[1]:
+                faults.append(f"{key} {seen}, expected {value[0]} to {value[1]}")
+        elif seen != value:
             faults.append(f"{key} {seen}, expected {value}")
     return faults, figures
 
@@ -294,7 +305,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--error-mark")
     parser.add_argument("--physical-only", action="append", default=[])
-    parser.add_argument("--unread-port", action="append", default=[])
+    parser.add_argument("--precision-ns", type=float, default=0.001)
     parser.add_argument("--macro-default-rows", action="append", default=[])
     parser.add_argument("--rename-instance")
     parser.add_argument("--bad-case", type=Path)
@@ -310,13 +321,13 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
 
     top, instances, outputs = read_netlist(args.netlist)
-    header, interconnects, physical, unread = read_sdf(args.sdf, top, instances, outputs, args.def_path,
-                                                       args.physical_only, args.unread_port)
+    header, interconnects, physical, zero_port = read_sdf(args.sdf, top, instances, outputs, args.def_path,
+                                                          args.physical_only, args.precision_ns)
     print(f"SDF {args.sdf}: design {header.get('DESIGN')}, voltage {header.get('VOLTAGE')}, "
           f"temperature {header.get('TEMPERATURE')}, time scale {header.get('TIMESCALE')}")
     print(f"netlist {args.netlist}: {len(instances)} instances; {interconnects} wire entries in the SDF, "
           f"{len(physical)} of them to physical-only cells ({', '.join(sorted(set(physical))) or 'none'}), "
-          f"{len(unread)} to output ports that the bench leaves unread")
+          f"{len(zero_port)} into output ports with a delay that rounds to zero at {args.precision_ns} ns")
 
     # macros whose models have path rows that their Liberty views lack
     partial = 0
@@ -328,7 +339,7 @@ def main():
             fail(f"--macro-default-rows names {cell}, which the netlist does not use")
         partial += count
         default_rows += count * int(rows)
-    expected = {"physical": len(physical), "unread": len(unread), "partial": partial, "default_rows": default_rows}
+    expected = {"physical": len(physical), "zero_port": len(zero_port), "partial": partial, "default_rows": default_rows}
 
     sdf = args.sdf
     if args.rename_instance:
