@@ -8,17 +8,75 @@ SG13G2. Its ports and their behaviour are given in the interface description
 besides: the outline and pins, the clocks, resets and constraints, the supply,
 what the top may route over the block, and the antenna values at the pins.
 
-The block delivered is release 1.1, a functional ECO on the layout of
-release 1.0 that keeps its outline, pins and placement and adds 29 cells
-(section Changes in release 1.1). Figures name the layout that made them.
-Where the ECO cannot change a figure (the outline, the pins, the abstract, the
-antenna values at the pins) or left it unchanged, this document gives the
-figure of the release 1.0 layout (commit 9a2b26d, run R1.0): its flow
-reports, and ``make views``, ``make report-pin-antennas``, ``make
-check-clock-trees`` and ``make check-floorplan`` on it, with static IR drop
-and power from the sign-off command's run in R1.0 (run record "Release
-1.0"). The figures that the ECO moved are given for the release 1.1 layout
-(commit a9bf0d2, run R1.1, run record "Release 1.1").
+The block delivered is release 1.2, a new full layout of release 1.1's
+function at the same outline, pin positions and order, macro placement, clock
+structure and constraints (section Changes in release 1.2). Figures name the
+layout that made them. Unless a figure names another run, it is from the
+release 1.2 layout (commit fce172d, run R1.2, run record "Release 1.2"):
+its flow reports, the sign-off command's run in R1.2, and ``make views``,
+``make report-pin-antennas``, ``make check-clock-trees`` and ``make
+check-floorplan`` on it.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 is a new full layout of release 1.1's function (RTL and
+testbench unchanged). Every signal port but the six clocks now has one buffer
+of its own, fixed within 50 um of its pin (13.4 um at most); tie cells are
+shared; and 43 groups of spare cells are spread over the block (Keta-PDR
+specification, section Boundary cells, tie cells and spare cells). ``make
+report-views-change`` compared release 1.2's views with release 1.1's, both
+written by ``make views``: release 1.1's from a clean checkout of commit
+a9bf0d2, equal file for file to those of run R1.1, and release 1.2's in run
+R1.2 (report ``runs/reports/views_change_1_2.rpt``).
+
+Pins and outline. The outline (1903.68 x 1281.42 um) and the 214 signal pins,
+with their direction, layer and rectangle, equal release 1.1's, and so does
+the pin table of section Pin placement. The abstract file differs in its
+antenna values and obstructions, which follow the new layout (section
+Antennas).
+
+Timing models. Each model holds the same 804 arcs as release 1.1's, and the
+constraints of both modes are unchanged. Nearly every arc moved, since each
+port's path now starts or ends at a buffer by its pin. Arcs are read at the
+views check's point (input slew 0.0966 ns, output load 20 fF), without
+derates. Changes from release 1.1 to release 1.2, in ps, the 1.2 value less
+the 1.1 value:
+
+======  ===========================  ============================  ===========================  ==========================
+corner  setup (222 arcs)             hold (214 arcs)               clock-to-output (320 arcs)   clock arcs (48)
+======  ===========================  ============================  ===========================  ==========================
+slow    -1,435 (``core_rst_n`` to    -773 (``scan_in[5]`` to       -672 (``result_data[25]``    -375 to +123 (minimum
+        ``core_clk``) to +1,043      ``lane2_clk``) to +116        from ``core_clk``) to +353   period of ``pclk``,
+        (``pwdata[9]`` to ``pclk``)                                (``scan_out[6]``)            ``lane2_clk``)
+typ     -882 to +600                 -438 to +63                   -386 to +199                 -227 to +84
+fast    -571 to +358                 -242 to +45                   -215 to +100                 -107 to +50
+======  ===========================  ============================  ===========================  ==========================
+
+The largest moves, and why:
+
+* The setup of the reset and data inputs. core_rst_n's setup against
+  core_clk fell from 1.49 to 0.05 ns at the slow corner, since its buffer now
+  sits by the pin.
+* APB and scan inputs. These now carry the block's route after the pin
+  buffer inside the model: paddr's setup against pclk rose by up to 0.96 ns
+  (to 3.86 ns at the slow corner, within the 9.0 ns budget of the 20 ns
+  period).
+* Outputs of the result stream. Their clock-to-output fell by up to 0.67 ns,
+  since the route to the pin no longer runs from a far buffer.
+
+Every port still meets its budget at every corner in the sign-off run R1.2.
+
+What the top level does. The views of release 1.2 replace those of release
+1.1 file for file. Placement and pin access at the top need no change. Top
+timing must be run again with the new models, or with the new netlist and
+SPEF. The antenna check of the top must be run again with the new abstract
+(section Antennas). The scan chains are stitched again and their lengths
+change (section Memories and test), so test patterns of release 1.1 do not
+fit. The netlist and the GDS hold 344 spare cells (``spare_g*``), inputs
+tied low and outputs open, and 738 tie cells that drive up to eight pins
+each; a top-level check of unloaded outputs sees the spare cells' outputs.
+Software sees no change.
 
 Changes in release 1.1
 ----------------------
@@ -207,16 +265,18 @@ measured from the clock pin, earliest to latest, in ns.
 =========  ======  =========================  =========================  ===========
 clock pin  sinks   slow, min to max (skew)    fast, min to max (skew)    limit, slow
 =========  ======  =========================  =========================  ===========
-core_clk   5,415   1.125 to 1.554 (0.428)     0.508 to 0.680 (0.171)     0.6 / 2.7
-lane0_clk  155     0.602 to 0.643 (0.041)     0.259 to 0.275 (0.016)     0.5 / 2.7
-lane1_clk  146     0.639 to 0.666 (0.027)     0.271 to 0.284 (0.013)     0.5 / 2.7
-lane2_clk  146     0.680 to 0.709 (0.028)     0.294 to 0.303 (0.010)     0.5 / 2.7
-lane3_clk  146     0.804 to 0.826 (0.022)     0.341 to 0.350 (0.010)     0.5 / 2.7
-pclk       603     0.734 to 0.760 (0.027)     0.327 to 0.340 (0.013)     none set
+core_clk   5,421   1.231 to 1.609 (0.378)     0.541 to 0.721 (0.180)     0.6 / 2.7
+lane0_clk  155     0.739 to 0.775 (0.036)     0.315 to 0.331 (0.016)     0.5 / 2.7
+lane1_clk  146     0.609 to 0.636 (0.027)     0.262 to 0.272 (0.010)     0.5 / 2.7
+lane2_clk  146     0.607 to 0.638 (0.032)     0.258 to 0.272 (0.013)     0.5 / 2.7
+lane3_clk  146     0.676 to 0.698 (0.022)     0.288 to 0.300 (0.012)     0.5 / 2.7
+pclk       603     0.746 to 0.773 (0.027)     0.341 to 0.350 (0.010)     none set
 =========  ======  =========================  =========================  ===========
 
-The release layout (commit 9a2b26d, run R1.0), ``make check-clock-trees`` on
-the flow's final report.
+The release 1.2 layout (commit fce172d, run R1.2), ``make check-clock-trees``
+on the flow's final report. The figures below it, of the SRAM clock pins and
+of the timing models' tree arcs, are of the release 1.0 layout and were not
+measured again.
 
 The core_clk sinks include the twelve clock pins of the eight SRAMs, which the
 tree reaches at 1.125 to 1.273 ns at the slow corner (0.508 to 0.552 fast, the
@@ -432,12 +492,13 @@ Static IR drop. The requirements allow 2% of the supply per rail, counted over
 the whole path from the chip's supply to each cell, so the chip's grid and the
 block share it. The sign-off command feeds the block over its supply pins on
 their highest layer, the whole TopMetal2 stripes, and measured a worst static
-drop of 0.094% on VDD (1.01 mV) and 0.129% on VSS (1.39 mV) at the slow corner
-(1.08 V) with the workload's activity (run R1.0). The block was signed off
+drop of 0.091% on VDD (0.99 mV) and 0.132% on VSS (1.42 mV) at the slow corner
+(1.08 V) with the workload's activity (run R1.2; 0.094% and 0.129% in run
+R1.0). The block was signed off
 against the whole 2%, not against a share. It claims 0.15% per rail, its
 measured drop rounded up, which leaves 1.85% (20.0 mV at 1.08 V) for the
 chip's grid from its supply pads to the block's TopMetal2 stripes. The block
-draws 21.4 mW at the slow corner in the workload (run R1.0), about 19.8 mA per
+draws 21.6 mW at the slow corner in the workload (run R1.2), about 20.0 mA per
 rail.
 
 The block's drop when it is fed only at the ends of its stripes and straps, as
@@ -460,64 +521,41 @@ Antennas
 --------
 
 The abstract carries antenna values at the pins, from the routed database. The
-figures below are those of the abstract of the release layout (commit 9a2b26d,
-run R1.0) and of ``make report-pin-antennas`` on it.
+figures below are those of the abstract of the release 1.2 layout (commit
+fce172d, run R1.2) and of ``make report-pin-antennas`` on it
+(``runs/reports/pin_antennas.rpt``).
 
 * ``ANTENNAGATEAREA`` at each of the 121 inputs that the logic reads: 0.1807 um2
-  at 100 of them (one ``sg13g2_buf_1``), 0.2132 um2 at 12 (one
-  ``sg13g2_buf_2``), and more at the other nine: the six clock pins (up to
-  3.627 um2 at lane2_clk), lane2_rst_n (one ``sg13g2_buf_4``), scan_en and
-  test_mode. The 13 unread inputs (section Timing models) have no gate and no
-  value.
-* ``ANTENNADIFFAREA`` at every one of the 80 outputs, 0.707 to 0.709 um2 (the
-  drain of the output buffer), and 2.0154 um2 at the four inputs that carry an
-  antenna diode (``sg13g2_antennanp``): lane3_data[1], lane3_data[10],
-  lane3_data[14] and result_ready.
+  at the 115 signal inputs (one ``sg13g2_buf_1`` each, the pin buffer), and
+  1.4508 um2 at each of the six clock pins (their tree roots). The 13 unread
+  inputs (section Timing models) have no gate and no value.
+* ``ANTENNADIFFAREA`` at every one of the 80 outputs, 0.7086 um2, the drain of
+  the output's pin buffer. No pin carries an antenna diode.
 * ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` per layer, and
   ``ANTENNAMAXAREACAR``, the cumulative area ratio that the block's own wiring
   of each pin's net already reaches.
 
 Each gate and diffusion area is given with the layer at which it joins the
-pin's net. Of the 80 output drivers, 1 joins on Metal2, 12 on Metal3, 20 on
-Metal4 and 47 only on Metal5, so on the layers below that one the top's part of
-an output net is not yet tied to the block's driver.
+pin's net. Of the 80 output buffers, 72 join on Metal2 and 8 on Metal3, so
+an output net is tied to the block's driver from the lowest layers on.
 
-How the inputs are protected. Every read input drives a single buffer, except
-the clock pins, which drive their trees' root buffers, scan_en, which drives an
-inverter and one scan flip-flop, and test_mode, which drives seven cells. That
-buffer is not always near its pin. In the release layout, the lane data
-buffers lie up to 295 um from their pins (lane3_data[12]), the APB inputs
-paddr[2], paddr[3], paddr[5] and penable reach buffers 621 to 668 um away,
-result_ready one 653 um away, and test_mode's farthest load is 1,286 um away.
-A far buffer does not by itself give a high ratio at the pin (paddr[5], 662 um
-from its buffer, has 11.2). The highest ratios are these:
+How the inputs are protected. Every read signal input drives its pin buffer
+alone, whose centre lies within 13.4 um of the pin (scan_in[4]). The
+block's wire of each such pin is therefore a few micrometres of Metal2 or
+Metal3: the largest cumulative ratio at a signal input is 17.9
+(lane1_data[0]), against 197.3 at lane3_data[0] in releases 1.0 and 1.1.
+The clock pins drive their tree roots: core_clk the trunk's first buffer
+27.4 um away and pclk its root 35.9 um away; the lane clocks reach roots
+90 to 376 um away (lane3_clk), with ratios up to 31.2 (lane0_clk, on
+Metal5, with a gate of 1.4508 um2). No input is above a ratio of 50, let
+alone half the kit's limit of 200.
 
-==============  ==========  =========  ===========
-pin             ratio       layer      diode
-==============  ==========  =========  ===========
-result_ready    559.0       Metal4     yes
-lane3_data[14]  267.5       Metal5     yes
-lane3_data[10]  209.3       Metal5     yes
-lane3_data[0]   197.3       Metal5     no
-lane3_data[1]   197.1       Metal3     yes
-lane1_data[5]   169.7       Metal3     no
-lane1_data[4]   150.6       Metal3     no
-==============  ==========  =========  ===========
-
-From ``runs/reports/pin_antennas.rpt`` of the release layout, which lists every
-pin.
-
-The kit's limit on the cumulative ratio of metal to gate area is 200 without a
-diode. An input near it, such as lane3_data[0] at 197.3 with a gate of
-0.1807 um2, admits less than 0.5 um2 of further metal, which a top-level wire
-of a few micrometres on Metal2 already adds. 28 read inputs are above a ratio
-of 100 and 7 above 150. The top must therefore run its antenna check and repair with
-the abstract's values and their layers, which count the block's part of each
-net, or place an antenna diode next to each read input pin on its side. A check
-that reads only the gate area and ignores ``ANTENNAMAXAREACAR``, or ignores the
-layer at which an output's driver joins, will pass nets that break the rule in
-the merged GDS. The sign-off command's antenna check of the block covered the
-block's own wiring only, with nothing connected at the pins.
+The top's antenna check and repair still use the abstract's values and
+layers, which count the block's part of each net. With the block's part this
+small, a top-level wire of several hundred micrometres on Metal2 fits under
+the limit at a signal input (0.1807 um2 of gate). The sign-off command's
+antenna check of the block covered the block's own wiring only, with nothing
+connected at the pins.
 
 Memories and test
 -----------------
@@ -546,14 +584,15 @@ accumulator memories have no APB access and are seen only through the result
 packets.
 
 Scan covers the block's flip-flops, not the macros. The eight chains
-(scan_in[7:0] to scan_out[7:0]) hold 1,801, 1,807, 1,801, 155, 146, 146, 146
+(scan_in[7:0] to scan_out[7:0]) hold 1,803, 1,803, 1,803, 155, 146, 146, 146
 and 603 flip-flops, 6,605 in all, and each stays in one clock domain, so no
-lockup latch is needed (the release 1.1 layout, commit a9bf0d2, run R1.1, the
-ECO stage's trace of the chains; chain 1 held 1,801 in release 1.0). The
-project's scan shift simulation of the routed netlist (``make scan-shift``)
-shifts through all eight chains of the release 1.1 layout, 6,605 flip-flops
-in 3,742 shift cycles. Capture and test patterns are not part of the
-delivery.
+lockup latch is needed (the release 1.2 layout, commit fce172d, run R1.2;
+release 1.1's chains held 1,801, 1,807 and 1,801 in the first three). Each
+chain starts and ends at the pin buffers of its scan_in and scan_out pins.
+The 43 spare flip-flops are on no chain. The project's scan shift simulation
+of the routed netlist (``make scan-shift``) shifts through all eight chains
+of the release 1.2 layout, 6,605 flip-flops in 3,734 shift cycles. Capture
+and test patterns are not part of the delivery.
 
 Caveats
 -------
@@ -567,11 +606,9 @@ Caveats
   come from one extraction with it, with capacitance scaled by 1.12 (slow) and
   0.88 (fast) as the sign-off command scales its own; resistance is the same
   at every corner. No corner is extracted with rules of its own.
-* The Verilog netlist leaves out the four antenna diodes (``ANTENNA_1`` to
-  ``ANTENNA_4``, ``sg13g2_antennanp``) that the final database holds at input
-  ports. Reading ``pdr.v`` with ``pdr_slow.spef`` in OpenSTA gives 18 warnings
-  about them, and their pin capacitance is not counted. The timing models are
-  written from the database, which holds them.
+* The release 1.2 layout holds no antenna diode, so the Verilog netlist and
+  the database hold the same cells (release 1.0 and 1.1 had four, which the
+  netlist left out).
 * The abstract shows the PLL keep-out as occupied on every layer, and the
   block's TopMetal1 and TopMetal2 straps cross it. A top that places the PLL
   there must allow that overlap, or use an abstract with the keep-out cut out

@@ -1,6 +1,95 @@
 Keta-PDR release notes
 ======================
 
+Release 1.2
+-----------
+
+Release 1.2 is a new full layout of release 1.1's function: the RTL and the
+testbench are those of release 1.1 (review item DR-15 included), now as the
+project's sources, and nothing changes at the ports, in the registers or in
+the behaviour. The outline, the pin positions and their order, the macro
+placement and orientation, the clock structure and the constraints are those
+of release 1.1. The layout changes in three ways (Keta-PDR specification,
+section Boundary cells, tie cells and spare cells):
+
+* Buffers at the pins. Every signal input that logic reads drives one buffer
+  and nothing else, and every signal output is driven by one buffer that
+  drives nothing else. Each buffer is placed by its pin and fixed before
+  global placement, its centre within 50 um of the pin's centre (13.4 um at
+  most in the release layout). The clock pins keep their clock tree roots.
+  The block's wiring of a port now ends by its pin: the largest block-side
+  antenna ratio of a signal input without a diode is 31.8 (lane0_clk, a
+  clock pin; 197.3 at lane3_data[0] in release 1.0 and 1.1), and port timing
+  no longer depends on a route inside the block.
+* Shared tie cells. A tie cell drives at most 8 pins, all within 70 um of it:
+  738 tie cells (5,356 um2) where release 1.1 had 1,767 (12,824 um2).
+* Spare cells. 43 groups of eight spare cells (a flip-flop with reset, NAND,
+  NOR, AND-OR, inverter, multiplexer, XOR and buffer, at the kit's small
+  drives), 344 cells and 5,227 um2 in all, about 1% of the block's cells, so
+  that every standard cell lies within 200 um of a group. They are fixed,
+  named ``spare_gNN_CELL_K``, tied low and left out of the scan chains, for
+  a later change in the metal layers alone (``scripts/spare_cells.py`` lists
+  the nearest free spare cells of a kind to a point).
+
+The standard cell area is 680,315 um2, within release 1.1's 681,668 um2 with
+the spare cells included (a goal of the sign-off configuration).
+
+For the integrator
+~~~~~~~~~~~~~~~~~~
+
+The views of release 1.2 replace those of release 1.1 file for file. The
+outline and the pins of the abstract are unchanged; the port timing arcs
+move, since each port now has its buffer by the pin (Keta-PDR integration,
+section Changes in release 1.2). The scan chains are stitched again by
+location: 1,803, 1,803, 1,803, 155, 146, 146, 146 and 603 flip-flops, so
+test patterns of release 1.1 do not fit release 1.2.
+
+Known limitations of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.1 below stand, except the input buffers far from their
+pins and the tie cell for each tied load. In addition:
+
+* The setup slack at the slow corner is +1.276 ns, 0.082 ns below release
+  1.1's +1.358 ns. The worst path is no longer a template SRAM's read (+1.391
+  ns now) but the NCO's sine value into correlator 2's multiplier product
+  (``u_nco.sin_value[5]`` to ``u_corr2.sum_product_q[13]``, 6.55 ns from the
+  clock pin through 35 cells). That path is synthesized logic alone, and its
+  slack follows the placement, which the new fixed cells changed throughout;
+  release 1.1's sign-off report listed no path from the NCO among its worst
+  (run record "Release 1.2").
+* Spare flip-flops have their clock, data and reset tied low: a change that
+  uses one must also join it to a clock leaf, which needs a route to a clock
+  tree net with room under the fanout limit of 8.
+* The tie cells are gathered after global placement; the post-route ECO stage
+  tied two pins again that legalization had moved beyond the 70 um reach
+  (two new tie cells).
+
+The kit's extra DRC rules
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's drc check ran without ``--release`` on release 1.2's
+layout, with a patience of 2 (``signoff/pdr_latchup.toml``): every part that
+finished found no marker, but the front-end extra part and the latch-up
+rules LU.c and LU.c1 had run 149 of their 360 minutes when this note was
+written, so LU.c and LU.c1 are not yet judged on release 1.2.
+The same run on release 1.1's layout found no marker of any rule, LU.c and
+LU.c1 included, so there was nothing to fix at its cause (run record "The
+kit's extra DRC rules").
+
+Sign-off run
+~~~~~~~~~~~~
+
+Release 1.2 is commit fce172d, tagged ``v1.2``. Run R1.2, ``make signoff``
+from a clean checkout of that commit, built the layout (DEF SHA-256
+08cd71bf...), ran the sign-off command with ``--release``, which ended with
+``SIGNOFF PASS pdr: 30 passed; not applicable: frozen, rebuilt, levels,
+faults``, and every own check of the project passed on the layout (run record
+"Release 1.2"). The first attempt, R1.2a (commit 2c24290), gave the same
+verdict and the same layout, but the skew runs with delays failed their
+annotation count on the 0.2 ps wires into the output ports; the check was
+mended.
+
 Release 1.1
 -----------
 
@@ -56,10 +145,13 @@ The kit's extra DRC rules
 
 The sign-off command's drc check ran without ``--release``, so with the kit's
 extra rules, on release 1.0's layout and on the ECO layout whose geometry
-release 1.1 has (run record "The kit's extra DRC rules"). Every part of the main and extra rules that finished found no marker on
-either layout, so there was no marker to fix; the latch-up rules LU.c and
-LU.c1 did not finish within the command's 180-minute time-out on either
-layout and are not judged.
+release 1.1 has. Every part that finished found no marker, but the
+latch-up rules LU.c and LU.c1 did not finish within the 180 minutes that
+those runs gave a deck. A later run on release 1.1's layout, rebuilt from
+its commit, with a patience of 2 (360 minutes a deck), finished every part:
+LU.c and LU.c1 ran for 211 minutes and found no marker, and no other rule
+found one (run record "The kit's extra DRC rules"). Release 1.1 has no
+marker of the kit's decks to list.
 
 Sign-off run
 ~~~~~~~~~~~~

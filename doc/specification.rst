@@ -787,9 +787,9 @@ lies within 200 um (x plus y) of a group's centre (the middle of the group's
 bounding box). The group centres are planned as a cover of the rows:
 
 * Diamonds of one radius tile the plane on a staggered grid.
-* Each shift of that grid, in 10 um steps on 5 um bins, is tried. Grid points whose diamond
-  holds a row move to the nearest row, and any part left open is covered
-  greedily.
+* Each shift of that grid, in 10 um steps on 5 um bins, is tried. Grid
+  points whose diamond holds a row move to the nearest row, and any part
+  left open is covered greedily.
 * The shift with the fewest groups wins.
 
 The plan uses a radius of 195 um. A check of the placed rows then samples
@@ -815,7 +815,8 @@ A metal-only change takes a spare cell so:
 3. Every net whose pins changed is routed again with the front-end layers and
    every placement unchanged.
 
-The spare cells come to about 1.2% of the block's cells.
+The release layout has 43 groups, 344 spare cells of its 33,408 standard cells
+(about 1%) and 5,227 um2.
 
 Clock trees, power and scan
 ---------------------------
@@ -836,7 +837,8 @@ Scan flip-flops are sg13g2_sdfrbpq_1, swapped in after the floorplan. They are
 stitched by location after a first global placement into eight chains
 (scan_in[7:0] to scan_out[7:0]), each within one clock domain, so no lockup
 latch is needed, and no chain ends on a synchronizer's first stage. scan_en
-gets a buffer tree. Until the chains are stitched, scan_out is tied low.
+gets a buffer tree. Until the chains are stitched, scan_out is tied low. Each
+chain starts and ends at the buffers of its scan_in and scan_out pins.
 
 Sign-off
 --------
@@ -847,7 +849,8 @@ typical and fast corners, 5% derates and the constraints of both modes. Each
 target that the command does not measure has a check of its own: the clock
 tree skew and insertion, the Gray bus delay and bit skew, the marker-to-strobe
 total, the scan shift through every chain, the four-state reset run, the SRAM
-pin rule, and the floorplan and scan targets.
+pin rule, and the floorplan and scan targets, with the rules of the pin
+buffers, the tie cells and the spare cells held on the routed layout.
 
 Sizes
 -----
@@ -907,3 +910,9 @@ and the 5-bit cut counter) and synthesizes to 27,153 standard cells; the ECO
 adds 29 cells to the routed layout, the six flip-flops as scan flip-flops on
 core chain 1, their logic, the changed logic and a clock leaf buffer for them
 (run record "Release 1.1").
+
+Release 1.2 takes release 1.1's RTL, testbench and reference model as the
+sources: the patches are folded in, and the RTL and testbench are locked as
+they stand. Synthesis gives 27,153 standard cells, as for release 1.1. The new
+full layout of release 1.2 changes neither (section Boundary cells, tie cells
+and spare cells; run record "Release 1.2").

@@ -67,3 +67,90 @@ layout with a patience of 2" below set it so.
 
 No marker was found, so the release note of release 1.0
 lists none, and there was no marker to fix in the ECO layout.
+
+Release 1.1's layout with a patience of 2
+-----------------------------------------
+
+How the run was set. A clean clone of commit a9bf0d2 (release 1.1) rebuilt
+release 1.1's layout with ``make eco-layout``; its DEF (SHA-256
+784e8d0b...) equals that of run R1.1. In that clone, a configuration of two
+lines, not committed there, set the patience:
+
+.. code-block:: toml
+
+   include = ["signoff/pdr_eco.toml"]
+   patience = 2
+
+and ``signoff run signoff/pdr_eco_latchup.toml --only drc --out FOLDER``
+started at 01:54 on 21 December, without ``--release``. Each deck then had
+360 minutes. The command ran its parts four at a time. The machine also ran
+the release 1.2 layout work, kept under half its cores for most of the run,
+and for the last hours a second run of this kind on release 1.2's layout.
+Release 1.2's own configuration for this run is ``signoff/pdr_latchup.toml``:
+``signoff/pdr.toml`` with ``patience = 2``.
+
+The run ended at 05:30, after 12,946 s (216 minutes), with::
+
+  PASS  drc          3 of 3 items passed, 12946 s
+  SIGNOFF PARTIAL pdr-eco (not signed off): 1 passed; not run: ...
+
+Every part finished within its 360 minutes, and none found a marker. The
+latch-up part ends its log with::
+
+  Rule LU.c: 0 error(s)
+  Rule LU.c1: 0 error(s)
+  Number of DRC errors for maximum rule set: 0
+
+=======  =================================  ===========  ================  =======
+part     rules                              started      ran               markers
+=======  =================================  ===========  ================  =======
+extra0   extra, front end                   01:59        8,941 s (149 min) 0
+extra1   extra, latch-up LU.a               01:59        1,307 s           0
+extra2   extra, latch-up LU.d               01:59        1,473 s           0
+extra4   extra, latch-up LU.c and LU.c1     01:59        12,644 s (211     0
+                                                         min)
+extra3   extra, latch-up LU.d1              02:21        1,327 s           0
+extra5   extra, back end                    02:24        719 s             0
+wells    main, NW and NBL                   02:36        757 s             0
+front    main, front end                    02:43        780 s             0
+back     main, back end                     02:49        654 s             0
+=======  =================================  ===========  ================  =======
+
+So release 1.1's layout, which is release 1.0's with the ECO's 29 cells,
+has no marker of any rule of the kit's decks, LU.c and LU.c1 included. The
+release note of release 1.1 lists no latch-up marker, and there was none to
+fix at its cause in release 1.2. LU.c alone ran for 211 minutes, more than
+the 180 that a patience of 1 gives, which is why both earlier runs stopped
+it.
+
+Release 1.2's layout with a patience of 2
+-----------------------------------------
+
+How the run was set. ``signoff run signoff/pdr_latchup.toml -D
+layout=FOLDER --only drc --out FOLDER2``, started at 04:31 on 21 December,
+without ``--release``. ``signoff/pdr_latchup.toml`` is ``signoff/pdr.toml``
+with ``patience = 2`` (360 minutes a deck). FOLDER held a copy of layout L5
+(DEF SHA-256 08cd71bf...), which the release runs R1.2a and R1.2 rebuilt
+byte for byte. It ran beside the run on release 1.1's layout until 05:30,
+and beside the release runs.
+
+State when this record was committed (07:08, after 149 minutes of the
+latch-up part): every part that had finished found no marker; the front-end
+extra part (extra0) and the latch-up part (extra4, LU.c and LU.c1) were
+still running, both started at 04:38.
+
+=======  =================================  ===========  ================  =======
+part     rules                              started      ran               markers
+=======  =================================  ===========  ================  =======
+extra1   extra, latch-up LU.a               04:38        1,176 s           0
+extra2   extra, latch-up LU.d               04:38        1,361 s           0
+extra3   extra, latch-up LU.d1              04:58        1,608 s           0
+extra5   extra, back end                    05:01        942 s             0
+wells    main, NW and NBL                   05:17        794 s             0
+front    main, front end                    05:25        663 s             0
+back     main, back end                     05:30        527 s             0
+extra0   extra, front end                   04:38        running           -
+extra4   extra, latch-up LU.c and LU.c1     04:38        running           -
+=======  =================================  ===========  ================  =======
+
+Until the run ends, LU.c and LU.c1 are not judged on release 1.2's layout.

@@ -158,6 +158,68 @@ cell count leaves out fill and the eight macros.
      - 0
      - 1,247,972
      - 34,097
+   * - L1
+     - 49a0f96
+     - 8
+     - GDS; release 1.2's first layout: sg13g2_buf_4 at the pins, 52 spare
+       groups, 764 shared ties; the sign-off's netlist and parasitics checks
+       stopped on tie nets that had their cells' names
+     - +1.424
+     - 0
+     - +0.090 / +0.034
+     - 0
+     - 0
+     - 1,249,837
+     - 33,595
+   * - L2
+     - 878a022
+     - 8
+     - GDS; sg13g2_buf_1 at the pins, 43 spare groups, tie nets named apart;
+       cell area 684,236 um2, over release 1.1's, the repair after global
+       routing having added 497 buffers on paths that met
+     - +1.322
+     - 0
+     - +0.129 / +0.050
+     - 0
+     - 0
+     - 1,250,539
+     - 33,905
+   * - L3
+     - 0207897
+     - 8
+     - GDS; the repair after global routing mends failing paths alone; cell
+       area 680,300 um2; two tied pins 72.4 and 76.0 um from their ties
+     - +1.308
+     - 0
+     - +0.113 / +0.048
+     - 0
+     - 0
+     - 1,246,604
+     - 33,406
+   * - L4
+     - eeb8147
+     - 8
+     - GDS; ties gathered 15 um within their reach: every tied pin within
+       62.9 um, but 26 ties more and a cell area of 683,445 um2 (reverted)
+     - +1.449
+     - 0
+     - +0.137 / +0.050
+     - 0
+     - 0
+     - 1,249,748
+     - 33,679
+   * - L5, R1.2
+     - 518a675, 2c24290
+     - 8
+     - L3 with the ECO stage tying the two far pins again (two new ties);
+       R1.2 is ``make signoff`` from a clean checkout, release 1.2
+     - +1.308
+     - 0
+     - +0.113 / +0.048
+     - 0
+     - 0
+     - 1,246,618
+     - 33,408
 
 Records
 -------
@@ -181,6 +243,10 @@ Records
 * Release 1.1, its ECO layouts (RE1 to RE3) and its release run R1.1: the run
   record "Release 1.1"; the kit's extra DRC rules on release 1.0's layout and
   on the ECO layout: the run record "The kit's extra DRC rules".
+* Release 1.2, its layouts (L1 to L5) and its release run R1.2: the run
+  record "Release 1.2"; the kit's extra DRC rules with doubled time-outs on
+  release 1.1's and release 1.2's layouts: the run record "The kit's extra
+  DRC rules".
 * Coverage and mutants on the runs that pass: the run record "Coverage and
   mutants".
 * Hand-off reports of E1: ``runs/reports/gray_buses.rpt`` (``make report-gray``)
@@ -191,7 +257,12 @@ Records
   report-views-change``).
 * Antenna values at the pins: ``runs/reports/pin_antennas.rpt`` (``make
   report-pin-antennas``, on the abstract that ``make views`` wrote from the
-  release layout, commit 9a2b26d, run R1.0).
+  release 1.2 layout, commit fce172d, run R1.2).
+* Release 1.2 (run R1.2): ``runs/reports/signoff_1_2.txt`` (the sign-off
+  command's verdict lines), ``runs/reports/gray_buses_1_2.rpt``,
+  ``runs/reports/marker_strobe_1_2.rpt``, ``runs/reports/cells_1_2.rpt``
+  (``make report-cells``), and release 1.2's views against release 1.1's,
+  ``runs/reports/views_change_1_2.rpt``.
 * Pictures: ``runs/place_E1.png``, the placement density of E1 (``make
-  picture``), and ``runs/layout_routed.png``, the release layout (commit
-  9a2b26d, run R1.0) routed (``make picture-routed``).
+  picture``), and ``runs/layout_routed.png``, the release 1.2 layout (commit
+  fce172d, run R1.2) routed (``make picture-routed``).
