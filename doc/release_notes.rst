@@ -69,10 +69,9 @@ The kit's extra DRC rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command's drc check ran without ``--release`` on release 1.2's
-layout, with a patience of 2 (``signoff/pdr_latchup.toml``): every part that
-finished found no marker, but the front-end extra part and the latch-up
-rules LU.c and LU.c1 had run 149 of their 360 minutes when this note was
-written, so LU.c and LU.c1 are not yet judged on release 1.2.
+layout, with a patience of 2 (``signoff/pdr_latchup.toml``). Every part
+finished and found no marker; the latch-up rules LU.c and LU.c1 ran for 186
+minutes.
 The same run on release 1.1's layout found no marker of any rule, LU.c and
 LU.c1 included, so there was nothing to fix at its cause (run record "The
 kit's extra DRC rules").

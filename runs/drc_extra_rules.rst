@@ -134,23 +134,33 @@ with ``patience = 2`` (360 minutes a deck). FOLDER held a copy of layout L5
 byte for byte. It ran beside the run on release 1.1's layout until 05:30,
 and beside the release runs.
 
-State when this record was committed (07:08, after 149 minutes of the
-latch-up part): every part that had finished found no marker; the front-end
-extra part (extra0) and the latch-up part (extra4, LU.c and LU.c1) were
-still running, both started at 04:38.
+The run ended at 07:50, after 11,548 s (192 minutes), with::
+
+  PASS  drc          3 of 3 items passed, 11548 s
+  SIGNOFF PARTIAL pdr_latchup (not signed off): 1 passed; not run: ...
+
+Every part finished within its 360 minutes, and none found a marker. The
+latch-up part ends its log with::
+
+  Rule LU.c: 0 error(s)
+  Rule LU.c1: 0 error(s)
+  Number of DRC errors for maximum rule set: 0
 
 =======  =================================  ===========  ================  =======
 part     rules                              started      ran               markers
 =======  =================================  ===========  ================  =======
+extra0   extra, front end                   04:38        9,060 s (151 min) 0
 extra1   extra, latch-up LU.a               04:38        1,176 s           0
 extra2   extra, latch-up LU.d               04:38        1,361 s           0
+extra4   extra, latch-up LU.c and LU.c1     04:38        11,165 s (186     0
+                                                         min)
 extra3   extra, latch-up LU.d1              04:58        1,608 s           0
 extra5   extra, back end                    05:01        942 s             0
 wells    main, NW and NBL                   05:17        794 s             0
 front    main, front end                    05:25        663 s             0
 back     main, back end                     05:30        527 s             0
-extra0   extra, front end                   04:38        running           -
-extra4   extra, latch-up LU.c and LU.c1     04:38        running           -
 =======  =================================  ===========  ================  =======
 
-Until the run ends, LU.c and LU.c1 are not judged on release 1.2's layout.
+So release 1.2's layout, too, has no marker of any rule of the kit's decks,
+LU.c and LU.c1 included. The pin buffers, spare groups and shared ties
+brought no latch-up marker.

@@ -88,7 +88,7 @@ a9bf0d2, run R1.1).
 | cells | about 31,000 placed | 27,153 synthesized, 33,408 routed | 27,153 synthesized, 34,097 routed | flow |
 | LVS, routing, antennas | clean | clean (0 router violations, 0 antenna faults) | clean | sign-off |
 | DRC, the kit's main rules | clean | clean | clean | sign-off |
-| DRC, the kit's extra rules | clean | not judged yet: every part that finished (main rules, LU.a, LU.d, LU.d1, extra back end) found no marker; the front-end extra part and LU.c and LU.c1 had run 149 minutes of their 360 when these figures were committed | every part clean, LU.c and LU.c1 included, with a patience of 2 (LU.c and LU.c1 ran 211 minutes) | sign-off's drc check without `--release` |
+| DRC, the kit's extra rules | clean | every part clean, LU.c and LU.c1 included, with a patience of 2 (LU.c and LU.c1 ran 186 minutes) | every part clean, LU.c and LU.c1 included, with a patience of 2 (LU.c and LU.c1 ran 211 minutes) | sign-off's drc check without `--release` |
 | power at the slow corner, workload | none set | 21.60 mW | 21.44 mW | sign-off |
 | equivalence, routed netlist against RTL, scan held off | equivalent | equivalent | equivalent | `make equiv-final`, sign-off |
 | coverage, every bench run | 90% of lines and branches | 99.37% of lines, 99.08% of branches | the same | sign-off |
@@ -112,7 +112,9 @@ RTL: release 1.1's RTL and testbench, as locked; release 1.2 changes neither.
 Closed: every unit and macro at full size; timing in both modes at all three
 corners; crossings; equivalence; structure; electrical limits; placement,
 grid, routing, antennas, DRC with the kit's main rules, LVS; power and static
-IR drop; the die area and cell area goals; clock trees, Gray buses and
+IR drop; the kit's extra DRC rules, LU.c and LU.c1 included, on the layouts
+of releases 1.1 and 1.2 (with a patience of 2, outside the release runs); the
+die area and cell area goals; clock trees, Gray buses and
 marker-to-strobe against their bounds; the scan shift simulation through all
 eight chains of the routed netlist and the four-state reset runs; every bench
 run on the RTL and on both netlists; coverage and mutants of every run; the
@@ -123,8 +125,6 @@ CI; DR-15; buffers at the pins, shared tie cells and spare cells (release
 
 Open, and known weaknesses (review table and release note, in `doc/`):
 
-* The kit's extra DRC rules: on release 1.2's layout the run with a patience of 2 had not ended when these figures were committed: every part that finished found no marker, while the front-end extra part and LU.c and LU.c1 (211 minutes on release 1.1's layout) were still running, so LU.c and LU.c1 are not judged on release 1.2 yet. On release 1.1's layout every part finished clean, LU.c and LU.c1 included (run record "The kit's extra DRC
-  rules").
 * Release 1.2's setup slack at the slow corner is +1.276 ns, 0.082 ns below
   release 1.1's. The worst path is now the NCO's sine value into correlator
   2's multiplier (synthesized logic, whose slack follows the placement), not
