@@ -1,4 +1,4 @@
-include = "signoff/pdr.limits.toml"
+include = ["signoff/pdr.limits.toml", "signoff/pdr.common.toml"]
 design = "design.json"
 
 # a copy of a layout can be judged with -D layout=FOLDER
@@ -9,83 +9,3 @@ layout = "build/pnr/results/ihp-sg13g2/pdr/base"
 synth = "build/synth/pdr.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_lane*.wr_gray", "u_ebr*.rd_gray"]
-reason = "elastic buffer pointers in Gray code, which change one bit per step, into the two-flop synchronizers u_ebr*.u_wsync and u_lane*.u_rsync"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_lane*.overflow_toggle", "u_lane*.tag_error_toggle", "u_core_regs.event_toggle"]
-reason = "events cross as toggles into two-flop synchronizers with an edge detect behind them"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.config_req", "u_apb.access_req", "u_core_regs.config_ack", "u_core_regs.access_ack"]
-reason = "request and acknowledge toggles of the configuration and core access handshakes"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_lane_reset*.stage2"]
-to = ["u_lane_level_sync.stage1"]
-reason = "lane reset levels, used synchronously by the deskew after a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_lane*.g_word*.word"]
-reason = "elastic buffer words, read by the core only below the synchronized write pointer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.config_set", "u_apb.access_write", "u_apb.access_op", "u_apb.access_addr", "u_apb.access_wdata", "u_core_regs.access_rdata"]
-reason = "handshake words, held from the request toggle until the acknowledge returns and loaded after the synchronized toggle"
-
-# shift mode holds every reset pin inactive by case analysis, so no reset crossing exists there
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "lane*_rst_n", "presetn", "u_core_reset.stage3"]
-modes = ["func"]
-reason = "reset pins, and the synchronized core reset that clears the lanes' pointer resets, asserted asynchronously and released through a reset synchronizer in each domain"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after a first global placement"
-
-[[allow]]
-what = "unread_input"
-names = ["lane1_data[15]", "lane2_data[15]", "lane3_data[15]"]
-reason = "a row takes the frame marker of lane 0 alone"
-
-[[allow]]
-what = "unread_input"
-names = ["paddr[0]", "paddr[1]"]
-reason = "APB addresses are word aligned and bits 1:0 are ignored"
-
-[[allow]]
-what = "unread_input"
-names = ["pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
-reason = "no register has a field above bit 23"
-
-# release 1.2 adds spare cells and buffers at the pins and shares the tie cells;
-# its standard cell area stays within release 1.1's (681,668 um2 in run R1.1),
-# spare cells included (specification, Floorplan)
-[[goal]]
-figure = "cell_area_um2"
-max = 681668
