@@ -11,9 +11,10 @@ synth = "build/eco/synth/pdr.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# release 1.2's routed database is the start of the metal-only ECO
+# release 1.2's routed layout is the start of the metal-only ECO; the sign-off
+# reads the DEF, since its own tools cannot read the layout tool's database
 [frozen]
-start = "build/pnr/results/ihp-sg13g2/pdr/base/6_final.odb"
+start = "build/pnr/results/ihp-sg13g2/pdr/base/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 reason = "release 1.3 changes the metal layers of release 1.2's layout only, with its spare cells"
 
@@ -32,3 +33,9 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# the plan's changed nets: the spare cells' inputs and outputs, the loads moved
+# to them and the three tie nets that they leave (ECO plan of run R1.3)
+[[goal]]
+figure = "nets_rerouted"
+max = 13
