@@ -167,11 +167,12 @@ check-floorplan:
 	    --rules floorplan,macros,pins,scan,layers,pin_buffers,spares $(addprefix --lef ,$(PNR_LEFS))
 
 # the routed layout against the rules of the buffers at the pins, the tie cells
-# and the spare cells
+# and the spare cells; an ECO names the spare cells that it uses in SPARES_IN_USE
 check-floorplan-final:
 	$(PNR_PYTHON) scripts/check_floorplan.py --config flow/config.mk \
 	    --floorplan-def $(PNR_FINAL_DEF) --placed-def $(PNR_FINAL_DEF) \
-	    --rules pin_buffers,ties,spares $(addprefix --lef ,$(PNR_LEFS))
+	    --rules pin_buffers,ties,spares $(addprefix --lef ,$(PNR_LEFS)) \
+	    $(if $(SPARES_IN_USE),--spares-in-use $(SPARES_IN_USE))
 
 # the check must reject the bad floorplan in tests/cases with every fault it holds
 check-floorplan-bad:

@@ -5,6 +5,7 @@ ECO_PNR_REPORTS := $(PNR_WORK)/reports/ihp-sg13g2/pdr/eco
 ECO_START_ODB := $(PNR_RESULTS)/6_final.odb
 ECO_PLAN := $(CURDIR)/$(ECO_WORK)/plan.tcl
 ECO_PLAN_REPORT := $(ECO_WORK)/plan.rpt
+ECO_SPARES := $(ECO_WORK)/spares_in_use.txt
 ECO_FINAL_DEF := $(ECO_PNR_RESULTS)/6_final.def
 ECO_FINAL_NETLIST := $(ECO_PNR_RESULTS)/6_final.v
 
@@ -23,7 +24,7 @@ frozen-layout: gds
 # changed registers of the patched synthesis, the edits on the nearest free
 # spare cells, and the edited netlist simulated against the patched synthesis
 $(ECO_PLAN): $(ECO_SYNTH_NETLIST) $(PNR_RESULTS)/6_final.v $(PNR_FINAL_DEF) scripts/eco_plan.py scripts/check_floorplan.py
-	$(ECO_PLAN_CMD) --out $@ --report $(ECO_PLAN_REPORT)
+	$(ECO_PLAN_CMD) --out $@ --report $(ECO_PLAN_REPORT) --spares-out $(ECO_SPARES)
 
 eco-plan: $(ECO_PLAN)
 
@@ -73,16 +74,24 @@ ECO_CHECK_VARS = PNR_REPORTS=$(ECO_PNR_REPORTS) PNR_FINAL_DEF=$(ECO_FINAL_DEF) R
                  SRAM_PINS_NETLIST=$(ECO_FINAL_NETLIST) VIEWS_LAYOUT=$(ECO_PNR_RESULTS) SDF_LAYOUT=$(ECO_PNR_RESULTS) \
                  RTL_FILES="$(call eco_design_list,files)" BENCH_FILES=$(ECO_SRC)/tb/pdr_tb.sv \
                  SKEW_SDF_RUNS="test=skew_sweep,cases=$(ECO_CASES) test=skew,cases=$(ECO_CASES)" SKEW_SDF_CASES=$(ECO_CASES) \
-                 REPORT_VIEWS_OLD_NAME=1.2 REPORT_VIEWS_NEW_NAME=1.3
+                 REPORT_VIEWS_OLD_NAME=1.2 REPORT_VIEWS_NEW_NAME=1.3 SPARES_IN_USE=$(ECO_SPARES)
 
-ECO_CHECKS := check-floorplan check-floorplan-final check-clock-trees check-clock-trees-bad report-gray report-gray-bad \
+ECO_CHECKS := check-floorplan-final check-floorplan-in-use-bad check-clock-trees check-clock-trees-bad report-gray report-gray-bad \
               report-marker-strobe report-marker-strobe-bad scan-shift scan-shift-bad reset-x reset-x-bad reset-x-routed \
               check-sram-pins views views-bad report-pin-antennas report-pin-antennas-bad skew-sdf skew-sdf-bad \
               report-cells report-cells-bad check-floorplan-good check-floorplan-absent spare-cells-bad \
               report-views-change-bad report-mask-layers report-mask-layers-bad
 
 eco-checks:
-	$(MAKE) --no-print-directory -k eco-plan-bad $(ECO_CHECKS) $(ECO_CHECK_VARS)
+	$(MAKE) --no-print-directory -k check-floorplan eco-plan-bad
+	$(MAKE) --no-print-directory -k $(ECO_CHECKS) $(ECO_CHECK_VARS)
+
+# a spare cell listed in use that drives nothing, and a name that is not in
+# the layout, must fail the spare rules
+check-floorplan-in-use-bad:
+	$(CHECK_FLOORPLAN_CASE) --expect-fail tests/cases/check_floorplan_in_use.faults \
+	    --spares-in-use tests/cases/check_floorplan_in_use.txt \
+	    --floorplan-def tests/cases/check_floorplan_good.def --placed-def tests/cases/check_floorplan_good.def
 
 # release 1.2's views beside release 1.3's, and what changed for the integrator
 eco-views-change:
@@ -90,4 +99,18 @@ eco-views-change:
 	$(MAKE) --no-print-directory report-views-change REPORT_VIEWS_OLD=build/views_1_2 REPORT_VIEWS_NEW=build/views \
 	    $(ECO_CHECK_VARS)
 
-.PHONY: eco-checks eco-views-change
+.PHONY: eco-checks eco-views-change check-floorplan-in-use-bad
+
+# the changed nets of the ECO over the cells around them, for the run record
+ECO_PICTURE := $(ECO_PNR_REPORTS)/eco_nets.png
+
+picture-eco:
+	rm -f $(ECO_PICTURE)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_PNG=$(ECO_PICTURE).new.png PICTURE_LEFS="$(PNR_LEFS)" \
+	    PICTURE_NETS="$$(awk '/^nets to route again/ {f = 1; next} f && /^  / {print $$1}' $(ECO_PLAN_REPORT))" \
+	    openroad -no_init -no_splash -threads $(PNR_THREADS) -exit flow/scripts/picture_eco.tcl
+	@size=$$(stat -c %s $(ECO_PICTURE).new.png) && echo "$(ECO_PICTURE): $$size bytes" && test $$size -lt 300000
+	mv $(ECO_PICTURE).new.png $(ECO_PICTURE)
+	cp $(ECO_PICTURE) runs/eco_nets.png
+
+.PHONY: picture-eco

@@ -833,6 +833,10 @@ class Checker:
             text += f", largest fanout {largest[0]} ({largest[1]}), farthest load {farthest[0]:.1f} um ({farthest[1]})"
         self.notes.append(text)
 
+    # a spare cell that an ECO uses drives logic from logic, and is named in
+    # the in-use list; every other spare cell stays free: inputs tied, output open
+    in_use = set()
+
     def spares(self):
         design = self.placed
         halo = float(self.config["MACRO_HALO"])
@@ -848,6 +852,10 @@ class Checker:
         found = defaultdict(list)
         groups = defaultdict(list)
         kinds = defaultdict(int)
+        used = 0
+        names = {cell["name"] for cell in design.components}
+        for name in sorted(self.in_use - names):
+            found["spare_in_use"].append(f"{name} is listed in use but is not in the layout")
         for cell in design.components:
             name = cell["name"]
             if not name.startswith("spare_"):
@@ -865,8 +873,15 @@ class Checker:
                 found["spare_scan"].append(f"{name} is a scan flop")
             if cell["status"] != "FIXED":
                 found["spare_fixed"].append(f"{name} is not fixed")
+            if name in self.in_use:
+                used += 1
+                outputs = [design.connections[name].get(p) for p, w in self.lef.directions[cell["master"]].items() if w == "OUTPUT"]
+                if not any(net and any(other[0] != name for other in design.nets[net]) for net in outputs):
+                    found["spare_in_use"].append(f"{name} is listed in use but drives nothing")
             for pin, way in sorted(self.lef.directions[cell["master"]].items()):
                 net = design.connections[name].get(pin)
+                if name in self.in_use:
+                    continue
                 if way == "INPUT" and net not in tied:
                     found["spare_input"].append(f"{name}/{pin} is on {'net ' + net if net else 'no net'}, not on a tie cell's net")
                 if way == "OUTPUT" and net and any(other != (name, pin) for other in design.nets[net]):
@@ -911,6 +926,8 @@ class Checker:
             text = f"{len(groups)} spare groups of {sum(kinds.values())} cells ({mix})"
             if worst[1]:
                 text += f", worst distance to a group centre {worst[0]:.1f} um ({worst[1]}, g{worst[2]})"
+            if self.in_use:
+                text += f"; {used} in use by an ECO"
             self.notes.append(text)
 
     def run(self, rules=RULES):
@@ -942,6 +959,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--expect-fail", help="file of the fault kinds that the input must show")
     parser.add_argument("--rules", default=",".join(RULES), help=f"rule sets to apply, of {','.join(RULES)}")
+    parser.add_argument("--spares-in-use", help="file of the spare cells that an ECO uses, one name a line")
     args = parser.parse_args()
     rules = args.rules.split(",")
     if set(rules) - set(RULES):
@@ -954,6 +972,8 @@ def main():
         floorplan = Def(args.floorplan_def, lef, wires)
         placed = floorplan if args.placed_def == args.floorplan_def else Def(args.placed_def, lef, wires)
         checker = Checker(config, lef, floorplan, placed, args.scan_report, args.chain_report)
+        if args.spares_in_use:
+            checker.in_use = set(Path(args.spares_in_use).read_text().split())
         checker.run(rules)
     except (OSError, KeyError, ValueError, IndexError) as error:
         print(f"check_floorplan: cannot check: {error!r}")

@@ -226,6 +226,7 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--out", required=True, help="plan for the ECO stage (Tcl)")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--spares-out", help="list of the spare cells in use, for the floorplan check")
     parser.add_argument("--drop", action="append", default=[], help="leave out a gate (a bad plan, for the check)")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
@@ -369,6 +370,9 @@ def main():
         out.write(f"set eco_spares {{{' '.join(sorted(used))}}}\n")
     with open(args.report, "w") as out:
         out.write("\n".join(report) + "\n")
+    if args.spares_out:
+        with open(args.spares_out, "w") as out:
+            out.write("".join(f"{name}\n" for name in sorted(used)))
     return 0
 
 
