@@ -179,3 +179,41 @@ report-cells-bad:
 	    status=$$?; cat $(REPORT_DIR)/cells_bad.log; \
 	    if [ $$status -ne 2 ]; then echo "report_cells ended with $$status on a cell outside every category, 2 expected"; exit 1; fi
 	@echo "report_cells reports the spare case and refuses it with _12_ outside every category"
+
+# mask layers of two layouts: the front-end layers must be identical, the metal
+# stack may change, as in a metal-only ECO
+.PHONY: report-mask-layers report-mask-layers-bad
+
+MASK_GDS_OLD ?= build/pnr/results/ihp-sg13g2/$(TOP)/base/6_final.gds
+MASK_GDS_NEW ?= build/pnr/results/ihp-sg13g2/$(TOP)/eco/6_final.gds
+MASK_LAYER_NAMES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+REPORT_MASK_LAYERS = $(PNR_PYTHON) scripts/report_mask_layers.py --layers $(MASK_LAYER_NAMES) --tech-lef $(TECH_LEF)
+
+report-mask-layers:
+	$(REPORT_MASK_LAYERS) --old $(MASK_GDS_OLD) --new $(MASK_GDS_NEW) --out $(REPORT_DIR)/mask_layers.rpt
+
+# copies of the old layout: one with a spare cell moved by one site must fail on
+# its front-end layers, and one with another top cell name, one with a layer
+# that the kit does not name, and a missing file must be refused; the old layout
+# against itself must pass
+MASK_BAD := $(REPORT_DIR)/mask_layers_bad
+MASK_BAD_INSTANCE ?= spare_g01_nand2_1_0
+MASK_BAD_COPY = $(PNR_PYTHON) scripts/mask_layers_bad.py --gds $(MASK_GDS_OLD)
+mask_layers_case = $(REPORT_MASK_LAYERS) --old $(MASK_GDS_OLD) --new $(2) --command "make report-mask-layers-bad" \
+                       --out $(MASK_BAD)/$(1).rpt > $(MASK_BAD)/$(1).log; status=$$?; grep '^FAIL\|^PASS' $(MASK_BAD)/$(1).log; \
+                   if [ $$status -ne $(3) ]; then echo "report_mask_layers ended with $$status on $(1), $(3) expected"; exit 1; fi
+
+report-mask-layers-bad:
+	@mkdir -p $(MASK_BAD)
+	$(MASK_BAD_COPY) --out $(MASK_BAD)/moved.gds --move $(MASK_BAD_INSTANCE) 0.48 0
+	@$(call mask_layers_case,moved,$(MASK_BAD)/moved.gds,1)
+	grep -q '^FAIL front-end layer Activ.drawing ' $(MASK_BAD)/moved.log
+	@$(call mask_layers_case,same,$(MASK_GDS_OLD),0)
+	$(MASK_BAD_COPY) --out $(MASK_BAD)/renamed.gds --rename-top $(TOP)_copy
+	@$(call mask_layers_case,renamed,$(MASK_BAD)/renamed.gds,2)
+	$(MASK_BAD_COPY) --out $(MASK_BAD)/unnamed_layer.gds --add-layer 255/7
+	@$(call mask_layers_case,unnamed_layer,$(MASK_BAD)/unnamed_layer.gds,2)
+	rm -f $(MASK_BAD)/missing.gds $(MASK_BAD)/renamed.gds $(MASK_BAD)/unnamed_layer.gds
+	@$(call mask_layers_case,missing,$(MASK_BAD)/missing.gds,2)
+	@echo "report_mask_layers fails the moved spare cell on its front-end layers, passes the layout against itself," \
+	    "and refuses another top cell, an unnamed layer and a missing file"
