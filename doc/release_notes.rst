@@ -18,7 +18,7 @@ section Boundary cells, tie cells and spare cells):
   global placement, its centre within 50 um of the pin's centre (13.4 um at
   most in the release layout). The clock pins keep their clock tree roots.
   The block's wiring of a port now ends by its pin: the largest block-side
-  antenna ratio of a signal input without a diode is 31.8 (lane0_clk, a
+  antenna ratio of a signal input without a diode is 31.2 (lane0_clk, a
   clock pin; 197.3 at lane3_data[0] in release 1.0 and 1.1), and port timing
   no longer depends on a route inside the block.
 * Shared tie cells. A tie cell drives at most 8 pins, all within 70 um of it:

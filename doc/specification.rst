@@ -736,7 +736,7 @@ Boundary cells, tie cells and spare cells (release 1.2)
 
 Buffers at the pins. Every signal input port that logic reads drives one
 buffer and nothing else, and every signal output port is driven by one buffer
-that drives nothing else. Each is an sg13g2_buf_4, placed at the free sites
+that drives nothing else. Each is an sg13g2_buf_1, placed at the free sites
 nearest its pin and fixed before global placement, with its centre within
 50 um (x plus y) of the pin's centre; the placement tool then neither moves,
 sizes nor removes it, nor buffers the port's own wire. The block's wiring of a
