@@ -202,9 +202,13 @@ and the integration notes), `make report-views-change`, `make report-cells`,
 `make check-floorplan-final`, `make bench`, `make coverage`, `make mutants`,
 `make report-gray`, `make report-marker-strobe`, `make check-clock-trees`,
 `make scan-shift`, `make reset-x`, `make skew-sdf`, `make pin-table`,
-`make picture-floorplan` and `make picture-routed`. `scripts/spare_cells.py`
-lists the nearest free spare cells of a kind to a point of a DEF. Results go
-to `build/`, which may be a link to a cache folder.
+`make picture-floorplan` and `make picture-routed`. `make report-mask-layers`
+compares two GDS files layer by layer (`MASK_GDS_OLD`, by default the base
+layout, and `MASK_GDS_NEW`, by default the ECO layout) and fails unless every
+layer outside the metal stack (Metal1 to TopMetal2 and their vias) is
+identical, as a change in the metal layers alone requires.
+`scripts/spare_cells.py` lists the nearest free spare cells of a kind to a
+point of a DEF. Results go to `build/`, which may be a link to a cache folder.
 
 Needed tools: the `signoff` command (the project's sign-off), OpenROAD with the
 OpenROAD flow scripts and OpenSTA, KLayout, Verilator, Python 3 with NumPy and
