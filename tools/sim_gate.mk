@@ -15,5 +15,9 @@ SIM_SDF_RUN = $(SIM_CMD) --timescale 1ns/1ps --threads 1 --build-threads $(THREA
               -sdf_mtm max -sdf max:{scope}={sdf} -sdf_port_wires -notimingchecks \
               --top {top} --seed {seed} -f {list}
 
+# the same run with the port wires left out, for the bad input of the skew
+# check in which a port wire of 1 ps stays unapplied
+SIM_SDF_RUN_NO_PORT_WIRES = $(filter-out -sdf_port_wires,$(SIM_SDF_RUN))
+
 # turns the simulator's annotation report in a run's log into plain figures
 SIM_SDF_REPORT = python3 tools/sdf_annotation.py
