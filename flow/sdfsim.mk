@@ -54,7 +54,7 @@ SKEW_SDF_OPTIONS = --netlist $(SDF_NETLIST) --def $(SDF_DEF) \
                    --testbench $(BENCH_FILES) $(addprefix --include ,tb) \
                    $(addprefix --library ,$(KIT_CELL_LIBRARIES)) $(addprefix --model ,$(KIT_SRAM_MODELS)) \
                    --top $(BENCH_TOP) --scope $(BENCH_TOP).dut --period-ns $(BENCH_PERIOD_NS) \
-                   --seed $(SKEW_SDF_SEED) --simulator '$(SIM_SDF_RUN)' --report '$(SIM_SDF_REPORT)' \
+                   --seed $(SKEW_SDF_SEED) --report '$(SIM_SDF_REPORT)' \
                    --error-mark '$(SIM_ERROR_MARK)' \
                    --physical-only 'sg13g2_antenna*' --physical-only 'sg13g2_fill*' --physical-only 'sg13g2_decap*' \
                    --precision-ns 0.001 \
@@ -62,18 +62,26 @@ SKEW_SDF_OPTIONS = --netlist $(SDF_NETLIST) --def $(SDF_DEF) \
                    --macro-default-rows RM_IHPSG13_2P_256x32_c2_bm_bist=2
 
 skew-sdf: $(SDF_FILE)
-	python3 tests/skew_sdf/skew_sdf.py $(SKEW_SDF_OPTIONS) --sdf $(SDF_FILE) \
+	python3 tests/skew_sdf/skew_sdf.py $(SKEW_SDF_OPTIONS) --simulator '$(SIM_SDF_RUN)' --sdf $(SDF_FILE) \
 	    $(addprefix --run ,$(SKEW_SDF_RUNS)) $(addprefix --stretch-wires ,$(SKEW_SDF_STRETCH)) --out $(SKEW_SDF_OUT)
 
 # the check must reject an SDF in which one cell entry names an instance that
 # the netlist lacks, here the first stage of lane 0's write pointer
-# synchronizer, which the simulator itself lets pass; and a run of the skew
-# case whose first expected result word is wrong
+# synchronizer, which the simulator itself lets pass; a run of the skew case
+# whose first expected result word is wrong; and a run that leaves a port wire
+# of 1 ps unapplied (the wire of tests/cases/skew_sdf_port_wire.sdf, with the
+# port wires off in the simulator), which the allowance for port wires that
+# round to zero must not cover
 SKEW_SDF_BAD_INSTANCE = u_ebr0.u_wsync.stage1[0]$$_DFF_PP0_
+SKEW_SDF_BAD_WIRES = tests/cases/skew_sdf_port_wire.sdf
 
 skew-sdf-bad: $(SDF_FILE)
-	python3 tests/skew_sdf/skew_sdf.py $(SKEW_SDF_OPTIONS) --sdf $(SDF_FILE) --run test=skew \
+	python3 tests/skew_sdf/skew_sdf.py $(SKEW_SDF_OPTIONS) --simulator '$(SIM_SDF_RUN)' --sdf $(SDF_FILE) --run test=skew \
 	    --rename-instance '$(SKEW_SDF_BAD_INSTANCE)=$(subst stage1,stage9,$(SKEW_SDF_BAD_INSTANCE))' \
 	    --expect-fail annotation --out $(SDF_DIR)/bad_sdf
-	python3 tests/skew_sdf/skew_sdf.py $(SKEW_SDF_OPTIONS) --sdf $(SDF_FILE) --run test=skew \
+	python3 tests/skew_sdf/skew_sdf.py $(SKEW_SDF_OPTIONS) --simulator '$(SIM_SDF_RUN)' --sdf $(SDF_FILE) --run test=skew \
 	    --bad-case $(SKEW_SDF_CASES)/skew --expect-fail bench --out $(SDF_DIR)/bad_case
+	python3 tests/skew_sdf/skew_sdf.py $(SKEW_SDF_OPTIONS) --simulator '$(SIM_SDF_RUN_NO_PORT_WIRES)' --sdf $(SDF_FILE) \
+	    --run test=skew --set-wires $(SKEW_SDF_BAD_WIRES) --expect-fail annotation --out $(SDF_DIR)/bad_port_wire \
+	    > $(SDF_DIR)/bad_port_wire.log; status=$$?; cat $(SDF_DIR)/bad_port_wire.log; exit $$status
+	grep -q 'annotation fault: interconnects_applied ' $(SDF_DIR)/bad_port_wire.log

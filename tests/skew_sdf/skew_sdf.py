@@ -29,7 +29,9 @@ of the SDF file in which the CELL entry of instance OLD names NEW instead, and
 --expect-fail annotation then passes only when the annotation check rejects
 the run. --bad-case CASES/TEST runs the bench on a copy of that case folder
 whose first expected result word has bit 0 inverted, and --expect-fail bench
-then passes only when the bench's verdict rejects the run.
+then passes only when the bench's verdict rejects the run. --set-wires FILE
+runs a copy of the SDF file in which each wire entry of FILE replaces the
+entry with the same two ends, and the run's figures are read from that copy.
 
 A probe: --stretch-wires GLOB=NS adds NS to both values of every INTERCONNECT
 entry that ends on a pin matching GLOB, in a copy of the SDF file. The
@@ -185,6 +187,30 @@ def stretch_wires(source, target, pattern, added_ns):
     return count
 
 
+def set_wires(source, target, entries):
+    wires = {}
+    for line in entries.read_text().splitlines():
+        match = SDF_INTERCONNECT.match(line)
+        if match:
+            wires[match.groups()] = line.strip()
+        elif line.strip():
+            fail(f"{entries}: not a wire entry: '{line.strip()}'")
+    if not wires:
+        fail(f"no wire entry in {entries}")
+    found = dict.fromkeys(wires, 0)
+    with open(source, errors="replace") as handle, open(target, "w") as out:
+        for line in handle:
+            match = SDF_INTERCONNECT.match(line)
+            if match and match.groups() in wires:
+                found[match.groups()] += 1
+                line = line[:len(line) - len(line.lstrip())] + wires[match.groups()] + "\n"
+            out.write(line)
+    missing = [" ".join(ends) for ends, count in found.items() if count != 1]
+    if missing:
+        fail(f"{source} must hold each wire of {entries} once: {', '.join(missing)}")
+    return len(wires)
+
+
 def bad_case(source, target):
     if not (source / "expect.hex").is_file():
         fail(f"no expect.hex in {source}")
@@ -309,6 +335,7 @@ def main():
     parser.add_argument("--macro-default-rows", action="append", default=[])
     parser.add_argument("--rename-instance")
     parser.add_argument("--bad-case", type=Path)
+    parser.add_argument("--set-wires", type=Path)
     parser.add_argument("--stretch-wires", action="append", default=[])
     parser.add_argument("--expect-fail", choices=["annotation", "bench"])
     parser.add_argument("--timeout", type=int, default=1800)
@@ -320,10 +347,29 @@ def main():
             fail(f"no file at {path}")
     args.out.mkdir(parents=True, exist_ok=True)
 
+    sdf = args.sdf
+    if args.rename_instance:
+        old, new = args.rename_instance.split("=")
+        sdf = args.out / "renamed.sdf"
+        rename_instance(args.sdf, sdf, old, new)
+        print(f"bad input: {sdf}, the CELL entry of {old} renamed {new}")
+    if args.set_wires:
+        copy = args.out / "wires_set.sdf"
+        count = set_wires(sdf, copy, args.set_wires)
+        sdf = copy
+        print(f"input: {sdf}, {count} wire entries set from {args.set_wires}")
+    for index, entry in enumerate(args.stretch_wires):
+        pattern, added = entry.rsplit("=", 1)
+        stretched = args.out / f"stretched{index}.sdf"
+        count = stretch_wires(sdf, stretched, pattern, float(added))
+        sdf = stretched
+        print(f"probe: {sdf}, {added} ns added to the {count} wires that end on {pattern}")
+
+    # the figures are those of the file that the simulator reads
     top, instances, outputs = read_netlist(args.netlist)
-    header, interconnects, physical, zero_port = read_sdf(args.sdf, top, instances, outputs, args.def_path,
+    header, interconnects, physical, zero_port = read_sdf(sdf, top, instances, outputs, args.def_path,
                                                           args.physical_only, args.precision_ns)
-    print(f"SDF {args.sdf}: design {header.get('DESIGN')}, voltage {header.get('VOLTAGE')}, "
+    print(f"SDF {sdf}: design {header.get('DESIGN')}, voltage {header.get('VOLTAGE')}, "
           f"temperature {header.get('TEMPERATURE')}, time scale {header.get('TIMESCALE')}")
     print(f"netlist {args.netlist}: {len(instances)} instances; {interconnects} wire entries in the SDF, "
           f"{len(physical)} of them to physical-only cells ({', '.join(sorted(set(physical))) or 'none'}), "
@@ -341,18 +387,6 @@ def main():
         default_rows += count * int(rows)
     expected = {"physical": len(physical), "zero_port": len(zero_port), "partial": partial, "default_rows": default_rows}
 
-    sdf = args.sdf
-    if args.rename_instance:
-        old, new = args.rename_instance.split("=")
-        sdf = args.out / "renamed.sdf"
-        rename_instance(args.sdf, sdf, old, new)
-        print(f"bad input: {sdf}, the CELL entry of {old} renamed {new}")
-    for index, entry in enumerate(args.stretch_wires):
-        pattern, added = entry.rsplit("=", 1)
-        stretched = args.out / f"stretched{index}.sdf"
-        count = stretch_wires(sdf, stretched, pattern, float(added))
-        sdf = stretched
-        print(f"probe: {sdf}, {added} ns added to the {count} wires that end on {pattern}")
     extra_plusargs = []
     if args.bad_case:
         cases = args.out / "cases"
