@@ -55,3 +55,43 @@ eco-bench-runs:
 	@$(call bench_verdict,verilator,cd $(CURDIR)/$(ECO_SRC) && $(ECO_BENCH_DIR)/obj/$(BENCH_TOP),%Error)
 
 .PHONY: eco-bench eco-bench-runs
+
+# design review row DR-16: the bench of the deskew alone, in the patched copy,
+# which drives the overflow events that the ports reach only beyond the skew
+# rule. A run passes as a bench run does.
+ECO_DESKEW_DIR := $(CURDIR)/$(ECO_WORK)/deskew_tb
+ECO_UNFIXED_DIR := $(CURDIR)/$(ECO_WORK)/unfixed
+
+define eco_deskew_bench
+	mkdir -p $(1)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps --top-module deskew_tb \
+	  --Mdir $(1)/obj -o deskew_tb $(2) $(ECO_SRC)/tb/deskew_tb.sv > $(1)/verilate.log 2>&1 \
+	  || { grep -m 20 '%Error' $(1)/verilate.log; exit 1; }
+	$(1)/obj/deskew_tb > $(1)/marker_overflow.log 2>&1; echo $$? > $(1)/marker_overflow.code
+	@grep '^marker_overflow\|^BENCH' $(1)/marker_overflow.log
+endef
+
+eco_deskew_passed = [ "$$(cat $(1)/marker_overflow.code)" = 0 ] && [ "$$(grep -v '^- ' $(1)/marker_overflow.log | grep -v '^$$' | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $(1)/marker_overflow.log
+
+eco-bench-deskew: $(ECO_SRC)/done
+	$(call eco_deskew_bench,$(ECO_DESKEW_DIR),$(ECO_SRC)/rtl/deskew.sv)
+	@if $(call eco_deskew_passed,$(ECO_DESKEW_DIR)); then echo "deskew bench: pass"; else echo "deskew bench: FAIL"; exit 1; fi
+
+# the patched benches on release 1.2's RTL, where the runs of DR-16 must fail:
+# the deskew bench, and test=skew_over at its marker passes
+ECO_UNFIXED_VARS = BENCH_DIR=$(ECO_UNFIXED_DIR) BENCH_FILES=$(ECO_SRC)/tb/pdr_tb.sv RTL_FILES="$(call design_list,files)"
+
+eco-bench-unfixed: $(ECO_SRC)/done
+	$(call eco_deskew_bench,$(ECO_UNFIXED_DIR)/deskew,rtl/deskew.sv)
+	@if $(call eco_deskew_passed,$(ECO_UNFIXED_DIR)/deskew); then echo "deskew bench passed on release 1.2's deskew"; exit 1; fi
+	$(MAKE) --no-print-directory $(ECO_UNFIXED_DIR)/obj/$(BENCH_TOP) $(ECO_UNFIXED_VARS)
+	cd $(ECO_SRC) && $(ECO_UNFIXED_DIR)/obj/$(BENCH_TOP) +test=skew_over +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(ECO_UNFIXED_DIR)/test_skew_over.log 2>&1; true
+	@grep -m 1 'BENCH FAIL' $(ECO_UNFIXED_DIR)/test_skew_over.log || true
+	@if grep -q '^BENCH FAIL skew_over: marker_overflow' $(ECO_UNFIXED_DIR)/test_skew_over.log; then \
+	  echo "release 1.2's RTL fails the deskew bench and the marker passes of test=skew_over, as it must"; \
+	else \
+	  echo "test=skew_over did not fail at its marker passes on release 1.2's RTL"; exit 1; \
+	fi
+
+.PHONY: eco-bench-deskew eco-bench-unfixed
