@@ -38,7 +38,7 @@
  =====  ====================================================================
  
  Streams
-@@ -103,88 +107,101 @@
+@@ -103,88 +107,103 @@
  Cases
  -----
  
@@ -147,9 +147,10 @@
 +                     it once for each spread, lane and phase of its sweep beyond the skew rule,
 +                     and brings the lanes together after the two lines. The generator runs the
 +                     model with every outcome that the skew rule allows for those two lock attempts
-+                     (a lock that holds, or an overflow after 0 to EB_DEPTH - 1 rows and a new
-+                     search) and stops unless all give the same packet, strobe and template; the
-+                     model compares them again when it checks the case. meta[13] to meta[15]
++                     (a lock that holds, or an overflow after the lock's line event alone or after
++                     0 to EB_DEPTH - 1 rows, and a new search) and stops unless all give the same
++                     packet, strobe and template; the model compares them again when it checks the
++                     case. meta[13] to meta[15]
 +                     carry the attempts and the rule's two spreads.
 +``window_end``       Sixteen frames whose windows of two lines end on each of the 16 channel
 +                     positions once (the second window line is 49 to 64 words long). Hop entry 0 is a
@@ -194,8 +195,9 @@
 +                     the lanes together. The expected files hold the model's run in which each of
 +                     the four attempts locks and overflows after one row: no packet for burst 0, the
 +                     packet of burst 1, four strobes and a cut count of one. The generator and the
-+                     model check that every attempt locking before its overflow, after 1 to
-+                     EB_DEPTH - 1 rows, gives the same results. An overflow before the lock would
++                     model check that every attempt locking before its overflow, with the
++                     overflow after the line event alone or after 1 to EB_DEPTH - 1 rows, gives
++                     the same results. An overflow before the lock would
 +                     lose a line event and move the strobes; zero-delay simulation locks first at
 +                     these spreads (specification, section Skew absorbed by the elastic buffers).
 +``marker_overflow``  Design review row DR-16. The ``skew_over`` kind of stream (SLOT_LEAD 1,
@@ -206,11 +208,11 @@
 +                     that its lock attempt overflows, and then brings the lanes together. The
 +                     slot loop starts on the first line's frame event, so a second event of
 +                     that row moves the strobe and the window. The generator and the model check
-+                     that every allowed outcome that raises that event (a lock that holds, or
-+                     an overflow after 1 to EB_DEPTH - 1 rows) gives the same results, and that
-+                     an overflow before the lock, which loses the frame event and starts the
-+                     loop a frame later, gives no strobe and no packet, the stream ending before
-+                     that strobe.
++                     that every allowed outcome that raises that event (a lock that holds, an
++                     overflow after the event alone, or after 1 to EB_DEPTH - 1 rows) gives
++                     the same results, and that an overflow before the lock, which loses the
++                     frame event and starts the loop a frame later, gives no strobe and no
++                     packet, the stream ending before that strobe.
 +``window_edges``     Frames of two lines, FRAME_LINES 2, SLOT_LEAD 1, SLOT_LINES 2, hop_en off
 +                     with HOP.fixed = 3, learning off: windows on lines 2 and 3, 6 and 7, and 10
 +                     and 11, each closed by a line that also gives a strobe (three packets, six
