@@ -190,6 +190,19 @@ Deskew search during a window (DR-15, release 1.1)
   given in the specification, section Result unit. A core reset clears both
   counts and loses the window in progress and any packet not yet taken.
 
+Line-marker events after an overflow at a lock (DR-16, release 1.3)
+  Each marker row counts once in the slot timer's line count, and a
+  frame-marker row advances CORE_STATUS.frame_count by one, also when a lane's
+  overflow reaches the deskew between the lock on that row and the row's pop
+  (spreads beyond the skew rule). The overflow sets its EVENTS bit and counts
+  one search, and the strobes and windows follow the lines that the slot timer
+  counts. In release 1.2 such a row was counted twice, so the frame count ran
+  one ahead of the frames received and the strobes and windows moved by a
+  line. Releases 1.2 and 1.3 then lock on that row again, and the rows from
+  EB_DEPTH rows past it to the end of its line mix two sampling instants, until
+  the next line marker sets the alignment error in EVENTS and counts one more
+  search (design review, row DR-17, open).
+
 Lane errors and the alignment error (DR-2)
   Each event sets its bit in EVENTS, which stays set until software writes one
   to it. An event that arrives in the same pclk cycle as the clearing write sets

@@ -136,10 +136,25 @@ is 0 at a row with the line marker. The channel is the counter modulo 16 and
 cycles for as long as the line lasts, and the phase bin is the counter divided
 by 16, held at 31.
 
-The line-marker event for the slot timer does not wait for a row slot. In the
-locked state it is registered in the first cycle in which all four lanes are
-non-empty and all four head words carry the line marker, once for each such
-row, with the frame marker of lane 0.
+The line-marker event for the slot timer does not wait for a row slot. It is
+registered at the lock edge for the row on which the deskew locks, and in the
+locked state in the first cycle in which all four lanes are non-empty and all
+four head words carry the line marker, with the frame marker of lane 0. The
+event is raised exactly once for each marker row, whatever the timing of an
+overflow between the event and the pop of that row (DR-16):
+
+* An overflow in the first locked cycle, or while the row waits for its slot,
+  returns the deskew to search with the row still at the heads. The search
+  holds all four markers and locks on the same row in the next cycle, and that
+  lock raises no second event.
+* An overflow in the cycle in which the row reaches the heads stops that
+  cycle's event, and the lock that follows raises it.
+
+The row's event stands until the row is popped, a lane reset discards it, or
+the wait state's overflow pops the held markers. Because the event stays at
+the lock edge, the marker-to-strobe path keeps its cycles. Release 1.2 raised
+the event again at the second lock, so the line count ran one line ahead and a
+frame-marker row advanced the frame count twice.
 
 Row slots
 ~~~~~~~~~
@@ -651,7 +666,25 @@ shorter and, at zero delay, no slot wait, so there a lock that holds at its
 attempt holds for the rest of the stream. test=skew_over measures these
 figures on the RTL (run record "Skew beyond the rule").
 
-No mixed row is popped. The word that a full buffer drops is the newest of its
+At wider spreads the overflow meets the lock. The earliest lane drops the word
+EB_DEPTH rows past its marker at its edge t_w - S + EB_DEPTH x 27.777 ns, and
+the overflow event is at the deskew's input in the core cycle that starts one
+cycle after the first core edge that follows. With the latest lane's marker
+write edge t_w at a after a
+core edge (0 < a <= 8.474 ns), the lock edge is three core cycles after that
+core edge, so at zero delay the overflow comes
+
+* after the marker row has popped, when S - a < EB_DEPTH x 27.777 - 2 x 8.474 ns;
+* in the first locked cycle, before the marker row pops, from there up to
+  S - a < EB_DEPTH x 27.777 - 8.474 ns (205.27 to 213.74 ns, 7.39 to 7.69 lane
+  cycles, at depth 8);
+* in the lock's own cycle or earlier, in the wait state, from there on.
+
+test=skew_over sweeps S - a over this range in 1 ns steps on a frame-marker
+row (run record "DR-16 failing test").
+
+No mixed row is popped, but in the case that the next paragraph gives. The
+word that a full buffer drops is the newest of its
 lane, EB_DEPTH rows past the oldest row still held, so every row before it is
 whole. The row that would take the next word of that lane is popped only
 after the latest lane's word of that row has been written, S after the drop,
@@ -666,9 +699,25 @@ line is longer than the spread plus EB_DEPTH words, and the held markers are
 dropped (R2-1). Should a lane still come out one word off, the locked state's
 marker comparison raises the alignment error at the next line marker (R2-4).
 
+The search after an overflow passes the dropped words only when the heads
+are already past the marker row. An overflow in the first locked cycle, or
+while the marker row waits for its slot, finds that row still at the heads,
+and the search locks on it again in the next cycle (section Deskew). The
+earliest lane has then dropped the words from EB_DEPTH rows past the marker on
+(four words at depth 8 in zero-delay simulation), its run of drops sends no
+second overflow, and the rows from the first dropped word to the end of the
+line mix two sampling instants until the next line marker raises the
+alignment error. Releases 1.2 and 1.3 behave alike here, and the fault is open
+(design review, row DR-17).
+
 Each lock attempt that locks before its overflow raises the line-marker event
-of its line, as a lock that holds does, and the rows popped before the
-overflow pass through the template and correlator as whole rows. In
+of its line once, as a lock that holds does, also when the overflow comes
+before the first row is popped, and the rows popped before the overflow pass
+through the template and correlator as whole rows. A lock attempt beyond the
+rule therefore ends in one of four ways: a lock that holds, an overflow before
+the lock with no event, an overflow after the event and before the first row,
+or an overflow after some rows. The reference model takes each of them and
+gives the same packets, strobes and template for the test cases. In
 zero-delay simulation the lock comes first up to a spread of about EB_DEPTH
 lane cycles; longer delays or a wider spread bring the overflow first, in the
 wait state, which pops the held markers (R2-1). A window whose lines are cut
