@@ -1,6 +1,6 @@
 --- a/tb/pdr_tb.sv
 +++ b/tb/pdr_tb.sv
-@@ -1776,6 +1776,137 @@
+@@ -1776,6 +1776,139 @@
      end
    endtask
  
@@ -17,10 +17,12 @@
 +  // steps over S - a from EB_DEPTH lane cycles less three core cycles to
 +  // EB_DEPTH lane cycles, at an a in each third of the core cycle, the
 +  // latest lane taking each lane in turn. Every pass must flag the overflow
-+  // with one new search (two where it came before the lock and the latest
-+  // lane, left holding the line's marker, overflows too, R2-1), pop no mixed
-+  // row, count the frame of that line at most once, and then give the model's
-+  // strobe and packet if the frame was counted, or none if it was lost.
++  // with one new search, pop no mixed row, count the frame of that line at
++  // most once, and then give the model's strobe and packet if the frame was
++  // counted, or none if it was lost. An overflow before the lock pops the held
++  // markers alone, so a lane that had not shown its marker yet holds it in the
++  // next wait, and the overflow of another lane then searches again (R2-1):
++  // there each lane that overflowed may add a search.
 +  localparam int MARKER_STEPS = 27;
 +
 +  int marker_frames [2];
@@ -75,9 +77,9 @@
 +    read_core_status(status);
 +    frames = int'(status[31:16]);
 +    searches = int'(status[15:8]);
-+    if (first_events[8:4] != 5'd0 || first_events[3:0] == 4'h0 || frames > 1 || searches < 1 || searches > 2
-+        || (searches == 2 && (frames != 0 || !first_events[latest]))) begin
-+      fail($sformatf("%s: EVENTS %03x and CORE_STATUS %08x after the line, expected an overflow, one new search (two where the overflow came before the lock and the latest lane, left holding the line's marker, overflowed too) and at most one frame",
++    if (first_events[8:4] != 5'd0 || first_events[3:0] == 4'h0 || frames > 1 || searches < 1
++        || searches > $countones(first_events[3:0]) || (searches > 1 && frames != 0)) begin
++      fail($sformatf("%s: EVENTS %03x and CORE_STATUS %08x after the line, expected an overflow, one new search (one for each lane that overflowed where the first overflow came before the lock) and at most one frame",
 +                     what, first_events & 32'h1ff, status));
 +    end
 +
@@ -138,7 +140,7 @@
    task automatic run_window_end();
      random_phases();
      power_on_reset();
-@@ -2880,6 +3011,7 @@
+@@ -2880,6 +3013,7 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      if (test_name == "skew_over" || test_name == "window_end") run_windows();
