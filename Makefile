@@ -142,7 +142,7 @@ ci: model-check bench-signoff ci-place equiv-place check-bounds check-sram-pins 
     check-floorplan-good check-floorplan-absent report-cells-bad spare-cells-bad
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory mutants THREADS=$(CI_MUTANT_THREADS)
-	$(MAKE) --no-print-directory eco-model-check eco-bench-signoff
+	$(MAKE) --no-print-directory eco-model-check eco-bench-signoff eco-bench-deskew eco-bench-unfixed
 
 .PHONY: model-check check-sram-pins check-sram-pins-bad ci
 
@@ -185,7 +185,7 @@ signoff-1.2: gds
 signoff: eco-layout
 	-$(MAKE) --no-print-directory eco-bench
 	-signoff run $(ECO_CONFIG) -j 8 --release --out $(ECO_SIGNOFF_OUT) > build/signoff.log 2>&1; tail -40 build/signoff.log
-	$(MAKE) --no-print-directory -k eco-equiv eco-checks eco-views-change
+	$(MAKE) --no-print-directory -k eco-equiv eco-checks eco-views-change eco-bench-deskew eco-bench-unfixed
 	@grep -E '^SIGNOFF PASS' build/signoff.log
 
 .PHONY: equiv-final signoff signoff-1.2

@@ -22,38 +22,66 @@ MASK = (1 << PATTERNS) - 1
 # functional mode: scan and test inputs held low
 HELD_LOW = ("scan_en", "test_mode")
 
-# the DR-16 change of the deskew (specification, section Deskew). Signals are
+# the DR-16 change of the deskew (specification, section Deskew): an overflow
+# in the locked state pops the lanes' marker words at the heads. Signals are
 # found in the frozen netlist by query: a register pin's net, or a net whose
-# function over named registers is given (a Python expression of bitwise
-# operators on the registers' outputs, r("name")).
+# function over the frozen registers is given (a Python expression of bitwise
+# operators on r("name"), a register's output, and n("name"), its next state).
+def lane_head(lane):
+    words = []
+    for word in range(8):
+        select = " & ".join(f'{"" if word >> bit & 1 else "~"}r("u_ebr{lane}.rd_bin[{bit}]$_DFFE_PP0P_")'
+                            for bit in range(3))
+        words.append(f'({select} & r("u_lane{lane}.g_word[{word}].word[14]$_DFF_P_"))')
+    return " | ".join(words)
+
+
 SIGNALS = {
-    "seen": ("pin", "u_deskew.marker_seen$_DFFE_PP0P_", "Q"),
-    "event_now": ("pin", "u_deskew.marker_event$_DFF_PP0_", "D"),
-    "seen_next": ("pin", "u_deskew.marker_seen$_DFFE_PP0P_", "D"),
     "not_locked": ("function", '~(r("u_deskew.state[1]$_DFF_PP0_") & ~r("u_deskew.state[0]$_DFF_PP0_"))'),
     "overflow": ("function", " | ".join(
         f'(r("u_overflow_sync{n}.toggle_last$_DFF_PP0_") ^ r("u_overflow_sync{n}.u_sync.stage2$_DFF_PP0_"))'
         for n in range(4))),
     "lanes_ready": ("function", " & ".join(f'r("u_lane_level_sync.stage2[{n}]$_DFF_PP0_")' for n in range(4))),
 }
+for lane in range(4):
+    # the read pointer's lowest bit toggles on a pop
+    SIGNALS[f"pop{lane}"] = ("function", f'n("u_ebr{lane}.rd_bin[0]$_DFFE_PP0P_") ^ r("u_ebr{lane}.rd_bin[0]$_DFFE_PP0P_")')
+    SIGNALS[f"present{lane}"] = ("function", " | ".join(
+        f'(r("u_ebr{lane}.rd_gray[{bit}]$_DFFE_PP0P_") ^ r("u_ebr{lane}.u_wsync.stage2[{bit}]$_DFF_PP0_"))'
+        for bit in range(4)))
+    SIGNALS[f"head_line{lane}"] = ("function", lane_head(lane))
 
 # new logic on spare cells: (name, kind, inputs, output). An input not given
-# stays on its tie net (the mux's A1 is tied low).
+# stays on its tie net (the mux's A0 is tied low, so it passes A1 while S is high).
 GATES = [
-    # the event only while no event of the marker row stands
-    ("eco_marker_now", "mux2_1", {"A0": "event_now", "S": "seen"}, "eco_marker_now"),
-    # an overflow while locked keeps a standing event
-    ("eco_kept_overflow", "nand2_1", {"A": "seen", "B": "overflow"}, "eco_kept_overflow_n"),
-    ("eco_kept_locked", "nor2_1", {"A": "eco_kept_overflow_n", "B": "not_locked"}, "eco_kept_locked"),
-    ("eco_seen_next", "a21o_1", {"A1": "eco_kept_locked", "A2": "lanes_ready", "B1": "seen_next"}, "eco_seen_next"),
+    # locked, an overflow event and no lane in reset
+    ("eco_overflow_ready", "nand2_1", {"A": "overflow", "B": "lanes_ready"}, "eco_overflow_ready_n"),
+    ("eco_locked_overflow", "nor2_1", {"A": "eco_overflow_ready_n", "B": "not_locked"}, "eco_locked_overflow"),
 ]
+for lane in range(4):
+    # a lane with a word pops it on such an overflow if it carries the line marker
+    GATES.append((f"eco_marker_present{lane}", "mux2_1", {"A1": f"present{lane}", "S": "eco_locked_overflow"},
+                  f"eco_marker_present{lane}"))
 
-# loads moved: every load of a signal's net but the new gates' own inputs, or
-# one register pin
-MOVES = [
-    ("loads", "event_now", "eco_marker_now"),
-    ("pin", "u_deskew.marker_seen$_DFFE_PP0P_", "D", "eco_seen_next"),
-]
+# each lane's pop takes the new term where the frozen logic makes it: the
+# pop's own net gets an OR and its loads move to it, or, where synthesis made
+# the pop inverted, that net gets an AND with the inverted term
+MOVED = [f"pop{lane}" for lane in range(4)]
+
+
+def pop_gates(lane, roots):
+    pop = f"pop{lane}"
+    new = f"eco_pop{lane}"
+    if roots.get(pop) and not roots.get("~" + pop):
+        return [(new, "a21o_1", {"A1": f"head_line{lane}", "A2": f"eco_marker_present{lane}", "B1": pop}, new)], \
+               [("loads", pop, new)]
+    if roots.get("~" + pop) and not roots.get(pop):
+        # the a21o's B1 and the mux's A1 stay tied low: an AND, and an AND with the term inverted
+        return [(new + "_marker", "a21o_1", {"A1": f"head_line{lane}", "A2": f"eco_marker_present{lane}"}, new + "_marker"),
+                (new + "_n", "mux2_1", {"A0": "~" + pop, "S": new + "_marker"}, new + "_n")], \
+               [("loads", "~" + pop, new + "_n")]
+    raise ValueError(f"{pop} is made in both senses ({' '.join(roots.get(pop, []) + roots.get('~' + pop, []))})")
+
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "L_HI", "L_LO", "GCLK"}
 CELL = re.compile(r"^\s*((?:sg13g2|RM)_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
@@ -180,6 +208,7 @@ def changed_registers(frozen, patched, source):
 
 def find_signals(frozen, source):
     found = {}
+    roots = {}
     register_value = {}
 
     def r(name):
@@ -188,6 +217,11 @@ def find_signals(frozen, source):
         register_value[name] = source(name)
         return register_value[name]
 
+    def n(name):
+        if name not in frozen.cells or not frozen.register(name):
+            raise ValueError(f"no register {name} in the frozen netlist")
+        return frozen.next_state(name, source)
+
     for signal, query in SIGNALS.items():
         if query[0] == "pin":
             _, cell, pin = query
@@ -195,13 +229,33 @@ def find_signals(frozen, source):
                 raise ValueError(f"{signal}: no cell {cell}")
             found[signal] = frozen.cells[cell][1][pin]
             continue
-        target = eval(query[1], {"r": r}) & MASK
+        target = eval(query[1], {"r": r, "n": n}) & MASK
         candidates = [net for net in frozen.driver if frozen.value(net, source) == target]
         if not candidates:
             raise ValueError(f"{signal}: no net of the frozen netlist has the function {query[1]}")
-        # the net with the fewest cells between it and the registers
+        # the net with the fewest cells between it and the registers is read;
+        # loads move from every net of the function that no other one drives
+        # through buffers, since synthesis and repair duplicate logic
         found[signal] = min(candidates, key=lambda net: (depth(frozen, net), net))
-    return found
+        if signal not in MOVED:
+            continue
+        inverted = [net for net in frozen.driver if frozen.value(net, source) == MASK & ~target]
+        either = set(candidates + inverted)
+        sources = [net for net in either if not (fanin(frozen, net) & (either - {net}))]
+        roots[signal] = sorted(net for net in sources if net in candidates)
+        roots["~" + signal] = sorted(net for net in sources if net in inverted)
+    return found, roots
+
+
+def fanin(netlist, net, limit=4):
+    nets = set()
+    front = {net}
+    for _ in range(limit):
+        drivers = [netlist.driver.get(n) for n in front]
+        front = {n for d in drivers if d and not netlist.register(d[0]) for p, n in netlist.cells[d[0]][1].items()
+                 if p not in OUTPUT_PINS}
+        nets |= front
+    return nets
 
 
 def depth(netlist, net, limit=12):
@@ -263,7 +317,7 @@ def main():
 
     # signals
     try:
-        nets = find_signals(frozen, source)
+        nets, roots = find_signals(frozen, source)
     except ValueError as error:
         say(f"FAIL {error}")
         return 1
@@ -277,7 +331,22 @@ def main():
         return any(instance != "PIN" and design.cells[instance]["master"] in TIE_CELLS
                    for instance, _ in design.nets.get(net, []))
 
-    gates = [g for g in GATES if g[0] not in args.drop]
+    gates = list(GATES)
+    moves = []
+    try:
+        for lane in range(4):
+            more_gates, more_moves = pop_gates(lane, roots)
+            gates += more_gates
+            moves += more_moves
+    except ValueError as error:
+        say(f"FAIL {error}")
+        return 1
+    for signal in MOVED:
+        for sense in ("", "~"):
+            if roots.get(sense + signal):
+                nets[sense + signal] = roots[sense + signal][0]
+                say(f"  {sense + signal:<14} made in {' '.join(roots[sense + signal])}, whose loads move")
+    gates = [g for g in gates if g[0] not in args.drop]
     used = set()
     placed = {}
     place_of = {}
@@ -293,10 +362,12 @@ def main():
                 points.append(place_of[frozen.driver[nets[signal]][0]])
             elif signal in nets and nets[signal] in frozen.driver:
                 points.append(place_of.get(frozen.driver[nets[signal]][0]))
-        for move in MOVES:
+        for move in moves:
             if move[-1] == output:
                 if move[0] == "loads":
-                    points += [place_of.get(c) for c, _ in frozen.loads.get(nets[move[1]], [])]
+                    points += [place_of.get(c) for root in roots.get(move[1], []) for c, _ in frozen.loads.get(root, [])]
+                elif move[0] == "pins":
+                    points += [place_of.get(c) for c, _ in move[1]]
                 else:
                     points.append(place_of.get(move[1]))
         points = [p for p in points if p]
@@ -328,17 +399,24 @@ def main():
         for pin, signal in inputs.items():
             plan.append((best[1], pin, nets.get(signal, signal)))
         plan.append((best[1], [p for p, w in lef.directions[frozen.cells[best[1]][0]].items() if w == "OUTPUT"][0], output))
-    for move in MOVES:
+    for move in moves:
         if move[0] == "loads":
-            for cell, pin in frozen.loads.get(nets[move[1]], []):
+            for root in roots.get(move[1], []):
+                for cell, pin in frozen.loads.get(root, []):
+                    plan.append((cell, pin, move[2]))
+        elif move[0] == "pins":
+            for cell, pin in move[1]:
                 plan.append((cell, pin, move[2]))
         else:
             plan.append((move[1], move[2], move[3]))
 
     # the plan applied to a copy of the frozen netlist, against the patched synthesis
+    vacated = set()
     for cell, pin, net in plan:
         master, pins = frozen.cells[cell]
         old = pins.get(pin)
+        if old:
+            vacated.add(old)
         if old is not None and (cell, pin) in frozen.loads.get(old, []):
             frozen.loads[old].remove((cell, pin))
         pins[pin] = net
@@ -353,9 +431,7 @@ def main():
         return 1
     say(f"after the edits every register's next state matches the patched synthesis on {PATTERNS} random patterns")
 
-    touched = sorted({net for _, _, net in plan} | {design.connections[s].get(p) for s in used
-                                                    for p, w in lef.directions[design.cells[s]["master"]].items()
-                                                    if w == "INPUT" and design.connections[s].get(p)})
+    touched = sorted({net for _, _, net in plan} | vacated)
     touched = [n for n in touched if n]
     say(f"nets to route again: {len(touched)}")
     for net in touched:
