@@ -6,8 +6,8 @@ parts: ordinary operation, limits and errors and mode changes, and budgets. A
 second reading of the plan and the requirements added six cases (R2-1 to R2-6),
 and a failing bench run added DR-14; a probe of that run added DR-15, which
 release 1.1 fixes. A review of the released deskew after release 1.2 added
-DR-16, which release 1.3 changes, and the port-level test of DR-16 found
-DR-17, which is open.
+DR-16, and the port-level test of DR-16 found DR-17. Release 1.3 fixes both
+with one change.
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Bench runs are named as the testbench names
 them (``test=workload`` and so on). Runs of the layout flow are named in the run
@@ -317,53 +317,58 @@ Findings
        213.74 ns at depth 8).
      - serious (beyond the rule, but against one event for each marker row,
        and it disturbs the slot loop)
-     - Release 1.3, a metal-only ECO on release 1.2's layout: the mark stays
-       set when the locked state leaves for search on an overflow, and a lock
-       on a row whose mark stands raises no event. The mark clears when the
-       row is popped, on a lane reset, or when the wait state's overflow pops
-       the held markers. The event stays at the lock edge, so the
-       marker-to-strobe path keeps its cycles. The model takes an overflow
-       between the event and the first row as an outcome of its own, with one
-       event (specification, sections Deskew and Skew absorbed by the elastic
-       buffers).
+     - Release 1.3, a metal-only ECO on release 1.2's layout: an overflow
+       event in the locked state pops every head word that carries the line
+       marker, as the wait state's overflow pops its held markers, so the
+       search that follows locks on the next line marker. The marker row's
+       event at the lock stays its one event, and the row and the rest of its
+       line are dropped. An overflow in the cycle in which a marker row reaches
+       the heads in the locked state stops that cycle's event, and the line is
+       dropped with no event, as at an overflow before a lock. No register is
+       added, and the event stays at the lock edge, so the marker-to-strobe
+       path keeps its cycles. The model takes an overflow between the event
+       and the first row as an outcome of its own, with one event and no row
+       of the attempt (specification, sections Deskew and Skew absorbed by the
+       elastic buffers).
      - The deskew bench (``make eco-bench-deskew``): overflow events forced in
        the lock's own cycle, in the first locked cycle of one lock and of two
        locks in turn, after the marker row's pop, in each cycle of a busy row
        slot, and with lane resets, 12 scenarios, each marker row raising at
-       most one event and exactly one before its pop. Release 1.2's deskew
-       fails five of them with two or three events for one row (``make
-       eco-bench-unfixed``). ``test=skew_over``, marker passes: a frame-marker
+       most one event and exactly one before its pop, and no popped row mixing
+       rows. Release 1.2's deskew fails five of them with two or three events
+       for one row (``make eco-bench-unfixed``), and release 1.3's patched
+       deskew passes all 12. ``test=skew_over``, marker passes: a frame-marker
        row at 81 spreads, S - a from EB_DEPTH lane cycles less three core
        cycles to EB_DEPTH lane cycles in 1 ns steps, at three phases, checking
-       the overflow flag, the search count, a frame count of at most one and
-       the model's strobe, window and packet. Release 1.2's RTL fails it with a
-       frame count of two, and release 1.3's patched RTL counts the frame once
-       and then fails on DR-17 (run record "DR-16 failing test"). The release
-       run R1.3 is to repeat both on the RTL and the ECO's netlists.
+       the overflow flag, the search count, a frame count of at most one, no
+       alignment error and the model's strobe, window and packet. Release
+       1.2's RTL fails it with a frame count of two. Release 1.3's patched RTL
+       passes all 81, with the frame counted once at 51 and lost before the
+       lock at 30 (run record "DR-16 failing test"). The release run R1.3 is
+       to repeat both, the marker passes also in the sign-off's gate
+       simulations of the netlists.
    * - DR-17
-     - An overflow in the first locked cycle, or while the marker row waits for
-       its slot, finds the marker row at the heads, and the search locks on it
-       again. The earliest lane has dropped the words from EB_DEPTH rows past
-       the marker on, and its run of drops sends no second overflow, so the
-       rows from the first dropped word to the end of the line mix two
-       sampling instants until the next line marker raises the alignment
-       error. On release 1.3's patched RTL the marker passes of
-       ``test=skew_over`` stop at the first pass in the range (S - a of
-       205.79 ns) with the alignment error set. A probe in a copy of the bench
-       that follows the rows (not committed, since the sign-off's bench may
-       not reach inside the design) saw, at a spread of 210 ns with the latest
-       write edge 0.5 ns after a core edge, rows 0 to 7 whole and the next 52
-       with lanes 0 to 2 four words ahead of lane 3. Releases 1.2 and 1.3
-       alike.
+     - In release 1.2 an overflow in the first locked cycle, or while the
+       marker row waited for its slot, found the marker row at the heads, and
+       the search locked on it again. The earliest lane had dropped the words
+       from EB_DEPTH rows past the marker on, and its run of drops sent no
+       second overflow, so the rows from the first dropped word to the end of
+       the line mixed two sampling instants until the next line marker raised
+       the alignment error. The marker passes of DR-16 found it (run record
+       "DR-16 failing test"). A probe in a copy of the bench that follows the
+       rows (not committed, since the sign-off's bench may not reach inside
+       the design) saw on release 1.2's RTL, at a spread of 210 ns with the
+       latest write edge 0.5 ns after a core edge, rows 0 to 7 whole and the
+       next 52 with lanes 0 to 2 four words ahead of lane 3.
      - serious (a lock on mixed rows, which the specification never allows;
        beyond the rule, flagged by the overflow and alignment bits, and with
        learning on the mixed rows update the template)
-     - Open. A change tried on release 1.2's deskew outside the repository,
-       which pops the marker words at the heads when an overflow comes in the
-       locked state, as the wait state pops its held markers, so that the
-       search starts past the line, passed all twelve runs of the patched
-       testbench, the 81 marker passes among them, and the deskew bench (run
-       record "DR-16 failing test"). It keeps DR-16's single event without the
-       mark, and the model's new outcome describes it.
-     - ``test=skew_over`` marker passes, which fail on release 1.3's patched
-       RTL at the first pass in the range (run record "DR-16 failing test").
+     - Release 1.3, by the change of DR-16: the search after an overflow in
+       the locked state starts past the marker row and locks on the next line
+       marker, so no mixed row is popped (specification, section Skew
+       absorbed by the elastic buffers).
+     - ``test=skew_over`` marker passes, which fail on the alignment error.
+       Release 1.2's RTL fails them at the first pass in the range, on DR-16's
+       frame count, which is read before the next line marker would raise the
+       alignment error, and the probe above shows its mixed rows. Release 1.3's patched RTL passes all 81 with no alignment
+       error (run record "DR-16 failing test").

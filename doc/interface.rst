@@ -195,13 +195,18 @@ Line-marker events after an overflow at a lock (DR-16, release 1.3)
   frame-marker row advances CORE_STATUS.frame_count by one, also when a lane's
   overflow reaches the deskew between the lock on that row and the row's pop
   (spreads beyond the skew rule). The overflow sets its EVENTS bit and counts
-  one search, and the strobes and windows follow the lines that the slot timer
-  counts. In release 1.2 such a row was counted twice, so the frame count ran
-  one ahead of the frames received and the strobes and windows moved by a
-  line. Releases 1.2 and 1.3 then lock on that row again, and the rows from
-  EB_DEPTH rows past it to the end of its line mix two sampling instants, until
-  the next line marker sets the alignment error in EVENTS and counts one more
-  search (design review, row DR-17, open).
+  one search in CORE_STATUS.search_count. The row and the rest of its line are
+  dropped, the deskew locks again on the next line marker, and no alignment
+  error follows. The strobes and windows follow the lines that the slot timer
+  counts, and a window open at the time is cut (previous entry). An overflow
+  in the cycle in which a marker row reaches the deskew while locked drops
+  that line without counting it, as an overflow before a lock does. In
+  release 1.2 such a row was counted twice, so the frame count ran one ahead
+  of the frames received and the strobes and windows moved by a line. The
+  deskew then locked on that row again, and the rows from EB_DEPTH rows past
+  it to the end of its line mixed two sampling instants, until the next line
+  marker set the alignment error in EVENTS and counted one more search
+  (design review, row DR-17).
 
 Lane errors and the alignment error (DR-2)
   Each event sets its bit in EVENTS, which stays set until software writes one

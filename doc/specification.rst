@@ -119,7 +119,11 @@ The deskew returns to search, clearing every held flag, in these cases:
   wait to search the held marker words are popped, so the next search starts
   past them. Without this a search that starts between the lanes' markers can
   lock one line off again and again (the lane holding the older marker
-  overflows while the others wait for the next one);
+  overflows while the others wait for the next one). On the way from locked
+  to search every head word that carries the line marker is popped in the
+  overflow's cycle, so the search does not lock again on the marker row at
+  the heads and locks on the next line marker (DR-16 and DR-17, from release
+  1.3);
 * a head row whose four line-marker bits differ while locked. This means a
   lane lost or gained a word, which no buffer flag shows. The row is not popped
   and an alignment-error event is sent. The search that follows holds the lanes
@@ -140,21 +144,23 @@ The line-marker event for the slot timer does not wait for a row slot. It is
 registered at the lock edge for the row on which the deskew locks, and in the
 locked state in the first cycle in which all four lanes are non-empty and all
 four head words carry the line marker, with the frame marker of lane 0. The
-event is raised exactly once for each marker row, whatever the timing of an
-overflow between the event and the pop of that row (DR-16):
+event is raised at most once for each marker row, and exactly once for each
+marker row that is popped. An overflow in the locked state while a marker
+row is at the heads, before its pop, pops the row's marker words (DR-16):
 
 * An overflow in the first locked cycle, or while the row waits for its slot,
-  returns the deskew to search with the row still at the heads. The search
-  holds all four markers and locks on the same row in the next cycle, and that
-  lock raises no second event.
-* An overflow in the cycle in which the row reaches the heads stops that
-  cycle's event, and the lock that follows raises it.
+  leaves the row's event standing. The row and the rest of its line are
+  dropped, and the search locks on the next line marker.
+* An overflow in the cycle in which the row reaches the heads in the locked
+  state stops that cycle's event. The line is dropped with no event, as at an
+  overflow before a lock.
 
-The row's event stands until the row is popped, a lane reset discards it, or
-the wait state's overflow pops the held markers. Because the event stays at
-the lock edge, the marker-to-strobe path keeps its cycles. Release 1.2 raised
-the event again at the second lock, so the line count ran one line ahead and a
-frame-marker row advanced the frame count twice.
+Because the event stays at the lock edge, the marker-to-strobe path keeps its
+cycles. In release 1.2 the locked state's overflow left the marker row at the
+heads, and the search locked on it again in the next cycle. That lock raised
+the row's event a second time, so the line count ran one line ahead and a
+frame-marker row advanced the frame count twice. The second lock also popped
+mixed rows (section Skew absorbed by the elastic buffers).
 
 Row slots
 ~~~~~~~~~
@@ -683,8 +689,7 @@ core edge, so at zero delay the overflow comes
 test=skew_over sweeps S - a over this range in 1 ns steps on a frame-marker
 row (run record "DR-16 failing test").
 
-No mixed row is popped, but in the case that the next paragraph gives. The
-word that a full buffer drops is the newest of its
+No mixed row is popped. The word that a full buffer drops is the newest of its
 lane, EB_DEPTH rows past the oldest row still held, so every row before it is
 whole. The row that would take the next word of that lane is popped only
 after the latest lane's word of that row has been written, S after the drop,
@@ -699,33 +704,38 @@ line is longer than the spread plus EB_DEPTH words, and the held markers are
 dropped (R2-1). Should a lane still come out one word off, the locked state's
 marker comparison raises the alignment error at the next line marker (R2-4).
 
-The search after an overflow passes the dropped words only when the heads
-are already past the marker row. An overflow in the first locked cycle, or
-while the marker row waits for its slot, finds that row still at the heads,
-and the search locks on it again in the next cycle (section Deskew). The
-earliest lane has then dropped the words from EB_DEPTH rows past the marker on
-(four words at depth 8 in zero-delay simulation), its run of drops sends no
-second overflow, and the rows from the first dropped word to the end of the
-line mix two sampling instants until the next line marker raises the
-alignment error. Releases 1.2 and 1.3 behave alike here, and the fault is open
-(design review, row DR-17).
+The search after an overflow in the locked state starts past the line's
+marker row, because the overflow pops the marker words at the heads (section
+Deskew). It discards the rest of the line, in which the earliest lane's
+dropped words lie, and locks on the next line marker, so the rows that follow
+are whole. In release 1.2 an overflow in
+the first locked cycle, or while the marker row waited for its slot, left
+that row at the heads, and the search locked on it again. The earliest lane
+had dropped the words from EB_DEPTH rows past the marker on (four words at
+depth 8 in zero-delay simulation), and its run of drops sent no second
+overflow, so the rows from the first dropped word to the end of the line
+mixed two sampling instants until the next line marker raised the alignment
+error (design review, row DR-17, fixed in release 1.3).
 
 Each lock attempt that locks before its overflow raises the line-marker event
 of its line once, as a lock that holds does, also when the overflow comes
 before the first row is popped, and the rows popped before the overflow pass
 through the template and correlator as whole rows. A lock attempt beyond the
-rule therefore ends in one of four ways: a lock that holds, an overflow before
-the lock with no event, an overflow after the event and before the first row,
-or an overflow after some rows. The reference model takes each of them and
-gives the same packets, strobes and template for the test cases. In
-zero-delay simulation the lock comes first up to a spread of about EB_DEPTH
-lane cycles; longer delays or a wider spread bring the overflow first, in the
-wait state, which pops the held markers (R2-1). A window whose lines are cut
-short by such searches closes on its line count and sends a packet: its words
-hold the sums of the whole rows that it received and, for channels that no row
-of the window reached, the accumulator words that the bank last held, from an
-earlier burst. Such a packet is not a whole burst; the overflow bit in EVENTS,
-set during that burst, marks it.
+rule therefore ends in one of four ways:
+
+* a lock that holds;
+* an overflow before the lock, with no event and no row;
+* an overflow after the event and before the first row, with the event and no
+  row;
+* an overflow after some rows, with the event and those rows.
+
+After an overflow the rest of the line is dropped and the search locks on the
+next line marker. The reference model takes each outcome and gives the same
+packets, strobes and template for the test cases. In zero-delay simulation
+the lock comes first up to a spread of about EB_DEPTH lane cycles. Longer
+delays or a wider spread bring the overflow first, in the wait state, which
+pops the held markers (R2-1). A window whose lines are cut short by such
+searches is cut and sends no packet (DR-15, section Result unit).
 
 Memories
 --------
