@@ -247,9 +247,10 @@ Records
   record "Release 1.2"; the kit's extra DRC rules with doubled time-outs on
   release 1.1's and release 1.2's layouts: the run record "The kit's extra
   DRC rules".
-* Release 1.3's deskew change (DR-16) and its failing test on release 1.2's
-  RTL, the marker passes of ``test=skew_over`` and what they found (DR-17):
-  the run record "DR-16 failing test".
+* Release 1.3's deskew change for DR-16 and DR-17, its failing tests on
+  release 1.2's RTL (the deskew bench and the marker passes of
+  ``test=skew_over``) and its runs on the patched RTL: the run record "DR-16
+  failing test".
 * Coverage and mutants on the runs that pass: the run record "Coverage and
   mutants".
 * Hand-off reports of E1: ``runs/reports/gray_buses.rpt`` (``make report-gray``)
