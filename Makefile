@@ -142,7 +142,7 @@ ci: model-check bench-signoff ci-place equiv-place check-bounds check-sram-pins 
     check-floorplan-good check-floorplan-absent report-cells-bad spare-cells-bad
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory mutants THREADS=$(CI_MUTANT_THREADS)
-	$(MAKE) --no-print-directory eco-model-check eco-bench-signoff eco-bench-deskew eco-bench-unfixed
+	$(MAKE) --no-print-directory eco-model-check eco-bench-signoff eco-bench-deskew
 
 .PHONY: model-check check-sram-pins check-sram-pins-bad ci
 

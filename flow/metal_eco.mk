@@ -10,7 +10,7 @@ ECO_FINAL_DEF := $(ECO_PNR_RESULTS)/6_final.def
 ECO_FINAL_NETLIST := $(ECO_PNR_RESULTS)/6_final.v
 
 PNR_ECO_FLOW = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(PNR_FLOW))
-PNR_ECO_VARS = ECO_START_ODB=$(ECO_START_ODB) ECO_PLAN_TCL=$(ECO_PLAN) ECO_FUNC_SDC=$(CURDIR)/$(PNR_SDC)
+PNR_METAL_ECO_VARS = ECO_START_ODB=$(ECO_START_ODB) ECO_PLAN_TCL=$(ECO_PLAN) ECO_FUNC_SDC=$(CURDIR)/$(PNR_SDC)
 
 ECO_PLAN_CMD = $(PNR_PYTHON) scripts/eco_plan.py --frozen $(PNR_RESULTS)/6_final.v --patched $(ECO_SYNTH_NETLIST) \
                --def $(PNR_FINAL_DEF) $(addprefix --lef ,$(PNR_LEFS)) --liberty $(STD_SLOW_LIB)
@@ -28,9 +28,10 @@ $(ECO_PLAN): $(ECO_SYNTH_NETLIST) $(PNR_RESULTS)/6_final.v $(PNR_FINAL_DEF) scri
 
 eco-plan: $(ECO_PLAN)
 
-# a plan without the gate that keeps a standing event must fail its check
+# a plan without the gate that detects an overflow in the locked state must
+# fail its check
 eco-plan-bad: $(ECO_SYNTH_NETLIST) $(PNR_RESULTS)/6_final.v
-	@if $(ECO_PLAN_CMD) --drop eco_kept_locked --out $(ECO_WORK)/plan_bad.tcl --report $(ECO_WORK)/plan_bad.rpt \
+	@if $(ECO_PLAN_CMD) --drop eco_locked_overflow --out $(ECO_WORK)/plan_bad.tcl --report $(ECO_WORK)/plan_bad.rpt \
 	    > $(ECO_WORK)/plan_bad.log 2>&1; then \
 	    echo "eco_plan passed a plan without a gate"; exit 1; \
 	else \
@@ -43,13 +44,13 @@ ECO_LAYOUT_INPUTS = $(ECO_PLAN) $(PNR_FINAL_DEF) flow/scripts/metal_eco.tcl flow
                     flow/config.mk flow/route.mk flow/eco.mk flow/scripts/global_route_pre.tcl $(PNR_SDC)
 
 $(ECO_WORK)/layout.sha256: $(ECO_PLAN) FORCE
-	$(call stamp,$(ECO_LAYOUT_INPUTS),$(FLOW_HOME) $(PNR_FLOW_VARS) $(PNR_LAYOUT_VARS) $(PNR_ECO_VARS))
+	$(call stamp,$(ECO_LAYOUT_INPUTS),$(FLOW_HOME) $(PNR_FLOW_VARS) $(PNR_LAYOUT_VARS) $(PNR_METAL_ECO_VARS))
 
 $(ECO_PNR_RESULTS)/6_1_fill.odb: $(ECO_WORK)/layout.sha256
 	rm -rf $(ECO_PNR_RESULTS) $(ECO_PNR_REPORTS) $(PNR_WORK)/logs/ihp-sg13g2/pdr/eco $(PNR_WORK)/objects/ihp-sg13g2/pdr/eco
 	mkdir -p $(ECO_PNR_RESULTS)
 	cp $(PNR_RESULTS)/6_1_fill.sdc $(ECO_PNR_RESULTS)/6_1_fill.sdc
-	$(PNR_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/metal_eco.tcl RUN_LOG_NAME_STEM=5_5_metal_eco $(PNR_ECO_VARS)
+	$(PNR_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/metal_eco.tcl RUN_LOG_NAME_STEM=5_5_metal_eco $(PNR_METAL_ECO_VARS)
 	test -f $@
 
 $(ECO_FINAL_DEF): $(ECO_PNR_RESULTS)/6_1_fill.odb

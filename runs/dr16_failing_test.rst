@@ -172,8 +172,9 @@ Not covered
   delays, and the sign-off's gate simulations, which repeat every run on the
   netlists, were not run here. The release run R1.3 is to run them.
 * The deskew bench runs outside the sign-off command, since the sign-off's
-  bench may not reach inside the design. ``make ci`` and ``make signoff`` run
-  it with ``make eco-bench-deskew`` and ``make eco-bench-unfixed``.
+  bench may not reach inside the design. ``make ci`` runs it with ``make
+  eco-bench-deskew``, and ``make signoff`` runs that and ``make
+  eco-bench-unfixed``.
 * No mutant of the change was made. The mutant that undoes it is release
   1.2's deskew itself, which both benches kill with ``make
   eco-bench-unfixed``: the deskew bench at 9f1d3d3, the marker passes at
