@@ -34,8 +34,9 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the plan's changed nets: the spare cells' inputs and outputs, the loads moved
-# to them and the three tie nets that they leave (ECO plan of run R1.3)
+# the plan's changed nets: the spare cells' inputs and outputs, the nets whose
+# loads moved to them and the eleven tie nets that they leave (ECO plan of run
+# R1.3, 37 nets)
 [[goal]]
 figure = "nets_rerouted"
-max = 13
+max = 37
