@@ -16,16 +16,16 @@ pdr,timed_endpoints,30574
 pdr,wire_length_um,2.03696e+06
 pdr-eco,bench_capacity_rows_per_us,39.2
 pdr-eco,bench_marker_strobe_ns,88.232
-pdr-eco,cell_area_um2,681668
+pdr-eco,cell_area_um2,680315
 pdr-eco,core_area_um2,2.37086e+06
 pdr-eco,die_area_um2,2.43941e+06
 pdr-eco,excepted_endpoints,1646
 pdr-eco,exceptions,29
-pdr-eco,hold_slack_ns,0.032178
+pdr-eco,hold_slack_ns,0.03406
 pdr-eco,max_delays_ns,6
 pdr-eco,period_ns,8.474
-pdr-eco,power_mw,21.4409
-pdr-eco,setup_slack_ns,1.35836
-pdr-eco,synth_cells,27153
+pdr-eco,power_mw,21.6101
+pdr-eco,setup_slack_ns,1.16044
+pdr-eco,synth_cells,27235
 pdr-eco,timed_endpoints,30574
-pdr-eco,wire_length_um,2.02898e+06
+pdr-eco,wire_length_um,2.04283e+06
