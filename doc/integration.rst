@@ -8,14 +8,82 @@ SG13G2. Its ports and their behaviour are given in the interface description
 besides: the outline and pins, the clocks, resets and constraints, the supply,
 what the top may route over the block, and the antenna values at the pins.
 
-The block delivered is release 1.2, a new full layout of release 1.1's
-function at the same outline, pin positions and order, macro placement, clock
-structure and constraints (section Changes in release 1.2). Figures name the
-layout that made them. Unless a figure names another run, it is from the
-release 1.2 layout (commit fce172d, run R1.2, run record "Release 1.2"):
-its flow reports, the sign-off command's run in R1.2, and ``make views``,
-``make report-pin-antennas``, ``make check-clock-trees`` and ``make
-check-floorplan`` on it.
+The block delivered is release 1.3, a metal-only ECO on release 1.2's layout
+for review rows DR-16 and DR-17 (section Changes in release 1.3). Release 1.2
+is a new full layout of release 1.1's function at the same outline, pin
+positions and order, macro placement, clock structure and constraints
+(section Changes in release 1.2). Figures name the layout that made them.
+Unless a figure names another run, it is from the release 1.2 layout (commit
+fce172d, run R1.2, run record "Release 1.2"): its flow reports, the sign-off
+command's run in R1.2, and ``make views``, ``make report-pin-antennas``,
+``make check-clock-trees`` and ``make check-floorplan`` on it. Release 1.3
+keeps every cell of that layout in its place, so its placement, pins,
+clock trees and scan chains are those figures too.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 changes the deskew's behaviour after an overflow at a lock, beyond
+the skew rule (review rows DR-16 and DR-17; Keta-PDR interface, section
+Line-marker events after an overflow at a lock). It is a change in the metal
+layers alone: eleven spare cells of release 1.2 take the new logic, 37 nets
+are routed again, and no cell is added, moved, removed or resized. Figures in
+this section are from run R1.3 (commit 2151cc6, run record "Release 1.3").
+
+Masks. ``make report-mask-layers`` compares release 1.3's GDS with release
+1.2's layer by layer. Every layer below Metal1 (NWell, Activ, GatPoly, pSD,
+Cont and the rest), Metal1 and the layers from TopVia1 up are identical. Eight
+masks change:
+
+===========  ==================  ==========
+layer        XOR area, um2       polygons
+===========  ==================  ==========
+Via1         1.6                 58
+Metal2       60.5                152
+Via2         5.3                 155
+Metal3       211.1               121
+Via3         3.3                 91
+Metal4       576.8               90
+Via4         3.2                 88
+Metal5       1,042.5             42
+===========  ==================  ==========
+
+Pins and outline. The abstract file is identical to release 1.2's, and so are
+the outline, the 214 signal pins and the pin table of section Pin placement.
+The antenna values at the pins are release 1.2's (section Antennas).
+
+Timing models. Each model holds the same 804 arcs. At the views check's point
+192 arcs changed at the slow corner, 151 at the typical and 128 at the fast
+corner, the largest by 12.3 ps (``runs/reports/views_change_1_3.rpt``):
+
+======  ===============================================  ==========================================
+corner  largest changes, ps (1.3 value less 1.2 value)   clock arcs
+======  ===============================================  ==========================================
+slow    core_rst_n setup to core_clk +12.3;              minimum period of lane1_clk +2.0
+        lane1_data[12] setup to lane1_clk +9.7, hold
+        -9.0
+typ     +6.9; +5.2, -4.8                                 +1.1
+fast    +3.8; +2.8, -2.6                                 +0.6
+======  ===============================================  ==========================================
+
+Every other arc moved by 1.6 ps or less. None of the rerouted nets is a
+port's net or a clock net, and the moves were not traced to their nets
+further.
+
+Scan chains. The chains, their order and their lengths are release 1.2's
+(section Memories and test). The spare cells that release 1.3 uses are
+logic gates, not flip-flops, and no chain was stitched again.
+
+What the top level does. The views of release 1.3 replace those of release
+1.2 file for file. Placement, pin access and the antenna check of the top
+need no change, since the abstract is identical. Top timing must be run again
+with the new models, or with the new netlist and SPEF, and hold at
+lane1_data[12] and setup at core_rst_n are the ports to look at first. Test
+patterns must be generated again on the new netlist: the chains are
+unchanged, but the captured values of the elastic buffers' read pointers
+follow the new logic. The netlist and the GDS now hold eleven spare cells in
+use (``spare_g01_nand2_1_0`` and the others of the run record), whose
+outputs drive logic, and 333 that are still free.
 
 Changes in release 1.2
 ----------------------

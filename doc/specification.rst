@@ -875,7 +875,9 @@ A metal-only change takes a spare cell so:
    every placement unchanged.
 
 The release layout has 43 groups, 344 spare cells of its 33,408 standard cells
-(about 1%) and 5,227 um2.
+(about 1%) and 5,227 um2. Release 1.3 uses eleven of them for the deskew
+change of DR-16 and DR-17 (five mux2, four a21o, a nand2 and a nor2 in groups
+g01, g02, g03, g07 and g08), and 333 are free.
 
 Clock trees, power and scan
 ---------------------------

@@ -220,6 +220,19 @@ cell count leaves out fill and the eight macros.
      - 0
      - 1,246,618
      - 33,408
+   * - ECO13, R1.3
+     - 2151cc6
+     - 8
+     - metal-only ECO on L5: eleven spare cells wired for DR-16 and DR-17,
+       37 nets routed again, no cell added, moved, removed or resized; R1.3
+       is ``make signoff`` from a clean checkout, release 1.3
+     - +1.234
+     - 0
+     - +0.113 / +0.048
+     - 0
+     - 0
+     - 1,246,618
+     - 33,408
 
 Records
 -------
@@ -251,6 +264,9 @@ Records
   release 1.2's RTL (the deskew bench and the marker passes of
   ``test=skew_over``) and its runs on the patched RTL: the run record "DR-16
   failing test".
+* Release 1.3, its ECO layout and its release run R1.3: the run record
+  "Release 1.3"; the kit's extra DRC rules with doubled time-outs on its
+  layout: the run record "The kit's extra DRC rules".
 * Coverage and mutants on the runs that pass: the run record "Coverage and
   mutants".
 * Hand-off reports of E1: ``runs/reports/gray_buses.rpt`` (``make report-gray``)
