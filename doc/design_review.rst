@@ -344,9 +344,10 @@ Findings
        alignment error and the model's strobe, window and packet. Release
        1.2's RTL fails it with a frame count of two. Release 1.3's patched RTL
        passes all 81, with the frame counted once at 51 and lost before the
-       lock at 30 (run record "DR-16 failing test"). The release run R1.3 is
-       to repeat both, the marker passes also in the sign-off's gate
-       simulations of the netlists.
+       lock at 30 (run record "DR-16 failing test"). The release run R1.3
+       repeated both, and its gate simulations passed the marker passes on
+       the patched synthesis and the ECO's routed netlist, from four
+       start states each (run record "Release 1.3").
    * - DR-17
      - In release 1.2 an overflow in the first locked cycle, or while the
        marker row waited for its slot, found the marker row at the heads, and

@@ -169,8 +169,10 @@ Not covered
   there adds one search and drops the line with no event, as in R2-1. Neither
   bench drives this case.
 * The marker passes run at zero delay. They were not run with annotated
-  delays, and the sign-off's gate simulations, which repeat every run on the
-  netlists, were not run here. The release run R1.3 is to run them.
+  delays. The sign-off's gate simulations of the release run R1.3 repeated
+  them on the patched synthesis and the ECO's routed netlist, from four start
+  states each, and all passed with the same counts (run record "Release
+  1.3").
 * The deskew bench runs outside the sign-off command, since the sign-off's
   bench may not reach inside the design. ``make ci`` runs it with ``make
   eco-bench-deskew``, and ``make signoff`` runs that and ``make
