@@ -1,6 +1,94 @@
 Keta-PDR release notes
 ======================
 
+Release 1.3
+-----------
+
+Release 1.3 fixes review items DR-16 and DR-17 with one change in the deskew.
+An overflow event that reached the deskew after it had locked on a marker row,
+but before that row was popped, sent it back to search with the row still at
+the heads of the buffers. In release 1.2 the search locked on the same row
+again in the next cycle: the row raised a second line-marker event, so the
+slot timer counted one line too many and a frame-marker row advanced the frame
+count in CORE_STATUS[31:16] twice (DR-16), and the rows from the overflowing
+lane's first dropped word to the end of the line mixed two sampling instants
+until the next line marker raised the alignment error (DR-17). Now an overflow
+in the locked state pops the line-marker words at the heads, so the search
+locks on the next line. The marker row keeps the one event that its lock
+raised, the rest of its line is dropped, and no mixed row is popped. The event
+still comes at the lock edge, so the marker-to-strobe latency is unchanged
+(Keta-PDR specification, sections Deskew and Skew absorbed by the elastic
+buffers). The case needs an overflow within a core cycle or two after a lock,
+which only a lane spread beyond the skew rule brings. Nothing changes at the
+ports, in the registers or in their reset values.
+
+The change is a metal-only ECO on release 1.2's routed layout, which ``make``
+rebuilds byte for byte from release 1.2's sources and scripts. The new logic
+is eleven of release 1.2's spare cells, wired to existing nets: a nand2 and a
+nor2 that detect the overflow in the locked state, a mux2 for each lane that
+passes its non-empty flag on that overflow, and for each lane an a21o that
+adds the marker pop to the lane's pop (with a second mux2 for lane 1, whose pop
+synthesis made in inverted form). They are the nearest free spares of their kinds
+to the logic that they join, in groups g01, g02, g03, g07 and g08, 72 to 290
+um from it. No cell is added, moved, removed or resized, fill and tie cells
+included. 37 nets are routed again: the spare
+cells' inputs and outputs, the pop nets whose loads moved to them, and the
+eleven tie nets that the spare inputs left. The layers below Metal1 (wells,
+active, implants, poly and contacts), Metal1 itself and the top metals are
+identical to release 1.2's (``make report-mask-layers``), so eight masks
+change: Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 (Keta-PDR
+integration, section Changes in release 1.3).
+
+For the integrator
+~~~~~~~~~~~~~~~~~~
+
+The views of release 1.3 replace those of release 1.2 file for file. The
+outline, pins, scan chains and chain lengths are those of release 1.2. Top
+timing must be run again with the new models or netlist and SPEF, and test
+patterns must be generated again, since the captured values of the elastic
+buffers' read pointers follow the new logic. Software sees one change: a
+frame-marker row that meets an overflow at its lock advances the frame count
+once, and no alignment error follows.
+
+Known limitations of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.2 below stand, but the first, on the setup slack, which the
+first item here replaces. In addition:
+
+* The setup slack at the slow corner is +1.160 ns, 0.116 ns below release
+  1.2's +1.276 ns. The worst path is now the crossing from lane 2's buffer
+  words into the deskew's search count (``u_lane2.g_word[4].word[14]`` to
+  ``u_deskew.search_count[7]``) under its 6.0 ns bound: the line-marker
+  decode of lane 2 now also drives a spare a21o 120 um away (run record
+  "Release 1.3").
+* Zero-delay simulation reaches DR-16 from the ports only at the first lock
+  of a line. The deskew bench alone covers a marker row that meets the
+  overflow while it waits for a busy row slot (run record "DR-16 failing
+  test").
+* The groups g01, g02, g03, g07 and g08 have no free mux2 left, and g01, g02,
+  g07 and g08 no free a21o. A further change by the deskew takes such spares
+  from groups farther off (``scripts/spare_cells.py``).
+
+The kit's extra DRC rules
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's drc check ran without ``--release`` on release 1.3's
+layout, with a patience of 2 (``signoff/pdr_eco_latchup.toml``). Every part
+finished and found no marker; the latch-up rules LU.c and LU.c1 ran for 191
+minutes (run record "The kit's extra DRC rules").
+
+Sign-off run
+~~~~~~~~~~~~
+
+Release 1.3 is commit 2151cc6, tagged ``v1.3``. Run R1.3, ``make signoff``
+from a clean checkout of that commit, rebuilt release 1.2's layout (DEF
+SHA-256 08cd71bf..., as in R1.2), applied the ECO (DEF SHA-256
+d078001f...), ran the sign-off command with the ECO's configuration and
+``--release``, which ended with ``SIGNOFF PASS pdr-eco: 31 passed; not
+applicable: rebuilt, levels, faults``, and every own check of the project
+passed on the ECO's layout (run record "Release 1.3").
+
 Release 1.2
 -----------
 

@@ -101,20 +101,19 @@ latch-up part ends its log with::
   Rule LU.c1: 0 error(s)
   Number of DRC errors for maximum rule set: 0
 
-=======  =================================  ===========  ================  =======
-part     rules                              started      ran               markers
-=======  =================================  ===========  ================  =======
-extra0   extra, front end                   01:59        8,941 s (149 min) 0
-extra1   extra, latch-up LU.a               01:59        1,307 s           0
-extra2   extra, latch-up LU.d               01:59        1,473 s           0
-extra4   extra, latch-up LU.c and LU.c1     01:59        12,644 s (211     0
-                                                         min)
-extra3   extra, latch-up LU.d1              02:21        1,327 s           0
-extra5   extra, back end                    02:24        719 s             0
-wells    main, NW and NBL                   02:36        757 s             0
-front    main, front end                    02:43        780 s             0
-back     main, back end                     02:49        654 s             0
-=======  =================================  ===========  ================  =======
+=======  =================================  ===========  ==================  =======
+part     rules                              started      ran                 markers
+=======  =================================  ===========  ==================  =======
+extra0   extra, front end                   01:59        8,941 s (149 min)   0
+extra1   extra, latch-up LU.a               01:59        1,307 s             0
+extra2   extra, latch-up LU.d               01:59        1,473 s             0
+extra4   extra, latch-up LU.c and LU.c1     01:59        12,644 s (211 min)  0
+extra3   extra, latch-up LU.d1              02:21        1,327 s             0
+extra5   extra, back end                    02:24        719 s               0
+wells    main, NW and NBL                   02:36        757 s               0
+front    main, front end                    02:43        780 s               0
+back     main, back end                     02:49        654 s               0
+=======  =================================  ===========  ==================  =======
 
 So release 1.1's layout, which is release 1.0's with the ECO's 29 cells,
 has no marker of any rule of the kit's decks, LU.c and LU.c1 included. The
@@ -146,21 +145,63 @@ latch-up part ends its log with::
   Rule LU.c1: 0 error(s)
   Number of DRC errors for maximum rule set: 0
 
-=======  =================================  ===========  ================  =======
-part     rules                              started      ran               markers
-=======  =================================  ===========  ================  =======
-extra0   extra, front end                   04:38        9,060 s (151 min) 0
-extra1   extra, latch-up LU.a               04:38        1,176 s           0
-extra2   extra, latch-up LU.d               04:38        1,361 s           0
-extra4   extra, latch-up LU.c and LU.c1     04:38        11,165 s (186     0
-                                                         min)
-extra3   extra, latch-up LU.d1              04:58        1,608 s           0
-extra5   extra, back end                    05:01        942 s             0
-wells    main, NW and NBL                   05:17        794 s             0
-front    main, front end                    05:25        663 s             0
-back     main, back end                     05:30        527 s             0
-=======  =================================  ===========  ================  =======
+=======  =================================  ===========  ==================  =======
+part     rules                              started      ran                 markers
+=======  =================================  ===========  ==================  =======
+extra0   extra, front end                   04:38        9,060 s (151 min)   0
+extra1   extra, latch-up LU.a               04:38        1,176 s             0
+extra2   extra, latch-up LU.d               04:38        1,361 s             0
+extra4   extra, latch-up LU.c and LU.c1     04:38        11,165 s (186 min)  0
+extra3   extra, latch-up LU.d1              04:58        1,608 s             0
+extra5   extra, back end                    05:01        942 s               0
+wells    main, NW and NBL                   05:17        794 s               0
+front    main, front end                    05:25        663 s               0
+back     main, back end                     05:30        527 s               0
+=======  =================================  ===========  ==================  =======
 
 So release 1.2's layout, too, has no marker of any rule of the kit's decks,
 LU.c and LU.c1 included. The pin buffers, spare groups and shared ties
 brought no latch-up marker.
+
+Release 1.3's layout with a patience of 2
+-----------------------------------------
+
+How the run was set. ``signoff run signoff/pdr_eco_latchup.toml -D
+layout=FOLDER --only drc --out FOLDER2 -j 4``, started at 11:25 on 21
+December, without ``--release``. ``signoff/pdr_eco_latchup.toml`` is the
+ECO's configuration, ``signoff/pdr_eco.toml``, with ``patience = 2`` (360
+minutes a deck). FOLDER held a copy of the ECO's layout built at commit
+a3f18d6 (DEF SHA-256 d078001f...), the same DEF that the release run R1.3
+built from commit 2151cc6. It ran beside the release run and the ECO's
+other checks.
+
+The run ended at 14:42, after 11,803 s (197 minutes), with::
+
+  PASS  drc          3 of 3 items passed, 11803 s
+  SIGNOFF PARTIAL pdr-eco (not signed off): 1 passed; not run: ...
+
+Every part finished within its 360 minutes, and none found a marker. The
+latch-up part ends its log with::
+
+  Rule LU.c: 0 error(s)
+  Rule LU.c1: 0 error(s)
+  Number of DRC errors for maximum rule set: 0
+
+=======  =================================  ===========  ==================  =======
+part     rules                              started      ran                 markers
+=======  =================================  ===========  ==================  =======
+extra0   extra, front end                   11:25        8,919 s (149 min)   0
+extra1   extra, latch-up LU.a               11:25        1,139 s             0
+extra2   extra, latch-up LU.d               11:25        1,317 s             0
+extra4   extra, latch-up LU.c and LU.c1     11:25        11,488 s (191 min)  0
+extra3   extra, latch-up LU.d1              11:44        1,397 s             0
+extra5   extra, back end                    11:47        755 s               0
+wells    main, NW and NBL                   12:00        788 s               0
+front    main, front end                    12:08        662 s               0
+back     main, back end                     12:19        508 s               0
+=======  =================================  ===========  ==================  =======
+
+So release 1.3's layout has no marker of any rule of the kit's decks, LU.c
+and LU.c1 included. Its front-end layers are release 1.2's (run record
+"Release 1.3", mask layers), and the ECO's rerouted metal brought no marker
+of the back-end rules.
