@@ -200,7 +200,7 @@ design and bench checks with the ECO's configuration (the patched bench), and
 the deskew bench on the patched deskew (`make eco-bench-deskew`). CI does not
 route: the gate simulations, timing, electrical, power, IR drop, DRC, LVS and
 the project's own layout checks run only in `make signoff`. On this machine
-`.ci/run` took 17 minutes (1,035 s) at commit 8eb0b7d, beside other runs.
+`.ci/run` took 17 minutes (1,020 s) from a clean clone of commit 2c71b4e.
 
 `make signoff` signs off release 1.3. It rebuilds release 1.2's layout from
 synthesis to GDS and stops unless its DEF is byte for byte that of run R1.2
