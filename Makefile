@@ -101,8 +101,6 @@ check-bounds: $(BOUNDS_NETLIST)
 -include flow/views.mk
 -include flow/sdfsim.mk
 -include flow/pictures.mk
--include eco/eco.mk
--include flow/metal_eco.mk
 
 # sign-off runs; flow/flow.mk sets PLACED_DEF
 EARLY_INPUT = $(or $(wildcard $(PLACED_DEF)),$(SYNTH_NETLIST))
@@ -142,7 +140,7 @@ ci: model-check bench-signoff ci-place equiv-place check-bounds check-sram-pins 
     check-floorplan-good check-floorplan-absent report-cells-bad spare-cells-bad
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory mutants THREADS=$(CI_MUTANT_THREADS)
-	$(MAKE) --no-print-directory eco-model-check eco-bench-signoff eco-bench-deskew
+	$(MAKE) --no-print-directory bench-deskew bench-unfixed
 
 .PHONY: model-check check-sram-pins check-sram-pins-bad ci
 
@@ -168,24 +166,14 @@ SIGNOFF_LAYOUT_CHECKS := check-floorplan-final report-cells check-floorplan-good
 # the views against those of the previous release, where a folder of them is given
 SIGNOFF_VIEWS_CHANGE = $(if $(REPORT_VIEWS_OLD),report-views-change)
 
-# release 1.2: its layout and configuration. The bench's own verdicts are
-# judged by the sign-off run, against its pending list; here the runs only have
-# to leave their logs for the reports.
-signoff-1.2: gds
+# the layout and its configuration. The bench's own verdicts are judged by the
+# sign-off run; here the runs only have to leave their logs for the reports.
+signoff: gds
 	-$(MAKE) --no-print-directory bench
-	-signoff run $(SIGNOFF_CONFIG) -j 8 --release --out build/signoff/$(TOP) > build/signoff-1.2.log 2>&1; tail -40 build/signoff-1.2.log
-	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) $(SIGNOFF_LAYOUT_CHECKS) $(SIGNOFF_VIEWS_CHANGE) \
+	-signoff run $(SIGNOFF_CONFIG) -j 8 --release --out build/signoff/$(TOP) > build/signoff.log 2>&1; tail -40 build/signoff.log
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) $(SIGNOFF_LAYOUT_CHECKS) $(SIGNOFF_VIEWS_CHANGE) bench-deskew bench-unfixed \
 	    SRAM_PINS_NETLIST=$(FINAL_NETLIST)
 	@$(if $(REPORT_VIEWS_OLD),,echo "report-views-change not run: no reference views given (REPORT_VIEWS_OLD=FOLDER)")
-	@grep -E '^SIGNOFF PASS' build/signoff-1.2.log
-
-# release 1.3: release 1.2's layout rebuilt byte for byte, the metal-only ECO
-# on it, then the ECO's configuration and the project's own checks on the
-# ECO's layout (flow/metal_eco.mk)
-signoff: eco-layout
-	-$(MAKE) --no-print-directory eco-bench
-	-signoff run $(ECO_CONFIG) -j 8 --release --out $(ECO_SIGNOFF_OUT) > build/signoff.log 2>&1; tail -40 build/signoff.log
-	$(MAKE) --no-print-directory -k eco-equiv eco-checks eco-views-change eco-bench-deskew eco-bench-unfixed
 	@grep -E '^SIGNOFF PASS' build/signoff.log
 
-.PHONY: equiv-final signoff signoff-1.2
+.PHONY: equiv-final signoff

@@ -20,7 +20,7 @@ PACKET_BUILD_ROWS = 48
 HOP_FREQ = [((3 + 5 * i) << 20) // 80 + 0x0123 * (i + 1) for i in range(8)]
 
 CASES = ("workload", "capacity", "skew", "skew_over", "window_end", "backpressure", "apb", "errors", "resets",
-         "realign", "skew_sweep", "test_mode", "window_cut", "window_edges")
+         "realign", "skew_sweep", "test_mode", "window_cut", "window_edges", "marker_overflow")
 
 
 def configuration(learn=False, slot=False, hop=False, leak_shift=4, frame_lines=FRAME_LINES,
@@ -206,7 +206,7 @@ def write_hex(path, values, digits):
 
 
 def write_case(root, name, lanes, registers, template, lines, eb_depth, period_ps=NOMINAL_PERIOD_PS, read_back=False,
-               short_lines=False, skew_attempts=0, cut_attempts=0):
+               short_lines=False, skew_attempts=0, cut_attempts=0, frame_first=False):
     # a case cut at certain overflow is written for its lock-first outcomes
     outcomes = ()
     lag = None
@@ -233,10 +233,14 @@ def write_case(root, name, lanes, registers, template, lines, eb_depth, period_p
     meta += [len(core.packets), eb_depth, period_ps, model.LANES * model.TEMPLATE_WORDS if read_back else 0,
              len(core.windows)]
     if skew_attempts:
-        outcomes = model.check_outcomes(lanes, template, registers, eb_depth, skew_attempts)
+        if frame_first:
+            outcomes = model.check_frame_first(lanes, template, registers, eb_depth, skew_attempts)
+        else:
+            outcomes = model.check_outcomes(lanes, template, registers, eb_depth, skew_attempts)
         if outcomes != (core.packets, core.strobes, core.template):
             raise RuntimeError("%s: the outcomes beyond the skew rule differ from the aligned run" % name)
-        meta += [skew_attempts, round(1000 * model.skew_limit_ns(eb_depth)), round(1000 * model.certain_overflow_ns(eb_depth))]
+        meta += [(model.FRAME_FIRST if frame_first else 0) | skew_attempts, round(1000 * model.skew_limit_ns(eb_depth)),
+                 round(1000 * model.certain_overflow_ns(eb_depth))]
     elif cut_attempts:
         outcomes = model.check_lock_first(lanes, template, registers, eb_depth, cut_attempts)
         if outcomes != (core.packets, core.strobes, core.template):
@@ -479,6 +483,23 @@ def case_window_edges(root, eb_depth):
     return core
 
 
+# design review row DR-16: the skew_over kind of stream, whose first line,
+# the only one at the spread under test, carries the first frame marker. The
+# slot loop starts on its event, so the strobe and the window of the line
+# before the next frame marker follow from that event alone, and a second
+# event of the row moves them. An overflow before the lock loses the event,
+# and the stream then ends before the loop's first strobe.
+def case_marker_overflow(root, eb_depth):
+    registers = configuration(slot=True, hop=True, frame_lines=3, slot_lead=1, slot_lines=2)
+    lanes, template, lines = scene_case(117, 1, [2, 2, 2, 2], registers, eb_depth, pre_lines=0, frame_lines=3)
+    core = write_case(root, "marker_overflow", lanes, registers, template, lines, eb_depth, skew_attempts=1,
+                      frame_first=True)
+    if len(core.packets) != 1 or len(core.strobes) != 1 or core.frame_count != 2 or not lines[0][1]:
+        raise RuntimeError("marker_overflow: %d packets, %d strobes, %d frames" % (
+            len(core.packets), len(core.strobes), core.frame_count))
+    return core
+
+
 def steady_case(root, name, seed, eb_depth):
     rng = random.Random(seed)
     registers = configuration()
@@ -516,6 +537,7 @@ def main():
         "test_mode": case_test_mode,
         "window_cut": case_window_cut,
         "window_edges": case_window_edges,
+        "marker_overflow": case_marker_overflow,
     }
     for name in arguments.cases:
         if name not in builders:

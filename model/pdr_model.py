@@ -212,17 +212,36 @@ def skew_outcome(spread_ns, eb_depth):
     return "either"
 
 
+class MarkerEvent:
+    """The line-marker event of a lock attempt whose overflow came before
+    its first row was popped: the line counts, and no row follows."""
+    __slots__ = ("line", "frame", "index")
+
+    def __init__(self, frame, index):
+        self.line = True
+        self.frame = frame
+        self.index = index
+
+
+# outcome of a lock attempt whose overflow reaches the deskew after the lock,
+# before the marker row is popped (in the first locked cycle, or while the
+# row waits for its slot): the line-marker event stands, once, and the
+# search goes on past the markers
+EVENT_ONLY = "event only"
+
+
 class Deskew:
     """Row-level deskew. A lock attempt is each search that finds a line
     marker on all four lanes. Its outcome is the rule's where the rule fixes
     one, and otherwise is given in outcomes, one entry per attempt from the
-    first: None for a lock that holds, or k for an overflow of the earliest
+    first: None for a lock that holds, k for an overflow of the earliest
     lane after k rows of the attempt were popped (0: before the lock, so no
-    row and no line event). Marker positions s words apart stand for a
-    spread of s to s + 1 lane cycles, since the clock phases are not known.
-    lag, where given, is the spread in lane cycles that the testbench sets by
-    clock timing for the attempts listed in outcomes, on top of the marker
-    positions, and fixes their spread exactly."""
+    row and no line event), or EVENT_ONLY for an overflow after the lock's
+    line event and before its first row. Marker positions s words apart
+    stand for a spread of s to s + 1 lane cycles, since the clock phases are
+    not known. lag, where given, is the spread in lane cycles that the
+    testbench sets by clock timing for the attempts listed in outcomes, on
+    top of the marker positions, and fixes their spread exactly."""
 
     def __init__(self, lanes, eb_depth=16, outcomes=(), lag=None):
         self.lanes = lanes
@@ -273,7 +292,7 @@ class Deskew:
         if outcome is not None and widest == "aligned":
             raise ValueError("lock attempt %d: an overflow at a spread of %.3f words, within the skew rule"
                              % (attempt, words))
-        if outcome is not None and not 0 <= outcome < self.eb_depth:
+        if outcome is not None and outcome != EVENT_ONLY and not 0 <= outcome < self.eb_depth:
             raise ValueError("lock attempt %d: %r rows before the overflow" % (attempt, outcome))
         return outcome
 
@@ -290,13 +309,23 @@ class Deskew:
             # and the search starts again past the markers; a lane further
             # than EB_DEPTH - 6 words from the latest may hold an older marker
             cut = self.attempt_outcome(markers)
-            if cut is not None:
+
+            # the event comes at the lock edge, ahead of the search that the
+            # overflow starts, which a window sees after the event
+            if cut == EVENT_ONLY:
+                self.locks.append(tuple(markers))
+                yield MarkerEvent(bool(self.lanes[0][markers[0]] & FRAME_MARKER), markers[0] - self.first_markers[0])
                 self.overflows += 1
                 self.search_count += 1
-                if cut == 0:
-                    limit = min(markers) + self.eb_depth - 6
-                    positions = [marker + 1 if marker <= limit else marker for marker in markers]
-                    continue
+                positions = [marker + 1 for marker in markers]
+                continue
+            if cut == 0:
+                self.overflows += 1
+                self.search_count += 1
+                limit = min(markers) + self.eb_depth - 6
+                positions = [marker + 1 if marker <= limit else marker for marker in markers]
+                continue
+            if cut is not None:
                 self.locks.append(tuple(markers))
                 for r in range(cut):
                     current = tuple(marker + r for marker in markers)
@@ -306,6 +335,8 @@ class Deskew:
                     if r > 0 and any(word & LINE_MARKER for word in words):
                         break
                     yield Row(words, current, current[0] - self.first_markers[0])
+                self.overflows += 1
+                self.search_count += 1
                 positions = [marker + 1 for marker in markers]
                 continue
 
@@ -487,6 +518,9 @@ class Core:
                 self.window["cut"] = True
             self.searches_seen = self.deskew.search_count
 
+        if isinstance(row, MarkerEvent):
+            self.line_event(row.frame)
+            return
         if row.line:
             self.word_index = 0
             self.line_event(row.frame)
@@ -568,12 +602,12 @@ def outcome_patterns(eb_depth, attempts):
     """Every outcome of the first attempts lock attempts that the skew rule
     allows beyond EB_DEPTH - 6 words, each with the lag (lane cycles) at which
     it may happen: a lock that holds at the first attempt, or overflows
-    after 0 to EB_DEPTH - 1 rows at the first attempts and then a lock that
-    holds (free range), or overflows at every attempt (from certain overflow
-    on, and in the free range too)."""
+    after the lock's event alone or after 0 to EB_DEPTH - 1 rows at the
+    first attempts and then a lock that holds (free range), or overflows at
+    every attempt (from certain overflow on, and in the free range too)."""
     free = skew_limit_ns(eb_depth) / LANE_PERIOD_NS
     certain = certain_overflow_ns(eb_depth) / LANE_PERIOD_NS
-    cuts = range(eb_depth)
+    cuts = [EVENT_ONLY] + list(range(eb_depth))
     patterns = [(free, (None,))]
     prefixes = [()]
     for _ in range(attempts):
@@ -613,11 +647,14 @@ LOCK_FIRST = 0x100
 
 def lock_first_patterns(eb_depth, attempts):
     """Outcomes of the first attempts lock attempts at the certain-overflow
-    spread in which every attempt locks and overflows after 1 to EB_DEPTH - 1
-    rows: every count alike, and the counts staggered."""
+    spread in which every attempt locks and overflows after its line event
+    alone or after 1 to EB_DEPTH - 1 rows: every count alike, the counts
+    staggered, and the event alone at every attempt or at every other one."""
     lag = certain_overflow_ns(eb_depth) / LANE_PERIOD_NS
     patterns = [(lag, (k,) * attempts) for k in range(1, eb_depth)]
     patterns += [(lag, tuple((k + j) % (eb_depth - 1) + 1 for j in range(attempts))) for k in range(eb_depth - 1)]
+    patterns.append((lag, (EVENT_ONLY,) * attempts))
+    patterns += [(lag, tuple(EVENT_ONLY if (j + k) % 2 == 0 else j + 1 for j in range(attempts))) for k in range(2)]
     return patterns
 
 
@@ -636,6 +673,42 @@ def check_lock_first(lanes, template, registers, eb_depth, attempts):
         elif results != reference:
             what = [name for name, a, b in zip(("packets", "strobes", "template"), results, reference) if a != b]
             raise ValueError("outcomes %s change the %s" % (outcomes, " and ".join(what)))
+    return reference
+
+
+# meta[13] bit 9: the first lock attempt beyond the skew rule is made on the
+# stream's first frame-marker row, which starts the slot loop. Every outcome
+# that raises the event of that row gives the case's results. An overflow
+# before the lock loses the frame event, so the loop starts a frame later and
+# the stream, which ends before that frame's strobe, gives no strobe and no
+# packet.
+FRAME_FIRST = 0x200
+
+
+def check_frame_first(lanes, template, registers, eb_depth, attempts):
+    """Runs the model for every allowed outcome of the first attempts lock
+    attempts and returns the packets, strobes and final template of those
+    that raise the first attempt's line event, which must be the same for
+    all of them; raises ValueError where they differ, or where an outcome
+    that loses that event gives a strobe, a packet or another template."""
+    reference = None
+    missed = []
+    for lag, outcomes in outcome_patterns(eb_depth, attempts):
+        core = run_model(lanes, template, registers, eb_depth=eb_depth, outcomes=outcomes, lag=lag)
+        if core.deskew.attempts < len(outcomes):
+            raise ValueError("the stream ends before lock attempt %d" % len(outcomes))
+        results = (core.packets, core.strobes, core.template)
+        if outcomes[0] == 0:
+            missed.append((outcomes, lag, results))
+        elif reference is None:
+            reference = results
+        elif results != reference:
+            what = [name for name, a, b in zip(("packets", "strobes", "template"), results, reference) if a != b]
+            raise ValueError("outcomes %s at a lag of %.3f words change the %s" % (outcomes, lag, " and ".join(what)))
+    for outcomes, lag, (packets, strobes, final) in missed:
+        if packets or strobes or final != reference[2]:
+            raise ValueError("outcomes %s at a lag of %.3f words lose the first frame event and still give %d packets "
+                             "and %d strobes" % (outcomes, lag, len(packets), len(strobes)))
     return reference
 
 
@@ -661,6 +734,7 @@ def check_case(folder):
         problems.append("lanes.hex has %d words, meta says %d" % (len(lanes[0]), meta[0]))
     attempts = meta[13] & 0xFF
     lock_first = bool(meta[13] & LOCK_FIRST)
+    frame_first = bool(meta[13] & FRAME_FIRST)
     if lock_first:
         lag, outcomes = lock_first_patterns(meta[9], attempts)[0]
         core = run_model(lanes, template, registers, eb_depth=meta[9], outcomes=outcomes, lag=lag)
@@ -695,8 +769,9 @@ def check_case(folder):
         problems.append("final template differs from the model")
 
     # a case run beyond the skew rule for its first meta[13] lock attempts
-    # expects the same results from every outcome that the rule allows, or
-    # from every lock-first outcome at certain overflow
+    # expects the same results from every outcome that the rule allows, from
+    # every lock-first outcome at certain overflow, or from every outcome
+    # that raises the first frame event
     if attempts:
         if meta[14:16] != [round(1000 * skew_limit_ns(meta[9])), round(1000 * certain_overflow_ns(meta[9]))]:
             problems.append("skew limits %s ps, the rule gives %d and %d" % (
@@ -704,6 +779,8 @@ def check_case(folder):
         try:
             if lock_first:
                 results = check_lock_first(lanes, template, registers, meta[9], attempts)
+            elif frame_first:
+                results = check_frame_first(lanes, template, registers, meta[9], attempts)
             else:
                 results = check_outcomes(lanes, template, registers, meta[9], attempts)
             if results != (core.packets, core.strobes, core.template):

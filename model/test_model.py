@@ -9,7 +9,7 @@ import pdr_model as model
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 CASE_NAMES = ("workload", "capacity", "skew", "skew_over", "window_end", "backpressure", "apb", "errors", "resets",
-              "realign", "skew_sweep", "window_cut", "window_edges")
+              "realign", "skew_sweep", "window_cut", "window_edges", "marker_overflow")
 
 # quarter-wave table as the specification lists it
 LISTED_TABLE = (13, 38, 63, 87, 112, 136, 160, 184, 207, 230, 252, 273, 294, 314, 334, 352,
@@ -213,11 +213,79 @@ def test_outcomes_beyond_rule_give_same_results():
     good = steady_lanes([(64, False)] * 2 + frames_of(1, frame_lines=4) + [(64, True), (64, False)], sample=sample)
     packets, strobes, _ = model.check_outcomes(good, zero_template(), registers, 8, 2)
     assert len(packets) == 1 and len(strobes) == 1
-    assert len(model.outcome_patterns(8, 2)) == 1 + 8 + 2 * 64
+    assert len(model.outcome_patterns(8, 2)) == 1 + 9 + 2 * 81
     bad = steady_lanes(frames_of(2, frame_lines=4) + [(64, True), (64, False)], sample=sample)
     try:
         model.check_outcomes(bad, zero_template(), registers, 8, 2)
         raise AssertionError("outcomes that move the strobe were taken as equal")
+    except ValueError:
+        pass
+
+
+# DR-16: an overflow between the lock and its first row keeps the lock's one
+# line event, pops no row of that attempt and searches on past the markers
+def test_event_only_outcome_counts_its_line_once():
+    lanes = steady_lanes(frames_of(2, frame_lines=2), (0, 0, 0, 5))
+    deskew = model.Deskew(lanes, 8, outcomes=(model.EVENT_ONLY, None))
+    items = list(deskew.rows())
+    assert isinstance(items[0], model.MarkerEvent) and items[0].frame and items[0].index == 0
+    assert [item.index for item in items[1:3]] == [64, 65] and len(items) == 1 + 3 * 64
+    assert deskew.locks == [(0, 0, 0, 5), (64, 64, 64, 69)]
+    assert deskew.overflows == 1 and deskew.search_count == 1
+
+    registers = slot_registers(frame_lines=2, lead=1, lines=1)
+    counts = {}
+    for outcome in (model.EVENT_ONLY, 0, 1):
+        core = model.run_model(steady_lanes(frames_of(2, frame_lines=2)), zero_template(), registers, eb_depth=8,
+                               outcomes=(outcome,), lag=5.0)
+        counts[outcome] = (core.line_count, core.frame_count, core.row_index, core.deskew.search_count)
+    assert counts[model.EVENT_ONLY] == (4, 2, 3 * 64, 1)
+    assert counts[0] == (3, 1, 3 * 64, 1)
+    assert counts[1] == (4, 2, 1 + 3 * 64, 1)
+
+    # the outcome is an overflow, so the rule refuses it within the skew rule
+    within = model.Deskew(steady_lanes(frames_of(2), (0, 0, 0, 2)), 8, outcomes=(model.EVENT_ONLY,))
+    try:
+        list(within.rows())
+        raise AssertionError("an overflow within the skew rule was taken")
+    except ValueError:
+        pass
+
+
+# the event of a lock attempt comes before the search that its overflow
+# starts, so a window that the event opens is cut, with or without rows of
+# the attempt in it
+def test_search_after_attempt_event_cuts_its_window():
+    registers = slot_registers(frame_lines=2, lead=1, lines=1)
+    lanes = steady_lanes(frames_of(3, frame_lines=2))
+    for outcome in (model.EVENT_ONLY, 3):
+        core = model.run_model(lanes, zero_template(), registers, eb_depth=8, outcomes=(model.EVENT_ONLY, outcome),
+                               lag=5.0)
+        assert core.strobes[0][1] == 64 and core.windows[0]["rows"] == (0 if outcome == model.EVENT_ONLY else 3)
+        assert core.windows[0]["cut"] and core.cut_count == 1
+        assert [packet[0] >> 20 & 0xFF for packet in core.packets] == [window["burst"] for window in core.windows[1:]]
+
+
+# a frame marker on the first attempt: every outcome that raises its event
+# gives the same results, and one that loses it gives no strobe and packet
+def test_frame_first_outcomes():
+    registers = slot_registers(frame_lines=3, lead=1, lines=2, hop=True)
+    sample = lambda lane, row, channel: (row * 37 + lane * 101) % 4096
+    lanes = steady_lanes(frames_of(1, frame_lines=3) + [(64, True), (64, False)], sample=sample)
+    packets, strobes, _ = model.check_frame_first(lanes, zero_template(), registers, 8, 1)
+    assert len(packets) == 1 and len(strobes) == 1
+    missed = model.run_model(lanes, zero_template(), registers, eb_depth=8, outcomes=(0,),
+                             lag=model.certain_overflow_ns(8) / model.LANE_PERIOD_NS)
+    assert missed.packets == [] and missed.strobes == [] and missed.frame_count == 1
+    try:
+        model.check_outcomes(lanes, zero_template(), registers, 8, 1)
+        raise AssertionError("outcomes that lose the first frame event were taken as equal")
+    except ValueError:
+        pass
+    longer = steady_lanes(frames_of(3, frame_lines=3) + [(64, True), (64, False)], sample=sample)
+    try:
+        model.check_frame_first(longer, zero_template(), registers, 8, 1)
+        raise AssertionError("a stream long enough for the strobes of a late loop start was taken")
     except ValueError:
         pass
 

@@ -62,3 +62,46 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only mutants --out build/signoff_mutants -v
 
 .PHONY: coverage mutants
+
+# design review rows DR-16 and DR-17: the bench of the deskew alone, which
+# drives overflow events in every state of the search, the busy row slot too.
+# A run passes as a bench run does.
+DESKEW_BENCH_DIR := $(CURDIR)/build/deskew_tb
+UNFIXED_DIR := $(CURDIR)/build/unfixed
+
+define deskew_bench
+	mkdir -p $(1)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps --top-module deskew_tb \
+	  --Mdir $(1)/obj -o deskew_tb $(2) tb/deskew_tb.sv > $(1)/verilate.log 2>&1 \
+	  || { grep -m 20 '%Error' $(1)/verilate.log; exit 1; }
+	$(1)/obj/deskew_tb > $(1)/marker_overflow.log 2>&1; echo $$? > $(1)/marker_overflow.code
+	@grep '^marker_overflow\|^BENCH' $(1)/marker_overflow.log
+endef
+
+deskew_bench_passed = [ "$$(cat $(1)/marker_overflow.code)" = 0 ] && [ "$$(grep -v '^- ' $(1)/marker_overflow.log | grep -v '^$$' | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $(1)/marker_overflow.log
+
+bench-deskew:
+	$(call deskew_bench,$(DESKEW_BENCH_DIR),rtl/deskew.sv)
+	@if $(call deskew_bench_passed,$(DESKEW_BENCH_DIR)); then echo "deskew bench: pass"; else echo "deskew bench: FAIL"; exit 1; fi
+
+# the deskew without the locked-state overflow branch (release 1.2's), from the
+# patch in tests/cases: the deskew bench and the marker passes of
+# test=skew_over must fail on it
+UNFIXED_RTL_FILES = $(patsubst rtl/deskew.sv,$(UNFIXED_DIR)/rtl/deskew.sv,$(RTL_FILES))
+
+bench-unfixed:
+	rm -rf $(UNFIXED_DIR) && mkdir -p $(UNFIXED_DIR)
+	cp -r rtl $(UNFIXED_DIR)/
+	patch -p1 -s -d $(UNFIXED_DIR) --no-backup-if-mismatch < tests/cases/deskew_unfixed.patch
+	$(call deskew_bench,$(UNFIXED_DIR)/deskew,$(UNFIXED_DIR)/rtl/deskew.sv)
+	@if $(call deskew_bench_passed,$(UNFIXED_DIR)/deskew); then echo "deskew bench passed on the unfixed deskew"; exit 1; fi
+	$(MAKE) --no-print-directory $(UNFIXED_DIR)/obj/$(BENCH_TOP) BENCH_DIR=$(UNFIXED_DIR) RTL_FILES="$(UNFIXED_RTL_FILES)"
+	$(UNFIXED_DIR)/obj/$(BENCH_TOP) +test=skew_over +period_ns=$(BENCH_PERIOD_NS) > $(UNFIXED_DIR)/test_skew_over.log 2>&1; true
+	@grep -m 1 'BENCH FAIL' $(UNFIXED_DIR)/test_skew_over.log || true
+	@if grep -q '^BENCH FAIL skew_over: marker_overflow' $(UNFIXED_DIR)/test_skew_over.log; then \
+	  echo "the unfixed deskew fails the deskew bench and the marker passes of test=skew_over, as it must"; \
+	else \
+	  echo "test=skew_over did not fail at its marker passes on the unfixed deskew"; exit 1; \
+	fi
+
+.PHONY: bench-deskew bench-unfixed
