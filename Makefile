@@ -1,8 +1,8 @@
 TOP := pdr
-EB_DEPTH ?= 8
+EB_DEPTH ?= 16
 THREADS ?= 2
 CI_MUTANT_THREADS ?= 8
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/pdr16.toml
 
 .DEFAULT_GOAL := synth
 .PHONY: synth equiv check-bounds early bench-signoff signoff-validate FORCE
@@ -35,7 +35,7 @@ define stamp
 endef
 
 # synthesis
-SYNTH_DIR := build/synth$(if $(filter-out 8,$(EB_DEPTH)),/eb$(EB_DEPTH))
+SYNTH_DIR := build/synth$(if $(filter-out 16,$(EB_DEPTH)),/eb$(EB_DEPTH))
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk \
                $(STD_SLOW_LIB) $(MACRO_SLOW_LIBS) $(TECH_LEF)

@@ -516,7 +516,7 @@ def steady_case(root, name, seed, eb_depth):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the test case folders from the reference model.")
-    parser.add_argument("--eb-depth", type=int, default=8, choices=(8, 16, 32), help="EB_DEPTH the cases are made for")
+    parser.add_argument("--eb-depth", type=int, default=16, choices=(8, 16, 32), help="EB_DEPTH the cases are made for")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"),
                         help="folder that receives one folder per case")
     parser.add_argument("cases", nargs="*", default=list(CASES), help="cases to write (all by default)")

@@ -70,10 +70,3 @@ reason = "APB addresses are word aligned and bits 1:0 are ignored"
 what = "unread_input"
 names = ["pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
 reason = "no register has a field above bit 23"
-
-# release 1.2 adds spare cells and buffers at the pins and shares the tie cells;
-# its standard cell area stays within release 1.1's (681,668 um2 in run R1.1),
-# spare cells included (specification, Floorplan)
-[[goal]]
-figure = "cell_area_um2"
-max = 681668
