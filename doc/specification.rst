@@ -16,6 +16,14 @@ registers are listed in the interface description (Keta-PDR interface). This
 document gives the behaviour behind them, the clocking and floorplan, and the
 derivation of the main sizes and margins.
 
+This edition describes release 2.0, which builds the block with elastic
+buffers of EB_DEPTH = 16 words for panels whose lanes arrive up to 10 words
+apart. Its function is that of release 1.3, whose deskew change is now part of
+the sources, and its ports, clocks, modes and port budgets are unchanged.
+Releases 1.0 to 1.3 were built at EB_DEPTH = 8 and are rebuilt from their own
+tags. Every figure below that depends on the depth is given for 16, and a
+figure at depth 8 is marked as such.
+
 Data path
 ---------
 
@@ -35,10 +43,12 @@ bits     field
 Each lane carries channels 0 to 15 in order and repeats. A display line is
 nominally 512 words, which is 32 samples of each channel, and starts with
 channel 0. Lines may be shorter or longer, but not shorter than 16 words, the
-length for which the slot timer's loop and the window rules are specified. The
-template and accumulator pipelines still keep their memories consistent on
-shorter lines, because a row that meets the pending write-back of its own word
-in the next slot takes the new value through a bypass. The word index of a word is its
+length for which the slot timer's loop and the window rules are specified. At
+EB_DEPTH = 16 a wide lane spread needs longer lines for the search to align
+(section Skew absorbed by the elastic buffers). The template and accumulator
+pipelines still keep their memories consistent on shorter lines, because a
+row that meets the pending write-back of its own word in the next slot takes
+the new value through a bypass. The word index of a word is its
 distance from the last line marker (0 for the marker word itself), its
 channel is the word index modulo 16, and its phase bin is the word index
 divided by 16, held at 31 for longer lines.
@@ -94,6 +104,24 @@ together, and no Gray bus is followed across a jump.
 The core side (eb_read) keeps the Gray and binary read pointers, compares the
 Gray read pointer with the synchronized write pointer for the empty flag, and
 presents the head word. A pop advances the read pointer at the pop edge.
+
+At EB_DEPTH = 16 the buffers hold 4 x 16 x 16 = 1,024 flip-flops in the lane
+domains, 512 more than in release 1.x. Pointers have 5 bits, four index bits
+and one wrap bit, and the write side sees the buffer as full when its Gray
+write pointer equals the synchronized read pointer with the two upper bits
+inverted. Each of the eight Gray buses therefore carries 5 bits, 40 bits in
+all, and every bit is held to the 6.0 ns delay bound and the 2.0 ns bit skew
+at both corners (section Crossings).
+
+The head word is chosen from the 16 words by a 16-to-1 multiplexer of 16 bits
+on each read side, selected by the four low bits of the binary read pointer.
+Its paths from the buffer words are crossings under the 6.0 ns bound, and its
+paths from the read pointer are core paths of one core cycle. Both are one
+multiplexer level longer than at depth 8. In release 1.3 the worst setup path
+at the slow corner was such a crossing, from lane 2's buffer words through the
+multiplexer into the deskew, with +1.160 ns of slack against its bound (run
+record "Release 1.3"). The routed figure of release 2.0 is to come from its
+first full layout.
 
 Deskew (deskew, core_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -541,7 +569,10 @@ reset pins and cross-domain resets     reset synchronizer                       
 
 Every bound is a set_max_delay with -ignore_clock_latency and no hold check.
 The first synchronizer stage of each Gray bus is placed beside the Gray register
-that drives it. Eight Gray buses exist at any depth.
+that drives it. Eight Gray buses exist at any depth, each of 5 bits at
+EB_DEPTH = 16, and the Gray bus report gives the worst delay and bit skew of
+every bus at the slow and the fast corner. Its figures for release 2.0 come
+from the routed layout, which is not made yet.
 
 Marker-to-strobe latency
 ------------------------
@@ -570,15 +601,27 @@ A metastable first stage adds one core cycle (8.47 ns), which leaves about
 time at the ports over random lane-to-core phases, and the static part (the
 insertion delays and the output path) comes from the timing reports.
 
+The path does not grow with the depth. The last lane's marker word is the
+newest word of its lane, and at the lock that lane's buffer holds only this
+word: in the search every earlier word was discarded as soon as the core saw
+it, one word a core cycle against one word a lane cycle written. The marker is
+therefore at the head as soon as the second synchronizer stage shows it. In
+the locked state the latest lane paces the pops, and a row slot of three core
+cycles is shorter than a lane cycle, so each of its words, the marker
+included, finds its buffer empty. The path is the same at EB_DEPTH = 16 as at
+8, and the bound stays 123.35 ns. The testbench measures
+the path at 0 and at 10 words of skew besides the workload run. The figures
+of release 2.0 are to come from its bench run and its routed timing.
+
 Skew absorbed by the elastic buffers
 ------------------------------------
 
 The deskew aligns lanes whose line markers arrive up to EB_DEPTH - 6 words
-apart, which is plus or minus (EB_DEPTH / 2 - 3) words about their mean. In the
-locked state the latest lane paces the pops, and the earliest lane holds its
-skew in words plus the words that it writes while a pop travels back to it.
-Counted from the latest lane's write edge of a row's word (worst case at the
-slow corner):
+apart, which is plus or minus (EB_DEPTH / 2 - 3) words about their mean: 10
+words, or plus or minus 5, at EB_DEPTH = 16. In the locked state the latest
+lane paces the pops, and the earliest lane holds its skew in words plus the
+words that it writes while a pop travels back to it. Counted from the latest
+lane's write edge of a row's word (worst case at the slow corner):
 
 =========================================================  ==========
 step                                                       ns
@@ -616,19 +659,20 @@ beside it moves each end of the loop by up to 1.1 ns more, 3.8 ns in all.
 
 * Within the rule. The longest loop is the table's 54.37 ns, 62.84 ns with a
   metastable first stage, and 66.64 ns with the clock allowance, so no row
-  overflows while S < (EB_DEPTH - 2) x 27.777 - 66.64 ns, which is 100.0 ns
-  (3.60 lane cycles) at EB_DEPTH = 8. The rule, EB_DEPTH - 6 words plus any
-  fraction (S < (EB_DEPTH - 5) x 27.777 = 83.33 ns at depth 8), holds with
-  16.7 ns of margin. An earlier count of the same table added the lane's wait
-  for its first stage as one more lane cycle and gave 1.2 ns; the edge count
-  above is the exact one, and zero-delay simulation agrees with it (below). A
-  register added anywhere on this loop costs 8.47 ns of the margin, and none
-  may be added to the pop path (DR-12). At the chosen depth of 8 the rule is 2
-  words, or plus or minus 1, and at 16 it would be 10 words.
+  overflows while S < (EB_DEPTH - 2) x 27.777 - 66.64 ns, which is 322.24 ns
+  (11.60 lane cycles) at EB_DEPTH = 16. The rule, EB_DEPTH - 6 words plus any
+  fraction (S < (EB_DEPTH - 5) x 27.777 = 305.55 ns), holds with 16.7 ns of
+  margin. The bound and the rule both grow by one lane cycle for each word of
+  depth, so the margin is 16.7 ns at every depth (100.02 against 83.33 ns at
+  depth 8). An earlier count of the same table added the lane's wait for its
+  first stage as one more lane cycle and gave 1.2 ns; the edge count above is
+  the exact one, and zero-delay simulation agrees with it (below). A register
+  added anywhere on this loop costs 8.47 ns of the margin, and none may be
+  added to the pop path (DR-12).
 * Beyond the rule (DR-14). The requirements fix only the skew that is
-  absorbed. For a spread of (EB_DEPTH - 5) lane cycles or more the outcome
-  depends on the crossing delays and on the phases of the lane clocks against
-  the core clock. Either the rows are aligned as within the rule, or the
+  absorbed. For a spread of (EB_DEPTH - 5) lane cycles or more (305.55 ns,
+  11 lane cycles, at EB_DEPTH = 16) the outcome depends on the crossing
+  delays and on the phases of the lane clocks against the core clock. Either the rows are aligned as within the rule, or the
   earliest lane overflows: its overflow bit is set in EVENTS, the deskew
   returns from wait or locked to search, counts the search and looks for the
   next line marker. A lock on rows that mix two sampling instants, and a
@@ -636,6 +680,14 @@ beside it moves each end of the loop by up to 1.1 ns more, 3.8 ns in all.
 * Certain overflow. From the spread given below on, every lock attempt ends
   in an overflow of the earliest lane, its flag and a new search, at every
   delay and phase, and no packet or strobe comes from mixed rows.
+
+The margin shows only at the end of the rule. A spread of exactly 10 words
+(277.77 ns) lies 44.5 ns inside the bound of 322.24 ns and shows nothing of
+it. The decisive case is the last step of test=skew_sweep inside the rule,
+(EB_DEPTH - 5) x 27.777 - 2 ns = 303.55 ns, with the latest lane's marker
+word written just after a core edge, so that the word misses that edge. That
+step lies 2 ns inside the rule and 18.7 ns inside the bound, and it runs on the
+RTL and on the routed netlist with the slow corner's delays (DR-20).
 
 At a lock attempt the earliest lane holds its marker and writes EB_DEPTH - 1
 more words. The loop of the marker row has no slot wait, since no row was
@@ -651,26 +703,29 @@ after the latest lane's marker write edge t_w, with d_w and d_r the two Gray
 bus delays (0 to 6.0 ns). Crossing delays, a longer phi, a metastable stage and,
 for the rows after a lock, slot waits only lengthen the loop, so they move the
 first overflow to smaller spreads: at the worst case above it can come from
-100.0 ns (3.60 lane cycles) on. The shortest loop is that of zero delay with
+322.24 ns (11.60 lane cycles) on. The shortest loop is that of zero delay with
 the write edge just before a core edge, 3 x 8.474 = 25.42 ns, and zero delay is
 therefore the latest case for overflow. Less the clock allowance, it sets the
 spread from which the marker row overflows at every delay and phase:
 
     S_certain = (EB_DEPTH - 2) x 27.777 - 3 x 8.474 + 3.8 ns,
 
-145.04 ns or 5.22 lane cycles at EB_DEPTH = 8 (367.3 ns or 13.22 lane cycles
-at 16). A spread of EB_DEPTH - 2 words plus any fraction therefore always
-overflows, and so does EB_DEPTH - 3 words plus more than 0.22 of a word. The
-free range, where either outcome is correct, runs from (EB_DEPTH - 5) lane
-cycles (83.33 ns) to S_certain (145.04 ns): 3 to 5.22 lane cycles at depth 8.
+367.26 ns or 13.22 lane cycles at EB_DEPTH = 16. A spread of EB_DEPTH - 2 =
+14 words plus any fraction therefore always overflows, and so does 13 words
+plus more than 0.22 of a word. The free range, where either outcome is
+correct, runs from (EB_DEPTH - 5) lane cycles (305.55 ns) to S_certain
+(367.26 ns): 11 to 13.22 lane cycles.
 
 With zero delay and ideal clocks the marker row overflows when
-S + phi >= (EB_DEPTH - 2) x 27.777 - 3 x 8.474, which is 141.24 ns at depth 8:
-for some phases from 132.77 ns (4.78 lane cycles, phi a whole core cycle) and
-for all from 141.24 ns (5.08). The rows after a lock have a loop one core cycle
-shorter and, at zero delay, no slot wait, so there a lock that holds at its
-attempt holds for the rest of the stream. test=skew_over measures these
-figures on the RTL (run record "Skew beyond the rule").
+S + phi >= (EB_DEPTH - 2) x 27.777 - 3 x 8.474, which is 363.46 ns at
+EB_DEPTH = 16: for some phases from 354.98 ns (12.78 lane cycles, phi a whole
+core cycle) and for all from 363.46 ns (13.08), so at zero delay every phase
+overflows at EB_DEPTH - 2 = 14 words. The rows after a lock have a loop one
+core cycle shorter and, at zero delay, no slot wait, so there a lock that
+holds at its attempt holds for the rest of the stream. test=skew_over sweeps
+from EB_DEPTH - 5 = 11 words to past S_certain. At depth 8 it measured the
+corresponding figures on the RTL (run record "Skew beyond the rule"). Its
+figures at depth 16 are to come from the bench run of release 2.0.
 
 At wider spreads the overflow meets the lock. The earliest lane drops the word
 EB_DEPTH rows past its marker at its edge t_w - S + EB_DEPTH x 27.777 ns, and
@@ -682,12 +737,14 @@ core edge, so at zero delay the overflow comes
 
 * after the marker row has popped, when S - a < EB_DEPTH x 27.777 - 2 x 8.474 ns;
 * in the first locked cycle, before the marker row pops, from there up to
-  S - a < EB_DEPTH x 27.777 - 8.474 ns (205.27 to 213.74 ns, 7.39 to 7.69 lane
-  cycles, at depth 8);
+  S - a < EB_DEPTH x 27.777 - 8.474 ns (427.48 to 435.96 ns, 15.39 to 15.69
+  lane cycles, at EB_DEPTH = 16);
 * in the lock's own cycle or earlier, in the wait state, from there on.
 
 test=skew_over sweeps S - a over this range in 1 ns steps on a frame-marker
-row (run record "DR-16 failing test").
+row, from EB_DEPTH lane cycles less three core cycles to EB_DEPTH lane cycles
+(419.01 to 444.43 ns at EB_DEPTH = 16; run record "DR-16 failing test" for
+depth 8).
 
 No mixed row is popped. The word that a full buffer drops is the newest of its
 lane, EB_DEPTH rows past the oldest row still held, so every row before it is
@@ -696,13 +753,30 @@ after the latest lane's word of that row has been written, S after the drop,
 and has crossed, while the overflow toggle leaves its lane at the drop edge and
 crosses a synchronizer of the same two stages under the same 6.0 ns bound. The
 deskew then neither pops a row nor locks in that cycle and returns to search.
-Beyond the rule S is at least 83.3 ns, far more than the one core cycle that
-the two crossings can differ by. A lock needs the line marker at the head of
-all four buffers. A lane that holds the marker of an earlier line than the
-others overflows in the wait state before their markers come, as long as a
-line is longer than the spread plus EB_DEPTH words, and the held markers are
-dropped (R2-1). Should a lane still come out one word off, the locked state's
-marker comparison raises the alignment error at the next line marker (R2-4).
+Beyond the rule S is at least 305.5 ns at EB_DEPTH = 16, far more than the
+one core cycle that the two crossings can differ by. A lock needs the line
+marker at the head of all four buffers. Should a lane come out one word off,
+the locked state's marker comparison raises the alignment error at the next
+line marker (R2-4).
+
+A search that starts between the lanes' line markers (after a lane reset, a
+core reset or an overflow) can find a lane that holds the marker of an earlier
+line than the others. The time from that marker to the others' next markers
+is one line less the spread, and it acts as a spread of its own. The lane
+overflows in the wait state before the others' markers come, and the held
+markers are dropped (R2-1), at every delay and phase only when that time is at
+least S_certain, so only on lines of at least S + S_certain. At EB_DEPTH = 16
+and a spread just under the rule's 11 lane cycles, that is 24.22 lane cycles,
+lines of 25 words or more. On a shorter line the lock can hold with the lanes
+one line apart, and it certainly does when one line less the spread is within
+the rule. For example, a line of 16 words and a spread of 6 words give the
+lane a lead of 10 words. On lines of equal length the line-marker bits and the
+channel tags then agree, so neither the marker comparison nor the tag check
+sees it. At EB_DEPTH = 16 the shortest specified line of 16 words is therefore
+safe only for spreads below 2.78 lane cycles. At depth 8 every line of 16
+words was safe within the rule, which needed at most 3 + 5.22 = 8.22 lane
+cycles. The display's lines (512 words nominal) and the testbench's (64
+words) are far longer.
 
 The search after an overflow in the locked state starts past the line's
 marker row, because the overflow pops the marker words at the heads (section
@@ -766,6 +840,43 @@ macros over the core area less the keep-out. The 160 x 160 um PLL keep-out at
 the south-east corner carries a placement blockage, no rows, and routing and
 grid obstructions on Metal1 to Metal5, so no rail, strap, via or signal wire
 lies in it (DR-11).
+
+The floorplan step computes the outline from the synthesized netlist. It
+counts every flip-flop at the area of the scan flip-flop that replaces it, and
+adds a tie cell for every load of a constant and one for every eight scan
+flip-flops, as the flow places them. That area and the macros' area over 52%
+give the core area less the keep-out. The core has an aspect of 1.5 and is
+rounded up to the site and row grid, and the die adds a margin of at least
+10 um on the same grid (10.08 um east and west, 11.34 um north and south), so
+149.92 x 148.66 um of the keep-out lie inside the core. Where the macro rows
+or the north pin group need more, they set the size instead.
+
+For release 2.0 the step, run on the synthesis of commit 9a2f8f2, gives:
+
+========================================  ===========================
+quantity                                  value
+========================================  ===========================
+standard cells, as synthesized            546,982 um2 (28,273 cells)
+standard cells, scan flip-flops and ties  692,103 um2
+macros                                    566,304 um2
+core less keep-out needed at 52%          2,420,013 um2
+core needed, keep-out included            2,442,300 um2
+core at aspect 1.5                        1914.01 x 1276.01 um
+core on the grid                          1914.24 x 1277.64 um
+die                                       1934.40 x 1300.32 um
+die area                                  2,515,340 um2
+utilization                               51.93%
+========================================  ===========================
+
+The die stays under the sign-off goal of at most 2,540,000 um2 on its area
+(section Sign-off). No core
+is fixed until the RTL of release 2.0 is frozen (DR-22). Until then the
+outline follows the synthesized area, and the floorplan check compares the
+core with the outline computed from it and fails if a side differs by more
+than 0.5%. That comparison is needed because release 1.x's fixed core
+(1883.52 x 1258.74 um) would take this netlist at 53.6%, inside the
+utilization tolerance of 52 +/- 2%, and every other check would pass on the
+wrong outline. The outline is fixed again at the freeze.
 
 Data flows from south to north. The lane front ends, their elastic buffers and
 read sides, the deskew and the template logic form a band along the south edge,
@@ -874,10 +985,29 @@ A metal-only change takes a spare cell so:
 3. Every net whose pins changed is routed again with the front-end layers and
    every placement unchanged.
 
-The release layout has 43 groups, 344 spare cells of its 33,408 standard cells
-(about 1%) and 5,227 um2. Release 1.3 uses eleven of them for the deskew
-change of DR-16 and DR-17 (five mux2, four a21o, a nand2 and a nor2 in groups
-g01, g02, g03, g07 and g08), and 333 are free.
+Spares by kind (release 2.0). A cover of groups can be met while neighbouring
+units share the same few cells of one kind. Release 1.3's change took five
+mux2 and four a21o round the deskew and the read sides, and lane 1's two
+cells stood 234 and 290 um from their logic, which cost its read pointers
+0.85 ns (run record "Release 1.3"). The units that a later change most likely
+touches therefore count their own spares:
+
+* The units are the four read sides (u_ebr0 to u_ebr3), the deskew
+  (u_deskew), the slot timer (u_slot) and the APB registers (u_apb). A unit's
+  centre is the mean of the centres of its placed cells.
+* Each unit must have two free cells of every spare kind within 150 um
+  (x plus y) of its centre, and a cell counted for one unit is not counted
+  for another.
+* A free cell is a spare cell that no change has taken.
+
+The floorplan check holds this rule besides the rule that every standard cell
+lies within 200 um of a group centre.
+
+Release 1.2's layout has 43 groups, 344 spare cells of its 33,408 standard
+cells (about 1%) and 5,227 um2. Release 1.3 uses eleven of them for the
+deskew change of DR-16 and DR-17 (five mux2, four a21o, a nand2 and a nor2 in
+groups g01, g02, g03, g07 and g08), and 333 are free. The groups and spare
+cells of release 2.0 are counted on its own layout, which is not made yet.
 
 Clock trees, power and scan
 ---------------------------
@@ -913,15 +1043,38 @@ total, the scan shift through every chain, the four-state reset run, the SRAM
 pin rule, and the floorplan and scan targets, with the rules of the pin
 buffers, the tie cells and the spare cells held on the routed layout.
 
+Release 2.0 signs off under the configuration pdr16. Its locked limits are
+those of release 1.x, with the goal on the die area raised from 2,440,000 to
+2,540,000 um2 for the outline at depth 16 (section Floorplan). It holds no
+goal on the standard cell area (DR-18). Release 1.2's goal of at most
+681,668 um2, release 1.1's routed cell area, belongs to releases 1.0 to 1.3,
+and run P16 at depth 16 already placed 681,919 um2 of standard cells before
+the clock tree, hold repair, pin buffers and spare cells. A goal on the cell
+area of release 2.0, if it gets one, comes from its own first full layout.
+The ceiling on the cell count stays 62,000, twice the requirements' estimate
+of 31,000 cells.
+
+Testbench time (DR-19). The sign-off allows 40 s for all bench runs together,
+and its gate simulations and its mutant check run them again. The runs are
+therefore planned to take about 32 s together on an idle machine. At depth 16
+a skew sweep in quarter words over the whole rule, with each lane latest in
+turn, has 4 x (EB_DEPTH - 6) + 5 = 45 spreads and 177 passes, against 49
+passes at depth 8, and at commit 9a2f8f2, which still swept so, all runs
+together took 57 s with a synthesis running beside them. test=skew_sweep
+therefore steps in whole words from 0 to 10 words and in quarter words only
+within the last word, and keeps the 303.55 ns step (section Skew absorbed by
+the elastic buffers). The time of each run at depth 16 is to come from the
+bench run of release 2.0.
+
 Sizes
 -----
 
 The plan was about 31,000 placed cells at EB_DEPTH = 16. The largest parts are
 the eight multipliers of the correlators, the elastic buffer storage
-(4 x EB_DEPTH x 16 flip-flops) and the result packet FIFO (67 x 32
-flip-flops). The eight macros take 566,300 um2. Cells were counted at the first
-synthesis and again after placement with the scan chains stitched (every
-standard cell, buffers and tie cells included, macros and fill not):
+(4 x EB_DEPTH x 16 flip-flops, 1,024 at depth 16) and the result packet FIFO
+(67 x 32 flip-flops). The eight macros take 566,300 um2. Cells were counted at
+the first synthesis and again after placement with the scan chains stitched
+(every standard cell, buffers and tie cells included, macros and fill not):
 
 ========  ===========  ==========
 EB_DEPTH  synthesized  placed
@@ -931,9 +1084,18 @@ EB_DEPTH  synthesized  placed
 32        30,300       35,883
 ========  ===========  ==========
 
-EB_DEPTH is therefore 8, the depth nearest the planned 31,000, and the planned
-size is corrected to about 32,500 placed cells. The runs are recorded with the
-layout runs.
+Releases 1.0 to 1.3 therefore took EB_DEPTH = 8, the depth nearest the
+planned 31,000, and planned about 32,500 placed cells. The runs are recorded
+with the layout runs.
+
+Release 2.0 takes the planned depth of 16 for its wider lane spread, and plans
+about 34,000 placed cells. That is run P16's 33,413 with the cells that came
+after those runs, about 200 pin buffers and 350 spare cells (195 and 344 in
+release 1.2's layout). The synthesis of commit 9a2f8f2 gives 28,281 cells
+(28,273 standard cells and the eight macros), 26,872 of them neither buffers
+nor tie cells, and 7,061 registers, against run P16's 28,371 and 27,015 on
+earlier RTL. Its placed and routed counts are to come from the first full
+layout of release 2.0.
 
 RTL freeze
 ----------
@@ -977,3 +1139,9 @@ sources: the patches are folded in, and the RTL and testbench are locked as
 they stand. Synthesis gives 27,153 standard cells, as for release 1.1. The new
 full layout of release 1.2 changes neither (section Boundary cells, tie cells
 and spare cells; run record "Release 1.2").
+
+Release 2.0 takes release 1.3's sources with its deskew change folded in
+(DR-16 and DR-17) and sets EB_DEPTH to 16 (section Sizes). Its RTL is not
+frozen yet, and its coverage and mutant figures are to come from its own
+sign-off runs. Until the freeze the outline follows the synthesized area, and
+at the freeze the core is fixed (section Floorplan, DR-22).
