@@ -7,7 +7,10 @@ second reading of the plan and the requirements added six cases (R2-1 to R2-6),
 and a failing bench run added DR-14; a probe of that run added DR-15, which
 release 1.1 fixes. A review of the released deskew after release 1.2 added
 DR-16, and the port-level test of DR-16 found DR-17. Release 1.3 fixes both
-with one change.
+with one change. The derivative at EB_DEPTH = 16 (release 2.0) was reviewed
+against its budgets and limits, which added DR-18 to DR-22. Their tests and
+runs belong to the release run of release 2.0, which is not made yet, so
+those rows stay open until it is.
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Bench runs are named as the testbench names
 them (``test=workload`` and so on). Runs of the layout flow are named in the run
@@ -373,3 +376,82 @@ Findings
        frame count, which is read before the next line marker would raise the
        alignment error, and the probe above shows its mixed rows. Release 1.3's patched RTL passes all 81 with no alignment
        error (run record "DR-16 failing test").
+   * - DR-18
+     - Release 1.2's goal on the standard cell area (at most 681,668 um2,
+       release 1.1's routed area) stood in the common sign-off settings,
+       which every configuration includes and none can override. At
+       EB_DEPTH = 16 run P16 placed 681,919 um2 of standard cells before the
+       clock tree, hold repair, pin buffers and spare cells, so the
+       derivative's sign-off would fail on a goal that was never its own.
+     - serious
+     - The goal leaves the common settings and stays with releases 1.0 to
+       1.3, on their tags. The configuration pdr16 of release 2.0 holds no
+       goal on the cell area, and one of its own can only come from its first
+       full layout (specification, section Sign-off).
+     - The configuration pdr16 (commit 9a2f8f2), and its sign-off figures in
+       the run record of release 2.0. Open: the release run is not made.
+   * - DR-19
+     - The bench outgrows its time. ``test=skew_sweep`` has
+       4 x (EB_DEPTH - 6) + 5 spreads with each lane latest in turn, 49
+       passes in 2.6 s at depth 8 (run record "Skew sweep") and 177 at
+       depth 16. At commit 9a2f8f2 every run passed at depth 16, but all
+       together took 57 s, with a synthesis running beside them, against the
+       40 s that the sign-off allows, and the gate simulations and the mutant
+       check run them again.
+     - serious
+     - ``test=skew_sweep`` steps in whole words up to EB_DEPTH - 6 = 10 words
+       and in quarter words only within the last word, keeping the 303.55 ns
+       step of DR-20. All runs together are planned within about 32 s on an
+       idle machine (specification, section Sign-off).
+     - The time of each bench run at depth 16 in its run record, and the
+       sign-off's bench, gate simulation and mutant checks within their
+       time-outs in the release run. Open until the release run.
+   * - DR-20
+     - The plan took DR-12's margin for a quarter of a word at depth 16 and
+       called a run at exactly 10 words decisive. The specification's edge
+       count allows spreads up to (EB_DEPTH - 2) x 27.777 - 66.64 ns =
+       322.24 ns at depth 16, and the rule (below (EB_DEPTH - 5) x 27.777 =
+       305.55 ns) keeps 16.7 ns of margin at every depth. A run at exactly
+       10 words (277.77 ns) lies 44.5 ns inside the bound and shows nothing
+       of the margin.
+     - minor
+     - The margin is stated as 16.7 ns. The decisive run is the sweep's last
+       step inside the rule, (EB_DEPTH - 5) x 27.777 - 2 ns = 303.55 ns, with
+       the latest lane's marker word written just after a core edge, 18.7 ns
+       inside the bound (specification, section Skew absorbed by the elastic
+       buffers).
+     - ``test=skew_sweep`` at that step on the RTL, and on the routed netlist
+       with the slow corner's delays (``make skew-sdf``). Open until the
+       release run: release 2.0 has no routed netlist yet.
+   * - DR-21
+     - A spare rule that counts groups is met while neighbouring units share
+       the same few cells of one kind. Release 1.3's change took five mux2
+       and four a21o round the deskew and the read sides; lane 1's two cells
+       stood 234 and 290 um from their logic, which cost its read pointers
+       0.85 ns (run record "Release 1.3").
+     - minor
+     - The rule counts cells by kind: two free cells of every spare kind
+       within 150 um (x plus y) of the centre of each read side, the deskew,
+       the slot timer and the APB registers, each cell counted for one unit
+       only, besides every standard cell within 200 um of a group
+       (specification, section Boundary cells, tie cells and spare cells).
+     - The floorplan check with this rule, and
+       ``make check-floorplan-spares-bad``, which must fail on a copy of the
+       placed layout without the spare cells within reach of one read side.
+       Open until the release run: neither has run on a layout of release
+       2.0.
+   * - DR-22
+     - Release 1.x's fixed core (1883.52 x 1258.74 um) stayed in the flow
+       settings and took the place of the outline computed from the area. The
+       synthesis of commit 9a2f8f2 fits it at 53.6%, inside the 52 +/- 2%
+       tolerance, with a die under the 2,540,000 um2 goal, so every check
+       would pass while the derivative is laid out in a core 30.7 um narrower
+       and 18.9 um lower than its own (1914.24 x 1277.64 um).
+     - minor
+     - The fixed core is removed until the RTL freeze of release 2.0, and the
+       floorplan check compares the core with the outline computed from the
+       area, each side within 0.5%. The outline is fixed again at the freeze
+       (specification, section Floorplan).
+     - The floorplan check, and ``make check-floorplan-outline-bad``, which
+       must fail with release 1.x's core on the derivative's netlist. Open
+       until the release run: neither has run on a layout of release 2.0.
