@@ -47,6 +47,28 @@ A word that arrives while its lane is in reset is not written. The result stream
 is idle (result_valid low) while the core is in reset, and APB accesses that need
 the core fail with PSLVERR while it is.
 
+Lane skew
+~~~~~~~~~
+
+The block is built with elastic buffers of EB_DEPTH = 16 words. The spread of
+the lanes is counted at the pins, from the lane clock edge that launches the
+earliest lane's line-marker word to the edge that launches the latest lane's.
+While the spread is under 11 lane cycles, which is 10 words and any fraction
+of a word (plus or minus 5 words about the lanes' mean), the deskew locks with
+no overflow and no new search, and every row holds one sampling instant of all
+four lanes. At a wider spread each lock either gives such rows or ends in an
+overflow of the earliest lane, which sets its EVENTS bit and counts one search
+in CORE_STATUS.search_count. From 13.22 lane cycles on, every lock ends in
+that overflow. The derivation and the figures in nanoseconds are given in the
+specification, section Skew absorbed by the elastic buffers.
+
+A search that starts between the lanes' line markers, after a reset or an
+overflow, reaches the same line on all four lanes only if a line lasts at
+least the spread plus 13.22 lane cycles, which is 25 words at the full spread
+of the rule. On shorter lines the lanes can lock one line apart, and on lines
+of equal length no EVENTS bit shows it. Display lines of the nominal 512
+words are far longer.
+
 Result stream
 ~~~~~~~~~~~~~
 
