@@ -108,15 +108,15 @@ layout. It took 71 (4,248 s) minutes and ended with SIGNOFF PASS and every own
 check passing (``make signoff`` exit 0).
 
 A first attempt, R1.1a (commit ece03e4), gave the same SIGNOFF PASS and every
-own check but one: the skew runs with the slow corner's delays stopped with
-"the simulator poppy is not installed". The runs' plusargs now name the
-patched case folder (``cases=build/eco/src/tests/cases``), the script built
-each run's log name from its plusargs, slashes included, and the log could not
-be opened in a folder that did not exist; the script reported that as a
-missing simulator. Commit a9bf0d2 takes the slashes out of log names and opens
-the log outside the simulator's guard; the same runs then passed on RE3
-(``skew_sweep``: 49 passes, 49 packets and 49 strobes as the model). Nothing of
-the layout changed between the two attempts.
+own check but one: the skew runs with the slow corner's delays stopped, and
+the skew check reported the simulator as not installed. The runs' plusargs
+now name the patched case folder (``cases=build/eco/src/tests/cases``), the
+script built each run's log name from its plusargs, slashes included, and the
+log could not be opened in a folder that did not exist, which the script took
+for a missing simulator. Commit a9bf0d2 takes the slashes out of log names
+and opens the log outside the simulator's guard; the same runs then passed on
+RE3 (``skew_sweep``: 49 passes, 49 packets and 49 strobes as the model).
+Nothing of the layout changed between the two attempts.
 
 The sign-off command
 --------------------
