@@ -2,7 +2,7 @@
 # skew runs at spreads up to the skew that EB_DEPTH absorbs (specification,
 # section Skew absorbed by the elastic buffers), through the real delays of
 # the Gray pointer loop. SDF_LAYOUT points at another layout's results.
-.PHONY: sdf skew-sdf skew-sdf-bad
+.PHONY: sdf skew-sdf skew-sdf-bad skew-sdf-wires-bad
 
 SDF_LAYOUT ?= build/pnr/results/ihp-sg13g2/$(TOP)/base
 SDF_DIR ?= build/sdf
@@ -45,11 +45,13 @@ SKEW_SDF_STRETCH ?=
 
 # The netlist leaves out the antenna diodes, whose wires the SDF holds. A wire
 # into an output port whose delay rounds to zero at the run's 1 ps precision
-# may stay unapplied: the simulator drops such port wires (release 1.2's pin
-# buffers give every output port a wire of 0.2 ps). The
+# may stay unapplied where SKEW_SDF_PORT_WIRES names it: the simulator drops
+# such port wires (release 1.2's pin buffers gave every output port a wire of
+# 0.2 ps), and a wire into a port that the list leaves out stops the run. The
 # SRAM models have a clock-to-output row for each BIST port (one on the
 # single-port macro, two on the two-port one) that the Liberty views lack;
 # BIST is tied off by the wrappers, so those rows keep the model's value.
+SKEW_SDF_PORT_WIRES ?= tests/skew_sdf/port_wires.txt
 SKEW_SDF_OPTIONS = --netlist $(SDF_NETLIST) --def $(SDF_DEF) \
                    --testbench $(BENCH_FILES) $(addprefix --include ,tb) \
                    $(addprefix --library ,$(KIT_CELL_LIBRARIES)) $(addprefix --model ,$(KIT_SRAM_MODELS)) \
@@ -57,7 +59,7 @@ SKEW_SDF_OPTIONS = --netlist $(SDF_NETLIST) --def $(SDF_DEF) \
                    --seed $(SKEW_SDF_SEED) --report '$(SIM_SDF_REPORT)' \
                    --error-mark '$(SIM_ERROR_MARK)' \
                    --physical-only 'sg13g2_antenna*' --physical-only 'sg13g2_fill*' --physical-only 'sg13g2_decap*' \
-                   --precision-ns 0.001 \
+                   --precision-ns 0.001 --port-wires $(SKEW_SDF_PORT_WIRES) \
                    --macro-default-rows RM_IHPSG13_1P_512x16_c2_bm_bist=1 \
                    --macro-default-rows RM_IHPSG13_2P_256x32_c2_bm_bist=2
 
@@ -75,7 +77,7 @@ skew-sdf: $(SDF_FILE)
 SKEW_SDF_BAD_INSTANCE = u_ebr0.u_wsync.stage1[0]$$_DFF_PP0_
 SKEW_SDF_BAD_WIRES = tests/cases/skew_sdf_port_wire.sdf
 
-skew-sdf-bad: $(SDF_FILE)
+skew-sdf-bad: $(SDF_FILE) skew-sdf-wires-bad
 	python3 tests/skew_sdf/skew_sdf.py $(SKEW_SDF_OPTIONS) --simulator '$(SIM_SDF_RUN)' --sdf $(SDF_FILE) --run test=skew \
 	    --rename-instance '$(SKEW_SDF_BAD_INSTANCE)=$(subst stage1,stage9,$(SKEW_SDF_BAD_INSTANCE))' \
 	    --expect-fail annotation --out $(SDF_DIR)/bad_sdf
@@ -85,3 +87,18 @@ skew-sdf-bad: $(SDF_FILE)
 	    --run test=skew --set-wires $(SKEW_SDF_BAD_WIRES) --expect-fail annotation --out $(SDF_DIR)/bad_port_wire \
 	    > $(SDF_DIR)/bad_port_wire.log; status=$$?; cat $(SDF_DIR)/bad_port_wire.log; exit $$status
 	grep -q 'annotation fault: interconnects_applied ' $(SDF_DIR)/bad_port_wire.log
+
+# the port wire list without result_last must stop the run, since the wire
+# into result_last rounds to zero and is then named nowhere
+SKEW_SDF_WIRES_BAD = $(SDF_DIR)/bad_wire_list
+
+skew-sdf-wires-bad: $(SDF_FILE)
+	@mkdir -p $(SKEW_SDF_WIRES_BAD)
+	grep -v '^result_last$$' $(SKEW_SDF_PORT_WIRES) > $(SKEW_SDF_WIRES_BAD)/port_wires.txt
+	! cmp -s $(SKEW_SDF_PORT_WIRES) $(SKEW_SDF_WIRES_BAD)/port_wires.txt
+	@python3 tests/skew_sdf/skew_sdf.py $(SKEW_SDF_OPTIONS) --simulator '$(SIM_SDF_RUN)' --sdf $(SDF_FILE) --run test=skew \
+	    --port-wires $(SKEW_SDF_WIRES_BAD)/port_wires.txt --out $(SKEW_SDF_WIRES_BAD) > $(SKEW_SDF_WIRES_BAD)/run.log; \
+	    status=$$?; cat $(SKEW_SDF_WIRES_BAD)/run.log; \
+	    if [ $$status -ne 1 ]; then echo "skew_sdf ended with $$status on the list without result_last, 1 expected"; exit 1; fi
+	grep -q 'does not name: pinbuf_result_last/X result_last$$' $(SKEW_SDF_WIRES_BAD)/run.log
+	@echo "skew_sdf stops on the wire into result_last, which the list without result_last does not name"

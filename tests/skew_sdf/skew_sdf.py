@@ -10,9 +10,10 @@ annotated on the bench's instance of the block. A run passes only when
   except those that end on a physical-only cell that the netlist leaves out
   (antenna diodes, found in the DEF); a wire into an output port whose every
   value rounds to zero at the run's time precision (--precision-ns) may stay
-  unapplied, since the simulator drops such a port wire and its delay is
-  none; instances annotated in part only where a macro's model has
-  path rows that its Liberty view lacks, as many as --macro-default-rows gives;
+  unapplied where --port-wires names it, since the simulator drops such a
+  port wire and its delay is none; instances annotated in part only where a
+  macro's model has path rows that its Liberty view lacks, as many as
+  --macro-default-rows gives;
   no SDF error;
 * the simulation exits 0, the bench prints BENCH PASS and no BENCH FAIL, and no
   error report of the design's own (--error-mark) stands in the log;
@@ -32,6 +33,12 @@ whose first expected result word has bit 0 inverted, and --expect-fail bench
 then passes only when the bench's verdict rejects the run. --set-wires FILE
 runs a copy of the SDF file in which each wire entry of FILE replaces the
 entry with the same two ends, and the run's figures are read from that copy.
+
+The port wires that may stay unapplied are named in the file of --port-wires,
+one output port or port bus (result_data[31:0]) a line, each the wire from its
+pin buffer (pinbuf_result_data_0/X into result_data[0]). A wire into an output
+port that rounds to zero and is not named, or a name without its wire in the
+SDF file, stops the run before the simulator starts.
 
 A probe: --stretch-wires GLOB=NS adds NS to both values of every INTERCONNECT
 entry that ends on a pin matching GLOB, in a copy of the SDF file. The
@@ -121,10 +128,29 @@ def read_def_components(path, names):
     return masters
 
 
-def read_sdf(path, top, instances, outputs, def_path, physical_only, precision_ns):
+# the wire from each named output port's pin buffer
+def read_port_wires(path, outputs):
+    wires = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        for word in line.split("#", 1)[0].split():
+            match = re.fullmatch(r"(\w+)(?:\[(\d+)(?::(\d+))?\])?", word)
+            if not match:
+                fail(f"{path}:{number}: not a port or port bus: {word}")
+            name, high, low = match.groups()
+            bits = [None] if high is None else range(min(int(high), int(low or high)), max(int(high), int(low or high)) + 1)
+            for bit in bits:
+                port = name if bit is None else f"{name}[{bit}]"
+                if port not in outputs:
+                    fail(f"{path}:{number}: {port} is no output port of the netlist")
+                wires[(f"pinbuf_{name}" + ("" if bit is None else f"_{bit}") + "/X", port)] = 0
+    return wires
+
+
+def read_sdf(path, top, instances, outputs, def_path, physical_only, precision_ns, port_wires):
     header = {}
     physical = []
     zero_port = []
+    unnamed = []
     interconnects = 0
     with open(path, errors="replace") as handle:
         for line in handle:
@@ -140,8 +166,13 @@ def read_sdf(path, top, instances, outputs, def_path, physical_only, precision_n
                     values = [float(value) for value in SDF_NUMBER.findall(line[match.end():])]
                     if not values:
                         fail(f"{path}: no delay in the wire entry '{line.strip()}'")
+                    if tuple(ends) in port_wires:
+                        port_wires[tuple(ends)] += 1
                     if all(abs(value) < precision_ns / 2 for value in values):
-                        zero_port.append(ends[1])
+                        if tuple(ends) in port_wires:
+                            zero_port.append(ends[1])
+                        else:
+                            unnamed.append(" ".join(ends))
                 continue
             if not header.get("CELLS"):
                 match = SDF_HEADER.match(line)
@@ -151,6 +182,14 @@ def read_sdf(path, top, instances, outputs, def_path, physical_only, precision_n
                     header["CELLS"] = "yes"
     if header.get("DESIGN") != top:
         fail(f"{path} is for design {header.get('DESIGN')}, the netlist's top is {top}")
+    if unnamed:
+        fail(f"{path} has {len(unnamed)} {'wire' if len(unnamed) == 1 else 'wires'} into output ports that round "
+             f"to zero and that the port wire list does not name: {', '.join(unnamed[:5])}"
+             f"{' ...' if len(unnamed) > 5 else ''}")
+    absent = [" ".join(ends) for ends, count in port_wires.items() if count != 1]
+    if absent:
+        fail(f"the port wire list names {len(absent)} wires that {path} does not hold once: "
+             f"{', '.join(absent[:5])}{' ...' if len(absent) > 5 else ''}")
     # an entry that ends on an instance missing from the netlist must be a
     # physical-only cell of the layout; any other name is a fault of the file
     masters = read_def_components(def_path, set(physical)) if physical else {}
@@ -332,6 +371,7 @@ def main():
     parser.add_argument("--error-mark")
     parser.add_argument("--physical-only", action="append", default=[])
     parser.add_argument("--precision-ns", type=float, default=0.001)
+    parser.add_argument("--port-wires", type=Path, required=True)
     parser.add_argument("--macro-default-rows", action="append", default=[])
     parser.add_argument("--rename-instance")
     parser.add_argument("--bad-case", type=Path)
@@ -342,7 +382,7 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
-    for path in [args.netlist, args.sdf, args.def_path, args.testbench] + args.library + args.model:
+    for path in [args.netlist, args.sdf, args.def_path, args.testbench, args.port_wires] + args.library + args.model:
         if not path.is_file():
             fail(f"no file at {path}")
     args.out.mkdir(parents=True, exist_ok=True)
@@ -367,13 +407,15 @@ def main():
 
     # the figures are those of the file that the simulator reads
     top, instances, outputs = read_netlist(args.netlist)
+    port_wires = read_port_wires(args.port_wires, outputs)
     header, interconnects, physical, zero_port = read_sdf(sdf, top, instances, outputs, args.def_path,
-                                                          args.physical_only, args.precision_ns)
+                                                          args.physical_only, args.precision_ns, port_wires)
     print(f"SDF {sdf}: design {header.get('DESIGN')}, voltage {header.get('VOLTAGE')}, "
           f"temperature {header.get('TEMPERATURE')}, time scale {header.get('TIMESCALE')}")
     print(f"netlist {args.netlist}: {len(instances)} instances; {interconnects} wire entries in the SDF, "
           f"{len(physical)} of them to physical-only cells ({', '.join(sorted(set(physical))) or 'none'}), "
-          f"{len(zero_port)} into output ports with a delay that rounds to zero at {args.precision_ns} ns")
+          f"{len(zero_port)} into output ports with a delay that rounds to zero at {args.precision_ns} ns, "
+          f"each named in {args.port_wires} ({len(port_wires)} named)")
 
     # macros whose models have path rows that their Liberty views lack
     partial = 0
