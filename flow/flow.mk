@@ -35,6 +35,7 @@ PNR_GLOBAL_NETLIST := $(PNR_RESULTS)/3_3_place_gp.v
 PLACED_DEF := $(firstword $(wildcard $(PNR_PLACED_DEF)) $(PNR_GLOBAL_DEF))
 
 .PHONY: floorplan place cts route eco gds picture picture-routed check-floorplan check-floorplan-final check-floorplan-bad \
+        check-floorplan-spares-bad check-floorplan-outline-bad \
         check-clock-trees check-clock-trees-bad ci-place equiv-place pnr-inputs pnr-clean
 
 # stages are redone from the first one whose scripts or settings changed
@@ -179,6 +180,39 @@ check-floorplan-bad:
 	$(PNR_PYTHON) scripts/check_floorplan.py --config flow/config.mk --expect-fail tests/cases/check_floorplan_bad.faults \
 	    --floorplan-def tests/cases/check_floorplan_bad.def --placed-def tests/cases/check_floorplan_bad.def \
 	    --chain-report tests/cases/check_floorplan_bad_chains.rpt $(addprefix --lef ,$(PNR_LEFS))
+
+# copies of the layout for the floorplan check's bad inputs
+CHECK_FLOORPLAN_BAD_DIR ?= build/floorplan_bad
+CHECK_FLOORPLAN_RULES = floorplan,macros,pins,scan,layers,pin_buffers,spares
+CHECK_FLOORPLAN_COPY = $(PNR_PYTHON) scripts/floorplan_bad.py --config flow/config.mk $(addprefix --lef ,$(PNR_LEFS))
+
+# the placed layout without the spare cells within reach of lane 1's read
+# side must fail that unit's spare rule, and no rule but the spare rules
+check-floorplan-spares-bad:
+	$(CHECK_FLOORPLAN_COPY) spares --def $(PNR_PLACED_DEF) --unit u_ebr1 --out $(CHECK_FLOORPLAN_BAD_DIR)/spares.def
+	$(PNR_PYTHON) scripts/check_floorplan.py --config flow/config.mk --expect-fail tests/cases/check_floorplan_spares.faults \
+	    --floorplan-def $(PNR_RESULTS)/2_floorplan.def --placed-def $(CHECK_FLOORPLAN_BAD_DIR)/spares.def \
+	    --scan-report $(PNR_REPORTS)/2_1_scan_swap.rpt --chain-report $(PNR_REPORTS)/3_3_scan_chains.rpt \
+	    --rules $(CHECK_FLOORPLAN_RULES) $(addprefix --lef ,$(PNR_LEFS))
+
+# the floorplan in release 1.x's fixed outline, which the derivative's cells
+# fill to within the utilization tolerance, must fail the outline rule alone;
+# so must the floorplan itself where the settings fix that outline
+RELEASE1_CORE_UM = 1883.52 1258.74
+RELEASE1_DIE_UM = 1903.68 1281.42
+
+check-floorplan-outline-bad:
+	$(CHECK_FLOORPLAN_COPY) outline --def $(PNR_RESULTS)/2_floorplan.def --core $(RELEASE1_CORE_UM) --die $(RELEASE1_DIE_UM) \
+	    --out $(CHECK_FLOORPLAN_BAD_DIR)/outline.def
+	$(PNR_PYTHON) scripts/check_floorplan.py --config flow/config.mk --expect-fail tests/cases/check_floorplan_outline.faults \
+	    --floorplan-def $(CHECK_FLOORPLAN_BAD_DIR)/outline.def --placed-def $(CHECK_FLOORPLAN_BAD_DIR)/outline.def \
+	    --rules floorplan $(addprefix --lef ,$(PNR_LEFS))
+	sed '/^export FLOORPLAN_CORE_UM /d' flow/config.mk > $(CHECK_FLOORPLAN_BAD_DIR)/config_fixed.mk
+	echo 'export FLOORPLAN_CORE_UM = $(RELEASE1_CORE_UM)' >> $(CHECK_FLOORPLAN_BAD_DIR)/config_fixed.mk
+	$(PNR_PYTHON) scripts/check_floorplan.py --config $(CHECK_FLOORPLAN_BAD_DIR)/config_fixed.mk \
+	    --expect-fail tests/cases/check_floorplan_outline_fixed.faults \
+	    --floorplan-def $(PNR_RESULTS)/2_floorplan.def --placed-def $(PNR_RESULTS)/2_floorplan.def \
+	    --rules floorplan $(addprefix --lef ,$(PNR_LEFS))
 
 $(PNR_GLOBAL_DEF) $(PNR_GLOBAL_NETLIST) &: floorplan
 	$(PNR_FLOW) 3_3_place_gp

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
+import math
 import re
 import sys
 from collections import defaultdict
@@ -13,6 +15,7 @@ TEST_PORTS = re.compile(r"^(test_mode|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$")
 SUPPLY_PINS = ("VDD!", "VDDARRAY!", "VSS!")
 SUPPLY_NETS = {"VDD!": "VDD", "VDDARRAY!": "VDD", "VSS!": "VSS"}
 CORE_NORTH_SLACK_UM = 60.0
+OUTLINE_TOLERANCE_PCT = 0.5
 LISTED = 20
 RULES = ("floorplan", "macros", "pins", "scan", "layers", "pin_buffers", "ties", "spares")
 
@@ -31,6 +34,7 @@ TIE_REACH_UM = 70.0
 SPARE_NAME = re.compile(r"^spare_g(\d+)_(\w+)_(\d+)$")
 SPARE_KINDS = ("dfrbpq_1", "nand2_1", "nor2_1", "a21o_1", "inv_1", "mux2_1", "xor2_1", "buf_1")
 SPARE_REACH_UM = 200.0
+SPARE_UNIT_CELLS = 2
 SCAN_PINS = ("SCD", "SCE")
 SCAN_PORTS = re.compile(r"^(scan_en|scan_in\[\d+\]|scan_out\[\d+\])$")
 
@@ -58,14 +62,23 @@ class Lef:
             self.read(path)
 
     def read(self, path):
-        macro = pin = via = layer = rule = None
+        macro = pin = via = layer = rule = site = None
+        properties = False
         for line in Path(path).read_text().splitlines():
             words = line.replace(";", " ").split()
             if not words:
                 continue
             key = words[0]
-            if key == "MACRO":
+            if key in ("PROPERTYDEFINITIONS", "END") and words[-1] == "PROPERTYDEFINITIONS":
+                properties = key != "END"
+            elif properties:
+                continue
+            elif key == "MACRO":
                 macro = words[1]
+            elif key == "SITE" and macro is None and len(words) == 2:
+                site = words[1]
+            elif key == "SIZE" and site:
+                self.sizes[site] = (float(words[1]), float(words[3]))
             elif key.upper() == "VIARULE":
                 rule = words[1]
             elif key == "LAYER" and macro is None and via is None and rule is None and len(words) == 2:
@@ -102,6 +115,8 @@ class Lef:
                     rule = None
                 elif words[1] == layer:
                     layer = None
+                elif words[1] == site:
+                    site = None
 
 
 def tokens_of(text):
@@ -116,6 +131,7 @@ class Def:
         self.dbu = 1000.0
         self.die = None
         self.rows = []
+        self.sites = set()
         self.components = []
         self.cells = {}
         self.pins = []
@@ -137,7 +153,10 @@ class Def:
         self.die = tuple(int(value) / self.dbu for value in die.groups())
         for match in re.finditer(r"^ROW\s+(\S+)\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(\S+)\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
             name, site, x, y, _, count_x, count_y, _, _ = match.groups()
-            width, height = self.lef.sizes.get(site, (0.48, 3.78))
+            if site not in self.lef.sizes:
+                raise ValueError(f"{self.path}: site {site} of row {name} is in no LEF")
+            width, height = self.lef.sizes[site]
+            self.sites.add(site)
             x, y = int(x) / self.dbu, int(y) / self.dbu
             self.rows.append((name, x, y, x + int(count_x) * width, y + int(count_y) * height))
         self.read_vias(self.section(text, "VIAS"))
@@ -352,6 +371,64 @@ def centre_of(box):
     return None if box is None else ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 
 
+# most cells for the units, each cell counted once and each unit at most
+# "wanted" times, and of those the least total distance: successive shortest
+# paths on the residual graph, which is small (units, and cells within reach)
+def match_cells(choices, wanted):
+    units = sorted(choices)
+    cells = sorted({name for options in choices.values() for _, name in options})
+    source, sink = 0, 1 + len(units) + len(cells)
+    index = {name: 1 + len(units) + number for number, name in enumerate(cells)}
+    edges = []
+    graph = defaultdict(list)
+
+    def add(start, end, capacity, cost):
+        graph[start].append(len(edges))
+        edges.append([end, capacity, cost])
+        graph[end].append(len(edges))
+        edges.append([start, 0, -cost])
+
+    for number, unit in enumerate(units, 1):
+        add(source, number, wanted, 0.0)
+        for reach, name in choices[unit]:
+            add(number, index[name], 1, reach)
+    for name in cells:
+        add(index[name], sink, 1, 0.0)
+
+    while True:
+        cost = {source: 0.0}
+        via = {}
+        queue = [source]
+        while queue:
+            node = queue.pop(0)
+            for edge in graph[node]:
+                end, capacity, step = edges[edge]
+                if capacity > 0 and cost[node] + step < cost.get(end, math.inf) - 1e-9:
+                    cost[end] = cost[node] + step
+                    via[end] = edge
+                    queue.append(end)
+        if sink not in cost:
+            break
+        node = sink
+        while node != source:
+            edge = via[node]
+            edges[edge][1] -= 1
+            edges[edge ^ 1][1] += 1
+            node = edges[edge ^ 1][0]
+
+    taken = defaultdict(list)
+    for number, unit in enumerate(units, 1):
+        for edge in graph[number]:
+            end, capacity, step = edges[edge]
+            if end != source and edge % 2 == 0 and capacity == 0:
+                taken[unit].append((step, cells[end - 1 - len(units)]))
+    return taken
+
+
+def snap_up(value, step):
+    return round(math.ceil(value / step - 1e-9) * step, 4)
+
+
 def physical_only(component):
     return component["name"].startswith("FILLER") or component["master"].startswith(("sg13g2_fill", "sg13g2_decap"))
 
@@ -445,8 +522,7 @@ class Checker:
         overlap_x = max(0.0, min(keepout[2], core[2]) - max(keepout[0], core[0]))
         overlap_y = max(0.0, min(keepout[3], core[3]) - max(keepout[1], core[1]))
         free = (core[2] - core[0]) * (core[3] - core[1]) - overlap_x * overlap_y
-        used = sum(self.lef.sizes[c["master"]][0] * self.lef.sizes[c["master"]][1]
-                   for c in design.components if not c["master"].startswith(("sg13g2_fill", "sg13g2_decap")))
+        used = self.cell_area(design)
         percent = 100 * used / free
         target = float(self.config["FLOORPLAN_UTILIZATION"])
         tolerance = float(self.config["FLOORPLAN_UTILIZATION_TOLERANCE"])
@@ -457,6 +533,48 @@ class Checker:
         aspect = width / height
         if abs(aspect - float(self.config["FLOORPLAN_ASPECT"])) > 0.1:
             self.fault("aspect", f"core is {width:.1f} x {height:.1f} um, aspect {aspect:.2f}")
+
+    def cell_area(self, design):
+        return sum(self.lef.sizes[c["master"]][0] * self.lef.sizes[c["master"]][1]
+                   for c in design.components if not physical_only(c))
+
+    # the core against the outline that the floorplan's own cells and macros
+    # give at the starting utilization and aspect, the keep-out left out
+    def outline(self):
+        design = self.floorplan
+        if not design.rows:
+            return
+        if len(design.sites) != 1:
+            self.fault("outline", f"{design.path}: rows of the sites {' '.join(sorted(design.sites))}, one site expected")
+            return
+        site_width, row_height = self.lef.sizes[next(iter(design.sites))]
+        margin = float(self.config["CORE_MARGIN_UM"])
+        size = float(self.config["PLL_KEEPOUT"])
+        keepout_x = size - snap_up(margin, site_width)
+        keepout_y = size - snap_up(margin, row_height)
+        area = self.cell_area(design)
+        utilization = float(self.config["FLOORPLAN_UTILIZATION"]) / 100
+        aspect = float(self.config["FLOORPLAN_ASPECT"])
+        height = math.sqrt((area / utilization + keepout_x * keepout_y) / aspect)
+        width = aspect * height
+        core = self.core_of(design)
+        core_width, core_height = core[2] - core[0], core[3] - core[1]
+        off_width = 100 * (core_width / width - 1)
+        off_height = 100 * (core_height / height - 1)
+        text = (f"the core is {core_width:.2f} x {core_height:.2f} um, the outline from the area "
+                f"{width:.2f} x {height:.2f} um (width {off_width:+.2f}%, height {off_height:+.2f}%)")
+        if max(abs(off_width), abs(off_height)) > OUTLINE_TOLERANCE_PCT:
+            self.fault("outline", f"{text}, over {OUTLINE_TOLERANCE_PCT}%")
+        self.notes.append(f"outline: {text}, from {area:.0f} um2 of cells and macros at {100 * utilization:.0f}% "
+                          f"and aspect {aspect}, {keepout_x:.2f} x {keepout_y:.2f} um of keep-out left out")
+
+        # fixed at the RTL freeze
+        fixed = self.config.get("FLOORPLAN_CORE_UM", "").split()
+        if fixed:
+            wanted = [float(value) for value in fixed]
+            if abs(core_width - wanted[0]) > 1e-3 or abs(core_height - wanted[1]) > 1e-3:
+                self.fault("outline_fixed", f"the core is {core_width:.2f} x {core_height:.2f} um, "
+                                            f"FLOORPLAN_CORE_UM fixes {wanted[0]} x {wanted[1]} um")
 
     def keepout_empty(self):
         keepout = self.keepout
@@ -929,10 +1047,83 @@ class Checker:
             if self.in_use:
                 text += f"; {used} in use by an ECO"
             self.notes.append(text)
+        self.spare_units()
+
+    # every unit of SPARE_UNITS needs SPARE_UNIT_CELLS free cells of each kind
+    # within reach of its centre that no other unit counts, so the cells of
+    # one kind are matched to the units rather than counted for each
+    def spare_units(self):
+        design = self.placed
+        for key in ("SPARE_UNITS", "SPARE_UNIT_REACH"):
+            if not self.config.get(key, "").strip():
+                raise KeyError(f"{key} is not set in the flow settings")
+        units = self.config["SPARE_UNITS"].split()
+        reach = float(self.config["SPARE_UNIT_REACH"])
+
+        # unit centres from the placed cells of each unit
+        points = defaultdict(list)
+        for cell in design.components:
+            unit = cell["name"].split(".", 1)[0]
+            centre = centre_of(cell["box"])
+            if unit in units and "." in cell["name"] and centre:
+                points[unit].append(centre)
+        centres = {}
+        for unit in units:
+            if not points[unit]:
+                self.fault("spare_unit", f"{unit} has no placed cell named {unit}.*, so its spare cells cannot be counted")
+                continue
+            centres[unit] = (sum(p[0] for p in points[unit]) / len(points[unit]),
+                             sum(p[1] for p in points[unit]) / len(points[unit]))
+
+        free = defaultdict(list)
+        for cell in design.components:
+            match = SPARE_NAME.match(cell["name"])
+            centre = centre_of(cell["box"])
+            if match and centre and cell["name"] not in self.in_use:
+                free[match.group(2)].append((cell["name"], centre))
+
+        counted = defaultdict(dict)
+        worst = (-1.0, None, None)
+        for kind in SPARE_KINDS:
+            choices = {unit: sorted((distance(centre, point), name) for name, point in free[kind]
+                                    if distance(centre, point) <= reach)
+                       for unit, centre in centres.items()}
+            taken = match_cells(choices, SPARE_UNIT_CELLS)
+            for unit in centres:
+                cells = sorted(taken.get(unit, []))
+                counted[unit][kind] = cells
+                if cells:
+                    worst = max(worst, (cells[-1][0], unit, cells[-1][1]))
+                if len(cells) < SPARE_UNIT_CELLS:
+                    near = {name for _, name in choices[unit]}
+                    shared = {other: sum(1 for _, name in names if name in near)
+                              for other, names in taken.items() if other != unit}
+                    text = (f"{unit} counts {len(cells)} of {SPARE_UNIT_CELLS} free {kind} within {reach:.0f} um "
+                            f"of its centre ({centres[unit][0]:.1f}, {centres[unit][1]:.1f})")
+                    if any(shared.values()):
+                        text += ", and " + ", ".join(f"{count} more counted by {other}"
+                                                    for other, count in sorted(shared.items()) if count)
+                    self.fault("spare_unit", text)
+
+        for unit, centre in centres.items():
+            parts = []
+            for kind in SPARE_KINDS:
+                cells = counted[unit][kind]
+                parts.append(f"{kind} {'/'.join(f'{d:.0f}' for d, _ in cells) or '-'}")
+            farthest = max((cell for cells in counted[unit].values() for cell in cells), default=None)
+            text = f"spares of {unit} at ({centre[0]:.1f}, {centre[1]:.1f}), um to the counted cells: {', '.join(parts)}"
+            if farthest:
+                text += f"; worst {farthest[0]:.1f} um ({farthest[1]})"
+            self.notes.append(text)
+        if worst[1]:
+            self.notes.append(f"spares by kind: {len(centres)} units, {SPARE_UNIT_CELLS} free cells of each of "
+                              f"{len(SPARE_KINDS)} kinds within {reach:.0f} um, worst counted distance "
+                              f"{worst[0]:.1f} um ({worst[2]} for {worst[1]})")
 
     def run(self, rules=RULES):
         if "floorplan" in rules:
             self.utilization()
+            self.outline()
             self.keepout_empty()
         accumulators = self.macros() if "macros" in rules else {}
         if "pins" in rules:
@@ -947,6 +1138,44 @@ class Checker:
             self.ties()
         if "spares" in rules:
             self.spares()
+
+
+# a line of the expected faults is a kind that must show, a kind and a text
+# that one fault of the kind must contain, "!kind" for a kind that must not
+# show, or "only" and the patterns that every fault's kind must match
+def judge_expected(path, faults):
+    wanted = []
+    banned = []
+    allowed = []
+    for line in path.read_text().splitlines():
+        words = line.split("#", 1)[0].split(maxsplit=1)
+        if not words:
+            continue
+        if words[0] == "only":
+            allowed += words[1].split() if len(words) > 1 else []
+        elif words[0].startswith("!"):
+            banned.append(words[0][1:])
+        else:
+            wanted.append((words[0], words[1] if len(words) > 1 else ""))
+    problems = []
+    for kind, text in wanted:
+        if not any(found == kind and text in message for found, message in faults):
+            problems.append(f"no {kind} fault" + (f" with '{text}'" if text else ""))
+    for kind in banned:
+        if any(found == kind for found, _ in faults):
+            problems.append(f"a {kind} fault")
+    if allowed:
+        outside = sorted({found for found, _ in faults if not any(fnmatch.fnmatchcase(found, p) for p in allowed)})
+        if outside:
+            problems.append(f"faults outside {' '.join(allowed)}: {', '.join(outside)}")
+    if problems:
+        print(f"check_floorplan: the bad input shows {'; '.join(problems)}")
+        return 1
+    print(f"check_floorplan: the bad input shows {'the' if len(wanted) == 1 else 'all ' + str(len(wanted))} "
+          f"expected {'fault' if len(wanted) == 1 else 'faults'}"
+          + (f", no {', '.join(banned)} fault" if banned else "")
+          + (f", and none outside {' '.join(allowed)}" if allowed else ""))
+    return 0
 
 
 def main():
@@ -986,14 +1215,7 @@ def main():
         print(f"{label} {kind}: {text}")
 
     if args.expect_fail:
-        wanted = {line.split("#")[0].strip() for line in Path(args.expect_fail).read_text().splitlines()} - {""}
-        found = {kind for kind, _ in checker.faults}
-        missed = sorted(wanted - found)
-        if missed:
-            print(f"check_floorplan: the bad input should show {', '.join(missed)}")
-            return 1
-        print(f"check_floorplan: the bad input shows all {len(wanted)} expected kinds of fault")
-        return 0
+        return judge_expected(Path(args.expect_fail), checker.faults)
 
     if checker.faults:
         print(f"check_floorplan: {len(checker.faults)} faults")

@@ -126,8 +126,9 @@ report-views-change-bad: $(REPORT_VIEWS_FILES)
 	@echo "report_views_change shows the missing pin and the moved pin, and refuses the folder without its typical model"
 
 # the floorplan check's rules on pin buffers, tie cells and spare cells: a
-# small good case must pass them, and a case without any of the three must fail
-.PHONY: check-floorplan-good check-floorplan-absent
+# small good case must pass them, a case without any of the three must fail,
+# and so must a case whose read sides share their spare cells
+.PHONY: check-floorplan-good check-floorplan-absent check-floorplan-shared
 
 CHECK_FLOORPLAN_CASE = $(PNR_PYTHON) scripts/check_floorplan.py --config flow/config.mk --rules pin_buffers,ties,spares \
                        $(addprefix --lef ,$(PNR_LEFS))
@@ -138,6 +139,10 @@ check-floorplan-good:
 check-floorplan-absent:
 	$(CHECK_FLOORPLAN_CASE) --expect-fail tests/cases/check_floorplan_absent.faults \
 	    --floorplan-def tests/cases/check_floorplan_absent.def --placed-def tests/cases/check_floorplan_absent.def
+
+check-floorplan-shared:
+	$(CHECK_FLOORPLAN_CASE) --expect-fail tests/cases/check_floorplan_shared.faults \
+	    --floorplan-def tests/cases/check_floorplan_shared.def --placed-def tests/cases/check_floorplan_shared.def
 
 # free spare cells near a point
 .PHONY: spare-cells-bad

@@ -1,10 +1,12 @@
+# written by tests/cases/check_floorplan_cases.py, not by hand
+# every rule met; the spare rule by kind only by matching the cells to the units
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN pdr ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 800000 600000 ) ;
-COMPONENTS 41 ;
+DIEAREA ( 0 0 ) ( 800000 1400000 ) ;
+COMPONENTS 219 ;
     - u_tmpl0.u_sram.u_macro RM_IHPSG13_1P_512x16_c2_bm_bist + FIXED ( 100000 300000 ) FS ;
     - u_lane0.word_reg sg13g2_dfrbpq_1 + PLACED ( 420000 215460 ) N ;
     - u_lane1.word_reg sg13g2_dfrbpq_1 + PLACED ( 433440 215460 ) N ;
@@ -46,6 +48,184 @@ COMPONENTS 41 ;
     - FILLER_0_3 sg13g2_fill_2 + SOURCE DIST + PLACED ( 10000 590000 ) N ;
     - FILLER_0_4 sg13g2_fill_2 + SOURCE DIST + PLACED ( 10960 590000 ) N ;
     - FILLER_0_5 sg13g2_fill_2 + SOURCE DIST + PLACED ( 11920 590000 ) N ;
+    - u_ebr0.rd_bin\[0\]$_DFFE_PP0P_ sg13g2_dfrbpq_1 + PLACED ( 227040 895860 ) N ;
+    - u_ebr0.rd_bin\[1\]$_DFFE_PP0P_ sg13g2_dfrbpq_1 + PLACED ( 240000 895860 ) N ;
+    - u_ebr0.rd_bin\[2\]$_DFFE_PP0P_ sg13g2_dfrbpq_1 + PLACED ( 227040 899640 ) N ;
+    - u_ebr0.rd_bin\[3\]$_DFFE_PP0P_ sg13g2_dfrbpq_1 + PLACED ( 240000 899640 ) N ;
+    - u_ebr1.rd_bin\[0\]$_DFFE_PP0P_ sg13g2_dfrbpq_1 + PLACED ( 427200 895860 ) N ;
+    - u_ebr1.rd_bin\[1\]$_DFFE_PP0P_ sg13g2_dfrbpq_1 + PLACED ( 440160 895860 ) N ;
+    - u_ebr1.rd_bin\[2\]$_DFFE_PP0P_ sg13g2_dfrbpq_1 + PLACED ( 427200 899640 ) N ;
+    - u_ebr1.rd_bin\[3\]$_DFFE_PP0P_ sg13g2_dfrbpq_1 + PLACED ( 440160 899640 ) N ;
+    - spare_g04_dfrbpq_1_0 sg13g2_dfrbpq_1 + FIXED ( 321120 895860 ) N ;
+    - spare_g04_nand2_1_0 sg13g2_nand2_1 + FIXED ( 334080 895860 ) N ;
+    - spare_g04_nor2_1_0 sg13g2_nor2_1 + FIXED ( 336000 895860 ) N ;
+    - spare_g04_a21o_1_0 sg13g2_a21o_1 + FIXED ( 337920 895860 ) N ;
+    - spare_g04_inv_1_0 sg13g2_inv_1 + FIXED ( 341280 895860 ) N ;
+    - spare_g04_mux2_1_0 sg13g2_mux2_1 + FIXED ( 342720 895860 ) N ;
+    - spare_g04_xor2_1_0 sg13g2_xor2_1 + FIXED ( 347520 895860 ) N ;
+    - spare_g04_buf_1_0 sg13g2_buf_1 + FIXED ( 351360 895860 ) N ;
+    - tie_spare_g04_0 sg13g2_tielo + FIXED ( 353280 895860 ) N ;
+    - tie_spare_g04_1 sg13g2_tielo + FIXED ( 355200 895860 ) N ;
+    - tie_spare_g04_2 sg13g2_tielo + FIXED ( 357120 895860 ) N ;
+    - spare_g05_dfrbpq_1_0 sg13g2_dfrbpq_1 + FIXED ( 220800 888300 ) N ;
+    - spare_g05_nand2_1_0 sg13g2_nand2_1 + FIXED ( 233760 888300 ) N ;
+    - spare_g05_nor2_1_0 sg13g2_nor2_1 + FIXED ( 235680 888300 ) N ;
+    - spare_g05_a21o_1_0 sg13g2_a21o_1 + FIXED ( 237600 888300 ) N ;
+    - spare_g05_inv_1_0 sg13g2_inv_1 + FIXED ( 240960 888300 ) N ;
+    - spare_g05_mux2_1_0 sg13g2_mux2_1 + FIXED ( 242400 888300 ) N ;
+    - spare_g05_xor2_1_0 sg13g2_xor2_1 + FIXED ( 247200 888300 ) N ;
+    - spare_g05_buf_1_0 sg13g2_buf_1 + FIXED ( 251040 888300 ) N ;
+    - tie_spare_g05_0 sg13g2_tielo + FIXED ( 252960 888300 ) N ;
+    - tie_spare_g05_1 sg13g2_tielo + FIXED ( 254880 888300 ) N ;
+    - tie_spare_g05_2 sg13g2_tielo + FIXED ( 256800 888300 ) N ;
+    - spare_g06_dfrbpq_1_0 sg13g2_dfrbpq_1 + FIXED ( 86400 895860 ) N ;
+    - spare_g06_nand2_1_0 sg13g2_nand2_1 + FIXED ( 99360 895860 ) N ;
+    - spare_g06_nor2_1_0 sg13g2_nor2_1 + FIXED ( 101280 895860 ) N ;
+    - spare_g06_a21o_1_0 sg13g2_a21o_1 + FIXED ( 103200 895860 ) N ;
+    - spare_g06_inv_1_0 sg13g2_inv_1 + FIXED ( 106560 895860 ) N ;
+    - spare_g06_mux2_1_0 sg13g2_mux2_1 + FIXED ( 108000 895860 ) N ;
+    - spare_g06_xor2_1_0 sg13g2_xor2_1 + FIXED ( 112800 895860 ) N ;
+    - spare_g06_buf_1_0 sg13g2_buf_1 + FIXED ( 116640 895860 ) N ;
+    - tie_spare_g06_0 sg13g2_tielo + FIXED ( 118560 895860 ) N ;
+    - tie_spare_g06_1 sg13g2_tielo + FIXED ( 120480 895860 ) N ;
+    - tie_spare_g06_2 sg13g2_tielo + FIXED ( 122400 895860 ) N ;
+    - spare_g07_dfrbpq_1_0 sg13g2_dfrbpq_1 + FIXED ( 480000 888300 ) N ;
+    - spare_g07_nand2_1_0 sg13g2_nand2_1 + FIXED ( 492960 888300 ) N ;
+    - spare_g07_nor2_1_0 sg13g2_nor2_1 + FIXED ( 494880 888300 ) N ;
+    - spare_g07_a21o_1_0 sg13g2_a21o_1 + FIXED ( 496800 888300 ) N ;
+    - spare_g07_inv_1_0 sg13g2_inv_1 + FIXED ( 500160 888300 ) N ;
+    - spare_g07_mux2_1_0 sg13g2_mux2_1 + FIXED ( 501600 888300 ) N ;
+    - spare_g07_xor2_1_0 sg13g2_xor2_1 + FIXED ( 506400 888300 ) N ;
+    - spare_g07_buf_1_0 sg13g2_buf_1 + FIXED ( 510240 888300 ) N ;
+    - tie_spare_g07_0 sg13g2_tielo + FIXED ( 512160 888300 ) N ;
+    - tie_spare_g07_1 sg13g2_tielo + FIXED ( 514080 888300 ) N ;
+    - tie_spare_g07_2 sg13g2_tielo + FIXED ( 516000 888300 ) N ;
+    - u_ebr2.rd_bin\[0\]$_DFFE_PP0P_ sg13g2_dfrbpq_1 + PLACED ( 107040 1096200 ) N ;
+    - u_ebr2.rd_bin\[1\]$_DFFE_PP0P_ sg13g2_dfrbpq_1 + PLACED ( 120000 1096200 ) N ;
+    - u_ebr2.rd_bin\[2\]$_DFFE_PP0P_ sg13g2_dfrbpq_1 + PLACED ( 107040 1099980 ) N ;
+    - u_ebr2.rd_bin\[3\]$_DFFE_PP0P_ sg13g2_dfrbpq_1 + PLACED ( 120000 1099980 ) N ;
+    - spare_g08_dfrbpq_1_0 sg13g2_dfrbpq_1 + FIXED ( 100800 1107540 ) N ;
+    - spare_g08_nand2_1_0 sg13g2_nand2_1 + FIXED ( 113760 1107540 ) N ;
+    - spare_g08_nor2_1_0 sg13g2_nor2_1 + FIXED ( 115680 1107540 ) N ;
+    - spare_g08_a21o_1_0 sg13g2_a21o_1 + FIXED ( 117600 1107540 ) N ;
+    - spare_g08_inv_1_0 sg13g2_inv_1 + FIXED ( 120960 1107540 ) N ;
+    - spare_g08_mux2_1_0 sg13g2_mux2_1 + FIXED ( 122400 1107540 ) N ;
+    - spare_g08_xor2_1_0 sg13g2_xor2_1 + FIXED ( 127200 1107540 ) N ;
+    - spare_g08_buf_1_0 sg13g2_buf_1 + FIXED ( 131040 1107540 ) N ;
+    - tie_spare_g08_0 sg13g2_tielo + FIXED ( 132960 1107540 ) N ;
+    - tie_spare_g08_1 sg13g2_tielo + FIXED ( 134880 1107540 ) N ;
+    - tie_spare_g08_2 sg13g2_tielo + FIXED ( 136800 1107540 ) N ;
+    - spare_g09_dfrbpq_1_0 sg13g2_dfrbpq_1 + FIXED ( 100800 1088640 ) N ;
+    - spare_g09_nand2_1_0 sg13g2_nand2_1 + FIXED ( 113760 1088640 ) N ;
+    - spare_g09_nor2_1_0 sg13g2_nor2_1 + FIXED ( 115680 1088640 ) N ;
+    - spare_g09_a21o_1_0 sg13g2_a21o_1 + FIXED ( 117600 1088640 ) N ;
+    - spare_g09_inv_1_0 sg13g2_inv_1 + FIXED ( 120960 1088640 ) N ;
+    - spare_g09_mux2_1_0 sg13g2_mux2_1 + FIXED ( 122400 1088640 ) N ;
+    - spare_g09_xor2_1_0 sg13g2_xor2_1 + FIXED ( 127200 1088640 ) N ;
+    - spare_g09_buf_1_0 sg13g2_buf_1 + FIXED ( 131040 1088640 ) N ;
+    - tie_spare_g09_0 sg13g2_tielo + FIXED ( 132960 1088640 ) N ;
+    - tie_spare_g09_1 sg13g2_tielo + FIXED ( 134880 1088640 ) N ;
+    - tie_spare_g09_2 sg13g2_tielo + FIXED ( 136800 1088640 ) N ;
+    - u_ebr3.rd_bin\[0\]$_DFFE_PP0P_ sg13g2_dfrbpq_1 + PLACED ( 347040 1096200 ) N ;
+    - u_ebr3.rd_bin\[1\]$_DFFE_PP0P_ sg13g2_dfrbpq_1 + PLACED ( 360000 1096200 ) N ;
+    - u_ebr3.rd_bin\[2\]$_DFFE_PP0P_ sg13g2_dfrbpq_1 + PLACED ( 347040 1099980 ) N ;
+    - u_ebr3.rd_bin\[3\]$_DFFE_PP0P_ sg13g2_dfrbpq_1 + PLACED ( 360000 1099980 ) N ;
+    - spare_g10_dfrbpq_1_0 sg13g2_dfrbpq_1 + FIXED ( 340800 1107540 ) N ;
+    - spare_g10_nand2_1_0 sg13g2_nand2_1 + FIXED ( 353760 1107540 ) N ;
+    - spare_g10_nor2_1_0 sg13g2_nor2_1 + FIXED ( 355680 1107540 ) N ;
+    - spare_g10_a21o_1_0 sg13g2_a21o_1 + FIXED ( 357600 1107540 ) N ;
+    - spare_g10_inv_1_0 sg13g2_inv_1 + FIXED ( 360960 1107540 ) N ;
+    - spare_g10_mux2_1_0 sg13g2_mux2_1 + FIXED ( 362400 1107540 ) N ;
+    - spare_g10_xor2_1_0 sg13g2_xor2_1 + FIXED ( 367200 1107540 ) N ;
+    - spare_g10_buf_1_0 sg13g2_buf_1 + FIXED ( 371040 1107540 ) N ;
+    - tie_spare_g10_0 sg13g2_tielo + FIXED ( 372960 1107540 ) N ;
+    - tie_spare_g10_1 sg13g2_tielo + FIXED ( 374880 1107540 ) N ;
+    - tie_spare_g10_2 sg13g2_tielo + FIXED ( 376800 1107540 ) N ;
+    - spare_g11_dfrbpq_1_0 sg13g2_dfrbpq_1 + FIXED ( 340800 1088640 ) N ;
+    - spare_g11_nand2_1_0 sg13g2_nand2_1 + FIXED ( 353760 1088640 ) N ;
+    - spare_g11_nor2_1_0 sg13g2_nor2_1 + FIXED ( 355680 1088640 ) N ;
+    - spare_g11_a21o_1_0 sg13g2_a21o_1 + FIXED ( 357600 1088640 ) N ;
+    - spare_g11_inv_1_0 sg13g2_inv_1 + FIXED ( 360960 1088640 ) N ;
+    - spare_g11_mux2_1_0 sg13g2_mux2_1 + FIXED ( 362400 1088640 ) N ;
+    - spare_g11_xor2_1_0 sg13g2_xor2_1 + FIXED ( 367200 1088640 ) N ;
+    - spare_g11_buf_1_0 sg13g2_buf_1 + FIXED ( 371040 1088640 ) N ;
+    - tie_spare_g11_0 sg13g2_tielo + FIXED ( 372960 1088640 ) N ;
+    - tie_spare_g11_1 sg13g2_tielo + FIXED ( 374880 1088640 ) N ;
+    - tie_spare_g11_2 sg13g2_tielo + FIXED ( 376800 1088640 ) N ;
+    - u_deskew.rd_bin\[0\]$_DFFE_PP0P_ sg13g2_dfrbpq_1 + PLACED ( 587040 1096200 ) N ;
+    - u_deskew.rd_bin\[1\]$_DFFE_PP0P_ sg13g2_dfrbpq_1 + PLACED ( 600000 1096200 ) N ;
+    - u_deskew.rd_bin\[2\]$_DFFE_PP0P_ sg13g2_dfrbpq_1 + PLACED ( 587040 1099980 ) N ;
+    - u_deskew.rd_bin\[3\]$_DFFE_PP0P_ sg13g2_dfrbpq_1 + PLACED ( 600000 1099980 ) N ;
+    - spare_g12_dfrbpq_1_0 sg13g2_dfrbpq_1 + FIXED ( 580800 1107540 ) N ;
+    - spare_g12_nand2_1_0 sg13g2_nand2_1 + FIXED ( 593760 1107540 ) N ;
+    - spare_g12_nor2_1_0 sg13g2_nor2_1 + FIXED ( 595680 1107540 ) N ;
+    - spare_g12_a21o_1_0 sg13g2_a21o_1 + FIXED ( 597600 1107540 ) N ;
+    - spare_g12_inv_1_0 sg13g2_inv_1 + FIXED ( 600960 1107540 ) N ;
+    - spare_g12_mux2_1_0 sg13g2_mux2_1 + FIXED ( 602400 1107540 ) N ;
+    - spare_g12_xor2_1_0 sg13g2_xor2_1 + FIXED ( 607200 1107540 ) N ;
+    - spare_g12_buf_1_0 sg13g2_buf_1 + FIXED ( 611040 1107540 ) N ;
+    - tie_spare_g12_0 sg13g2_tielo + FIXED ( 612960 1107540 ) N ;
+    - tie_spare_g12_1 sg13g2_tielo + FIXED ( 614880 1107540 ) N ;
+    - tie_spare_g12_2 sg13g2_tielo + FIXED ( 616800 1107540 ) N ;
+    - spare_g13_dfrbpq_1_0 sg13g2_dfrbpq_1 + FIXED ( 580800 1088640 ) N ;
+    - spare_g13_nand2_1_0 sg13g2_nand2_1 + FIXED ( 593760 1088640 ) N ;
+    - spare_g13_nor2_1_0 sg13g2_nor2_1 + FIXED ( 595680 1088640 ) N ;
+    - spare_g13_a21o_1_0 sg13g2_a21o_1 + FIXED ( 597600 1088640 ) N ;
+    - spare_g13_inv_1_0 sg13g2_inv_1 + FIXED ( 600960 1088640 ) N ;
+    - spare_g13_mux2_1_0 sg13g2_mux2_1 + FIXED ( 602400 1088640 ) N ;
+    - spare_g13_xor2_1_0 sg13g2_xor2_1 + FIXED ( 607200 1088640 ) N ;
+    - spare_g13_buf_1_0 sg13g2_buf_1 + FIXED ( 611040 1088640 ) N ;
+    - tie_spare_g13_0 sg13g2_tielo + FIXED ( 612960 1088640 ) N ;
+    - tie_spare_g13_1 sg13g2_tielo + FIXED ( 614880 1088640 ) N ;
+    - tie_spare_g13_2 sg13g2_tielo + FIXED ( 616800 1088640 ) N ;
+    - u_slot.rd_bin\[0\]$_DFFE_PP0P_ sg13g2_dfrbpq_1 + PLACED ( 227040 1296540 ) N ;
+    - u_slot.rd_bin\[1\]$_DFFE_PP0P_ sg13g2_dfrbpq_1 + PLACED ( 240000 1296540 ) N ;
+    - u_slot.rd_bin\[2\]$_DFFE_PP0P_ sg13g2_dfrbpq_1 + PLACED ( 227040 1300320 ) N ;
+    - u_slot.rd_bin\[3\]$_DFFE_PP0P_ sg13g2_dfrbpq_1 + PLACED ( 240000 1300320 ) N ;
+    - spare_g14_dfrbpq_1_0 sg13g2_dfrbpq_1 + FIXED ( 220800 1307880 ) N ;
+    - spare_g14_nand2_1_0 sg13g2_nand2_1 + FIXED ( 233760 1307880 ) N ;
+    - spare_g14_nor2_1_0 sg13g2_nor2_1 + FIXED ( 235680 1307880 ) N ;
+    - spare_g14_a21o_1_0 sg13g2_a21o_1 + FIXED ( 237600 1307880 ) N ;
+    - spare_g14_inv_1_0 sg13g2_inv_1 + FIXED ( 240960 1307880 ) N ;
+    - spare_g14_mux2_1_0 sg13g2_mux2_1 + FIXED ( 242400 1307880 ) N ;
+    - spare_g14_xor2_1_0 sg13g2_xor2_1 + FIXED ( 247200 1307880 ) N ;
+    - spare_g14_buf_1_0 sg13g2_buf_1 + FIXED ( 251040 1307880 ) N ;
+    - tie_spare_g14_0 sg13g2_tielo + FIXED ( 252960 1307880 ) N ;
+    - tie_spare_g14_1 sg13g2_tielo + FIXED ( 254880 1307880 ) N ;
+    - tie_spare_g14_2 sg13g2_tielo + FIXED ( 256800 1307880 ) N ;
+    - spare_g15_dfrbpq_1_0 sg13g2_dfrbpq_1 + FIXED ( 220800 1288980 ) N ;
+    - spare_g15_nand2_1_0 sg13g2_nand2_1 + FIXED ( 233760 1288980 ) N ;
+    - spare_g15_nor2_1_0 sg13g2_nor2_1 + FIXED ( 235680 1288980 ) N ;
+    - spare_g15_a21o_1_0 sg13g2_a21o_1 + FIXED ( 237600 1288980 ) N ;
+    - spare_g15_inv_1_0 sg13g2_inv_1 + FIXED ( 240960 1288980 ) N ;
+    - spare_g15_mux2_1_0 sg13g2_mux2_1 + FIXED ( 242400 1288980 ) N ;
+    - spare_g15_xor2_1_0 sg13g2_xor2_1 + FIXED ( 247200 1288980 ) N ;
+    - spare_g15_buf_1_0 sg13g2_buf_1 + FIXED ( 251040 1288980 ) N ;
+    - tie_spare_g15_0 sg13g2_tielo + FIXED ( 252960 1288980 ) N ;
+    - tie_spare_g15_1 sg13g2_tielo + FIXED ( 254880 1288980 ) N ;
+    - tie_spare_g15_2 sg13g2_tielo + FIXED ( 256800 1288980 ) N ;
+    - spare_g16_dfrbpq_1_0 sg13g2_dfrbpq_1 + FIXED ( 434400 234360 ) N ;
+    - spare_g16_nand2_1_0 sg13g2_nand2_1 + FIXED ( 447360 234360 ) N ;
+    - spare_g16_nor2_1_0 sg13g2_nor2_1 + FIXED ( 449280 234360 ) N ;
+    - spare_g16_a21o_1_0 sg13g2_a21o_1 + FIXED ( 451200 234360 ) N ;
+    - spare_g16_inv_1_0 sg13g2_inv_1 + FIXED ( 454560 234360 ) N ;
+    - spare_g16_mux2_1_0 sg13g2_mux2_1 + FIXED ( 456000 234360 ) N ;
+    - spare_g16_xor2_1_0 sg13g2_xor2_1 + FIXED ( 460800 234360 ) N ;
+    - spare_g16_buf_1_0 sg13g2_buf_1 + FIXED ( 464640 234360 ) N ;
+    - tie_spare_g16_0 sg13g2_tielo + FIXED ( 466560 234360 ) N ;
+    - tie_spare_g16_1 sg13g2_tielo + FIXED ( 468480 234360 ) N ;
+    - tie_spare_g16_2 sg13g2_tielo + FIXED ( 470400 234360 ) N ;
+    - spare_g17_dfrbpq_1_0 sg13g2_dfrbpq_1 + FIXED ( 434400 207900 ) N ;
+    - spare_g17_nand2_1_0 sg13g2_nand2_1 + FIXED ( 447360 207900 ) N ;
+    - spare_g17_nor2_1_0 sg13g2_nor2_1 + FIXED ( 449280 207900 ) N ;
+    - spare_g17_a21o_1_0 sg13g2_a21o_1 + FIXED ( 451200 207900 ) N ;
+    - spare_g17_inv_1_0 sg13g2_inv_1 + FIXED ( 454560 207900 ) N ;
+    - spare_g17_mux2_1_0 sg13g2_mux2_1 + FIXED ( 456000 207900 ) N ;
+    - spare_g17_xor2_1_0 sg13g2_xor2_1 + FIXED ( 460800 207900 ) N ;
+    - spare_g17_buf_1_0 sg13g2_buf_1 + FIXED ( 464640 207900 ) N ;
+    - tie_spare_g17_0 sg13g2_tielo + FIXED ( 466560 207900 ) N ;
+    - tie_spare_g17_1 sg13g2_tielo + FIXED ( 468480 207900 ) N ;
+    - tie_spare_g17_2 sg13g2_tielo + FIXED ( 470400 207900 ) N ;
 END COMPONENTS
 PINS 13 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
@@ -101,7 +281,7 @@ PINS 13 ;
         + LAYER Metal2 ( -100 -360 ) ( 100 360 )
         + FIXED ( 640000 599640 ) N ;
 END PINS
-NETS 24 ;
+NETS 66 ;
     - lane0_clk ( PIN lane0_clk ) ( u_lane0.word_reg CLK ) + USE CLOCK ;
     - lane1_clk ( PIN lane1_clk ) ( u_lane1.word_reg CLK ) + USE CLOCK ;
     - lane2_clk ( PIN lane2_clk ) ( u_lane2.word_reg CLK ) + USE CLOCK ;
@@ -132,5 +312,47 @@ NETS 24 ;
       ( spare_g02_xor2_1_0 A ) ( spare_g02_xor2_1_0 B ) + USE SIGNAL ;
     - spare_g03_low ( tie_spare_g03_0 L_LO ) ( spare_g03_nand2_1_0 A ) ( spare_g03_nand2_1_0 B ) ( spare_g03_inv_1_0 A )
       ( spare_g03_nor2_1_0 A ) ( spare_g03_nor2_1_0 B ) + USE SIGNAL ;
+    - tie_spare_g04_0_net ( tie_spare_g04_0 L_LO ) ( spare_g04_dfrbpq_1_0 CLK ) ( spare_g04_dfrbpq_1_0 D ) ( spare_g04_dfrbpq_1_0 RESET_B ) ( spare_g04_mux2_1_0 A0 ) ( spare_g04_mux2_1_0 A1 ) ( spare_g04_mux2_1_0 S ) ( spare_g04_xor2_1_0 A ) ( spare_g04_xor2_1_0 B ) + USE SIGNAL ;
+    - tie_spare_g04_1_net ( tie_spare_g04_1 L_LO ) ( spare_g04_a21o_1_0 A1 ) ( spare_g04_a21o_1_0 A2 ) ( spare_g04_a21o_1_0 B1 ) ( spare_g04_nand2_1_0 A ) ( spare_g04_nand2_1_0 B ) ( spare_g04_nor2_1_0 A ) ( spare_g04_nor2_1_0 B ) ( spare_g04_buf_1_0 A ) + USE SIGNAL ;
+    - tie_spare_g04_2_net ( tie_spare_g04_2 L_LO ) ( spare_g04_inv_1_0 A ) + USE SIGNAL ;
+    - tie_spare_g05_0_net ( tie_spare_g05_0 L_LO ) ( spare_g05_dfrbpq_1_0 CLK ) ( spare_g05_dfrbpq_1_0 D ) ( spare_g05_dfrbpq_1_0 RESET_B ) ( spare_g05_mux2_1_0 A0 ) ( spare_g05_mux2_1_0 A1 ) ( spare_g05_mux2_1_0 S ) ( spare_g05_xor2_1_0 A ) ( spare_g05_xor2_1_0 B ) + USE SIGNAL ;
+    - tie_spare_g05_1_net ( tie_spare_g05_1 L_LO ) ( spare_g05_a21o_1_0 A1 ) ( spare_g05_a21o_1_0 A2 ) ( spare_g05_a21o_1_0 B1 ) ( spare_g05_nand2_1_0 A ) ( spare_g05_nand2_1_0 B ) ( spare_g05_nor2_1_0 A ) ( spare_g05_nor2_1_0 B ) ( spare_g05_buf_1_0 A ) + USE SIGNAL ;
+    - tie_spare_g05_2_net ( tie_spare_g05_2 L_LO ) ( spare_g05_inv_1_0 A ) + USE SIGNAL ;
+    - tie_spare_g06_0_net ( tie_spare_g06_0 L_LO ) ( spare_g06_dfrbpq_1_0 CLK ) ( spare_g06_dfrbpq_1_0 D ) ( spare_g06_dfrbpq_1_0 RESET_B ) ( spare_g06_mux2_1_0 A0 ) ( spare_g06_mux2_1_0 A1 ) ( spare_g06_mux2_1_0 S ) ( spare_g06_xor2_1_0 A ) ( spare_g06_xor2_1_0 B ) + USE SIGNAL ;
+    - tie_spare_g06_1_net ( tie_spare_g06_1 L_LO ) ( spare_g06_a21o_1_0 A1 ) ( spare_g06_a21o_1_0 A2 ) ( spare_g06_a21o_1_0 B1 ) ( spare_g06_nand2_1_0 A ) ( spare_g06_nand2_1_0 B ) ( spare_g06_nor2_1_0 A ) ( spare_g06_nor2_1_0 B ) ( spare_g06_buf_1_0 A ) + USE SIGNAL ;
+    - tie_spare_g06_2_net ( tie_spare_g06_2 L_LO ) ( spare_g06_inv_1_0 A ) + USE SIGNAL ;
+    - tie_spare_g07_0_net ( tie_spare_g07_0 L_LO ) ( spare_g07_dfrbpq_1_0 CLK ) ( spare_g07_dfrbpq_1_0 D ) ( spare_g07_dfrbpq_1_0 RESET_B ) ( spare_g07_mux2_1_0 A0 ) ( spare_g07_mux2_1_0 A1 ) ( spare_g07_mux2_1_0 S ) ( spare_g07_xor2_1_0 A ) ( spare_g07_xor2_1_0 B ) + USE SIGNAL ;
+    - tie_spare_g07_1_net ( tie_spare_g07_1 L_LO ) ( spare_g07_a21o_1_0 A1 ) ( spare_g07_a21o_1_0 A2 ) ( spare_g07_a21o_1_0 B1 ) ( spare_g07_nand2_1_0 A ) ( spare_g07_nand2_1_0 B ) ( spare_g07_nor2_1_0 A ) ( spare_g07_nor2_1_0 B ) ( spare_g07_buf_1_0 A ) + USE SIGNAL ;
+    - tie_spare_g07_2_net ( tie_spare_g07_2 L_LO ) ( spare_g07_inv_1_0 A ) + USE SIGNAL ;
+    - tie_spare_g08_0_net ( tie_spare_g08_0 L_LO ) ( spare_g08_dfrbpq_1_0 CLK ) ( spare_g08_dfrbpq_1_0 D ) ( spare_g08_dfrbpq_1_0 RESET_B ) ( spare_g08_mux2_1_0 A0 ) ( spare_g08_mux2_1_0 A1 ) ( spare_g08_mux2_1_0 S ) ( spare_g08_xor2_1_0 A ) ( spare_g08_xor2_1_0 B ) + USE SIGNAL ;
+    - tie_spare_g08_1_net ( tie_spare_g08_1 L_LO ) ( spare_g08_a21o_1_0 A1 ) ( spare_g08_a21o_1_0 A2 ) ( spare_g08_a21o_1_0 B1 ) ( spare_g08_nand2_1_0 A ) ( spare_g08_nand2_1_0 B ) ( spare_g08_nor2_1_0 A ) ( spare_g08_nor2_1_0 B ) ( spare_g08_buf_1_0 A ) + USE SIGNAL ;
+    - tie_spare_g08_2_net ( tie_spare_g08_2 L_LO ) ( spare_g08_inv_1_0 A ) + USE SIGNAL ;
+    - tie_spare_g09_0_net ( tie_spare_g09_0 L_LO ) ( spare_g09_dfrbpq_1_0 CLK ) ( spare_g09_dfrbpq_1_0 D ) ( spare_g09_dfrbpq_1_0 RESET_B ) ( spare_g09_mux2_1_0 A0 ) ( spare_g09_mux2_1_0 A1 ) ( spare_g09_mux2_1_0 S ) ( spare_g09_xor2_1_0 A ) ( spare_g09_xor2_1_0 B ) + USE SIGNAL ;
+    - tie_spare_g09_1_net ( tie_spare_g09_1 L_LO ) ( spare_g09_a21o_1_0 A1 ) ( spare_g09_a21o_1_0 A2 ) ( spare_g09_a21o_1_0 B1 ) ( spare_g09_nand2_1_0 A ) ( spare_g09_nand2_1_0 B ) ( spare_g09_nor2_1_0 A ) ( spare_g09_nor2_1_0 B ) ( spare_g09_buf_1_0 A ) + USE SIGNAL ;
+    - tie_spare_g09_2_net ( tie_spare_g09_2 L_LO ) ( spare_g09_inv_1_0 A ) + USE SIGNAL ;
+    - tie_spare_g10_0_net ( tie_spare_g10_0 L_LO ) ( spare_g10_dfrbpq_1_0 CLK ) ( spare_g10_dfrbpq_1_0 D ) ( spare_g10_dfrbpq_1_0 RESET_B ) ( spare_g10_mux2_1_0 A0 ) ( spare_g10_mux2_1_0 A1 ) ( spare_g10_mux2_1_0 S ) ( spare_g10_xor2_1_0 A ) ( spare_g10_xor2_1_0 B ) + USE SIGNAL ;
+    - tie_spare_g10_1_net ( tie_spare_g10_1 L_LO ) ( spare_g10_a21o_1_0 A1 ) ( spare_g10_a21o_1_0 A2 ) ( spare_g10_a21o_1_0 B1 ) ( spare_g10_nand2_1_0 A ) ( spare_g10_nand2_1_0 B ) ( spare_g10_nor2_1_0 A ) ( spare_g10_nor2_1_0 B ) ( spare_g10_buf_1_0 A ) + USE SIGNAL ;
+    - tie_spare_g10_2_net ( tie_spare_g10_2 L_LO ) ( spare_g10_inv_1_0 A ) + USE SIGNAL ;
+    - tie_spare_g11_0_net ( tie_spare_g11_0 L_LO ) ( spare_g11_dfrbpq_1_0 CLK ) ( spare_g11_dfrbpq_1_0 D ) ( spare_g11_dfrbpq_1_0 RESET_B ) ( spare_g11_mux2_1_0 A0 ) ( spare_g11_mux2_1_0 A1 ) ( spare_g11_mux2_1_0 S ) ( spare_g11_xor2_1_0 A ) ( spare_g11_xor2_1_0 B ) + USE SIGNAL ;
+    - tie_spare_g11_1_net ( tie_spare_g11_1 L_LO ) ( spare_g11_a21o_1_0 A1 ) ( spare_g11_a21o_1_0 A2 ) ( spare_g11_a21o_1_0 B1 ) ( spare_g11_nand2_1_0 A ) ( spare_g11_nand2_1_0 B ) ( spare_g11_nor2_1_0 A ) ( spare_g11_nor2_1_0 B ) ( spare_g11_buf_1_0 A ) + USE SIGNAL ;
+    - tie_spare_g11_2_net ( tie_spare_g11_2 L_LO ) ( spare_g11_inv_1_0 A ) + USE SIGNAL ;
+    - tie_spare_g12_0_net ( tie_spare_g12_0 L_LO ) ( spare_g12_dfrbpq_1_0 CLK ) ( spare_g12_dfrbpq_1_0 D ) ( spare_g12_dfrbpq_1_0 RESET_B ) ( spare_g12_mux2_1_0 A0 ) ( spare_g12_mux2_1_0 A1 ) ( spare_g12_mux2_1_0 S ) ( spare_g12_xor2_1_0 A ) ( spare_g12_xor2_1_0 B ) + USE SIGNAL ;
+    - tie_spare_g12_1_net ( tie_spare_g12_1 L_LO ) ( spare_g12_a21o_1_0 A1 ) ( spare_g12_a21o_1_0 A2 ) ( spare_g12_a21o_1_0 B1 ) ( spare_g12_nand2_1_0 A ) ( spare_g12_nand2_1_0 B ) ( spare_g12_nor2_1_0 A ) ( spare_g12_nor2_1_0 B ) ( spare_g12_buf_1_0 A ) + USE SIGNAL ;
+    - tie_spare_g12_2_net ( tie_spare_g12_2 L_LO ) ( spare_g12_inv_1_0 A ) + USE SIGNAL ;
+    - tie_spare_g13_0_net ( tie_spare_g13_0 L_LO ) ( spare_g13_dfrbpq_1_0 CLK ) ( spare_g13_dfrbpq_1_0 D ) ( spare_g13_dfrbpq_1_0 RESET_B ) ( spare_g13_mux2_1_0 A0 ) ( spare_g13_mux2_1_0 A1 ) ( spare_g13_mux2_1_0 S ) ( spare_g13_xor2_1_0 A ) ( spare_g13_xor2_1_0 B ) + USE SIGNAL ;
+    - tie_spare_g13_1_net ( tie_spare_g13_1 L_LO ) ( spare_g13_a21o_1_0 A1 ) ( spare_g13_a21o_1_0 A2 ) ( spare_g13_a21o_1_0 B1 ) ( spare_g13_nand2_1_0 A ) ( spare_g13_nand2_1_0 B ) ( spare_g13_nor2_1_0 A ) ( spare_g13_nor2_1_0 B ) ( spare_g13_buf_1_0 A ) + USE SIGNAL ;
+    - tie_spare_g13_2_net ( tie_spare_g13_2 L_LO ) ( spare_g13_inv_1_0 A ) + USE SIGNAL ;
+    - tie_spare_g14_0_net ( tie_spare_g14_0 L_LO ) ( spare_g14_dfrbpq_1_0 CLK ) ( spare_g14_dfrbpq_1_0 D ) ( spare_g14_dfrbpq_1_0 RESET_B ) ( spare_g14_mux2_1_0 A0 ) ( spare_g14_mux2_1_0 A1 ) ( spare_g14_mux2_1_0 S ) ( spare_g14_xor2_1_0 A ) ( spare_g14_xor2_1_0 B ) + USE SIGNAL ;
+    - tie_spare_g14_1_net ( tie_spare_g14_1 L_LO ) ( spare_g14_a21o_1_0 A1 ) ( spare_g14_a21o_1_0 A2 ) ( spare_g14_a21o_1_0 B1 ) ( spare_g14_nand2_1_0 A ) ( spare_g14_nand2_1_0 B ) ( spare_g14_nor2_1_0 A ) ( spare_g14_nor2_1_0 B ) ( spare_g14_buf_1_0 A ) + USE SIGNAL ;
+    - tie_spare_g14_2_net ( tie_spare_g14_2 L_LO ) ( spare_g14_inv_1_0 A ) + USE SIGNAL ;
+    - tie_spare_g15_0_net ( tie_spare_g15_0 L_LO ) ( spare_g15_dfrbpq_1_0 CLK ) ( spare_g15_dfrbpq_1_0 D ) ( spare_g15_dfrbpq_1_0 RESET_B ) ( spare_g15_mux2_1_0 A0 ) ( spare_g15_mux2_1_0 A1 ) ( spare_g15_mux2_1_0 S ) ( spare_g15_xor2_1_0 A ) ( spare_g15_xor2_1_0 B ) + USE SIGNAL ;
+    - tie_spare_g15_1_net ( tie_spare_g15_1 L_LO ) ( spare_g15_a21o_1_0 A1 ) ( spare_g15_a21o_1_0 A2 ) ( spare_g15_a21o_1_0 B1 ) ( spare_g15_nand2_1_0 A ) ( spare_g15_nand2_1_0 B ) ( spare_g15_nor2_1_0 A ) ( spare_g15_nor2_1_0 B ) ( spare_g15_buf_1_0 A ) + USE SIGNAL ;
+    - tie_spare_g15_2_net ( tie_spare_g15_2 L_LO ) ( spare_g15_inv_1_0 A ) + USE SIGNAL ;
+    - tie_spare_g16_0_net ( tie_spare_g16_0 L_LO ) ( spare_g16_dfrbpq_1_0 CLK ) ( spare_g16_dfrbpq_1_0 D ) ( spare_g16_dfrbpq_1_0 RESET_B ) ( spare_g16_mux2_1_0 A0 ) ( spare_g16_mux2_1_0 A1 ) ( spare_g16_mux2_1_0 S ) ( spare_g16_xor2_1_0 A ) ( spare_g16_xor2_1_0 B ) + USE SIGNAL ;
+    - tie_spare_g16_1_net ( tie_spare_g16_1 L_LO ) ( spare_g16_a21o_1_0 A1 ) ( spare_g16_a21o_1_0 A2 ) ( spare_g16_a21o_1_0 B1 ) ( spare_g16_nand2_1_0 A ) ( spare_g16_nand2_1_0 B ) ( spare_g16_nor2_1_0 A ) ( spare_g16_nor2_1_0 B ) ( spare_g16_buf_1_0 A ) + USE SIGNAL ;
+    - tie_spare_g16_2_net ( tie_spare_g16_2 L_LO ) ( spare_g16_inv_1_0 A ) + USE SIGNAL ;
+    - tie_spare_g17_0_net ( tie_spare_g17_0 L_LO ) ( spare_g17_dfrbpq_1_0 CLK ) ( spare_g17_dfrbpq_1_0 D ) ( spare_g17_dfrbpq_1_0 RESET_B ) ( spare_g17_mux2_1_0 A0 ) ( spare_g17_mux2_1_0 A1 ) ( spare_g17_mux2_1_0 S ) ( spare_g17_xor2_1_0 A ) ( spare_g17_xor2_1_0 B ) + USE SIGNAL ;
+    - tie_spare_g17_1_net ( tie_spare_g17_1 L_LO ) ( spare_g17_a21o_1_0 A1 ) ( spare_g17_a21o_1_0 A2 ) ( spare_g17_a21o_1_0 B1 ) ( spare_g17_nand2_1_0 A ) ( spare_g17_nand2_1_0 B ) ( spare_g17_nor2_1_0 A ) ( spare_g17_nor2_1_0 B ) ( spare_g17_buf_1_0 A ) + USE SIGNAL ;
+    - tie_spare_g17_2_net ( tie_spare_g17_2 L_LO ) ( spare_g17_inv_1_0 A ) + USE SIGNAL ;
 END NETS
 END DESIGN
