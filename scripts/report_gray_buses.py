@@ -26,6 +26,7 @@ for lane in LANES:
     BUSES[f"lane{lane}_read"] = (f"u_ebr{lane}.rd_gray", f"u_lane{lane}.u_rsync.stage1", "core_clk", f"lane{lane}_clk")
 
 TIMES = ("launch_early", "launch_late", "capture_early", "capture_late", "arrival_early", "arrival_late", "setup")
+STORAGE_WORD = re.compile(r"u_lane([0-3])\.g_word\[(\d+)\]")
 
 
 def liberty_files(corner):
@@ -67,6 +68,26 @@ def stale_inputs(stamps):
     return stale
 
 
+# words of each lane's elastic buffer, from the storage registers' names
+def design_depth(netlist):
+    words = {lane: set() for lane in LANES}
+    with open(netlist, errors="replace") as stream:
+        for line in stream:
+            for lane, index in STORAGE_WORD.findall(line):
+                words[int(lane)].add(int(index))
+    depths = {len(indices) for indices in words.values()}
+    if len(depths) != 1 or any(indices != set(range(len(indices))) for indices in words.values()) or 0 in depths:
+        found = ", ".join(f"lane {lane} {len(indices)}" for lane, indices in words.items())
+        raise ValueError(f"{netlist}: the lanes' storage words (u_laneN.g_word[k]) give no single depth: {found}")
+    return depths.pop()
+
+
+def bus_width(depth):
+    if depth < 2 or depth & (depth - 1):
+        raise ValueError(f"EB_DEPTH {depth} is not a power of two")
+    return depth.bit_length()
+
+
 def spef_for(corner, args):
     if args.parasitics:
         extracted = Path(args.parasitics) / f"{CORNERS[corner][0]}.spef"
@@ -82,6 +103,9 @@ def measure(args):
         if not Path(needed).exists():
             raise FileNotFoundError(f"{needed} is missing")
 
+    depth = design_depth(args.netlist)
+    if args.eb_depth is not None and args.eb_depth != depth:
+        raise ValueError(f"{args.netlist} holds {depth} words a lane, EB_DEPTH {args.eb_depth} was given")
     buses = " ".join(f"{name} {launch}* {capture}*" for name, (launch, capture, _, _) in BUSES.items())
     runs = {}
     for corner in CORNERS:
@@ -111,6 +135,7 @@ def measure(args):
         lines.append(f"netlist {args.netlist} sha256 {digest(args.netlist)}")
         lines.append(f"spef {spef} sha256 {digest(spef)}")
         lines.append(f"sdc {args.sdc} sha256 {digest(args.sdc)}")
+        lines.append(f"eb_depth {depth}")
         if stale is not None:
             lines.append(f"layout_inputs {'changed ' + ','.join(stale) if stale else 'unchanged'}")
         timer = work / f"gray_buses.{corner}.sta"
@@ -135,7 +160,7 @@ def read_facts(path):
     for count, line in enumerate(Path(path).read_text().splitlines(), 1):
         where = f"{path}:{count}"
         words = line.split()
-        if not words:
+        if not words or words[0].startswith("#"):
             continue
         if facts["complete"]:
             raise ValueError(f"{where}: text after the end line")
@@ -147,7 +172,20 @@ def read_facts(path):
         raise ValueError(f"{path}: ends before its end line")
     if "corner" not in facts:
         raise ValueError(f"{path}: names no corner")
+    if "eb_depth" not in facts:
+        raise ValueError(f"{path}: gives no EB_DEPTH")
     return facts
+
+
+# one depth for every set of facts, and the one given, if any
+def facts_depth(corners, given):
+    depths = {facts["eb_depth"] for facts in corners}
+    if len(depths) != 1:
+        raise ValueError(f"the facts are of different depths: {' '.join(map(str, sorted(depths)))}")
+    depth = depths.pop()
+    if given is not None and given != depth:
+        raise ValueError(f"the facts are of EB_DEPTH {depth}, {given} was given")
+    return depth
 
 
 def read_line(facts, words):
@@ -158,6 +196,8 @@ def read_line(facts, words):
         facts[key] = " ".join(words[1:])
     elif key == "liberty" and len(words) == 2:
         facts["liberty"].append(words[1])
+    elif key == "eb_depth" and len(words) == 2:
+        facts[key] = int(words[1])
     elif key in ("netlist", "spef", "sdc") and len(words) == 4 and words[2] == "sha256":
         facts[key] = (words[1], words[3])
     elif key == "parasitics" and len(words) == 5:
@@ -234,12 +274,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", default=f"{LAYOUT}/6_final.v")
     parser.add_argument("--spef", default=f"{LAYOUT}/6_final.spef", help="parasitics for a corner without its own")
-    parser.add_argument("--parasitics", default="build/signoff/pdr/parasitics",
+    parser.add_argument("--parasitics", default="build/signoff/pdr16/parasitics",
                         help="folder of per-corner parasitics CORNER.spef, used where present")
     parser.add_argument("--sdc", default="constraints/func.sdc")
     parser.add_argument("--top", default="pdr")
     parser.add_argument("--stamps", default="build/pnr/stamps", help="the layout flow's input hashes")
-    parser.add_argument("--eb-depth", type=int, default=8, help="EB_DEPTH of the layout")
+    parser.add_argument("--eb-depth", type=int, help="EB_DEPTH that the layout must have")
     parser.add_argument("--delay-limit", type=float, default=6.0)
     parser.add_argument("--skew-limit", type=float, default=2.0)
     parser.add_argument("--facts", nargs="+", help="judge these timing facts and run no timer")
@@ -260,11 +300,12 @@ def main():
             if facts["corner"] in corners:
                 raise ValueError(f"{path}: a second set of facts for the {facts['corner']} corner")
             corners[facts["corner"]] = facts
+        depth = facts_depth(corners.values(), args.eb_depth)
+        width = bus_width(depth)
     except (OSError, RuntimeError, KeyError, ValueError) as error:
         print(f"report_gray_buses: cannot report: {error}")
         return 2
 
-    width = int(math.log2(args.eb_depth)) + 1
     misses = []
     rows = []
     details = []
@@ -303,7 +344,8 @@ def main():
     for miss in misses:
         print(f"FAIL {miss}")
     verdict = (f"report_gray_buses: {len(misses)} misses" if misses else
-               "report_gray_buses: every Gray bus within its delay and skew limits at both corners")
+               f"report_gray_buses: all {width * len(BUSES)} Gray bits of the {len(BUSES)} buses within "
+               f"the delay and skew limits at both corners")
     print(verdict)
 
     header = ["Gray pointer buses of pdr"]
@@ -333,8 +375,9 @@ def main():
         "Delay of a bit: data arrival at the first stage's D pin minus the clock arrival at the launching Gray",
         "register's clock pin, late, the worse of rise and fall. Worst: the largest over the bus's bits.",
         "Skew: the latest late delay minus the earliest early delay over the bus's bits.",
-        f"Limits: {args.delay_limit} ns delay and {args.skew_limit} ns skew at both corners. "
-        f"EB_DEPTH {args.eb_depth}, {width} bits a bus.",
+        f"Limits: {args.delay_limit} ns delay and {args.skew_limit} ns skew at both corners.",
+        f"EB_DEPTH {depth} (the lanes' storage words in the netlist), {width} bits a bus, "
+        f"{width * len(BUSES)} Gray bits over the {len(BUSES)} buses.",
         "write: u_laneN.wr_gray to u_ebrN.u_wsync.stage1, laneN_clk to core_clk",
         "read: u_ebrN.rd_gray to u_laneN.u_rsync.stage1, core_clk to laneN_clk",
         "",

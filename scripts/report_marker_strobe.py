@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-from report_gray_buses import LANES, judge_bus, read_facts
+from report_gray_buses import LANES, bus_width, facts_depth, judge_bus, read_facts
 
 LANE_PERIOD = 27.777
 CORE_PERIOD = 8.474
@@ -81,7 +81,7 @@ def main():
                         help="slow-corner timing facts of the routed layout")
     parser.add_argument("--bench-log", default="build/tb/test_workload.verilator.log",
                         help="log of the bench's workload run")
-    parser.add_argument("--eb-depth", type=int, default=8, help="EB_DEPTH of the layout")
+    parser.add_argument("--eb-depth", type=int, help="EB_DEPTH that the layout must have")
     parser.add_argument("--bound", type=float, default=BOUND)
     parser.add_argument("--out", default="build/reports/marker_strobe.rpt")
     args = parser.parse_args()
@@ -91,7 +91,8 @@ def main():
         facts = read_facts(args.timing)
         if facts["corner"] != "slow":
             raise ValueError(f"{args.timing} holds the {facts['corner']} corner, the slow one is needed")
-        shifts = lane_shifts(facts, int(math.log2(args.eb_depth)) + 1)
+        depth = facts_depth([facts], args.eb_depth)
+        shifts = lane_shifts(facts, bus_width(depth))
         strobe = facts["strobe"]
         if strobe is None or strobe["late"] is None or strobe["clock"] != "core_clk" or not strobe["annotated"]:
             raise ValueError(f"{args.timing}: no timed slot_strobe path from core_clk with parasitics")
@@ -112,7 +113,7 @@ def main():
         "Marker-to-strobe latency of pdr",
         f"bound: 2 x {LANE_PERIOD} + 8 x {CORE_PERIOD} = {BOUND:.2f} ns (specification, Marker-to-strobe latency)",
         f"bench: {args.bench_log} (sha256 {bench_hash}), {clocks}",
-        f"timing: {args.timing}, slow corner, checkout {facts.get('commit', 'unknown')}",
+        f"timing: {args.timing}, slow corner, checkout {facts.get('commit', 'unknown')}, EB_DEPTH {depth}",
     ]
     if "netlist" in facts and "spef" in facts:
         lines.append(f"  netlist {facts['netlist'][0]} (sha256 {facts['netlist'][1]}), "
