@@ -159,9 +159,10 @@ SIGNOFF_CHECKS := equiv-final check-floorplan check-clock-trees check-clock-tree
                   views views-bad report-pin-antennas report-pin-antennas-bad report-views-change-bad \
                   skew-sdf skew-sdf-bad
 
-# checks of release 1.2's additions to the layout: buffers at the pins,
-# shared tie cells and spare cells
-SIGNOFF_LAYOUT_CHECKS := check-floorplan-final report-cells check-floorplan-good check-floorplan-absent report-cells-bad spare-cells-bad
+# checks of the layout's additions: buffers at the pins, shared tie cells and
+# spare cells, the spare rule by kind and the outline from the area
+SIGNOFF_LAYOUT_CHECKS := check-floorplan-final report-cells check-floorplan-good check-floorplan-absent report-cells-bad spare-cells-bad \
+                         check-floorplan-spares-bad check-floorplan-outline-bad
 
 # the views against those of the previous release, where a folder of them is given
 SIGNOFF_VIEWS_CHANGE = $(if $(REPORT_VIEWS_OLD),report-views-change)
@@ -170,7 +171,7 @@ SIGNOFF_VIEWS_CHANGE = $(if $(REPORT_VIEWS_OLD),report-views-change)
 # sign-off run; here the runs only have to leave their logs for the reports.
 signoff: gds
 	-$(MAKE) --no-print-directory bench
-	-signoff run $(SIGNOFF_CONFIG) -j 8 --release --out build/signoff/$(TOP) > build/signoff.log 2>&1; tail -40 build/signoff.log
+	-signoff run $(SIGNOFF_CONFIG) -j 8 --release --out build/signoff/pdr16 > build/signoff.log 2>&1; tail -40 build/signoff.log
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) $(SIGNOFF_LAYOUT_CHECKS) $(SIGNOFF_VIEWS_CHANGE) bench-deskew bench-unfixed \
 	    SRAM_PINS_NETLIST=$(FINAL_NETLIST)
 	@$(if $(REPORT_VIEWS_OLD),,echo "report-views-change not run: no reference views given (REPORT_VIEWS_OLD=FOLDER)")

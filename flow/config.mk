@@ -23,9 +23,8 @@ export CORNERS = slow fast
 export FLOORPLAN_UTILIZATION = 52
 export FLOORPLAN_UTILIZATION_TOLERANCE = 2
 export FLOORPLAN_ASPECT = 1.5
-# the core fixed at RTL freeze (run E2: die 1903.68 x 1281.42 um at 52%); later
-# RTL keeps this outline, which the limits hold as a goal on the die area
-export FLOORPLAN_CORE_UM = 1883.52 1258.74
+# no fixed core until the RTL freeze: the outline comes from the synthesized
+# area at the starting utilization (design review row DR-22)
 export CORE_MARGIN_UM = 10
 export PLL_KEEPOUT = 160
 export KEEPOUT_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5
@@ -67,6 +66,13 @@ export SPARE_REACH = 200
 export SPARE_PLAN_MARGIN = 5
 export SPARE_MIX = sg13g2_dfrbpq_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_a21o_1 1 sg13g2_inv_1 1 \
                    sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_buf_1 1
+# spares by kind (design review row DR-21): two free cells of every kind
+# within SPARE_UNIT_REACH (x plus y) of each of these units' centres, counted
+# for one unit only; SPARE_UNIT_GROUPS groups are added beside each unit after
+# global placement
+export SPARE_UNITS = u_ebr0 u_ebr1 u_ebr2 u_ebr3 u_deskew u_slot u_apb
+export SPARE_UNIT_REACH = 150
+export SPARE_UNIT_GROUPS = 2
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
 
 # rows are cut MACRO_HALO around each macro; the macro placer adds no soft
@@ -100,7 +106,6 @@ export SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk lane0_clk lane1_clk lane2_
 export SCAN_CHAIN_FLOPS = sg13g2_sdfrbpq_*
 export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
-export SCAN_PORT_BUFFER = sg13g2_buf_2
 export SCAN_TAIL_EXCLUDE = *.stage[0-9]*
 
 # routing layers

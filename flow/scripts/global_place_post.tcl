@@ -196,6 +196,7 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
 
 global_connect
 
+source $::env(FLOW_SCRIPTS)/spare_units.tcl
 source $::env(FLOW_SCRIPTS)/share_ties.tcl
 global_connect
 

@@ -7,73 +7,11 @@
 # placement's repair finds no fanout to mend on them. The flops are plain flops with reset, so
 # the scan insertion never takes them. Groups are named spare_gNN and their
 # cells spare_gNN_CELL_K.
-source $::env(FLOW_SCRIPTS)/site_map.tcl
 
-set block [ord::get_db_block]
-set db [ord::get_db]
+source $::env(FLOW_SCRIPTS)/spare_lib.tcl
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {round($::env(SPARE_REACH) * $dbu)}]
-lassign $::env(TIELO_CELL_AND_PORT) tie_name tie_pin
-set tie_master [$db findMaster $tie_name]
-if {$tie_master eq "NULL"} {
-    error "tie cell $tie_name not found"
-}
-
-# the mix of one group, widest first, so that the small cells fill round the flops
-set mix {}
-foreach {name count} $::env(SPARE_MIX) {
-    set master [$db findMaster $name]
-    if {$master eq "NULL"} {
-        error "spare cell $name not found"
-    }
-    lappend mix [list $master $count [$master getWidth]]
-}
-set mix [lsort -integer -decreasing -index 2 $mix]
-
 site_map::build $block
-
-set ::spare_groups {}
-proc spare_group {block mix tie_master tie_pin cx cy} {
-    set index [llength $::spare_groups]
-    set group [format spare_g%02d $index]
-    set inputs {}
-    set x0 {}
-    foreach entry $mix {
-        lassign $entry master count
-        set cell [regsub {^sg13g2_} [$master getName] {}]
-        for {set k 0} {$k < $count} {incr k} {
-            set inst [odb::dbInst_create $block $master ${group}_${cell}_$k]
-            site_map::place $inst $cx $cy
-            set box [$inst getBBox]
-            if {$x0 eq {}} {
-                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-            } else {
-                set x0 [expr {min($x0, [$box xMin])}]
-                set y0 [expr {min($y0, [$box yMin])}]
-                set x1 [expr {max($x1, [$box xMax])}]
-                set y1 [expr {max($y1, [$box yMax])}]
-            }
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isInputSignal]} {
-                    lappend inputs $iterm
-                }
-            }
-        }
-    }
-    set gx [expr {($x0 + $x1) / 2}]
-    set gy [expr {($y0 + $y1) / 2}]
-    for {set start 0; set k 0} {$start < [llength $inputs]} {incr start $::env(TIE_MAX_FANOUT); incr k} {
-        set tie [odb::dbInst_create $block $tie_master tie_${group}_$k]
-        site_map::place $tie $gx $gy
-        set net [odb::dbNet_create $block tie_${group}_${k}_net]
-        [$tie findITerm $tie_pin] connect $net
-        foreach iterm [lrange $inputs $start [expr {$start + $::env(TIE_MAX_FANOUT) - 1}]] {
-            $iterm connect $net
-        }
-    }
-    lappend ::spare_groups [list $group $gx $gy [llength $inputs]]
-    return [list $gx $gy]
-}
 
 # the groups' centres: a cover of the rows by diamonds of SPARE_REACH less
 # SPARE_PLAN_MARGIN; the check below samples every STEP, so the margin left
