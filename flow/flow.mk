@@ -186,10 +186,11 @@ CHECK_FLOORPLAN_BAD_DIR ?= build/floorplan_bad
 CHECK_FLOORPLAN_RULES = floorplan,macros,pins,scan,layers,pin_buffers,spares
 CHECK_FLOORPLAN_COPY = $(PNR_PYTHON) scripts/floorplan_bad.py --config flow/config.mk $(addprefix --lef ,$(PNR_LEFS))
 
-# the placed layout without the spare cells within reach of lane 1's read
-# side must fail that unit's spare rule, and no rule but the spare rules
+# the placed layout (the global placement, where CI stops) without the spare
+# cells within reach of lane 1's read side must fail that unit's spare rule,
+# and no rule but the spare rules
 check-floorplan-spares-bad:
-	$(CHECK_FLOORPLAN_COPY) spares --def $(PNR_PLACED_DEF) --unit u_ebr1 --out $(CHECK_FLOORPLAN_BAD_DIR)/spares.def
+	$(CHECK_FLOORPLAN_COPY) spares --def $(PLACED_DEF) --unit u_ebr1 --out $(CHECK_FLOORPLAN_BAD_DIR)/spares.def
 	$(PNR_PYTHON) scripts/check_floorplan.py --config flow/config.mk --expect-fail tests/cases/check_floorplan_spares.faults \
 	    --floorplan-def $(PNR_RESULTS)/2_floorplan.def --placed-def $(CHECK_FLOORPLAN_BAD_DIR)/spares.def \
 	    --scan-report $(PNR_REPORTS)/2_1_scan_swap.rpt --chain-report $(PNR_REPORTS)/3_3_scan_chains.rpt \
