@@ -196,21 +196,24 @@ check-floorplan-spares-bad:
 	    --scan-report $(PNR_REPORTS)/2_1_scan_swap.rpt --chain-report $(PNR_REPORTS)/3_3_scan_chains.rpt \
 	    --rules $(CHECK_FLOORPLAN_RULES) $(addprefix --lef ,$(PNR_LEFS))
 
-# the floorplan in release 1.x's fixed outline, which the derivative's cells
-# fill to within the utilization tolerance, must fail the outline rule alone;
-# so must the floorplan itself where the settings fix that outline
+# release 1.x's fixed core in a copy of the settings: the floorplan clipped to
+# it, which the derivative's cells fill to within the utilization tolerance,
+# must fail the outline rule alone, and the floorplan itself must fail the
+# fixed-core rule alone
 RELEASE1_CORE_UM = 1883.52 1258.74
 RELEASE1_DIE_UM = 1903.68 1281.42
 
 check-floorplan-outline-bad:
+	@mkdir -p $(CHECK_FLOORPLAN_BAD_DIR)
+	sed '/^export FLOORPLAN_CORE_UM /d' flow/config.mk > $(CHECK_FLOORPLAN_BAD_DIR)/config_release1.mk
+	echo 'export FLOORPLAN_CORE_UM = $(RELEASE1_CORE_UM)' >> $(CHECK_FLOORPLAN_BAD_DIR)/config_release1.mk
 	$(CHECK_FLOORPLAN_COPY) outline --def $(PNR_RESULTS)/2_floorplan.def --core $(RELEASE1_CORE_UM) --die $(RELEASE1_DIE_UM) \
 	    --out $(CHECK_FLOORPLAN_BAD_DIR)/outline.def
-	$(PNR_PYTHON) scripts/check_floorplan.py --config flow/config.mk --expect-fail tests/cases/check_floorplan_outline.faults \
+	$(PNR_PYTHON) scripts/check_floorplan.py --config $(CHECK_FLOORPLAN_BAD_DIR)/config_release1.mk \
+	    --expect-fail tests/cases/check_floorplan_outline.faults \
 	    --floorplan-def $(CHECK_FLOORPLAN_BAD_DIR)/outline.def --placed-def $(CHECK_FLOORPLAN_BAD_DIR)/outline.def \
 	    --rules floorplan $(addprefix --lef ,$(PNR_LEFS))
-	sed '/^export FLOORPLAN_CORE_UM /d' flow/config.mk > $(CHECK_FLOORPLAN_BAD_DIR)/config_fixed.mk
-	echo 'export FLOORPLAN_CORE_UM = $(RELEASE1_CORE_UM)' >> $(CHECK_FLOORPLAN_BAD_DIR)/config_fixed.mk
-	$(PNR_PYTHON) scripts/check_floorplan.py --config $(CHECK_FLOORPLAN_BAD_DIR)/config_fixed.mk \
+	$(PNR_PYTHON) scripts/check_floorplan.py --config $(CHECK_FLOORPLAN_BAD_DIR)/config_release1.mk \
 	    --expect-fail tests/cases/check_floorplan_outline_fixed.faults \
 	    --floorplan-def $(PNR_RESULTS)/2_floorplan.def --placed-def $(PNR_RESULTS)/2_floorplan.def \
 	    --rules floorplan $(addprefix --lef ,$(PNR_LEFS))
