@@ -23,8 +23,11 @@ export CORNERS = slow fast
 export FLOORPLAN_UTILIZATION = 52
 export FLOORPLAN_UTILIZATION_TOLERANCE = 2
 export FLOORPLAN_ASPECT = 1.5
-# no fixed core until the RTL freeze: the outline comes from the synthesized
-# area at the starting utilization (design review row DR-22)
+# the core fixed at the RTL freeze of release 2.0, after the first routed
+# layout L1, whose outline came from the synthesized area at 52% (die 1934.4 x
+# 1300.32 um); the floorplan check holds the core to the outline from the area
+# too (design review row DR-22)
+export FLOORPLAN_CORE_UM = 1914.24 1277.64
 export CORE_MARGIN_UM = 10
 export PLL_KEEPOUT = 160
 export KEEPOUT_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5
