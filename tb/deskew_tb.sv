@@ -291,6 +291,37 @@ module deskew_tb;
     finish(0, first_rows - 1, 1);
   endtask
 
+  // a locked-state overflow while lane 3's marker word is not yet at its
+  // head: lanes 0 to 2 show the second line's marker row after the first
+  // line has popped, lane 3 shows it only after the overflow and holds it in
+  // the wait state until its own overflow (R2-1). The second line goes with
+  // no event and no row, and the third line locks after two searches.
+  task automatic late_marker_trial(input string name);
+    start(name);
+    add_line(1'b0);
+    add_line(1'b1);
+    add_line(1'b0);
+    for (int n = 0; n < LANES - 1; n++) visible[n] = 2 * LINE_ROWS;
+    visible[3] = LINE_ROWS;
+    for (int c = 0; c < SCENARIO_CYCLES; c++) begin
+      if (c == 50 && (state != LOCKED || read_index[0] != LINE_ROWS)) fail("the second line's marker row is not waiting at the heads");
+      if (c == 60) visible[3] = 2 * LINE_ROWS;
+      if (c == 80) for (int n = 0; n < LANES; n++) visible[n] = stored;
+      overflow_event[0] = c == 50;
+      overflow_event[3] = c == 65;
+      @(negedge clk);
+    end
+    overflow_event = '0;
+    if (events.exists(LINE_ROWS)) fail($sformatf("line-marker event for row %0d, which never stood at every head", LINE_ROWS));
+    for (int row = LINE_ROWS; row < 2 * LINE_ROWS; row++) begin
+      if (popped[row]) begin
+        fail($sformatf("row %0d of the line that met the overflow was popped", row));
+        break;
+      end
+    end
+    finish(LINE_ROWS, 2 * LINE_ROWS - 1, 2);
+  endtask
+
   initial begin : main
     rst_n = 1'b0;
     overflow_event = '0;
@@ -314,6 +345,9 @@ module deskew_tb;
     reset_trial("overflow and a lane reset in the first locked cycle", 7, 2, LINE_ROWS);
     reset_trial("overflow in the first locked cycle, then a lane reset", 8, 2, LINE_ROWS);
     reset_trial("overflow and a one-cycle lane reset in the first locked cycle of a one-row line", 7, 1, 1);
+
+    // a marker row that one lane has not shown yet
+    late_marker_trial("overflow while lane 3's marker is not yet at its head");
 
     if (failures == 0) begin
       $display("BENCH PASS");

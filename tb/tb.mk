@@ -85,8 +85,8 @@ bench-deskew:
 	@if $(call deskew_bench_passed,$(DESKEW_BENCH_DIR)); then echo "deskew bench: pass"; else echo "deskew bench: FAIL"; exit 1; fi
 
 # the deskew without the locked-state overflow branch (release 1.2's), from the
-# patch in tests/cases: the deskew bench and the marker passes of
-# test=skew_over must fail on it
+# patch in tests/cases: the deskew bench, the marker passes of test=skew_over
+# and the late marker of test=errors must fail on it
 UNFIXED_RTL_FILES = $(patsubst rtl/deskew.sv,$(UNFIXED_DIR)/rtl/deskew.sv,$(RTL_FILES))
 
 bench-unfixed:
@@ -97,11 +97,15 @@ bench-unfixed:
 	@if $(call deskew_bench_passed,$(UNFIXED_DIR)/deskew); then echo "deskew bench passed on the unfixed deskew"; exit 1; fi
 	$(MAKE) --no-print-directory $(UNFIXED_DIR)/obj/$(BENCH_TOP) BENCH_DIR=$(UNFIXED_DIR) RTL_FILES="$(UNFIXED_RTL_FILES)"
 	$(UNFIXED_DIR)/obj/$(BENCH_TOP) +test=skew_over +period_ns=$(BENCH_PERIOD_NS) > $(UNFIXED_DIR)/test_skew_over.log 2>&1; true
+	$(UNFIXED_DIR)/obj/$(BENCH_TOP) +test=errors +period_ns=$(BENCH_PERIOD_NS) > $(UNFIXED_DIR)/test_errors.log 2>&1; true
 	@grep -m 1 'BENCH FAIL' $(UNFIXED_DIR)/test_skew_over.log || true
-	@if grep -q '^BENCH FAIL skew_over: marker_overflow' $(UNFIXED_DIR)/test_skew_over.log; then \
-	  echo "the unfixed deskew fails the deskew bench and the marker passes of test=skew_over, as it must"; \
-	else \
+	@grep -m 1 'BENCH FAIL' $(UNFIXED_DIR)/test_errors.log || true
+	@if ! grep -q '^BENCH FAIL skew_over: marker_overflow' $(UNFIXED_DIR)/test_skew_over.log; then \
 	  echo "test=skew_over did not fail at its marker passes on the unfixed deskew"; exit 1; \
+	elif ! grep -q '^BENCH FAIL errors: lane [0-3] stopped before its marker' $(UNFIXED_DIR)/test_errors.log; then \
+	  echo "test=errors did not fail at its late marker on the unfixed deskew"; exit 1; \
+	else \
+	  echo "the unfixed deskew fails the deskew bench, the marker passes of test=skew_over and the late marker of test=errors, as it must"; \
 	fi
 
 .PHONY: bench-deskew bench-unfixed
