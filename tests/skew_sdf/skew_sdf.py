@@ -62,8 +62,9 @@ SWEEP_PASS = re.compile(
     r"^skew_sweep: spread (?P<spread>[\d.]+) words, lane (?P<latest>\d) latest, "
     r"lanes at (?P<lanes>[\d. ]+) words, write edge (?P<edge>\d+) ps after a core edge: "
     r"locked on row (?P<row>\d+), search count (?P<search>\d+), EVENTS (?P<events>[0-9a-fA-F]+), "
-    r"(?P<packets>\d+) packet and (?P<strobes>\d+) strobe as the model$")
-SWEEP_SUMMARY = re.compile(r"^skew_sweep: (?P<passes>\d+) passes, (?P<packets>\d+) packets and "
+    r"(?P<packets>\d+) packet and (?P<strobes>\d+) strobe as the model, "
+    r"marker to strobe (?P<marker_strobe>[\d.]+) ns$")
+SWEEP_SUMMARY = re.compile(r"^skew_sweep: (?P<passes>\d+) passes \((?P<steps>full|decisive)\), (?P<packets>\d+) packets and "
                            r"(?P<strobes>\d+) strobes as the model$")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", re.M)
 PORT = re.compile(r"^\s*output\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;", re.M)
