@@ -8,8 +8,9 @@ taken from ``VIEWS_LAYOUT``, by default ``build/pnr/results/ihp-sg13g2/pdr/base`
 of the checkout that runs the target. How a top level uses the views is
 described in the integration notes (Keta-PDR integration).
 
-The figures below come from the release layout (commit 9a2b26d, run R1.0),
-except where a section names the layout built from commit 3f05239.
+The figures below come from release 1.0's layout (commit 9a2b26d, run R1.0),
+except where a section names the layout built from commit 3f05239 or release
+2.0's layout L1 (commit 6b6db1d, run record "Release 2.0").
 
 Views
 -----
@@ -82,12 +83,12 @@ the router's model writer:
 * A fast model written in a session with the slow and fast corners loaded
   (``write_timing_model -corner fast``) kept the fast corner's port arcs. It
   took the slow corner's minimum period for every clock pin instead
-  (7.490 ns for 3.215 ns at ``core_clk`` on the release layout, ``make
+  (7.490 ns for 3.215 ns at ``core_clk`` on release 1.0's layout, ``make
   views-bad``). Without ``-corner`` the writer refuses a session with two
   corners (layout built from commit 3f05239).
 * A slow model written from the constraints with ``set_driving_cell`` equals
   the one written without it, apart from its library name (layout built from
-  commit 3f05239; not repeated on the release layout). The lines are removed
+  commit 3f05239; not repeated on release 1.0's layout). The lines are removed
   all the same.
 
 The delay arcs of the models (clock to output and the clock tree paths) carry
@@ -139,11 +140,11 @@ cover.
 Tolerance
 ~~~~~~~~~
 
-The tolerance is 15 ps on every compared figure. On the release layout the
+The tolerance is 15 ps on every compared figure. On release 1.0's layout the
 models agree with flat timing to 9.6 ps at most (a setup arc, ``paddr[7]``),
 to 2.2 ps on clock to output, 0.3 ps on hold and within 0.1 ps on the clock
 tree. The faults that the check exists for are far larger. The slow model
-offered as the fast one is off by up to 2.2 ns on the release layout, and a
+offered as the fast one is off by up to 2.2 ns on release 1.0's layout, and a
 slow model written with the fast corner's SPEF was off by up to 331 ps
 (553 faults) on the layout built from commit 3f05239. 15 ps is also under a
 third of the 50 ps hold uncertainty that the constraints give every clock.
@@ -151,7 +152,7 @@ third of the 50 ps hold uncertainty that the constraints give every clock.
 Results
 ~~~~~~~
 
-``make views THREADS=3`` on the release layout (commit 9a2b26d, run R1.0)
+``make views THREADS=3`` on release 1.0's layout (commit 9a2b26d, run R1.0)
 passed with no fault. Largest difference between model and flat timing, in
 ps, over 780 compared arcs a corner (222 setup, 214 hold, 160 of each
 clock-to-output kind, 24 clock tree):
@@ -166,9 +167,9 @@ fast    6.4     0.3     1.4                 0.8                   0.0
 ======  ======  ======  ==================  ====================  ===========
 
 The setup arcs of the APB inputs differ from the flat figure by up to 9.6 ps
-at the slow corner: above it at ``paddr[7]`` and ``paddr[9]``, which is
-pessimistic for the top, and up to 5.9 ps below it at ``paddr[5]``, which is
-that much optimistic. The cause was not found.
+at the slow corner of release 1.0's layout: above it at ``paddr[7]`` and
+``paddr[9]``, which is pessimistic for the top, and up to 5.9 ps below it at
+``paddr[5]``, which is that much optimistic. The cause was not found.
 
 Fifteen ports have no arc in any model and no path in flat timing: the unread
 inputs ``lane1_data[15]`` to ``lane3_data[15]``, ``paddr[1:0]`` and
@@ -176,13 +177,22 @@ inputs ``lane1_data[15]`` to ``lane3_data[15]``, ``paddr[1:0]`` and
 holds by case analysis. No output's worst path starts at an input, and a
 separate query of the database at the slow corner found no path from an input
 to an output that passes no register (layout built from commit 3f05239; not
-repeated on the release layout), so the models need no combinational arc.
+repeated on release 1.0's layout), so the models need no combinational arc.
+
+``make views`` on release 2.0's layout L1 passed with no fault: 214 signal
+pins and the outline of 1934.4 x 1300.32 um against the DEF and the pin
+table, and 780 compared arcs a corner within 7.5 ps (slow), 8.0 ps (typ) and
+6.2 ps (fast) of flat timing, each the setup arc of ``paddr[6]`` against
+pclk. The same fifteen ports have no arc and no flat path. The first
+run on L1 failed with 214 faults, one for each pin, because the committed pin
+table was still release 1.x's; ``make pin-table`` wrote it again from L1's
+DEF, and the check then passed.
 
 Bad views
 ~~~~~~~~~
 
 ``make views-bad`` runs the check on four bad views and fails unless each one
-fails on its own fault. Results on the release layout:
+fails on its own fault. Results on release 1.0's layout:
 
 =========================  ==================================================  =========================================
 case                       bad view                                            first fault
@@ -205,10 +215,26 @@ lets them pass. The case still fails on the other four, but a model from a
 two-corner session whose minimum periods all came out a rounding step below
 the slow ones would pass the check.
 
+On release 2.0's layout L1 every bad view was refused as well:
+
+=========================  ===========================================================
+case                       first fault
+=========================  ===========================================================
+``missing_pin``            ``lane2_data[7]`` missing against the DEF (3 faults)
+``swapped_pins``           order along the south edge (3 faults)
+``two_corners``            minimum period of ``core_clk``, fast 7.582 ns not below the
+                           slow 7.582 ns (5 faults)
+``slow_arcs_as_fast``      ``hop_sel[0]`` clock to output 2.578 ns against 1.047 ns
+                           flat (747 faults)
+=========================  ===========================================================
+
+In ``two_corners`` on L1 the check reports five of the six clock pins, every
+one but ``lane0_clk``, so the weakness above stands.
+
 Runtime
 ~~~~~~~
 
-With three threads, ``make views`` took 4 min 26 s on the release layout,
+With three threads, ``make views`` took 4 min 26 s on release 1.0's layout,
 writing every view anew. ``make views-bad`` then took 46 s.
 
 Estimates
