@@ -29,3 +29,18 @@ pdr-eco,setup_slack_ns,1.16044
 pdr-eco,synth_cells,27235
 pdr-eco,timed_endpoints,30574
 pdr-eco,wire_length_um,2.04283e+06
+pdr16,bench_capacity_rows_per_us,39.2
+pdr16,bench_marker_strobe_ns,88.232
+pdr16,cell_area_um2,722550
+pdr16,core_area_um2,2.44571e+06
+pdr16,die_area_um2,2.51534e+06
+pdr16,excepted_endpoints,1726
+pdr16,exceptions,29
+pdr16,hold_slack_ns,0.049276
+pdr16,max_delays_ns,6
+pdr16,period_ns,8.474
+pdr16,power_mw,21.4842
+pdr16,setup_slack_ns,1.28592
+pdr16,synth_cells,28273
+pdr16,timed_endpoints,32494
+pdr16,wire_length_um,2.04121e+06
