@@ -138,7 +138,7 @@ check-sram-pins-bad:
 # what CI runs on every landing
 ci: model-check bench-signoff ci-place equiv-place check-bounds check-sram-pins check-sram-pins-bad \
     check-floorplan-good check-floorplan-absent check-floorplan-shared check-floorplan-spares-bad \
-    check-floorplan-outline-bad report-cells-bad spare-cells-bad
+    check-floorplan-outline-bad check-floorplan-in-use-bad report-cells-bad spare-cells-bad
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory mutants THREADS=$(CI_MUTANT_THREADS)
 	$(MAKE) --no-print-directory bench-deskew bench-unfixed
@@ -163,7 +163,8 @@ SIGNOFF_CHECKS := equiv-final check-floorplan check-clock-trees check-clock-tree
 # checks of the layout's additions: buffers at the pins, shared tie cells and
 # spare cells, the spare rule by kind and the outline from the area
 SIGNOFF_LAYOUT_CHECKS := check-floorplan-final report-cells check-floorplan-good check-floorplan-absent report-cells-bad spare-cells-bad \
-                         check-floorplan-spares-bad check-floorplan-outline-bad check-floorplan-shared
+                         check-floorplan-spares-bad check-floorplan-outline-bad check-floorplan-shared \
+                         check-floorplan-in-use-bad
 
 # the views against those of the previous release, where a folder of them is given
 SIGNOFF_VIEWS_CHANGE = $(if $(REPORT_VIEWS_OLD),report-views-change)

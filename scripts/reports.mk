@@ -128,7 +128,7 @@ report-views-change-bad: $(REPORT_VIEWS_FILES)
 # the floorplan check's rules on pin buffers, tie cells and spare cells: a
 # small good case must pass them, a case without any of the three must fail,
 # and so must a case whose read sides share their spare cells
-.PHONY: check-floorplan-good check-floorplan-absent check-floorplan-shared
+.PHONY: check-floorplan-good check-floorplan-absent check-floorplan-shared check-floorplan-in-use-bad
 
 CHECK_FLOORPLAN_CASE = $(PNR_PYTHON) scripts/check_floorplan.py --config flow/config.mk --rules pin_buffers,ties,spares \
                        $(addprefix --lef ,$(PNR_LEFS))
@@ -143,6 +143,13 @@ check-floorplan-absent:
 check-floorplan-shared:
 	$(CHECK_FLOORPLAN_CASE) --expect-fail tests/cases/check_floorplan_shared.faults \
 	    --floorplan-def tests/cases/check_floorplan_shared.def --placed-def tests/cases/check_floorplan_shared.def
+
+# a spare cell listed in use that drives nothing, and a name that is not in
+# the layout, must fail the spare rules
+check-floorplan-in-use-bad:
+	$(CHECK_FLOORPLAN_CASE) --expect-fail tests/cases/check_floorplan_in_use.faults \
+	    --spares-in-use tests/cases/check_floorplan_in_use.txt \
+	    --floorplan-def tests/cases/check_floorplan_good.def --placed-def tests/cases/check_floorplan_good.def
 
 # free spare cells near a point
 .PHONY: spare-cells-bad
