@@ -67,8 +67,8 @@ release 1.x (run record "Skew sweep"), in these steps:
 Each lane is the latest in turn, and the latest lane's marker write edge comes
 50 to 600 ps after a core edge, so that its word just misses that edge. The
 specification's edge count gives no overflow below (EB_DEPTH - 2) x 27.777 -
-66.64 ns = 322.24 ns, which leaves the decisive step 16.7 ns of margin at
-every depth. All 61 passes locked on row 0 with no search and no flag and
+66.64 ns = 322.24 ns: the rule's end, (EB_DEPTH - 5) x 27.777 = 305.55 ns,
+lies 16.7 ns inside that bound at every depth, and the decisive step 18.7 ns. All 61 passes locked on row 0 with no search and no flag and
 gave the model's packet and strobe::
 
     skew_sweep: spread 10.928 words, lane 2 latest, lanes at 0.000 0.000 10.928 0.000 words, write edge 76 ps after a core edge: locked on row 0, search count 0, EVENTS 000, 1 packet and 1 strobe as the model, marker to strobe 88.148 ns
