@@ -1,7 +1,9 @@
 TOP := pdr
 EB_DEPTH ?= 16
 THREADS ?= 2
-CI_MUTANT_THREADS ?= 8
+# threads of CI's sign-off runs and simulator builds; synthesis and the layout
+# keep their own pinned counts
+CI_THREADS ?= 8
 SIGNOFF_CONFIG := signoff/pdr16.toml
 
 .DEFAULT_GOAL := synth
@@ -136,12 +138,10 @@ check-sram-pins-bad:
 	fi
 
 # what CI runs on every landing
-ci: model-check bench-signoff ci-place equiv-place check-bounds check-sram-pins check-sram-pins-bad \
+ci: model-check ci-place equiv-place check-bounds check-sram-pins check-sram-pins-bad \
     check-floorplan-good check-floorplan-absent check-floorplan-shared check-floorplan-spares-bad \
     check-floorplan-outline-bad check-floorplan-in-use-bad report-cells-bad spare-cells-bad
-	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory mutants THREADS=$(CI_MUTANT_THREADS)
-	$(MAKE) --no-print-directory bench-deskew bench-unfixed
+	$(MAKE) --no-print-directory bench-signoff early mutants bench-deskew bench-unfixed THREADS=$(CI_THREADS)
 
 .PHONY: model-check check-sram-pins check-sram-pins-bad ci
 
