@@ -14,9 +14,9 @@ Every component of the DEF falls into the first category whose rule it meets:
   port buffers       input<n> and output<n> of the flow's port buffering, pinbuf_<port>
   clock tree         clkbuf_*, clock_trunk_<n>, <clock>_root<n>, eco_clock_leaf
   hold buffers       hold<n>
-  repair cells       rebuffer<n>, fanout<n>, load_slew<n>, max_cap<n> (buffers and
-                     inverters of the design and timing repair) and remap<n> (gates that
-                     the timing repair maps anew)
+  repair cells       rebuffer<n>, fanout<n>, load_slew<n>, max_cap<n>, wire<n> (buffers
+                     and inverters of the design and timing repair, wire<n> on a long
+                     wire) and remap<n> (gates that the timing repair maps anew)
   ECO logic          every other eco_*: the gates that a functional ECO adds, named
                      eco_<synthesized name> or after their function
   synthesized logic  an instance of the synthesized netlists, by name
@@ -43,7 +43,7 @@ NAMED = (
     ("port buffers", re.compile(r"^(input\d+|output\d+|pinbuf_\w+)$")),
     ("clock tree", re.compile(r"^(clkbuf_\w+|clock_trunk_\d+|\w+_clk_root\d*|eco_clock_leaf)$")),
     ("hold buffers", re.compile(r"^hold\d+$")),
-    ("repair cells", re.compile(r"^(rebuffer|fanout|load_slew|max_cap|remap)\d+$")),
+    ("repair cells", re.compile(r"^(rebuffer|fanout|load_slew|max_cap|wire|remap)\d+$")),
     ("ECO logic", re.compile(r"^eco_")),
 )
 
