@@ -8,17 +8,120 @@ SG13G2. Its ports and their behaviour are given in the interface description
 besides: the outline and pins, the clocks, resets and constraints, the supply,
 what the top may route over the block, and the antenna values at the pins.
 
-The block delivered is release 1.3, a metal-only ECO on release 1.2's layout
-for review rows DR-16 and DR-17 (section Changes in release 1.3). Release 1.2
-is a new full layout of release 1.1's function at the same outline, pin
-positions and order, macro placement, clock structure and constraints
-(section Changes in release 1.2). Figures name the layout that made them.
-Unless a figure names another run, it is from the release 1.2 layout (commit
-fce172d, run R1.2, run record "Release 1.2"): its flow reports, the sign-off
-command's run in R1.2, and ``make views``, ``make report-pin-antennas``,
-``make check-clock-trees`` and ``make check-floorplan`` on it. Release 1.3
-keeps every cell of that layout in its place, so its placement, pins,
-clock trees and scan chains are those figures too.
+The block delivered is release 2.0, release 1.3's function at EB_DEPTH = 16 in
+a new full layout with an outline of its own (section Changes in release
+2.0). Figures name the layout that made them. Unless a figure names another
+run, it is from layout L1 of release 2.0 (commit 6b6db1d, which the RTL
+freeze at commit 70318af rebuilt byte for byte, run record "Release 2.0"):
+its flow reports, the sign-off command's run on it without ``--release``, and
+``make views``, ``make report-pin-antennas``, ``make check-clock-trees`` and
+``make check-floorplan-final`` on it. A section that gives figures of release
+1.x, where release 2.0 has none, says so. The sections on the changes in
+releases 1.1 to 1.3 describe release 1.x, which rebuilds from its tags.
+
+Changes in release 2.0
+----------------------
+
+Release 2.0 holds release 1.3's function with elastic buffers of 16 words
+(Keta-PDR release notes, section Release 2.0). Its ports, registers, clocks,
+modes, constraints and port budgets are release 1.3's. Its views replace
+those of release 1.x and are not interchangeable with them: the outline, the
+position of every signal pin and the supply pins move, and nearly every
+timing arc changes. The edge of every pin, the order of the pins along each
+edge, the lane pin order and the port budgets stay.
+
+``make report-views-change`` compared the views of layout L1 with release
+1.3's, both written by ``make views`` of this checkout, release 1.3's from
+its routed database (DEF SHA-256 d078001f..., that of run R1.3), report
+``runs/reports/views_change_2_0.rpt``. That report compares outlines, signal
+pins, model pins and arcs. The supply pins were read from the VDD and VSS
+pins of the two abstracts (``pdr.lef`` of each). Output transition tables,
+obstructions, the SPEF and the GDS were not compared.
+
+Pins and outline. Every signal pin keeps its direction, layer and edge, and
+the order along each edge is the same (76 pins on the south edge, 118 on the
+north, 2 on the east and 18 on the west). The groups are spaced again along
+the longer edges. Positions are pin centres in um:
+
+============  =====  ==============================  ==============================  ==================
+group         edge   release 1.3                     release 2.0                     move
+============  =====  ==============================  ==============================  ==================
+outline              1903.68 x 1281.42               1934.4 x 1300.32                30.72 x 18.90
+PLL keep-out         x 1743.68 to 1903.68            x 1774.4 to 1934.4              30.72 east
+lane 0        south  x 200.16 to 243.36              x 204.00 to 247.20              3.84 east
+lane 1        south  x 623.52 to 666.72              x 635.04 to 678.24              11.52 east
+lane 2        south  x 1046.88 to 1090.08            x 1066.08 to 1109.28            19.20 east
+lane 3        south  x 1470.24 to 1513.44            x 1497.12 to 1540.32            26.88 east
+AFE           south  x 1729.44 to 1739.04            x 1760.16 to 1769.76            30.72 east
+core          east   x 1903.32, y 164.64 to 169.68   x 1934.04, y 164.64 to 169.68   with the east edge
+APB           north  y 1281.06, x 725.28 to 935.52   y 1299.96, x 725.28 to 950.88   0 to 15.36 east
+result        north  y 1281.06, x 937.92 to 1148.16  y 1299.96, x 953.28 to 1178.88  15.36 to 30.72 east
+test          west   y 558.18 to 601.44              y 588.42 to 631.68              30.24 north
+============  =====  ==============================  ==============================  ==================
+
+Within each lane group the pins keep their pitch (43.2 um from laneN_rst_n
+to laneN_data[15]); the APB and result groups each widen from 210.24 to
+225.6 um.
+
+Supply pins. The grid's layers, widths and pitches are unchanged (section
+Supply and power grid). The stripes and straps follow the larger outline:
+
+=======================  ====================================  ====================================
+supply pins              release 1.3                           release 2.0
+=======================  ====================================  ====================================
+VDD, TopMetal2 stripes   16 at y = 62.74 + 75.6 k (k = 0 to    17, k = 0 to 16 (the new one at
+                         15), x = 0 to 1903.68                 y = 1272.34), x = 0 to 1934.4
+VSS, TopMetal2 stripes   17 at y = 24.94 + 75.6 k (k = 0 to    17 at the same y, x = 0 to 1934.4
+                         16), x = 0 to 1903.68
+VDD, TopMetal1 ends      25 at each of the north and south     25 at the same x, the north ends at
+                         edges, x = 61.48 + 75.6 k             the new north edge
+VSS, TopMetal1 ends      25 at each of the north and south     26, k = 0 to 25 (the new one at
+                         edges, x = 23.68 + 75.6 k             x = 1913.68)
+=======================  ====================================  ====================================
+
+Timing models. Each model holds the same 804 arcs over the same 214 ports,
+and no arc is in one model only. Arcs are read at the views check's point
+(input slew 0.0966 ns, output load 20 fF), without derates. Changes from
+release 1.3 to release 2.0, in ps, the 2.0 value less the 1.3 value:
+
+======  ========  ==========================  ==========================  ==========================  ==========================
+corner  changed   setup (222 arcs)            hold (214 arcs)             clock to output (320 arcs)  clock arcs (48)
+======  ========  ==========================  ==========================  ==========================  ==========================
+slow    804       -742 (``pwdata[23]`` to     -577 (``paddr[9]``) to      -672 (``scan_out[4]`` from  -139 (``core_clk`` tree,
+                  ``pclk``) to +904           +698 (``pwdata[1]``)        ``lane1_clk``) to +248      latest) to +750 (minimum
+                  (``core_rst_n`` to                                      (``scan_out[2]``)           period of ``lane2_clk``)
+                  ``core_clk``)
+typ     802       -434 to +552                -344 to +384                -379 to +122                -91 to +481
+fast    803       -274 to +366                -190 to +213                -216 to +44                 -77 to +303
+======  ========  ==========================  ==========================  ==========================  ==========================
+
+By interface, at the slow corner:
+
+* Lane data: setup and hold arcs move by up to 250 ps, the largest at
+  lane3_data[13] (hold +250.1 ps, setup -247.6 ps).
+* Result stream: clock to output falls by up to 594 ps (result_data[1]), and
+  the setup of result_ready rises by 382 ps.
+* slot_strobe and hop_sel: clock to output falls by 43 to 82 ps.
+* APB and resets: the setup of core_rst_n rises by 904 ps against core_clk
+  and 901 ps against pclk, and that of presetn by 762 ps. The APB data inputs
+  move by up to 742 ps either way.
+* Clock trees: the latest arrival of the core_clk tree falls by 139 ps, and
+  that of lane3_clk rises by 140 ps.
+
+The moves follow the new placement, routes and clock trees and were not
+traced further. Every port meets its budget at every corner in the sign-off
+run on L1.
+
+What the top level does. The views of release 2.0 replace those of release
+1.x. The top places the new abstract, reaches every pin at its new position
+and joins the supply at the new stripes and strap ends (17 VDD and 17 VSS
+stripes, 25 VDD and 26 VSS strap ends at each of the north and south edges).
+The antenna check of the top must use the new abstract's values (section
+Antennas). Top timing must be run again with the new models, or with the new
+netlist and SPEF. The scan chains are longer (section Memories and test), so
+test patterns of release 1.x do not fit. The netlist and the GDS hold 488
+spare cells (``spare_g*``) with their inputs tied low and their outputs open,
+and 833 tie cells. Software sees no change in the registers.
 
 Changes in release 1.3
 ----------------------
@@ -49,8 +152,8 @@ Metal5       1,042.5             42
 ===========  ==================  ==========
 
 Pins and outline. The abstract file is identical to release 1.2's, and so are
-the outline, the 214 signal pins and the pin table of section Pin placement.
-The antenna values at the pins are release 1.2's (section Antennas).
+the outline and the 214 signal pins (release 1.3's positions are in section
+Changes in release 2.0). The antenna values at the pins are release 1.2's.
 
 Timing models. Each model holds the same 804 arcs. At the views check's point
 192 arcs changed at the slow corner, 151 at the typical and 128 at the fast
@@ -71,8 +174,9 @@ port's net or a clock net, and the moves were not traced to their nets
 further.
 
 Scan chains. The chains, their order and their lengths are release 1.2's
-(section Memories and test). The spare cells that release 1.3 uses are
-logic gates, not flip-flops, and no chain was stitched again.
+(1,803, 1,803, 1,803, 155, 146, 146, 146 and 603 flip-flops). The spare
+cells that release 1.3 uses are logic gates, not flip-flops, and no chain was
+stitched again.
 
 What the top level does. The views of release 1.3 replace those of release
 1.2 file for file. Placement, pin access and the antenna check of the top
@@ -99,10 +203,9 @@ a9bf0d2, equal file for file to those of run R1.1, and release 1.2's in run
 R1.2 (report ``runs/reports/views_change_1_2.rpt``).
 
 Pins and outline. The outline (1903.68 x 1281.42 um) and the 214 signal pins,
-with their direction, layer and rectangle, equal release 1.1's, and so does
-the pin table of section Pin placement. The abstract file differs in its
-antenna values and obstructions, which follow the new layout (section
-Antennas).
+with their direction, layer and rectangle, equal release 1.1's. The abstract
+file differs in its antenna values and obstructions, which follow the new
+layout.
 
 Timing models. Each model holds the same 804 arcs as release 1.1's, and the
 constraints of both modes are unchanged. Nearly every arc moved, since each
@@ -162,7 +265,8 @@ report ``runs/reports/views_change_1_1.rpt``).
 Pins and outline. The abstract of release 1.1 equals that of release 1.0
 byte for byte: the outline of 1903.68 x 1281.42 um, the 214 signal pins with
 their direction, layer and rectangle, the supply pins, obstructions and
-antenna values. The pin table of section Pin placement holds for both.
+antenna values. Their pin positions are those of release 1.3 in section
+Changes in release 2.0.
 
 Timing models. Each model holds 804 arcs in both releases, and no arc is in
 one model only; the constraints of both modes are unchanged. Arcs are read at
@@ -195,17 +299,18 @@ in RESULT_STATUS bits 31:27, which read zero in release 1.0.
 Outline and keep-out
 --------------------
 
-The block is a rectangle of 1903.68 x 1281.42 um (2,439,414 um2) with its
-origin at the south-west corner, fixed at RTL freeze. The PLL keep-out covers
-x = 1743.68 to 1903.68 um and y = 0 to 160 um, the south-east corner of the
-outline. The layout flow places a placement blockage there, cuts the rows
-around it and obstructs Metal1 to Metal5 over it, so no cell, rail, via or
-signal wire of the block lies in it (review item DR-11, checked by the
-floorplan check in CI on the floorplan and the placement). The block's
-TopMetal1 and TopMetal2 supply straps, and the TopVia2 cuts between them, do
-cross it. KLayout's reading of the final DEF of the release layout (commit
-9a2b26d, run R1.0) found no Metal1 to Metal5 shape and no cut below TopVia2 in
-the keep-out, only those straps and eight TopVia2 cuts.
+The block is a rectangle of 1934.4 x 1300.32 um (2,515,340 um2) with its
+origin at the south-west corner, fixed at the RTL freeze of release 2.0. The
+PLL keep-out covers x = 1774.4 to 1934.4 um and y = 0 to 160 um, the
+south-east corner of the outline. The layout flow places a placement
+blockage there, cuts the rows around it and obstructs Metal1 to Metal5 over
+it, so no cell, rail, via or signal wire of the block lies in it (review item
+DR-11, checked by the floorplan check in CI on the floorplan and the
+placement). The block's TopMetal1 and TopMetal2 supply straps, and the
+TopVia2 cuts between them, do cross it. KLayout's reading of the final DEF
+of release 1.0's layout (commit 9a2b26d, run R1.0) found no Metal1 to Metal5
+shape and no cut below TopVia2 in the keep-out, only those straps and eight
+TopVia2 cuts. That reading was not repeated on release 2.0's layout.
 
 The abstract treats the keep-out like the rest of the outline (section Routing
 over the block), so a PLL that the top places there overlaps the block's
@@ -250,13 +355,15 @@ model agrees with flat timing of the routed block within 15 ps. ``make
 views-bad`` fails unless the check rejects four bad views: an abstract without
 one pin, a pin table with two pins swapped, a fast model written in a session
 with both corners loaded, and the slow model given as the fast one. Figures of
-the check on the release layout (commit 9a2b26d, run R1.0) are in the views
-notes.
+the check on release 2.0's layout L1, and on release 1.0's layout (commit
+9a2b26d, run R1.0), are in the views notes.
 
 ``make report-pin-antennas`` adds ``build/reports/pin_antennas.rpt``, the
 antenna values of every pin of the abstract with the cells behind it (section
-Antennas). The report of the release layout is kept with the run records as
-``runs/reports/pin_antennas.rpt``.
+Antennas). The report kept with the run records,
+``runs/reports/pin_antennas.rpt``, is that of release 1.2's layout (commit
+fce172d, run R1.2); release 2.0's figures in section Antennas come from the
+same target on layout L1.
 
 Pin placement
 -------------
@@ -269,18 +376,18 @@ south-west corner along the edge, and no pin lies in the keep-out.
 ======  =====  ======  ====================  =============================================
 group   edge   layer   position (um)         order
 ======  =====  ======  ====================  =============================================
-lane 0  south  Metal2  x 200.16 to 243.36    lane0_rst_n, lane0_clk, lane0_data[0] to [15]
-lane 1  south  Metal2  x 623.52 to 666.72    lane1_rst_n, lane1_clk, lane1_data[0] to [15]
-lane 2  south  Metal2  x 1046.88 to 1090.08  lane2_rst_n, lane2_clk, lane2_data[0] to [15]
-lane 3  south  Metal2  x 1470.24 to 1513.44  lane3_rst_n, lane3_clk, lane3_data[0] to [15]
-AFE     south  Metal2  x 1729.44 to 1739.04  slot_strobe, hop_sel[0] to [2]
+lane 0  south  Metal2  x 204.00 to 247.20    lane0_rst_n, lane0_clk, lane0_data[0] to [15]
+lane 1  south  Metal2  x 635.04 to 678.24    lane1_rst_n, lane1_clk, lane1_data[0] to [15]
+lane 2  south  Metal2  x 1066.08 to 1109.28  lane2_rst_n, lane2_clk, lane2_data[0] to [15]
+lane 3  south  Metal2  x 1497.12 to 1540.32  lane3_rst_n, lane3_clk, lane3_data[0] to [15]
+AFE     south  Metal2  x 1760.16 to 1769.76  slot_strobe, hop_sel[0] to [2]
 core    east   Metal3  y 164.64 to 169.68    core_clk, core_rst_n
-APB     north  Metal2  x 725.28 to 935.52    pclk, presetn, psel, penable, pwrite, pready,
+APB     north  Metal2  x 725.28 to 950.88    pclk, presetn, psel, penable, pwrite, pready,
                                              pslverr, paddr[0] to [11], pwdata[0] to [31],
                                              prdata[0] to [31]
-result  north  Metal2  x 937.92 to 1148.16   result_valid, result_last, result_ready,
+result  north  Metal2  x 953.28 to 1178.88   result_valid, result_last, result_ready,
                                              result_data[0] to [31]
-test    west   Metal3  y 558.18 to 601.44    test_mode, scan_en, scan_in[0] to [7],
+test    west   Metal3  y 588.42 to 631.68    test_mode, scan_en, scan_in[0] to [7],
                                              scan_out[0] to [7]
 ======  =====  ======  ====================  =============================================
 
@@ -290,7 +397,7 @@ outline, which is fixed at RTL freeze, so the positions hold for the final
 layout.
 
 Lane pin order. The four lane groups lie on the south edge in lane order, lane
-0 at the west end, 423.36 um apart, each under its own template SRAM. Within a
+0 at the west end, 431.04 um apart, each under its own template SRAM. Within a
 group the pins run west to east as laneN_rst_n, laneN_clk and laneN_data[0] to
 laneN_data[15], 43.2 um in all, so each lane's clock pin sits beside its reset
 and its data bits. The AFE cluster that serves lane N must reach the south
@@ -307,10 +414,10 @@ Clocks
 mode     clock       period (ns)  pin
 =======  ==========  ===========  ===============================================
 func     core_clk    8.474        core_clk, east edge, y = 164.64 um
-func     lane0_clk   27.777       lane0_clk, south edge, x = 202.56 um
-func     lane1_clk   27.777       lane1_clk, south edge, x = 625.92 um
-func     lane2_clk   27.777       lane2_clk, south edge, x = 1049.76 um
-func     lane3_clk   27.777       lane3_clk, south edge, x = 1473.12 um
+func     lane0_clk   27.777       lane0_clk, south edge, x = 206.40 um
+func     lane1_clk   27.777       lane1_clk, south edge, x = 637.44 um
+func     lane2_clk   27.777       lane2_clk, south edge, x = 1068.96 um
+func     lane3_clk   27.777       lane3_clk, south edge, x = 1500.00 um
 func     pclk        20.0         pclk, north edge, x = 725.28 um
 shift    test_clk    40.0         all six clock pins
 =======  ==========  ===========  ===============================================
@@ -333,43 +440,43 @@ measured from the clock pin, earliest to latest, in ns.
 =========  ======  =========================  =========================  ===========
 clock pin  sinks   slow, min to max (skew)    fast, min to max (skew)    limit, slow
 =========  ======  =========================  =========================  ===========
-core_clk   5,421   1.231 to 1.609 (0.378)     0.541 to 0.721 (0.180)     0.6 / 2.7
-lane0_clk  155     0.739 to 0.775 (0.036)     0.315 to 0.331 (0.016)     0.5 / 2.7
-lane1_clk  146     0.609 to 0.636 (0.027)     0.262 to 0.272 (0.010)     0.5 / 2.7
-lane2_clk  146     0.607 to 0.638 (0.032)     0.258 to 0.272 (0.013)     0.5 / 2.7
-lane3_clk  146     0.676 to 0.698 (0.022)     0.288 to 0.300 (0.012)     0.5 / 2.7
-pclk       603     0.746 to 0.773 (0.027)     0.341 to 0.350 (0.010)     none set
+core_clk   5,437   1.173 to 1.466 (0.293)     0.517 to 0.641 (0.124)     0.6 / 2.7
+lane0_clk  271     0.678 to 0.730 (0.052)     0.289 to 0.313 (0.023)     0.5 / 2.7
+lane1_clk  254     0.750 to 0.773 (0.023)     0.319 to 0.330 (0.011)     0.5 / 2.7
+lane2_clk  254     0.741 to 0.767 (0.026)     0.318 to 0.330 (0.012)     0.5 / 2.7
+lane3_clk  254     0.770 to 0.817 (0.047)     0.331 to 0.349 (0.018)     0.5 / 2.7
+pclk       603     0.712 to 0.737 (0.025)     0.316 to 0.324 (0.008)     none set
 =========  ======  =========================  =========================  ===========
 
-The release 1.2 layout (commit fce172d, run R1.2), ``make check-clock-trees``
-on the flow's final report. The figures below it, of the SRAM clock pins and
-of the timing models' tree arcs, are of the release 1.0 layout and were not
-measured again.
-
 The core_clk sinks include the twelve clock pins of the eight SRAMs, which the
-tree reaches at 1.125 to 1.273 ns at the slow corner (0.508 to 0.552 fast, the
-release layout, commit 9a2b26d, run R1.0). The limits are the specification's skew and insertion limits (Keta-PDR
+tree reaches at 1.173 to 1.202 ns at the slow corner (0.517 to 0.536 fast).
+The limits are the specification's skew and insertion limits (Keta-PDR
 specification, section Clock trees, power and scan); the specification sets
-none for pclk.
+none for pclk. Release 1.3's trees, those of release 1.2's layout, had 146 to
+155 sinks in each lane tree and a core_clk skew of 0.378 ns at the slow
+corner.
 
 The flow reports no typical corner. The timing models carry each tree at all
 three corners as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs,
-which a top-level tree builder reads. At an input transition of 0.1 ns they
-give, earliest to latest of rise and fall, in ns:
+which a top-level tree builder reads. At the views check's input transition
+of 0.0966 ns they give, earliest to latest of rise and fall, in ns
+(``runs/reports/views_change_2_0.rpt``):
 
 =========  ==============  ==============  ==============
 clock pin  slow            typ             fast
 =========  ==============  ==============  ==============
-core_clk   1.099 to 1.544  0.705 to 0.982  0.481 to 0.659
-lane0_clk  0.539 to 0.603  0.358 to 0.397  0.246 to 0.274
-lane1_clk  0.550 to 0.611  0.365 to 0.402  0.250 to 0.277
-lane2_clk  0.533 to 0.586  0.356 to 0.387  0.247 to 0.269
-lane3_clk  0.673 to 0.740  0.442 to 0.483  0.302 to 0.331
-pclk       0.711 to 0.760  0.461 to 0.503  0.316 to 0.348
+core_clk   1.146 to 1.460  0.727 to 0.927  0.487 to 0.620
+lane0_clk  0.533 to 0.598  0.349 to 0.393  0.240 to 0.272
+lane1_clk  0.664 to 0.741  0.433 to 0.482  0.292 to 0.330
+lane2_clk  0.656 to 0.709  0.432 to 0.463  0.297 to 0.320
+lane3_clk  0.647 to 0.719  0.427 to 0.470  0.292 to 0.323
+pclk       0.681 to 0.735  0.444 to 0.483  0.308 to 0.333
 =========  ==============  ==============  ==============
 
-Timing models written by ``make views`` from the release layout (commit
-9a2b26d, run R1.0).
+The two tables come from different timing, the flow's final report with its
+own extraction and derates and the models without derates, so they differ:
+the latest lane3_clk arrival at the slow corner is 0.817 ns in the first and
+0.719 ns in the second.
 
 Resets
 ------
@@ -477,8 +584,8 @@ them in two ways:
   and hold arcs and reads their output arcs. The port budgets above are the
   block's side of the same interface, and the top's paths to and from the
   block must fit in what they leave: for the APB inputs, 9.0 ns after pclk
-  reaches the block's registers, which is about 0.75 ns after pclk reaches the
-  pin at the slow corner (the release layout, commit 9a2b26d, run R1.0).
+  reaches the block's registers, which is 0.71 to 0.74 ns after pclk reaches
+  the pin at the slow corner (section Clocks).
 
 The exceptions' reasons are in the project's constraint files, not in the
 hand-off files.
@@ -509,8 +616,9 @@ flow after the clock tree and in sign-off. Every ``set_driving_cell`` line is
 removed from the constraints first, because a model generator can count the
 clock port's driving cell into every arc, which would make hold at the top look
 better than in flat timing (on the layout built from commit 3f05239 the models
-came out the same with and without them; not repeated on the release layout). Source latency is set to zero. Output loads stay at
-the constraints' 20 fF, but the output arcs are tables over load.
+came out the same with and without them; not repeated on a later layout).
+Source latency is set to zero. Output loads stay at the constraints' 20 fF,
+but the output arcs are tables over load.
 
 Inputs that the logic never reads (``lane1_data[15]`` to ``lane3_data[15]``,
 ``paddr[1:0]``, ``pwdata[31:24]``) and the static test inputs ``test_mode``
@@ -540,12 +648,12 @@ TopMetal2   horizontal   stripes of 2.2 um, each net at a 75.6 um pitch, across 
 Nothing of the grid below TopMetal1 enters the keep-out. The abstract's supply
 pins are:
 
-* VDD: 16 TopMetal2 stripes, 0 to 1903.68 um long, centred at
-  y = 62.74 + 75.6 k um (k = 0 to 15), and 25 TopMetal1 strap ends at each of
+* VDD: 17 TopMetal2 stripes, 0 to 1934.4 um long, centred at
+  y = 62.74 + 75.6 k um (k = 0 to 16), and 25 TopMetal1 strap ends at each of
   the north and south edges, centred at x = 61.48 + 75.6 k um (k = 0 to 24).
 * VSS: 17 TopMetal2 stripes centred at y = 24.94 + 75.6 k um (k = 0 to 16), and
-  25 TopMetal1 strap ends at each of the north and south edges, centred at
-  x = 23.68 + 75.6 k um.
+  26 TopMetal1 strap ends at each of the north and south edges, centred at
+  x = 23.68 + 75.6 k um (k = 0 to 25).
 
 What the top's grid must connect. The abstract obstructs TopMetal1 and
 TopMetal2 over the whole outline, and TopMetal2 is the kit's top metal, so the
@@ -560,14 +668,14 @@ Static IR drop. The requirements allow 2% of the supply per rail, counted over
 the whole path from the chip's supply to each cell, so the chip's grid and the
 block share it. The sign-off command feeds the block over its supply pins on
 their highest layer, the whole TopMetal2 stripes, and measured a worst static
-drop of 0.091% on VDD (0.99 mV) and 0.132% on VSS (1.42 mV) at the slow corner
-(1.08 V) with the workload's activity (run R1.2; 0.094% and 0.129% in run
-R1.0). The block was signed off
-against the whole 2%, not against a share. It claims 0.15% per rail, its
-measured drop rounded up, which leaves 1.85% (20.0 mV at 1.08 V) for the
-chip's grid from its supply pads to the block's TopMetal2 stripes. The block
-draws 21.6 mW at the slow corner in the workload (run R1.2), about 20.0 mA per
-rail.
+drop of 0.10% on VDD (1.04 mV) and 0.09% on VSS (0.94 mV) at the slow corner
+(1.08 V) with the workload's activity (the sign-off run on layout L1; 0.091%
+and 0.132% in run R1.2). The block is signed off against the whole 2%, not
+against a share. It claims 0.15% per rail, above every drop measured on
+releases 1.0 to 2.0, which leaves 1.85% (20.0 mV at 1.08 V) for the chip's
+grid from its supply pads to the block's TopMetal2 stripes. The block draws
+21.48 mW at the slow corner in the workload (the recorded figures of layout
+L1, ``runs/signoff.csv``), about 19.9 mA per rail.
 
 The block's drop when it is fed only at the ends of its stripes and straps, as
 the top feeds it, was not measured, so the 0.15% holds for the feed that
@@ -589,14 +697,15 @@ Antennas
 --------
 
 The abstract carries antenna values at the pins, from the routed database. The
-figures below are those of the abstract of the release 1.2 layout (commit
-fce172d, run R1.2) and of ``make report-pin-antennas`` on it
-(``runs/reports/pin_antennas.rpt``).
+figures below are those of the abstract of layout L1 and of ``make
+report-pin-antennas`` on it.
 
 * ``ANTENNAGATEAREA`` at each of the 121 inputs that the logic reads: 0.1807 um2
-  at the 115 signal inputs (one ``sg13g2_buf_1`` each, the pin buffer), and
-  1.4508 um2 at each of the six clock pins (their tree roots). The 13 unread
-  inputs (section Timing models) have no gate and no value.
+  at the 115 signal inputs (one ``sg13g2_buf_1`` each, the pin buffer), and at
+  the six clock pins the gates of their tree roots, 1.4508 um2 (one
+  ``sg13g2_buf_16``) at core_clk, lane2_clk, lane3_clk and pclk, 4.3524 um2
+  (three) at lane0_clk and 0.7254 um2 (one ``sg13g2_buf_8``) at lane1_clk.
+  The 13 unread inputs (section Timing models) have no gate and no value.
 * ``ANTENNADIFFAREA`` at every one of the 80 outputs, 0.7086 um2, the drain of
   the output's pin buffer. No pin carries an antenna diode.
 * ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` per layer, and
@@ -608,15 +717,17 @@ pin's net. Of the 80 output buffers, 72 join on Metal2 and 8 on Metal3, so
 an output net is tied to the block's driver from the lowest layers on.
 
 How the inputs are protected. Every read signal input drives its pin buffer
-alone, whose centre lies within 13.4 um of the pin (scan_in[4]). The
-block's wire of each such pin is therefore a few micrometres of Metal2 or
-Metal3: the largest cumulative ratio at a signal input is 17.9
-(lane1_data[0]), against 197.3 at lane3_data[0] in releases 1.0 and 1.1.
-The clock pins drive their tree roots: core_clk the trunk's first buffer
-27.4 um away and pclk its root 35.9 um away; the lane clocks reach roots
-90 to 376 um away (lane3_clk), with ratios up to 31.2 (lane0_clk, on
-Metal5, with a gate of 1.4508 um2). No input is above a ratio of 50, let
-alone half the kit's limit of 200.
+alone, whose centre lies within 13.4 um of the pin (scan_in[4] and
+scan_in[7]). The block's wire of each such pin is therefore a few
+micrometres of Metal2 or Metal3: the largest cumulative ratio at a signal
+input is 17.9 (lane3_data[13]), release 1.2's figure too (at
+lane1_data[0]), against 197.3 at lane3_data[0] in releases 1.0 and 1.1. The clock pins drive their tree
+roots: core_clk the trunk's first buffer 27.4 um away and pclk its root
+37.9 um away; the lane clocks reach roots 216.6 to 390.5 um away
+(lane3_clk), with ratios up to 57.8 (lane1_clk, on Metal5, with a gate of
+0.7254 um2) and 51.8 (lane3_clk). Release 1.2's largest was 31.2, at
+lane0_clk. No input is above 57.8, which is below half the kit's limit of
+200.
 
 The top's antenna check and repair still use the abstract's values and
 layers, which count the block's part of each net. With the block's part this
@@ -652,14 +763,15 @@ accumulator memories have no APB access and are seen only through the result
 packets.
 
 Scan covers the block's flip-flops, not the macros. The eight chains
-(scan_in[7:0] to scan_out[7:0]) hold 1,803, 1,803, 1,803, 155, 146, 146, 146
-and 603 flip-flops, 6,605 in all, and each stays in one clock domain, so no
-lockup latch is needed (the release 1.2 layout, commit fce172d, run R1.2;
-release 1.1's chains held 1,801, 1,807 and 1,801 in the first three). Each
-chain starts and ends at the pin buffers of its scan_in and scan_out pins.
-The 43 spare flip-flops are on no chain. The project's scan shift simulation
-of the routed netlist (``make scan-shift``) shifts through all eight chains
-of the release 1.2 layout, 6,605 flip-flops in 3,734 shift cycles. Capture
+(scan_in[7:0] to scan_out[7:0]) hold 1,808, 1,808, 1,809, 271, 254, 254, 254
+and 603 flip-flops, 7,061 in all, and each stays in one clock domain, so no
+lockup latch is needed. Chains 0 to 2 are clocked by core_clk, 3 to 6 by
+lane0_clk to lane3_clk and 7 by pclk. Release 1.2's and 1.3's chains held
+1,803, 1,803, 1,803, 155, 146, 146, 146 and 603 flip-flops, 6,605 in all.
+Each chain starts and ends at the pin buffers of its scan_in and scan_out
+pins. The 61 spare flip-flops are on no chain. The project's scan shift
+simulation of the routed netlist (``make scan-shift``) shifts through all
+eight chains of layout L1, 7,061 flip-flops in 3,746 shift cycles. Capture
 and test patterns are not part of the delivery.
 
 Caveats
@@ -674,9 +786,9 @@ Caveats
   come from one extraction with it, with capacitance scaled by 1.12 (slow) and
   0.88 (fast) as the sign-off command scales its own; resistance is the same
   at every corner. No corner is extracted with rules of its own.
-* The release 1.2 layout holds no antenna diode, so the Verilog netlist and
-  the database hold the same cells (release 1.0 and 1.1 had four, which the
-  netlist left out).
+* Layout L1 holds no antenna diode, as release 1.2's did not, so the Verilog
+  netlist and the database hold the same cells (release 1.0 and 1.1 had four,
+  which the netlist left out).
 * The abstract shows the PLL keep-out as occupied on every layer, and the
   block's TopMetal1 and TopMetal2 straps cross it. A top that places the PLL
   there must allow that overlap, or use an abstract with the keep-out cut out
