@@ -233,6 +233,58 @@ cell count leaves out fill and the eight macros.
      - 0
      - 1,246,618
      - 33,408
+   * - S2
+     - 9a2f8f2
+     - 16
+     - synthesis of release 2.0's sources (release 1.3's change folded in);
+       28,281 cells with the macros
+     - +0.07 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,113,094
+     - 28,273
+   * - L1 (2.0)
+     - 6b6db1d
+     - 16
+     - GDS; release 2.0's first layout, no fixed core, the outline from the
+       synthesized area (die 1934.4 x 1300.32 um), 61 spare groups with two
+       beside each read side, the deskew, the slot timer and the APB
+       registers
+     - +1.315
+     - 0
+     - +0.177 / +0.088
+     - 0
+     - 0
+     - 1,288,854
+     - 35,144
+   * - L2 (2.0)
+     - 70318af
+     - 16
+     - GDS; RTL freeze, the core fixed at L1's outline; the DEF is L1's byte
+       for byte (SHA-256 f441e796...)
+     - +1.315
+     - 0
+     - +0.177 / +0.088
+     - 0
+     - 0
+     - 1,288,854
+     - 35,144
+   * - L1 sign-off
+     - 6b6db1d
+     - 16
+     - sign-off run without ``--release`` on L1, every check but bench,
+       coverage, mutants, gatesim and record: 22 checks pass; the run ended
+       without a report while two parts of the extra DRC rules ran (timing
+       from the sign-off's reports)
+     - +1.286
+     - 0
+     - +0.185 / +0.049
+     - n/a
+     - main rules 0, not judged
+     - 1,288,854
+     - 35,144
 
 Records
 -------
@@ -267,6 +319,10 @@ Records
 * Release 1.3, its ECO layout and its release run R1.3: the run record
   "Release 1.3"; the kit's extra DRC rules with doubled time-outs on its
   layout: the run record "The kit's extra DRC rules".
+* Release 2.0 at EB_DEPTH 16, its synthesis (S2), its layouts L1 and L2 and
+  the sign-off run on L1: the run record "Release 2.0"; the bench at that
+  depth: the run record "Bench at EB_DEPTH 16"; the synthesis against the
+  depth study: the run record "Elastic buffer depth".
 * Coverage and mutants on the runs that pass: the run record "Coverage and
   mutants".
 * Hand-off reports of E1: ``runs/reports/gray_buses.rpt`` (``make report-gray``)
@@ -275,6 +331,8 @@ Records
   ``runs/reports/marker_strobe_1_1.rpt``, and release 1.1's views against
   release 1.0's, ``runs/reports/views_change_1_1.rpt`` (``make
   report-views-change``).
+* Release 2.0's views against release 1.3's (layout L1):
+  ``runs/reports/views_change_2_0.rpt`` (``make report-views-change``).
 * Antenna values at the pins: ``runs/reports/pin_antennas.rpt`` (``make
   report-pin-antennas``, on the abstract that ``make views`` wrote from the
   release 1.2 layout, commit fce172d, run R1.2).
