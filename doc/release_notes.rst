@@ -1,6 +1,184 @@
 Keta-PDR release notes
 ======================
 
+Release 2.0
+-----------
+
+Release 2.0 is release 1.3's function at the planned elastic buffer depth,
+EB_DEPTH = 16, for panels whose AFE clusters deliver their line markers up to
+10 words apart, plus or minus 5 words about their mean. Release 1.x, at depth
+8, absorbed 2 words. Release 1.3's deskew change, a patch on release 1.2's
+frozen RTL, now stands in the sources themselves. The ports, registers,
+clocks, modes, port budgets and every target of the specification are those of
+release 1.3. The block is laid out anew in an outline of its own, and its
+sign-off configuration is ``pdr16`` (Keta-PDR specification, sections Skew
+absorbed by the elastic buffers, Floorplan and Sign-off).
+
+Changes from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures of release 2.0 are those of its first layout, L1, which the RTL freeze
+kept byte for byte (run record "Release 2.0").
+
+=========================  ======================================  ======================================
+item                       release 1.3                             release 2.0
+=========================  ======================================  ======================================
+EB_DEPTH                   8                                       16
+skew absorbed              2 words, plus or minus 1                10 words, plus or minus 5
+lane-domain storage        512 flip-flops                          1,024 flip-flops, and a 16-word head
+                                                                   multiplexer on each read side
+pointers                   4 bits, 32 Gray bits over 8 buses       5 bits, 40 Gray bits over 8 buses
+registers, shift cycles    6,605, 3,734                            7,061, 3,746
+outline                    1903.68 x 1281.42 um                    1934.4 x 1300.32 um
+spare cells                43 groups, 344 cells, 11 in use         61 groups, 488 cells, all free
+cell-area goal             681,668 um2 (release 1.1's area)        none
+sign-off configuration     ``pdr-eco``                             ``pdr16``
+=========================  ======================================  ======================================
+
+* Outline. The core is sized from the synthesized area at 52% with an aspect
+  of 1.5, the keep-out left out, as for release 1.0, and was fixed at the RTL
+  freeze of release 2.0 at 1914.24 x 1277.64 um (die 1934.4 x 1300.32 um,
+  2,515,340 um2). Release 1.x's fixed core would have taken the deeper design
+  within the utilization tolerance, so it was removed until then and the
+  floorplan check now compares the core with the outline computed from the
+  area (review row DR-22).
+* Floorplan and pins. The topology is release 1.x's, computed again by the
+  floorplan scripts. The lane band is 215.46 um deep against 181.44 um, and
+  the template row and the middle band move north. Every pin keeps its edge
+  and its order along it, and the groups are spaced again along the longer
+  edges. The lane groups move east by 3.8 to 26.9 um, slot_strobe and hop_sel
+  by 30.7 um, and the scan and test pins 30.2 um north (Keta-PDR integration,
+  section Changes in release 2.0).
+* Spare cells by kind. A group holds one cell of each of eight kinds, and a
+  rule that counts groups can be met while neighbouring units share two
+  multiplexers, as release 1.3's change found. Each read side (u_ebr0 to
+  u_ebr3), the deskew, the slot timer and the APB registers now has two free
+  cells of every kind within 150 um that no other of these units counts, from
+  two groups placed beside it after global placement, and every other cell has
+  a group within 200 um (review row DR-21).
+* No cell-area goal. Release 1.2's goal on the standard cell area belongs to
+  releases 1.0 to 1.3 and is not in ``pdr16`` (review row DR-18). The standard
+  cells of release 2.0 take 722,550 um2.
+* Bench. The skew sweep steps in whole words up to 10 words and in quarter
+  words within the last word, 61 passes in all, and measures the
+  marker-to-strobe latency in every pass. Its decisive step, (EB_DEPTH - 5) x
+  27.777 - 2 ns = 303.55 ns, lies 2 ns inside the rule and 18.7 ns inside the
+  specification's bound, and the rule's end keeps 16.7 ns at every depth
+  (review rows DR-19 and DR-20). On the routed netlist of layout L1 with the
+  slow corner's delays the full sweep passed, marker to strobe at most 90.584
+  ns with the output path (run record "Bench at EB_DEPTH 16").
+
+For the integrator
+~~~~~~~~~~~~~~~~~~
+
+The views of release 2.0 replace those of release 1.x and are not
+interchangeable with them. The outline, the position of every signal pin, the
+supply pins and nearly every timing arc differ. The ports, the lane pin order,
+the edges and order of all pins, the constraints and the port budgets are
+unchanged. Each model holds the same 804 arcs, and the largest change is
+core_rst_n's setup at the slow corner, +904.4 ps (Keta-PDR integration,
+section Changes in release 2.0).
+
+The top must place the new abstract, connect its pins and supply anew, and run
+timing again with the new models, or the new netlist and SPEF. The scan chains
+hold 1,808, 1,808, 1,809, 271, 254, 254, 254 and 603 flip-flops, so test
+patterns of release 1.x do not fit. Software sees no change in the registers.
+The lanes may arrive up to 10 words apart without an overflow.
+
+Limits
+~~~~~~
+
+The limits are those of release 1.0 below, now in
+``signoff/pdr16.limits.toml``, with two changes. The die area is at most
+2,540,000 um2, the lock's ceiling for the deeper design (the outline gives
+2,515,340 um2), and there is no goal on the standard cell area. The Gray bus
+report covers all 40 bits against the same 6.0 ns delay and 2.0 ns bit skew.
+Every other limit is unchanged.
+
+Known limitations of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of releases 1.0 to 1.3 below stand, except release 1.3's setup slack and
+its spare groups without free multiplexers, which belong to its ECO on release
+1.2's layout. Release 1.1's bench time and the figures at depth 8 in the first
+item of release 1.0 are replaced by items here. In addition:
+
+* Short lines. A search that starts between the lanes' line markers (after a
+  lane reset, a core reset or an overflow) can lock with the lanes one line
+  apart on lines shorter than the spread plus 13.22 lane cycles, which is 25
+  words at the full spread of the rule. On lines of equal length neither the
+  marker comparison nor the tag check sees it. At depth 16 the shortest line
+  that the specification allows, 16 words, is safe only for spreads below 2.78
+  lane cycles (Keta-PDR specification, section Skew absorbed by the elastic
+  buffers). At depth 8 every line of 16 words was safe within the rule. This
+  was found by reasoning and is not simulated. The display's lines (512 words
+  nominal) and the bench's (64 words) are far longer.
+* Skew beyond the rule. Beyond EB_DEPTH - 6 = 10 words the outcome is free,
+  aligned rows or a flagged overflow and a new search, and from 13.22 lane
+  cycles of spread the overflow comes at every lock (review row DR-14).
+* Outline margin. The floorplan check holds the core to the outline that it
+  computes from the area, 1920.14 x 1280.09 um, within 0.5% on each side. The
+  fixed core is 0.31% narrower and 0.19% lower than that. Width follows the
+  square root of the area, so a change of the RTL or synthesis that adds about
+  0.4% of cell and macro area fails the check until the core is fixed again.
+* ``test=skew_over``, its marker passes and the late marker of ``test=errors``
+  run at zero delay only. The skew runs' steps are points of the
+  specification's edge count, and spreads between them are not run (run record
+  "Bench at EB_DEPTH 16").
+* The marker passes of ``test=skew_over`` place the overflow in a core cycle
+  by the zero-delay edge count, which a probe confirmed, but the bench sees
+  only the outcome at the ports. Where several cycles give the same outcome, a
+  change that moved the overflow between them would not show.
+* A marker row that waits for a busy row slot meets an overflow only in the
+  deskew bench, whose buffers are abstract and drop no word. From the ports no
+  timing at zero delay brings it, because the specification allows no line
+  shorter than 16 words. In silicon a metastable first stage, or the 2.0 ns
+  bit skew at the capacity run's lane cycle, can bring two words of a lane two
+  core cycles apart instead of three.
+* The late line marker of ``test=errors`` stops a lane clock for 32 lane
+  cycles, a lane fault rather than a skew that the AFE gives, and covers one
+  timing.
+* The bench's run times were measured on a shared machine. All twelve runs
+  took 33.0 s at a load of 9 to 12 on its 15 cores, 31.9 s of processor time,
+  and the sign-off's bench check read 39.5 s of simulation time with the
+  coverage runs beside it, under its bar of 40 s. No run on an idle machine
+  was made, so the planned 32 s is an estimate and the margin to the bar on a
+  loaded machine is small.
+* The tie cells' reach is held on the routed layout. In layout L1 the ECO
+  stage found one tied pin beyond 70 um and gave it a tie cell of its own.
+
+The kit's extra DRC rules
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's drc check without ``--release`` and with a patience of
+2 (``signoff/pdr16_latchup.toml``) ran on a copy of layout L1. Every part of
+the kit's main and extra rules finished and found no marker, 862 rules in all.
+The latch-up rules LU.c and LU.c1 ran for 207 minutes, longer than the 180
+minutes that a run without the doubled time-outs gives them, and the check
+notes that density was not checked (run record "Release 2.0").
+
+Releases 1.0 to 1.3
+~~~~~~~~~~~~~~~~~~~
+
+Main builds release 2.0 alone. Releases 1.0 to 1.3 (EB_DEPTH = 8) rebuild from
+a checkout of their tags, ``v1.0`` to ``v1.3``, with ``make signoff``, as
+their release runs did. Their sign-off configurations, release 1.3's patches
+and ECO stage, and ``make signoff-1.2`` are on those tags only. Their views
+come from such a checkout too.
+
+Sign-off run
+~~~~~~~~~~~~
+
+The release run R2.0 is ``make signoff`` from a clean checkout of the release
+commit. It builds the layout from synthesis to GDS, runs the sign-off command
+with ``pdr16`` and ``--release`` and then every own check of the project.
+Before it, the sign-off command without ``--release`` ran on layout L1 and
+passed the 22 checks that it finished, bench, coverage, mutants and gate
+simulation left out. It ended before its drc check did (run record "Release
+2.0").
+
+R2.0: to be filled from the release run
+
 Release 1.3
 -----------
 
