@@ -41,7 +41,7 @@ count                          P16           commit 9a2f8f2
 synthesized cells              28,371        28,281
 without buffers, ties          27,015        26,872
 registers                      not recorded  7,061
-placed                         33,413        not made yet
+placed                         33,413        32,860 (layout L1)
 =============================  ============  ==============
 
 The synthesis's cell report of commit 9a2f8f2::
@@ -59,4 +59,7 @@ The synthesis's cell report of commit 9a2f8f2::
 The total counts the eight macros, and the count without buffers leaves out
 the two tie cells as well. The specification plans about 34,000 placed cells
 for release 2.0, run P16's count with the pin buffers and spare cells that
-release 1.2 added. The placed count of release 2.0 is not made yet.
+release 1.2 added. Release 2.0's layout L1 placed 32,860 cells (29,345
+without buffers, fill and taps; its placement report), with the pin buffers,
+the shared tie cells and 488 spare cells, and routed 35,144; run R2.0 rebuilt
+that layout byte for byte.

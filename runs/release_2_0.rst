@@ -141,13 +141,15 @@ well as the main ones. The verdict lines::
   PASS  ir           2 of 2 items passed, 810 s
   PASS  lvs          11 of 11 items passed, 1486 s
 
-The run ended without a drc line in its log and without its report
-(``report.json``), about three hours after the drc check started, so it gives
-no verdict. The drc check's part reports show how far it came. The main rules
-(the parts front, back and wells) and four of the six parts of the extra rules
-finished with no marker. The two other extra parts, one of them with the
-latch-up rules LU.c and LU.c1, had not finished. The DRC of L1 is therefore
-not judged by this run.
+The run was stopped in its drc check, about 85 minutes after it started,
+without a drc line and without its report (``report.json``), so it gives no
+verdict on DRC. A run without ``--release`` takes the kit's extra rules too,
+and the latch-up parts of those were already running in the separate run
+below on a copy of the same layout. The drc check's part reports show how far
+it came: the main rules (the parts front, back and wells) and four of the six
+parts of the extra rules had finished with no marker; the two others, one of
+them with the latch-up rules LU.c and LU.c1, had not. The release runs judge
+the main rules, and the separate run the extra ones.
 
 The same check with doubled time-outs (``signoff run
 signoff/pdr16_latchup.toml --only drc``) ran on a copy of L1 and finished
@@ -286,9 +288,9 @@ static IR drop, VDD / VSS              0.10% / 0.09%                     0.091% 
 spare cells                            61 groups, 488 cells, all free    43 groups, 344 cells, 11 in use
 tie cells                              833, farthest load 65.0 um        738, farthest pin 66.3 um
 largest pin antenna ratio, no diode    57.8 (lane1_clk)                  31.2 (lane0_clk)
-bench, all twelve runs                 33.0 s at a load of 9 to 12       not measured; about 36 s in
-                                       (31.9 s of processor time); the   release 1.1
-                                       sign-off's bench check 39.5 s
+bench, all twelve runs                 33.0 s at a load of 9 to 12       32.5 s, the same bench at depth 8
+                                       (31.9 s of processor time); the   (commit 95bd7a1, release 1.3's
+                                       sign-off's bench check 39.5 s     function)
                                        with coverage beside it
 =====================================  ================================  ================================
 
@@ -303,7 +305,44 @@ its marker word whatever the depth.
 Release run R2.0
 ----------------
 
-To be filled.
+Two release runs were made, each ``make signoff`` in a clean clone of main
+with ``build/`` linked to an empty cache folder.
+
+* R2.0a, commit dda8e71 (4,255 s). The layout's DEF was L1's byte for byte
+  (f441e796...). The sign-off command with ``--release`` ended with
+  ``SIGNOFF PASS pdr16: 30 passed; not applicable: frozen, rebuilt, levels,
+  faults``, and every own check passed but the cell report, which refused
+  ``wire14072``, a ``sg13g2_buf_2`` that the design repair puts on a long
+  wire, as outside every category. The report now counts ``wire<n>`` as a
+  repair cell (commit a46a996); the run on L1 had not run the cell report.
+* R2.0, commit a46a996, tag ``v2.0`` (3,588 s, 60 minutes). The DEF was again L1's byte for
+  byte. The sign-off command ended with::
+
+    SIGNOFF PASS pdr16: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  and every own check passed: equivalence of the routed netlist with the RTL;
+  the floorplan and scan check on the placed layout (outline, macros, pins,
+  scan, layers, pin buffers, spares) and the pin buffer, tie and spare rules
+  on the routed one; clock trees and Gray buses (40 bits) at both corners;
+  marker-to-strobe, 93.004 ns, margin 21.63 ns; the scan shift through all
+  eight chains (7,061 flops, 3,746 shift cycles) and the four-state reset
+  runs on the RTL and the routed netlist; the SRAM pin check (8 macros, 504
+  pins, 0 faults); the views and their check (0 faults); the pin antenna
+  report (57.8 at lane1_clk); the skew sweep's 61 passes and the skew case
+  on the routed netlist with the slow corner's delays; the cell report; the
+  deskew bench, and the benches on the unfixed deskew, which fail as they
+  must. Each check's bad input was refused. The verdict lines are in
+  ``runs/reports/signoff_2_0.txt``.
+
+The sign-off's figures of R2.0 equal those of the record run on L1: setup
++1.286 ns and hold +0.049 ns, 21.48 mW, static drop 0.096% on VDD and
+0.087% on VSS, coverage 99.374% of lines and 99.083% of branches, mutants
+29 of 30 and 19 of 20, the bench and both netlists' gate simulations from
+three random starts and from all ones (24 of 24).
+
+The kit's extra DRC rules ran on a copy of L1 (section Sign-off run on L1);
+the release runs rebuilt L1's DEF byte for byte, so that run stands for the
+release layout. The GDS of each build differs in its time stamps.
 
 Not run or not covered
 ----------------------

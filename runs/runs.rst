@@ -275,14 +275,39 @@ cell count leaves out fill and the eight macros.
      - 6b6db1d
      - 16
      - sign-off run without ``--release`` on L1, every check but bench,
-       coverage, mutants, gatesim and record: 22 checks pass; the run ended
-       without a report while two parts of the extra DRC rules ran (timing
-       from the sign-off's reports)
+       coverage, mutants, gatesim and record: 22 checks pass; the run was
+       stopped without a report while two parts of the extra DRC rules ran,
+       which a separate run covers (timing from the sign-off's reports)
      - +1.286
      - 0
      - +0.185 / +0.049
      - n/a
      - main rules 0, not judged
+     - 1,288,854
+     - 35,144
+
+   * - R2.0a
+     - dda8e71
+     - 16
+     - release run, ``make signoff`` in a clean clone: SIGNOFF PASS pdr16, every
+       own check but the cell report, which refused ``wire14072``
+     - +1.286
+     - 0
+     - +0.185 / +0.049
+     - n/a
+     - main rules 0
+     - 1,288,854
+     - 35,144
+   * - R2.0
+     - a46a996
+     - 16
+     - release run of release 2.0, ``make signoff`` in a clean clone: SIGNOFF
+       PASS pdr16 and every own check; DEF L1's byte for byte
+     - +1.286
+     - 0
+     - +0.185 / +0.049
+     - n/a
+     - main rules 0; extra rules 0 on L1
      - 1,288,854
      - 35,144
 
@@ -320,7 +345,8 @@ Records
   "Release 1.3"; the kit's extra DRC rules with doubled time-outs on its
   layout: the run record "The kit's extra DRC rules".
 * Release 2.0 at EB_DEPTH 16, its synthesis (S2), its layouts L1 and L2 and
-  the sign-off run on L1: the run record "Release 2.0"; the bench at that
+  the sign-off run on L1 and the release runs R2.0a and R2.0: the run record
+  "Release 2.0" (verdict lines in ``runs/reports/signoff_2_0.txt``); the bench at that
   depth: the run record "Bench at EB_DEPTH 16"; the synthesis against the
   depth study: the run record "Elastic buffer depth".
 * Coverage and mutants on the runs that pass: the run record "Coverage and
