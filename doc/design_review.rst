@@ -9,8 +9,8 @@ release 1.1 fixes. A review of the released deskew after release 1.2 added
 DR-16, and the port-level test of DR-16 found DR-17. Release 1.3 fixes both
 with one change. The derivative at EB_DEPTH = 16 (release 2.0) was reviewed
 against its budgets and limits, which added DR-18 to DR-22. Their tests and
-runs belong to the release run of release 2.0, which is not made yet, so
-those rows stay open until it is.
+runs passed in the release run R2.0 (commit a46a996, run record "Release
+2.0").
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Bench runs are named as the testbench names
 them (``test=workload`` and so on). Runs of the layout flow are named in the run
@@ -389,7 +389,8 @@ Findings
        goal on the cell area, and one of its own can only come from its first
        full layout (specification, section Sign-off).
      - The configuration pdr16 (commit 9a2f8f2), and its sign-off figures in
-       the run record of release 2.0. Open: the release run is not made.
+       the run record of release 2.0: R2.0 gave SIGNOFF PASS pdr16 with
+       722,550 um2 of standard cells and no area goal. Closed.
    * - DR-19
      - The bench outgrows its time. ``test=skew_sweep`` has
        4 x (EB_DEPTH - 6) + 5 spreads with each lane latest in turn, 49
@@ -405,7 +406,11 @@ Findings
        idle machine (specification, section Sign-off).
      - The time of each bench run at depth 16 in its run record, and the
        sign-off's bench, gate simulation and mutant checks within their
-       time-outs in the release run. Open until the release run.
+       time-outs in the release run: 33.0 s for all runs on a shared machine
+       (run record "Bench at EB_DEPTH 16"); in R2.0 the bench, gate
+       simulation (24 of 24) and mutant checks passed within their time-outs.
+       Closed, with a thin margin under load (the sign-off's bench check
+       measured 39.5 s beside its coverage run).
    * - DR-20
      - The plan took DR-12's margin for a quarter of a word at depth 16 and
        called a run at exactly 10 words decisive. The specification's edge
@@ -421,8 +426,8 @@ Findings
        inside the bound (specification, section Skew absorbed by the elastic
        buffers).
      - ``test=skew_sweep`` at that step on the RTL, and on the routed netlist
-       with the slow corner's delays (``make skew-sdf``). Open until the
-       release run: release 2.0 has no routed netlist yet.
+       with the slow corner's delays (``make skew-sdf``): all 61 passes
+       aligned on both in R2.0. Closed.
    * - DR-21
      - A spare rule that counts groups is met while neighbouring units share
        the same few cells of one kind. Release 1.3's change took five mux2
@@ -438,8 +443,8 @@ Findings
      - The floorplan check with this rule, and
        ``make check-floorplan-spares-bad``, which must fail on a copy of the
        placed layout without the spare cells within reach of one read side.
-       Open until the release run: neither has run on a layout of release
-       2.0.
+       In R2.0 the rule held for all seven units (worst counted cell 20.9 um,
+       u_apb) and the bad input failed on the spare rules alone. Closed.
    * - DR-22
      - Release 1.x's fixed core (1883.52 x 1258.74 um) stayed in the flow
        settings and took the place of the outline computed from the area. The
@@ -453,5 +458,6 @@ Findings
        area, each side within 0.5%. The outline is fixed again at the freeze
        (specification, section Floorplan).
      - The floorplan check, and ``make check-floorplan-outline-bad``, which
-       must fail with release 1.x's core on the derivative's netlist. Open
-       until the release run: neither has run on a layout of release 2.0.
+       must fail with release 1.x's core on the derivative's netlist. In R2.0
+       the core lay within -0.31% and -0.19% of the outline from the area,
+       and the bad input failed on the outline rule alone. Closed.

@@ -174,10 +174,15 @@ commit. It builds the layout from synthesis to GDS, runs the sign-off command
 with ``pdr16`` and ``--release`` and then every own check of the project.
 Before it, the sign-off command without ``--release`` ran on layout L1 and
 passed the 22 checks that it finished, bench, coverage, mutants and gate
-simulation left out. It ended before its drc check did (run record "Release
-2.0").
+simulation left out; it was stopped in its drc check, whose extra rules a
+separate run covers (run record "Release 2.0").
 
-R2.0: to be filled from the release run
+Run R2.0, in a clean clone of commit a46a996 (tag ``v2.0``), rebuilt L1's
+DEF byte for byte and ended with ``SIGNOFF PASS pdr16: 30 passed; not
+applicable: frozen, rebuilt, levels, faults`` and every own check passing
+(3,588 s, 60 minutes). An earlier run at commit dda8e71 gave the same verdict, but its cell
+report refused a buffer of the design repair named ``wire<n>``, which it did
+not know; the report counts it as a repair cell since commit a46a996.
 
 Release 1.3
 -----------

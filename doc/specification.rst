@@ -571,8 +571,9 @@ Every bound is a set_max_delay with -ignore_clock_latency and no hold check.
 The first synchronizer stage of each Gray bus is placed beside the Gray register
 that drives it. Eight Gray buses exist at any depth, each of 5 bits at
 EB_DEPTH = 16, and the Gray bus report gives the worst delay and bit skew of
-every bus at the slow and the fast corner. Its figures for release 2.0 come
-from the routed layout, which is not made yet.
+every bus at the slow and the fast corner. On release 2.0's layout (run R2.0)
+the worst of the 40 bits is 1.330 ns with a bit skew of 0.279 ns (lane 0's
+write pointer, slow corner), against the bounds of 6.0 and 2.0 ns.
 
 Marker-to-strobe latency
 ------------------------
@@ -1007,7 +1008,11 @@ Release 1.2's layout has 43 groups, 344 spare cells of its 33,408 standard
 cells (about 1%) and 5,227 um2. Release 1.3 uses eleven of them for the
 deskew change of DR-16 and DR-17 (five mux2, four a21o, a nand2 and a nor2 in
 groups g01, g02, g03, g07 and g08), and 333 are free. The groups and spare
-cells of release 2.0 are counted on its own layout, which is not made yet.
+cells of release 2.0 are counted on its own layout: 61 groups of eight, 488
+cells (47 groups over the rows and two beside each of the seven units of the
+rule by kind), all free, worst distance to a group centre 194.5 um; every unit
+has its two free cells of each kind, the farthest counted 20.9 um from u_apb's
+centre (run R2.0).
 
 Clock trees, power and scan
 ---------------------------
