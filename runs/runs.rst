@@ -251,7 +251,7 @@ cell count leaves out fill and the eight macros.
      - GDS; release 2.0's first layout, no fixed core, the outline from the
        synthesized area (die 1934.4 x 1300.32 um), 61 spare groups with two
        beside each read side, the deskew, the slot timer and the APB
-       registers
+       registers; 32,860 cells placed (29,345 without buffers), 35,144 routed
      - +1.315
      - 0
      - +0.177 / +0.088
