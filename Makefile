@@ -103,6 +103,7 @@ check-bounds: $(BOUNDS_NETLIST)
 -include flow/views.mk
 -include flow/sdfsim.mk
 -include flow/pictures.mk
+-include eco/eco.mk
 
 # sign-off runs; flow/flow.mk sets PLACED_DEF
 EARLY_INPUT = $(or $(wildcard $(PLACED_DEF)),$(SYNTH_NETLIST))

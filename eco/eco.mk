@@ -1,0 +1,97 @@
+# release 2.1: eligible line markers (design review rows DR-23 to DR-27), made
+# as patches to a copy of release 2.0's sources, and as a functional ECO on its
+# routed database (flow/functional_eco.mk)
+ECO_WORK := build/eco
+ECO_SRC := $(ECO_WORK)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model tests design.json
+ECO_CONFIG := signoff/pdr16_eco.toml
+ECO_DESIGN := eco/design.json
+ECO_SYNTH_DIR := $(ECO_WORK)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+
+eco_design_list = $(shell python3 -c 'import json; d = json.load(open("$(ECO_DESIGN)")); print(" ".join(d.get("$(1)") or []))')
+
+.PHONY: eco-src eco-synth eco-model-check eco-bench-signoff
+
+# the patched copy, with the test cases written again by its own generator
+$(ECO_WORK)/src.sha256: FORCE
+	$(call stamp,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort),)
+
+$(ECO_SRC)/done: $(ECO_WORK)/src.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	cd $(ECO_SRC) && python3 model/gen_cases.py > $(CURDIR)/$(ECO_WORK)/gen_cases.log
+	touch $@
+
+eco-src: $(ECO_SRC)/done
+
+# the patched RTL synthesized as the frozen RTL was; the reference of the ECO's equivalence
+eco-synth: $(ECO_SRC)/done
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(call eco_design_list,files)"
+
+eco-model-check: $(ECO_SRC)/done
+	cd $(ECO_SRC) && python3 model/test_model.py && python3 model/pdr_model.py tests/cases
+
+# the patched bench, judged by the sign-off command with the ECO's configuration
+eco-bench-signoff: $(ECO_SRC)/done
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out $(ECO_WORK)/signoff_bench
+
+# the patched bench in the simulator, for the logs that the reports read. The
+# runs start in the patched copy, whose tests/cases is then the bench's default.
+ECO_BENCH_DIR := $(CURDIR)/$(ECO_WORK)/tb
+ECO_BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(",".join(a for a in p.split() if not a.startswith("+cases=")) for p in json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"]))')
+ECO_BENCH_VARS = BENCH_DIR=$(ECO_BENCH_DIR) BENCH_FILES=$(ECO_SRC)/tb/pdr_tb.sv RTL_FILES="$(call eco_design_list,files)"
+
+eco-bench: $(ECO_SRC)/done
+	$(MAKE) --no-print-directory $(ECO_BENCH_DIR)/obj/$(BENCH_TOP) $(ECO_BENCH_VARS)
+	$(MAKE) --no-print-directory eco-bench-runs $(ECO_BENCH_VARS) BENCH_RUNS="$(ECO_BENCH_RUNS)"
+
+eco-bench-runs:
+	@$(call bench_verdict,verilator,cd $(CURDIR)/$(ECO_SRC) && $(ECO_BENCH_DIR)/obj/$(BENCH_TOP),%Error)
+
+.PHONY: eco-bench eco-bench-runs
+
+# design review row DR-16: the bench of the deskew alone, in the patched copy,
+# which drives the overflow events that the ports reach only beyond the skew
+# rule. A run passes as a bench run does.
+ECO_DESKEW_DIR := $(CURDIR)/$(ECO_WORK)/deskew_tb
+ECO_UNFIXED_DIR := $(CURDIR)/$(ECO_WORK)/unfixed
+
+define eco_deskew_bench
+	mkdir -p $(1)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps --top-module deskew_tb \
+	  --Mdir $(1)/obj -o deskew_tb $(2) $(ECO_SRC)/tb/deskew_tb.sv > $(1)/verilate.log 2>&1 \
+	  || { grep -m 20 '%Error' $(1)/verilate.log; exit 1; }
+	$(1)/obj/deskew_tb > $(1)/marker_overflow.log 2>&1; echo $$? > $(1)/marker_overflow.code
+	@grep '^marker_overflow\|^BENCH' $(1)/marker_overflow.log
+endef
+
+eco_deskew_passed = [ "$$(cat $(1)/marker_overflow.code)" = 0 ] && [ "$$(grep -v '^- ' $(1)/marker_overflow.log | grep -v '^$$' | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $(1)/marker_overflow.log
+
+eco-bench-deskew: $(ECO_SRC)/done
+	$(call eco_deskew_bench,$(ECO_DESKEW_DIR),$(ECO_SRC)/rtl/deskew.sv)
+	@if $(call eco_deskew_passed,$(ECO_DESKEW_DIR)); then echo "deskew bench: pass"; else echo "deskew bench: FAIL"; exit 1; fi
+
+# the patched benches on release 1.2's RTL, where the runs of DR-16 must fail:
+# the deskew bench, and test=skew_over at its marker passes
+ECO_UNFIXED_VARS = BENCH_DIR=$(ECO_UNFIXED_DIR) BENCH_FILES=$(ECO_SRC)/tb/pdr_tb.sv RTL_FILES="$(call design_list,files)"
+
+eco-bench-unfixed: $(ECO_SRC)/done
+	$(call eco_deskew_bench,$(ECO_UNFIXED_DIR)/deskew,rtl/deskew.sv)
+	@if $(call eco_deskew_passed,$(ECO_UNFIXED_DIR)/deskew); then echo "deskew bench passed on release 1.2's deskew"; exit 1; fi
+	$(MAKE) --no-print-directory $(ECO_UNFIXED_DIR)/obj/$(BENCH_TOP) $(ECO_UNFIXED_VARS)
+	cd $(ECO_SRC) && $(ECO_UNFIXED_DIR)/obj/$(BENCH_TOP) +test=skew_over +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(ECO_UNFIXED_DIR)/test_skew_over.log 2>&1; true
+	@grep -m 1 'BENCH FAIL' $(ECO_UNFIXED_DIR)/test_skew_over.log || true
+	@if grep -q '^BENCH FAIL skew_over: marker_overflow' $(ECO_UNFIXED_DIR)/test_skew_over.log; then \
+	  echo "release 1.2's RTL fails the deskew bench and the marker passes of test=skew_over, as it must"; \
+	else \
+	  echo "test=skew_over did not fail at its marker passes on release 1.2's RTL"; exit 1; \
+	fi
+
+.PHONY: eco-bench-deskew eco-bench-unfixed
