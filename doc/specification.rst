@@ -16,13 +16,17 @@ registers are listed in the interface description (Keta-PDR interface). This
 document gives the behaviour behind them, the clocking and floorplan, and the
 derivation of the main sizes and margins.
 
-This edition describes release 2.0, which builds the block with elastic
-buffers of EB_DEPTH = 16 words for panels whose lanes arrive up to 10 words
-apart. Its function is that of release 1.3, whose deskew change is now part of
-the sources, and its ports, clocks, modes and port budgets are unchanged.
-Releases 1.0 to 1.3 were built at EB_DEPTH = 8 and are rebuilt from their own
-tags. Every figure below that depends on the depth is given for 16, and a
-figure at depth 8 is marked as such.
+This edition describes release 2.1. Release 2.0 builds the block with
+elastic buffers of EB_DEPTH = 16 words for panels whose lanes arrive up to 10
+words apart. Its function is that of release 1.3, whose deskew change is now
+part of the sources, and its ports, clocks, modes and port budgets are
+unchanged. Release 2.1 is a functional ECO on release 2.0's layout. It lets
+the deskew hold a lane only on an eligible line marker, one that follows a
+line of at least L_long words or starts a frame, so that a search can no
+longer lock the lanes one line apart on short lines (section Skew absorbed by
+the elastic buffers). Releases 1.0 to 1.3 were built at EB_DEPTH = 8 and are
+rebuilt from their own tags. Every figure below that depends on the depth is
+given for 16, and a figure at depth 8 is marked as such.
 
 Data path
 ---------
@@ -43,12 +47,14 @@ bits     field
 Each lane carries channels 0 to 15 in order and repeats. A display line is
 nominally 512 words, which is 32 samples of each channel, and starts with
 channel 0. Lines may be shorter or longer, but not shorter than 16 words, the
-length for which the slot timer's loop and the window rules are specified. At
-EB_DEPTH = 16 a wide lane spread needs longer lines for the search to align
-(section Skew absorbed by the elastic buffers). The template and accumulator
-pipelines still keep their memories consistent on shorter lines, because a
-row that meets the pending write-back of its own word in the next slot takes
-the new value through a bypass. The word index of a word is its
+length for which the slot timer's loop and the window rules are specified.
+From release 2.1 a frame, counted from one frame marker to the next, must hold
+at least L_long = 2 x EB_DEPTH - 5 words, which is 27 words or two lines of 16
+words at EB_DEPTH = 16. On lines shorter than L_long a search locks only on a
+frame marker (section Skew absorbed by the elastic buffers). The template and
+accumulator pipelines still keep their memories consistent on shorter lines,
+because a row that meets the pending write-back of its own word in the next
+slot takes the new value through a bypass. The word index of a word is its
 distance from the last line marker (0 for the marker word itself), its
 channel is the word index modulo 16, and its phase bin is the word index
 divided by 16, held at 31 for longer lines.
@@ -78,12 +84,27 @@ is dropped. The first dropped word of a run of drops sends one overflow event.
 Events cross to the core as toggles (one flip-flop per event kind that changes
 state once per event), so that no event is lost and none is repeated.
 
+Line counter (release 2.1). Each lane counts the words that it receives since
+its last line marker, dropped words included. A word with the line marker sets
+the count to 1, and every other word adds 1 until the count reaches L_long,
+where it stays. A line-marker word is eligible when the count before it has
+reached L_long, that is when the line before it held at least L_long words.
+The eligible mark is registered with its word at the write edge and stored
+with it in the elastic buffer. A lane or core reset clears the count, which
+starts again with the first word after the reset ends. At the first marker
+after a reset the count is therefore a lower bound on the line before, and
+that marker is eligible only once L_long words have come since the reset
+(DR-25). L_long = 2 x EB_DEPTH - 5 words (27 at EB_DEPTH = 16) is derived in
+section Skew absorbed by the elastic buffers. The counter has 5 bits at
+EB_DEPTH = 16, 4 at 8 and 6 at 32.
+
 Elastic buffer
 ~~~~~~~~~~~~~~
 
-Each lane has EB_DEPTH words of 16 flip-flops, written in the lane domain and
-read by the core through a multiplexer. ``EB_DEPTH`` is a parameter of ``pdr``
-and takes 8, 16 or 32. An elaboration assertion rejects any other value,
+Each lane has EB_DEPTH words, written in the lane domain and read by the core
+through a multiplexer. A buffer word holds the 16 bits of the lane word and,
+from release 2.1, the eligible mark in bit 16. ``EB_DEPTH`` is a parameter of
+``pdr`` and takes 8, 16 or 32. An elaboration assertion rejects any other value,
 because a Gray pointer that wraps at a count other than a power of two changes
 more than one bit at the wrap. Pointers have log2(EB_DEPTH) + 1 bits. The Gray
 write pointer is synchronized into the core by a two-flop synchronizer, and the
@@ -113,8 +134,8 @@ inverted. Each of the eight Gray buses therefore carries 5 bits, 40 bits in
 all, and every bit is held to the 6.0 ns delay bound and the 2.0 ns bit skew
 at both corners (section Crossings).
 
-The head word is chosen from the 16 words by a 16-to-1 multiplexer of 16 bits
-on each read side, selected by the four low bits of the binary read pointer.
+The head word is chosen from the 16 words by a 16-to-1 multiplexer on each
+read side, selected by the four low bits of the binary read pointer.
 Its paths from the buffer words are crossings under the 6.0 ns bound, and its
 paths from the read pointer are core paths of one core cycle. Both are one
 multiplexer level longer than at depth 8. In release 1.3 the worst setup path
@@ -123,6 +144,16 @@ multiplexer into the deskew, with +1.160 ns of slack against its bound (run
 record "Release 1.3"). The routed figure of release 2.0 is to come from its
 first full layout.
 
+Release 2.0's core read the sample and the line marker of every lane and the
+frame marker of lane 0 alone, so synthesis removed the stored tag bits, the
+stored frame bits of lanes 1 to 3 and their input register bits. Release 2.1
+also reads the frame bits of lanes 1 to 3 and the eligible mark of every lane.
+That adds 112 stored bits at EB_DEPTH = 16 (64 eligible marks and 48 frame
+bits), their head multiplexer bits and three input register bits. Each such
+bit is written at the same edge as its word and read under the same
+synchronized write pointer, so no crossing and no Gray bus is added (section
+Crossings).
+
 Deskew (deskew, core_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -130,8 +161,12 @@ The deskew has three states: search, wait and locked. It keeps a held flag for
 each lane.
 
 * Search and wait. A lane that is not held and not empty either pops its head
-  word (discarding it) or, if the head word carries the line marker, becomes
-  held and keeps the word. The state is wait while at least one lane is held.
+  word (discarding it) or, if the head word is a line marker that is eligible
+  or carries the frame marker, becomes held and keeps the word. Release 2.0
+  held every line marker. Held markers must agree on the frame bit (release
+  2.1, DR-24). While any held marker carries the frame marker, every held lane
+  whose marker does not is released, its marker is popped in the same cycle,
+  and the lane searches on. The state is wait while at least one lane is held.
   When all four lanes are held the state becomes locked. Discards do not wait
   for row slots, so a lane can lose one word a core cycle.
 * Locked. A row is popped from all four buffers together when all four are
@@ -152,11 +187,19 @@ The deskew returns to search, clearing every held flag, in these cases:
   overflow's cycle, so the search does not lock again on the marker row at
   the heads and locks on the next line marker (DR-16 and DR-17, from release
   1.3);
-* a head row whose four line-marker bits differ while locked. This means a
-  lane lost or gained a word, which no buffer flag shows. The row is not popped
-  and an alignment-error event is sent. The search that follows holds the lanes
-  whose head word is already the marker, so the deskew locks again on that same
-  line and no healthy lane overflows.
+* a head row whose four line-marker bits differ while locked, or from release
+  2.1 whose four frame bits differ. This means a lane lost or gained a word,
+  or that the lanes hold words of different lines, which no buffer flag shows.
+  The row is not popped and an alignment-error event is sent. The search that
+  follows holds the lanes whose head word is already a marker that it may
+  hold. On lines of L_long words or more a lane that lost or gained a word
+  therefore locks again on that same line, and no healthy lane overflows. On
+  shorter lines the search discards those markers and locks on the next frame
+  marker.
+
+Where this specification says that a search locks on the next line marker,
+from release 2.1 it locks on the next marker that it may hold, which on lines
+shorter than L_long is the next frame marker.
 
 Overflow events in search and all tag-error events change no state. Every event
 sets its sticky bit in the APB registers (DR-2). Each entry into search from
@@ -575,6 +618,12 @@ every bus at the slow and the fast corner. On release 2.0's layout (run R2.0)
 the worst of the 40 bits is 1.330 ns with a bit skew of 0.279 ns (lane 0's
 write pointer, slow corner), against the bounds of 6.0 and 2.0 ns.
 
+The eligible marks and the frame bits that release 2.1 reads are buffer word
+bits like the others. The bound on the buffer words names every flip-flop of
+them, so it covers the new bits with the constraints unchanged. On the ECO's
+layout the worst path from a new bit into the deskew has (R2.1: slack against
+the 6.0 ns bound, slow corner).
+
 Marker-to-strobe latency
 ------------------------
 
@@ -613,6 +662,10 @@ included, finds its buffer empty. The path is the same at EB_DEPTH = 16 as at
 8, and the bound stays 123.35 ns. The testbench measures
 the path at 0 and at 10 words of skew besides the workload run. The figures
 of release 2.0 are to come from its bench run and its routed timing.
+
+Release 2.1 adds no stage to the path. The eligible mark is registered with
+its word at the write edge and read by the deskew in the lock cycle, as the
+line marker is.
 
 Skew absorbed by the elastic buffers
 ------------------------------------
@@ -761,23 +814,85 @@ the locked state's marker comparison raises the alignment error at the next
 line marker (R2-4).
 
 A search that starts between the lanes' line markers (after a lane reset, a
-core reset or an overflow) can find a lane that holds the marker of an earlier
-line than the others. The time from that marker to the others' next markers
-is one line less the spread, and it acts as a spread of its own. The lane
-overflows in the wait state before the others' markers come, and the held
-markers are dropped (R2-1), at every delay and phase only when that time is at
-least S_certain, so only on lines of at least S + S_certain. At EB_DEPTH = 16
-and a spread just under the rule's 11 lane cycles, that is 24.22 lane cycles,
-lines of 25 words or more. On a shorter line the lock can hold with the lanes
-one line apart, and it certainly does when one line less the spread is within
-the rule. For example, a line of 16 words and a spread of 6 words give the
-lane a lead of 10 words. On lines of equal length the line-marker bits and the
-channel tags then agree, so neither the marker comparison nor the tag check
-sees it. At EB_DEPTH = 16 the shortest specified line of 16 words is therefore
-safe only for spreads below 2.78 lane cycles. At depth 8 every line of 16
-words was safe within the rule, which needed at most 3 + 5.22 = 8.22 lane
-cycles. The display's lines (512 words nominal) and the testbench's (64
-words) are far longer.
+core reset, an overflow or an alignment error) can find a lane that holds the
+marker of an earlier line than the others. The time from that marker to the
+others' next markers is one line less the spread, and it acts as a spread of
+its own. The lane overflows in the wait state before the others' markers
+come, and the held markers are dropped (R2-1), at every delay and phase only
+when that time is at least S_certain, so only on lines of at least
+S + S_certain. At EB_DEPTH = 16 and a spread just under the rule's 11 lane
+cycles, that is 24.22 lane cycles, lines of 25 words or more. On a shorter
+line release 2.0 could lock with the lanes one line apart, and certainly did
+when one line less the spread was within the rule. For example, a line of 16
+words and a spread of 6 words give the lane a lead of 10 words. On lines of
+equal length the line-marker bits and the channel tags then agree, so neither
+the marker comparison nor the tag check sees it, and every row mixes two
+lines with no event (DR-23). The shortest specified line of 16 words was safe
+in release 2.0 only for spreads below 2.78 lane cycles. At depth 8 every line
+of 16 words was safe within the rule, which needed at most 3 + 5.22 = 8.22
+lane cycles.
+
+Line markers alone cannot tell the two locks apart. On 16-word lines at a
+spread of 6 words a lead of 10 words is as much within the rule as the true
+alignment. Release 2.1 therefore holds a lane only on an eligible line marker,
+one that follows a line of at least L_long words (section Lane receive), or on
+a frame marker, because frames are long. L_long is twice the certain-overflow
+spread, rounded up to whole words. S_certain is EB_DEPTH - 2 lane cycles less
+(3 x 8.474 - 3.8) / 27.777 = 0.78 of a lane cycle, so
+
+    L_long = 2 x EB_DEPTH - 5 words,
+
+which is 27 words at EB_DEPTH = 16 (against 2 x 13.22 = 26.44 lane cycles),
+11 at depth 8 and 59 at depth 32. Two held markers of different lines then
+fall into one of three cases:
+
+* Neither carries the frame marker. The newer one is then eligible, so the
+  line before it held at least L_long words, and the lane that holds the older
+  marker leads by at least L_long - S. Wherever a lock on the right line can still hold,
+  S is below S_certain, and the lead is more than L_long - S_certain, which is
+  27 - 13.22 = 13.78 lane cycles at EB_DEPTH = 16 and at least S_certain at
+  every depth. That lane overflows in the wait state at every delay and phase,
+  the held markers are popped (R2-1), and the search goes on. At a spread of
+  S_certain or more every lock attempt overflows in any case, so the outcome
+  beyond the rule stays that of DR-14. An L_long of 25 words would cover the
+  rule alone. On lines of 25 words a spread of 12.5 words (347.2 ns, in the
+  free range) leaves a lead of 12.5 words, also 347.2 ns. That is below the
+  354.98 ns from which zero delay brings the overflow at any phase, so at zero
+  delay the lock holds one line off at every phase (DR-26).
+* One held marker carries the frame marker and another does not. The lanes
+  without it are released and their markers popped (section Deskew), so such
+  markers are never locked together (DR-24).
+* Both carry the frame marker. They lie at least a frame apart, and a frame
+  of at least L_long words gives the lead of the first case.
+
+Frames must therefore hold at least L_long words. With frames of at least two
+16-word lines, a pairing one frame off leads by at least 32 - 11 = 21 words
+within the rule and overflows. The count after a reset is a lower bound on
+the line before the first marker, so a mark given then is never wrong; at
+worst a marker that follows a long line is taken as ineligible.
+
+Outcomes of release 2.1:
+
+* Lines of L_long words or more. Every marker is eligible, and the block
+  behaves as release 2.0 cycle for cycle: the same locks, rows, line-marker
+  events and DR-16 pops at every spread. The exception is the first marker
+  after a lane or core reset that ended fewer than L_long words before it,
+  about 5% of reset phases on 512-word lines. Unless that marker carries the
+  frame marker it is not eligible, the lane discards it, and the lock comes
+  one line later. Lanes that meanwhile hold their own marker of that line
+  wait a line for the lane and overflow in the wait state, so their overflow
+  bits are set and one more search is counted before that lock (R2-1).
+* Lines shorter than L_long. No line marker is eligible, and a search locks
+  on the next frame marker, so a new lock can take up to one frame. The lock
+  after an alignment error no longer comes on the same line. The line-marker
+  events of the lines that pass during the search are missing, so the slot
+  timer's line count at the frame event of the lock is short by those lines,
+  and the slot loop updates on that count.
+* Lines of both kinds. A marker that follows a line of L_long words or more is
+  eligible, and a search can lock on it.
+
+The display's lines (512 words nominal) and the testbench's workload lines
+(64 words) are longer than L_long.
 
 The search after an overflow in the locked state starts past the line's
 marker row, because the overflow pops the marker words at the heads (section
@@ -914,10 +1029,15 @@ sizes nor removes it, nor buffers the port's own wire. The block's wiring of a
 port therefore ends within about 50 um of the pin, so the port's antenna
 ratio and its timing no longer depend on the placement inside the block. The
 six clock ports (core_clk, lane0_clk to lane3_clk, pclk) are left out: they
-keep their clock tree roots. Inputs that no logic reads (lane1_data[15] to
-lane3_data[15], paddr[1:0] and pwdata[31:24]) get no buffer; the scan inputs
-get theirs, since the chains read them once stitched. The port budgets are
-unchanged, and no constraint was added for these cells.
+keep their clock tree roots. Inputs that no logic reads (paddr[1:0] and
+pwdata[31:24], and lane1_data[15] to lane3_data[15] up to release 2.0) get no
+buffer; the scan inputs get theirs, since the chains read them once stitched.
+The port budgets are unchanged, and no constraint was added for these cells.
+
+Release 2.1 reads lane1_data[15] to lane3_data[15], the frame markers of
+lanes 1 to 3. Its ECO gives each of them a pin buffer by the same rule, at
+free sites next to the pin, with no cell of release 2.0 moved (R2.1: largest
+distance from a new buffer's centre to its pin's centre, against 50 um).
 
 Shared tie cells. A tie cell (sg13g2_tielo or sg13g2_tiehi) drives at most
 N = 8 pins, all within R = 70 um (x plus y) of its centre:
@@ -1071,6 +1191,17 @@ within the last word, and keeps the 303.55 ns step (section Skew absorbed by
 the elastic buffers). The time of each run at depth 16 is to come from the
 bench run of release 2.0.
 
+Release 2.1 signs off under the configuration pdr16-eco. It includes release
+2.0's locked limits and holds a frozen table taken from release 2.0's DEF:
+the ports, pins, pin order, outline, the placement of every release 2.0 cell
+and the clock tree, with the cells that the ECO adds listed as exceptions.
+Release 2.0's bench took 39.5 s of the 40 s in its sign-off's bench check,
+with the coverage runs beside it, and the new test needs room (DR-27). A
+saving measured in the existing runs comes before the new test, which keeps
+to the passes that decide, and the bench of release 2.1 must stay at or below
+34 s in the release run's bench check, with no pass that decides an outcome
+dropped (R2.1: bench time in the release run's bench check).
+
 Sizes
 -----
 
@@ -1101,6 +1232,15 @@ release 1.2's layout). The synthesis of commit 9a2f8f2 gives 28,281 cells
 nor tie cells, and 7,061 registers, against run P16's 28,371 and 27,015 on
 earlier RTL. Its placed and routed counts are to come from the first full
 layout of release 2.0.
+
+Release 2.1 adds four line counters, 112 stored bits with their head
+multiplexer bits, three input register bits, three pin buffers and a few gates
+in the deskew. The plan put them at about 350 cells, about 1.5% of the
+standard cell area. Synthesis of the patched RTL at commit 5292f59 gives
+28,536 cells against release 2.0's 28,281, with 135 registers more (the 112
+stored bits, 20 counter bits and the three input register bits). The ECO adds
+(R2.1: cells added to the routed layout, of them flip-flops) to release 2.0's
+routed layout.
 
 RTL freeze
 ----------
@@ -1150,3 +1290,13 @@ Release 2.0 takes release 1.3's sources with its deskew change folded in
 frozen yet, and its coverage and mutant figures are to come from its own
 sign-off runs. Until the freeze the outline follows the synthesized area, and
 at the freeze the core is fixed (section Floorplan, DR-22).
+
+Release 2.1 changes the lane receive, the elastic buffer words and the deskew
+for design review rows DR-23 to DR-26, in the form of release 1.1. Release
+2.0's RTL stays in the sources, and its database is rebuilt byte for byte
+(DEF SHA-256 f441e796..., that of run R2.0). The changes to the RTL, the
+reference model, the testbench and the test cases stand as patches applied to
+a copy. A scripted ECO stage adds the new cells to the routed database beside
+their logic and moves no cell of release 2.0. The new flip-flops are scan
+flip-flops on their lane's clock tree, stitched into a chain of their own
+lane domain.
