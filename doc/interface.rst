@@ -55,20 +55,55 @@ the lanes is counted at the pins, from the lane clock edge that launches the
 earliest lane's line-marker word to the edge that launches the latest lane's.
 While the spread is under 11 lane cycles, which is 10 words and any fraction
 of a word (plus or minus 5 words about the lanes' mean), the deskew locks with
-no overflow and no new search. On lines as long as the next paragraph asks,
-every row then holds one sampling instant of all four lanes. At a wider
+no overflow and no new search, and every row then holds one sampling instant
+of all four lanes. At a wider
 spread each lock either gives such rows or ends in an overflow of the
 earliest lane, which sets its EVENTS bit and counts one search in
 CORE_STATUS.search_count. From 13.22 lane cycles on, every lock ends in that
 overflow. The derivation and the figures in nanoseconds are given in the
 specification, section Skew absorbed by the elastic buffers.
 
-A search that starts between the lanes' line markers, after a reset or an
-overflow, reaches the same line on all four lanes only if a line lasts at
-least the spread plus 13.22 lane cycles, which is 25 words at the full spread
-of the rule. On shorter lines the lanes can lock one line apart, and on lines
-of equal length no EVENTS bit shows it. Display lines of the nominal 512
-words are far longer.
+In release 2.0 a search that started between the lanes' line markers, after
+a reset or an overflow, reached the same line on all four lanes only if a
+line lasted at least the spread plus 13.22 lane cycles, which is 25 words at
+the full spread of the rule. On shorter lines the lanes could lock one line
+apart, and on lines of equal length no EVENTS bit showed it (design review,
+row DR-23). Release 2.1 removes that case with the rules of the next section.
+
+Lines and frames (release 2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every lane must send frames of at least L_long = 2 x EB_DEPTH - 5 words,
+which is 27 words at EB_DEPTH = 16, counted from one frame marker to the
+next. Two lines of 16 words make such a frame. Lines keep their minimum of 16
+words.
+
+A deskew search, after a lane or core reset, an overflow or an alignment
+error, locks only on line markers that follow a line of at least 27 words, or
+on frame markers. A lane counts its words from the end of its last reset, so
+its first line marker after the reset qualifies only once 27 words have come
+since then. What the ports and registers show:
+
+* Lines of 27 words or more. Locks, rows, line-marker events, strobes and
+  EVENTS are those of release 2.0. The exception is a reset that ends fewer
+  than 27 words before a lane's next line marker, about 5% of reset times on
+  lines of 512 words. Unless that marker is a frame marker the lock comes one
+  line later. If other lanes meanwhile hold their own marker of that line,
+  they wait a line for that lane and overflow, so their overflow bits are set
+  in EVENTS and CORE_STATUS.search_count counts one more search before the
+  lock.
+* Lines shorter than 27 words. A search locks on the next frame marker, so a
+  lock can take up to one frame, after an alignment error too. The lines that
+  pass during the search raise no line-marker event, so the slot loop takes
+  the frame event of the lock with those lines missing from its line count.
+  Where this description says that the deskew locks again on the next line
+  marker, on such lines it locks on the next frame marker.
+* Frame-bit mismatch. In the locked state a marker row whose four frame
+  markers differ sets EVENTS bit 8 (alignment error) and counts one search in
+  CORE_STATUS.search_count, as a row whose line markers differ does.
+
+With frames shorter than 27 words two lanes can again lock one frame apart,
+and no EVENTS bit shows it.
 
 Result stream
 ~~~~~~~~~~~~~
@@ -236,4 +271,5 @@ Lane errors and the alignment error (DR-2)
   to it. An event that arrives in the same pclk cycle as the clearing write sets
   the bit again, so no event is lost. Each overflow in the wait or locked state
   and each alignment error also restarts the deskew search, which
-  CORE_STATUS.search_count counts.
+  CORE_STATUS.search_count counts. From release 2.1 the alignment error is
+  also set by a marker row whose frame markers differ.
