@@ -10,7 +10,11 @@ DR-16, and the port-level test of DR-16 found DR-17. Release 1.3 fixes both
 with one change. The derivative at EB_DEPTH = 16 (release 2.0) was reviewed
 against its budgets and limits, which added DR-18 to DR-22. Their tests and
 runs passed in the release run R2.0 (commit a46a996, run record "Release
-2.0").
+2.0"). DR-23 is the short-line case that release 2.0's specification derived
+and listed as a limitation. Release 2.1 fixes it with eligible line markers,
+a functional ECO on release 2.0's layout, and the review of that plan against
+the released deskew, lane receive and elastic buffer added DR-24 to DR-27.
+Rows DR-23 to DR-27 stay open until the release run R2.1.
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Bench runs are named as the testbench names
 them (``test=workload`` and so on). Runs of the layout flow are named in the run
@@ -461,3 +465,120 @@ Findings
        must fail with release 1.x's core on the derivative's netlist. In R2.0
        the core lay within -0.31% and -0.19% of the outline from the area,
        and the bad input failed on the outline rule alone. Closed.
+   * - DR-23
+     - At EB_DEPTH = 16 a search that starts between the lanes' line markers
+       (after a reset, an overflow or an alignment error) can lock the lanes
+       one line apart on lines shorter than 25 words. With 16-word lines and a
+       spread of 6 words the lane that holds the older marker leads by 10
+       words and does not overflow, and every row mixes two lines, with
+       matching marker bits and tags and no event. The specification allows
+       16-word lines, and on them release 2.0 is safe only at spreads below
+       2.78 lane cycles.
+     - serious (silent misalignment inside the rule)
+     - Release 2.1, a functional ECO on release 2.0's layout. Each lane counts
+       the words since its last line marker and marks a marker eligible when
+       the line before it held at least L_long words. The deskew holds a lane
+       only on an eligible marker or a frame marker, and frames must hold at
+       least L_long words (specification, sections Lane receive, Deskew and
+       Skew absorbed by the elastic buffers).
+     - A new bench test whose samples encode line and word, so that a mixed
+       row shows at the ports (R2.1: the test's name): 16-word lines at
+       spreads of 3, 6 and 10.93 words with two lanes latest, and searches
+       started between the markers after a core reset and after an overflow.
+       It must fail on release 2.0's RTL and pass on the patched RTL and on
+       the ECO's netlist. Open, to be closed by the release run R2.1.
+   * - DR-24
+     - An eligible marker without the frame marker can be followed 16 words
+       later by a frame marker. Lines of 512 words, then 16 (marker E), then
+       16 (marker F, a frame marker). Lanes 0 and 1 launch at t, lanes 2 and 3
+       at t + 6 words, and a lane 0 reset ends at t + 3 words, so lane 1's E
+       is discarded during it. Lanes 2 and 3 hold E, lanes 0 and 1 hold F at
+       t + 16, and the lock holds one line off after 10 words of wait, under
+       the 322.24 ns bound below which no lane overflows.
+     - serious
+     - Held markers must agree on the frame bit. While one held marker carries
+       it, the held lanes whose markers do not are popped and search on. The
+       locked state compares the four frame bits of each marker row with the
+       line-marker bits and raises the alignment error on a mismatch. The
+       frame bits of lanes 1 to 3, stored but not read in release 2.0, are
+       read for it (specification, section Deskew).
+     - That line pattern with the lane 0 reset between the markers, in the
+       new test of DR-23. Open, to be closed by the release run R2.1.
+   * - DR-25
+     - In the plan the first marker after a lane reset was never eligible, so
+       the healthy lanes overflowed at every lane reset. On 512-word lines
+       with no spread and a lane 2 reset released in mid-line, lanes 0, 1 and
+       3 hold marker X, lane 2 discards it, EVENTS reads an overflow and one
+       more search is counted. ``test=realign``'s lane 0 reset fails this way,
+       at depth 8 too.
+     - serious
+     - The line counter starts at the reset's end, so at the first marker it
+       is a lower bound on the line before, and that marker is eligible once
+       L_long words have come since the reset. A reset that ends fewer than
+       L_long words before a marker still costs one line, with the overflow
+       and the search, as the specification and the interface description
+       state.
+     - ``test=realign`` with release 2.0's expectations where the reset ends
+       L_long words or more before the marker, and a case that ends within
+       L_long words. Open, to be closed by the release run R2.1.
+   * - DR-26
+     - An L_long of 25 words covers spreads inside the rule only. On lines of
+       25 words at a spread of 12.5 words (347.2 ns, in the free range beyond
+       the rule) the late lane holds the older marker 12.5 words ahead. That
+       is below the 354.98 ns from which zero delay can bring the overflow,
+       so at zero delay the lock holds one line off at every phase.
+     - serious (beyond the rule the outcome must still be aligned rows or a
+       flagged overflow)
+     - L_long is twice the certain-overflow spread, rounded up:
+       2 x EB_DEPTH - 5, which is 27 words at depth 16, 11 at depth 8 and 59
+       at depth 32. A lock one line off then leads by at least 13.78 lane
+       cycles at depth 16 wherever a correct lock can hold, and overflows.
+       The counter's width follows from L_long (5 bits at depth 16, 6 at 32).
+     - Lines of 26 and 27 words at a spread just under the certain-overflow
+       spread, in the new test of DR-23. Open, to be closed by the release
+       run R2.1.
+   * - DR-27
+     - The bench has no room for the new test. Release 2.0's sign-off bench
+       check measured 39.5 s against 40 s, and a skew pass costs about 59 ms,
+       so ten new passes would break the limit.
+     - serious
+     - A saving measured in the existing runs lands before the new test, and
+       the new test keeps to the passes that decide, about 12. The bench of
+       release 2.1 stays at or below 34 s in the release run's bench check,
+       and no pass that decides an outcome is dropped (specification, section
+       Sign-off).
+     - The bench time in the release run's bench check, and the time of each
+       run in its run record. Open, to be closed by the release run R2.1.
+
+Notes of the release 2.1 review
+-------------------------------
+
+Three minor points were taken into the plan without a row of their own:
+
+* On 16-word lines a search waits for the next frame marker, so a lock can
+  take a frame, and the slot loop takes a frame event with that frame's lines
+  missing. The specification and the interface description state it, and the
+  new test of DR-23 measures it.
+* The line counter counts received words, dropped ones included, and is sized
+  from L_long, since 5 bits cannot reach the 59 words of depth 32.
+* The test cases start after the core reset with a short lead-in, so their
+  first markers can be ineligible. The case generator writes them again, and
+  ``test=skew_over`` keeps its first attempt beyond the rule.
+
+The review also checked the following by reasoning and found them sound.
+They are not tests.
+
+* On 512-word lines every marker is eligible, and the lock, rows, events and
+  DR-16 pops match release 2.0 from 0 to 10.93 words of spread.
+* With frames of at least two 16-word lines a pairing one frame off leads by
+  at least 21 words and overflows.
+* No livelock follows an R2-1 overflow.
+* The eligible mark is registered with its word at the write edge and used in
+  the lock cycle, so the marker-to-strobe path keeps its cycles (93.0 ns in
+  run R2.0, against 123.35 ns).
+* No Gray bus is added, and the stored bits fall under the same 6.0 ns bound
+  as the words.
+* The added cells, about 245 before DR-24's frame bits and about 350 with
+  them, can be placed beside their logic at 53% utilization. The added
+  gates sit on deskew and read-pointer paths with +1.659 and +1.837 ns of
+  slack in release 2.0's layout.
