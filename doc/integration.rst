@@ -8,16 +8,77 @@ SG13G2. Its ports and their behaviour are given in the interface description
 besides: the outline and pins, the clocks, resets and constraints, the supply,
 what the top may route over the block, and the antenna values at the pins.
 
-The block delivered is release 2.0, release 1.3's function at EB_DEPTH = 16 in
-a new full layout with an outline of its own (section Changes in release
-2.0). Figures name the layout that made them. Unless a figure names another
-run, it is from layout L1 of release 2.0 (commit 6b6db1d, which the RTL
+The block delivered is release 2.1, a functional ECO on the layout of release
+2.0 that keeps its outline, pins and pin order (section Changes in release
+2.1). Release 2.0 is release 1.3's function at EB_DEPTH = 16 in a new full
+layout with an outline of its own (section Changes in release 2.0). Figures
+name the layout that made them, and the section on release 2.1 gives the
+figures that its ECO changes. Unless a figure names another run, it is from layout L1 of release 2.0 (commit 6b6db1d, which the RTL
 freeze at commit 70318af rebuilt byte for byte, run record "Release 2.0"):
 its flow reports, the sign-off command's run on it without ``--release``, and
 ``make views``, ``make report-pin-antennas``, ``make check-clock-trees`` and
 ``make check-floorplan-final`` on it. A section that gives figures of release
 1.x, where release 2.0 has none, says so. The sections on the changes in
 releases 1.1 to 1.3 describe release 1.x, which rebuilds from its tags.
+
+Changes in release 2.1
+----------------------
+
+Release 2.1 changes how the deskew searches on short lines (review rows DR-23
+to DR-27; Keta-PDR interface, section Lines and frames). It is a functional
+ECO on release 2.0's routed layout, which ``make`` rebuilds byte for byte
+(DEF SHA-256 f441e796..., that of run R2.0). The ECO adds (R2.1: standard
+cells added, of them flip-flops) standard cells, each beside its logic: the
+line counters, the stored eligible marks and frame bits with their
+multiplexer bits, three input register bits, a few gates in the deskew and
+three pin buffers. No cell of release 2.0 is moved, removed or resized, and
+the sign-off's frozen check holds the ports, pins, pin order, outline,
+placement and clock tree of release 2.0 (configuration pdr16-eco). Unless a figure names release 2.1, the
+sections below give release 2.0's.
+
+Pins and outline. The abstract keeps release 2.0's outline of 1934.4 x
+1300.32 um, its 214 signal pins with their direction, layer, position and
+order, and its supply pins. The inputs lane1_data[15] to lane3_data[15], the
+frame markers of lanes 1 to 3, are now read. Each drives a pin buffer, so the
+abstract gives each of them the buffer's gate, 0.1807 um2 of
+``ANTENNAGATEAREA``, where release 2.0 gave none (section Antennas). Their
+buffers lie (R2.1: largest distance from pin centre to buffer centre) from
+their pins, and the largest cumulative antenna ratio of the three is (R2.1:
+ratio, pin). The unread inputs are now paddr[1:0] and pwdata[31:24].
+
+Timing models. The three inputs get setup and hold arcs against their lane
+clocks, under the same port budget as the other lane data (valid 2.5 to
+12.0 ns after the lane clock at the pin). The arcs that moved are listed from
+``make report-views-change`` of release 2.1 against release 2.0, at the views
+check's point (R2.1: report name, the number of arcs in each model, the arcs
+changed at each corner and the largest changes by interface).
+
+Scan chains. The flip-flops that the ECO adds are scan flip-flops on their
+lane's clock tree, stitched into the chain of their lane. Synthesis of the
+patched RTL gives 135 more registers. By the RTL they are 21 in lane 0 (the
+counter and the eligible marks) and 38 in each of lanes 1 to 3 (with the
+frame bits and the input register bit), (R2.1: the lengths of chains 3 to 6
+and the shift cycles of a flush).
+
+The input stream. Each lane must send frames of at least L_long = 2 x
+EB_DEPTH - 5 words, which is 27 words at EB_DEPTH = 16, from one frame marker
+to the next. Lines keep their minimum of 16 words. A search of the deskew
+locks only on a line marker that follows a line of at least 27 words, or on a
+frame marker. On lines of 27 words or more the block behaves as release 2.0,
+except that a lane or core reset that ends fewer than 27 words before a lane's
+next line marker delays the lock by one line. On shorter lines a new lock
+comes at the next frame marker, up to one frame after the search starts, also
+after an alignment error.
+
+What the top level does. The views of release 2.1 replace those of release
+2.0 file for file. Placement, pin access and routing at the top need no
+change. The top's antenna check must take the new values at lane1_data[15] to
+lane3_data[15], and top timing must be run again with the new models, or the
+new netlist and SPEF. Test patterns must be generated again, since the lane
+chains are longer. The AFE side must keep frames of at least 27 words.
+Software sees the new outcomes of the interface description, section Lines
+and frames: a lock that can take up to a frame on short lines, and the
+alignment error on a marker row whose frame markers differ.
 
 Changes in release 2.0
 ----------------------
@@ -620,10 +681,10 @@ came out the same with and without them; not repeated on a later layout).
 Source latency is set to zero. Output loads stay at the constraints' 20 fF,
 but the output arcs are tables over load.
 
-Inputs that the logic never reads (``lane1_data[15]`` to ``lane3_data[15]``,
-``paddr[1:0]``, ``pwdata[31:24]``) and the static test inputs ``test_mode``
-and ``scan_en`` have no arcs. The reset inputs have setup (recovery) arcs
-against the clocks of the registers they reach and no hold arcs, since the
+Inputs that the logic never reads (``paddr[1:0]``, ``pwdata[31:24]``, and in
+release 2.0 ``lane1_data[15]`` to ``lane3_data[15]``) and the static test
+inputs ``test_mode`` and ``scan_en`` have no arcs. The reset inputs have
+setup (recovery) arcs against the clocks of the registers they reach and no hold arcs, since the
 constraints declare no hold relation for them.
 
 Supply and power grid
@@ -706,6 +767,9 @@ report-pin-antennas`` on it.
   ``sg13g2_buf_16``) at core_clk, lane2_clk, lane3_clk and pclk, 4.3524 um2
   (three) at lane0_clk and 0.7254 um2 (one ``sg13g2_buf_8``) at lane1_clk.
   The 13 unread inputs (section Timing models) have no gate and no value.
+  In release 2.1 lane1_data[15] to lane3_data[15] are read through pin
+  buffers of their own, so 118 signal inputs carry 0.1807 um2 and 10 unread
+  inputs none.
 * ``ANTENNADIFFAREA`` at every one of the 80 outputs, 0.7086 um2, the drain of
   the output's pin buffer. No pin carries an antenna diode.
 * ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` per layer, and
