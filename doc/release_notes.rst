@@ -1,6 +1,134 @@
 Keta-PDR release notes
 ======================
 
+Release 2.1
+-----------
+
+Release 2.1 fixes review item DR-23, which release 2.0 listed as its
+limitation on short lines. In release 2.0 a deskew search that started
+between the lanes' line markers, after a reset, an overflow or an alignment
+error, could lock the lanes one line apart on lines shorter than the spread
+plus 13.22 lane cycles, which is 25 words at the full spread of the rule. On
+lines of equal length no flag showed it, and every row mixed two lines. Now
+each lane counts the words since its last line marker, dropped words
+included, and marks a line marker as eligible when the line before it held
+at least L_long = 2 x EB_DEPTH - 5 words, 27 at EB_DEPTH = 16. The deskew
+holds a lane only on an eligible marker or a frame marker, held markers must
+agree on the frame bit, and the locked state compares the frame bits of every
+marker row as well as its line-marker bits. A lock one line off then leads by
+at least 13.78 lane cycles wherever a correct lock can hold, and overflows.
+The input stream must send frames of at least 27 words (Keta-PDR
+specification, sections Lane receive, Deskew and Skew absorbed by the elastic
+buffers; review items DR-23 to DR-27).
+
+Changes from release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+===========================  ======================================  ======================================
+item                         release 2.0                             release 2.1
+===========================  ======================================  ======================================
+search on lines shorter      can lock the lanes one line apart,      locks on the next frame marker, up to
+than 25 words                with no flag                            one frame after the search starts
+lines of 27 words or more    a search locks on the next marker       the same, but a reset that ends fewer
+                                                                     than 27 words before a lane's next
+                                                                     marker costs one line
+markers that a lane holds    every line marker                       eligible markers and frame markers,
+                                                                     agreeing on the frame bit
+locked marker comparison     four line-marker bits                   four line-marker and four frame bits
+buffer word                  16 bits                                 17 bits, the eligible mark in bit 16
+input stream                 lines of 16 words or more               lines of 16 words or more, frames of
+                                                                     27 words or more
+lane1..3_data[15]            not read, no pin buffer                 read, each with a pin buffer
+cells added                                                          (R2.1: standard cells, flip-flops)
+sign-off configuration       ``pdr16``                               ``pdr16-eco``
+===========================  ======================================  ======================================
+
+On lines of 27 words or more every line marker is eligible, and the block
+behaves as release 2.0 cycle for cycle, apart from the reset case in the
+table, which takes about 5% of reset times on 512-word lines. Where other
+lanes hold their marker of that line meanwhile, they overflow, their
+overflow bits are set in EVENTS and one more search is counted before the
+lock (review item DR-25).
+
+The change is a functional ECO on release 2.0's routed layout, which
+``make`` rebuilds byte for byte from release 2.0's sources and scripts (DEF
+SHA-256 f441e796..., that of run R2.0). The RTL, reference model, testbench
+and test case changes stand as patches in ``eco/``, applied to a copy of the
+sources. The ECO stage adds the line counters, the eligible marks and frame
+bits of the buffer words with their multiplexer bits, three input register
+bits, the deskew's added gates and three pin buffers, each beside its logic,
+and moves, removes or resizes no cell of release 2.0. The new flip-flops are
+scan flip-flops on their lane's clock tree and chain. The plan estimated
+about 350 cells. Synthesis of the patched RTL gives 28,536 cells against
+28,281, with 135 registers more (commit 5292f59).
+
+For the integrator
+~~~~~~~~~~~~~~~~~~
+
+The views of release 2.1 replace those of release 2.0 file for file, with
+the same outline, pins and pin order. The inputs lane1_data[15] to
+lane3_data[15] are now read through pin buffers, so the abstract gives them a
+gate area and the models give them setup and hold arcs. The arcs that moved
+are listed in the integration notes (Keta-PDR integration, section Changes
+in release 2.1). Top timing and the top's antenna check must be run again
+with the new views, and test patterns generated again, since the lane chains
+are longer. The AFE side must send frames of at least 27 words. Software
+sees two changes: on lines shorter than 27 words a new lock can take up to
+one frame, and a marker row whose frame markers differ sets the alignment
+error (Keta-PDR interface, section Lines and frames).
+
+Limits
+~~~~~~
+
+The limits are release 2.0's, in ``signoff/pdr16.limits.toml``, which the
+configuration ``pdr16-eco`` includes. Its frozen table, taken from release
+2.0's DEF, holds the ports, pins, pin order, outline, the placement of every
+release 2.0 cell and the clock tree, with the added cells as exceptions. The
+bench is planned at 34 s or less in the release run's bench check, against
+the 40 s that the sign-off allows (review item DR-27).
+
+Known limitations of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 2.0 below stand, except the one on short lines, which this
+release fixes. In addition:
+
+* On lines shorter than 27 words a new lock comes at the next frame marker,
+  up to one frame after the search starts, after an alignment error too. The
+  lines that pass meanwhile raise no line-marker event, so the slot loop
+  takes the frame event of that lock with those lines missing from its count.
+* A lane or core reset that ends fewer than 27 words before a lane's next
+  line marker delays the lock by one line, on lines of any length, unless
+  that marker is a frame marker.
+* Frames of fewer than 27 words are outside the specification. On them two
+  lanes can lock a frame apart with no flag.
+* That a lock one line off always overflows rests on the specification's
+  certain-overflow spread. The new test shows it at the spreads and line
+  lengths that decide, about 12 passes at zero delay, and not as a sweep.
+* (R2.1: the bench time in the release run's bench check against 34 s, and
+  any figure of the ECO's layout that falls short of release 2.0's.)
+
+Releases 2.0 and 1.0 to 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Main builds release 2.1. Release 2.0 is commit a46a996, tagged ``v2.0``;
+main's ``make`` rebuilds its routed database byte for byte as the base of the
+ECO, and its own sign-off under ``pdr16`` and its views come from a checkout
+of that commit. Releases 1.3 (commit 2151cc6), 1.2 (fce172d), 1.1 (a9bf0d2)
+and 1.0 (9a2b26d), at EB_DEPTH = 8, rebuild from a checkout of their commits,
+tagged ``v1.3`` to ``v1.0``, with ``make signoff``, as their release runs
+did.
+
+Sign-off run
+~~~~~~~~~~~~
+
+The release run R2.1 is ``make signoff`` from a clean checkout of the
+release commit. It rebuilds release 2.0's layout, whose DEF must match the
+SHA-256 of run R2.0, applies the ECO, runs the sign-off command with
+``pdr16-eco`` and ``--release`` and then every own check of the project on
+the ECO's layout. (R2.1: commit, tag, the DEF SHA-256 of the ECO's layout,
+the sign-off verdict line, the own checks, the run time and the run record.)
+
 Release 2.0
 -----------
 
