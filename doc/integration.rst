@@ -13,27 +13,28 @@ The block delivered is release 2.1, a functional ECO on the layout of release
 2.1). Release 2.0 is release 1.3's function at EB_DEPTH = 16 in a new full
 layout with an outline of its own (section Changes in release 2.0). Figures
 name the layout that made them, and the section on release 2.1 gives the
-figures that its ECO changes. Unless a figure names another run, it is from layout L1 of release 2.0 (commit 6b6db1d, which the RTL
-freeze at commit 70318af rebuilt byte for byte, run record "Release 2.0"):
-its flow reports, the sign-off command's run on it without ``--release``, and
-``make views``, ``make report-pin-antennas``, ``make check-clock-trees`` and
-``make check-floorplan-final`` on it. A section that gives figures of release
-1.x, where release 2.0 has none, says so. The sections on the changes in
-releases 1.1 to 1.3 describe release 1.x, which rebuilds from its tags.
+figures that its ECO changes. Unless a figure names another run, it is from
+layout L1 of release 2.0 (commit 6b6db1d, which the RTL freeze at commit
+70318af rebuilt byte for byte, run record "Release 2.0"): its flow reports, the
+sign-off command's run on it without ``--release``, and ``make views``, ``make
+report-pin-antennas``, ``make check-clock-trees`` and ``make
+check-floorplan-final`` on it. A section that gives figures of release 1.x,
+where release 2.0 has none, says so. The sections on the changes in releases
+1.1 to 1.3 describe release 1.x, which rebuilds from its tags.
 
 Changes in release 2.1
 ----------------------
 
 Release 2.1 changes how the deskew searches on short lines (review rows DR-23
-to DR-27; Keta-PDR interface, section Lines and frames). It is a functional
-ECO on release 2.0's routed layout, which ``make`` rebuilds byte for byte
-(DEF SHA-256 f441e796..., that of run R2.0). The ECO adds (R2.1: standard
-cells added, of them flip-flops) standard cells, each beside its logic: the
-line counters, the stored eligible marks and frame bits with their
-multiplexer bits, three input register bits, a few gates in the deskew and
-three pin buffers. No cell of release 2.0 is moved, removed or resized, and
-the sign-off's frozen check holds the ports, pins, pin order, outline,
-placement and clock tree of release 2.0 (configuration pdr16-eco). Unless a figure names release 2.1, the
+to DR-27; Keta-PDR interface, section Lines and frames). It is a functional ECO
+on release 2.0's routed layout, which ``make`` rebuilds byte for byte (DEF
+SHA-256 f441e796..., that of run R2.0). The ECO adds (R2.1: standard cells
+added, of them flip-flops) standard cells, each beside its logic: the line
+counters, the stored eligible marks and frame bits with their multiplexer bits,
+three input register bits, a few gates in the deskew and three pin buffers. No
+cell of release 2.0 is moved, removed or resized, and the sign-off's frozen
+check holds the ports, pins, pin order, outline, placement and clock tree of
+release 2.0 (configuration pdr16-eco). Unless a figure names release 2.1, the
 sections below give release 2.0's.
 
 Pins and outline. The abstract keeps release 2.0's outline of 1934.4 x
@@ -683,9 +684,9 @@ but the output arcs are tables over load.
 
 Inputs that the logic never reads (``paddr[1:0]``, ``pwdata[31:24]``, and in
 release 2.0 ``lane1_data[15]`` to ``lane3_data[15]``) and the static test
-inputs ``test_mode`` and ``scan_en`` have no arcs. The reset inputs have
-setup (recovery) arcs against the clocks of the registers they reach and no hold arcs, since the
-constraints declare no hold relation for them.
+inputs ``test_mode`` and ``scan_en`` have no arcs. The reset inputs have setup
+(recovery) arcs against the clocks of the registers they reach and no hold
+arcs, since the constraints declare no hold relation for them.
 
 Supply and power grid
 ---------------------

@@ -53,15 +53,14 @@ Lane skew
 The block is built with elastic buffers of EB_DEPTH = 16 words. The spread of
 the lanes is counted at the pins, from the lane clock edge that launches the
 earliest lane's line-marker word to the edge that launches the latest lane's.
-While the spread is under 11 lane cycles, which is 10 words and any fraction
-of a word (plus or minus 5 words about the lanes' mean), the deskew locks with
-no overflow and no new search, and every row then holds one sampling instant
-of all four lanes. At a wider
-spread each lock either gives such rows or ends in an overflow of the
-earliest lane, which sets its EVENTS bit and counts one search in
-CORE_STATUS.search_count. From 13.22 lane cycles on, every lock ends in that
-overflow. The derivation and the figures in nanoseconds are given in the
-specification, section Skew absorbed by the elastic buffers.
+While the spread is under 11 lane cycles, which is 10 words and any fraction of
+a word (plus or minus 5 words about the lanes' mean), the deskew locks with no
+overflow and no new search, and every row then holds one sampling instant of
+all four lanes. At a wider spread each lock either gives such rows or ends in
+an overflow of the earliest lane, which sets its EVENTS bit and counts one
+search in CORE_STATUS.search_count. From 13.22 lane cycles on, every lock ends
+in that overflow. The derivation and the figures in nanoseconds are given in
+the specification, section Skew absorbed by the elastic buffers.
 
 In release 2.0 a search that started between the lanes' line markers, after
 a reset or an overflow, reached the same line on all four lanes only if a

@@ -847,18 +847,19 @@ which is 27 words at EB_DEPTH = 16 (against 2 x 13.22 = 26.44 lane cycles),
 fall into one of three cases:
 
 * Neither carries the frame marker. The newer one is then eligible, so the
-  line before it held at least L_long words, and the lane that holds the older
-  marker leads by at least L_long - S. Wherever a lock on the right line can still hold,
-  S is below S_certain, and the lead is more than L_long - S_certain, which is
-  27 - 13.22 = 13.78 lane cycles at EB_DEPTH = 16 and at least S_certain at
-  every depth. That lane overflows in the wait state at every delay and phase,
-  the held markers are popped (R2-1), and the search goes on. At a spread of
-  S_certain or more every lock attempt overflows in any case, so the outcome
-  beyond the rule stays that of DR-14. An L_long of 25 words would cover the
-  rule alone. On lines of 25 words a spread of 12.5 words (347.2 ns, in the
-  free range) leaves a lead of 12.5 words, also 347.2 ns. That is below the
-  354.98 ns from which zero delay brings the overflow at any phase, so at zero
-  delay the lock holds one line off at every phase (DR-26).
+  line before it held at least L_long words, and the lane that holds the
+  older marker leads by at least L_long - S. Wherever a lock on the right
+  line can still hold, S is below S_certain, and the lead is more than
+  L_long - S_certain, which is 27 - 13.22 = 13.78 lane cycles at
+  EB_DEPTH = 16 and at least S_certain at every depth. That lane overflows in
+  the wait state at every delay and phase, the held markers are popped
+  (R2-1), and the search goes on. At a spread of S_certain or more every lock
+  attempt overflows in any case, so the outcome beyond the rule stays that of
+  DR-14. An L_long of 25 words would cover the rule alone. On lines of 25
+  words a spread of 12.5 words (347.2 ns, in the free range) leaves a lead of
+  12.5 words, also 347.2 ns. That is below the 354.98 ns from which zero
+  delay brings the overflow at any phase, so at zero delay the lock holds one
+  line off at every phase (DR-26).
 * One held marker carries the frame marker and another does not. The lanes
   without it are released and their markers popped (section Deskew), so such
   markers are never locked together (DR-24).
