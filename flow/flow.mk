@@ -146,17 +146,34 @@ $(PNR_REPORTS)/place.png $(PNR_REPORTS)/route.png:
 	@size=$$(stat -c %s $@.new.png) && echo "$@: $$size bytes" && test $$size -lt 300000
 	mv $@.new.png $@
 
-# skew and insertion of every tree at both corners against the specification's limits
-check-clock-trees:
-	$(PNR_PYTHON) scripts/check_clock_trees.py $(PNR_REPORTS)/6_final_clock_trees.rpt
+# skew and insertion of every tree at both corners against the specification's
+# limits, and each tree's sinks against the scan flops of its clock's chains and
+# its SRAM clock pins, both read from the same layout's reports
+CLOCK_TREES_REPORT ?= $(PNR_REPORTS)/6_final_clock_trees.rpt
+CLOCK_TREES_CHAINS ?= $(PNR_REPORTS)/3_3_scan_chains.rpt
+CHECK_CLOCK_TREES_DIR ?= build/check_clock_trees
 
-# the check must reject a report with a clock missing and one over a limit
+check-clock-trees:
+	$(PNR_PYTHON) scripts/check_clock_trees.py $(CLOCK_TREES_REPORT) --chains $(CLOCK_TREES_CHAINS)
+
+# against release 2.0's chains, the check must reject a report with a clock
+# missing, one over its limits with an SRAM clock pin off the core tree, and
+# one with release 1.x's sink counts (EB_DEPTH 8), each for its own faults only
+check_clock_trees_case = $(PNR_PYTHON) scripts/check_clock_trees.py tests/cases/check_clock_trees_$(1).rpt \
+                             --chains tests/cases/check_clock_trees_chains.rpt > $(CHECK_CLOCK_TREES_DIR)/$(1).log; \
+                         status=$$?; grep '^FAIL' $(CHECK_CLOCK_TREES_DIR)/$(1).log; \
+                         if [ $$status -ne 1 ]; then echo "check_clock_trees ended with $$status on the $(1) case, 1 expected"; exit 1; fi; \
+                         faults=$$(grep -c '^FAIL' $(CHECK_CLOCK_TREES_DIR)/$(1).log); \
+                         found=$$(grep -cE '^FAIL .*($(2))' $(CHECK_CLOCK_TREES_DIR)/$(1).log); \
+                         if [ $$faults -ne $(3) ] || [ $$found -ne $(3) ]; then \
+                             echo "check_clock_trees gave $$faults faults on the $(1) case, $$found of them '$(2)', $(3) expected"; exit 1; fi
+
 check-clock-trees-bad:
-	@if $(PNR_PYTHON) scripts/check_clock_trees.py tests/cases/check_clock_trees_missing.rpt; then \
-	    echo "check_clock_trees passed a report with a clock missing"; exit 1; fi
-	@if $(PNR_PYTHON) scripts/check_clock_trees.py tests/cases/check_clock_trees_over.rpt; then \
-	    echo "check_clock_trees passed a report over its limits"; exit 1; fi
-	@echo "check_clock_trees rejects both bad reports"
+	@mkdir -p $(CHECK_CLOCK_TREES_DIR)
+	@$(call check_clock_trees_case,missing,is not in the report,1)
+	@$(call check_clock_trees_case,over,skew .* over|insertion .* over|SRAM clock pins,3)
+	@$(call check_clock_trees_case,sinks,[0-9]+ sinks,10)
+	@echo "check_clock_trees rejects the missing clock, the limits and SRAM pin, and release 1.x's sink counts"
 
 # the placed layout against every rule but the tie cells' reach, which the
 # routed layout is held to, since the ECO stage ties again the pins that
