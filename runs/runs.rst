@@ -351,6 +351,9 @@ Records
   depth study: the run record "Elastic buffer depth".
 * Coverage and mutants on the runs that pass: the run record "Coverage and
   mutants".
+* The worst Gray bit of release 2.0 (R2.0) against release 1.x's (R1.2 and
+  R1.3), traced to its cells and routes: the run record "Gray bus delay
+  against release 1.x".
 * Hand-off reports of E1: ``runs/reports/gray_buses.rpt`` (``make report-gray``)
   and ``runs/reports/marker_strobe.rpt`` (``make report-marker-strobe``).
   Release 1.1 (run R1.1): ``runs/reports/gray_buses_1_1.rpt``,
