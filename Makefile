@@ -104,6 +104,7 @@ check-bounds: $(BOUNDS_NETLIST)
 -include flow/sdfsim.mk
 -include flow/pictures.mk
 -include eco/eco.mk
+-include flow/functional_eco.mk
 
 # sign-off runs; flow/flow.mk sets PLACED_DEF
 EARLY_INPUT = $(or $(wildcard $(PLACED_DEF)),$(SYNTH_NETLIST))
@@ -138,11 +139,13 @@ check-sram-pins-bad:
 	    grep -c '^FAIL' build/check_sram_pins_bad.log | xargs echo "check_sram_pins rejects the bad netlist, faults:"; \
 	fi
 
-# what CI runs on every landing
+# what CI runs on every landing: release 2.0's design and bench, then the
+# patched bench of release 2.1
 ci: model-check ci-place equiv-place check-bounds check-sram-pins check-sram-pins-bad \
     check-floorplan-good check-floorplan-absent check-floorplan-shared check-floorplan-spares-bad \
-    check-floorplan-outline-bad check-floorplan-in-use-bad report-cells-bad spare-cells-bad
-	$(MAKE) --no-print-directory bench-signoff early mutants bench-deskew bench-unfixed THREADS=$(CI_THREADS)
+    check-floorplan-outline-bad check-floorplan-in-use-bad report-cells-bad spare-cells-bad eco-model-check
+	$(MAKE) --no-print-directory bench-signoff early mutants bench-deskew bench-unfixed \
+	    eco-bench-signoff eco-bench-deskew THREADS=$(CI_THREADS)
 
 .PHONY: model-check check-sram-pins check-sram-pins-bad ci
 
@@ -170,14 +173,24 @@ SIGNOFF_LAYOUT_CHECKS := check-floorplan-final report-cells check-floorplan-good
 # the views against those of the previous release, where a folder of them is given
 SIGNOFF_VIEWS_CHANGE = $(if $(REPORT_VIEWS_OLD),report-views-change)
 
-# the layout and its configuration. The bench's own verdicts are judged by the
-# sign-off run; here the runs only have to leave their logs for the reports.
-signoff: gds
+# release 2.0: its layout and configuration. The bench's own verdicts are
+# judged by the sign-off run; here the runs only have to leave their logs for
+# the reports.
+signoff-2.0: gds
 	-$(MAKE) --no-print-directory bench
-	-signoff run $(SIGNOFF_CONFIG) -j 8 --release --out build/signoff/pdr16 > build/signoff.log 2>&1; tail -40 build/signoff.log
+	-signoff run $(SIGNOFF_CONFIG) -j 8 --release --out build/signoff/pdr16 > build/signoff-2.0.log 2>&1; tail -40 build/signoff-2.0.log
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) $(SIGNOFF_LAYOUT_CHECKS) $(SIGNOFF_VIEWS_CHANGE) bench-deskew bench-unfixed \
 	    SRAM_PINS_NETLIST=$(FINAL_NETLIST)
 	@$(if $(REPORT_VIEWS_OLD),,echo "report-views-change not run: no reference views given (REPORT_VIEWS_OLD=FOLDER)")
+	@grep -E '^SIGNOFF PASS' build/signoff-2.0.log
+
+# release 2.1: release 2.0's layout rebuilt byte for byte, the functional ECO
+# on it, then the ECO's configuration and the project's own checks on the
+# ECO's layout (flow/functional_eco.mk)
+signoff: eco-layout
+	-$(MAKE) --no-print-directory eco-bench
+	-signoff run $(ECO_CONFIG) -j 8 --release --out $(ECO_SIGNOFF_OUT) > build/signoff.log 2>&1; tail -40 build/signoff.log
+	$(MAKE) --no-print-directory -k eco-equiv eco-checks eco-bench-deskew eco-bench-unfixed
 	@grep -E '^SIGNOFF PASS' build/signoff.log
 
-.PHONY: equiv-final signoff
+.PHONY: equiv-final signoff signoff-2.0
