@@ -51,7 +51,7 @@ eco-patch: frozen-layout eco-synth
 
 # a plan that leaves out one changed register must fail its own check (exit
 # 1), and not stop on its inputs (exit 2)
-ECO_PATCH_BAD_REGISTER ?=
+ECO_PATCH_BAD_REGISTER ?= u_deskew.state[0]$$_DFF_PP0_
 
 eco-patch-bad:
 	@test -n "$(ECO_PATCH_BAD_REGISTER)" || { echo "eco-patch-bad: ECO_PATCH_BAD_REGISTER names no register"; exit 2; }
@@ -66,7 +66,7 @@ eco-patch-bad:
 # changes. The stage's database is removed when the stage fails, so that a
 # later call does not take it for done.
 ECO_LAYOUT_INPUTS = $(ECO_PATCH) $(PNR_FINAL_DEF) $(PNR_RESULTS)/6_1_fill.sdc flow/scripts/functional_eco.tcl \
-                    flow/scripts/eco_timing.tcl flow/config.mk flow/clock.mk flow/route.mk flow/eco.mk \
+                    flow/scripts/eco_timing.tcl flow/scripts/tie_reach.tcl flow/config.mk flow/clock.mk flow/route.mk flow/eco.mk \
                     flow/scripts/global_route_pre.tcl $(PNR_SDC) $(SHIFT_SDC)
 
 $(ECO_WORK)/layout.sha256: $(ECO_PATCH) FORCE
@@ -161,15 +161,15 @@ eco-checks:
 
 .PHONY: eco-checks
 
-# the added cells on the layout, for the run record
+# the added cells on the layout, for the run record: every cell of the ECO
+# stage's cell report, repair buffers included
 ECO_PICTURE := $(ECO_PNR_REPORTS)/eco_cells.png
-ECO_CELLS_HEADING := cells added:
+ECO_CELLS_REPORT := $(ECO_PNR_REPORTS)/5_5_eco_cells.rpt
 
 picture-eco:
 	rm -f $(ECO_PICTURE)
-	cells="$$(awk -v heading='$(ECO_CELLS_HEADING)' 'index($$0, heading) == 1 { listed = 1; next } \
-	    listed && /^  [^ ]/ { print $$1; next } listed { exit }' $(ECO_PATCH_REPORT))"; \
-	    test -n "$$cells" || { echo "picture-eco: no cell under '$(ECO_CELLS_HEADING)' in $(ECO_PATCH_REPORT)"; exit 1; }; \
+	cells="$$(awk 'NR > 1 { print $$1 }' $(ECO_CELLS_REPORT))"; \
+	    test -n "$$cells" || { echo "picture-eco: no cell in $(ECO_CELLS_REPORT)"; exit 1; }; \
 	    QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_PNG=$(ECO_PICTURE).new.png PICTURE_LEFS="$(PNR_LEFS)" \
 	    PICTURE_CELLS="$$cells" openroad -no_init -no_splash -threads $(PNR_THREADS) -exit flow/scripts/picture_eco.tcl
 	@size=$$(stat -c %s $(ECO_PICTURE).new.png) && echo "$(ECO_PICTURE): $$size bytes" && test $$size -lt 300000

@@ -13,6 +13,8 @@ values, and every target must then match the patched synthesis.
 """
 import argparse
 import copy
+import hashlib
+import random
 import re
 import sys
 from collections import defaultdict
@@ -27,11 +29,38 @@ MAX_FANOUT = 8
 # a signature with fewer ones or zeros than this is not trusted as a match
 RARE = 64
 
+# the edited netlist is simulated against the patched synthesis on this many
+# further sets of random patterns; a frozen net that then differs from the
+# patched net it stood for is struck from the matches, and the plan is made
+# again, at most ATTEMPTS times
+CHECK_SEEDS = 8
+ATTEMPTS = 6
+
+# and on this many sets in which each source is the AND or OR of up to three
+# random vectors, so that conditions rare under even odds (a locked deskew
+# with every lane present and no event) come up often
+BIASED_SEEDS = 32
+
 # tie cells serve pins within this distance (specification, Floorplan)
 TIE_REACH_UM = 70.0
 
 BUFFER = re.compile(r"^sg13g2_buf_\d+$")
 CLOCK_GATE = re.compile(r"^sg13g2_slgcp_\d+$")
+
+
+def biased_source(seed):
+    cache = {}
+
+    def source(key):
+        if key not in cache:
+            draw = random.Random(hashlib.sha256(f"biased {seed}:{key}".encode()).digest())
+            value = draw.getrandbits(PATTERNS)
+            for _ in range(draw.choice([0, 0, 1, 2])):
+                other = draw.getrandbits(PATTERNS)
+                value = value & other if draw.random() < 0.5 else value | other
+            cache[key] = value
+        return cache[key]
+    return source
 
 
 def is_macro(master):
@@ -101,6 +130,8 @@ class Patch:
         self.new_ties = []
         self.tainted = set()
         self.over_limit = set()
+        self.blacklist = set()
+        self.matched = {}
         self.port_buffer = {}
         self.signatures = defaultdict(list)
         self.place = {}
@@ -140,7 +171,7 @@ class Patch:
         self.serial += 1
         return f"eco_cell_{self.serial}"
 
-    def frozen_match(self, value, anchor, full=False):
+    def frozen_match(self, value, anchor, full=False, patched_net=None):
         """A frozen net with this function and room for a load, nearest the anchor.
 
         With full set, the least loaded such net, room or not: a register's
@@ -151,6 +182,8 @@ class Patch:
             return None
         best = None
         for net in self.signatures.get(value, []):
+            if (patched_net, net) in self.blacklist:
+                continue
             loads = self.loads(net)
             if loads >= MAX_FANOUT and not full:
                 continue
@@ -161,6 +194,8 @@ class Patch:
                 best = (key, net)
         if best and full:
             self.over_limit.add(best[1])
+        if best:
+            self.matched[patched_net] = best[1]
         return best[1] if best else None
 
     def tie(self, level, anchor):
@@ -179,7 +214,7 @@ class Patch:
         if best:
             return best[1]
         self.serial += 1
-        name = f"tie_{'hi' if level else 'lo'}_eco_{self.serial}"
+        name = f"tie_{'hi' if level else 'lo'}_eco_{10000 + self.serial}"
         net = f"{name}_net"
         self.cells.append((name, master, {"L_HI" if level else "L_LO": net}))
         self.new_ties.append((name, net, anchor, 1))
@@ -199,7 +234,7 @@ class Patch:
         if driver and self.patched.register(driver[0]) and driver[0] not in self.frozen.cells:
             return self.register_output(driver[0])
         value = self.patched.value(net, self.source)
-        found = None if net in self.tainted else self.frozen_match(value, anchor)
+        found = None if net in self.tainted else self.frozen_match(value, anchor, patched_net=net)
         if found is None and driver is None and net in self.frozen.ports["input"]:
             found = self.port_net(net)
         if found is None:
@@ -208,7 +243,7 @@ class Patch:
             cell, pin = driver
             master, pins = self.patched.cells[cell]
             if self.patched.register(cell) or is_macro(master) or CLOCK_GATE.match(master):
-                found = self.frozen_match(value, anchor, full=True)
+                found = self.frozen_match(value, anchor, full=True, patched_net=net)
                 if found is None:
                     raise ValueError(f"no frozen net carries {net}, the output of {cell}")
                 self.memo[net] = found
@@ -237,7 +272,7 @@ class Patch:
             return self.port_buffer[net]
         buffered = self.new_net()
         self.port_buffer[net] = buffered
-        name = f"eco_pin_buffer_{len(self.port_buffer)}"
+        name = "pinbuf_" + re.sub(r"\[(\d+)\]", r"_\1", net)
         self.cells.append((name, "sg13g2_buf_1", {"A": net, "X": buffered}))
         return buffered
 
@@ -282,7 +317,9 @@ def main():
         print(f"eco_patch: cannot read the inputs: {error}")
         return 2
     source = make_source(args.seed)
-    patch = Patch(frozen, patched, layout, source)
+    frozen.values = {}
+    patched.values = {}
+    pristine = copy.deepcopy(frozen)
 
     # targets: the data pins of registers, macros and clock gates
     def sinks(netlist):
@@ -303,12 +340,13 @@ def main():
 
     # nets that read a new register are new logic, however rarely their value
     # differs on random patterns, and are never matched to a frozen net
+    tainted = set()
     front = [patched.cells[c][1]["Q"] for c in new_registers]
     while front:
         net = front.pop()
-        if net in patch.tainted:
+        if net in tainted:
             continue
-        patch.tainted.add(net)
+        tainted.add(net)
         for cell, _ in patched.loads.get(net, []):
             if patched.register(cell):
                 continue
@@ -325,7 +363,7 @@ def main():
                 return 1
             continue
         compared += 1
-        if net in patch.tainted or patched.value(net, source) != frozen.value(frozen_sinks[key], source):
+        if net in tainted or patched.value(net, source) != frozen.value(frozen_sinks[key], source):
             targets.append(key)
     say(f"pins compared: {compared} (register data and reset pins, macro and clock gate inputs), "
         f"random patterns: {PATTERNS}")
@@ -341,80 +379,104 @@ def main():
         say("FAIL the patched synthesis changes nothing")
         return 1
 
-    # the logic in front of each target
-    try:
-        for cell, pin in targets:
-            if cell in args.drop_register:
-                continue
-            anchor = patch.place.get(cell)
-            net = patch.resolve(patched_sinks[(cell, pin)], anchor)
-            patch.added_loads[net] += 1
-            patch.reconnect.append((cell, pin, net))
-        for cell in new_registers:
-            patch.register_output(cell)
-        done = 0
-        while done < len(patch.registers):
-            register = patch.registers[done]
-            done += 1
-            pins = register["pins"]
-            reference = reference_register(patched, frozen, register["name"])
-            register["reference"] = reference
-            anchor = patch.place.get(reference)
-            for pin in ("D", "RESET_B"):
-                register[pin] = patch.resolve(pins[pin], anchor)
-                patch.added_loads[register[pin]] += 1
-            register["CLK"] = clock_leaf(patch, frozen.cells[reference][1]["CLK"], anchor)
-            patch.added_loads[register["CLK"]] += 1
-    except ValueError as error:
-        say(f"FAIL {error}")
-        return 1
+    blacklist = set()
+    for attempt in range(1, ATTEMPTS + 1):
+        frozen = copy.deepcopy(pristine)
+        patched.values = {}
+        patch = Patch(frozen, patched, layout, source)
+        patch.tainted = tainted
+        patch.blacklist = blacklist
 
-    # edits on a copy of the frozen netlist, then dead frozen gates swept.
-    # Gates that drove nothing before the edits (the scan outputs' unused pin
-    # buffers) are left as they are.
-    unloaded = set(sweep(copy.deepcopy(frozen)))
-    for name, master, pins in patch.cells:
-        frozen.cells[name] = (master, dict(pins))
-        for pin, net in pins.items():
-            if pin in OUTPUT_PINS:
-                frozen.driver[net] = (name, pin)
-            else:
-                frozen.loads.setdefault(net, []).append((name, pin))
-    for cell, pin, net in patch.reconnect:
-        master, pins = frozen.cells[cell]
-        old = pins[pin]
-        frozen.loads[old].remove((cell, pin))
-        pins[pin] = net
-        frozen.loads.setdefault(net, []).append((cell, pin))
-    for register in patch.registers:
-        pins = {p: register[p] for p in ("D", "RESET_B", "CLK")}
-        pins["Q"] = register["Q"]
-        pins["SCE"] = "scan_en"
-        pins["SCD"] = register["Q"]
-        frozen.cells[register["name"]] = ("sg13g2_sdfrbpq_1", pins)
-        frozen.driver[register["Q"]] = (register["name"], "Q")
-        for pin, net in pins.items():
-            if pin != "Q":
-                frozen.loads.setdefault(net, []).append((register["name"], pin))
-    removed = sweep(frozen, unloaded)
+        # the logic in front of each target
+        try:
+            for cell, pin in targets:
+                if cell in args.drop_register:
+                    continue
+                anchor = patch.place.get(cell)
+                net = patch.resolve(patched_sinks[(cell, pin)], anchor)
+                patch.added_loads[net] += 1
+                patch.reconnect.append((cell, pin, net))
+            for cell in new_registers:
+                patch.register_output(cell)
+            done = 0
+            while done < len(patch.registers):
+                register = patch.registers[done]
+                done += 1
+                pins = register["pins"]
+                reference = reference_register(patched, frozen, register["name"])
+                register["reference"] = reference
+                anchor = patch.place.get(reference)
+                for pin in ("D", "RESET_B"):
+                    register[pin] = patch.resolve(pins[pin], anchor)
+                    patch.added_loads[register[pin]] += 1
+                register["CLK"] = clock_leaf(patch, frozen.cells[reference][1]["CLK"], anchor)
+                patch.added_loads[register["CLK"]] += 1
+        except ValueError as error:
+            say(f"FAIL {error}")
+            return 1
 
-    # the edited netlist against the patched synthesis, with other random values
-    check = make_source(args.seed + 1)
-    frozen.values = {}
-    patched.values = {}
-    differ = []
-    for key, net in sorted(patched_sinks.items()):
-        cell, pin = key
-        if cell not in frozen.cells or key not in frozen_sinks and cell not in new_registers:
-            continue
-        ours = frozen.cells[cell][1].get(pin)
-        if ours is None or patched.value(net, check) != frozen.value(ours, check):
-            differ.append(f"{cell}/{pin}")
-    if differ:
-        say(f"FAIL after the edits {len(differ)} pins differ from the patched synthesis: {' '.join(differ[:20])}")
+        # edits on a copy of the frozen netlist, then dead frozen gates swept.
+        # Gates that drove nothing before the edits (the scan outputs' unused
+        # pin buffers) are left as they are.
+        unloaded = set(sweep(copy.deepcopy(frozen)))
+        for name, master, pins in patch.cells:
+            frozen.cells[name] = (master, dict(pins))
+            for pin, net in pins.items():
+                if pin in OUTPUT_PINS:
+                    frozen.driver[net] = (name, pin)
+                else:
+                    frozen.loads.setdefault(net, []).append((name, pin))
+        for cell, pin, net in patch.reconnect:
+            master, pins = frozen.cells[cell]
+            old = pins[pin]
+            frozen.loads[old].remove((cell, pin))
+            pins[pin] = net
+            frozen.loads.setdefault(net, []).append((cell, pin))
+        for register in patch.registers:
+            pins = {p: register[p] for p in ("D", "RESET_B", "CLK")}
+            pins["Q"] = register["Q"]
+            pins["SCE"] = "scan_en"
+            pins["SCD"] = register["Q"]
+            frozen.cells[register["name"]] = ("sg13g2_sdfrbpq_1", pins)
+            frozen.driver[register["Q"]] = (register["name"], "Q")
+            for pin, net in pins.items():
+                if pin != "Q":
+                    frozen.loads.setdefault(net, []).append((register["name"], pin))
+        removed = sweep(frozen, unloaded)
+
+        # the edited netlist against the patched synthesis, with other random values
+        differ = []
+        struck = set()
+        checks = [make_source(seed) for seed in range(args.seed + 1, args.seed + 1 + CHECK_SEEDS)]
+        checks += [biased_source(seed) for seed in range(args.seed, args.seed + BIASED_SEEDS)]
+        for check in checks:
+            frozen.values = {}
+            patched.values = {}
+            failing = []
+            for key, net in sorted(patched_sinks.items()):
+                cell, pin = key
+                if cell not in frozen.cells or key not in frozen_sinks and cell not in new_registers:
+                    continue
+                ours = frozen.cells[cell][1].get(pin)
+                if ours is None or patched.value(net, check) != frozen.value(ours, check):
+                    failing.append(f"{cell}/{pin}")
+            if failing:
+                differ += failing
+                struck |= {(p, f) for p, f in patch.matched.items()
+                           if patched.value(p, check) != frozen.value(f, check)}
+        if not differ:
+            break
+        say(f"plan {attempt}: {len(differ)} pins differ from the patched synthesis ({' '.join(sorted(set(differ))[:6])}), "
+            f"{len(struck)} frozen nets struck from the matches: {' '.join(sorted(p + '=' + f for p, f in struck)[:6])}")
+        if not struck:
+            say("FAIL no matched frozen net explains the difference")
+            return 1
+        blacklist |= struck
+    else:
+        say(f"FAIL after {ATTEMPTS} plans pins still differ from the patched synthesis")
         return 1
     say(f"after the edits every register, macro and clock gate input matches the patched synthesis "
-        f"on {PATTERNS} other random patterns")
+        f"on {CHECK_SEEDS} further sets of {PATTERNS} random patterns and {BIASED_SEEDS} biased sets")
 
     # report and plan
     kinds = defaultdict(int)

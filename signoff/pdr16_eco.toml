@@ -45,7 +45,17 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 2.1 adds the eligible line markers beside their logic in release 2.0's layout and moves no release 2.0 cell; the exceptions are the release 2.0 gates that the change leaves without loads, which the ECO removes, and the new flip-flops, which join the lane clock trees"
 # exceptions written by scripts/eco_frozen_except.py from the ECO plan
 except = [
+    "_23582_",
+    "_23640_",
+    "_23697_",
     "_23750_",
+    "_23751_",
+    "_23753_",
+    "_23755_",
+    "_23756_",
+    "_23757_",
+    "_23758_",
+    "_23759_",
     "_23761_",
     "_23762_",
     "_23764_",
@@ -55,8 +65,11 @@ except = [
     "_23768_",
     "_23769_",
     "_23772_",
+    "_23803_",
     "_23804_",
     "_23805_",
+    "_23806_",
+    "_23808_",
     "_23809_",
     "_23810_",
     "_23811_",
@@ -197,6 +210,7 @@ except = [
     "_29908_",
     "_29909_",
     "_29920_",
+    "_29921_",
     "_29922_",
     "_29933_",
     "_29934_",
@@ -214,9 +228,11 @@ except = [
     "_30029_",
     "_30030_",
     "_30041_",
+    "_30042_",
     "_30043_",
     "_30054_",
     "_30055_",
+    "_30066_",
     "_30067_",
     "_30068_",
     "_30079_",
@@ -256,6 +272,7 @@ except = [
     "_30293_",
     "_30294_",
     "_30310_",
+    "_30311_",
     "_30312_",
     "_30332_",
     "_30333_",
@@ -268,6 +285,7 @@ except = [
     "_30386_",
     "_30387_",
     "_30398_",
+    "_30399_",
     "_30400_",
     "_30412_",
     "_30413_",
@@ -373,6 +391,8 @@ except = [
     "rebuffer9539",
     "rebuffer9540",
     "rebuffer9541",
+    "rebuffer9542",
+    "rebuffer9543",
     "rebuffer9544",
     "rebuffer9545",
     "rebuffer9546",

@@ -475,6 +475,36 @@ set_mode func
 read_sdc $func_sdc
 release_frozen
 legalize
+
+# tied pins of the new cells beyond the tie cells' reach, as the flow's own
+# hold stage mends them; a new tie left without loads goes, and the new ties
+# are legalized
+source $::env(FLOW_SCRIPTS)/tie_reach.tcl
+collect_added
+foreach inst $added {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[lindex [$inst getITerms] 0] getNet]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            set net [$iterm getNet]
+        }
+    }
+    if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
+        puts "tie without loads removed: [$inst getName]"
+        $inst setDoNotTouch 0
+        if {$net ne "NULL"} {
+            $net setDoNotTouch 0
+        }
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+    }
+}
+collect_added
+legalize
 foreach name $held_cells {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} {
