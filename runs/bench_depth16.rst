@@ -350,3 +350,149 @@ Not covered
   leaves the bench little room.
 * The two mutant survivors stay without a test (section Coverage and
   mutants).
+
+Bench time for release 2.1
+--------------------------
+
+Release 2.0's sign-off run read 39.5 s of simulation for the twelve runs,
+against the 40 s that the bench check allows, and release 2.1 adds a test of
+about twelve passes. The time of a run is its simulated time times the cost of
+each time step of the simulator. At every step the simulator evaluates the
+triggers of the whole design, whatever changed, so a step costs nearly as much
+as a core clock edge, about 18,000 instructions in the sign-off's build of
+``test=workload``. The clocks give some 620 steps a microsecond, and the bench
+added steps of its own: result_ready driven 1 ns after every core edge (118 a
+microsecond), each lane word 5 ns after its lane edge (144 while the lanes
+send) and the lane clocks' falls (144). A ``wait`` statement on a bench
+variable is also evaluated again at every step while it waits, as the four
+lane drivers did for most of each run (about 900,000 resumptions each in
+``test=workload``). Of the 8.64 ms simulated in all runs, about 2.7 ms were
+template loads and read-backs through WIN_DATA in ``test=workload``,
+``test=apb`` and ``test=test_mode`` (about eleven pclk cycles a word), and
+about 4 ms the 198 passes of ``test=skew_over``, ``test=skew_sweep`` and
+``test=window_end``.
+
+The fix is in the bench alone (commit 4c1ae49):
+
+* result_ready is driven each cycle only while a run holds it low or
+  randomizes it;
+* a lane word changes at the first core edge, rising or falling, 5 ns or more
+  after its lane edge (5 to 9.3 ns, inside the port's 2.5 to 12 ns), and a lane
+  clock falls at the first core edge from a quarter core period before the
+  middle of its cycle (high for 11.8 to 16.0 ns of 27.777 ns), so neither
+  needs a step of its own;
+* long waits are event controls, and the stretches that bring the lanes
+  together in ``test=skew_over`` follow the lane edges instead of polling
+  every nanosecond;
+* template loads and read-backs run their APB transfers back to back, one idle
+  pclk cycle fewer a word (about 10% of those three runs);
+* a pass holds the core reset for 200 ns instead of 500 ns (the specification
+  asks for four core cycles), writes CTRL 300 ns after the reset ends instead
+  of 1 us (the set that the reset sends reaches the core within about 250 ns),
+  and starts its lanes 0.9 us after it is planned instead of 1.6 us. That
+  leaves two lane cycles for the stretches, four pclk cycles for the write and
+  250 ns for its set to reach the core, and a pass in which the write ends
+  later fails;
+* a pass sends its stream up to 16 words past the last line-marker row, which
+  closes its last window, instead of to the end of the case, 48 words later.
+  The pass reads the last line's flags about 6 words after that marker, before
+  the idle words' tag errors can reach EVENTS.
+
+Each run's time as the sign-off's bench check measured it (``signoff run
+signoff/pdr16.toml -j 3 --only lock,design,bench``, three runs at a time),
+release 2.0's bench (commit 5292f59) and the new one back to back, twice, on
+release 2.0's RTL, with the load average of the machine before and after each
+check:
+
+==================  =========  =========  =========  =========  =================
+run                 before 1   after 1    before 2   after 2    simulated, us
+==================  =========  =========  =========  =========  =================
+``workload``        4.25       2.99       5.24       2.00       1002.7 to 901.3
+``capacity``        1.16       0.59       1.00       0.47       193.1 to 183.6
+``skew``            0.35       0.29       0.55       0.38       132.3 to 122.6
+``skew_over``       5.67       4.68       7.73       3.63       2029.0 to 1853.4
+``resets``          1.57       1.85       2.37       1.61       461.7 to 452.1
+``apb``             3.86       3.49       4.92       2.13       1125.2 to 1014.4
+``backpressure``    1.03       0.61       0.79       0.47       176.3 to 166.7
+``window_end``      5.69       3.19       4.00       2.16       1151.0 to 1069.9
+``errors``          0.70       0.50       0.69       0.66       167.6 to 158.0
+``realign``         0.62       0.32       0.66       0.27       166.1 to 156.6
+``skew_sweep``      2.91       2.69       4.60       2.20       1083.3 to 993.0
+``test_mode``       3.74       2.72       5.69       3.30       954.4 to 853.2
+rtl_simulation_s    31.50      23.79      37.41      19.15      8643 to 7925
+load average        11.3/11.0  10.8/11.3  14.7/12.9  11.0/14.7
+==================  =========  =========  =========  =========  =================
+
+The check's lines (before 1, after 1, before 2, after 2), whose times
+include the build, and the figure rtl_simulation_s of each report::
+
+    PASS  bench        20 of 20 items passed, 74 s
+    PASS  bench        20 of 20 items passed, 88 s
+    PASS  bench        20 of 20 items passed, 87 s
+    PASS  bench        20 of 20 items passed, 77 s
+    rtl_simulation_s=31.501, 23.787, 37.406, 19.145
+
+The load moved during the checks, and the times of one run moved by up to a
+factor of two between rounds, so the two rounds saved 7.7 s and 18.3 s.
+Processor time depends on the load here too. ``make bench``'s own
+executables, before and after back to back, twice, each run under
+``/usr/bin/time`` at a load average of 8.4 to 9.5, took 27.35 s and 32.09 s
+of user time before and 22.63 s and 21.53 s after. Instructions do not depend
+on the load: counted by ``valgrind --tool=callgrind`` in the sign-off's
+build, ``test=skew`` fell from 1,535 to 1,066 million (31%) and
+``test=realign`` from 1,934 to 1,363 million (30%), while their simulated
+time fell by 7% and 6%; the rest comes from fewer and cheaper steps.
+
+==================  ============  ============  ============  ============
+user time, s        before 1      after 1       before 2      after 2
+==================  ============  ============  ============  ============
+``workload``        3.07          2.67          3.86          2.57
+``capacity``        0.59          0.53          0.78          0.51
+``skew``            0.61          0.32          0.42          0.43
+``skew_over``       7.71          4.61          6.80          4.48
+``resets``          1.14          0.97          2.26          1.78
+``apb``             3.57          3.65          4.46          2.70
+``backpressure``    0.56          0.71          0.61          0.62
+``window_end``      2.92          3.37          3.56          2.55
+``errors``          0.56          0.47          0.68          0.63
+``realign``         0.56          0.39          0.55          0.40
+``skew_sweep``      2.78          2.57          3.59          2.48
+``test_mode``       3.28          2.37          4.52          2.38
+all twelve          27.35         22.63         32.09         21.53
+==================  ============  ============  ============  ============
+
+Every run passed. The passes printed the same outcomes as before, line for
+line, since every pass draws the same random numbers. Only the start of the
+single-stream runs moved against the core clock, after the shorter template
+load, and with it ``FIGURE marker_strobe_ns`` in the sign-off's build, from
+88.232 to 88.431 ns (bound 123.346 ns), and the write edge of the late lane's
+marker in ``test=skew`` and ``test=realign`` (598 and 195 ps after a core
+edge, inside the 50 to 600 ps that the runs choose). The sign-off's coverage
+and mutant checks on the new bench (``--only
+lock,design,bench,coverage,mutants``, ``-j 3``) gave the figures of section
+Coverage and mutants again: lines 99.374 %, branches 99.083 %, 29 of 30
+mutants and 19 of 20 in control logic caught, with the same survivors 23 and
+103. With the coverage runs beside it that check read rtl_simulation_s =
+22.946.
+
+``make bench THREADS=3`` passed every run (17.7 s in all, printed per
+run, at a load of about 9), as did ``make bench-deskew``, and ``make
+bench-unfixed`` failed the deskew bench, the marker passes of
+``test=skew_over`` and the late marker of ``test=errors`` on release 1.2's
+deskew, as it must::
+
+    BENCH FAIL skew_over: marker_overflow at a spread of 15.492 words (S - a 428.896 ns), lane 2 latest: EVENTS 001 and CORE_STATUS 000201f2 after the line, expected an overflow, one new search (one for each lane that overflowed where the first overflow came before the lock) and at most one frame (at 1506260.323 ns)
+    BENCH FAIL errors: lane 3 stopped before its marker of row 1216: CORE_STATUS 000305f0 and EVENTS 007 while it stops, expected search after one more search and the overflow of an earlier lane (at 100620.323 ns)
+    the unfixed deskew fails the deskew bench, the marker passes of test=skew_over and the late marker of test=errors, as it must
+
+Not changed: the RTL, the cases and their generator, the number of passes
+(61 in the sweep, 68, 4 and 36 in ``test=skew_over``, 29 window passes), every
+check and expected outcome, the pclk waveform and the APB drive times outside
+template loads (the presetn trials of ``test=resets`` are timed from them),
+the waits of ``test=resets`` and the 5 us after the stream in the
+single-stream runs. ``make bench`` keeps its build options, since the
+sign-off builds the bench itself. Not run: the bench in the four-state
+simulator (``make bench-sim``) and the sign-off's gate-level runs. The lane
+clock's high time now varies around the middle of the cycle, where the
+constraints take 50%; only the clock gates' latches use the low phase, which
+stays 11.8 ns or longer.

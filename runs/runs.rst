@@ -354,6 +354,9 @@ Records
 * The worst Gray bit of release 2.0 (R2.0) against release 1.x's (R1.2 and
   R1.3), traced to its cells and routes: the run record "Gray bus delay
   against release 1.x".
+* The bench's time before release 2.1's new test, each run before and after
+  in the sign-off's bench check: the run record "Bench at EB_DEPTH 16",
+  section "Bench time for release 2.1".
 * Hand-off reports of E1: ``runs/reports/gray_buses.rpt`` (``make report-gray``)
   and ``runs/reports/marker_strobe.rpt`` (``make report-marker-strobe``).
   Release 1.1 (run R1.1): ``runs/reports/gray_buses_1_1.rpt``,
