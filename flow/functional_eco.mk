@@ -147,8 +147,36 @@ ECO_FROZEN_CHECKS := check-floorplan check-floorplan-good check-floorplan-absent
 
 ECO_CHECKS := check-floorplan-eco check-clock-trees check-clock-trees-bad report-gray report-gray-bad \
               report-marker-strobe report-marker-strobe-bad scan-shift scan-shift-bad reset-x reset-x-bad reset-x-routed \
-              check-sram-pins views views-bad report-views-change report-views-change-bad \
+              check-sram-pins views views-bad eco-views-change eco-views-change-bad report-views-change-bad \
               report-pin-antennas report-pin-antennas-bad report-cells report-cells-bad skew-sdf skew-sdf-bad
+
+# release 2.1's views against release 2.0's: the outline, the signal pins and
+# the model pins must be equal at every corner, and arcs may change or come
+# new (lane1_data[15] to lane3_data[15] are read now); the report lists them
+ECO_VIEWS_CHANGE_REPORT := $(ECO_REPORT_DIR)/views_change.rpt
+eco_views_kept = grep -q '^outline: equal' $(1) && grep -qE '^signal pins: .*, 0 not$$' $(1) \
+                 && test "$$(grep -cE '^(slow|typ|fast) +equal ' $(1))" = 3
+
+eco-views-change:
+	rm -f $(ECO_VIEWS_CHANGE_REPORT)
+	-$(MAKE) --no-print-directory report-views-change $(ECO_CHECK_VARS) REPORT_VIEWS_CHANGE_OUT=$(ECO_VIEWS_CHANGE_REPORT)
+	@if $(call eco_views_kept,$(ECO_VIEWS_CHANGE_REPORT)); then \
+	    echo "views of release 2.1: outline, pins and model pins as in release 2.0"; \
+	else \
+	    echo "views of release 2.1: outline, pins or model pins differ from release 2.0's"; exit 1; \
+	fi
+
+# the rule must refuse the report's own bad cases: a moved pin and a model
+# without a pin
+eco-views-change-bad:
+	$(MAKE) --no-print-directory report-views-change-bad $(ECO_CHECK_VARS)
+	@for case in moved_pin missing_pin; do \
+	    if $(call eco_views_kept,$(ECO_REPORT_DIR)/views_change_bad/$$case.rpt); then \
+	        echo "eco-views-change passed the case $$case"; exit 1; fi; \
+	done
+	@echo "eco-views-change refuses the moved pin and the missing model pin"
+
+.PHONY: eco-views-change eco-views-change-bad
 
 # every check runs even when one fails
 eco-checks:

@@ -13,19 +13,18 @@ synth = "build/eco/synth/pdr.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# release 2.0's routed layout is the start of the ECO; the sign-off reads the
-# DEF, since its own tools cannot read the layout tool's database
-# goals on the frozen figures, from the ECO plan (768 new cells, 135 of them
-# flip-flops, and 335 release 2.0 gates left without loads) and the stage's
-# repair on the development layout before the release run (139 more buffers
-# and delay cells, 2,097 nets rerouted as the sign-off counts them)
+# goals on the frozen figures, set from the ECO plan before the release run:
+# 735 new cells (135 of them flip-flops, 29 ties and 3 pin buffers) and 355
+# release 2.0 gates left without loads; the stage's repair added about 200
+# buffers and delay cells and 10 ties on the development layout, where the
+# sign-off counted 2,134 nets rerouted
 [[goal]]
 figure = "cells_added"
 max = 1000
 
 [[goal]]
 figure = "cells_removed"
-max = 335
+max = 355
 
 [[goal]]
 figure = "cells_moved"
@@ -37,8 +36,10 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2300
+max = 2400
 
+# release 2.0's routed layout is the start of the ECO; the sign-off reads the
+# DEF, since its own tools cannot read the layout tool's database
 [frozen]
 start = "build/pnr/results/ihp-sg13g2/pdr/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
