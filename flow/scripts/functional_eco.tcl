@@ -619,9 +619,6 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 # the crossing bounds
 file copy -force $func_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
-# timing after the change, from the same extraction
-extract_routed 5_5_functional_eco_after
-set after [slack_lines func]
 
 set source [open $::env(REPORTS_DIR)/5_5_functional_eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $source]]
@@ -629,8 +626,6 @@ close $source
 set report [open $::env(REPORTS_DIR)/5_5_functional_eco.rpt w]
 puts $report "before the change"
 puts $report [join $before \n]
-puts $report "after the change"
-puts $report [join $after \n]
 puts $report "cells_added [llength $added]"
 puts $report "cells_removed [llength $eco_removed]"
 puts $report "cells_moved $moved"
