@@ -56,9 +56,9 @@ eco-bench-runs:
 
 .PHONY: eco-bench eco-bench-runs
 
-# design review row DR-16: the bench of the deskew alone, in the patched copy,
-# which drives the overflow events that the ports reach only beyond the skew
-# rule. A run passes as a bench run does.
+# the bench of the deskew alone, in the patched copy: the overflow events of
+# DR-16 and the eligible and frame-bit rules of release 2.1. A run passes as a
+# bench run does.
 ECO_DESKEW_DIR := $(CURDIR)/$(ECO_WORK)/deskew_tb
 ECO_UNFIXED_DIR := $(CURDIR)/$(ECO_WORK)/unfixed
 
@@ -77,21 +77,29 @@ eco-bench-deskew: $(ECO_SRC)/done
 	$(call eco_deskew_bench,$(ECO_DESKEW_DIR),$(ECO_SRC)/rtl/deskew.sv)
 	@if $(call eco_deskew_passed,$(ECO_DESKEW_DIR)); then echo "deskew bench: pass"; else echo "deskew bench: FAIL"; exit 1; fi
 
-# the patched benches on release 1.2's RTL, where the runs of DR-16 must fail:
-# the deskew bench, and test=skew_over at its marker passes
+# where the change must show. test=short_lines on release 2.0's RTL must fail
+# at its first pass with rows that mix two lines (DR-23). Release 2.0's deskew
+# has the narrower head port, so the deskew bench runs instead on the patched
+# deskew with held markers that need not agree on the frame bit, and must
+# fail there (DR-24).
 ECO_UNFIXED_VARS = BENCH_DIR=$(ECO_UNFIXED_DIR) BENCH_FILES=$(ECO_SRC)/tb/pdr_tb.sv RTL_FILES="$(call design_list,files)"
+ECO_NO_AGREE := $(ECO_UNFIXED_DIR)/deskew_no_agree.sv
 
 eco-bench-unfixed: $(ECO_SRC)/done
-	$(call eco_deskew_bench,$(ECO_UNFIXED_DIR)/deskew,rtl/deskew.sv)
-	@if $(call eco_deskew_passed,$(ECO_UNFIXED_DIR)/deskew); then echo "deskew bench passed on release 1.2's deskew"; exit 1; fi
+	mkdir -p $(ECO_UNFIXED_DIR)
+	sed 's/assign held_agree = frame_held ? held_search & head_frames : held_search;/assign held_agree = held_search;/' \
+	  $(ECO_SRC)/rtl/deskew.sv > $(ECO_NO_AGREE)
+	@if cmp -s $(ECO_SRC)/rtl/deskew.sv $(ECO_NO_AGREE); then echo "the frame-bit agreement was not found in the patched deskew"; exit 1; fi
+	$(call eco_deskew_bench,$(ECO_UNFIXED_DIR)/deskew,$(ECO_NO_AGREE))
+	@if $(call eco_deskew_passed,$(ECO_UNFIXED_DIR)/deskew); then echo "deskew bench passed without the frame-bit agreement"; exit 1; fi
 	$(MAKE) --no-print-directory $(ECO_UNFIXED_DIR)/obj/$(BENCH_TOP) $(ECO_UNFIXED_VARS)
-	cd $(ECO_SRC) && $(ECO_UNFIXED_DIR)/obj/$(BENCH_TOP) +test=skew_over +period_ns=$(BENCH_PERIOD_NS) \
-	  > $(ECO_UNFIXED_DIR)/test_skew_over.log 2>&1; true
-	@grep -m 1 'BENCH FAIL' $(ECO_UNFIXED_DIR)/test_skew_over.log || true
-	@if grep -q '^BENCH FAIL skew_over: marker_overflow' $(ECO_UNFIXED_DIR)/test_skew_over.log; then \
-	  echo "release 1.2's RTL fails the deskew bench and the marker passes of test=skew_over, as it must"; \
+	cd $(ECO_SRC) && $(ECO_UNFIXED_DIR)/obj/$(BENCH_TOP) +test=short_lines +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(ECO_UNFIXED_DIR)/test_short_lines.log 2>&1; true
+	@grep -m 1 'BENCH FAIL' $(ECO_UNFIXED_DIR)/test_short_lines.log || true
+	@if grep -q '^BENCH FAIL short_lines: .*rows mixed two lines' $(ECO_UNFIXED_DIR)/test_short_lines.log; then \
+	  echo "release 2.0's RTL fails test=short_lines with mixed rows, and the deskew without the frame-bit agreement fails the deskew bench, as they must"; \
 	else \
-	  echo "test=skew_over did not fail at its marker passes on release 1.2's RTL"; exit 1; \
+	  echo "test=short_lines did not fail with mixed rows on release 2.0's RTL"; exit 1; \
 	fi
 
 .PHONY: eco-bench-deskew eco-bench-unfixed
