@@ -145,7 +145,7 @@ index 37b255d..bc7b56a 100644
        $display("BENCH PASS");
      end else begin
 diff --git a/tb/pdr_tb.sv b/tb/pdr_tb.sv
-index 5f79acc..74e8e34 100644
+index 5f79acc..de91f47 100644
 --- a/tb/pdr_tb.sv
 +++ b/tb/pdr_tb.sv
 @@ -2385,6 +2385,8 @@ module pdr_tb;
@@ -185,7 +185,7 @@ index 5f79acc..74e8e34 100644
      pclk_read(EVENTS, 32'h1ff, 32'h0, $sformatf("flags after lane %0d was held in reset for %0.0f ns", lane, ns(hold_ps)));
    endtask
  
-@@ -3168,6 +3186,315 @@ module pdr_tb;
+@@ -3168,6 +3186,324 @@ module pdr_tb;
      wait_results(2_000_000);
    endtask
  
@@ -345,6 +345,7 @@ index 5f79acc..74e8e34 100644
 +    longint offset_ps [LANES];
 +    longint start_ps;
 +    longint lock_ps;
++    logic [31:0] status;
 +    int frame_row;
 +    short_case("short_frame");
 +    offset_ps = '{0, 0, 6 * lane_period_ps, 6 * lane_period_ps};
@@ -359,6 +360,12 @@ index 5f79acc..74e8e34 100644
 +    wait_until(start_ps + 3 * lane_period_ps - 3000);
 +    lane_rst_n[0] = 1'b1;
 +    short_lock_time(now_ps(), lock_ps);
++
++    // F is the first frame marker, and the rows at the heads when lanes 0 and
++    // 1 show it are all line markers while lanes 2 and 3 hold E, which must
++    // raise no event before the lock
++    core_read_retry(CORE_STATUS, status);
++    if (status[31:16] != 16'd1) fail($sformatf("DR-24: frame count %0d at the lock on F, expected 1", status[31:16]));
 +    wait_until(row_launch_ps(marker_rows[marker_rows.size() - 2]));
 +    short_counts();
 +    short_rows_aligned("DR-24, lane 0 reset between E and F");
@@ -494,14 +501,16 @@ index 5f79acc..74e8e34 100644
 +    if (only < 0 || only == 7) short_long_pass("lines_26");
 +    if (only < 0 || only == 8) short_long_pass("lines_27");
 +    if (only < 0 || only == 9) short_reset_pass();
-+    $display("short_lines: lock time on 16-word lines in frames of 64 words, from the search's start to the first locked read: %0d to %0d core cycles over %0d searches",
-+             short_lock_least, short_lock_most, short_lock_count);
++    if (short_lock_count > 0) begin
++      $display("short_lines: lock time on 16-word lines in frames of 64 words, from the search's start to the first locked read: %0d to %0d core cycles over %0d searches",
++               short_lock_least, short_lock_most, short_lock_count);
++    end
 +  endtask
 +
    initial begin : main
      configure();
      build_register_map();
-@@ -3186,10 +3513,12 @@ module pdr_tb;
+@@ -3186,10 +3522,12 @@ module pdr_tb;
        "apb": run_apb();
        "resets": run_resets();
        "errors": run_errors();
