@@ -1,5 +1,5 @@
 diff --git a/rtl/deskew.sv b/rtl/deskew.sv
-index 663a7ed..3153ce8 100644
+index 663a7ed..3ae9c21 100644
 --- a/rtl/deskew.sv
 +++ b/rtl/deskew.sv
 @@ -2,9 +2,9 @@ module deskew (
@@ -72,7 +72,20 @@ index 663a7ed..3153ce8 100644
      assign row_pop = locked && !any_reset && !any_overflow && &present && slot_free && row_aligned;
  
      // a misaligned row stays in the buffers, so the search that follows holds
-@@ -111,12 +125,12 @@ module deskew (
+@@ -75,8 +89,10 @@ module deskew (
+     assign misaligned = locked && !any_reset && !any_overflow && &present && !row_aligned;
+ 
+     // the lock row raises its event at the lock edge, so that locking on the
+-    // last lane's marker adds no cycle to the marker-to-strobe path
+-    assign marker_now = lock_found || (locked && !any_reset && !any_overflow && &present && &head_line && !marker_seen);
++    // last lane's marker adds no cycle to the marker-to-strobe path. A marker
++    // row whose frame bits differ is misaligned and raises no event.
++    assign marker_now = lock_found || (locked && !any_reset && !any_overflow && &present && &head_line && row_aligned
++        && !marker_seen);
+ 
+     // pops
+     always_comb begin
+@@ -111,12 +127,12 @@ module deskew (
              if (any_overflow || misaligned) begin
                  state_next = SEARCH;
              end

@@ -1,5 +1,5 @@
 diff --git a/tb/deskew_tb.sv b/tb/deskew_tb.sv
-index 37b255d..bc7b56a 100644
+index 37b255d..25aafd0 100644
 --- a/tb/deskew_tb.sv
 +++ b/tb/deskew_tb.sv
 @@ -15,7 +15,7 @@ module deskew_tb;
@@ -72,7 +72,7 @@ index 37b255d..bc7b56a 100644
      head_row = -1;
      repeat (2) @(negedge clk);
      for (int n = 0; n < LANES; n++) read_index[n] = 0;
-@@ -322,6 +332,57 @@ module deskew_tb;
+@@ -322,6 +332,58 @@ module deskew_tb;
      finish(LINE_ROWS, 2 * LINE_ROWS - 1, 2);
    endtask
  
@@ -124,13 +124,14 @@ index 37b255d..bc7b56a 100644
 +    end
 +    overflow_event = '0;
 +    if (alignment_errors != 1) fail($sformatf("%0d alignment errors, expected one", alignment_errors));
++    if (events.exists(LINE_ROWS)) fail("line-marker event for the misaligned marker row");
 +    finish(LINE_ROWS, 2 * LINE_ROWS - 1, 2);
 +  endtask
 +
    initial begin : main
      rst_n = 1'b0;
      overflow_event = '0;
-@@ -349,6 +410,13 @@ module deskew_tb;
+@@ -349,6 +411,13 @@ module deskew_tb;
      // a marker row that one lane has not shown yet
      late_marker_trial("overflow while lane 3's marker is not yet at its head");
  
@@ -145,10 +146,10 @@ index 37b255d..bc7b56a 100644
        $display("BENCH PASS");
      end else begin
 diff --git a/tb/pdr_tb.sv b/tb/pdr_tb.sv
-index 5f79acc..de91f47 100644
+index cb8ac12..7bad6b0 100644
 --- a/tb/pdr_tb.sv
 +++ b/tb/pdr_tb.sv
-@@ -2385,6 +2385,8 @@ module pdr_tb;
+@@ -2468,6 +2468,8 @@ module pdr_tb;
    // a line marker, so that the search restarts between lines
    task automatic lane_reset_trial(input int lane, input longint hold_ps, input longint phase_ps, inout int search_count);
      logic [31:0] status;
@@ -157,7 +158,7 @@ index 5f79acc..de91f47 100644
      longint start_ps;
      longint end_ps;
      int row;
-@@ -2403,10 +2405,26 @@ module pdr_tb;
+@@ -2486,10 +2488,26 @@ module pdr_tb;
      wait_locked(5_000_000, $sformatf("after the reset of lane %0d", lane));
      read_core_status(status);
      check_lane_levels(status, 4'b0000, $sformatf("after the reset of lane %0d", lane));
@@ -185,7 +186,7 @@ index 5f79acc..de91f47 100644
      pclk_read(EVENTS, 32'h1ff, 32'h0, $sformatf("flags after lane %0d was held in reset for %0.0f ns", lane, ns(hold_ps)));
    endtask
  
-@@ -3168,6 +3186,324 @@ module pdr_tb;
+@@ -3253,6 +3271,324 @@ module pdr_tb;
      wait_results(2_000_000);
    endtask
  
@@ -510,7 +511,7 @@ index 5f79acc..de91f47 100644
    initial begin : main
      configure();
      build_register_map();
-@@ -3186,10 +3522,12 @@ module pdr_tb;
+@@ -3271,10 +3607,12 @@ module pdr_tb;
        "apb": run_apb();
        "resets": run_resets();
        "errors": run_errors();
