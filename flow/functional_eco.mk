@@ -125,7 +125,7 @@ ECO_SIGNOFF_OUT := build/signoff/pdr16-eco
 ECO_CASES := $(ECO_SRC)/tests/cases
 ECO_REPORT_DIR := $(ECO_WORK)/reports
 ECO_VIEWS_OLD := build/views_2_0
-ECO_ROUTED_TEST ?=
+ECO_ROUTED_TEST ?= short_lines
 comma := ,
 ECO_SKEW_SDF_RUNS = test=skew_sweep,cases=$(ECO_CASES) test=skew,cases=$(ECO_CASES) \
                     $(if $(ECO_ROUTED_TEST),test=$(ECO_ROUTED_TEST)$(comma)cases=$(ECO_CASES))

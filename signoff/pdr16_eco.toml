@@ -14,17 +14,17 @@ def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
 # goals on the frozen figures, set from the ECO plan before the release run:
-# 735 new cells (135 of them flip-flops, 29 ties and 3 pin buffers) and 355
-# release 2.0 gates left without loads; the stage's repair added about 200
-# buffers and delay cells and 10 ties on the development layout, where the
-# sign-off counted 2,134 nets rerouted
+# 717 new cells (135 of them flip-flops, 3 of them pin buffers) and 340
+# release 2.0 gates left without loads; the stage's repair added about 190
+# buffers, delay cells and ties on the development layout, where the sign-off
+# counted about 2,100 nets rerouted
 [[goal]]
 figure = "cells_added"
 max = 1000
 
 [[goal]]
 figure = "cells_removed"
-max = 355
+max = 340
 
 [[goal]]
 figure = "cells_moved"
@@ -94,8 +94,11 @@ except = [
     "_23830_",
     "_23831_",
     "_27181_",
+    "_27182_",
     "_27183_",
     "_27184_",
+    "_27190_",
+    "_27192_",
     "_27193_",
     "_27195_",
     "_27196_",
@@ -156,10 +159,8 @@ except = [
     "_29283_",
     "_29284_",
     "_29285_",
-    "_29286_",
     "_29287_",
     "_29288_",
-    "_29289_",
     "_29290_",
     "_29291_",
     "_29292_",
@@ -169,13 +170,10 @@ except = [
     "_29298_",
     "_29299_",
     "_29300_",
-    "_29301_",
     "_29302_",
     "_29303_",
-    "_29304_",
     "_29305_",
     "_29306_",
-    "_29308_",
     "_29309_",
     "_29310_",
     "_29311_",
@@ -226,6 +224,7 @@ except = [
     "_30004_",
     "_30016_",
     "_30017_",
+    "_30018_",
     "_30029_",
     "_30030_",
     "_30041_",
@@ -305,25 +304,19 @@ except = [
     "_33429_",
     "_33430_",
     "_42095_",
-    "_42096_",
     "_42097_",
     "_42098_",
-    "_42099_",
     "_42100_",
     "_42101_",
-    "_42102_",
     "_42103_",
     "_42104_",
     "_42105_",
     "_42106_",
     "_42107_",
-    "_42108_",
     "_42109_",
     "_42110_",
-    "_42111_",
     "_42112_",
     "_42113_",
-    "_42114_",
     "_42115_",
     "_42116_",
     "_42117_",
@@ -348,15 +341,7 @@ except = [
     "_42237_",
     "_42238_",
     "_42262_",
-    "_42350_",
-    "_42351_",
-    "_42352_",
-    "_42353_",
     "_42354_",
-    "_42355_",
-    "_42356_",
-    "_42357_",
-    "_42358_",
     "_42359_",
     "_42360_",
     "_42670_",
