@@ -146,7 +146,7 @@ index 37b255d..25aafd0 100644
        $display("BENCH PASS");
      end else begin
 diff --git a/tb/pdr_tb.sv b/tb/pdr_tb.sv
-index cb8ac12..7bad6b0 100644
+index cb8ac12..8b9c19d 100644
 --- a/tb/pdr_tb.sv
 +++ b/tb/pdr_tb.sv
 @@ -2468,6 +2468,8 @@ module pdr_tb;
@@ -186,7 +186,7 @@ index cb8ac12..7bad6b0 100644
      pclk_read(EVENTS, 32'h1ff, 32'h0, $sformatf("flags after lane %0d was held in reset for %0.0f ns", lane, ns(hold_ps)));
    endtask
  
-@@ -3253,6 +3271,324 @@ module pdr_tb;
+@@ -3253,6 +3271,328 @@ module pdr_tb;
      wait_results(2_000_000);
    endtask
  
@@ -441,6 +441,10 @@ index cb8ac12..7bad6b0 100644
 +    counted[0] = line_long();
 +    counted[1] = line_long() - 1;
 +    skew_over_start(offset_ps, 0, 300 + longint'($urandom_range(0, 32'(core_period_ps - 600))));
++
++    // the flags after the second reset are read later than a pass's usual
++    // tail of words after its last marker, so the whole case is sent
++    stream_words = word_count;
 +    wait_until(row_launch_ps(0) + 2 * lane_period_ps + 400_000);
 +    short_counts();
 +    short_status(0, 32'h1ff, 32'h0, "DR-25, first lock");
@@ -511,7 +515,7 @@ index cb8ac12..7bad6b0 100644
    initial begin : main
      configure();
      build_register_map();
-@@ -3271,10 +3607,12 @@ module pdr_tb;
+@@ -3271,10 +3611,12 @@ module pdr_tb;
        "apb": run_apb();
        "resets": run_resets();
        "errors": run_errors();
