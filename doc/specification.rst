@@ -91,7 +91,9 @@ where it stays. A line-marker word is eligible when the count before it has
 reached L_long, that is when the line before it held at least L_long words.
 The eligible mark is registered with its word at the write edge and stored
 with it in the elastic buffer. A lane or core reset clears the count, which
-starts again with the first word after the reset ends. At the first marker
+starts again with the first word after the reset ends. Because of the lane's
+two-flop reset synchronizer, that is the word launched at the second lane edge
+after laneN_rst_n rises. At the first marker
 after a reset the count is therefore a lower bound on the line before, and
 that marker is eligible only once L_long words have come since the reset
 (DR-25). L_long = 2 x EB_DEPTH - 5 words (27 at EB_DEPTH = 16) is derived in
@@ -190,7 +192,8 @@ The deskew returns to search, clearing every held flag, in these cases:
 * a head row whose four line-marker bits differ while locked, or from release
   2.1 whose four frame bits differ. This means a lane lost or gained a word,
   or that the lanes hold words of different lines, which no buffer flag shows.
-  The row is not popped and an alignment-error event is sent. The search that
+  The row is not popped, an alignment-error event is sent and no line-marker
+  event is raised for the row. The search that
   follows holds the lanes whose head word is already a marker that it may
   hold. On lines of L_long words or more a lane that lost or gained a word
   therefore locks again on that same line, and no healthy lane overflows. On
@@ -213,11 +216,17 @@ by 16, held at 31.
 
 The line-marker event for the slot timer does not wait for a row slot. It is
 registered at the lock edge for the row on which the deskew locks, and in the
-locked state in the first cycle in which all four lanes are non-empty and all
-four head words carry the line marker, with the frame marker of lane 0. The
-event is raised at most once for each marker row, and exactly once for each
-marker row that is popped. An overflow in the locked state while a marker
-row is at the heads, before its pop, pops the row's marker words (DR-16):
+locked state in the first cycle in which all four lanes are non-empty and the
+head row is an aligned marker row. From release 2.1 an aligned marker row has
+the line marker in all four head words and the same frame bit in all four.
+The event carries the frame marker of lane 0. A locked marker row whose four
+line-marker bits agree but whose four frame bits differ is misaligned. It
+raises the alignment error, stays in the buffers and raises no line-marker
+event, and the search follows, so neither the line count nor the frame count
+of the slot timer advances for it. The event is raised at most once for each
+marker row, and exactly once for each marker row that is popped. An overflow
+in the locked state while a marker row is at the heads, before its pop, pops
+the row's marker words (DR-16):
 
 * An overflow in the first locked cycle, or while the row waits for its slot,
   leaves the row's event standing. The row and the rest of its line are
@@ -665,7 +674,8 @@ of release 2.0 are to come from its bench run and its routed timing.
 
 Release 2.1 adds no stage to the path. The eligible mark is registered with
 its word at the write edge and read by the deskew in the lock cycle, as the
-line marker is.
+line marker is (R2.1: marker to strobe in the release run's bench check and on
+the ECO's routed netlist).
 
 Skew absorbed by the elastic buffers
 ------------------------------------
@@ -895,6 +905,51 @@ Outcomes of release 2.1:
 The display's lines (512 words nominal) and the testbench's workload lines
 (64 words) are longer than L_long.
 
+Verification of release 2.1. test=short_lines runs ten passes, each from a
+core reset. Every lane sends the same stream, whose samples hold the line
+number and the word, and the template learns outside any window, so the four
+lanes' template words of one address drift apart by about 256 for each line
+that a row mixes. After each lock the test stops learning and reads two
+template words of every lane (channels 3 and 12, bin 0) through the APB
+window. The passes are:
+
+* 16-word lines in frames of four at spreads of 6, 3 and 10.93 words
+  (303.55 ns), two lanes latest, each with a search that starts between the
+  markers after a core reset and after an overflow (DR-23);
+* DR-24's line pattern, with the lane 0 reset between the markers;
+* lines of 26 and 27 words at 13.15 words of spread, the certain-overflow
+  spread less 2 ns (DR-26);
+* 512-word lines with a lane reset that ends 27 counted words before the next
+  marker, and one that ends 26 words before it (DR-25).
+
+The bench holds at most twelve runs, so test=short_lines follows test=realign
+in the same run, and +test=short_lines runs it alone. It fails on release
+2.0's RTL with mixed rows at its first pass (16-word lines, 6 words of spread,
+lanes 2 and 3 latest, a search after a core reset). It passes on the patched
+RTL and its synthesized netlist (run record "Bench of release 2.1") and, at
+commit 5fa1241, on the routed netlist of the ECO's development layout with the
+slow corner's delays. The lock on 16-word lines in frames of 64 words came
+113 to 229 core cycles after the search started, as CORE_STATUS reads show
+it, against 210 core cycles for one frame (same run record). test=resets
+expects the six lane resets that end fewer than L_long counted words before
+their marker to lock a line later. The deskew bench adds four trials of
+eligible markers and the frame-bit agreement, and one of a locked marker row
+whose frame bits differ, which must raise the alignment error and no
+line-marker event.
+
+These points are not covered:
+
+* Both DR-26 passes ended in a flagged overflow at their phases, so no lock
+  that held at 13.15 words was observed, and the check that such a lock pops
+  only aligned rows did not act.
+* The test compares two template addresses of each lane. Every mixed row
+  changes both, but no other address is read.
+* The DR-25 passes count words from the second lane edge after the reset pin
+  rises, so the boundary of 27 words rests on the two-flop lane reset
+  synchronizer.
+* Only EB_DEPTH = 16 is simulated. L_long at depths 8 and 32 is checked in
+  the reference model alone.
+
 The search after an overflow in the locked state starts past the line's
 marker row, because the overflow pops the marker words at the heads (section
 Deskew). It discards the rest of the line, in which the earliest lane's
@@ -1036,9 +1091,10 @@ buffer; the scan inputs get theirs, since the chains read them once stitched.
 The port budgets are unchanged, and no constraint was added for these cells.
 
 Release 2.1 reads lane1_data[15] to lane3_data[15], the frame markers of
-lanes 1 to 3. Its ECO gives each of them a pin buffer by the same rule, at
-free sites next to the pin, with no cell of release 2.0 moved (R2.1: largest
-distance from a new buffer's centre to its pin's centre, against 50 um).
+lanes 1 to 3. Its ECO gives each of them a pin buffer by the same rule
+(pinbuf_lane1_data_15 to pinbuf_lane3_data_15), at the free sites nearest the
+pin, with no cell of release 2.0 moved. The floorplan check holds the 50 um
+rule on the ECO's layout as on every other.
 
 Shared tie cells. A tie cell (sg13g2_tielo or sg13g2_tiehi) drives at most
 N = 8 pins, all within R = 70 um (x plus y) of its centre:
@@ -1195,13 +1251,81 @@ bench run of release 2.0.
 Release 2.1 signs off under the configuration pdr16-eco. It includes release
 2.0's locked limits and holds a frozen table taken from release 2.0's DEF:
 the ports, pins, pin order, outline, the placement of every release 2.0 cell
-and the clock tree, with the cells that the ECO adds listed as exceptions.
+and the clock tree. Its exceptions are the release 2.0 gates that the ECO
+removes and the new flip-flops, which join the lane clock trees. Goals hold
+the ECO's figures: no cell moved or resized, at most 340 release 2.0 cells
+removed, at most 1,000 cells added and at most 2,400 nets routed again.
+
 Release 2.0's bench took 39.5 s of the 40 s in its sign-off's bench check,
-with the coverage runs beside it, and the new test needs room (DR-27). A
-saving measured in the existing runs comes before the new test, which keeps
-to the passes that decide, and the bench of release 2.1 must stay at or below
-34 s in the release run's bench check, with no pass that decides an outcome
-dropped (R2.1: bench time in the release run's bench check).
+with the coverage runs beside it, and the new test needed room (DR-27). The
+saving in the existing runs landed first, in commit 338527c, with the bench
+alone changed: fewer simulator time steps, and shorter lead-ins and tails of
+the passes. The sign-off's bench check read 23.8 s and 19.1 s for it against
+31.5 s and 37.4 s for release 2.0's bench, run back to back at a load of 11
+to 15 (run record "Bench at EB_DEPTH 16", section Bench time for release
+2.1). test=short_lines keeps to the ten passes that decide. The bench of
+release 2.1 must stay at or below 34 s in the release run's bench check, with
+no pass that decides an outcome dropped (R2.1: bench time in the release run's
+bench check).
+
+The bench-time change moves each lane clock's fall to a core edge, so the
+bench's lane clocks are high for 11.8 to 16.0 ns of their 27.777 ns, where the
+constraints take 50%. The block uses only the rising edges, apart from the
+latches of the clock gates, whose low phase stays 11.8 ns or longer.
+
+Functional ECO of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO is planned on netlists. The plan maps the synthesis of the patched
+RTL onto release 2.0's routed netlist. Both are simulated with the same
+random values on every register output, macro output and input port, and a
+net of the patched synthesis is matched to the release 2.0 net that carries
+the same function. A gate is copied only where it reads a new register, or
+where no release 2.0 net carries its function with room for one more load.
+Release 2.0 gates that the change leaves without loads are removed. The
+edited netlist is then simulated against the patched synthesis on 8 more
+uniform and 32 biased sets of 16,384 patterns. A release 2.0 net that differs
+there from the net it stood for is struck from the matches and the plan is
+made again. The plan of commit 5fa1241 struck six such nets, all in the
+deskew's row register logic. Equivalence of the ECO's routed netlist with the
+patched RTL is proven afterwards.
+
+=================================================  =======================
+plan figure (commit 5fa1241)                       count
+=================================================  =======================
+changed pins of release 2.0 registers              117
+new flip-flops                                     135 (21 in lane 0, 38 in
+                                                   each of lanes 1 to 3)
+new cells, flip-flops included                     717
+of them tie cells                                  29
+of them pin buffers                                3
+release 2.0 gates removed                          340
+release 2.0 cells moved or resized                 0
+=================================================  =======================
+
+Each lane gets 16 eligible-mark bits and 5 line-counter bits. Lanes 1 to 3
+also get 16 stored frame bits and input register bit 15.
+
+The stage then edits the routed database:
+
+1. Each new cell is placed at the mean of the cells it connects to, and the
+   new cells are legalized without moving a release 2.0 cell.
+2. Each new flip-flop goes on the clock leaf of its word, or of its lane,
+   with room for one more sink, and into its lane's chain right behind a
+   release 2.0 register of the same clock and reset.
+3. lane1_data[15] to lane3_data[15] get pin buffers at their pins
+   (pinbuf_lane1_data_15 to pinbuf_lane3_data_15).
+4. New tied pins are tied from tie cells within reach.
+5. Repair runs in two rounds, before routing on estimated wires and after a
+   first routing on wires estimated from the global routes.
+6. The changed nets are routed and the rows are filled.
+
+Every lane chain then holds 292 flip-flops (271 in lane 0 and 254 in each
+of lanes 1 to 3 in release 2.0), and every lane clock tree 292 sinks. The
+cells added and removed in the sign-off's count, the nets routed again, the
+timing and the clock trees are those of the release run (R2.1: cells added
+and removed, nets rerouted, setup and hold slack, lane tree skew and
+insertion).
 
 Sizes
 -----
@@ -1239,9 +1363,11 @@ multiplexer bits, three input register bits, three pin buffers and a few gates
 in the deskew. The plan put them at about 350 cells, about 1.5% of the
 standard cell area. Synthesis of the patched RTL at commit 5292f59 gives
 28,536 cells against release 2.0's 28,281, with 135 registers more (the 112
-stored bits, 20 counter bits and the three input register bits). The ECO adds
-(R2.1: cells added to the routed layout, of them flip-flops) to release 2.0's
-routed layout.
+stored bits, 20 counter bits and the three input register bits). The ECO's
+plan adds 717 cells, 135 of them flip-flops, and removes 340 release 2.0
+gates (section Functional ECO of release 2.1). The routed layout counts more
+added cells than the plan, since the repair adds buffers, delay cells and
+ties (R2.1: cells added and removed in the sign-off's count).
 
 RTL freeze
 ----------
@@ -1298,6 +1424,7 @@ for design review rows DR-23 to DR-26, in the form of release 1.1. Release
 (DEF SHA-256 f441e796..., that of run R2.0). The changes to the RTL, the
 reference model, the testbench and the test cases stand as patches applied to
 a copy. A scripted ECO stage adds the new cells to the routed database beside
-their logic and moves no cell of release 2.0. The new flip-flops are scan
-flip-flops on their lane's clock tree, stitched into a chain of their own
-lane domain.
+their logic, removes the release 2.0 gates that the change leaves without
+loads, and moves or resizes no cell of release 2.0. The new flip-flops are
+scan flip-flops on their lane's clock tree, stitched into the chain of their
+own lane domain (section Functional ECO of release 2.1).
