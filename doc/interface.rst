@@ -97,9 +97,13 @@ since then. What the ports and registers show:
   the frame event of the lock with those lines missing from its line count.
   Where this description says that the deskew locks again on the next line
   marker, on such lines it locks on the next frame marker.
-* Frame-bit mismatch. In the locked state a marker row whose four frame
-  markers differ sets EVENTS bit 8 (alignment error) and counts one search in
-  CORE_STATUS.search_count, as a row whose line markers differ does.
+* Frame-bit mismatch. In the locked state a marker row whose four line
+  markers agree but whose four frame markers differ is misaligned. It sets
+  EVENTS bit 8 (alignment error) and counts one search in
+  CORE_STATUS.search_count, as a row whose line markers differ does. The row
+  is not taken and raises no line-marker event, so it adds nothing to the
+  slot timer's line count or to CORE_STATUS.frame_count, and no strobe comes
+  from it. The search that follows is that of any alignment error.
 
 With frames shorter than 27 words two lanes can again lock one frame apart,
 and no EVENTS bit shows it.
@@ -271,4 +275,6 @@ Lane errors and the alignment error (DR-2)
   the bit again, so no event is lost. Each overflow in the wait or locked state
   and each alignment error also restarts the deskew search, which
   CORE_STATUS.search_count counts. From release 2.1 the alignment error is
-  also set by a marker row whose frame markers differ.
+  also set by a locked marker row whose line markers agree and whose frame
+  markers differ. Like every misaligned row, such a row raises no line-marker
+  event and advances neither the line count nor CORE_STATUS.frame_count.
