@@ -481,12 +481,17 @@ Findings
        only on an eligible marker or a frame marker, and frames must hold at
        least L_long words (specification, sections Lane receive, Deskew and
        Skew absorbed by the elastic buffers).
-     - A new bench test whose samples encode line and word, so that a mixed
-       row shows at the ports (R2.1: the test's name): 16-word lines at
-       spreads of 3, 6 and 10.93 words with two lanes latest, and searches
-       started between the markers after a core reset and after an overflow.
-       It must fail on release 2.0's RTL and pass on the patched RTL and on
-       the ECO's netlist. Open, to be closed by the release run R2.1.
+     - ``test=short_lines``, run after ``test=realign`` in the same run, whose
+       samples encode line and word so that a mixed row shows in the template
+       words read at the ports. Passes 0 to 5: 16-word lines in frames of
+       four at spreads of 6, 3 and 10.93 words with two lanes latest, each
+       with a search started between the markers after a core reset and
+       after an overflow. It fails on release 2.0's RTL with mixed rows at
+       pass 0 (``make eco-bench-unfixed``) and passes on the patched RTL and
+       its synthesized netlist (run record "Bench of release 2.1") and, at
+       commit 5fa1241, on the development layout's routed netlist with the
+       slow corner's delays. Lock on 16-word lines in 113 to 229 core
+       cycles. Open, to be closed by the release run R2.1.
    * - DR-24
      - An eligible marker without the frame marker can be followed 16 words
        later by a frame marker. Lines of 512 words, then 16 (marker E), then
@@ -499,11 +504,17 @@ Findings
      - Held markers must agree on the frame bit. While one held marker carries
        it, the held lanes whose markers do not are popped and search on. The
        locked state compares the four frame bits of each marker row with the
-       line-marker bits and raises the alignment error on a mismatch. The
+       line-marker bits, and a mismatch raises the alignment error and no
+       line-marker event. The
        frame bits of lanes 1 to 3, stored but not read in release 2.0, are
        read for it (specification, section Deskew).
-     - That line pattern with the lane 0 reset between the markers, in the
-       new test of DR-23. Open, to be closed by the release run R2.1.
+     - Pass 6 of ``test=short_lines``: that line pattern with the lane 0
+       reset between the markers, locking on F with one search, no flag and
+       a frame count of 1 at the lock. The deskew bench's four trials of
+       eligible markers and the frame-bit agreement, and its locked marker
+       row whose frame bits differ, which must raise the alignment error and
+       no line-marker event (``make eco-bench-deskew``). Open, to be closed
+       by the release run R2.1.
    * - DR-25
      - In the plan the first marker after a lane reset was never eligible, so
        the healthy lanes overflowed at every lane reset. On 512-word lines
@@ -518,9 +529,14 @@ Findings
        L_long words before a marker still costs one line, with the overflow
        and the search, as the specification and the interface description
        state.
-     - ``test=realign`` with release 2.0's expectations where the reset ends
-       L_long words or more before the marker, and a case that ends within
-       L_long words. Open, to be closed by the release run R2.1.
+     - Pass 9 of ``test=short_lines``: a lane 2 reset that ends 27 counted
+       words before a marker locks on it with no flag, and a lane 0 reset
+       that ends 26 words before one locks a line later after the other
+       lanes' overflow. Words are counted from the second lane edge after the
+       reset pin rises. ``test=realign`` keeps release 2.0's expectations
+       (its reset ends more than 50 counted words before the marker), and
+       ``test=resets`` expects its six resets that end within L_long words
+       to lock a line later. Open, to be closed by the release run R2.1.
    * - DR-26
      - An L_long of 25 words covers spreads inside the rule only. On lines of
        25 words at a spread of 12.5 words (347.2 ns, in the free range beyond
@@ -534,9 +550,11 @@ Findings
        at depth 32. A lock one line off then leads by at least 13.78 lane
        cycles at depth 16 wherever a correct lock can hold, and overflows.
        The counter's width follows from L_long (5 bits at depth 16, 6 at 32).
-     - Lines of 26 and 27 words at a spread just under the certain-overflow
-       spread, in the new test of DR-23. Open, to be closed by the release
-       run R2.1.
+     - Passes 7 and 8 of ``test=short_lines``: lines of 26 and 27 words with
+       lanes 1 and 2 late by 13.15 words, the certain-overflow spread less
+       2 ns, which must pop no mixed row. Both ended in a flagged overflow in
+       run record "Bench of release 2.1", so no lock that held there was
+       observed. Open, to be closed by the release run R2.1.
    * - DR-27
      - The bench has no room for the new test. Release 2.0's sign-off bench
        check measured 39.5 s against 40 s, and a skew pass costs about 59 ms,
@@ -547,8 +565,12 @@ Findings
        release 2.1 stays at or below 34 s in the release run's bench check,
        and no pass that decides an outcome is dropped (specification, section
        Sign-off).
-     - The bench time in the release run's bench check, and the time of each
-       run in its run record. Open, to be closed by the release run R2.1.
+     - The saving landed first in commit 338527c: the sign-off's bench check
+       read 23.8 s and 19.1 s against 31.5 s and 37.4 s for release 2.0's
+       bench (run record "Bench at EB_DEPTH 16", section Bench time for
+       release 2.1). ``test=short_lines`` has ten passes. The release run's
+       bench check (R2.1: bench time against 34 s), and the time of each run
+       in its run record. Open, to be closed by the release run R2.1.
 
 Notes of the release 2.1 review
 -------------------------------
@@ -557,8 +579,9 @@ Three minor points were taken into the plan without a row of their own:
 
 * On 16-word lines a search waits for the next frame marker, so a lock can
   take a frame, and the slot loop takes a frame event with that frame's lines
-  missing. The specification and the interface description state it, and the
-  new test of DR-23 measures it.
+  missing. The specification and the interface description state it, and
+  ``test=short_lines`` measures it (113 to 229 core cycles in frames of 64
+  words, run record "Bench of release 2.1").
 * The line counter counts received words, dropped ones included, and is sized
   from L_long, since 5 bits cannot reach the 59 words of depth 32.
 * The test cases start after the core reset with a short lead-in, so their
