@@ -28,38 +28,45 @@ Changes in release 2.1
 Release 2.1 changes how the deskew searches on short lines (review rows DR-23
 to DR-27; Keta-PDR interface, section Lines and frames). It is a functional ECO
 on release 2.0's routed layout, which ``make`` rebuilds byte for byte (DEF
-SHA-256 f441e796..., that of run R2.0). The ECO adds (R2.1: standard cells
-added, of them flip-flops) standard cells, each beside its logic: the line
-counters, the stored eligible marks and frame bits with their multiplexer bits,
-three input register bits, a few gates in the deskew and three pin buffers. No
-cell of release 2.0 is moved, removed or resized, and the sign-off's frozen
-check holds the ports, pins, pin order, outline, placement and clock tree of
-release 2.0 (configuration pdr16-eco). Unless a figure names release 2.1, the
-sections below give release 2.0's.
+SHA-256 f441e796..., that of run R2.0). Its plan adds 717 cells beside their
+logic, 135 of them flip-flops, 29 tie cells and 3 pin buffers, for the line
+counters, the stored eligible marks and frame bits with their multiplexer
+bits, three input register bits and a few gates in the deskew. It removes 340
+release 2.0 gates that the change leaves without loads, and moves or resizes
+no cell of release 2.0 (Keta-PDR specification, section Functional ECO of
+release 2.1). The stage's repair adds buffers, delay cells and ties to these
+(R2.1: cells added and removed in the sign-off's count, nets rerouted). The
+sign-off's frozen check holds the ports, pins, pin order, outline, placement
+and clock tree of release 2.0 (configuration pdr16-eco). Unless a figure names
+release 2.1, the sections below give release 2.0's.
 
 Pins and outline. The abstract keeps release 2.0's outline of 1934.4 x
-1300.32 um, its 214 signal pins with their direction, layer, position and
-order, and its supply pins. The inputs lane1_data[15] to lane3_data[15], the
-frame markers of lanes 1 to 3, are now read. Each drives a pin buffer, so the
-abstract gives each of them the buffer's gate, 0.1807 um2 of
-``ANTENNAGATEAREA``, where release 2.0 gave none (section Antennas). Their
-buffers lie (R2.1: largest distance from pin centre to buffer centre) from
-their pins, and the largest cumulative antenna ratio of the three is (R2.1:
-ratio, pin). The unread inputs are now paddr[1:0] and pwdata[31:24].
+1300.32 um and its 214 signal pins with their direction, layer, rectangle and
+order, its model pins and its supply pins. The inputs lane1_data[15] to
+lane3_data[15], the frame markers of lanes 1 to 3, are now read. Each drives
+a pin buffer (pinbuf_lane1_data_15 to pinbuf_lane3_data_15) within 50 um of
+the pin, so the abstract gives each of them the buffer's gate, 0.1807 um2 of
+``ANTENNAGATEAREA``, where release 2.0 gave none (section Antennas), and its
+cumulative antenna ratio from the ECO's routing. The unread inputs are now
+paddr[1:0] and pwdata[31:24].
 
-Timing models. The three inputs get setup and hold arcs against their lane
-clocks, under the same port budget as the other lane data (valid 2.5 to
-12.0 ns after the lane clock at the pin). The arcs that moved are listed from
-``make report-views-change`` of release 2.1 against release 2.0, at the views
-check's point (R2.1: report name, the number of arcs in each model, the arcs
+Timing models. Each model gains 12 arcs, the setup and hold arcs of
+lane1_data[15] to lane3_data[15] against their lane clocks, under the same
+port budget as the other lane data (valid 2.5 to 12.0 ns after the lane clock
+at the pin). On the development layout (commit 5fa1241) about 330 to 360
+arcs changed at each corner, and the largest change was lane2_clk's minimum
+period at the slow corner, +227 ps. ``make report-views-change`` of release
+2.1 against release 2.0 lists every arc that moved (R2.1: report name, arcs
 changed at each corner and the largest changes by interface).
 
-Scan chains. The flip-flops that the ECO adds are scan flip-flops on their
-lane's clock tree, stitched into the chain of their lane. Synthesis of the
-patched RTL gives 135 more registers. By the RTL they are 21 in lane 0 (the
-counter and the eligible marks) and 38 in each of lanes 1 to 3 (with the
-frame bits and the input register bit), (R2.1: the lengths of chains 3 to 6
-and the shift cycles of a flush).
+Scan chains and clock trees. The flip-flops that the ECO adds are scan
+flip-flops, 21 in lane 0 (16 eligible marks and 5 line counter bits) and 38
+in each of lanes 1 to 3 (with 16 frame bits and input register bit 15). Each
+sits on its lane's clock tree and in its lane's chain, right behind a release
+2.0 register of the same clock and reset. Chains 3 to 6 therefore hold 292
+flip-flops each, against 271 and 254 in release 2.0, 7,196 flip-flops in
+all, and each lane tree has 292 sinks. The longest chain is still chain 2
+with 1,809 flip-flops (R2.1: lane tree skew and insertion at both corners).
 
 The input stream. Each lane must send frames of at least L_long = 2 x
 EB_DEPTH - 5 words, which is 27 words at EB_DEPTH = 16, from one frame marker
@@ -79,7 +86,8 @@ new netlist and SPEF. Test patterns must be generated again, since the lane
 chains are longer. The AFE side must keep frames of at least 27 words.
 Software sees the new outcomes of the interface description, section Lines
 and frames: a lock that can take up to a frame on short lines, and the
-alignment error on a marker row whose frame markers differ.
+alignment error, with no line-marker event, on a locked marker row whose frame
+markers differ.
 
 Changes in release 2.0
 ----------------------
