@@ -15,8 +15,10 @@ included, and marks a line marker as eligible when the line before it held
 at least L_long = 2 x EB_DEPTH - 5 words, 27 at EB_DEPTH = 16. The deskew
 holds a lane only on an eligible marker or a frame marker, held markers must
 agree on the frame bit, and the locked state compares the frame bits of every
-marker row as well as its line-marker bits. A lock one line off then leads by
-at least 13.78 lane cycles wherever a correct lock can hold, and overflows.
+marker row as well as its line-marker bits. A locked marker row whose frame
+bits differ raises the alignment error and no line-marker event, as any
+misaligned row does. A lock one line off then leads by at least 13.78 lane
+cycles wherever a correct lock can hold, and overflows.
 The input stream must send frames of at least 27 words (Keta-PDR
 specification, sections Lane receive, Deskew and Skew absorbed by the elastic
 buffers; review items DR-23 to DR-27).
@@ -34,12 +36,17 @@ lines of 27 words or more    a search locks on the next marker       the same, b
                                                                      marker costs one line
 markers that a lane holds    every line marker                       eligible markers and frame markers,
                                                                      agreeing on the frame bit
-locked marker comparison     four line-marker bits                   four line-marker and four frame bits
+locked marker comparison     four line-marker bits                   four line-marker and four frame bits;
+                                                                     a frame-bit mismatch raises the
+                                                                     alignment error and no line-marker
+                                                                     event
 buffer word                  16 bits                                 17 bits, the eligible mark in bit 16
 input stream                 lines of 16 words or more               lines of 16 words or more, frames of
                                                                      27 words or more
 lane1..3_data[15]            not read, no pin buffer                 read, each with a pin buffer
-cells added                                                          (R2.1: standard cells, flip-flops)
+cells of the ECO's plan                                              717 added (135 flip-flops), 340
+                                                                     release 2.0 gates removed
+lane scan chains             271, 254, 254, 254 flip-flops           292 each
 sign-off configuration       ``pdr16``                               ``pdr16-eco``
 ===========================  ======================================  ======================================
 
@@ -54,13 +61,52 @@ The change is a functional ECO on release 2.0's routed layout, which
 ``make`` rebuilds byte for byte from release 2.0's sources and scripts (DEF
 SHA-256 f441e796..., that of run R2.0). The RTL, reference model, testbench
 and test case changes stand as patches in ``eco/``, applied to a copy of the
-sources. The ECO stage adds the line counters, the eligible marks and frame
-bits of the buffer words with their multiplexer bits, three input register
-bits, the deskew's added gates and three pin buffers, each beside its logic,
-and moves, removes or resizes no cell of release 2.0. The new flip-flops are
-scan flip-flops on their lane's clock tree and chain. The plan estimated
-about 350 cells. Synthesis of the patched RTL gives 28,536 cells against
-28,281, with 135 registers more (commit 5292f59).
+sources. Synthesis of the patched RTL gives 28,536 cells against 28,281, with
+135 registers more (commit 5292f59). The release plan estimated about 350
+added cells. The ECO's plan below adds more, because it copies a gate
+wherever no release 2.0 net of the same function has room for a load.
+
+The ECO is planned on netlists. Release 2.0's routed netlist and the patched
+synthesis are simulated with the same random values on every register output,
+macro output and input port, and each net of the patched synthesis is matched
+to a release 2.0 net of the same function. A gate is copied only where it
+reads a new register or where no release 2.0 net carries its function with
+room for a load. Release 2.0 gates left without loads are removed. The edited
+netlist is simulated against the patched synthesis on 8 more uniform and 32
+biased sets of 16,384 patterns, and a release 2.0 net that then differs from
+the net it stood for is struck and the plan made again. The plan of commit
+5fa1241 struck six such nets, in the deskew's row register logic. The ECO's
+routed netlist is then proven equivalent to the patched RTL.
+
+That plan changes 117 pins of release 2.0 registers and adds 717 cells: 135
+flip-flops (per lane 16 eligible-mark bits and 5 line-counter bits, and in
+lanes 1 to 3 also 16 frame bits and input register bit 15), 29 tie cells, 3
+pin buffers and the logic. It removes 340 release 2.0 gates and moves or
+resizes none. The stage places each new cell at the mean of the cells it
+connects to and legalizes without moving a release 2.0 cell. Each new
+flip-flop goes on the clock leaf of its word, or of its lane, with room, and
+into its lane's chain right behind a release 2.0 register of the same clock
+and reset. lane1_data[15] to lane3_data[15] get pin buffers at their pins
+(pinbuf_lane1_data_15 to pinbuf_lane3_data_15), and new tied pins take ties
+within reach. Repair runs in two rounds, before routing on estimated wires
+and after a first routing on wires estimated from the global routes. The
+changed nets are then routed and the rows filled. Every lane chain now holds
+292 flip-flops and every lane clock tree 292 sinks (R2.1: cells added and
+removed in the sign-off's count, nets rerouted).
+
+The new test is ``test=short_lines``, ten passes run after ``test=realign``
+in the same run, since the sign-off allows twelve bench runs, or alone with
+``+test=short_lines``. It fails on release 2.0's RTL with mixed rows at its
+first pass (16-word lines, spread 6 words, lanes 2 and 3 latest, a search
+after a core reset). It passes on the patched RTL and its synthesized netlist
+(run record "Bench of release 2.1") and, at commit 5fa1241, on the development
+layout's routed netlist with the slow corner's delays. On 16-word lines in
+frames of 64 words a lock came 113 to 229 core cycles after the search
+started. The deskew bench adds four trials of eligible markers and the
+frame-bit agreement, and a locked marker row whose frame bits differ, which
+must raise the alignment error and no line-marker event. The bench-time
+saving that made room for the test landed first, in commit 338527c (run
+record "Bench at EB_DEPTH 16", section Bench time for release 2.1).
 
 For the integrator
 ~~~~~~~~~~~~~~~~~~
@@ -70,12 +116,17 @@ the same outline, pins and pin order. The inputs lane1_data[15] to
 lane3_data[15] are now read through pin buffers, so the abstract gives them a
 gate area and the models give them setup and hold arcs. The arcs that moved
 are listed in the integration notes (Keta-PDR integration, section Changes
-in release 2.1). Top timing and the top's antenna check must be run again
-with the new views, and test patterns generated again, since the lane chains
-are longer. The AFE side must send frames of at least 27 words. Software
-sees two changes: on lines shorter than 27 words a new lock can take up to
-one frame, and a marker row whose frame markers differ sets the alignment
-error (Keta-PDR interface, section Lines and frames).
+in release 2.1). Each model gains the 12 arcs of lane1_data[15] to
+lane3_data[15], and on the development layout about 330 to 360 arcs changed
+at each corner, the largest lane2_clk's minimum period at the slow corner,
++227 ps (R2.1: arcs changed at each corner in the release run's views change
+report). Top timing and the top's antenna check must be run again with the
+new views, and test patterns generated again, since the lane chains now hold
+292 flip-flops each. The AFE side must send frames of at least 27 words.
+Software sees two changes: on lines shorter than 27 words a new lock can take
+up to one frame, and a locked marker row whose frame markers differ sets the
+alignment error and raises no line-marker event (Keta-PDR interface, section
+Lines and frames).
 
 Limits
 ~~~~~~
@@ -83,15 +134,19 @@ Limits
 The limits are release 2.0's, in ``signoff/pdr16.limits.toml``, which the
 configuration ``pdr16-eco`` includes. Its frozen table, taken from release
 2.0's DEF, holds the ports, pins, pin order, outline, the placement of every
-release 2.0 cell and the clock tree, with the added cells as exceptions. The
-bench is planned at 34 s or less in the release run's bench check, against
-the 40 s that the sign-off allows (review item DR-27).
+release 2.0 cell and the clock tree. Its exceptions are the release 2.0
+gates that the ECO removes and the new flip-flops, which join the lane clock
+trees. Its goals allow no cell moved or resized, at most 340 release 2.0
+cells removed, at most 1,000 cells added and at most 2,400 nets routed
+again. The bench must take 34 s or less in the release run's bench check,
+against the 40 s that the sign-off allows (review item DR-27).
 
 Known limitations of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Those of release 2.0 below stand, except the one on short lines, which this
-release fixes. In addition:
+release fixes, and the one on the bench's run times, whose bench commit
+338527c changed. In addition:
 
 * On lines shorter than 27 words a new lock comes at the next frame marker,
   up to one frame after the search starts, after an alignment error too. The
@@ -103,8 +158,23 @@ release fixes. In addition:
 * Frames of fewer than 27 words are outside the specification. On them two
   lanes can lock a frame apart with no flag.
 * That a lock one line off always overflows rests on the specification's
-  certain-overflow spread. The new test shows it at the spreads and line
-  lengths that decide, about 12 passes at zero delay, and not as a sweep.
+  certain-overflow spread. ``test=short_lines`` shows it at the spreads and
+  line lengths that decide, in ten passes, and not as a sweep.
+* Both DR-26 passes (lines of 26 and 27 words, 13.15 words of spread) ended
+  in a flagged overflow at their phases, so no lock that held at 13.15 words
+  was observed.
+* ``test=short_lines`` compares two template addresses of each lane
+  (channels 3 and 12, bin 0). Every mixed row changes both, but no other
+  address is read.
+* The DR-25 pass counts words from the second lane edge after the reset pin
+  rises, so its boundary of 27 words rests on the two-flop lane reset
+  synchronizer.
+* The bench's lane clocks are no longer exactly 50% duty, since the
+  bench-time change puts each fall on a core edge (high for 11.8 to 16.0 ns
+  of 27.777 ns). The block uses only rising edges apart from the clock
+  gates' latches, whose low phase stays 11.8 ns or longer.
+* Only EB_DEPTH = 16 is simulated. L_long at depths 8 and 32 is checked in
+  the reference model alone.
 * (R2.1: the bench time in the release run's bench check against 34 s, and
   any figure of the ECO's layout that falls short of release 2.0's.)
 
