@@ -145,8 +145,8 @@ Known limitations of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Those of release 2.0 below stand, except the one on short lines, which this
-release fixes, and the one on the bench's run times, whose bench commit
-338527c changed. In addition:
+release fixes, and the one on the bench's run times, since commit 338527c
+changed the bench. In addition:
 
 * On lines shorter than 27 words a new lock comes at the next frame marker,
   up to one frame after the search starts, after an alignment error too. The
