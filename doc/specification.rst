@@ -631,7 +631,8 @@ The eligible marks and the frame bits that release 2.1 reads are buffer word
 bits like the others. The bound on the buffer words names every flip-flop of
 them, so it covers the new bits with the constraints unchanged. On the ECO's
 layout the worst path from a new bit into the deskew has (R2.1: slack against
-the 6.0 ns bound, slow corner).
+the 6.0 ns bound, slow corner). The Gray bus report is made again on the
+ECO's layout (R2.1: worst Gray bit delay and bit skew at both corners).
 
 Marker-to-strobe latency
 ------------------------
