@@ -254,12 +254,10 @@ Not run, and weaknesses
   rows (section Release 2.0's RTL). The mixed rows after a search that an
   overflow starts are shown only by the model's reasoning, not by a failing
   pass.
-* A locked marker row whose line bits agree and whose frame bits differ
-  raises the line-marker event, with lane 0's frame bit, in the cycle of its
-  alignment error; release 2.0 never raised an event for a misaligned row.
-  Where lane 0 is the lane with the frame bit, the frame is counted and the
-  slot loop takes a frame event before the frame that the next lock gives.
-  The specification should state it; the deskew bench accepts it.
+* With the first patch, a locked marker row whose line bits agree and whose
+  frame bits differ raised the line-marker event, with lane 0's frame bit, in
+  the cycle of its alignment error, which release 2.0 never did for a
+  misaligned row. The RTL was changed for it (section After this record).
 * Both DR-26 passes ended in a flagged overflow at this run's phases, so no
   lock that held at 13.15 words was seen. The test requires that no mixed
   row was popped, but checks two template addresses of each lane, bin 0 of
@@ -271,3 +269,38 @@ Not run, and weaknesses
   alone.
 * The run times were measured on a shared machine, and the sign-off's bench
   time read 37.478 s, over the 34 s of DR-27, in its second run.
+
+After this record
+-----------------
+
+The record above was made on release 2.0's testbench before the bench-time
+change of commit 338527c reached it, and on the first RTL patch. Three
+changes followed on main:
+
+* The RTL (commit 62ff150): a locked marker row raises its line-marker event
+  only when its four frame bits agree as well, so a frame-bit mismatch gives
+  the alignment error and no event. The deskew bench's frame-bit mismatch
+  scenario now requires that, and fails on the first patch::
+
+      BENCH FAIL marker_overflow: frame bits that differ on a locked marker row: line-marker event for the misaligned marker row (at 61470.396 ns)
+
+  and passes on the corrected deskew::
+
+      marker_overflow: frame bits that differ on a locked marker row: search count 2, 36 rows popped and 12 dropped, 3 marker rows popped (2 frame), 3 line-marker events (2 frame)
+
+* The testbench patch was made again on the bench of commit 338527c, whose
+  passes send their stream only 16 words past their last line marker. The
+  DR-25 pass reads its flags after the second lane reset later than that,
+  and failed on the tail's idle words (tag errors in EVENTS 0fe); it now
+  sends its whole case (commit 5fa1241).
+* At commit 5fa1241 every run of ``make eco-bench`` passed on the patched
+  RTL (in seconds, on a shared machine): workload 2.39, capacity 0.56, skew
+  0.31, skew_over 4.92, resets 1.19, apb 2.63, backpressure 0.46,
+  window_end 2.69, errors 0.45, realign with short_lines 0.80, skew_sweep
+  2.97, test_mode 2.80, 22.2 s in all. ``test=short_lines`` also passed on
+  the ECO's routed netlist of the development layout (DEF 23f07e69...) with
+  the slow corner's delays, in the project's skew runs with delays
+  (``make eco-checks``, 19.7 s of simulation), beside ``test=skew_sweep``
+  and ``test=skew``. The release run's own figures are in the run record
+  "Release 2.1".
+

@@ -372,7 +372,7 @@ template loads and read-backs through WIN_DATA in ``test=workload``,
 about 4 ms the 198 passes of ``test=skew_over``, ``test=skew_sweep`` and
 ``test=window_end``.
 
-The fix is in the bench alone (commit 4c1ae49):
+The fix is in the bench alone (commit 338527c):
 
 * result_ready is driven each cycle only while a run holds it low or
   randomizes it;
