@@ -58,11 +58,6 @@ reason = "scan flops are swapped in after the floorplan and stitched after a fir
 
 [[allow]]
 what = "unread_input"
-names = ["lane1_data[15]", "lane2_data[15]", "lane3_data[15]"]
-reason = "a row takes the frame marker of lane 0 alone"
-
-[[allow]]
-what = "unread_input"
 names = ["paddr[0]", "paddr[1]"]
 reason = "APB addresses are word aligned and bits 1:0 are ignored"
 

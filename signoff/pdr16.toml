@@ -12,3 +12,10 @@ layout = "build/pnr/results/ihp-sg13g2/pdr/base"
 synth = "build/synth/pdr.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
+
+# release 2.0 reads the frame marker of lane 0 alone; release 2.1 reads all
+# four (signoff/pdr16_eco.toml)
+[[allow]]
+what = "unread_input"
+names = ["lane1_data[15]", "lane2_data[15]", "lane3_data[15]"]
+reason = "a row takes the frame marker of lane 0 alone"
