@@ -14,7 +14,8 @@ runs passed in the release run R2.0 (commit a46a996, run record "Release
 and listed as a limitation. Release 2.1 fixes it with eligible line markers,
 a functional ECO on release 2.0's layout, and the review of that plan against
 the released deskew, lane receive and elastic buffer added DR-24 to DR-27.
-Rows DR-23 to DR-27 stay open until the release run R2.1.
+Rows DR-23 to DR-27 were closed by the release run R2.1 (commit a1a05fd, run
+record "Release 2.1").
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Bench runs are named as the testbench names
 them (``test=workload`` and so on). Runs of the layout flow are named in the run
@@ -488,10 +489,10 @@ Findings
        with a search started between the markers after a core reset and
        after an overflow. It fails on release 2.0's RTL with mixed rows at
        pass 0 (``make eco-bench-unfixed``) and passes on the patched RTL and
-       its synthesized netlist (run record "Bench of release 2.1") and, at
-       commit 5fa1241, on the development layout's routed netlist with the
-       slow corner's delays. Lock on 16-word lines in 113 to 229 core
-       cycles. Open, to be closed by the release run R2.1.
+       its synthesized netlist (run record "Bench of release 2.1") and, in run
+       R2.1, on the ECO's routed netlist with the slow corner's delays, where
+       ``make eco-bench-unfixed`` also saw it fail on release 2.0's RTL. Lock
+       on 16-word lines in 113 to 229 core cycles. Closed by run R2.1.
    * - DR-24
      - An eligible marker without the frame marker can be followed 16 words
        later by a frame marker. Lines of 512 words, then 16 (marker E), then
@@ -513,8 +514,7 @@ Findings
        a frame count of 1 at the lock. The deskew bench's four trials of
        eligible markers and the frame-bit agreement, and its locked marker
        row whose frame bits differ, which must raise the alignment error and
-       no line-marker event (``make eco-bench-deskew``). Open, to be closed
-       by the release run R2.1.
+       no line-marker event (``make eco-bench-deskew``). Closed by run R2.1.
    * - DR-25
      - In the plan the first marker after a lane reset was never eligible, so
        the healthy lanes overflowed at every lane reset. On 512-word lines
@@ -536,7 +536,7 @@ Findings
        reset pin rises. ``test=realign`` keeps release 2.0's expectations
        (its reset ends more than 50 counted words before the marker), and
        ``test=resets`` expects its six resets that end within L_long words
-       to lock a line later. Open, to be closed by the release run R2.1.
+       to lock a line later. Closed by run R2.1.
    * - DR-26
      - An L_long of 25 words covers spreads inside the rule only. On lines of
        25 words at a spread of 12.5 words (347.2 ns, in the free range beyond
@@ -554,7 +554,8 @@ Findings
        lanes 1 and 2 late by 13.15 words, the certain-overflow spread less
        2 ns, which must pop no mixed row. Both ended in a flagged overflow in
        run record "Bench of release 2.1", so no lock that held there was
-       observed. Open, to be closed by the release run R2.1.
+       observed. Closed by run R2.1, whose bench ran both passes with the same
+       outcome; the weakness stays listed in the release note.
    * - DR-27
      - The bench has no room for the new test. Release 2.0's sign-off bench
        check measured 39.5 s against 40 s, and a skew pass costs about 59 ms,
@@ -569,8 +570,8 @@ Findings
        read 23.8 s and 19.1 s against 31.5 s and 37.4 s for release 2.0's
        bench (run record "Bench at EB_DEPTH 16", section Bench time for
        release 2.1). ``test=short_lines`` has ten passes. The release run's
-       bench check (R2.1: bench time against 34 s), and the time of each run
-       in its run record. Open, to be closed by the release run R2.1.
+       bench check measured 22.7 s against 34 s (run R2.1), and the time of
+       each run is in its run record. Closed by the release run R2.1.
 
 Notes of the release 2.1 review
 -------------------------------

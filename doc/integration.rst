@@ -35,7 +35,8 @@ bits, three input register bits and a few gates in the deskew. It removes 340
 release 2.0 gates that the change leaves without loads, and moves or resizes
 no cell of release 2.0 (Keta-PDR specification, section Functional ECO of
 release 2.1). The stage's repair adds buffers, delay cells and ties to these
-(R2.1: cells added and removed in the sign-off's count, nets rerouted). The
+(run R2.1: 909 cells added and 340 removed in the sign-off's count, 2,094
+nets rerouted). The
 sign-off's frozen check holds the ports, pins, pin order, outline, placement
 and clock tree of release 2.0 (configuration pdr16-eco). Unless a figure names
 release 2.1, the sections below give release 2.0's.
@@ -53,11 +54,12 @@ paddr[1:0] and pwdata[31:24].
 Timing models. Each model gains 12 arcs, the setup and hold arcs of
 lane1_data[15] to lane3_data[15] against their lane clocks, under the same
 port budget as the other lane data (valid 2.5 to 12.0 ns after the lane clock
-at the pin). On the development layout (commit 5fa1241) about 330 to 360
-arcs changed at each corner, and the largest change was lane2_clk's minimum
-period at the slow corner, +227 ps. ``make report-views-change`` of release
-2.1 against release 2.0 lists every arc that moved (R2.1: report name, arcs
-changed at each corner and the largest changes by interface).
+at the pin). In run R2.1, 361, 354 and 341 arcs
+changed at the slow, typical and fast corners, and the largest change was
+lane2_clk's minimum period, +224.3 ps at the slow corner, +136.7 ps typical
+and +84.2 ps fast. ``make eco-views-change`` writes the report of release
+2.1's views against release 2.0's, which lists every arc that moved, with
+its old and new value, and the 12 new arcs of each corner.
 
 Scan chains and clock trees. The flip-flops that the ECO adds are scan
 flip-flops, 21 in lane 0 (16 eligible marks and 5 line counter bits) and 38
@@ -66,7 +68,9 @@ sits on its lane's clock tree and in its lane's chain, right behind a release
 2.0 register of the same clock and reset. Chains 3 to 6 therefore hold 292
 flip-flops each, against 271 and 254 in release 2.0, 7,196 flip-flops in
 all, and each lane tree has 292 sinks. The longest chain is still chain 2
-with 1,809 flip-flops (R2.1: lane tree skew and insertion at both corners).
+with 1,809 flip-flops. In run R2.1 the lane trees' worst skew and insertion
+were 0.048 and 0.824 ns at the slow corner and 0.022 and 0.353 ns at the fast
+corner.
 
 The input stream. Each lane must send frames of at least L_long = 2 x
 EB_DEPTH - 5 words, which is 27 words at EB_DEPTH = 16, from one frame marker

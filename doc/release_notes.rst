@@ -91,8 +91,9 @@ and reset. lane1_data[15] to lane3_data[15] get pin buffers at their pins
 within reach. Repair runs in two rounds, before routing on estimated wires
 and after a first routing on wires estimated from the global routes. The
 changed nets are then routed and the rows filled. Every lane chain now holds
-292 flip-flops and every lane clock tree 292 sinks (R2.1: cells added and
-removed in the sign-off's count, nets rerouted).
+292 flip-flops and every lane clock tree 292 sinks. In run R2.1 the
+sign-off counted 909 cells added, 340 removed, none moved or resized, and
+2,094 nets rerouted.
 
 The new test is ``test=short_lines``, ten passes run after ``test=realign``
 in the same run, since the sign-off allows twelve bench runs, or alone with
@@ -119,8 +120,8 @@ are listed in the integration notes (Keta-PDR integration, section Changes
 in release 2.1). Each model gains the 12 arcs of lane1_data[15] to
 lane3_data[15], and on the development layout about 330 to 360 arcs changed
 at each corner, the largest lane2_clk's minimum period at the slow corner,
-+227 ps (R2.1: arcs changed at each corner in the release run's views change
-report). Top timing and the top's antenna check must be run again with the
++224.3 ps in run R2.1, whose views change report counts 361, 354 and 341
+changed arcs at the slow, typical and fast corners. Top timing and the top's antenna check must be run again with the
 new views, and test patterns generated again, since the lane chains now hold
 292 flip-flops each. The AFE side must send frames of at least 27 words.
 Software sees two changes: on lines shorter than 27 words a new lock can take
@@ -175,8 +176,15 @@ changed the bench. In addition:
   gates' latches, whose low phase stays 11.8 ns or longer.
 * Only EB_DEPTH = 16 is simulated. L_long at depths 8 and 32 is checked in
   the reference model alone.
-* (R2.1: the bench time in the release run's bench check against 34 s, and
-  any figure of the ECO's layout that falls short of release 2.0's.)
+* The release run's bench check measured 22.7 s against 34 s. Against
+  release 2.0 the worst setup slack fell from +1.286 to +0.956 ns (a path
+  from lane 2's line-marker bit through the new deskew logic, under the
+  6.0 ns crossing bound), and the Gray buses' worst delay rose from 1.330 to
+  1.344 ns; every other figure of the layout is release 2.0's or better.
+* Mutant 111 of the control logic (the deskew's event term with the locked
+  state stuck true) survived the release run's mutant check: its event comes
+  only on lines shorter than 27 words with the lanes less than a word apart,
+  which no pass of the release run's bench has (run record "Release 2.1").
 
 Releases 2.0 and 1.0 to 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -196,8 +204,14 @@ The release run R2.1 is ``make signoff`` from a clean checkout of the
 release commit. It rebuilds release 2.0's layout, whose DEF must match the
 SHA-256 of run R2.0, applies the ECO, runs the sign-off command with
 ``pdr16-eco`` and ``--release`` and then every own check of the project on
-the ECO's layout. (R2.1: commit, tag, the DEF SHA-256 of the ECO's layout,
-the sign-off verdict line, the own checks, the run time and the run record.)
+the ECO's layout. Run R2.1 was ``make signoff`` in a clean clone of
+commit a1a05fd (tag ``v2.1`` where tags are kept): release 2.0's DEF came out
+byte for byte, the ECO's DEF has the SHA-256 23f07e69..., and the sign-off
+command ended with ``SIGNOFF PASS pdr16-eco: 31 passed; not applicable:
+rebuilt, levels, faults``, with every own check passing, in 84 minutes (5,047 s). An
+earlier attempt, R2.1a at commit 02f9800, failed the structure check alone,
+on release 2.0's allowance for the three lane inputs as unread (run record
+"Release 2.1").
 
 Release 2.0
 -----------

@@ -630,9 +630,11 @@ write pointer, slow corner), against the bounds of 6.0 and 2.0 ns.
 The eligible marks and the frame bits that release 2.1 reads are buffer word
 bits like the others. The bound on the buffer words names every flip-flop of
 them, so it covers the new bits with the constraints unchanged. On the ECO's
-layout the worst path from a new bit into the deskew has (R2.1: slack against
-the 6.0 ns bound, slow corner). The Gray bus report is made again on the
-ECO's layout (R2.1: worst Gray bit delay and bit skew at both corners).
+layout of run R2.1 the worst path from a new bit into the deskew, lane 1's
+eligible mark of word 15 into the search count, has 0.97 ns of slack against
+the 6.0 ns bound at the slow corner (OpenSTA on the sign-off's parasitics).
+The Gray bus report on that layout gives a worst delay of 1.344 ns and a
+bit skew of 0.272 ns at the slow corner, 0.549 and 0.103 ns at the fast.
 
 Marker-to-strobe latency
 ------------------------
@@ -675,8 +677,9 @@ of release 2.0 are to come from its bench run and its routed timing.
 
 Release 2.1 adds no stage to the path. The eligible mark is registered with
 its word at the write edge and read by the deskew in the lock cycle, as the
-line marker is (R2.1: marker to strobe in the release run's bench check and on
-the ECO's routed netlist).
+line marker is. In run R2.1 the bench figure was 88.82 ns and the report on
+the ECO's routed layout 92.63 ns, 101.73 ns in the worst phase with a
+metastable first stage, against 123.35 ns.
 
 Skew absorbed by the elastic buffers
 ------------------------------------
@@ -1266,8 +1269,8 @@ the passes. The sign-off's bench check read 23.8 s and 19.1 s for it against
 to 15 (run record "Bench at EB_DEPTH 16", section Bench time for release
 2.1). test=short_lines keeps to the ten passes that decide. The bench of
 release 2.1 must stay at or below 34 s in the release run's bench check, with
-no pass that decides an outcome dropped (R2.1: bench time in the release run's
-bench check).
+no pass that decides an outcome dropped. The release run R2.1 measured
+22.7 s.
 
 The bench-time change moves each lane clock's fall to a core edge, so the
 bench's lane clocks are high for 11.8 to 16.0 ns of their 27.777 ns, where the
@@ -1322,11 +1325,10 @@ The stage then edits the routed database:
 6. The changed nets are routed and the rows are filled.
 
 Every lane chain then holds 292 flip-flops (271 in lane 0 and 254 in each
-of lanes 1 to 3 in release 2.0), and every lane clock tree 292 sinks. The
-cells added and removed in the sign-off's count, the nets routed again, the
-timing and the clock trees are those of the release run (R2.1: cells added
-and removed, nets rerouted, setup and hold slack, lane tree skew and
-insertion).
+of lanes 1 to 3 in release 2.0), and every lane clock tree 292 sinks. In run R2.1
+the sign-off counted 909 cells added, 340 removed and 2,094 nets rerouted;
+setup slack was +0.956 ns and hold slack +0.053 ns, and the lane trees'
+worst skew and insertion 0.048 and 0.824 ns at the slow corner.
 
 Sizes
 -----
@@ -1368,7 +1370,7 @@ stored bits, 20 counter bits and the three input register bits). The ECO's
 plan adds 717 cells, 135 of them flip-flops, and removes 340 release 2.0
 gates (section Functional ECO of release 2.1). The routed layout counts more
 added cells than the plan, since the repair adds buffers, delay cells and
-ties (R2.1: cells added and removed in the sign-off's count).
+ties: 909 cells added and 340 removed in the sign-off's count of run R2.1.
 
 RTL freeze
 ----------

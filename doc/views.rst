@@ -171,8 +171,9 @@ at the slow corner of release 1.0's layout: above it at ``paddr[7]`` and
 ``paddr[9]``, which is pessimistic for the top, and up to 5.9 ps below it at
 ``paddr[5]``, which is that much optimistic. The cause was not found.
 
-Fifteen ports have no arc in any model and no path in flat timing: the unread
-inputs ``lane1_data[15]`` to ``lane3_data[15]``, ``paddr[1:0]`` and
+Fifteen ports have no arc in any model and no path in flat timing on the
+layouts of releases 1.0 to 2.0: the unread inputs ``lane1_data[15]`` to
+``lane3_data[15]``, ``paddr[1:0]`` and
 ``pwdata[31:24]``, and ``test_mode`` and ``scan_en``, which the functional mode
 holds by case analysis. No output's worst path starts at an input, and a
 separate query of the database at the slow corner found no path from an input
@@ -214,6 +215,13 @@ order check, which asks only that the fast figure be below the slow one,
 lets them pass. The case still fails on the other four, but a model from a
 two-corner session whose minimum periods all came out a rounding step below
 the slow ones would pass the check.
+
+``make views`` on release 2.1's layout (run R2.1) passed with no fault: the
+same 214 signal pins and outline, and 792 compared arcs a corner within
+7.5 ps (slow), 8.0 ps (typ) and 6.2 ps (fast) of flat timing. Twelve ports
+have no arc and no flat path, since release 2.1 reads ``lane1_data[15]`` to
+``lane3_data[15]``: ``paddr[1:0]``, ``pwdata[31:24]``, ``test_mode`` and
+``scan_en``.
 
 On release 2.0's layout L1 every bad view was refused as well:
 

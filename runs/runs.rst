@@ -310,6 +310,69 @@ cell count leaves out fill and the eight macros.
      - main rules 0; extra rules 0 on L1
      - 1,288,854
      - 35,144
+   * - RE21-1
+     - e074c5b
+     - 16
+     - release 2.1's first ECO layout on release 2.0's (DEF f441e796...):
+       equivalence not proved, the plan's rare false matches in the row
+       register
+     - +0.786 (sign-off)
+     - 0
+     - +0.185 / +0.039 (sign-off)
+     - n/a
+     - router 0
+     - n/a
+     - 907 added, 335 removed
+   * - RE21-2
+     - e263cc0
+     - 16
+     - ECO layout: plan checked on biased patterns, pin buffer names, ties
+       made again; equivalent
+     - +0.827 (sign-off)
+     - 0
+     - +0.185 / +0.046 (sign-off)
+     - n/a
+     - router 0
+     - n/a
+     - 932 added, 355 removed
+   * - RE21-3
+     - a3cf0ae
+     - 16
+     - ECO layout of the corrected RTL (no event for a frame-bit mismatch);
+       DEF 23f07e69..., the release layout
+     - +0.956 (sign-off)
+     - 0
+     - +0.185 / +0.053 (sign-off)
+     - n/a
+     - router 0; extra rules 0
+     - 1,301,138
+     - 909 added, 340 removed
+   * - R2.1a
+     - 02f9800
+     - 16
+     - release run, ``make signoff`` in a clean clone: SIGNOFF FAIL
+       pdr16-eco on the structure check alone (release 2.0's allowance for
+       three unread inputs); every own check passed
+     - +0.956
+     - 0
+     - +0.185 / +0.053
+     - n/a
+     - main rules 0
+     - 1,301,138
+     - 35,713
+   * - R2.1
+     - a1a05fd
+     - 16
+     - release run of release 2.1, ``make signoff`` in a clean clone:
+       SIGNOFF PASS pdr16-eco and every own check; release 2.0's DEF and
+       RE21-3's byte for byte
+     - +0.956
+     - 0
+     - +0.185 / +0.053
+     - n/a
+     - main rules 0; extra rules 0 on RE21-3
+     - 1,301,138
+     - 35,713
 
 Records
 -------
@@ -357,6 +420,13 @@ Records
 * The bench's time before release 2.1's new test, each run before and after
   in the sign-off's bench check: the run record "Bench at EB_DEPTH 16",
   section "Bench time for release 2.1".
+* Release 2.1's new test, model and deskew bench, failing on release 2.0's
+  RTL: the run record "Bench of release 2.1".
+* Release 2.1, its ECO plan and stage, its development layouts RE21-1 to
+  RE21-3 and its release runs R2.1a and R2.1, with the kit's extra DRC rules
+  on its layout: the run record "Release 2.1" (verdict lines in
+  ``runs/reports/signoff_2_1.txt``, the new cells in
+  ``runs/reports/eco_cells_2_1.rpt``).
 * Hand-off reports of E1: ``runs/reports/gray_buses.rpt`` (``make report-gray``)
   and ``runs/reports/marker_strobe.rpt`` (``make report-marker-strobe``).
   Release 1.1 (run R1.1): ``runs/reports/gray_buses_1_1.rpt``,
