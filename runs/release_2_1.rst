@@ -267,7 +267,8 @@ The project's own checks on the ECO's layout
   outline, all 214 signal pins and the model pins equal; 816 arcs a corner
   against 804, the 12 new ones those of lane1_data[15] to lane3_data[15];
   361, 354 and 341 arcs changed at the slow, typical and fast corners, the
-  largest lane2_clk's minimum period, +224.3 ps at the slow corner;
+  largest lane2_clk's minimum period, +224.3 ps at the slow corner
+  (excerpt in ``runs/reports/views_change_2_1.rpt``);
 * the skew runs with the slow corner's delays on the routed netlist:
   ``test=skew_sweep``, ``test=skew`` and the new ``test=short_lines`` pass;
 * the deskew bench on the patched deskew, and ``make eco-bench-unfixed``:
