@@ -146,7 +146,7 @@ index 37b255d..25aafd0 100644
        $display("BENCH PASS");
      end else begin
 diff --git a/tb/pdr_tb.sv b/tb/pdr_tb.sv
-index cb8ac12..8b9c19d 100644
+index cb8ac12..7a44eca 100644
 --- a/tb/pdr_tb.sv
 +++ b/tb/pdr_tb.sv
 @@ -2468,6 +2468,8 @@ module pdr_tb;
@@ -186,7 +186,7 @@ index cb8ac12..8b9c19d 100644
      pclk_read(EVENTS, 32'h1ff, 32'h0, $sformatf("flags after lane %0d was held in reset for %0.0f ns", lane, ns(hold_ps)));
    endtask
  
-@@ -3253,6 +3271,328 @@ module pdr_tb;
+@@ -3253,6 +3271,396 @@ module pdr_tb;
      wait_results(2_000_000);
    endtask
  
@@ -470,6 +470,73 @@ index cb8ac12..8b9c19d 100644
 +    wait_stream_end();
 +  endtask
 +
++  // the slot loop rule of the specification, over the line counts of the
++  // frame events that it takes with slot_en set
++  function automatic int short_loop_period(input int counts [3]);
++    int period;
++    int prediction;
++    int error;
++    period = int'(config_shadow[2][11:0]) << 8;
++    prediction = (counts[0] << 8) + period;
++    for (int k = 1; k < 3; k++) begin
++      error = int'($signed(24'((counts[k] << 8) - prediction)));
++      period += error >>> config_shadow[4][6:4];
++      if (period < 0) period = 0;
++      if (period > 20'hf_ffff) period = 20'hf_ffff;
++      prediction = int'(24'(prediction + (error >>> config_shadow[4][2:0]) + period));
++    end
++    return period;
++  endfunction
++
++  // The lanes run together, so every marker row of a search reaches the four
++  // heads in one cycle. A lane 2 reset after the frame event of row 64 starts
++  // a search that must raise no event for rows 80 to 112, and the lock on the
++  // frame marker of row 128 then updates the slot loop with one line counted
++  // since row 64. Strobes are not compared, and no window opens.
++  task automatic short_loop_pass();
++    longint offset_ps [LANES];
++    longint start_ps;
++    logic [31:0] saved [2];
++    logic [31:0] period;
++    int strobes_saved;
++    int expected;
++    string what;
++    short_case("short_lines");
++    offset_ps = '{0, 0, 0, 0};
++    saved = '{config_shadow[0], config_shadow[3]};
++    strobes_saved = strobe_mode;
++    config_shadow[0] |= 32'h2;
++    config_shadow[3] &= 32'hff;
++    pclk_write(SLOT, config_shadow[3], "no slot window");
++    strobe_mode = FORM_ONLY;
++    what = "slot loop across a search on 16-word lines, lanes together, lane 2 reset after the frame event of row 64";
++    skew_over_start(offset_ps, 0, 300 + longint'($urandom_range(0, 32'(core_period_ps - 600))));
++    start_ps = launch_ps(2, marker_index[2] + marker_rows[4]);
++    wait_until(start_ps + 5 * lane_period_ps);
++    lane_rst_n[2] = 1'b0;
++    wait_until(start_ps + 11 * lane_period_ps - 3000);
++    lane_rst_n[2] = 1'b1;
++
++    // read well before the frame event of row 192
++    wait_until(row_launch_ps(SHORT_FRAME_ROW) + 2 * lane_period_ps + 400_000);
++    core_read_retry(LOOP_STATUS, period);
++    short_counts();
++    expected = short_loop_period('{1, 5, 6});
++    short_status(1, 32'h1ff, 32'h0, what);
++    if (short_core[31:16] != 16'd3) fail($sformatf("%s: frame count %0d at the lock on row %0d, expected 3", what, short_core[31:16], SHORT_FRAME_ROW));
++    if (int'(period[19:0]) != expected) begin
++      fail($sformatf("%s: LOOP_STATUS reads %05x after the lock on row %0d, the loop rule gives %05x for frame events at line counts 1, 5 and 6",
++                     what, period[19:0], SHORT_FRAME_ROW, expected));
++    end
++    $display("short_lines: %s: locked on row %0d, frame count 3, LOOP_STATUS %05x as the loop rule gives for line counts 1, 5 and 6",
++             what, SHORT_FRAME_ROW, period[19:0]);
++    wait_stream_end();
++    config_shadow[0] = saved[0];
++    config_shadow[3] = saved[1];
++    pclk_write(SLOT, config_shadow[3], "slot configuration");
++    strobe_mode = strobes_saved;
++  endtask
++
 +  // +short_pass=N runs pass N alone, for a record of each pass on other RTL.
 +  // The sign-off takes twelve runs at most, so the realign run goes on into
 +  // this test, which then keeps the clock phases that it was given.
@@ -506,6 +573,7 @@ index cb8ac12..8b9c19d 100644
 +    if (only < 0 || only == 7) short_long_pass("lines_26");
 +    if (only < 0 || only == 8) short_long_pass("lines_27");
 +    if (only < 0 || only == 9) short_reset_pass();
++    if (only < 0 || only == 10) short_loop_pass();
 +    if (short_lock_count > 0) begin
 +      $display("short_lines: lock time on 16-word lines in frames of 64 words, from the search's start to the first locked read: %0d to %0d core cycles over %0d searches",
 +               short_lock_least, short_lock_most, short_lock_count);
@@ -515,7 +583,7 @@ index cb8ac12..8b9c19d 100644
    initial begin : main
      configure();
      build_register_map();
-@@ -3271,10 +3611,12 @@ module pdr_tb;
+@@ -3271,10 +3679,12 @@ module pdr_tb;
        "apb": run_apb();
        "resets": run_resets();
        "errors": run_errors();

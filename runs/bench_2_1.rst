@@ -243,6 +243,83 @@ with ``test=realign``. Survivors 23 and 103 are release 1.x's survivors 22
 and 102, worked through in the record "Coverage and mutants" as margin that
 no port shows; no new test was written for them.
 
+Mutant 111
+----------
+
+The mutant check of the release run R2.1 left one control mutant alive::
+
+    deskew.sv:94: u_deskew.locked stuck at 1 in 'locked && !any_reset', in the logic of u_deskew.marker_now
+
+With ``locked`` stuck at 1, the locked-row term of the line-marker event also
+fires in the search and wait states, in any cycle in which the four heads
+hold line markers with equal frame bits. A marker that is neither eligible
+nor a frame marker is discarded by the search, so on lines shorter than 27
+words the mutant raises one event, with frame bit 0, for every such row that
+reaches the four heads in one cycle. That needs lanes less than a word apart.
+Every search of ``test=short_lines`` ran at a spread of 3 words or more,
+where each lane's marker is popped before the others arrive. Where the term
+can fire in other runs, as when the ineligible marker of a lane after its
+reset meets the held markers of the other lanes on 512-word lines, it adds a
+line that no check of those runs reads. The extra events carry no frame bit,
+so the frame count does not move. The frame count of pass 6 caught the
+mutant on the first RTL patch only. Since the locked-row term requires equal
+frame bits, the row in which lanes 0 and 1 show F while lanes 2 and 3 hold E
+raises no event with the mutant either.
+
+The interface description (section Lines and frames) says that the lines
+of such a search raise no line-marker event, so the slot loop takes the frame
+event of the lock with those lines missing from its line count. Pass 10 of
+``test=short_lines`` checks that through LOOP_STATUS. It sends the
+``short_lines`` case with the four lanes together, with CTRL.slot_en set and
+SLOT.slot_lines 0, so that no window opens (strobes are not compared). The
+loop starts at the lock on the frame marker of row 0 (line count 1) and is
+updated at row 64 (line count 5). A lane 2 reset from 5 to 11 words after the
+launch of row 64 starts a search, rows 80, 96 and 112 pass during it, and the
+lock on the frame marker of row 128 gives line count 6. With the case's FRAME
+of 6 lines and LOOP of 0x42, the loop rule of the specification (section Slot
+timer) gives P = 0x0057a. The pass reads LOOP_STATUS 0.46 us after row 128,
+before the frame event of row 192, and also requires the locked state, one
+search, a frame count of 3 and no EVENTS bit. Each row that is counted during
+the search raises P by 0x10 (one line shifted by KI = 4).
+
+==================  ================  =============================================
+RTL                 LOOP_STATUS       pass 10
+==================  ================  =============================================
+patched             0x0057a           passes
+mutant 111          0x005aa           fails, three lines counted during the search
+==================  ================  =============================================
+
+The mutant was also built by hand (line 94 with ``1'b1`` for ``locked``) and
+run in the simulator with pass 10 alone at twelve seeds, where every run
+failed, while the patched RTL passed all twelve. In ``test=realign``, which
+goes on into this test, the mutant fails with::
+
+    BENCH FAIL realign: slot loop across a search on 16-word lines, lanes together, lane 2 reset after the frame event of row 64: LOOP_STATUS reads 005aa after the lock on row 128, the loop rule gives 0057a for frame events at line counts 1, 5 and 6 (at 340100.323 ns)
+
+The sign-off command's bench, coverage and mutant checks with the ECO's
+configuration then ran on this commit's patches::
+
+    signoff run signoff/pdr16_eco.toml -j 6 --only lock,design,bench,coverage,mutants --out build/so_mut
+
+It passed every check and caught mutant 111 with ``test=realign``, whose log
+reads the same LOOP_STATUS of 005aa. Its mutant lines::
+
+    PASS  bench        20 of 20 items passed, 134 s
+    PASS  coverage     3 of 3 items passed, 141 s
+    PASS  mutants      2 of 2 items passed, 360 s
+            note: survivor 23 (all): correlator.sv:274: u_corr0.read_age[2] stuck at 1 in 'read_age >= DRAIN - 3'd1', in the logic of u_corr0.drain_done (Yosys's $ge, pin A, bit 2 of 3)
+            note: survivor 103 (control): noise_template.sv:63: '!row_stage[1]' stuck at 1, in the logic of u_tmpl2.idle_edge
+
+    111,control,caught,"test=realign,cases=cases","deskew.sv:94: u_deskew.locked stuck at 1 in 'locked && !any_reset', in the logic of u_deskew.marker_now"
+
+All mutants: 29 of 30 caught. Control mutants: 19 of 20 caught, with 94 and
+97 set aside by rule. Survivors 23 and 103 are those of release 1.x (section
+Coverage and mutants). The bench check read rtl_simulation_s = 21.027 s
+against the 34 s of design review row DR-27 (22.7 s in the release run).
+Pass 10 run alone took 0.04 s. The run used 6 threads on a machine shared
+with other jobs, at a load average of about 5 to 6. The ECO's netlists did
+not run pass 10.
+
 Not run, and weaknesses
 -----------------------
 
