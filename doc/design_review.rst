@@ -569,7 +569,8 @@ Findings
      - The saving landed first in commit 338527c: the sign-off's bench check
        read 23.8 s and 19.1 s against 31.5 s and 37.4 s for release 2.0's
        bench (run record "Bench at EB_DEPTH 16", section Bench time for
-       release 2.1). ``test=short_lines`` has ten passes. The release run's
+       release 2.1). ``test=short_lines`` has eleven passes, the last added after the release
+       run for a surviving mutant. The release run's
        bench check measured 22.7 s against 34 s (run R2.1), and the time of
        each run is in its run record. Closed by the release run R2.1.
 

@@ -95,13 +95,16 @@ changed nets are then routed and the rows filled. Every lane chain now holds
 sign-off counted 909 cells added, 340 removed, none moved or resized, and
 2,094 nets rerouted.
 
-The new test is ``test=short_lines``, ten passes run after ``test=realign``
+The new test is ``test=short_lines``, eleven passes run after ``test=realign``
 in the same run, since the sign-off allows twelve bench runs, or alone with
 ``+test=short_lines``. It fails on release 2.0's RTL with mixed rows at its
 first pass (16-word lines, spread 6 words, lanes 2 and 3 latest, a search
 after a core reset). It passes on the patched RTL and its synthesized netlist
-(run record "Bench of release 2.1") and, at commit 5fa1241, on the development
-layout's routed netlist with the slow corner's delays. On 16-word lines in
+(run record "Bench of release 2.1") and, in run R2.1, on the ECO's routed
+netlist with the slow corner's delays. Pass 10, which reads the slot loop
+after a search on short lines with the lanes together, was added after run
+R2.1 for the mutant that the release run's mutant check left (run record
+"Bench of release 2.1", section Mutant 111); it ran on the RTL only. On 16-word lines in
 frames of 64 words a lock came 113 to 229 core cycles after the search
 started. The deskew bench adds four trials of eligible markers and the
 frame-bit agreement, and a locked marker row whose frame bits differ, which
@@ -160,7 +163,7 @@ changed the bench. In addition:
   lanes can lock a frame apart with no flag.
 * That a lock one line off always overflows rests on the specification's
   certain-overflow spread. ``test=short_lines`` shows it at the spreads and
-  line lengths that decide, in ten passes, and not as a sweep.
+  line lengths that decide, in eleven passes, and not as a sweep.
 * Both DR-26 passes (lines of 26 and 27 words, 13.15 words of spread) ended
   in a flagged overflow at their phases, so no lock that held at 13.15 words
   was observed.
@@ -184,7 +187,11 @@ changed the bench. In addition:
 * Mutant 111 of the control logic (the deskew's event term with the locked
   state stuck true) survived the release run's mutant check: its event comes
   only on lines shorter than 27 words with the lanes less than a word apart,
-  which no pass of the release run's bench has (run record "Release 2.1").
+  which no pass of the release run's bench had. Pass 10 of the new test,
+  added after the release run (commit 15ae9aa), catches it; the sign-off's
+  bench, coverage and mutant checks on that commit caught 29 of 30 mutants
+  and 19 of 20 of the control logic (run record "Bench of release 2.1",
+  section Mutant 111).
 
 Releases 2.0 and 1.0 to 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

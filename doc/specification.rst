@@ -909,8 +909,8 @@ Outcomes of release 2.1:
 The display's lines (512 words nominal) and the testbench's workload lines
 (64 words) are longer than L_long.
 
-Verification of release 2.1. test=short_lines runs ten passes, each from a
-core reset. Every lane sends the same stream, whose samples hold the line
+Verification of release 2.1. test=short_lines runs eleven passes, each from
+a core reset. Every lane sends the same stream, whose samples hold the line
 number and the word, and the template learns outside any window, so the four
 lanes' template words of one address drift apart by about 256 for each line
 that a row mixes. After each lock the test stops learning and reads two
@@ -924,15 +924,20 @@ window. The passes are:
 * lines of 26 and 27 words at 13.15 words of spread, the certain-overflow
   spread less 2 ns (DR-26);
 * 512-word lines with a lane reset that ends 27 counted words before the next
-  marker, and one that ends 26 words before it (DR-25).
+  marker, and one that ends 26 words before it (DR-25);
+* 16-word lines with the four lanes together, slot_en set, and a search
+  after a lane 2 reset between two frame markers: the lines that pass during
+  the search raise no line-marker event, so LOOP_STATUS after the lock's
+  frame event equals the loop rule's value for the frame without them (pass
+  10, added after the release run R2.1 for mutant 111).
 
 The bench holds at most twelve runs, so test=short_lines follows test=realign
 in the same run, and +test=short_lines runs it alone. It fails on release
 2.0's RTL with mixed rows at its first pass (16-word lines, 6 words of spread,
 lanes 2 and 3 latest, a search after a core reset). It passes on the patched
-RTL and its synthesized netlist (run record "Bench of release 2.1") and, at
-commit 5fa1241, on the routed netlist of the ECO's development layout with the
-slow corner's delays. The lock on 16-word lines in frames of 64 words came
+RTL and its synthesized netlist (run record "Bench of release 2.1") and, in
+run R2.1, on the ECO's routed netlist with the slow corner's delays (its
+first ten passes; pass 10 came after that run and ran on the RTL). The lock on 16-word lines in frames of 64 words came
 113 to 229 core cycles after the search started, as CORE_STATUS reads show
 it, against 210 core cycles for one frame (same run record). test=resets
 expects the six lane resets that end fewer than L_long counted words before
@@ -1267,7 +1272,7 @@ alone changed: fewer simulator time steps, and shorter lead-ins and tails of
 the passes. The sign-off's bench check read 23.8 s and 19.1 s for it against
 31.5 s and 37.4 s for release 2.0's bench, run back to back at a load of 11
 to 15 (run record "Bench at EB_DEPTH 16", section Bench time for release
-2.1). test=short_lines keeps to the ten passes that decide. The bench of
+2.1). test=short_lines keeps to the eleven passes that decide. The bench of
 release 2.1 must stay at or below 34 s in the release run's bench check, with
 no pass that decides an outcome dropped. The release run R2.1 measured
 22.7 s.

@@ -241,8 +241,15 @@ event no longer comes in that pass. With ``locked`` stuck at 1, the search
 raises a line-marker event for every row of four ineligible markers that
 stand at the heads together, which the patched RTL discards without an
 event: on lines shorter than 27 words with the lanes less than a word apart.
-No pass of the release run's bench has such lines, so the survivor stands
-for the release, listed in the README and the release note.
+No pass of the release run's bench had such lines. Commit 15ae9aa, after the
+release run, adds pass 10 of ``test=short_lines``: 16-word lines with the
+lanes together and a search between two frame markers, after which
+LOOP_STATUS must equal the loop rule's value without the passing lines. The
+sign-off's bench, coverage and mutant checks on that commit caught 111, with
+29 of 30 mutants and 19 of 20 of the control logic, and the bench took
+21.0 s (run record "Bench of release 2.1", section Mutant 111). The release
+run itself stands with the survivor; the layout does not change with the
+bench.
 
 The project's own checks on the ECO's layout
 --------------------------------------------

@@ -113,7 +113,7 @@ checks. The R2.0 column is release 2.0's layout (commit a46a996, run R2.0).
 | equivalence, routed netlist against RTL, scan held off | equivalent | equivalent to the patched RTL | equivalent | `make eco-equiv`, sign-off |
 | scan shift through every chain of the routed netlist | every bit through | 8 chains (1808, 1808, 1809, 292, 292, 292, 292, 603 flops), 7,196 flops | 7,061 flops | `make scan-shift` |
 | coverage, every bench run | 90% of lines and branches | 99.38% of lines, 99.10% of branches | 99.37%, 99.08% | sign-off |
-| mutants, every bench run | 85% of all, 70% of control | 29 of 30; 18 of 20 of the control logic, survivors 103 (release 1.x's) and 111 (the deskew's event term, section Closed and open) | 29 of 30, 19 of 20 | sign-off |
+| mutants, every bench run | 85% of all, 70% of control | 29 of 30; 18 of 20 of the control logic, survivors 103 (release 1.x's) and 111 (the deskew's event term); 19 of 20 with pass 10 after the run (commit 15ae9aa) | 29 of 30, 19 of 20 | sign-off |
 | views against the block | the project's own check | 0 faults; against release 2.0: outline, 214 pins and model pins equal, 816 arcs a corner against 804 | 0 faults | `make views`, `make views-bad`, `make eco-views-change` |
 
 ## Closed and open
@@ -164,12 +164,13 @@ Open, and known weaknesses (review table and release note, in `doc/`):
   ports; the deskew bench drives it, outside the sign-off.
 * The spreads beyond the rule, the marker passes and the late-marker case
   run at zero delay only.
-* Three mutants survive the release run's mutant check: release 1.x's two,
+* The release run's mutant check left three survivors: release 1.x's two,
   without effect at the ports, and 111, the deskew's event term with the
   locked state stuck true, whose extra line-marker events come only on lines
-  shorter than 27 words with the lanes less than a word apart during a
-  search, which no pass of the release run's bench has (run record "Release
-  2.1").
+  shorter than 27 words with the lanes less than a word apart. Pass 10 of
+  the new test, added after the release run (commit 15ae9aa), catches 111;
+  the release run itself was not made again for it, and pass 10 ran on the
+  RTL only (run record "Bench of release 2.1", section Mutant 111).
 * The skew runs with annotated delays, the new test's among them, use the
   flow's single extraction and the slow corner only, with timing checks off.
 * Spare flip-flops have clock, data and reset tied low; using one also needs
