@@ -104,7 +104,8 @@ after a core reset). It passes on the patched RTL and its synthesized netlist
 netlist with the slow corner's delays. Pass 10, which reads the slot loop
 after a search on short lines with the lanes together, was added after run
 R2.1 for the mutant that the release run's mutant check left (run record
-"Bench of release 2.1", section Mutant 111); it ran on the RTL only. On 16-word lines in
+"Bench of release 2.1", section Mutant 111). It passed on the RTL and on the
+release layout's routed netlist with the slow corner's delays. On 16-word lines in
 frames of 64 words a lock came 113 to 229 core cycles after the search
 started. The deskew bench adds four trials of eligible markers and the
 frame-bit agreement, and a locked marker row whose frame bits differ, which

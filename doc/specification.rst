@@ -937,7 +937,8 @@ in the same run, and +test=short_lines runs it alone. It fails on release
 lanes 2 and 3 latest, a search after a core reset). It passes on the patched
 RTL and its synthesized netlist (run record "Bench of release 2.1") and, in
 run R2.1, on the ECO's routed netlist with the slow corner's delays (its
-first ten passes; pass 10 came after that run and ran on the RTL). The lock on 16-word lines in frames of 64 words came
+first ten passes; pass 10 came after that run, and passed on the RTL and on
+the same routed netlist with the slow corner's delays). The lock on 16-word lines in frames of 64 words came
 113 to 229 core cycles after the search started, as CORE_STATUS reads show
 it, against 210 core cycles for one frame (same run record). test=resets
 expects the six lane resets that end fewer than L_long counted words before

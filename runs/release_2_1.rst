@@ -247,9 +247,15 @@ lanes together and a search between two frame markers, after which
 LOOP_STATUS must equal the loop rule's value without the passing lines. The
 sign-off's bench, coverage and mutant checks on that commit caught 111, with
 29 of 30 mutants and 19 of 20 of the control logic, and the bench took
-21.0 s (run record "Bench of release 2.1", section Mutant 111). The release
-run itself stands with the survivor; the layout does not change with the
-bench.
+21.0 s (run record "Bench of release 2.1", section Mutant 111). Pass 10 also passed on the release layout's routed netlist
+with the slow corner's delays (``make skew-sdf`` with the ECO's check
+variables at commit ad86a1a)::
+
+  short_lines: slot loop across a search on 16-word lines, lanes together, lane 2 reset after the frame event of row 64: locked on row 128, frame count 3, LOOP_STATUS 0057a as the loop rule gives for line counts 1, 5 and 6
+  test=short_lines,cases=build/eco/src/tests/cases: pass, simulation 27.7 s, exit 0
+
+The release run itself stands with the survivor; the layout does not change
+with the bench.
 
 The project's own checks on the ECO's layout
 --------------------------------------------

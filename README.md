@@ -169,8 +169,11 @@ Open, and known weaknesses (review table and release note, in `doc/`):
   locked state stuck true, whose extra line-marker events come only on lines
   shorter than 27 words with the lanes less than a word apart. Pass 10 of
   the new test, added after the release run (commit 15ae9aa), catches 111;
-  the release run itself was not made again for it, and pass 10 ran on the
-  RTL only (run record "Bench of release 2.1", section Mutant 111).
+  the release run itself was not made again for it. Pass 10 passed on the RTL
+  in the sign-off's bench check, and on the release layout's routed netlist
+  with the slow corner's delays (`make skew-sdf` at commit ad86a1a); the
+  sign-off's gate simulations have not run it (run record "Bench of release
+  2.1", section Mutant 111).
 * The skew runs with annotated delays, the new test's among them, use the
   flow's single extraction and the slow corner only, with timing checks off.
 * Spare flip-flops have clock, data and reset tied low; using one also needs
