@@ -201,9 +201,11 @@ cell lister on their small cases, the early sign-off run on the placed DEF,
 the mutant check, the deskew bench and the benches on the unfixed deskew,
 and for release 2.1 the patched model's checks, the sign-off command's lock,
 design and bench checks on `pdr16-eco` (the patched bench) and the patched
-deskew bench. CI does not route. On this machine `.ci/run` took 1,177 s
-(19.6 minutes) from a clean clone of commit 5fa1241, with the first release
-run and the extra DRC running beside it.
+deskew bench. CI does not route. On this machine `.ci/run` took 1,217 s
+(20.3 minutes) from a clean clone of commit ad86a1a, with little else
+running; the patched bench's sign-off check and deskew bench are what it
+adds to release 2.0's 1,180 s, and compiling the bench binaries is most of
+its time.
 
 `make signoff` signs off release 2.1. It builds release 2.0's layout from
 synthesis to GDS and stops unless its DEF equals run R2.0's, synthesizes the
