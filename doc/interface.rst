@@ -168,8 +168,10 @@ offset   name           access  reset       fields
                                             increments (wrapping within the lane)
 =======  =============  ======  ==========  ==================================================
 
-"core" in the reset column means that the value lives in the core, is reset by
-the core reset and is read through the core access handshake. Counters wrap.
+"core" in the reset column means that the value lives in the core and is read
+through the core access handshake. The status registers are reset by the core
+reset, and the template words keep their values through it. Counters wrap.
+Bits outside the listed fields read 0 and ignore writes.
 
 Configuration registers (CTRL to HOP_FREQ7) reach the core as one set through
 the configuration handshake after every write, after presetn is released and

@@ -93,7 +93,9 @@ The eligible mark is registered with its word at the write edge and stored
 with it in the elastic buffer. A lane or core reset clears the count, which
 starts again with the first word after the reset ends. Because of the lane's
 two-flop reset synchronizer, that is the word launched at the second lane edge
-after laneN_rst_n rises. At the first marker
+after laneN_rst_n rises. After a core reset it is the word launched at the
+second lane edge after the core's own release, the third core edge after
+core_rst_n rises. At the first marker
 after a reset the count is therefore a lower bound on the line before, and
 that marker is eligible only once L_long words have come since the reset
 (DR-25). L_long = 2 x EB_DEPTH - 5 words (27 at EB_DEPTH = 16) is derived in
@@ -385,7 +387,8 @@ A row takes the window state of its line, as the slot timer holds it two edges
 after the row's pop edge.
 
 Each window is one burst. The window count (8 bits) increments when a window
-closes, and gives the burst number of its packet.
+closes. The burst number of a window's packet is the count before that
+increment, so the first window after a core reset is burst 0.
 
 Hop control (hop_control)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -393,12 +396,13 @@ Hop control (hop_control)
 The hop table has eight frequency words (HOP_FREQ0 to HOP_FREQ7). The window
 with burst number w scans entries ``scan A = 2w mod 8`` and
 ``scan B = (2w + 1) mod 8``. Hop control keeps a 22-bit noise record for each
-entry, set to 2^22 - 1 by the core reset. When a packet has been built its two
-noise totals replace the records of its scan entries, and the next hop is the
+entry, set to 2^22 - 1 by the core reset. As soon as both noise totals of a
+packet are summed, before its pen magnitudes are read, they replace the records
+of its scan entries, and the next hop is the
 entry with the smallest record (the lowest index on a tie). ``hop_sel`` is
 updated at each strobe: to the next hop while CTRL.hop_en is set, and to
 HOP.fixed otherwise. A dropped packet updates no record. The decision of a
-window is in force at the first strobe after its packet is built, which with
+window is in force at the first strobe after its noise totals are summed, which with
 any sensible frame takes a few hundred core cycles after the window closes.
 
 Result unit (result_unit)
@@ -411,11 +415,13 @@ one packet of 67 words:
 =======  ====================================================================
 word     contents
 =======  ====================================================================
-0        header: bits 31:28 = 0xA, 27:20 burst number, 19:17 hop_sel of the
-         window, 16:14 scan A index, 13:11 scan B index, 10:0 zero
-1-64     pen magnitude of lane l, channel c at word 1 + 16 l + c, in bits 15:0
-65       noise total of scan A in bits 21:0
-66       noise total of scan B in bits 21:0
+0        header: bits 31:28 = 0xA, 27:20 burst number, 19:17 hop_sel set by
+         the strobe that opened the window, 16:14 scan A index, 13:11 scan B
+         index, 10:0 zero
+1-64     pen magnitude of lane l, channel c at word 1 + 16 l + c, in bits
+         15:0, bits 31:16 zero
+65       noise total of scan A in bits 21:0, bits 31:22 zero
+66       noise total of scan B in bits 21:0, bits 31:22 zero
 =======  ====================================================================
 
 The magnitude of an I, Q pair is ``max(|I|, |Q|) + (min(|I|, |Q|) >> 1)``
@@ -519,15 +525,17 @@ synchronizer with asynchronous assertion and synchronous release. In shift mode
 
 Lane reset. ``laneN_rst_n`` clears the lane's input register, channel counter
 and tag check and stops writes, but keeps the write pointer. It never reaches
-the core asynchronously: the core sees it as a level through a two-flop
-synchronizer. While any lane is in reset the deskew stays in search and
-discards all lanes' words (DR-5, DR-6). After the reset ends the lane writes
+the core asynchronously. The core sees the lane's own synchronized reset, which
+is low from the fall of laneN_rst_n to the second lane edge after its rise, as
+a level through two core flops. While any lane is in reset the deskew stays in
+search and discards all lanes' words (DR-5, DR-6). After the reset ends the lane writes
 again from its first word, the deskew searches all four lanes for a line
 marker, and the lane's tag check restarts at its first line marker.
 
 Core reset. ``core_rst_n`` clears every core register, the slot loop, the
 result unit and the elastic buffer pointers (in every lane domain too, through
-each lane's copy of the core reset). The SRAM input registers (enables,
+each lane's copy of the core reset). The template memories keep their words
+through a core reset. The SRAM input registers (enables,
 addresses and data) have no asynchronous reset. They are cleared synchronously
 by a two-flop synchronizer of core_rst_n whose assertion is also synchronous,
 and the asynchronous reset of the logic that feeds them is asserted one cycle
