@@ -1,5 +1,253 @@
+diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
+index 31f4599..52e5146 100644
+--- a/rtl/apb_regs.sv
++++ b/rtl/apb_regs.sv
+@@ -2,6 +2,7 @@ module apb_regs (
+   input  logic         clk,
+   input  logic         rst_n,
+   input  logic         core_rst_n,
++  input  logic         core_level_n,
+ 
+   input  logic [11:0]  paddr,
+   input  logic         psel,
+@@ -122,8 +123,16 @@ module apb_regs (
+     endcase
+   end
+ 
+-  // core reset level, cleared together with the toggles
++  // core reset level. core_level_n is the core reset synchronized to pclk,
++  // and core_rst_n, which clears the handshake and event synchronizers,
++  // follows it one edge later. The transfer state, the event flags and the
++  // window address take the core reset from core_available, which falls with
++  // core_level_n, because an acknowledge or event toggle that the core reset
++  // clears can reach its synchronizer's output one edge before core_rst_n
++  // falls here. A launch at that edge is harmless: the request toggle is
++  // already held clear when it would move.
+   logic core_ready;
++  logic core_available;
+ 
+   always_ff @(posedge clk or negedge core_rst_n) begin
+     if (!core_rst_n) begin
+@@ -133,6 +142,8 @@ module apb_regs (
+     end
+   end
+ 
++  assign core_available = core_level_n && core_ready;
++
+   // core access handshake
+   logic access_ack_sync;
+   logic access_ack_seen;
+@@ -236,7 +247,7 @@ module apb_regs (
+               state <= RESPOND;
+               pready <= 1'b1;
+               prdata <= pwrite ? '0 : read_value;
+-            end else if (!core_ready) begin
++            end else if (!core_available) begin
+               state <= RESPOND;
+               pready <= 1'b1;
+               pslverr <= 1'b1;
+@@ -248,7 +259,7 @@ module apb_regs (
+           end
+         end
+         QUEUED: begin
+-          if (!core_ready) begin
++          if (!core_available) begin
+             state <= RESPOND;
+             pready <= 1'b1;
+             pslverr <= 1'b1;
+@@ -257,7 +268,7 @@ module apb_regs (
+           end
+         end
+         WAITING: begin
+-          if (!core_ready) begin
++          if (!core_available) begin
+             state <= RESPOND;
+             pready <= 1'b1;
+             pslverr <= 1'b1;
+@@ -319,7 +330,7 @@ module apb_regs (
+       win_addr <= '0;
+     end else if (local_write && select_win_addr) begin
+       win_addr <= pwdata[10:0];
+-    end else if (state == WAITING && core_ready && access_answered && access_op == OP_WINDOW) begin
++    end else if (state == WAITING && core_available && access_answered && access_op == OP_WINDOW) begin
+       win_addr[8:0] <= win_addr[8:0] + 9'd1;
+     end
+   end
+@@ -339,11 +350,14 @@ module apb_regs (
+ 
+   assign event_clear = (local_write && select_events) ? pwdata[8:0] : 9'h000;
+ 
++  // the core reset clears the event toggles in the core two core edges or
++  // more after core_rst_n falls, so their synchronized change arrives no
++  // earlier than core_available falls, and is not taken as an event
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       events <= '0;
+     end else begin
+-      events <= (events & ~event_clear) | event_pulse;
++      events <= (events & ~event_clear) | (event_pulse & {9{core_available}});
+     end
+   end
+ 
+diff --git a/rtl/core_regs.sv b/rtl/core_regs.sv
+index 3afc044..105b77f 100644
+--- a/rtl/core_regs.sv
++++ b/rtl/core_regs.sv
+@@ -129,7 +129,6 @@ module core_regs (
+       win_addr <= '0;
+       win_wdata <= '0;
+       access_ack <= 1'b0;
+-      access_rdata <= '0;
+     end else begin
+       win_req <= '0;
+       case (state)
+@@ -149,14 +148,12 @@ module core_regs (
+             win_req <= 4'b0001 << lane;
+           end else begin
+             state <= IDLE;
+-            access_rdata <= status_value;
+             access_ack <= !access_ack;
+           end
+         end
+         WINDOW: begin
+           if (win_done[lane]) begin
+             state <= IDLE;
+-            access_rdata <= {16'b0, win_rdata[16 * lane +: 16]};
+             access_ack <= !access_ack;
+           end
+         end
+@@ -167,6 +164,17 @@ module core_regs (
+     end
+   end
+ 
++  // the answer's word has no reset: the pclk domain takes it after the
++  // acknowledge toggle, up to three pclk edges after the core reset begins,
++  // so the core reset must not change it in that time
++  always_ff @(posedge clk) begin
++    if (state == EXECUTE && op != OP_WINDOW) begin
++      access_rdata <= status_value;
++    end else if (state == WINDOW && win_done[lane]) begin
++      access_rdata <= {16'b0, win_rdata[16 * lane +: 16]};
++    end
++  end
++
+   assign lane_in_reset = ~lane_reset_level;
+ 
+   // events to pclk
+diff --git a/rtl/correlator.sv b/rtl/correlator.sv
+index 039a32b..53b192e 100644
+--- a/rtl/correlator.sv
++++ b/rtl/correlator.sv
+@@ -6,6 +6,7 @@ module correlator (
+     input  logic signed [12:0] x,
+     input  logic [3:0]         x_channel,
+     input  logic               x_window,
++    input  logic               window_close,
+     input  logic signed [9:0]  cos_value,
+     input  logic signed [9:0]  sin_value,
+     input  logic               acc_bank,
+@@ -22,9 +23,15 @@ module correlator (
+     output logic [1:0]         nco_select
+ );
+ 
+-    // port A read sampled to port B write sampled
+-    localparam int LATENCY = 3;
+-    localparam logic [2:0] DRAIN = 3'(LATENCY + 1);
++    // the slot timer closes a window one edge after its closing line-marker
++    // event (edge C), and the drain count runs from there whatever rows the
++    // window had. The last row of a window is popped at edge C - 2 at the
++    // latest and its last write-back lands at edge C + 10, so the drain ends
++    // in the cycle after edge C + 10. A row popped at edge C - 1 or later is
++    // outside the window and reaches the correlator in the cycle after edge
++    // C + 3 at the earliest, where the window state is cleared.
++    localparam logic [3:0] CLOSE_ROW = 4'd3;
++    localparam logic [3:0] DRAIN_END = 4'd10;
+ 
+     function automatic logic [15:0] saturate(input logic [16:0] value);
+         if (value[16] != value[15]) begin
+@@ -37,14 +44,15 @@ module correlator (
+     // row capture, one slot behind the template
+     logic               in_window;
+     logic               window_start;
+-    logic               window_close;
++    logic [3:0]         drain_count;
++    logic               close_row;
+     logic [15:0]        channel_seen;
+     logic signed [12:0] row_x;
+     logic [3:0]         row_channel;
+     logic               row_first;
+ 
+     assign window_start = x_valid && x_window && !in_window;
+-    assign window_close = x_valid && !x_window && in_window;
++    assign close_row = drain_count == CLOSE_ROW;
+ 
+     always_ff @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+@@ -56,8 +64,12 @@ module correlator (
+             nco_window_start <= 1'b0;
+         end else begin
+             nco_window_start <= window_start;
+-            if (x_valid) begin
++            if (close_row) begin
++                in_window <= 1'b0;
++            end else if (x_valid) begin
+                 in_window <= x_window;
++            end
++            if (x_valid) begin
+                 row_x <= x;
+                 row_channel <= x_channel;
+             end
+@@ -267,28 +279,22 @@ module correlator (
+     );
+ 
+     // drain count after a window closes
+-    logic       close_pending;
+-    logic [2:0] read_age;
+-    logic       drain_done;
++    logic drain_done;
+ 
+-    assign drain_done = close_pending && !issue_valid && !select_valid && !multiply_valid && read_age >= DRAIN - 3'd1;
++    assign drain_done = drain_count == DRAIN_END;
+ 
+     always_ff @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+-            close_pending <= 1'b0;
+-            read_age <= DRAIN;
++            drain_count <= '0;
+             drained <= 1'b0;
+         end else begin
+             drained <= drain_done;
+             if (window_close) begin
+-                close_pending <= 1'b1;
++                drain_count <= 4'd1;
+             end else if (drain_done) begin
+-                close_pending <= 1'b0;
+-            end
+-            if (multiply_valid) begin
+-                read_age <= 3'd1;
+-            end else if (read_age != DRAIN) begin
+-                read_age <= read_age + 3'd1;
++                drain_count <= '0;
++            end else if (drain_count != 4'd0) begin
++                drain_count <= drain_count + 4'd1;
+             end
+         end
+     end
+@@ -299,8 +305,10 @@ module correlator (
+     else $error("correlator: result read while port A is busy");
+     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(x_valid && issue_valid && issue_frequency != 2'd2))
+     else $error("correlator: row arrived before the previous row's lookups ended");
+-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(x_valid && x_window && close_pending))
+-    else $error("correlator: window opened before the previous one drained");
++    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(x_valid && x_window && drain_count >= CLOSE_ROW))
++    else $error("correlator: window row after the window closed, or window opened before the previous one drained");
++    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(drain_done && (issue_valid || select_valid || multiply_valid || sum_valid || write_enable)))
++    else $error("correlator: drain count ended before the last write-back");
+     /* verilator lint_on SYNCASYNCNET */
+ 
+ endmodule
 diff --git a/rtl/deskew.sv b/rtl/deskew.sv
-index 663a7ed..3ae9c21 100644
+index 663a7ed..5ae2da0 100644
 --- a/rtl/deskew.sv
 +++ b/rtl/deskew.sv
 @@ -2,9 +2,9 @@ module deskew (
@@ -14,7 +262,7 @@ index 663a7ed..3ae9c21 100644
      /* verilator lint_on UNUSEDSIGNAL */
      input  logic [3:0]  lane_in_reset,
      input  logic [3:0]  overflow_event,
-@@ -29,15 +29,19 @@ module deskew (
+@@ -29,25 +29,34 @@ module deskew (
      // head words
      logic [3:0]  present;
      logic [3:0]  head_line;
@@ -37,7 +285,11 @@ index 663a7ed..3ae9c21 100644
      end
  
      // conditions
-@@ -47,7 +51,10 @@ module deskew (
++    logic [3:0] flushing;
++    logic [3:0] lane_clearing;
+     logic       any_reset;
+     logic       any_overflow;
+     logic       locked;
      logic       slot_free;
      logic [1:0] slot_wait;
      logic [3:0] held;
@@ -48,7 +300,22 @@ index 663a7ed..3ae9c21 100644
      logic [3:0] discard;
      logic       wait_restart;
      logic       lock_found;
-@@ -62,12 +69,19 @@ module deskew (
+@@ -57,17 +66,33 @@ module deskew (
+     logic       marker_seen;
+     logic       marker_now;
+ 
+-    assign any_reset = |lane_in_reset;
++    // a lane reset stops writes but leaves the words written before it in the
++    // buffer. From the first cycle in which the core sees the reset until the
++    // lane's buffer is empty after it, the lane is clearing, and while any
++    // lane is clearing every lane's head word is discarded in each cycle. The
++    // reset level and the write pointer cross in synchronizers of the same
++    // length, and the lane's reset lasts a lane cycle or more, so every word
++    // written before the reset ended is counted in the pointer before the
++    // core sees the reset end, and the search holds none of them.
++    assign lane_clearing = lane_in_reset | flushing;
++    assign any_reset = |lane_clearing;
+     assign any_overflow = |overflow_event;
      assign locked = state == LOCKED;
      assign slot_free = slot_wait == 2'd0;
  
@@ -72,7 +339,7 @@ index 663a7ed..3ae9c21 100644
      assign row_pop = locked && !any_reset && !any_overflow && &present && slot_free && row_aligned;
  
      // a misaligned row stays in the buffers, so the search that follows holds
-@@ -75,8 +89,10 @@ module deskew (
+@@ -75,8 +100,10 @@ module deskew (
      assign misaligned = locked && !any_reset && !any_overflow && &present && !row_aligned;
  
      // the lock row raises its event at the lock edge, so that locking on the
@@ -85,7 +352,7 @@ index 663a7ed..3ae9c21 100644
  
      // pops
      always_comb begin
-@@ -111,12 +127,12 @@ module deskew (
+@@ -111,12 +138,12 @@ module deskew (
              if (any_overflow || misaligned) begin
                  state_next = SEARCH;
              end
@@ -101,6 +368,22 @@ index 663a7ed..3ae9c21 100644
          end
      end
  
+@@ -125,6 +152,7 @@ module deskew (
+         if (!rst_n) begin
+             state <= SEARCH;
+             held <= '0;
++            flushing <= '0;
+             search_count <= '0;
+             marker_seen <= 1'b0;
+             marker_event <= 1'b0;
+@@ -132,6 +160,7 @@ module deskew (
+         end else begin
+             state <= state_next;
+             held <= held_next;
++            flushing <= lane_in_reset | (flushing & present);
+             if (state != SEARCH && state_next == SEARCH) begin
+                 search_count <= search_count + 8'd1;
+             end
 diff --git a/rtl/eb_read.sv b/rtl/eb_read.sv
 index 2f4febd..ffe9fcf 100644
 --- a/rtl/eb_read.sv
@@ -197,10 +480,40 @@ index 53bcfa9..947eaa0 100644
  
  endmodule
 diff --git a/rtl/pdr.sv b/rtl/pdr.sv
-index 0414fd1..ddb1821 100644
+index 0414fd1..1150649 100644
 --- a/rtl/pdr.sv
 +++ b/rtl/pdr.sv
-@@ -83,11 +83,11 @@ module pdr #(
+@@ -54,6 +54,7 @@ module pdr #(
+   logic core_reset_n;
+   logic sram_clear_n;
+   logic apb_reset_n;
++  logic apb_core_level_n;
+   logic apb_core_reset_n;
+ 
+   core_reset u_core_reset (
+@@ -71,11 +72,16 @@ module pdr #(
+     .rst_n_out (apb_reset_n)
+   );
+ 
+-  reset_sync u_apb_core_reset (
+-    .clk       (pclk),
+-    .rst_n_in  (core_rst_n),
+-    .test_mode (test_mode),
+-    .rst_n_out (apb_core_reset_n)
++  // the core reset in the pclk domain, synchronized as in the core: the
++  // registers of the presetn domain see it as a level at a pclk edge
++  // (apb_core_level_n), and the flops that it clears are cleared one edge
++  // later (apb_core_reset_n), never between two edges
++  core_reset u_apb_core_reset (
++    .clk          (pclk),
++    .rst_n_in     (core_rst_n),
++    .test_mode    (test_mode),
++    .sram_clear_n (apb_core_level_n),
++    .rst_n_out    (apb_core_reset_n)
+   );
+ 
+   // lane side
+@@ -83,11 +89,11 @@ module pdr #(
    logic [3:0]                   pointer_reset_n;
    logic [3:0][AW:0]             wr_gray;
    logic [3:0][AW:0]             rd_gray;
@@ -214,3 +527,60 @@ index 0414fd1..ddb1821 100644
    logic [3:0]                   lane_pop;
    logic [3:0]                   overflow_event;
    logic [3:0]                   tag_error_event;
+@@ -498,6 +504,7 @@ module pdr #(
+   logic signed [9:0] sin_value;
+   logic              acc_bank;
+   logic              drained;
++  logic              window_close;
+   logic [3:0]                        port_a_free;
+   logic [3:0]                        res_rd_en;
+   logic [7:0]        res_rd_addr;
+@@ -524,6 +531,7 @@ module pdr #(
+     .x                (x[0]),
+     .x_channel        (x_channel[0]),
+     .x_window         (x_window[0]),
++    .window_close     (window_close),
+     .cos_value        (cos_value),
+     .sin_value        (sin_value),
+     .acc_bank         (acc_bank),
+@@ -545,6 +553,7 @@ module pdr #(
+     .x                (x[1]),
+     .x_channel        (x_channel[1]),
+     .x_window         (x_window[1]),
++    .window_close     (window_close),
+     .cos_value        (cos_value),
+     .sin_value        (sin_value),
+     .acc_bank         (acc_bank),
+@@ -566,6 +575,7 @@ module pdr #(
+     .x                (x[2]),
+     .x_channel        (x_channel[2]),
+     .x_window         (x_window[2]),
++    .window_close     (window_close),
+     .cos_value        (cos_value),
+     .sin_value        (sin_value),
+     .acc_bank         (acc_bank),
+@@ -587,6 +597,7 @@ module pdr #(
+     .x                (x[3]),
+     .x_channel        (x_channel[3]),
+     .x_window         (x_window[3]),
++    .window_close     (window_close),
+     .cos_value        (cos_value),
+     .sin_value        (sin_value),
+     .acc_bank         (acc_bank),
+@@ -638,7 +649,7 @@ module pdr #(
+     .strobe_set      (strobe_set),
+     .window_active   (window_active),
+     .window_start    (window_start),
+-    .window_close    (),
++    .window_close    (window_close),
+     .window_count    (window_count),
+     .frame_count     (frame_count),
+     .period_estimate (period_estimate)
+@@ -763,6 +774,7 @@ module pdr #(
+     .clk          (pclk),
+     .rst_n        (apb_reset_n),
+     .core_rst_n   (apb_core_reset_n),
++    .core_level_n (apb_core_level_n),
+     .paddr        (paddr),
+     .psel         (psel),
+     .penable      (penable),
