@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index af0b804..c94c667 100644
+index af0b804..4dcf555 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -20,7 +20,8 @@ PACKET_BUILD_ROWS = 48
@@ -8,7 +8,7 @@ index af0b804..c94c667 100644
  CASES = ("workload", "capacity", "skew", "skew_over", "window_end", "backpressure", "apb", "errors", "resets",
 -         "realign", "skew_sweep", "test_mode", "window_cut", "window_edges", "marker_overflow")
 +         "realign", "skew_sweep", "test_mode", "window_cut", "window_edges", "marker_overflow", "short_lines",
-+         "short_frame", "lines_26", "lines_27", "long_reset")
++         "short_frame", "lines_26", "lines_27", "long_reset", "window_cut_early", "short_lane_reset")
  
  
  def configuration(learn=False, slot=False, hop=False, leak_shift=4, frame_lines=FRAME_LINES,
@@ -120,7 +120,48 @@ index af0b804..c94c667 100644
          raise RuntimeError("realign: search count %d, locks %s" % (core.deskew.search_count, core.deskew.locks))
      return core
  
-@@ -475,7 +494,7 @@ def case_window_edges(root, eb_depth):
+@@ -458,6 +477,40 @@ def case_window_cut(root, eb_depth):
+     return core
+ 
+ 
++# windows of one line, two lines ahead of the frame marker (FRAME_LINES 4,
++# SLOT_LEAD 2, SLOT_LINES 1) in frames of four, on lines 3 and 7, with
++# learning and hops off and every lane sending the same samples. The first
++# five lines, the first window's line and the line that closes it among them,
++# meet a spread beyond the certain-overflow spread, where each lock attempt
++# raises its line event and overflows before its second row, so the first
++# window is cut with no row or with its marker row alone. The testbench then
++# brings the lanes together, and the second window is whole.
++CUT_EARLY_ATTEMPTS = 5
++
++
++def case_window_cut_early(root, eb_depth):
++    rng = random.Random(118)
++    registers = configuration(slot=True, frame_lines=4, slot_lead=2, slot_lines=1)
++    lines = layout(2, pre_lines=1, post_lines=0, frame_lines=4)
++    rows = sum(length for length, _ in lines)
++    pattern = display_pattern(rng)[0]
++    template = template_from([pattern] * model.LANES, rng, 20)
++    noise = [rng.gauss(0, 4) for _ in range(rows)]
++
++    def sample(lane, row, channel, phase_bin):
++        return clamp12(pattern[channel][phase_bin] + noise[row] + tone(200, HOP_FREQ[0], row, 0.4))
++
++    lanes = lane_streams(rng, lines, [2, 2, 2, 2], sample, eb_depth)
++    core = write_case(root, "window_cut_early", lanes, registers, template, lines, eb_depth,
++                      cut_attempts=CUT_EARLY_ATTEMPTS)
++    cut = [window["cut"] for window in core.windows]
++    if (cut != [True, False] or [packet[0] >> 20 & 0xFF for packet in core.packets] != [1]
++            or [row for _, row in core.strobes] != [192, 448] or core.deskew.search_count != CUT_EARLY_ATTEMPTS):
++        raise RuntimeError("window_cut_early: windows cut %s, %d packets, strobes %s, search count %d" % (
++            cut, len(core.packets), core.strobes, core.deskew.search_count))
++    return core
++
++
+ # windows of two lines in frames of two, so that the line that closes a
+ # window also gives a strobe, which opens nothing. Every line carries the same
+ # samples, and learning is off with a fixed hop, so a whole window gives the
+@@ -475,7 +528,7 @@ def case_window_edges(root, eb_depth):
          index = model.CHANNELS * phase_bin + channel
          return clamp12(pattern[lane][channel][phase_bin] + tone(120 + 40 * lane, HOP_FREQ[3], index))
  
@@ -129,7 +170,7 @@ index af0b804..c94c667 100644
      core = write_case(root, "window_edges", lanes, registers, template, lines, eb_depth)
      if len(core.packets) != 3 or len(core.strobes) != 6 or any(packet[1:65] != core.packets[0][1:65] for packet in core.packets):
          raise RuntimeError("window_edges: %d packets, %d strobes, or pen magnitudes that differ between packets" % (
-@@ -500,6 +519,63 @@ def case_marker_overflow(root, eb_depth):
+@@ -500,6 +553,69 @@ def case_marker_overflow(root, eb_depth):
      return core
  
  
@@ -190,10 +231,16 @@ index af0b804..c94c667 100644
 +    return encoded_case(root, "long_reset", [(512, False)] * 3 + [(32, True)], eb_depth)
 +
 +
++# lane resets shorter than a lane's lead, while its frame marker waits in
++# its buffer: 64-word lines in frames of two
++def case_short_lane_reset(root, eb_depth):
++    return encoded_case(root, "short_lane_reset", [(LINE_WORDS, number % 2 == 0) for number in range(40)], eb_depth)
++
++
  def steady_case(root, name, seed, eb_depth):
      rng = random.Random(seed)
      registers = configuration()
-@@ -510,7 +586,7 @@ def steady_case(root, name, seed, eb_depth):
+@@ -510,7 +626,7 @@ def steady_case(root, name, seed, eb_depth):
      def sample(lane, row, channel, phase_bin):
          return clamp12(pattern[lane][channel][phase_bin] + rng.gauss(0, 4))
  
@@ -202,7 +249,7 @@ index af0b804..c94c667 100644
      return write_case(root, name, lanes, registers, template, lines, eb_depth)
  
  
-@@ -538,6 +614,11 @@ def main():
+@@ -538,6 +654,13 @@ def main():
          "window_cut": case_window_cut,
          "window_edges": case_window_edges,
          "marker_overflow": case_marker_overflow,
@@ -211,6 +258,8 @@ index af0b804..c94c667 100644
 +        "lines_26": case_lines_26,
 +        "lines_27": case_lines_27,
 +        "long_reset": case_long_reset,
++        "window_cut_early": case_window_cut_early,
++        "short_lane_reset": case_short_lane_reset,
      }
      for name in arguments.cases:
          if name not in builders:
@@ -302,7 +351,7 @@ index 239aa99..78d6cb6 100644
                      self.search_count += 1
                      positions = list(current)
 diff --git a/model/test_model.py b/model/test_model.py
-index b4b9f59..5eef998 100644
+index b4b9f59..849e4b5 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -9,14 +9,20 @@ import pdr_model as model
@@ -311,7 +360,7 @@ index b4b9f59..5eef998 100644
  CASE_NAMES = ("workload", "capacity", "skew", "skew_over", "window_end", "backpressure", "apb", "errors", "resets",
 -              "realign", "skew_sweep", "window_cut", "window_edges", "marker_overflow")
 +              "realign", "skew_sweep", "window_cut", "window_edges", "marker_overflow", "short_lines", "short_frame",
-+              "lines_26", "lines_27", "long_reset")
++              "lines_26", "lines_27", "long_reset", "window_cut_early", "short_lane_reset")
  
  # quarter-wave table as the specification lists it
  LISTED_TABLE = (13, 38, 63, 87, 112, 136, 160, 184, 207, 230, 252, 273, 294, 314, 334, 352,
@@ -376,7 +425,40 @@ index b4b9f59..5eef998 100644
      assert deskew.overflows == 1 and deskew.search_count == 1
  
      registers = slot_registers(frame_lines=2, lead=1, lines=1)
-@@ -292,12 +302,55 @@ def test_frame_first_outcomes():
+@@ -266,6 +276,32 @@ def test_search_after_attempt_event_cuts_its_window():
+         assert [packet[0] >> 20 & 0xFF for packet in core.packets] == [window["burst"] for window in core.windows[1:]]
+ 
+ 
++# a window opened by the event of a lock attempt whose overflow pops no row,
++# or its marker row alone, is cut and counted when the closing line's event
++# closes it, before any later row; the next whole window sends its own burst
++def test_window_cut_before_first_row_counts_at_close():
++    registers = slot_registers(frame_lines=4, lead=2, lines=1)
++    sample = lambda lane, row, channel: 900 + 30 * channel
++    lanes = steady_lanes([(64, False)] + frames_of(2, frame_lines=4), sample=sample)
++    lag = model.certain_overflow_ns(8) / model.LANE_PERIOD_NS
++    for outcomes in ((model.EVENT_ONLY,) * 5, (1,) * 5, (1, 1, 1, model.EVENT_ONLY, model.EVENT_ONLY),
++                     (model.EVENT_ONLY, model.EVENT_ONLY, model.EVENT_ONLY, 1, model.EVENT_ONLY)):
++        core = model.run_model(lanes, zero_template(), registers, eb_depth=8, outcomes=outcomes, lag=lag)
++        assert core.windows[0]["cut"] and core.windows[0]["rows"] == (outcomes[3] != model.EVENT_ONLY)
++        assert [packet[0] >> 20 & 0xFF for packet in core.packets] == [1] and core.cut_count == 1
++
++        # step the rows: the count advances at the closing line's event
++        step = model.Core(model.Config(dict(registers)), zero_template())
++        step.deskew = model.Deskew(lanes, 8, outcomes, lag)
++        for item in step.deskew.rows():
++            step.row(item)
++            if item.index == 256:
++                assert item.line and step.cut_count == 1 and step.window_count == 1
++                break
++        else:
++            raise AssertionError("no closing line event")
++
++
+ # a frame marker on the first attempt: every outcome that raises its event
+ # gives the same results, and one that loses it gives no strobe and packet
+ def test_frame_first_outcomes():
+@@ -292,12 +328,55 @@ def test_frame_first_outcomes():
  
  def test_alignment_error_restarts_search():
      lanes = steady_lanes(frames_of(2))
@@ -434,7 +516,7 @@ index b4b9f59..5eef998 100644
  
  
  # slot timer and windows
-@@ -435,7 +488,7 @@ def cut_stream(lost_row=None):
+@@ -435,7 +514,7 @@ def cut_stream(lost_row=None):
      sample = lambda lane, row, channel: 500 + 40 * channel + 100 * lane
      lanes = steady_lanes(frames_of(4) + [(64, True)], sample=sample)
      if lost_row is not None:
