@@ -45,6 +45,7 @@ BIASED_SEEDS = 32
 TIE_REACH_UM = 70.0
 
 BUFFER = re.compile(r"^sg13g2_buf_\d+$")
+SCAN_PATH = re.compile(r"^sg13g2_(buf|dlygate4sd\d|inv)_\d+$")
 CLOCK_GATE = re.compile(r"^sg13g2_slgcp_\d+$")
 
 
@@ -267,9 +268,16 @@ class Patch:
         return found
 
     def port_net(self, net):
-        """An input port that no frozen logic reads gets a buffer at its pin."""
+        """An input port is read behind its pin buffer, which a port that no frozen logic read gets."""
         if net in self.port_buffer:
             return self.port_buffer[net]
+        for cell, pin in self.frozen.loads.get(net, []):
+            master, pins = self.frozen.cells[cell]
+            if pin == "A" and BUFFER.match(master) and cell.startswith("pinbuf_"):
+                if self.loads(pins["X"]) >= MAX_FANOUT:
+                    self.over_limit.add(pins["X"])
+                self.port_buffer[net] = pins["X"]
+                return pins["X"]
         buffered = self.new_net()
         self.port_buffer[net] = buffered
         name = "pinbuf_" + re.sub(r"\[(\d+)\]", r"_\1", net)
@@ -316,6 +324,20 @@ def main():
     except (OSError, ValueError, KeyError) as error:
         print(f"eco_patch: cannot read the inputs: {error}")
         return 2
+    # a register that synthesis typed differently keeps its name up to the "$"
+    # and is the same register; a frozen register that the patched synthesis
+    # lacks altogether is removed, and its scan chain closed over it
+    for old, new in rename_registers(frozen, patched):
+        say(f"register {old} of the patched synthesis is {new} of the frozen netlist")
+    removed_registers = sorted(c for c in frozen.cells
+                               if frozen.register(c) and c not in patched.cells and not SPARE_NAME.match(c))
+    say(f"registers removed: {len(removed_registers)}")
+    for cell in removed_registers:
+        say(f"  {cell}")
+    if args.drop_register and set(args.drop_register) & set(removed_registers):
+        say("FAIL a register left out of the plan is one that the change removes")
+        return 1
+
     source = make_source(args.seed)
     frozen.values = {}
     patched.values = {}
@@ -367,15 +389,11 @@ def main():
             targets.append(key)
     say(f"pins compared: {compared} (register data and reset pins, macro and clock gate inputs), "
         f"random patterns: {PATTERNS}")
-    unknown = [c for c in frozen.cells if frozen.register(c) and c not in patched.cells and not SPARE_NAME.match(c)]
-    if unknown:
-        say(f"FAIL registers of the frozen netlist missing from the patched synthesis: {' '.join(sorted(unknown))}")
-        return 1
     say(f"changed pins: {len(targets)}")
     for cell, pin in targets:
         say(f"  {cell}/{pin}")
     say(f"new registers: {len(new_registers)}")
-    if not targets and not new_registers:
+    if not targets and not new_registers and not removed_registers:
         say("FAIL the patched synthesis changes nothing")
         return 1
 
@@ -442,7 +460,17 @@ def main():
             for pin, net in pins.items():
                 if pin != "Q":
                     frozen.loads.setdefault(net, []).append((register["name"], pin))
+        scan_edits = []
+        for cell in removed_registers:
+            scan_edits += remove_register(frozen, cell)
+        patch.reconnect += [edit for edit in scan_edits if edit[0] not in removed_registers]
         removed = sweep(frozen, unloaded)
+        for cell in removed_registers:
+            removed[cell] = pristine.cells[cell][0]
+            left = frozen.loads.get(pristine.cells[cell][1]["Q"], [])
+            if left:
+                say(f"FAIL {cell} is removed, but {' '.join(c + '/' + p for c, p in left)} still read its output")
+                return 1
 
         # the edited netlist against the patched synthesis, with other random values
         differ = []
@@ -468,7 +496,14 @@ def main():
             break
         say(f"plan {attempt}: {len(differ)} pins differ from the patched synthesis ({' '.join(sorted(set(differ))[:6])}), "
             f"{len(struck)} frozen nets struck from the matches: {' '.join(sorted(p + '=' + f for p, f in struck)[:6])}")
-        if not struck:
+        # a pin that the first patterns left equal, because its change needs a
+        # rare condition, becomes a target when a check pattern finds it
+        missed = sorted(key for key in {tuple(p.rsplit("/", 1)) for p in differ} - set(targets)
+                        if key[0] not in new_registers)
+        if missed:
+            say(f"plan {attempt}: {len(missed)} pins join the targets: {' '.join(c + '/' + p for c, p in missed)}")
+            targets += missed
+        if not struck and not missed:
             say("FAIL no matched frozen net explains the difference")
             return 1
         blacklist |= struck
@@ -528,6 +563,50 @@ def main():
     with open(args.report, "w") as out:
         out.write("\n".join(report) + "\n")
     return 0
+
+
+def rename_registers(frozen, patched):
+    """Patched registers renamed to the frozen register of the same name up to the "$"."""
+    def base(name):
+        return name.split("$", 1)[0]
+
+    unmatched = defaultdict(list)
+    for cell in frozen.cells:
+        if frozen.register(cell) and cell not in patched.cells:
+            unmatched[base(cell)].append(cell)
+    renamed = []
+    for cell in sorted(c for c in patched.cells if patched.register(c) and c not in frozen.cells):
+        matches = unmatched.get(base(cell), [])
+        if len(matches) != 1 or matches[0] in patched.cells:
+            continue
+        target = matches[0]
+        master, pins = patched.cells.pop(cell)
+        patched.cells[target] = (master, pins)
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS:
+                patched.driver[net] = (target, pin)
+            else:
+                patched.loads[net] = [(target if c == cell else c, p) for c, p in patched.loads[net]]
+        renamed.append((cell, target))
+    return renamed
+
+
+def remove_register(netlist, cell):
+    """Take a register out of the netlist; the scan path behind it is fed from its own scan input."""
+    master, pins = netlist.cells.pop(cell)
+    edits = []
+    scan_in = pins["SCD"]
+    for load, pin in list(netlist.loads.get(pins["Q"], [])):
+        if pin == "SCD" or SCAN_PATH.match(netlist.cells[load][0]):
+            netlist.loads[pins["Q"]].remove((load, pin))
+            netlist.cells[load][1][pin] = scan_in
+            netlist.loads.setdefault(scan_in, []).append((load, pin))
+            edits.append((load, pin, scan_in))
+    netlist.driver.pop(pins["Q"], None)
+    for pin, net in pins.items():
+        if pin not in OUTPUT_PINS and (cell, pin) in netlist.loads.get(net, []):
+            netlist.loads[net].remove((cell, pin))
+    return edits
 
 
 def patch_master(removed, cell):

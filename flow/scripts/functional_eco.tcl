@@ -247,11 +247,62 @@ foreach inst $pin_buffers {
     $inst setPlacementStatus FIRM
 }
 
-# scan enable of each new register from the nearest net of frozen scan flops
-# with room under the fanout limit
+# each new register on the nearest leaf of its clock tree with room under the
+# fanout limit, now that it has its place; the plan chose the leaf from the
+# place of a frozen register, which can be far from the new one's logic
 proc sinks {net} {
     llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }
+
+proc clock_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+set leaves {}
+foreach net [$block getNets] {
+    if {[string match clknet_leaf_* [$net getName]] && [$net getFirstOutput] ne "NULL"} {
+        dict lappend leaves [clock_root $net] $net
+    }
+}
+set leaf_moves 0
+foreach inst $registers {
+    set current [[$inst findITerm CLK] getNet]
+    if {![string match clknet_leaf_* [$current getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach net [dict get $leaves [clock_root $current]] {
+        if {$net ne $current && [sinks $net] >= $::env(ECO_MAX_FANOUT)} {
+            continue
+        }
+        lassign [[[$net getFirstOutput] getInst] getLocation] px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best ne $current} {
+        connect $inst CLK $best
+        incr leaf_moves
+    }
+}
+puts "clock leaves chosen again by place: $leaf_moves registers"
+
+# scan enable of each new register from the nearest net of frozen scan flops
+# with room under the fanout limit
 
 set enable_nets {}
 foreach inst [$block getInsts] {
