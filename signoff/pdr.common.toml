@@ -43,13 +43,6 @@ scheme = "qualified"
 from = ["u_apb.config_set", "u_apb.access_write", "u_apb.access_op", "u_apb.access_addr", "u_apb.access_wdata", "u_core_regs.access_rdata"]
 reason = "handshake words, held from the request toggle until the acknowledge returns and loaded after the synchronized toggle"
 
-# shift mode holds every reset pin inactive by case analysis, so no reset crossing exists there
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "lane*_rst_n", "presetn", "u_core_reset.stage3"]
-modes = ["func"]
-reason = "reset pins, and the synchronized core reset that clears the lanes' pointer resets, asserted asynchronously and released through a reset synchronizer in each domain"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

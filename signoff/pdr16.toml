@@ -19,3 +19,12 @@ gds = "$layout/6_final.gds"
 what = "unread_input"
 names = ["lane1_data[15]", "lane2_data[15]", "lane3_data[15]"]
 reason = "a row takes the frame marker of lane 0 alone"
+
+# release 2.0 asserts the pclk copy of the core reset asynchronously; release
+# 2.2 synchronizes it (signoff/pdr16_eco.toml). Shift mode holds every reset
+# pin inactive by case analysis, so no reset crossing exists there.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "lane*_rst_n", "presetn", "u_core_reset.stage3"]
+modes = ["func"]
+reason = "reset pins, and the synchronized core reset that clears the lanes' pointer resets, asserted asynchronously and released through a reset synchronizer in each domain"

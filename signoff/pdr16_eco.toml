@@ -1,5 +1,6 @@
-# release 2.1: eligible line markers (design review rows DR-23 to DR-27) as a
-# functional ECO on release 2.0's routed layout
+# release 2.2: release 2.1's eligible line markers (design review rows DR-23 to
+# DR-27) and the mends of DR-28 to DR-30, as one functional ECO on release
+# 2.0's routed layout
 include = ["signoff/pdr16.limits.toml", "signoff/pdr.common.toml"]
 name = "pdr16-eco"
 design = "eco/design.json"
@@ -14,17 +15,17 @@ def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
 # goals on the frozen figures, set from the ECO plan before the release run:
-# 717 new cells (135 of them flip-flops, 3 of them pin buffers) and 340
-# release 2.0 gates left without loads; the stage's repair added about 190
-# buffers, delay cells and ties on the development layout, where the sign-off
-# counted about 2,100 nets rerouted
+# 1,073 new cells (157 of them flip-flops, 3 of them pin buffers) and 595
+# release 2.0 cells removed (4 of them flip-flops); the stage's repair added
+# about 240 buffers, delay cells and ties on the development layout, where the
+# stage counted 2,332 nets rerouted
 [[goal]]
 figure = "cells_added"
-max = 1000
+max = 1500
 
 [[goal]]
 figure = "cells_removed"
-max = 340
+max = 595
 
 [[goal]]
 figure = "cells_moved"
@@ -36,21 +37,228 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2400
+max = 2800
+
+# core_rst_n reaches the core and pclk domains only through three-flop
+# synchronizers that it does not clear, whose outputs assert and release at a
+# clock edge. Shift mode holds every reset pin inactive by case analysis, so no
+# reset crossing exists there.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "lane*_rst_n", "presetn", "u_core_reset.stage3"]
+modes = ["func"]
+reason = "lane and APB reset pins, asserted asynchronously and released through a reset synchronizer in their own domain; core_rst_n, sampled as data by the three-flop synchronizers of the core and pclk domains, whose outputs assert and release at an edge of their own clock; and the core's synchronized reset, which asserts the lanes' pointer resets asynchronously and is released through a reset synchronizer in each lane domain"
 
 # release 2.0's routed layout is the start of the ECO; the sign-off reads the
 # DEF, since its own tools cannot read the layout tool's database
 [frozen]
 start = "build/pnr/results/ihp-sg13g2/pdr/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 2.1 adds the eligible line markers beside their logic in release 2.0's layout and moves no release 2.0 cell; the exceptions are the release 2.0 gates that the change leaves without loads, which the ECO removes, and the new flip-flops, which join the lane clock trees"
+reason = "release 2.2 adds the eligible line markers and the mends beside their logic in release 2.0's layout and moves no release 2.0 cell; the exceptions are the release 2.0 cells that the change removes (gates left without loads and four flip-flops of the old drain count, whose scan chain is closed over them) and the new flip-flops, which join their clock trees and chains"
 # exceptions written by scripts/eco_frozen_except.py from the ECO plan
 except = [
+    "_21900_",
+    "_21902_",
+    "_21904_",
+    "_22100_",
+    "_22103_",
+    "_22104_",
+    "_22105_",
+    "_22107_",
+    "_22208_",
+    "_22209_",
+    "_22226_",
+    "_22227_",
+    "_22241_",
+    "_22242_",
+    "_22258_",
+    "_22259_",
+    "_22275_",
+    "_22276_",
+    "_22287_",
+    "_22288_",
+    "_22300_",
+    "_22301_",
+    "_22302_",
+    "_22303_",
+    "_22304_",
+    "_22305_",
+    "_22306_",
+    "_22307_",
+    "_22308_",
+    "_22309_",
+    "_22310_",
+    "_22311_",
+    "_22313_",
+    "_22315_",
+    "_22316_",
+    "_22317_",
+    "_22318_",
+    "_22319_",
+    "_22320_",
+    "_22321_",
+    "_22322_",
+    "_22323_",
+    "_22332_",
+    "_22333_",
+    "_22342_",
+    "_22343_",
+    "_22351_",
+    "_22352_",
+    "_22359_",
+    "_22360_",
+    "_22361_",
+    "_22362_",
+    "_22363_",
+    "_22364_",
+    "_22365_",
+    "_22366_",
+    "_22367_",
+    "_22368_",
+    "_22369_",
+    "_22370_",
+    "_22371_",
+    "_22372_",
+    "_22373_",
+    "_22374_",
+    "_22375_",
+    "_22376_",
+    "_22377_",
+    "_22378_",
+    "_22379_",
+    "_22380_",
+    "_22381_",
+    "_22382_",
+    "_22383_",
+    "_22384_",
+    "_22385_",
+    "_22386_",
+    "_22387_",
+    "_22394_",
+    "_22395_",
+    "_22396_",
+    "_22397_",
+    "_22398_",
+    "_22399_",
+    "_22400_",
+    "_22401_",
+    "_22402_",
+    "_22403_",
+    "_22404_",
+    "_22405_",
+    "_22407_",
+    "_22408_",
+    "_22409_",
+    "_22410_",
+    "_22411_",
+    "_22412_",
+    "_22413_",
+    "_22414_",
+    "_22415_",
+    "_22420_",
+    "_22421_",
+    "_22422_",
+    "_22423_",
+    "_22424_",
+    "_22425_",
+    "_22428_",
+    "_22429_",
+    "_22430_",
+    "_22431_",
+    "_22432_",
+    "_22433_",
+    "_22434_",
+    "_22435_",
+    "_22436_",
+    "_22437_",
+    "_22438_",
+    "_22439_",
+    "_22440_",
+    "_22441_",
+    "_22442_",
+    "_22443_",
+    "_22444_",
+    "_22445_",
+    "_22446_",
+    "_22447_",
+    "_22448_",
+    "_22449_",
+    "_22450_",
+    "_22451_",
+    "_22452_",
+    "_22453_",
+    "_22454_",
+    "_22455_",
+    "_22458_",
+    "_22459_",
+    "_22460_",
+    "_22461_",
+    "_22462_",
+    "_22463_",
+    "_22464_",
+    "_22465_",
+    "_22466_",
+    "_22467_",
+    "_22468_",
+    "_22469_",
+    "_22470_",
+    "_22986_",
+    "_22987_",
+    "_22988_",
+    "_22991_",
+    "_22994_",
+    "_22997_",
+    "_23000_",
+    "_23004_",
+    "_23007_",
+    "_23010_",
+    "_23011_",
+    "_23012_",
+    "_23013_",
+    "_23095_",
+    "_23096_",
+    "_23097_",
+    "_23099_",
+    "_23100_",
+    "_23101_",
+    "_23103_",
+    "_23104_",
+    "_23105_",
+    "_23106_",
+    "_23107_",
+    "_23111_",
+    "_23112_",
+    "_23113_",
+    "_23117_",
+    "_23118_",
+    "_23120_",
+    "_23121_",
+    "_23126_",
+    "_23127_",
+    "_23129_",
+    "_23130_",
+    "_23131_",
+    "_23135_",
+    "_23136_",
+    "_23138_",
+    "_23139_",
+    "_23140_",
+    "_23345_",
+    "_23346_",
+    "_23347_",
+    "_23348_",
+    "_23351_",
+    "_23352_",
+    "_23353_",
+    "_23354_",
+    "_23355_",
+    "_23356_",
+    "_23530_",
     "_23582_",
     "_23640_",
     "_23697_",
     "_23750_",
-    "_23751_",
+    "_23752_",
     "_23753_",
     "_23755_",
     "_23756_",
@@ -59,6 +267,7 @@ except = [
     "_23759_",
     "_23761_",
     "_23762_",
+    "_23763_",
     "_23764_",
     "_23765_",
     "_23766_",
@@ -70,6 +279,7 @@ except = [
     "_23804_",
     "_23805_",
     "_23806_",
+    "_23807_",
     "_23808_",
     "_23809_",
     "_23810_",
@@ -219,12 +429,12 @@ except = [
     "_29959_",
     "_29980_",
     "_29992_",
+    "_30001_",
     "_30002_",
     "_30003_",
     "_30004_",
     "_30016_",
     "_30017_",
-    "_30018_",
     "_30029_",
     "_30030_",
     "_30041_",
@@ -276,6 +486,7 @@ except = [
     "_30312_",
     "_30332_",
     "_30333_",
+    "_30334_",
     "_30349_",
     "_30350_",
     "_30361_",
@@ -303,6 +514,11 @@ except = [
     "_33428_",
     "_33429_",
     "_33430_",
+    "_41080_",
+    "_41081_",
+    "_41082_",
+    "_41083_",
+    "_41084_",
     "_42095_",
     "_42097_",
     "_42098_",
@@ -341,11 +557,41 @@ except = [
     "_42237_",
     "_42238_",
     "_42262_",
+    "_42331_",
+    "_42332_",
+    "_42333_",
+    "_42335_",
+    "_42336_",
+    "_42350_",
+    "_42351_",
+    "_42352_",
+    "_42353_",
     "_42354_",
+    "_42355_",
+    "_42356_",
+    "_42357_",
+    "_42358_",
     "_42359_",
     "_42360_",
+    "_42658_",
+    "_42661_",
+    "_42664_",
+    "_42667_",
     "_42670_",
+    "_42671_",
+    "_42672_",
+    "_42673_",
+    "_42836_",
+    "_42837_",
+    "_42838_",
+    "_42839_",
+    "_42840_",
     "fanout11503",
+    "fanout11536",
+    "fanout12924",
+    "fanout13418",
+    "fanout13419",
+    "fanout13465",
     "hold13678",
     "hold13681",
     "hold13682",
@@ -368,10 +614,26 @@ except = [
     "hold13770",
     "hold13775",
     "hold13782",
+    "load_slew12900",
     "rebuffer10769",
     "rebuffer10770",
     "rebuffer10799",
     "rebuffer11160",
+    "rebuffer12004",
+    "rebuffer8453",
+    "rebuffer8454",
+    "rebuffer8455",
+    "rebuffer8456",
+    "rebuffer8642",
+    "rebuffer8782",
+    "rebuffer8783",
+    "rebuffer8784",
+    "rebuffer8785",
+    "rebuffer8786",
+    "rebuffer8936",
+    "rebuffer9398",
+    "rebuffer9399",
+    "rebuffer9400",
     "rebuffer9537",
     "rebuffer9538",
     "rebuffer9539",
@@ -386,6 +648,31 @@ except = [
     "rebuffer9581",
     "rebuffer9585",
     "rebuffer9586",
+    "u_corr0.close_pending$_DFFE_PP0P_",
+    "u_corr0.read_age[0]$_DFFE_PP0P_",
+    "u_corr0.read_age[1]$_DFFE_PP0P_",
+    "u_corr0.read_age[2]$_DFFE_PP1P_",
+    "u_apb_core_reset.stage3$_DFF_P_",
+    "u_corr0.drain_count[0]$_DFFE_PP0P_",
+    "u_corr0.drain_count[1]$_DFFE_PP0P_",
+    "u_corr0.drain_count[2]$_DFFE_PP0P_",
+    "u_corr0.drain_count[3]$_DFFE_PP0P_",
+    "u_corr1.drain_count[0]$_DFFE_PP0P_",
+    "u_corr1.drain_count[1]$_DFFE_PP0P_",
+    "u_corr1.drain_count[2]$_DFFE_PP0P_",
+    "u_corr1.drain_count[3]$_DFFE_PP0P_",
+    "u_corr2.drain_count[0]$_DFFE_PP0P_",
+    "u_corr2.drain_count[1]$_DFFE_PP0P_",
+    "u_corr2.drain_count[2]$_DFFE_PP0P_",
+    "u_corr2.drain_count[3]$_DFFE_PP0P_",
+    "u_corr3.drain_count[0]$_DFFE_PP0P_",
+    "u_corr3.drain_count[1]$_DFFE_PP0P_",
+    "u_corr3.drain_count[2]$_DFFE_PP0P_",
+    "u_corr3.drain_count[3]$_DFFE_PP0P_",
+    "u_deskew.flushing[0]$_DFF_PP0_",
+    "u_deskew.flushing[1]$_DFF_PP0_",
+    "u_deskew.flushing[2]$_DFF_PP0_",
+    "u_deskew.flushing[3]$_DFF_PP0_",
     "u_lane0.g_word[0].word[16]$_DFF_P_",
     "u_lane0.g_word[10].word[16]$_DFF_P_",
     "u_lane0.g_word[11].word[16]$_DFF_P_",
@@ -521,5 +808,6 @@ except = [
     "u_lane3.line_count[2]$_DFFE_PP0P_",
     "u_lane3.line_count[3]$_DFFE_PP0P_",
     "u_lane3.line_count[4]$_DFFE_PP0P_",
+    "u_slot.window_close$_DFF_PP0_",
 ]
 # end of the exceptions
