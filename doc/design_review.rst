@@ -15,7 +15,9 @@ and listed as a limitation. Release 2.1 fixes it with eligible line markers,
 a functional ECO on release 2.0's layout, and the review of that plan against
 the released deskew, lane receive and elastic buffer added DR-24 to DR-27.
 Rows DR-23 to DR-27 were closed by the release run R2.1 (commit a1a05fd, run
-record "Release 2.1").
+record "Release 2.1"). Three defects found in release 2.1's RTL after its
+release are DR-28 to DR-30, which release 2.2 mends in the same functional
+ECO.
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Bench runs are named as the testbench names
 them (``test=workload`` and so on). Runs of the layout flow are named in the run
@@ -573,6 +575,60 @@ Findings
        run for a surviving mutant. The release run's
        bench check measured 22.7 s against 34 s (run R2.1), and the time of
        each run is in its run record. Closed by the release run R2.1.
+   * - DR-28
+     - A window that the deskew search reaches before its first row never
+       closes. The correlator found a window's end from the first row after
+       it, so with no row no drain count ran, the cut flag stayed set until
+       the next window with rows drained, and that whole window's packet was
+       dropped as cut. A window whose rows stop at a search was counted only
+       when a later row arrived. Seen with beyond-rule spreads where a lane's
+       overflow meets the lock in the window's first locked cycle.
+     - serious (a whole window's packet is lost)
+     - The drain count of every window starts from the slot timer's close
+       and ends 11 core cycles later, rows or not, and the correlator clears
+       its window state three cycles after the close.
+     - ``test=window_cut_early`` (also at the end of ``test=window_end``):
+       a window cut before its first row and one cut after its marker row are
+       each counted 20 core cycles after the closing line-marker event at the
+       latest, and the next window sends its own packet. It fails on release
+       2.1's RTL.
+   * - DR-29
+     - A lane reset shorter than the lane's lead leaves the lane's line
+       marker, written before the reset, in its buffer. The deskew discarded
+       one word of each lane per cycle only while it saw the reset, the
+       search then held that marker although words of its line were lost, and
+       each row paired the lane's word k + 2 with word k of the others until
+       the next marker row. The learned templates of the lanes drifted apart.
+     - serious (rows mix sampling instants and are learned)
+     - A lane is clearing from the first cycle in which the core sees its
+       reset until its buffer is empty after the reset, and while any lane is
+       clearing the deskew discards every lane's head word each cycle. The
+       reset level and the write pointer cross in synchronizers of equal
+       length, so every word written before the reset ended is discarded.
+     - ``test=short_lane_reset`` (also at the end of ``test=resets``): five
+       short lane 0 resets with lane 0 ten lane cycles ahead and its frame
+       marker waiting; the learned templates must stay equal on all lanes.
+       The deskew unit bench adds four trials, one at EB_DEPTH 32. Both fail
+       on release 2.1's RTL.
+   * - DR-30
+     - The pclk copy of the core reset asserted asynchronously and cleared
+       the access handshake, the core-ready flag and the event synchronizers
+       between two pclk edges, while the transfer state, PREADY, PSLVERR,
+       PRDATA and EVENTS sampled them. A false EVENTS bit, a failed read
+       reported with data, or a second PREADY could follow a core reset.
+     - serious (a failed access can be taken as valid)
+     - core_rst_n enters the pclk domain through a three-flop synchronizer
+       without asynchronous assertion, as in the core. The presetn-domain
+       registers take the core reset from its second stage, its third clears
+       the synchronizers one edge later, event pulses are masked while the
+       core reset is seen, and the core's answer word has no reset.
+       core_rst_n must stay low for at least 60 ns.
+     - ``test=reset_crossing`` (also at the end of ``test=resets``): core
+       resets swept in steps down to 1 ps against pclk edges, with EVENTS
+       and a waiting CORE_STATUS read checked at the ports. In zero-delay
+       simulation it passes on release 2.1's RTL too; on release 2.1's
+       routed netlist with the slow corner's delays it fails with a second
+       PREADY and with PSLVERR and part of the answer on PRDATA.
 
 Notes of the release 2.1 review
 -------------------------------

@@ -566,22 +566,23 @@ logic behind it is in reset.
 pin             domain     what the reset alone does                               what it leaves
 ==============  =========  ======================================================  ============================================
 laneN_rst_n     laneN_clk  clears lane N's input register, channel counter and     the lane's write pointer; while any lane is
-                           tag check and stops its writes; words that arrive in    in reset the deskew discards the words of
-                           reset are not written                                   all four lanes and raises no overflow, and
-                                                                                   searches for a line marker once it ends
+                           tag check and stops its writes; words that arrive in    in reset, and after it until its buffer is
+                           reset are not written                                   empty, the deskew discards the words of all
+                                                                                   four lanes and raises no overflow, and then
+                                                                                   searches for a line marker
 core_rst_n      core_clk   clears every core register, the slot loop, the result   the configuration registers of the pclk
                            unit and the elastic buffer pointers (in the lane       domain, which are sent to the core again
-                           domains too); the result stream is idle and APB         when it leaves reset
-                           accesses that need the core end with PSLVERR
+                           domains too); the result stream is idle and APB         when it leaves reset; the template words;
+                           accesses that need the core end with PSLVERR            the answer word of the core access handshake
 presetn         pclk       returns the APB registers to their defaults, ends a     the request toggles and held words of both
                            transfer in progress, and sends the defaults to the     handshakes, so a configuration or core
                            core once released                                      access in flight completes in the core
 ==============  =========  ======================================================  ============================================
 
 core_clk must run while core_rst_n is low, and core_rst_n must stay low for at
-least four core cycles for the reset to reach the core. A core access that
-starts within three pclk cycles (60 ns) after core_rst_n rises also ends with
-PSLVERR. A transfer
+least 60 ns, so that the pclk domain's synchronizer clears the request toggles
+before the core leaves reset. A core access that starts within four pclk
+cycles (80 ns) after core_rst_n rises also ends with PSLVERR. A transfer
 whose setup phase overlaps presetn, or follows its release within two pclk
 cycles, takes up to three wait states. The full rules, with every outcome where
 requests meet a reset, are in the specification (Keta-PDR specification,

@@ -15,7 +15,8 @@ laneN_rst_n            in     async      lane N reset, active low
 laneN_data[15:0]       in     laneN_clk  lane word, valid 2.5 to 12.0 ns after the lane clock
                                          edge at the pin; one word on every edge
 core_clk               in                core clock, 8.474 ns
-core_rst_n             in     async      core reset, active low; core_clk must run while low
+core_rst_n             in     async      core reset, active low; low for at least 60 ns, with
+                                         core_clk and pclk running
 slot_strobe            out    core_clk   one-cycle pulse at the start of each pen slot
 hop_sel[2:0]           out    core_clk   hop table index in use; changes only in the cycle
                                          in which slot_strobe is high
@@ -81,7 +82,10 @@ A deskew search, after a lane or core reset, an overflow or an alignment
 error, locks only on line markers that follow a line of at least 27 words, or
 on frame markers. A lane counts its words from the end of its last reset, so
 its first line marker after the reset qualifies only once 27 words have come
-since then. What the ports and registers show:
+since then. The words that a lane received before its reset ended are
+discarded, together with the other lanes' words, until that lane's buffer is
+empty, so a search after a lane reset never holds one of them, however short
+the reset. What the ports and registers show:
 
 * Lines of 27 words or more. Locks, rows, line-marker events, strobes and
   EVENTS are those of release 2.0. The exception is a reset that ends fewer
@@ -115,7 +119,7 @@ A packet has 67 words (header, 64 pen magnitudes, two noise totals), as given in
 the specification, section Result unit. A packet enters the stream only when all of its words are in the FIFO, so
 result_valid stays high from the first to the last word of a packet, and the
 first word follows the window's end by about 200 core cycles plus the drain
-count. result_data and result_last hold their value while result_valid is high
+count of 11 core cycles. result_data and result_last hold their value while result_valid is high
 and result_ready low. Bursts whose packet could not be taken whole, and from
 release 1.1 bursts whose window was cut by a deskew search, are missing from
 the stream, and their burst numbers are skipped.
@@ -126,12 +130,21 @@ APB transfers
 Every transfer that needs only the pclk domain completes in its first access
 cycle (no wait state) with PSLVERR low. A transfer that needs the core (a
 template window access through WIN_DATA, or a read of CORE_STATUS,
-RESULT_STATUS or LOOP_STATUS) holds PREADY low until the core has answered,
-typically 100 to 250 ns. If the core is in reset when the access phase starts,
-or enters reset before the core has answered, the transfer completes at once
-with PSLVERR high and PRDATA zero. The pclk side sees the core leave reset up
-to three pclk cycles (60 ns) after core_rst_n rises, and a core access that
-starts in that time also fails at once with PSLVERR. A transfer whose setup
+RESULT_STATUS or LOOP_STATUS) holds PREADY low until the core has answered.
+A status read takes five wait states (100 ns) and a template access seven to
+nine (140 to 180 ns), as the core clock's phase and the template memory's row
+slots fall. A synchronizer that takes a handshake toggle one cycle late adds a
+cycle on its side, so a transfer that needs the core holds PREADY low for at
+most ten pclk cycles (200 ns). A core access that starts after presetn while
+an access launched before presetn is still in flight waits for that access's
+answer first, and can then take up to 400 ns. If the core is in reset when the access phase starts,
+or enters reset before the core's answer has reached the pclk side, the
+transfer completes with PSLVERR high and PRDATA zero. The pclk side sees the
+core reset within three pclk cycles (60 ns) after core_rst_n falls, and a
+transfer that starts or waits in that time ends with PSLVERR as soon as it
+does. It sees the core leave reset up to four pclk cycles (80 ns) after
+core_rst_n rises, and a core access that starts in that time also fails at
+once with PSLVERR. A transfer whose setup
 phase overlaps presetn, or follows its release within two pclk cycles, takes up
 to three wait states, because the APB logic leaves reset two cycles after the
 pin and starts transfers one cycle after that. Unmapped addresses read zero and ignore
@@ -171,7 +184,10 @@ offset   name           access  reset       fields
 "core" in the reset column means that the value lives in the core and is read
 through the core access handshake. The status registers are reset by the core
 reset, and the template words keep their values through it. Counters wrap.
-Bits outside the listed fields read 0 and ignore writes.
+Bits outside the listed fields read 0 and ignore writes. EVENTS is cleared by
+presetn alone and keeps its bits through a core reset, which never sets one.
+An event that the core raises in the last two pclk cycles before core_rst_n
+falls can be lost.
 
 Configuration registers (CTRL to HOP_FREQ7) reach the core as one set through
 the configuration handshake after every write, after presetn is released and
@@ -205,9 +221,12 @@ APB accesses while the core is in reset (DR-8)
   An access to WIN_DATA, CORE_STATUS, RESULT_STATUS or LOOP_STATUS that starts
   while the core is in reset completes at once with PSLVERR, and no memory word
   changes. Configuration registers, WIN_ADDR and EVENTS stay accessible and keep
-  their values. A core access that is in flight when the core reset begins also
-  completes with PSLVERR; for a template write the word then holds the old or
-  the new value, and the write is never repeated after the reset.
+  their values. A core access that is in flight when the core reset begins
+  completes with PSLVERR and PRDATA zero by the third pclk edge after
+  core_rst_n falls, or with its answer if the answer reached the pclk side by
+  the second edge. PREADY is then high for one cycle, and PRDATA never carries
+  part of an answer. For a template write that ends with PSLVERR the word holds
+  the old or the new value, and the write is never repeated after the reset.
 
 presetn in mid-transfer (DR-8, R2-6)
   presetn ends the APB transfer (PREADY and PSLVERR return to their idle values
@@ -243,8 +262,9 @@ Result overrun (DR-9)
 Deskew search during a window (DR-15, release 1.1)
   A window in which the deskew searches (after an overflow or an alignment
   error, which EVENTS shows, or a lane reset) sends no packet. Its packet is
-  dropped whole at the end of the window's drain count, its burst number is
-  skipped, and RESULT_STATUS.cut advances by one (5 bits, wrapping). Such a
+  dropped whole at the end of the window's drain count, 11 core cycles after
+  the window closes, also when the search began before the window's first row
+  was taken. Its burst number is skipped, and RESULT_STATUS.cut advances by one (5 bits, wrapping). Such a
   window does not count as an overrun, even when the FIFO is busy. A search
   that starts after the window's closing line marker, during the drain count,
   or between windows while the previous packet is being read or waits in the

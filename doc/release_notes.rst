@@ -1,6 +1,58 @@
 Keta-PDR release notes
 ======================
 
+Release 2.2
+-----------
+
+Release 2.2 mends three defects of release 2.1's RTL (review items DR-28 to
+DR-30) in the same functional ECO on release 2.0's routed layout. The input
+stream and the register map are those of release 2.1.
+
+* A window that a deskew search reached before its first row never closed in
+  the correlator, so the next window's whole packet was dropped as cut. Every
+  window now ends with a drain count of 11 core cycles from the slot timer's
+  close, rows or not, and a cut window is counted at its own drain count.
+* A lane reset shorter than the lane's lead left a line marker written before
+  the reset in the lane's buffer, and the search could hold it, so rows mixed
+  sampling instants and were learned. The deskew now discards every lane's
+  head word from the first cycle in which the core sees a lane reset until
+  that lane's buffer is empty after it.
+* The pclk copy of the core reset cleared the access handshake and the event
+  synchronizers between two pclk edges. core_rst_n now enters the pclk domain
+  through a three-flop synchronizer without asynchronous assertion, as in the
+  core, and the answer word of the core access has no reset.
+
+Changes from release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+===========================  ======================================  ======================================
+item                         release 2.1                             release 2.2
+===========================  ======================================  ======================================
+window cut before its first  not closed; the next window's packet    dropped and counted as cut at its own
+row                          dropped as cut                          drain count
+drain count                  from the first row after the window,    11 core cycles from the slot timer's
+                             4 cycles after the last read            close
+short lane reset             the lane's buffered marker can be held  every word written before the reset
+                                                                     ended is discarded
+core reset in the pclk       asynchronous assertion                  three-flop synchronizer, level at the
+domain                                                               second pclk edge after the fall
+core_rst_n low time          four core cycles                        60 ns
+core access in flight at a   PSLVERR at once, or a glitch            PSLVERR by the third pclk edge, or
+core reset                                                           the answer if it arrived by the second
+sign-off configuration       ``pdr16-eco``                           ``pdr16-eco``
+===========================  ======================================  ======================================
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* An event that the core raises in the last two pclk cycles before
+  core_rst_n falls can be lost from EVENTS.
+* The false EVENTS bit of DR-30 was not reproduced on release 2.1's routed
+  layout, whose two clears of each event synchronizer differ by about 31 ps,
+  a pulse that the simulator's inertial delays swallow. The failing reads of
+  DR-30 were reproduced there.
+* The limitations of release 2.1 below still apply.
+
 Release 2.1
 -----------
 

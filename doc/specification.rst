@@ -179,9 +179,17 @@ each lane.
 
 The deskew returns to search, clearing every held flag, in these cases:
 
-* any lane is in reset (the synchronized lane reset level). While a lane is in
-  reset the deskew stays in search and discards the words of all four lanes,
-  markers included, so no buffer fills and no overflow is raised (DR-6);
+* any lane is in reset (the synchronized lane reset level), or has left reset
+  and still holds words that it wrote before its reset ended. Such a lane is
+  clearing from the first cycle in which the core sees its reset until its
+  buffer is empty. While any lane is clearing the deskew stays in search and
+  discards one word of each of the four lanes in every cycle, markers
+  included, so no buffer fills, no overflow is raised (DR-6), and the search
+  that follows holds no marker written before the reset ended. The reset level
+  and the write pointer cross in synchronizers of equal length, and the lane's
+  synchronized reset is low for at least a lane cycle, so every word written
+  before the reset ended is counted in the synchronized pointer before the
+  core sees the reset end;
 * an overflow event from any lane while in wait or locked. On the way from
   wait to search the held marker words are popped, so the next search starts
   past them. Without this a search that starts between the lanes' markers can
@@ -345,10 +353,14 @@ of one channel are 16 rows apart, so no read meets a pending write to its
 address, and the SRAM wrapper stops simulation if a port A read and a port B
 write ever address one word in the same cycle.
 
-When a window closes, the bank swap and the result unit's first read wait a
-fixed drain count after the last accumulating read, so that every write-back
-has landed (DR-1). The drain count is the read-to-write-back latency plus one
-cycle.
+Every window, with rows or without, ends with a drain count of 11 core cycles
+from the edge at which the slot timer closes it, one edge after its closing
+line-marker event. The bank swap and the result unit's first read follow the
+drain count. The last row of a window is popped two edges before the close at
+the latest, and its last write-back lands in the cycle before the drain count
+ends, so every write-back has landed (DR-1). The correlator clears its window
+state three cycles after the close, where the first row outside the window can
+arrive, so a window whose rows stop at a search still ends on time.
 
 Slot timer (slot_timer)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -519,38 +531,53 @@ test_clk (shift mode)      tester, on all six pins  40.0
 
 The lane clocks are frequency-locked to each other with unknown phase. All
 functional clocks are asynchronous to each other. Every domain has its own
-active-low asynchronous reset pin, synchronized in its domain by a reset
-synchronizer with asynchronous assertion and synchronous release. In shift mode
-``test_mode`` bypasses every reset synchronizer.
+active-low asynchronous reset pin. The lane and APB resets are synchronized in
+their domain by a reset synchronizer with asynchronous assertion and
+synchronous release. core_rst_n is taken as data by a three-flop synchronizer
+in the core and in the pclk domain, so the core reset asserts and releases at
+a clock edge in both. In shift mode ``test_mode`` bypasses every reset
+synchronizer.
 
 Lane reset. ``laneN_rst_n`` clears the lane's input register, channel counter
 and tag check and stops writes, but keeps the write pointer. It never reaches
 the core asynchronously. The core sees the lane's own synchronized reset, which
 is low from the fall of laneN_rst_n to the second lane edge after its rise, as
-a level through two core flops. While any lane is in reset the deskew stays in
-search and discards all lanes' words (DR-5, DR-6). After the reset ends the lane writes
-again from its first word, the deskew searches all four lanes for a line
+a level through two core flops. The words that the lane wrote before its reset
+ended stay in its buffer. While any lane is in reset, and after its reset until
+that lane's buffer is empty, the deskew stays in search and discards one word
+of every lane in each core cycle (DR-5, DR-6), so no word written before a lane
+reset ended is held by the search that follows. After the reset ends the lane
+writes again from its first word, the deskew searches all four lanes for a line
 marker, and the lane's tag check restarts at its first line marker.
 
 Core reset. ``core_rst_n`` clears every core register, the slot loop, the
 result unit and the elastic buffer pointers (in every lane domain too, through
 each lane's copy of the core reset). The template memories keep their words
-through a core reset. The SRAM input registers (enables,
-addresses and data) have no asynchronous reset. They are cleared synchronously
+through a core reset, and so does the answer word of the core access
+handshake, which the pclk domain may still be taking when the core reset
+begins. The SRAM input registers (enables, addresses and data) have no
+asynchronous reset. They are cleared synchronously
 by a two-flop synchronizer of core_rst_n whose assertion is also synchronous,
 and the asynchronous reset of the logic that feeds them is asserted one cycle
 later, from the output of that synchronizer. A reset that arrives in mid-cycle
 therefore never turns a half-loaded address or data word into an access. The
 core clock must run while core_rst_n is low, and core_rst_n must stay low for at
-least four core cycles, for the reset to reach the core. The core's copy of the
+least 60 ns (three pclk cycles, and more than the four core cycles that the
+core needs). In the pclk domain the second stage of the synchronizer gives the
+APB registers the core reset as a level, within three pclk cycles of the fall
+of core_rst_n, and the third clears the handshake and event synchronizers one
+pclk edge later. The 60 ns make sure that the request toggles in the pclk
+domain are clear before the core leaves reset. The core's copy of the
 configuration resets to the register defaults, so between the end of a core reset
 and the arrival of the next configuration set the core runs with the defaults.
 While the core is in reset the result stream is idle, and APB accesses that
-need the core complete at once with PSLVERR. The configuration registers
-survive a core reset and are sent to the core again when it leaves reset.
+need the core complete at once with PSLVERR from the third pclk cycle after
+core_rst_n falls. The configuration registers survive a core reset and are sent to the core again when it leaves reset.
 
-A core access that is already in flight when the core reset begins also ends
-with PSLVERR. For a template write the word may then hold the old or the new
+A core access that is already in flight when the core reset begins ends with
+PSLVERR and PRDATA zero by the third pclk edge after core_rst_n falls, unless
+its answer has reached the pclk side by the second edge, in which case it ends
+with that answer. For a template write the word may then hold the old or the new
 value, because the SRAM may have sampled the write before the reset. The access
 is never repeated after the reset. PSLVERR for an access started while the core
 is in reset always means that no memory word changed.
@@ -559,12 +586,9 @@ pclk reset. ``presetn`` returns the APB registers to their defaults, and the
 defaults are sent to the core once presetn is released. The request toggles of
 both handshakes are not cleared by presetn, only by the core reset (through the
 pclk copy of the core reset). Their holding registers have no reset at all and
-are loaded with every request. The pclk copy of the core reset asserts at the
-pin, a few core cycles before the core itself, and clearing the held address and
-data at that moment could let a request launched just before the reset reach the
-core half cleared. So a configuration
-transfer in flight completes with the old or the new configuration and never a
-mix, and a core access in flight completes in the core as it was requested
+are loaded with every request, so a request launched just before a reset never
+reaches the core half cleared. A configuration transfer in flight completes
+with the old or the new configuration and never a mix, and a core access in flight completes in the core as it was requested
 (DR-8). After presetn is released, a new core access waits until the
 acknowledge of any access in flight has returned.
 
@@ -623,8 +647,11 @@ lane reset level to core               two-flop synchronizer, used synchronously
 core events and status to pclk         toggle, two-flop synchronizer, edge detect  6.0 ns
 configuration to core                  request and acknowledge toggles, data held  6.0 ns
 core access (window, status)           request and acknowledge toggles, data held  6.0 ns
-core reset level to pclk               reset synchronizer                          6.0 ns
-reset pins and cross-domain resets     reset synchronizer                          6.0 ns
+core reset to pclk                     three-flop synchronizer without             6.0 ns
+                                       asynchronous assertion, level from its
+                                       second stage
+reset pins and cross-domain resets     reset synchronizer (core_rst_n: three-flop  6.0 ns
+                                       synchronizer in the core)
 =====================================  ==========================================  ==========
 
 Every bound is a set_max_delay with -ignore_clock_latency and no hold check.
