@@ -103,3 +103,34 @@ eco-bench-unfixed: $(ECO_SRC)/done
 	fi
 
 .PHONY: eco-bench-deskew eco-bench-unfixed
+
+# where the mends of release 2.2 must show. Release 2.1's RTL, rebuilt from its
+# released patch, fails the three new tests that the bench can show in zero
+# delay (a cut window not counted, rows mixed by a short lane reset) and the
+# deskew bench's short lane reset trials.
+ECO_R21_DIR := $(CURDIR)/$(ECO_WORK)/release_2_1
+ECO_R21_RTL_FILES = $(patsubst $(ECO_SRC)/rtl/%,$(ECO_R21_DIR)/rtl/%,$(call eco_design_list,files))
+ECO_R21_VARS = BENCH_DIR=$(ECO_R21_DIR) BENCH_FILES=$(ECO_SRC)/tb/pdr_tb.sv RTL_FILES="$(ECO_R21_RTL_FILES)"
+
+eco-bench-2-1: $(ECO_SRC)/done
+	rm -rf $(ECO_R21_DIR)/rtl
+	mkdir -p $(ECO_R21_DIR)
+	cp -r rtl $(ECO_R21_DIR)/
+	patch -p1 -s -d $(ECO_R21_DIR) --no-backup-if-mismatch < tests/cases/release_2_1/rtl.patch
+	@if diff -q -r $(ECO_R21_DIR)/rtl $(ECO_SRC)/rtl > /dev/null; then echo "release 2.1's RTL equals release 2.2's"; exit 1; fi
+	$(call eco_deskew_bench,$(ECO_R21_DIR)/deskew,$(ECO_R21_DIR)/rtl/deskew.sv)
+	@if $(call eco_deskew_passed,$(ECO_R21_DIR)/deskew); then echo "deskew bench passed on release 2.1's deskew"; exit 1; fi
+	@grep -q '^BENCH FAIL.*reset pin' $(ECO_R21_DIR)/deskew/marker_overflow.log || { echo "the deskew bench did not fail a short lane reset trial on release 2.1's deskew"; exit 1; }
+	$(MAKE) --no-print-directory $(ECO_R21_DIR)/obj/$(BENCH_TOP) $(ECO_R21_VARS)
+	cd $(ECO_SRC) && $(ECO_R21_DIR)/obj/$(BENCH_TOP) +test=window_cut_early +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(ECO_R21_DIR)/test_window_cut_early.log 2>&1; true
+	cd $(ECO_SRC) && $(ECO_R21_DIR)/obj/$(BENCH_TOP) +test=short_lane_reset +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(ECO_R21_DIR)/test_short_lane_reset.log 2>&1; true
+	@grep -m 1 'BENCH FAIL' $(ECO_R21_DIR)/test_window_cut_early.log $(ECO_R21_DIR)/test_short_lane_reset.log || true
+	@grep -q '^BENCH FAIL window_cut_early: .*cut window was not counted' $(ECO_R21_DIR)/test_window_cut_early.log || \
+	  { echo "test=window_cut_early did not fail on release 2.1's RTL with an uncounted cut window"; exit 1; }
+	@grep -q '^BENCH FAIL short_lane_reset: .*rows mixed two sampling instants' $(ECO_R21_DIR)/test_short_lane_reset.log || \
+	  { echo "test=short_lane_reset did not fail on release 2.1's RTL with mixed rows"; exit 1; }
+	@echo "release 2.1's RTL fails test=window_cut_early, test=short_lane_reset and the deskew bench's short lane resets, as it must"
+
+.PHONY: eco-bench-2-1

@@ -127,8 +127,17 @@ ECO_REPORT_DIR := $(ECO_WORK)/reports
 ECO_VIEWS_OLD := build/views_2_0
 ECO_ROUTED_TEST ?= short_lines
 comma := ,
+# the core reset against pclk in 2 ps steps over the 4.5 ns before an edge of
+# the access, where the first stage of the pclk synchronizer samples core_rst_n
+# (release 2.1's layout failed the reads there), and in 50 ps steps over the
+# rest of the period
+ECO_CROSSING_RUNS = test=reset_crossing,crossing_part=reads,crossing_from_ps=-4500,crossing_to_ps=0,crossing_step_ps=2 \
+                    test=reset_crossing,crossing_part=events,crossing_from_ps=-4500,crossing_to_ps=0,crossing_step_ps=2 \
+                    test=reset_crossing,crossing_from_ps=-20000,crossing_to_ps=0,crossing_step_ps=50
 ECO_SKEW_SDF_RUNS = test=skew_sweep,cases=$(ECO_CASES) test=skew,cases=$(ECO_CASES) \
-                    $(if $(ECO_ROUTED_TEST),test=$(ECO_ROUTED_TEST)$(comma)cases=$(ECO_CASES))
+                    $(if $(ECO_ROUTED_TEST),test=$(ECO_ROUTED_TEST)$(comma)cases=$(ECO_CASES)) \
+                    test=window_cut_early,cases=$(ECO_CASES) test=short_lane_reset,cases=$(ECO_CASES) \
+                    $(addsuffix $(comma)cases=$(ECO_CASES),$(ECO_CROSSING_RUNS))
 
 ECO_CHECK_VARS = PNR_REPORTS=$(ECO_PNR_REPORTS) REPORT_LAYOUT=$(ECO_PNR_RESULTS) REPORT_DIR=$(ECO_REPORT_DIR) \
                  REPORT_PARASITICS=$(ECO_SIGNOFF_OUT)/parasitics REPORT_BENCH_LOG=$(ECO_WORK)/tb/test_workload.verilator.log \
