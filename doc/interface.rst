@@ -140,9 +140,10 @@ an access launched before presetn is still in flight waits for that access's
 answer first, and can then take up to 400 ns. If the core is in reset when the access phase starts,
 or enters reset before the core's answer has reached the pclk side, the
 transfer completes with PSLVERR high and PRDATA zero. The pclk side sees the
-core reset within three pclk cycles (60 ns) after core_rst_n falls, and a
-transfer that starts or waits in that time ends with PSLVERR as soon as it
-does. It sees the core leave reset up to four pclk cycles (80 ns) after
+core reset at the second or third pclk edge after core_rst_n falls, the third
+when the fall meets the first edge's setup time, and a transfer that starts or
+waits until then ends with PSLVERR at the next edge, within four pclk cycles
+(80 ns) of the fall. It sees the core leave reset up to four pclk cycles (80 ns) after
 core_rst_n rises, and a core access that starts in that time also fails at
 once with PSLVERR. A transfer whose setup
 phase overlaps presetn, or follows its release within two pclk cycles, takes up
@@ -222,9 +223,9 @@ APB accesses while the core is in reset (DR-8)
   while the core is in reset completes at once with PSLVERR, and no memory word
   changes. Configuration registers, WIN_ADDR and EVENTS stay accessible and keep
   their values. A core access that is in flight when the core reset begins
-  completes with PSLVERR and PRDATA zero by the third pclk edge after
-  core_rst_n falls, or with its answer if the answer reached the pclk side by
-  the second edge. PREADY is then high for one cycle, and PRDATA never carries
+  completes with PSLVERR and PRDATA zero within four pclk cycles (80 ns) after
+  core_rst_n falls, or with its answer if the answer reached the pclk side
+  before the core reset did. PREADY is then high for one cycle, and PRDATA never carries
   part of an answer. For a template write that ends with PSLVERR the word holds
   the old or the new value, and the write is never repeated after the reset.
 

@@ -35,10 +35,11 @@ drain count                  from the first row after the window,    11 core cyc
 short lane reset             the lane's buffered marker can be held  every word written before the reset
                                                                      ended is discarded
 core reset in the pclk       asynchronous assertion                  three-flop synchronizer, level at the
-domain                                                               second pclk edge after the fall
+domain                                                               second or third pclk edge after the
+                                                                     fall
 core_rst_n low time          four core cycles                        60 ns
-core access in flight at a   PSLVERR at once, or a glitch            PSLVERR by the third pclk edge, or
-core reset                                                           the answer if it arrived by the second
+core access in flight at a   PSLVERR at once, or a glitch            PSLVERR within four pclk cycles, or
+core reset                                                           the answer if it arrived first
 sign-off configuration       ``pdr16-eco``                           ``pdr16-eco``
 ===========================  ======================================  ======================================
 

@@ -564,20 +564,22 @@ therefore never turns a half-loaded address or data word into an access. The
 core clock must run while core_rst_n is low, and core_rst_n must stay low for at
 least 60 ns (three pclk cycles, and more than the four core cycles that the
 core needs). In the pclk domain the second stage of the synchronizer gives the
-APB registers the core reset as a level, within three pclk cycles of the fall
-of core_rst_n, and the third clears the handshake and event synchronizers one
+APB registers the core reset as a level, at the second or third pclk edge after
+the fall of core_rst_n (the third when the fall meets the first edge's setup
+time), and the third stage clears the handshake and event synchronizers one
 pclk edge later. The 60 ns make sure that the request toggles in the pclk
 domain are clear before the core leaves reset. The core's copy of the
 configuration resets to the register defaults, so between the end of a core reset
 and the arrival of the next configuration set the core runs with the defaults.
 While the core is in reset the result stream is idle, and APB accesses that
-need the core complete at once with PSLVERR from the third pclk cycle after
-core_rst_n falls. The configuration registers survive a core reset and are sent to the core again when it leaves reset.
+need the core complete at once with PSLVERR once the pclk domain sees the core
+reset. The configuration registers survive a core reset and are sent to the
+core again when it leaves reset.
 
 A core access that is already in flight when the core reset begins ends with
-PSLVERR and PRDATA zero by the third pclk edge after core_rst_n falls, unless
-its answer has reached the pclk side by the second edge, in which case it ends
-with that answer. For a template write the word may then hold the old or the new
+PSLVERR and PRDATA zero within four pclk cycles (80 ns) after core_rst_n falls,
+unless its answer has reached the pclk side before the core reset did, in which
+case it ends with that answer. For a template write the word may then hold the old or the new
 value, because the SRAM may have sampled the write before the reset. The access
 is never repeated after the reset. PSLVERR for an access started while the core
 is in reset always means that no memory word changed.
