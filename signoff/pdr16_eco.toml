@@ -17,8 +17,9 @@ gds = "$layout/6_final.gds"
 # goals on the frozen figures, set from the ECO plan before the release run:
 # 1,073 new cells (157 of them flip-flops, 3 of them pin buffers) and 595
 # release 2.0 cells removed (4 of them flip-flops); the stage's repair added
-# about 240 buffers, delay cells and ties on the development layout, where the
-# stage counted 2,332 nets rerouted
+# about 220 buffers, delay cells and ties on the development layout RE22-2,
+# where the sign-off counted 3,266 nets rerouted (the stage itself counts the
+# nets that it routed again, 2,315)
 [[goal]]
 figure = "cells_added"
 max = 1500
@@ -37,7 +38,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2800
+max = 3600
 
 # core_rst_n reaches the core and pclk domains only through three-flop
 # synchronizers that it does not clear, whose outputs assert and release at a
