@@ -269,9 +269,20 @@ proc clock_root {net} {
     return ""
 }
 
+# only leaves whose sinks are all flip-flops take a new one: a leaf that drives
+# clock gates or SRAM clock pins sits earlier in the tree
+proc flop_leaf {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match sg13g2_sdfrbpq_* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set leaves {}
 foreach net [$block getNets] {
-    if {[string match clknet_leaf_* [$net getName]] && [$net getFirstOutput] ne "NULL"} {
+    if {[string match clknet_leaf_* [$net getName]] && [$net getFirstOutput] ne "NULL" && [flop_leaf $net]} {
         dict lappend leaves [clock_root $net] $net
     }
 }
@@ -283,7 +294,11 @@ foreach inst $registers {
     }
     lassign [$inst getLocation] x y
     set best ""
-    foreach net [dict get $leaves [clock_root $current]] {
+    set root [clock_root $current]
+    if {![dict exists $leaves $root]} {
+        continue
+    }
+    foreach net [dict get $leaves $root] {
         if {$net ne $current && [sinks $net] >= $::env(ECO_MAX_FANOUT)} {
             continue
         }
@@ -365,6 +380,72 @@ proc next_flop {net} {
     }
     return ""
 }
+
+# the chains of one clock must stay within one flop of each other, so each
+# new register joins the shortest chain of its reference's clock, behind the
+# nearest register of that chain on the same clock root that is no
+# synchronizer stage
+set chain_of {}
+set chain_flops {}
+set clocks $::env(SCAN_CHAIN_CLOCKS)
+for {set chain 0} {$chain < [llength $clocks]} {incr chain} {
+    set members {}
+    set next [next_flop [[$block findBTerm "$::env(SCAN_IN_PORT)\[$chain\]"] getNet]]
+    while {$next ne "" && [llength $members] < 100000} {
+        set flop [$next getInst]
+        lappend members $flop
+        dict set chain_of [plain_name [$flop getName]] $chain
+        set next [next_flop [[$flop findITerm Q] getNet]]
+    }
+    lappend chain_flops $members
+}
+set counts [lmap members $chain_flops {llength $members}]
+set balanced {}
+set chain_moves 0
+dict for {name followers} $references {
+    foreach inst $followers {
+        if {![dict exists $chain_of $name]} {
+            error "the reference $name of [$inst getName] is on no scan chain"
+        }
+        set home [dict get $chain_of $name]
+        set target $home
+        for {set chain 0} {$chain < [llength $clocks]} {incr chain} {
+            if {[lindex $clocks $chain] eq [lindex $clocks $home] && [lindex $counts $chain] < [lindex $counts $target]} {
+                set target $chain
+            }
+        }
+        set reference $name
+        if {$target != $home} {
+            lassign [$inst getLocation] x y
+            set root [clock_root [[$inst findITerm CLK] getNet]]
+            set best ""
+            foreach flop [lindex $chain_flops $target] {
+                if {[lsearch $registers $flop] >= 0 || [string match *sync* [$flop getName]] || [string match *stage* [$flop getName]]} {
+                    continue
+                }
+                if {[clock_root [[$flop findITerm CLK] getNet]] ne $root} {
+                    continue
+                }
+                lassign [$flop getLocation] px py
+                set distance [expr {abs($px - $x) + abs($py - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $flop
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                set target $home
+            } else {
+                set reference [plain_name [$best getName]]
+                incr chain_moves
+            }
+        }
+        lset counts $target [expr {[lindex $counts $target] + 1}]
+        dict lappend balanced $reference $inst
+    }
+}
+set references $balanced
+puts "scan: $chain_moves registers join another chain of their clock, chains now [join $counts { }]"
 
 dict for {name followers} $references {
     set reference [find_cell $name]
