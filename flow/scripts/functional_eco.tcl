@@ -316,6 +316,40 @@ foreach inst $registers {
 }
 puts "clock leaves chosen again by place: $leaf_moves registers"
 
+# a register still far from its leaf moves among the leaf's other sinks, since
+# the clock wire to it would otherwise set the leaf's slew; its data nets
+# take the distance instead
+set far_moves 0
+set far_limit [expr {60 * [$block getDbUnitsPerMicron]}]
+foreach inst $registers {
+    set leaf [[$inst findITerm CLK] getNet]
+    lassign [[[$leaf getFirstOutput] getInst] getLocation] px py
+    lassign [$inst getLocation] x y
+    if {abs($px - $x) + abs($py - $y) <= $far_limit} {
+        continue
+    }
+    set sx 0
+    set sy 0
+    set count 0
+    foreach iterm [$leaf getITerms] {
+        set peer [$iterm getInst]
+        if {[$iterm isInputSignal] && $peer ne $inst} {
+            lassign [$peer getLocation] qx qy
+            incr sx $qx
+            incr sy $qy
+            incr count
+        }
+    }
+    if {$count > 0} {
+        $inst setLocation [expr {$sx / $count}] [expr {$sy / $count}]
+        incr far_moves
+    }
+}
+if {$far_moves > 0} {
+    legalize
+}
+puts "registers moved beside their clock leaf: $far_moves"
+
 # scan enable of each new register from the nearest net of frozen scan flops
 # with room under the fanout limit
 
