@@ -17,9 +17,9 @@ gds = "$layout/6_final.gds"
 # goals on the frozen figures, set from the ECO plan before the release run:
 # 1,073 new cells (157 of them flip-flops, 3 of them pin buffers) and 595
 # release 2.0 cells removed (4 of them flip-flops); the stage's repair added
-# about 220 buffers, delay cells and ties on the development layout RE22-2,
-# where the sign-off counted 3,266 nets rerouted (the stage itself counts the
-# nets that it routed again, 2,315)
+# about 200 to 240 buffers, delay cells and ties on the development layouts
+# RE22-2 to RE22-4, where the sign-off counted 3,248 to 3,266 nets rerouted
+# (the stage itself counts the nets that it routed again, about 2,300)
 [[goal]]
 figure = "cells_added"
 max = 1500
