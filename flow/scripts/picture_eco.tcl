@@ -69,6 +69,7 @@ foreach name $nets {
 foreach name $cells {
     lappend view [list select -type Inst -name [string map {[ \\[ ] \\]} $name] -highlight 0]
 }
-set width [expr {[lindex $area 2] - [lindex $area 0]}]
-lappend view [list save_image -area $area -resolution [expr {$width / 640.0}] $::env(PICTURE_PNG)]
+# the longer side of the window takes 512 pixels, which keeps the picture small
+set width [expr {max([lindex $area 2] - [lindex $area 0], [lindex $area 3] - [lindex $area 1])}]
+lappend view [list save_image -area $area -resolution [expr {$width / 512.0}] $::env(PICTURE_PNG)]
 gui::show [join $view "; "] false
