@@ -147,7 +147,7 @@ ECO_CHECK_VARS = PNR_REPORTS=$(ECO_PNR_REPORTS) REPORT_LAYOUT=$(ECO_PNR_RESULTS)
                  SDF_LAYOUT=$(ECO_PNR_RESULTS) SDF_DIR=$(ECO_WORK)/sdf \
                  RTL_FILES="$(call eco_design_list,files)" BENCH_FILES=$(ECO_SRC)/tb/pdr_tb.sv \
                  SKEW_SDF_RUNS="$(strip $(ECO_SKEW_SDF_RUNS))" SKEW_SDF_CASES=$(ECO_CASES) \
-                 REPORT_VIEWS_OLD=$(ECO_VIEWS_OLD) REPORT_VIEWS_OLD_NAME=2.0 REPORT_VIEWS_NEW_NAME=2.1
+                 REPORT_VIEWS_OLD=$(ECO_VIEWS_OLD) REPORT_VIEWS_OLD_NAME=2.0 REPORT_VIEWS_NEW_NAME=2.2
 
 # checks that read release 2.0's layout or the checks' own cases
 ECO_FROZEN_CHECKS := check-floorplan check-floorplan-good check-floorplan-absent check-floorplan-shared \
@@ -159,7 +159,7 @@ ECO_CHECKS := check-floorplan-eco check-clock-trees check-clock-trees-bad report
               check-sram-pins views views-bad eco-views-change eco-views-change-bad report-views-change-bad \
               report-pin-antennas report-pin-antennas-bad report-cells report-cells-bad skew-sdf skew-sdf-bad
 
-# release 2.1's views against release 2.0's: the outline, the signal pins and
+# release 2.2's views against release 2.0's: the outline, the signal pins and
 # the model pins must be equal at every corner, and arcs may change or come
 # new (lane1_data[15] to lane3_data[15] are read now); the report lists them
 ECO_VIEWS_CHANGE_REPORT := $(ECO_REPORT_DIR)/views_change.rpt
@@ -170,9 +170,9 @@ eco-views-change:
 	rm -f $(ECO_VIEWS_CHANGE_REPORT)
 	-$(MAKE) --no-print-directory report-views-change $(ECO_CHECK_VARS) REPORT_VIEWS_CHANGE_OUT=$(ECO_VIEWS_CHANGE_REPORT)
 	@if $(call eco_views_kept,$(ECO_VIEWS_CHANGE_REPORT)); then \
-	    echo "views of release 2.1: outline, pins and model pins as in release 2.0"; \
+	    echo "views of release 2.2: outline, pins and model pins as in release 2.0"; \
 	else \
-	    echo "views of release 2.1: outline, pins or model pins differ from release 2.0's"; exit 1; \
+	    echo "views of release 2.2: outline, pins or model pins differ from release 2.0's"; exit 1; \
 	fi
 
 # the rule must refuse the report's own bad cases: a moved pin and a model
