@@ -373,6 +373,79 @@ cell count leaves out fill and the eight macros.
      - main rules 0; extra rules 0 on RE21-3
      - 1,301,138
      - 35,713
+   * - RE22-1
+     - e9c1667
+     - 16
+     - release 2.2's first ECO layout on release 2.0's (DEF f441e796...):
+       clock slew of one new register's leaf 158.4 ps at the typical corner
+     - n/a (slack check passed)
+     - 0
+     - n/a
+     - n/a
+     - router 0; main rules 0
+     - n/a
+     - 1,312 added, 595 removed
+   * - RE22-2
+     - b1ceb60
+     - 16
+     - ECO layout with clock leaves chosen by place; equivalent; own checks
+       later failed the chain balance and the core skew (R2.2a)
+     - +0.784 (sign-off)
+     - 0
+     - +0.185 / +0.070 (sign-off)
+     - n/a
+     - main rules 0; extra rules 0
+     - 1,303,162
+     - 1,294 added, 595 removed
+   * - R2.2a
+     - b1ceb60
+     - 16
+     - release run, ``make signoff`` in a clean clone: SIGNOFF PASS
+       pdr16-eco; own checks failed: core chains 1812/1808/1822, core skew
+       0.623 ns against 0.6
+     - +0.784
+     - 0
+     - +0.185 / +0.070
+     - n/a
+     - main rules 0
+     - 1,303,162
+     - 35,843
+   * - RE22-3
+     - 427d8d9
+     - 16
+     - ECO layout with leaves of flip-flops alone and balanced chains: clock
+       slew 175.5 ps at one drain counter's leaf
+     - +0.369 (sign-off)
+     - 0
+     - +0.046 (sign-off)
+     - n/a
+     - router 0
+     - n/a
+     - 1,294 added, 595 removed
+   * - RE22-4
+     - 960d7c3
+     - 16
+     - ECO layout with far registers moved beside their leaf; DEF
+       81e1da7b..., the release layout
+     - +0.605 (sign-off)
+     - 0
+     - +0.185 / +0.046 (sign-off)
+     - n/a
+     - router 0
+     - 1,302,948
+     - 1,265 added, 595 removed
+   * - R2.2
+     - 623998a
+     - 16
+     - release run of release 2.2, ``make signoff`` in a clean clone:
+       SIGNOFF PASS pdr16-eco and every own check; DEF RE22-4's byte for byte
+     - +0.605
+     - 0
+     - +0.185 / +0.046
+     - n/a
+     - main rules 0; extra rules 0
+     - 1,302,948
+     - 35,814
 
 Records
 -------
@@ -427,6 +500,11 @@ Records
   on its layout: the run record "Release 2.1" (verdict lines in
   ``runs/reports/signoff_2_1.txt``, the new cells in
   ``runs/reports/eco_cells_2_1.rpt``).
+* Release 2.2, its ECO plan and stage, its development layouts RE22-1 to
+  RE22-4, its release runs R2.2a and R2.2, the three new tests failing on
+  release 2.1 and the kit's extra DRC rules: the run record "Release 2.2"
+  (verdict lines in ``runs/reports/signoff_2_2.txt``, the core reset runs on
+  release 2.1's routed netlist in ``runs/reports/reset_crossing_2_1.txt``).
 * Hand-off reports of E1: ``runs/reports/gray_buses.rpt`` (``make report-gray``)
   and ``runs/reports/marker_strobe.rpt`` (``make report-marker-strobe``).
   Release 1.1 (run R1.1): ``runs/reports/gray_buses_1_1.rpt``,
