@@ -17,7 +17,8 @@ the released deskew, lane receive and elastic buffer added DR-24 to DR-27.
 Rows DR-23 to DR-27 were closed by the release run R2.1 (commit a1a05fd, run
 record "Release 2.1"). Three defects found in release 2.1's RTL after its
 release are DR-28 to DR-30, which release 2.2 mends in the same functional
-ECO.
+ECO, and were closed by its release run R2.2 (commit 623998a, run record
+"Release 2.2").
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Bench runs are named as the testbench names
 them (``test=workload`` and so on). Runs of the layout flow are named in the run
@@ -591,7 +592,7 @@ Findings
        a window cut before its first row and one cut after its marker row are
        each counted 20 core cycles after the closing line-marker event at the
        latest, and the next window sends its own packet. It fails on release
-       2.1's RTL.
+       2.1's RTL. Closed by run R2.2.
    * - DR-29
      - A lane reset shorter than the lane's lead leaves the lane's line
        marker, written before the reset, in its buffer. The deskew discarded
@@ -609,7 +610,7 @@ Findings
        short lane 0 resets with lane 0 ten lane cycles ahead and its frame
        marker waiting; the learned templates must stay equal on all lanes.
        The deskew unit bench adds four trials, one at EB_DEPTH 32. Both fail
-       on release 2.1's RTL.
+       on release 2.1's RTL. Closed by run R2.2.
    * - DR-30
      - The pclk copy of the core reset asserted asynchronously and cleared
        the access handshake, the core-ready flag and the event synchronizers
@@ -628,7 +629,9 @@ Findings
        and a waiting CORE_STATUS read checked at the ports. In zero-delay
        simulation it passes on release 2.1's RTL too; on release 2.1's
        routed netlist with the slow corner's delays it fails with a second
-       PREADY and with PSLVERR and part of the answer on PRDATA.
+       PREADY and with PSLVERR and part of the answer on PRDATA. Closed by
+       run R2.2; the false EVENTS bit itself was not reproduced (release
+       note).
 
 Notes of the release 2.1 review
 -------------------------------

@@ -8,9 +8,9 @@ SG13G2. Its ports and their behaviour are given in the interface description
 besides: the outline and pins, the clocks, resets and constraints, the supply,
 what the top may route over the block, and the antenna values at the pins.
 
-The block delivered is release 2.1, a functional ECO on the layout of release
-2.0 that keeps its outline, pins and pin order (section Changes in release
-2.1). Release 2.0 is release 1.3's function at EB_DEPTH = 16 in a new full
+The block delivered is release 2.2, a functional ECO on the layout of release
+2.0 that keeps its outline, pins and pin order (sections Changes in release
+2.2 and Changes in release 2.1). Release 2.0 is release 1.3's function at EB_DEPTH = 16 in a new full
 layout with an outline of its own (section Changes in release 2.0). Figures
 name the layout that made them, and the section on release 2.1 gives the
 figures that its ECO changes. Unless a figure names another run, it is from
@@ -21,6 +21,37 @@ report-pin-antennas``, ``make check-clock-trees`` and ``make
 check-floorplan-final`` on it. A section that gives figures of release 1.x,
 where release 2.0 has none, says so. The sections on the changes in releases
 1.1 to 1.3 describe release 1.x, which rebuilds from its tags.
+
+Changes in release 2.2
+----------------------
+
+Release 2.2 mends three defects of release 2.1 (review rows DR-28 to DR-30)
+in the same functional ECO on release 2.0's routed layout, which ``make``
+rebuilds byte for byte. Its plan adds 1,073 cells, 157 of them flip-flops,
+and removes 595 cells of release 2.0, four of them flip-flops of the old drain
+count, whose scan chain is closed over them. No release 2.0 cell moves or
+changes size. The outline, the 214 signal pins with their order, the model
+pins and the supply pins are release 2.0's.
+
+What changes for the top level:
+
+* core_rst_n must stay low for at least 60 ns, with core_clk and pclk
+  running. The pclk domain samples it in a three-flop synchronizer, so the
+  timing models give core_rst_n a setup arc against pclk (1.434 ns at the
+  slow corner), the 13th new arc against release 2.0's 804.
+* The APB inputs' setup against pclk grew with the new APB logic, by up to
+  2.14 ns at the slow corner (paddr[3], 5.745 ns of the 20 ns period; run
+  R2.2), within the port budgets of the constraints.
+* A core access in flight when core_rst_n falls ends within four pclk cycles
+  with PSLVERR, or with its answer if that came first, and the pclk side sees
+  the core leave reset up to four pclk cycles after core_rst_n rises
+  (Keta-PDR interface, section APB transfers).
+* Every window's packet, or its drop as cut, follows the window's close by a
+  fixed drain count of 11 core cycles (Keta-PDR interface, section Result
+  stream).
+* After a lane reset the deskew discards the words that the lane wrote before
+  the reset ended, so the lock after a short reset can come one line later
+  (Keta-PDR interface, section Lines and frames).
 
 Changes in release 2.1
 ----------------------

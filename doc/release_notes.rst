@@ -40,6 +40,9 @@ domain                                                               second or t
 core_rst_n low time          four core cycles                        60 ns
 core access in flight at a   PSLVERR at once, or a glitch            PSLVERR within four pclk cycles, or
 core reset                                                           the answer if it arrived first
+cells of the ECO's plan      717 added (135 flip-flops), 340         1,073 added (157 flip-flops), 595
+                             release 2.0 gates removed               release 2.0 cells removed
+core scan chains             1808, 1808, 1809 flip-flops             1814 each
 sign-off configuration       ``pdr16-eco``                           ``pdr16-eco``
 ===========================  ======================================  ======================================
 

@@ -223,6 +223,12 @@ have no arc and no flat path, since release 2.1 reads ``lane1_data[15]`` to
 ``lane3_data[15]``: ``paddr[1:0]``, ``pwdata[31:24]``, ``test_mode`` and
 ``scan_en``.
 
+``make views`` on release 2.2's layout (run R2.2) passed with no fault: the
+same 214 signal pins and outline, and 793 compared arcs a corner within
+3.1 ps (slow), 3.2 ps (typ) and 4.9 ps (fast) of flat timing. The arc added
+beside release 2.1's is the setup of ``core_rst_n`` against ``pclk``, which
+the pclk domain now samples in its synchronizer.
+
 On release 2.0's layout L1 every bad view was refused as well:
 
 =========================  ===========================================================
