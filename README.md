@@ -38,7 +38,7 @@ Release 2.2 is commit 623998a, signed off by run R2.2: `make signoff` from a
 clean checkout of that commit ended with `SIGNOFF PASS pdr16-eco: 31 passed;
 not applicable: rebuilt, levels, faults` from the sign-off command with
 `--release`, and every own check passing (83 minutes, 4,967 s, with the kit's extra DRC rules running beside it). The commits after it
-add records, documents and the picture. What it changes against release 2.1:
+add records, documents, the picture and the views report's release label. What it changes against release 2.1:
 
 * every window ends with a drain count of 11 core cycles from the slot
   timer's close, rows or not, so a window that a deskew search reaches before
