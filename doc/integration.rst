@@ -586,21 +586,22 @@ the latest lane3_clk arrival at the slow corner is 0.817 ns in the first and
 Resets
 ------
 
-Every domain has its own active-low reset pin. Each is asserted
-asynchronously and released through a reset synchronizer in its own domain,
-so the top may assert and release a reset at any time without timing it
-against the block's clocks. Because assertion needs no clock, the top must
-drive each reset pin free of glitches. No port accepts a transfer while the
-logic behind it is in reset.
+Every domain has its own active-low reset pin. The lane resets and presetn
+are each asserted asynchronously and released through a reset synchronizer in
+their own domain, so the top may assert and release them at any time without
+timing them against the block's clocks. Because their assertion needs no
+clock, the top must drive these pins free of glitches. core_rst_n is sampled
+by core_clk and pclk and must stay low for at least 60 ns with both running.
+No port accepts a transfer while the logic behind it is in reset.
 
 ==============  =========  ======================================================  ============================================
 pin             domain     what the reset alone does                               what it leaves
 ==============  =========  ======================================================  ============================================
-laneN_rst_n     laneN_clk  clears lane N's input register, channel counter and     the lane's write pointer; while any lane is
-                           tag check and stops its writes; words that arrive in    in reset, and after it until its buffer is
-                           reset are not written                                   empty, the deskew discards the words of all
-                                                                                   four lanes and raises no overflow, and then
-                                                                                   searches for a line marker
+laneN_rst_n     laneN_clk  clears lane N's channel counter and tag check and       the lane's write pointer; while any lane is
+                           stops its writes: the word already in the input         in reset, and after it until its buffer is
+                           register is still written and checked at the next       empty, the deskew discards the words of all
+                           lane edge; no later word is written until the reset     four lanes and raises no overflow, and then
+                           ends                                                    searches for a line marker
 core_rst_n      core_clk   clears every core register, the slot loop, the result   the configuration registers of the pclk
                            unit and the elastic buffer pointers (in the lane       domain, which are sent to the core again
                            domains too); the result stream is idle and APB         when it leaves reset; the template words;

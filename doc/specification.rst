@@ -76,7 +76,10 @@ low two bits of the channel counter. It is armed by the first line marker after
 a lane or core reset and is silent before that. A mismatch sends one tag-error
 event.
 
-A word is written when the lane is out of reset and the buffer is not full. The
+A word is written when the lane is out of reset and the buffer is not full. At
+a lane reset the word already in the input register is still written and
+checked at the next lane edge; no later word is written until the reset ends.
+The
 write side sees the buffer as full when the write pointer is EB_DEPTH ahead of
 its synchronized copy of the read pointer. A word that arrives at a full buffer
 is dropped. The first dropped word of a run of drops sends one overflow event.
@@ -538,8 +541,10 @@ in the core and in the pclk domain, so the core reset asserts and releases at
 a clock edge in both. In shift mode ``test_mode`` bypasses every reset
 synchronizer.
 
-Lane reset. ``laneN_rst_n`` clears the lane's input register, channel counter
-and tag check and stops writes, but keeps the write pointer. It never reaches
+Lane reset. ``laneN_rst_n`` clears the lane's channel counter and tag check
+and stops writes, but keeps the write pointer: the word already in the input
+register is still written and checked at the next lane edge; no later word is
+written until the reset ends. It never reaches
 the core asynchronously. The core sees the lane's own synchronized reset, which
 is low from the fall of laneN_rst_n to the second lane edge after its rise, as
 a level through two core flops. The words that the lane wrote before its reset
