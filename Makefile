@@ -190,7 +190,7 @@ signoff-2.0: gds
 signoff: eco-layout
 	-$(MAKE) --no-print-directory eco-bench
 	-signoff run $(ECO_CONFIG) -j 8 --release --out $(ECO_SIGNOFF_OUT) > build/signoff.log 2>&1; tail -40 build/signoff.log
-	$(MAKE) --no-print-directory -k eco-equiv eco-checks eco-bench-deskew eco-bench-unfixed eco-bench-2-1
+	$(MAKE) --no-print-directory -k eco-equiv eco-checks eco-bench-deskew eco-bench-unfixed eco-bench-2-1 eco-bench-2-2
 	@grep -E '^SIGNOFF PASS' build/signoff.log
 
 .PHONY: equiv-final signoff signoff-2.0

@@ -112,13 +112,23 @@ ECO_R21_DIR := $(CURDIR)/$(ECO_WORK)/release_2_1
 ECO_R21_RTL_FILES = $(patsubst $(ECO_SRC)/rtl/%,$(ECO_R21_DIR)/rtl/%,$(call eco_design_list,files))
 ECO_R21_VARS = BENCH_DIR=$(ECO_R21_DIR) BENCH_FILES=$(ECO_SRC)/tb/pdr_tb.sv RTL_FILES="$(ECO_R21_RTL_FILES)"
 
+# the deskew of releases 2.1 and 2.2 has no lane_search output, since its
+# buffers popped one word at a time in the search too; the deskew bench takes
+# it with that output tied low
+define eco_deskew_no_search
+	sed -e 's/^    output logic \[3:0\]  lane_pop,$$/&\n    output logic        lane_search,/' \
+	  -e "s/^    \/\/ pops$$/    assign lane_search = 1'b0;\n&/" $(1) > $(2)
+	@[ "$$(grep -c lane_search $(2))" = 2 ] || { echo "lane_search could not be tied low in $(2)"; exit 1; }
+endef
+
 eco-bench-2-1: $(ECO_SRC)/done
 	rm -rf $(ECO_R21_DIR)/rtl
 	mkdir -p $(ECO_R21_DIR)
 	cp -r rtl $(ECO_R21_DIR)/
 	patch -p1 -s -d $(ECO_R21_DIR) --no-backup-if-mismatch < tests/cases/release_2_1/rtl.patch
-	@if diff -q -r $(ECO_R21_DIR)/rtl $(ECO_SRC)/rtl > /dev/null; then echo "release 2.1's RTL equals release 2.2's"; exit 1; fi
-	$(call eco_deskew_bench,$(ECO_R21_DIR)/deskew,$(ECO_R21_DIR)/rtl/deskew.sv)
+	@if diff -q -r $(ECO_R21_DIR)/rtl $(ECO_SRC)/rtl > /dev/null; then echo "release 2.1's RTL equals release 2.3's"; exit 1; fi
+	$(call eco_deskew_no_search,$(ECO_R21_DIR)/rtl/deskew.sv,$(ECO_R21_DIR)/deskew_tied.sv)
+	$(call eco_deskew_bench,$(ECO_R21_DIR)/deskew,$(ECO_R21_DIR)/deskew_tied.sv)
 	@if $(call eco_deskew_passed,$(ECO_R21_DIR)/deskew); then echo "deskew bench passed on release 2.1's deskew"; exit 1; fi
 	@grep -q '^BENCH FAIL.*reset pin' $(ECO_R21_DIR)/deskew/marker_overflow.log || { echo "the deskew bench did not fail a short lane reset trial on release 2.1's deskew"; exit 1; }
 	$(MAKE) --no-print-directory $(ECO_R21_DIR)/obj/$(BENCH_TOP) $(ECO_R21_VARS)
@@ -134,3 +144,31 @@ eco-bench-2-1: $(ECO_SRC)/done
 	@echo "release 2.1's RTL fails test=window_cut_early, test=short_lane_reset and the deskew bench's short lane resets, as it must"
 
 .PHONY: eco-bench-2-1
+
+# where the mend of release 2.3 must show. Release 2.2's RTL, rebuilt from its
+# released patch, fails test=marker_backlog, whose strobe comes later than the
+# marker-to-strobe bound, and the deskew bench's backlog trials.
+ECO_R22_DIR := $(CURDIR)/$(ECO_WORK)/release_2_2
+ECO_R22_RTL_FILES = $(patsubst $(ECO_SRC)/rtl/%,$(ECO_R22_DIR)/rtl/%,$(call eco_design_list,files))
+ECO_R22_VARS = BENCH_DIR=$(ECO_R22_DIR) BENCH_FILES=$(ECO_SRC)/tb/pdr_tb.sv RTL_FILES="$(ECO_R22_RTL_FILES)"
+
+eco-bench-2-2: $(ECO_SRC)/done
+	rm -rf $(ECO_R22_DIR)/rtl
+	mkdir -p $(ECO_R22_DIR)
+	cp -r rtl $(ECO_R22_DIR)/
+	patch -p1 -s -d $(ECO_R22_DIR) --no-backup-if-mismatch < tests/cases/release_2_2/rtl.patch
+	@if diff -q -r $(ECO_R22_DIR)/rtl $(ECO_SRC)/rtl > /dev/null; then echo "release 2.2's RTL equals release 2.3's"; exit 1; fi
+	$(call eco_deskew_no_search,$(ECO_R22_DIR)/rtl/deskew.sv,$(ECO_R22_DIR)/deskew_tied.sv)
+	$(call eco_deskew_bench,$(ECO_R22_DIR)/deskew,$(ECO_R22_DIR)/deskew_tied.sv)
+	@if $(call eco_deskew_passed,$(ECO_R22_DIR)/deskew); then echo "deskew bench passed on release 2.2's deskew"; exit 1; fi
+	@grep -q '^BENCH FAIL.*held short-line markers.*core cycles after the last lane' $(ECO_R22_DIR)/deskew/marker_overflow.log || \
+	  { echo "the deskew bench did not fail a backlog trial on release 2.2's deskew"; exit 1; }
+	$(MAKE) --no-print-directory $(ECO_R22_DIR)/obj/$(BENCH_TOP) $(ECO_R22_VARS)
+	cd $(ECO_SRC) && $(ECO_R22_DIR)/obj/$(BENCH_TOP) +test=marker_backlog +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(ECO_R22_DIR)/test_marker_backlog.log 2>&1; true
+	@grep -m 1 'BENCH FAIL' $(ECO_R22_DIR)/test_marker_backlog.log || true
+	@grep -q '^BENCH FAIL marker_backlog: .*after the last lane.s frame marker.*the bound is' $(ECO_R22_DIR)/test_marker_backlog.log || \
+	  { echo "test=marker_backlog did not fail on release 2.2's RTL with a late strobe"; exit 1; }
+	@echo "release 2.2's RTL fails test=marker_backlog and the deskew bench's backlog trials, as it must"
+
+.PHONY: eco-bench-2-2

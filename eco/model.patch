@@ -1,18 +1,19 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index af0b804..4dcf555 100644
+index af0b804..772ca88 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -20,7 +20,8 @@ PACKET_BUILD_ROWS = 48
+@@ -20,7 +20,9 @@ PACKET_BUILD_ROWS = 48
  HOP_FREQ = [((3 + 5 * i) << 20) // 80 + 0x0123 * (i + 1) for i in range(8)]
  
  CASES = ("workload", "capacity", "skew", "skew_over", "window_end", "backpressure", "apb", "errors", "resets",
 -         "realign", "skew_sweep", "test_mode", "window_cut", "window_edges", "marker_overflow")
 +         "realign", "skew_sweep", "test_mode", "window_cut", "window_edges", "marker_overflow", "short_lines",
-+         "short_frame", "lines_26", "lines_27", "long_reset", "window_cut_early", "short_lane_reset")
++         "short_frame", "lines_26", "lines_27", "long_reset", "window_cut_early", "short_lane_reset",
++         "marker_backlog")
  
  
  def configuration(learn=False, slot=False, hop=False, leak_shift=4, frame_lines=FRAME_LINES,
-@@ -58,7 +59,7 @@ def clamp12(value):
+@@ -58,7 +60,7 @@ def clamp12(value):
      return max(0, min(4095, int(round(value))))
  
  
@@ -21,7 +22,7 @@ index af0b804..4dcf555 100644
      positions = row_positions(lines)
      content = [[] for _ in range(model.LANES)]
      for row, (index, frame) in enumerate(positions):
-@@ -79,7 +80,21 @@ def lane_streams(rng, lines, offsets, sample, prefix_markers=()):
+@@ -79,7 +81,21 @@ def lane_streams(rng, lines, offsets, sample, prefix_markers=()):
                  prefix[index] |= model.LINE_MARKER
          stream = prefix + content[lane]
          streams.append(stream + [0] * (total - len(stream)))
@@ -44,7 +45,7 @@ index af0b804..4dcf555 100644
  
  
  def display_pattern(rng, base=1600, spread=250):
-@@ -138,7 +153,7 @@ def settle_pen(rng_state, lines, offsets, scene, template, registers, eb_depth,
+@@ -138,7 +154,7 @@ def settle_pen(rng_state, lines, offsets, scene, template, registers, eb_depth,
      rng = random.Random()
      for _ in range(64):
          rng.setstate(rng_state)
@@ -53,7 +54,7 @@ index af0b804..4dcf555 100644
          core = model.run_model(lanes, template, registers, eb_depth=eb_depth, trace=True)
          hop_by_burst = {window["burst"]: window["hop_sel"] for window in core.windows}
          if scene.trace is not None and hop_by_burst == scene.hop_by_burst:
-@@ -206,7 +221,7 @@ def write_hex(path, values, digits):
+@@ -206,7 +222,7 @@ def write_hex(path, values, digits):
  
  
  def write_case(root, name, lanes, registers, template, lines, eb_depth, period_ps=NOMINAL_PERIOD_PS, read_back=False,
@@ -62,7 +63,7 @@ index af0b804..4dcf555 100644
      # a case cut at certain overflow is written for its lock-first outcomes
      outcomes = ()
      lag = None
-@@ -222,9 +237,10 @@ def write_case(root, name, lanes, registers, template, lines, eb_depth, period_p
+@@ -222,9 +238,10 @@ def write_case(root, name, lanes, registers, template, lines, eb_depth, period_p
                          short_lines)
  
      # the bench sends idle words after the stream, which must change nothing
@@ -74,7 +75,7 @@ index af0b804..4dcf555 100644
          raise RuntimeError("%s: idle words after the stream change the expected results" % name)
  
      locks = list(core.deskew.locks[0] if core.deskew.locks else core.deskew.first_markers)
-@@ -247,6 +263,8 @@ def write_case(root, name, lanes, registers, template, lines, eb_depth, period_p
+@@ -247,6 +264,8 @@ def write_case(root, name, lanes, registers, template, lines, eb_depth, period_p
              raise RuntimeError("%s: the lock-first outcomes at certain overflow differ" % name)
          meta += [model.LOCK_FIRST | cut_attempts, round(1000 * model.skew_limit_ns(eb_depth)),
                   round(1000 * model.certain_overflow_ns(eb_depth))]
@@ -83,7 +84,7 @@ index af0b804..4dcf555 100644
      else:
          meta += [0, 0, 0]
  
-@@ -280,7 +298,7 @@ def case_capacity(root, eb_depth):
+@@ -280,7 +299,7 @@ def case_capacity(root, eb_depth):
      def sample(lane, row, channel, phase_bin):
          return clamp12(pattern[lane][channel][phase_bin] + rng.gauss(0, 4))
  
@@ -92,7 +93,7 @@ index af0b804..4dcf555 100644
      return write_case(root, "capacity", lanes, registers, template, lines, eb_depth, period_ps=FAST_PERIOD_PS)
  
  
-@@ -344,7 +362,7 @@ def case_window_end(root, eb_depth):
+@@ -344,7 +363,7 @@ def case_window_end(root, eb_depth):
          value = pattern[lane][channel][phase_bin] + rng.gauss(0, 6) + tone(90, hop_freq[3], row)
          return clamp12(value)
  
@@ -101,7 +102,7 @@ index af0b804..4dcf555 100644
      core = write_case(root, "window_end", lanes, registers, template, lines, eb_depth)
      last_channels = sorted(core.trace[window["last_row"]][0] for window in core.windows)
      if last_channels != list(range(model.CHANNELS)):
-@@ -380,7 +398,7 @@ def case_apb(root, eb_depth):
+@@ -380,7 +399,7 @@ def case_apb(root, eb_depth):
              return APB_SAMPLE
          return rng.randrange(4096)
  
@@ -110,7 +111,7 @@ index af0b804..4dcf555 100644
      core = write_case(root, "apb", lanes, registers, template, lines, eb_depth, read_back=True)
      for lane in range(model.LANES):
          for phase_bin in range(USED_BINS):
-@@ -402,7 +420,8 @@ def case_realign(root, eb_depth):
+@@ -402,7 +421,8 @@ def case_realign(root, eb_depth):
      lanes, template, lines = scene_case(112, 4, offsets, registers, eb_depth, post_lines=22,
                                          prefix_markers=[(3, lag - 1)])
      core = write_case(root, "realign", lanes, registers, template, lines, eb_depth)
@@ -120,7 +121,7 @@ index af0b804..4dcf555 100644
          raise RuntimeError("realign: search count %d, locks %s" % (core.deskew.search_count, core.deskew.locks))
      return core
  
-@@ -458,6 +477,40 @@ def case_window_cut(root, eb_depth):
+@@ -458,6 +478,40 @@ def case_window_cut(root, eb_depth):
      return core
  
  
@@ -161,7 +162,7 @@ index af0b804..4dcf555 100644
  # windows of two lines in frames of two, so that the line that closes a
  # window also gives a strobe, which opens nothing. Every line carries the same
  # samples, and learning is off with a fixed hop, so a whole window gives the
-@@ -475,7 +528,7 @@ def case_window_edges(root, eb_depth):
+@@ -475,7 +529,7 @@ def case_window_edges(root, eb_depth):
          index = model.CHANNELS * phase_bin + channel
          return clamp12(pattern[lane][channel][phase_bin] + tone(120 + 40 * lane, HOP_FREQ[3], index))
  
@@ -170,7 +171,7 @@ index af0b804..4dcf555 100644
      core = write_case(root, "window_edges", lanes, registers, template, lines, eb_depth)
      if len(core.packets) != 3 or len(core.strobes) != 6 or any(packet[1:65] != core.packets[0][1:65] for packet in core.packets):
          raise RuntimeError("window_edges: %d packets, %d strobes, or pen magnitudes that differ between packets" % (
-@@ -500,6 +553,69 @@ def case_marker_overflow(root, eb_depth):
+@@ -500,6 +554,97 @@ def case_marker_overflow(root, eb_depth):
      return core
  
  
@@ -237,10 +238,38 @@ index af0b804..4dcf555 100644
 +    return encoded_case(root, "short_lane_reset", [(LINE_WORDS, number % 2 == 0) for number in range(40)], eb_depth)
 +
 +
++# DR-31: lines of 64, 64 and 16 words in frames of three, each lane carrying
++# the samples of encoded_case, with the slot loop set to frames of three lines
++# and a window of one line one line ahead. The strobe of a frame is then due
++# at the 16-word line's marker event, or at the frame marker's where that line
++# raised none. The testbench sets the lanes' spread and the lane reset.
++BACKLOG_FRAMES = 8
++
++
++def case_marker_backlog(root, eb_depth):
++    registers = configuration(slot=True, frame_lines=3, slot_lead=1, slot_lines=1)
++    lines = [(LINE_WORDS, False)]
++    for _ in range(BACKLOG_FRAMES):
++        lines += [(LINE_WORDS, True), (LINE_WORDS, False), (SHORT_WORDS, False)]
++    lines += [(LINE_WORDS, True), (LINE_WORDS, False)]
++    content = []
++    for number, (length, frame) in enumerate(lines):
++        for index in range(length):
++            sample = ((number & 0xFF) << 4) | (index & 0xF)
++            content.append(model.lane_word(sample, index % model.CHANNELS, line=index == 0, frame=frame and index == 0))
++    lanes = lead_in([list(content) for _ in range(model.LANES)], eb_depth)
++    template = [[0] * model.TEMPLATE_WORDS for _ in range(model.LANES)]
++    core = write_case(root, "marker_backlog", lanes, registers, template, lines, eb_depth, short_lines=True, limits=True)
++    rows = [row for _, row in core.strobes]
++    if core.deskew.search_count or len(rows) < BACKLOG_FRAMES - 1 or rows[1] - rows[0] != 144:
++        raise RuntimeError("marker_backlog: search count %d, strobes at rows %s" % (core.deskew.search_count, rows))
++    return core
++
++
  def steady_case(root, name, seed, eb_depth):
      rng = random.Random(seed)
      registers = configuration()
-@@ -510,7 +626,7 @@ def steady_case(root, name, seed, eb_depth):
+@@ -510,7 +655,7 @@ def steady_case(root, name, seed, eb_depth):
      def sample(lane, row, channel, phase_bin):
          return clamp12(pattern[lane][channel][phase_bin] + rng.gauss(0, 4))
  
@@ -249,7 +278,7 @@ index af0b804..4dcf555 100644
      return write_case(root, name, lanes, registers, template, lines, eb_depth)
  
  
-@@ -538,6 +654,13 @@ def main():
+@@ -538,6 +683,14 @@ def main():
          "window_cut": case_window_cut,
          "window_edges": case_window_edges,
          "marker_overflow": case_marker_overflow,
@@ -260,6 +289,7 @@ index af0b804..4dcf555 100644
 +        "long_reset": case_long_reset,
 +        "window_cut_early": case_window_cut_early,
 +        "short_lane_reset": case_short_lane_reset,
++        "marker_backlog": case_marker_backlog,
      }
      for name in arguments.cases:
          if name not in builders:

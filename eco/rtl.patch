@@ -247,10 +247,10 @@ index 039a32b..53b192e 100644
  
  endmodule
 diff --git a/rtl/deskew.sv b/rtl/deskew.sv
-index 663a7ed..5ae2da0 100644
+index 663a7ed..2c8cd4b 100644
 --- a/rtl/deskew.sv
 +++ b/rtl/deskew.sv
-@@ -2,9 +2,9 @@ module deskew (
+@@ -2,13 +2,14 @@ module deskew (
      input  logic        clk,
      input  logic        rst_n,
      input  logic [3:0]  lane_empty,
@@ -262,7 +262,12 @@ index 663a7ed..5ae2da0 100644
      /* verilator lint_on UNUSEDSIGNAL */
      input  logic [3:0]  lane_in_reset,
      input  logic [3:0]  overflow_event,
-@@ -29,25 +29,34 @@ module deskew (
+     output logic [3:0]  lane_pop,
++    output logic        lane_search,
+     output logic        row_valid,
+     output logic [47:0] row_sample,
+     output logic [3:0]  row_channel,
+@@ -29,25 +30,34 @@ module deskew (
      // head words
      logic [3:0]  present;
      logic [3:0]  head_line;
@@ -300,7 +305,7 @@ index 663a7ed..5ae2da0 100644
      logic [3:0] discard;
      logic       wait_restart;
      logic       lock_found;
-@@ -57,17 +66,33 @@ module deskew (
+@@ -57,17 +67,33 @@ module deskew (
      logic       marker_seen;
      logic       marker_now;
  
@@ -339,7 +344,7 @@ index 663a7ed..5ae2da0 100644
      assign row_pop = locked && !any_reset && !any_overflow && &present && slot_free && row_aligned;
  
      // a misaligned row stays in the buffers, so the search that follows holds
-@@ -75,8 +100,10 @@ module deskew (
+@@ -75,10 +101,17 @@ module deskew (
      assign misaligned = locked && !any_reset && !any_overflow && &present && !row_aligned;
  
      // the lock row raises its event at the lock edge, so that locking on the
@@ -349,10 +354,18 @@ index 663a7ed..5ae2da0 100644
 +    // row whose frame bits differ is misaligned and raises no event.
 +    assign marker_now = lock_found || (locked && !any_reset && !any_overflow && &present && &head_line && row_aligned
 +        && !marker_seen);
++
++    // pops. In the search a lane's pop discards its head word together with
++    // every word behind it up to its next line marker (eb_read), so that a
++    // lane whose held marker is let go, by the frame-bit rule or by a restart,
++    // does not discard its backlog one word a cycle (DR-31).
++    assign lane_search = !any_reset && !locked && !wait_restart;
  
-     // pops
+-    // pops
      always_comb begin
-@@ -111,12 +138,12 @@ module deskew (
+         if (any_reset) begin
+             lane_pop = present;
+@@ -111,12 +144,12 @@ module deskew (
              if (any_overflow || misaligned) begin
                  state_next = SEARCH;
              end
@@ -368,7 +381,7 @@ index 663a7ed..5ae2da0 100644
          end
      end
  
-@@ -125,6 +152,7 @@ module deskew (
+@@ -125,6 +158,7 @@ module deskew (
          if (!rst_n) begin
              state <= SEARCH;
              held <= '0;
@@ -376,7 +389,7 @@ index 663a7ed..5ae2da0 100644
              search_count <= '0;
              marker_seen <= 1'b0;
              marker_event <= 1'b0;
-@@ -132,6 +160,7 @@ module deskew (
+@@ -132,6 +166,7 @@ module deskew (
          end else begin
              state <= state_next;
              held <= held_next;
@@ -385,16 +398,17 @@ index 663a7ed..5ae2da0 100644
                  search_count <= search_count + 8'd1;
              end
 diff --git a/rtl/eb_read.sv b/rtl/eb_read.sv
-index 2f4febd..ffe9fcf 100644
+index 2f4febd..f39ebff 100644
 --- a/rtl/eb_read.sv
 +++ b/rtl/eb_read.sv
-@@ -4,11 +4,11 @@ module eb_read #(
+@@ -4,11 +4,12 @@ module eb_read #(
      input  logic                      clk,
      input  logic                      rst_n,
      input  logic [$clog2(EB_DEPTH):0] wr_gray,
 -    input  logic [EB_DEPTH*16-1:0]    storage,
 +    input  logic [EB_DEPTH*17-1:0]    storage,
      input  logic                      pop,
++    input  logic                      search,
      output logic [$clog2(EB_DEPTH):0] rd_gray,
      output logic                      empty,
 -    output logic [15:0]               head
@@ -402,15 +416,141 @@ index 2f4febd..ffe9fcf 100644
  );
  
      localparam int AW = $clog2(EB_DEPTH);
-@@ -48,7 +48,7 @@ module eb_read #(
+@@ -19,6 +20,7 @@ module eb_read #(
+ 
+     // write pointer from the lane
+     logic [AW:0] wr_gray_sync;
++    logic [AW:0] wr_bin_sync;
+ 
+     sync_2ff #(
+         .WIDTH(AW + 1),
+@@ -30,29 +32,120 @@ module eb_read #(
+         .q(wr_gray_sync)
+     );
+ 
+-    // read pointer
++    always_comb begin
++        wr_bin_sync[AW] = wr_gray_sync[AW];
++        for (int b = AW - 1; b >= 0; b--) begin
++            wr_bin_sync[b] = wr_bin_sync[b + 1] ^ wr_gray_sync[b];
++        end
++    end
++
++    // two read pointers. rd_bin is the head, the word that the core sees.
++    // rd_gray, the Gray pointer that crosses to the lane, counts the words
++    // given back to the lane: it follows the head by at most one position a
++    // core cycle, so that it changes one bit at a core edge.
+     logic [AW:0] rd_bin;
+     logic [AW:0] rd_bin_next;
++    logic [AW:0] head_gray;
++    logic [AW:0] free_bin;
++    logic [AW:0] free_bin_next;
++
++    // in the search, a popped head takes with it every word behind it up to
++    // the next line marker, or up to the write pointer where no marker
++    // follows, so that a lane's head in the search is always its oldest
++    // marker that the search has not yet judged. The words behind the head
++    // lie above the head's index, and below it once they wrap. The first line
++    // bit in each of the two ranges is found over every word; it counts only
++    // if its word is written, that is below the synchronized write pointer,
++    // and the first one after the head is the only one that can. Every word
++    // below that pointer was written two core edges or more before it.
++    logic [AW-1:0]       head_index;
++    logic [AW-1:0]       end_index;
++    logic                wraps;
++    logic [EB_DEPTH-1:0] line_word;
++    logic [EB_DEPTH-1:0] line_high;
++    logic [EB_DEPTH-1:0] line_low;
++    logic [AW-1:0]       high_index;
++    logic [AW-1:0]       low_index;
++    logic                high_marker;
++    logic                low_marker;
++    logic [AW:0]         search_next;
++
++    assign head_index = rd_bin[AW-1:0];
++    assign end_index = wr_bin_sync[AW-1:0];
++    assign wraps = rd_bin[AW] != wr_bin_sync[AW];
++
++    for (genvar i = 0; i < EB_DEPTH; i++) begin : g_line
++        assign line_word[i] = storage[17*i+14];
++        assign line_high[i] = line_word[i] && AW'(i) > head_index;
++        assign line_low[i] = line_word[i] && AW'(i) < head_index;
++    end
+ 
+-    assign rd_bin_next = rd_bin + 1'b1;
++    // index of the lowest set bit
++    function automatic logic [AW-1:0] lowest(input logic [EB_DEPTH-1:0] bits);
++        logic [EB_DEPTH-1:0] below;
++        lowest = '0;
++        for (int k = 0; k < EB_DEPTH; k++) below[k] = |(bits & EB_DEPTH'((64'd1 << k) - 64'd1));
++        for (int k = 0; k < EB_DEPTH; k++) begin
++            if (bits[k] && !below[k]) lowest = lowest | AW'(k);
++        end
++    endfunction
++
++    assign high_index = lowest(line_high);
++    assign low_index = lowest(line_low);
++
++    // a line bit above the head is written when the words wrap or it lies
++    // below the write pointer; one below the head only when they wrap
++    assign high_marker = |line_high && (wraps || high_index < end_index);
++    assign low_marker = !(|line_high) && |line_low && wraps && low_index < end_index;
++
++    always_comb begin
++        if (high_marker) begin
++            search_next = {rd_bin[AW], high_index};
++        end else if (low_marker) begin
++            search_next = {!rd_bin[AW], low_index};
++        end else begin
++            search_next = wr_bin_sync;
++        end
++    end
++
++    assign rd_bin_next = search ? search_next : rd_bin + 1'b1;
++    assign free_bin_next = free_bin + 1'b1;
+ 
+     always_ff @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+             rd_bin <= '0;
+-            rd_gray <= '0;
+         end else if (pop) begin
+             rd_bin <= rd_bin_next;
+-            rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
++        end
++    end
++
++    assign head_gray = rd_bin ^ (rd_bin >> 1);
++
++    always_comb begin
++        free_bin[AW] = rd_gray[AW];
++        for (int b = AW - 1; b >= 0; b--) begin
++            free_bin[b] = free_bin[b + 1] ^ rd_gray[b];
++        end
++    end
++
++    // at a pop level with the head, the Gray pointer moves at the pop edge
++    always_ff @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            rd_gray <= '0;
++        end else if (pop || head_gray != rd_gray) begin
++            rd_gray <= free_bin_next ^ (free_bin_next >> 1);
+         end
+     end
  
      // empty and head word
-     assign empty = rd_gray == wr_gray_sync;
+-    assign empty = rd_gray == wr_gray_sync;
 -    assign head = storage[16*rd_bin[AW-1:0]+:16];
++    assign empty = head_gray == wr_gray_sync;
 +    assign head = storage[17*rd_bin[AW-1:0]+:17];
  
      /* verilator lint_off SYNCASYNCNET */
      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && empty))
+     else $error("elastic buffer popped while empty");
++    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) int'((AW + 1)'(rd_bin - free_bin)) <= EB_DEPTH)
++    else $error("elastic buffer head more than EB_DEPTH words ahead of the words given back");
+     /* verilator lint_on SYNCASYNCNET */
+ 
+ endmodule
 diff --git a/rtl/lane_rx.sv b/rtl/lane_rx.sv
 index 53bcfa9..947eaa0 100644
 --- a/rtl/lane_rx.sv
@@ -480,7 +620,7 @@ index 53bcfa9..947eaa0 100644
  
  endmodule
 diff --git a/rtl/pdr.sv b/rtl/pdr.sv
-index 0414fd1..1150649 100644
+index 0414fd1..3c3c4f9 100644
 --- a/rtl/pdr.sv
 +++ b/rtl/pdr.sv
 @@ -54,6 +54,7 @@ module pdr #(
@@ -513,7 +653,7 @@ index 0414fd1..1150649 100644
    );
  
    // lane side
-@@ -83,11 +89,11 @@ module pdr #(
+@@ -83,12 +89,13 @@ module pdr #(
    logic [3:0]                   pointer_reset_n;
    logic [3:0][AW:0]             wr_gray;
    logic [3:0][AW:0]             rd_gray;
@@ -525,9 +665,51 @@ index 0414fd1..1150649 100644
 -  logic [3:0][15:0]             lane_head;
 +  logic [3:0][16:0]             lane_head;
    logic [3:0]                   lane_pop;
++  logic                         lane_search;
    logic [3:0]                   overflow_event;
    logic [3:0]                   tag_error_event;
-@@ -498,6 +504,7 @@ module pdr #(
+ 
+@@ -128,6 +135,7 @@ module pdr #(
+     .wr_gray (wr_gray[0]),
+     .storage (storage[0]),
+     .pop     (lane_pop[0]),
++    .search  (lane_search),
+     .rd_gray (rd_gray[0]),
+     .empty   (lane_empty[0]),
+     .head    (lane_head[0])
+@@ -181,6 +189,7 @@ module pdr #(
+     .wr_gray (wr_gray[1]),
+     .storage (storage[1]),
+     .pop     (lane_pop[1]),
++    .search  (lane_search),
+     .rd_gray (rd_gray[1]),
+     .empty   (lane_empty[1]),
+     .head    (lane_head[1])
+@@ -234,6 +243,7 @@ module pdr #(
+     .wr_gray (wr_gray[2]),
+     .storage (storage[2]),
+     .pop     (lane_pop[2]),
++    .search  (lane_search),
+     .rd_gray (rd_gray[2]),
+     .empty   (lane_empty[2]),
+     .head    (lane_head[2])
+@@ -287,6 +297,7 @@ module pdr #(
+     .wr_gray (wr_gray[3]),
+     .storage (storage[3]),
+     .pop     (lane_pop[3]),
++    .search  (lane_search),
+     .rd_gray (rd_gray[3]),
+     .empty   (lane_empty[3]),
+     .head    (lane_head[3])
+@@ -337,6 +348,7 @@ module pdr #(
+     .lane_in_reset   (lane_in_reset),
+     .overflow_event  (overflow_event),
+     .lane_pop        (lane_pop),
++    .lane_search     (lane_search),
+     .row_valid       (row_valid),
+     .row_sample      (row_sample),
+     .row_channel     (row_channel),
+@@ -498,6 +510,7 @@ module pdr #(
    logic signed [9:0] sin_value;
    logic              acc_bank;
    logic              drained;
@@ -535,7 +717,7 @@ index 0414fd1..1150649 100644
    logic [3:0]                        port_a_free;
    logic [3:0]                        res_rd_en;
    logic [7:0]        res_rd_addr;
-@@ -524,6 +531,7 @@ module pdr #(
+@@ -524,6 +537,7 @@ module pdr #(
      .x                (x[0]),
      .x_channel        (x_channel[0]),
      .x_window         (x_window[0]),
@@ -543,7 +725,7 @@ index 0414fd1..1150649 100644
      .cos_value        (cos_value),
      .sin_value        (sin_value),
      .acc_bank         (acc_bank),
-@@ -545,6 +553,7 @@ module pdr #(
+@@ -545,6 +559,7 @@ module pdr #(
      .x                (x[1]),
      .x_channel        (x_channel[1]),
      .x_window         (x_window[1]),
@@ -551,7 +733,7 @@ index 0414fd1..1150649 100644
      .cos_value        (cos_value),
      .sin_value        (sin_value),
      .acc_bank         (acc_bank),
-@@ -566,6 +575,7 @@ module pdr #(
+@@ -566,6 +581,7 @@ module pdr #(
      .x                (x[2]),
      .x_channel        (x_channel[2]),
      .x_window         (x_window[2]),
@@ -559,7 +741,7 @@ index 0414fd1..1150649 100644
      .cos_value        (cos_value),
      .sin_value        (sin_value),
      .acc_bank         (acc_bank),
-@@ -587,6 +597,7 @@ module pdr #(
+@@ -587,6 +603,7 @@ module pdr #(
      .x                (x[3]),
      .x_channel        (x_channel[3]),
      .x_window         (x_window[3]),
@@ -567,7 +749,7 @@ index 0414fd1..1150649 100644
      .cos_value        (cos_value),
      .sin_value        (sin_value),
      .acc_bank         (acc_bank),
-@@ -638,7 +649,7 @@ module pdr #(
+@@ -638,7 +655,7 @@ module pdr #(
      .strobe_set      (strobe_set),
      .window_active   (window_active),
      .window_start    (window_start),
@@ -576,7 +758,7 @@ index 0414fd1..1150649 100644
      .window_count    (window_count),
      .frame_count     (frame_count),
      .period_estimate (period_estimate)
-@@ -763,6 +774,7 @@ module pdr #(
+@@ -763,6 +780,7 @@ module pdr #(
      .clk          (pclk),
      .rst_n        (apb_reset_n),
      .core_rst_n   (apb_core_reset_n),
