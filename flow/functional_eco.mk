@@ -16,9 +16,12 @@ export ECO_MAX_FANOUT = 8
 # setup margins of the ECO's repair on its own cells: the sign-off derates
 # cell delays by 5% (OCV), and before routing the estimate read the new head
 # multiplexer paths 0.9 ns short of the routed delay, so the first round
-# aims further
+# aims further. The second round's estimate from global routes read the
+# search pop's paths (release 2.3) about 0.3 ns short of the routed delay,
+# and the derate takes about 0.4 ns more from their 8 ns, so it aims 0.8 ns
+# beyond the period.
 export ECO_SETUP_MARGIN_PLACED = 2.0
-export ECO_SETUP_MARGIN = 0.3
+export ECO_SETUP_MARGIN = 0.8
 
 PNR_ECO_FLOW = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(PNR_FLOW))
 PNR_FUNCTIONAL_ECO_VARS = ECO_START_ODB=$(ECO_START_ODB) ECO_PATCH_TCL=$(CURDIR)/$(ECO_PATCH) ECO_FUNC_SDC=$(CURDIR)/$(PNR_SDC) \
@@ -65,7 +68,7 @@ eco-patch-bad:
 # routing, then the flow's final stage; redone when the content of an input
 # changes. The stage's database is removed when the stage fails, so that a
 # later call does not take it for done.
-ECO_LAYOUT_INPUTS = $(ECO_PATCH) $(PNR_FINAL_DEF) $(PNR_RESULTS)/6_1_fill.sdc flow/scripts/functional_eco.tcl \
+ECO_LAYOUT_INPUTS = $(ECO_PATCH) $(PNR_FINAL_DEF) $(PNR_RESULTS)/6_1_fill.sdc flow/functional_eco.mk flow/scripts/functional_eco.tcl \
                     flow/scripts/eco_timing.tcl flow/scripts/tie_reach.tcl flow/config.mk flow/clock.mk flow/route.mk flow/eco.mk \
                     flow/scripts/global_route_pre.tcl $(PNR_SDC) $(SHIFT_SDC)
 
@@ -137,6 +140,7 @@ ECO_CROSSING_RUNS = test=reset_crossing,crossing_part=reads,crossing_from_ps=-45
 ECO_SKEW_SDF_RUNS = test=skew_sweep,cases=$(ECO_CASES) test=skew,cases=$(ECO_CASES) \
                     $(if $(ECO_ROUTED_TEST),test=$(ECO_ROUTED_TEST)$(comma)cases=$(ECO_CASES)) \
                     test=window_cut_early,cases=$(ECO_CASES) test=short_lane_reset,cases=$(ECO_CASES) \
+                    test=marker_backlog,cases=$(ECO_CASES) \
                     $(addsuffix $(comma)cases=$(ECO_CASES),$(ECO_CROSSING_RUNS))
 
 ECO_CHECK_VARS = PNR_REPORTS=$(ECO_PNR_REPORTS) REPORT_LAYOUT=$(ECO_PNR_RESULTS) REPORT_DIR=$(ECO_REPORT_DIR) \
@@ -147,7 +151,7 @@ ECO_CHECK_VARS = PNR_REPORTS=$(ECO_PNR_REPORTS) REPORT_LAYOUT=$(ECO_PNR_RESULTS)
                  SDF_LAYOUT=$(ECO_PNR_RESULTS) SDF_DIR=$(ECO_WORK)/sdf \
                  RTL_FILES="$(call eco_design_list,files)" BENCH_FILES=$(ECO_SRC)/tb/pdr_tb.sv \
                  SKEW_SDF_RUNS="$(strip $(ECO_SKEW_SDF_RUNS))" SKEW_SDF_CASES=$(ECO_CASES) \
-                 REPORT_VIEWS_OLD=$(ECO_VIEWS_OLD) REPORT_VIEWS_OLD_NAME=2.0 REPORT_VIEWS_NEW_NAME=2.2
+                 REPORT_VIEWS_OLD=$(ECO_VIEWS_OLD) REPORT_VIEWS_OLD_NAME=2.0 REPORT_VIEWS_NEW_NAME=2.3
 
 # checks that read release 2.0's layout or the checks' own cases
 ECO_FROZEN_CHECKS := check-floorplan check-floorplan-good check-floorplan-absent check-floorplan-shared \
@@ -159,7 +163,7 @@ ECO_CHECKS := check-floorplan-eco check-clock-trees check-clock-trees-bad report
               check-sram-pins views views-bad eco-views-change eco-views-change-bad report-views-change-bad \
               report-pin-antennas report-pin-antennas-bad report-cells report-cells-bad skew-sdf skew-sdf-bad
 
-# release 2.2's views against release 2.0's: the outline, the signal pins and
+# release 2.3's views against release 2.0's: the outline, the signal pins and
 # the model pins must be equal at every corner, and arcs may change or come
 # new (lane1_data[15] to lane3_data[15] are read now); the report lists them
 ECO_VIEWS_CHANGE_REPORT := $(ECO_REPORT_DIR)/views_change.rpt
@@ -170,9 +174,9 @@ eco-views-change:
 	rm -f $(ECO_VIEWS_CHANGE_REPORT)
 	-$(MAKE) --no-print-directory report-views-change $(ECO_CHECK_VARS) REPORT_VIEWS_CHANGE_OUT=$(ECO_VIEWS_CHANGE_REPORT)
 	@if $(call eco_views_kept,$(ECO_VIEWS_CHANGE_REPORT)); then \
-	    echo "views of release 2.2: outline, pins and model pins as in release 2.0"; \
+	    echo "views of release 2.3: outline, pins and model pins as in release 2.0"; \
 	else \
-	    echo "views of release 2.2: outline, pins or model pins differ from release 2.0's"; exit 1; \
+	    echo "views of release 2.3: outline, pins or model pins differ from release 2.0's"; exit 1; \
 	fi
 
 # the rule must refuse the report's own bad cases: a moved pin and a model

@@ -1,6 +1,6 @@
-# release 2.2: release 2.1's eligible line markers (design review rows DR-23 to
-# DR-27) and the mends of DR-28 to DR-30, as one functional ECO on release
-# 2.0's routed layout
+# release 2.3: release 2.1's eligible line markers (design review rows DR-23
+# to DR-27), release 2.2's mends of DR-28 to DR-30 and the search pop of DR-31,
+# as one functional ECO on release 2.0's routed layout
 include = ["signoff/pdr16.limits.toml", "signoff/pdr.common.toml"]
 name = "pdr16-eco"
 design = "eco/design.json"
@@ -15,18 +15,17 @@ def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
 # goals on the frozen figures, set from the ECO plan before the release run:
-# 1,073 new cells (157 of them flip-flops, 3 of them pin buffers) and 595
-# release 2.0 cells removed (4 of them flip-flops); the stage's repair added
-# about 200 to 240 buffers, delay cells and ties on the development layouts
-# RE22-2 to RE22-4, where the sign-off counted 3,248 to 3,266 nets rerouted
-# (the stage itself counts the nets that it routed again, about 2,300)
+# 1,866 new cells (157 of them flip-flops) and 631 release 2.0 cells removed
+# (4 of them flip-flops); the stage's repair added about 340 buffers, delay
+# cells and ties on the development layout RE23-5, where the sign-off counted
+# 2,206 cells added and 4,368 nets rerouted
 [[goal]]
 figure = "cells_added"
-max = 1500
+max = 2400
 
 [[goal]]
 figure = "cells_removed"
-max = 595
+max = 631
 
 [[goal]]
 figure = "cells_moved"
@@ -38,7 +37,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3600
+max = 4800
 
 # core_rst_n reaches the core and pclk domains only through three-flop
 # synchronizers that it does not clear, whose outputs assert and release at a
@@ -55,7 +54,7 @@ reason = "lane and APB reset pins, asserted asynchronously and released through 
 [frozen]
 start = "build/pnr/results/ihp-sg13g2/pdr/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 2.2 adds the eligible line markers and the mends beside their logic in release 2.0's layout and moves no release 2.0 cell; the exceptions are the release 2.0 cells that the change removes (gates left without loads and four flip-flops of the old drain count, whose scan chain is closed over them) and the new flip-flops, which join their clock trees and chains"
+reason = "release 2.3 adds the eligible line markers and the mends beside their logic in release 2.0's layout and moves no release 2.0 cell; the exceptions are the release 2.0 cells that the change removes (gates left without loads and four flip-flops of the old drain count, whose scan chain is closed over them) and the new flip-flops, which join their clock trees and chains"
 # exceptions written by scripts/eco_frozen_except.py from the ECO plan
 except = [
     "_21900_",
@@ -80,30 +79,21 @@ except = [
     "_22288_",
     "_22300_",
     "_22301_",
-    "_22302_",
-    "_22303_",
-    "_22304_",
-    "_22305_",
-    "_22306_",
-    "_22307_",
-    "_22308_",
-    "_22309_",
     "_22310_",
     "_22311_",
-    "_22313_",
-    "_22315_",
-    "_22316_",
-    "_22317_",
-    "_22318_",
-    "_22319_",
-    "_22320_",
-    "_22321_",
     "_22322_",
     "_22323_",
     "_22332_",
     "_22333_",
     "_22342_",
     "_22343_",
+    "_22344_",
+    "_22345_",
+    "_22346_",
+    "_22347_",
+    "_22348_",
+    "_22349_",
+    "_22350_",
     "_22351_",
     "_22352_",
     "_22359_",
@@ -242,7 +232,6 @@ except = [
     "_23135_",
     "_23136_",
     "_23138_",
-    "_23139_",
     "_23140_",
     "_23345_",
     "_23346_",
@@ -255,11 +244,47 @@ except = [
     "_23355_",
     "_23356_",
     "_23530_",
+    "_23532_",
+    "_23534_",
+    "_23535_",
+    "_23536_",
+    "_23537_",
+    "_23538_",
+    "_23539_",
+    "_23540_",
+    "_23581_",
     "_23582_",
+    "_23583_",
+    "_23585_",
+    "_23586_",
+    "_23587_",
+    "_23588_",
+    "_23589_",
+    "_23590_",
+    "_23591_",
+    "_23639_",
     "_23640_",
+    "_23641_",
+    "_23643_",
+    "_23644_",
+    "_23645_",
+    "_23646_",
+    "_23647_",
+    "_23648_",
+    "_23649_",
+    "_23696_",
     "_23697_",
+    "_23698_",
+    "_23699_",
+    "_23700_",
+    "_23701_",
+    "_23702_",
+    "_23703_",
+    "_23704_",
+    "_23705_",
+    "_23749_",
     "_23750_",
-    "_23752_",
+    "_23751_",
     "_23753_",
     "_23755_",
     "_23756_",
@@ -276,6 +301,7 @@ except = [
     "_23768_",
     "_23769_",
     "_23772_",
+    "_23775_",
     "_23803_",
     "_23804_",
     "_23805_",
@@ -305,11 +331,8 @@ except = [
     "_23830_",
     "_23831_",
     "_27181_",
-    "_27182_",
     "_27183_",
     "_27184_",
-    "_27190_",
-    "_27192_",
     "_27193_",
     "_27195_",
     "_27196_",
@@ -337,6 +360,7 @@ except = [
     "_27934_",
     "_27935_",
     "_27936_",
+    "_27937_",
     "_27938_",
     "_27939_",
     "_27940_",
@@ -345,6 +369,7 @@ except = [
     "_27943_",
     "_27945_",
     "_27946_",
+    "_27947_",
     "_27948_",
     "_27949_",
     "_27952_",
@@ -353,8 +378,10 @@ except = [
     "_29245_",
     "_29246_",
     "_29247_",
+    "_29248_",
     "_29249_",
     "_29250_",
+    "_29252_",
     "_29254_",
     "_29255_",
     "_29258_",
@@ -367,9 +394,11 @@ except = [
     "_29266_",
     "_29269_",
     "_29270_",
+    "_29271_",
     "_29283_",
     "_29284_",
     "_29285_",
+    "_29286_",
     "_29287_",
     "_29288_",
     "_29290_",
@@ -381,8 +410,10 @@ except = [
     "_29298_",
     "_29299_",
     "_29300_",
+    "_29301_",
     "_29302_",
     "_29303_",
+    "_29304_",
     "_29305_",
     "_29306_",
     "_29309_",
@@ -430,12 +461,12 @@ except = [
     "_29959_",
     "_29980_",
     "_29992_",
-    "_30001_",
     "_30002_",
     "_30003_",
     "_30004_",
     "_30016_",
     "_30017_",
+    "_30018_",
     "_30029_",
     "_30030_",
     "_30041_",
@@ -487,7 +518,6 @@ except = [
     "_30312_",
     "_30332_",
     "_30333_",
-    "_30334_",
     "_30349_",
     "_30350_",
     "_30361_",
@@ -521,19 +551,25 @@ except = [
     "_41083_",
     "_41084_",
     "_42095_",
+    "_42096_",
     "_42097_",
     "_42098_",
+    "_42099_",
     "_42100_",
     "_42101_",
+    "_42102_",
     "_42103_",
     "_42104_",
     "_42105_",
     "_42106_",
     "_42107_",
+    "_42108_",
     "_42109_",
     "_42110_",
+    "_42111_",
     "_42112_",
     "_42113_",
+    "_42114_",
     "_42115_",
     "_42116_",
     "_42117_",
@@ -541,19 +577,25 @@ except = [
     "_42214_",
     "_42215_",
     "_42216_",
+    "_42217_",
     "_42218_",
     "_42219_",
+    "_42220_",
     "_42221_",
     "_42222_",
+    "_42223_",
     "_42224_",
     "_42225_",
     "_42226_",
     "_42227_",
     "_42228_",
+    "_42229_",
     "_42230_",
     "_42231_",
+    "_42232_",
     "_42233_",
     "_42234_",
+    "_42235_",
     "_42236_",
     "_42237_",
     "_42238_",
@@ -563,15 +605,7 @@ except = [
     "_42333_",
     "_42335_",
     "_42336_",
-    "_42350_",
-    "_42351_",
-    "_42352_",
-    "_42353_",
     "_42354_",
-    "_42355_",
-    "_42356_",
-    "_42357_",
-    "_42358_",
     "_42359_",
     "_42360_",
     "_42658_",
@@ -585,7 +619,6 @@ except = [
     "_42836_",
     "_42837_",
     "_42838_",
-    "_42839_",
     "_42840_",
     "fanout11503",
     "fanout11536",
@@ -621,6 +654,8 @@ except = [
     "rebuffer10799",
     "rebuffer11160",
     "rebuffer12004",
+    "rebuffer7818",
+    "rebuffer7823",
     "rebuffer8453",
     "rebuffer8454",
     "rebuffer8455",
