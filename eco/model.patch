@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index af0b804..772ca88 100644
+index af0b804..af8510d 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -20,7 +20,9 @@ PACKET_BUILD_ROWS = 48
@@ -9,7 +9,7 @@ index af0b804..772ca88 100644
 -         "realign", "skew_sweep", "test_mode", "window_cut", "window_edges", "marker_overflow")
 +         "realign", "skew_sweep", "test_mode", "window_cut", "window_edges", "marker_overflow", "short_lines",
 +         "short_frame", "lines_26", "lines_27", "long_reset", "window_cut_early", "short_lane_reset",
-+         "marker_backlog")
++         "marker_backlog", "marker_skip")
  
  
  def configuration(learn=False, slot=False, hop=False, leak_shift=4, frame_lines=FRAME_LINES,
@@ -171,7 +171,7 @@ index af0b804..772ca88 100644
      core = write_case(root, "window_edges", lanes, registers, template, lines, eb_depth)
      if len(core.packets) != 3 or len(core.strobes) != 6 or any(packet[1:65] != core.packets[0][1:65] for packet in core.packets):
          raise RuntimeError("window_edges: %d packets, %d strobes, or pen magnitudes that differ between packets" % (
-@@ -500,6 +554,97 @@ def case_marker_overflow(root, eb_depth):
+@@ -500,6 +554,124 @@ def case_marker_overflow(root, eb_depth):
      return core
  
  
@@ -266,10 +266,37 @@ index af0b804..772ca88 100644
 +    return core
 +
 +
++# DR-31: frames of a 64-word frame-marker line, a 64-word line and a 9-word
++# line, 137 words, so that a lane's markers take each of the 16 buffer places
++# in turn, frame by frame. CTRL is 0: the testbench reads the
++# deskew's state, since lane resets in every frame would move the slot loop.
++SKIP_FRAMES = 18
++
++
++def case_marker_skip(root, eb_depth):
++    registers = configuration(frame_lines=3, slot_lead=1, slot_lines=0)
++    lines = [(LINE_WORDS, False)]
++    for _ in range(SKIP_FRAMES):
++        lines += [(LINE_WORDS, True), (LINE_WORDS, False), (9, False)]
++    lines += [(LINE_WORDS, True), (LINE_WORDS, False)]
++    content = []
++    for number, (length, frame) in enumerate(lines):
++        for index in range(length):
++            sample = ((number & 0xFF) << 4) | (index & 0xF)
++            content.append(model.lane_word(sample, index % model.CHANNELS, line=index == 0, frame=frame and index == 0))
++    lanes = lead_in([list(content) for _ in range(model.LANES)], eb_depth)
++    template = [[0] * model.TEMPLATE_WORDS for _ in range(model.LANES)]
++    core = write_case(root, "marker_skip", lanes, registers, template, lines, eb_depth, short_lines=True, limits=True)
++    if core.deskew.search_count or core.windows or core.strobes:
++        raise RuntimeError("marker_skip: search count %d, %d windows, %d strobes" % (
++            core.deskew.search_count, len(core.windows), len(core.strobes)))
++    return core
++
++
  def steady_case(root, name, seed, eb_depth):
      rng = random.Random(seed)
      registers = configuration()
-@@ -510,7 +655,7 @@ def steady_case(root, name, seed, eb_depth):
+@@ -510,7 +682,7 @@ def steady_case(root, name, seed, eb_depth):
      def sample(lane, row, channel, phase_bin):
          return clamp12(pattern[lane][channel][phase_bin] + rng.gauss(0, 4))
  
@@ -278,7 +305,7 @@ index af0b804..772ca88 100644
      return write_case(root, name, lanes, registers, template, lines, eb_depth)
  
  
-@@ -538,6 +683,14 @@ def main():
+@@ -538,6 +710,15 @@ def main():
          "window_cut": case_window_cut,
          "window_edges": case_window_edges,
          "marker_overflow": case_marker_overflow,
@@ -290,6 +317,7 @@ index af0b804..772ca88 100644
 +        "window_cut_early": case_window_cut_early,
 +        "short_lane_reset": case_short_lane_reset,
 +        "marker_backlog": case_marker_backlog,
++        "marker_skip": case_marker_skip,
      }
      for name in arguments.cases:
          if name not in builders:

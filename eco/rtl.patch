@@ -398,7 +398,7 @@ index 663a7ed..2c8cd4b 100644
                  search_count <= search_count + 8'd1;
              end
 diff --git a/rtl/eb_read.sv b/rtl/eb_read.sv
-index 2f4febd..f39ebff 100644
+index 2f4febd..4f596f5 100644
 --- a/rtl/eb_read.sv
 +++ b/rtl/eb_read.sv
 @@ -4,11 +4,12 @@ module eb_read #(
@@ -424,7 +424,7 @@ index 2f4febd..f39ebff 100644
  
      sync_2ff #(
          .WIDTH(AW + 1),
-@@ -30,29 +32,120 @@ module eb_read #(
+@@ -30,29 +32,121 @@ module eb_read #(
          .q(wr_gray_sync)
      );
  
@@ -449,22 +449,24 @@ index 2f4febd..f39ebff 100644
 +    // in the search, a popped head takes with it every word behind it up to
 +    // the next line marker, or up to the write pointer where no marker
 +    // follows, so that a lane's head in the search is always its oldest
-+    // marker that the search has not yet judged. The words behind the head
-+    // lie above the head's index, and below it once they wrap. The first line
-+    // bit in each of the two ranges is found over every word; it counts only
-+    // if its word is written, that is below the synchronized write pointer,
-+    // and the first one after the head is the only one that can. Every word
-+    // below that pointer was written two core edges or more before it.
++    // marker that the search has not yet judged. Only written words are
++    // read: every word below the synchronized write pointer was written two
++    // core edges or more before it. The written words behind the head lie
++    // above the head's index, and below it once they wrap. The line bits are
++    // masked to the written words before the search for the first one, so
++    // that a word not yet written, unknown after power-up, never reaches the
++    // head pointer.
 +    logic [AW-1:0]       head_index;
 +    logic [AW-1:0]       end_index;
 +    logic                wraps;
 +    logic [EB_DEPTH-1:0] line_word;
-+    logic [EB_DEPTH-1:0] line_high;
-+    logic [EB_DEPTH-1:0] line_low;
++    logic [EB_DEPTH-1:0] after_head;
++    logic [EB_DEPTH-1:0] before_head;
++    logic [EB_DEPTH-1:0] before_end;
++    logic [EB_DEPTH-1:0] marker_high;
++    logic [EB_DEPTH-1:0] marker_low;
 +    logic [AW-1:0]       high_index;
 +    logic [AW-1:0]       low_index;
-+    logic                high_marker;
-+    logic                low_marker;
 +    logic [AW:0]         search_next;
 +
 +    assign head_index = rd_bin[AW-1:0];
@@ -473,11 +475,15 @@ index 2f4febd..f39ebff 100644
 +
 +    for (genvar i = 0; i < EB_DEPTH; i++) begin : g_line
 +        assign line_word[i] = storage[17*i+14];
-+        assign line_high[i] = line_word[i] && AW'(i) > head_index;
-+        assign line_low[i] = line_word[i] && AW'(i) < head_index;
++        assign after_head[i] = AW'(i) > head_index;
++        assign before_head[i] = AW'(i) < head_index;
++        assign before_end[i] = AW'(i) < end_index;
 +    end
  
 -    assign rd_bin_next = rd_bin + 1'b1;
++    assign marker_high = line_word & after_head & (wraps ? {EB_DEPTH{1'b1}} : before_end);
++    assign marker_low = line_word & before_head & before_end & {EB_DEPTH{wraps}};
++
 +    // index of the lowest set bit
 +    function automatic logic [AW-1:0] lowest(input logic [EB_DEPTH-1:0] bits);
 +        logic [EB_DEPTH-1:0] below;
@@ -488,18 +494,13 @@ index 2f4febd..f39ebff 100644
 +        end
 +    endfunction
 +
-+    assign high_index = lowest(line_high);
-+    assign low_index = lowest(line_low);
-+
-+    // a line bit above the head is written when the words wrap or it lies
-+    // below the write pointer; one below the head only when they wrap
-+    assign high_marker = |line_high && (wraps || high_index < end_index);
-+    assign low_marker = !(|line_high) && |line_low && wraps && low_index < end_index;
++    assign high_index = lowest(marker_high);
++    assign low_index = lowest(marker_low);
 +
 +    always_comb begin
-+        if (high_marker) begin
++        if (|marker_high) begin
 +            search_next = {rd_bin[AW], high_index};
-+        end else if (low_marker) begin
++        end else if (|marker_low) begin
 +            search_next = {!rd_bin[AW], low_index};
 +        end else begin
 +            search_next = wr_bin_sync;
