@@ -46,16 +46,16 @@ pdr16,timed_endpoints,32494
 pdr16,wire_length_um,2.04121e+06
 pdr16-eco,bench_capacity_rows_per_us,39.2
 pdr16-eco,bench_marker_strobe_ns,88.96
-pdr16-eco,cell_area_um2,736645
+pdr16-eco,cell_area_um2,745399
 pdr16-eco,core_area_um2,2.44571e+06
 pdr16-eco,die_area_um2,2.51534e+06
 pdr16-eco,excepted_endpoints,1726
 pdr16-eco,exceptions,29
-pdr16-eco,hold_slack_ns,0.045713
+pdr16-eco,hold_slack_ns,0.044436
 pdr16-eco,max_delays_ns,6
 pdr16-eco,period_ns,8.474
-pdr16-eco,power_mw,21.7539
-pdr16-eco,setup_slack_ns,0.605207
-pdr16-eco,synth_cells,28632
+pdr16-eco,power_mw,21.8224
+pdr16-eco,setup_slack_ns,0.125763
+pdr16-eco,synth_cells,29555
 pdr16-eco,timed_endpoints,33113
-pdr16-eco,wire_length_um,2.18072e+06
+pdr16-eco,wire_length_um,2.24917e+06
