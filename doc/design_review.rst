@@ -18,7 +18,10 @@ Rows DR-23 to DR-27 were closed by the release run R2.1 (commit a1a05fd, run
 record "Release 2.1"). Three defects found in release 2.1's RTL after its
 release are DR-28 to DR-30, which release 2.2 mends in the same functional
 ECO, and were closed by its release run R2.2 (commit 623998a, run record
-"Release 2.2").
+"Release 2.2"). DR-31 is a defect of release 2.2's deskew and read side,
+present since release 2.1, which release 2.3 mends in the same functional
+ECO; it was closed by the release run R2.3 (commit b3ba19c, run record
+"Release 2.3").
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Bench runs are named as the testbench names
 them (``test=workload`` and so on). Runs of the layout flow are named in the run
@@ -632,6 +635,33 @@ Findings
        PREADY and with PSLVERR and part of the answer on PRDATA. Closed by
        run R2.2; the false EVENTS bit itself was not reproduced (release
        note).
+   * - DR-31
+     - A lane that holds a line marker keeps writing behind it. When the
+       search lets that marker go, because another lane's head carries the
+       frame marker or because a lane overflowed in the wait state, the
+       search discarded the words behind it one a core cycle. The lock on
+       the next marker waited for the longest such backlog, not for the last
+       lane's marker. After a lane 0 reset that left its marker of a 16-word
+       line ineligible, slot_strobe came 139 ns after the last lane's frame
+       marker at the pins, and 227 to 287 ns at EB_DEPTH 32, against the
+       123.35 ns bound.
+     - serious (the marker-to-strobe bound of the requirements is missed)
+     - In the search a pop takes the head word with every word behind it up
+       to the lane's next line marker below the synchronized write pointer,
+       or up to that pointer (eb_read). A second read pointer, the one that
+       crosses to the lane, follows the head by one position a core cycle,
+       so the Gray bus still changes one bit at a core edge.
+     - ``test=marker_backlog`` (also at the end of ``test=workload``, whose
+       marker-to-strobe figure covers it): the input of the finding on lines
+       of 64, 64 and 16 words in frames of three, with the strobe checked
+       against the bound at the pins; it fails on release 2.2's RTL.
+       ``test=marker_skip`` (after it in ``test=workload``): sixteen lane 0
+       resets on 141-word frames, each letting go held markers with the
+       frame markers already behind them, in all 16 buffer places. The
+       deskew unit bench adds three trials, one at EB_DEPTH 32 with the
+       frame markers already behind the held ones and one where the held
+       lanes overflow; they fail on release 2.2's deskew. Closed by run
+       R2.3.
 
 Notes of the release 2.1 review
 -------------------------------

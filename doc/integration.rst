@@ -8,9 +8,9 @@ SG13G2. Its ports and their behaviour are given in the interface description
 besides: the outline and pins, the clocks, resets and constraints, the supply,
 what the top may route over the block, and the antenna values at the pins.
 
-The block delivered is release 2.2, a functional ECO on the layout of release
+The block delivered is release 2.3, a functional ECO on the layout of release
 2.0 that keeps its outline, pins and pin order (sections Changes in release
-2.2 and Changes in release 2.1). Release 2.0 is release 1.3's function at EB_DEPTH = 16 in a new full
+2.3, Changes in release 2.2 and Changes in release 2.1). Release 2.0 is release 1.3's function at EB_DEPTH = 16 in a new full
 layout with an outline of its own (section Changes in release 2.0). Figures
 name the layout that made them, and the section on release 2.1 gives the
 figures that its ECO changes. Unless a figure names another run, it is from
@@ -21,6 +21,23 @@ report-pin-antennas``, ``make check-clock-trees`` and ``make
 check-floorplan-final`` on it. A section that gives figures of release 1.x,
 where release 2.0 has none, says so. The sections on the changes in releases
 1.1 to 1.3 describe release 1.x, which rebuilds from its tags.
+
+Changes in release 2.3
+----------------------
+
+Release 2.3 mends one defect of release 2.2 (review row DR-31) in the same
+functional ECO on release 2.0's routed layout, which ``make`` rebuilds byte
+for byte. In the search the read side of each elastic buffer now discards the
+head word with every word behind it up to the next line marker, so a lock
+that lets go markers held by other lanes keeps the marker-to-strobe bound of
+123.35 ns. The plan adds 1,957 cells and no flip-flop beyond release
+2.2's 157, and removes 648 cells of release 2.0. No release 2.0 cell
+moves or changes size. The outline, the 214 signal pins with their order, the
+model pins, the supply pins and the 817 timing arcs a corner are release
+2.2's. Arc values move with the ECO's new logic: the most is the setup of
+psel against pclk, which grew by 0.72 ns at the slow corner to 5.27 ns of
+the 20 ns period, 2.52 ns more than in release 2.0, within the port budgets
+of the constraints (run R2.3, views against release 2.2's and 2.0's).
 
 Changes in release 2.2
 ----------------------

@@ -1,6 +1,62 @@
 Keta-PDR release notes
 ======================
 
+Release 2.3
+-----------
+
+Release 2.3 mends one defect of release 2.2's RTL, present since release 2.1
+(review item DR-31), in the same functional ECO on release 2.0's routed
+layout. The input stream, the register map, the ports and the pins are those
+of release 2.2.
+
+* A lane that holds a line marker keeps writing behind it. When the search
+  let that marker go, because another lane's head carried the frame marker or
+  because a lane overflowed in the wait state, it discarded the words behind
+  it one a core cycle, and the lock on the next marker waited for that
+  backlog. After a lane reset that left one lane's marker of a 16-word line
+  ineligible, slot_strobe came 139 ns after the last lane's frame marker,
+  against the bound of 123.35 ns. In the search a discard now takes the head
+  word with every word behind it up to the lane's next line marker that the
+  core sees, or up to the synchronized write pointer, in one cycle.
+
+Changes from release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+===========================  ======================================  ======================================
+item                         release 2.2                             release 2.3
+===========================  ======================================  ======================================
+discard in the search        one word a core cycle                   the head word and every word behind
+                                                                     it up to the next line marker, in one
+                                                                     cycle
+marker-to-strobe after held  up to 139 ns (16-word line), 227 to     within the 123.35 ns bound, as at
+markers are let go           287 ns at EB_DEPTH 32                   every other lock
+Gray read pointer to the     the head pointer                        the words given back, one position a
+lane                                                                 core cycle behind the head at most
+cells of the ECO's plan      1,073 added (157 flip-flops), 595       1,957 added (157 flip-flops),
+                             release 2.0 cells removed               648 release 2.0 cells removed
+sign-off configuration       ``pdr16-eco``                           ``pdr16-eco``
+===========================  ======================================  ======================================
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The lane sees the words that the search discards as given back only
+  through its read pointer synchronizer, about two lane cycles later, at one
+  word a core cycle. A held marker with a nearly full buffer behind it can
+  therefore still overflow after the frame-bit rule lets it go, and the
+  search starts again, as in release 2.2. A bench geometry with lane 0 two
+  words late and 12-word lines before the frame markers did so.
+* The limitations of release 2.2 below still apply.
+
+Sign-off run
+~~~~~~~~~~~~
+
+Release 2.3 is commit b3ba19c, tagged ``v2.3`` where tags are kept. Run
+R2.3, ``make signoff`` in a clean clone of it, rebuilt release 2.0's DEF byte
+for byte, and ended with ``SIGNOFF PASS pdr16-eco: 31 passed; not
+applicable: rebuilt, levels, faults`` and every own check of the project
+passing, in 102 minutes (run record "Release 2.3").
+
 Release 2.2
 -----------
 

@@ -16,7 +16,7 @@ registers are listed in the interface description (Keta-PDR interface). This
 document gives the behaviour behind them, the clocking and floorplan, and the
 derivation of the main sizes and margins.
 
-This edition describes release 2.1. Release 2.0 builds the block with
+This edition describes release 2.3. Release 2.0 builds the block with
 elastic buffers of EB_DEPTH = 16 words for panels whose lanes arrive up to 10
 words apart. Its function is that of release 1.3, whose deskew change is now
 part of the sources, and its ports, clocks, modes and port budgets are
@@ -24,8 +24,11 @@ unchanged. Release 2.1 is a functional ECO on release 2.0's layout. It lets
 the deskew hold a lane only on an eligible line marker, one that follows a
 line of at least L_long words or starts a frame, so that a search can no
 longer lock the lanes one line apart on short lines (section Skew absorbed by
-the elastic buffers). Releases 1.0 to 1.3 were built at EB_DEPTH = 8 and are
-rebuilt from their own tags. Every figure below that depends on the depth is
+the elastic buffers). Releases 2.2 and 2.3 mend defects of release 2.1's RTL
+in the same ECO (Keta-PDR design review, rows DR-28 to DR-31); in release 2.3
+a discard in the search takes every word behind the head up to the next line
+marker (sections Elastic buffer and Deskew). Releases 1.0 to 1.3 were built
+at EB_DEPTH = 8 and are rebuilt from their own tags. Every figure below that depends on the depth is
 given for 16, and a figure at depth 8 is marked as such.
 
 Data path
@@ -129,9 +132,18 @@ The buffer pointers are reset only by the core reset, which reaches each lane
 domain through a reset synchronizer. Both pointers of a buffer therefore clear
 together, and no Gray bus is followed across a jump.
 
-The core side (eb_read) keeps the Gray and binary read pointers, compares the
-Gray read pointer with the synchronized write pointer for the empty flag, and
-presents the head word. A pop advances the read pointer at the pop edge.
+The core side (eb_read) keeps two read pointers. The binary head pointer
+selects the head word, and the empty flag compares its Gray code with the
+synchronized write pointer. The Gray read pointer that crosses to the lane
+counts the words given back to the lane. Outside the
+search a pop advances the head pointer by one at the pop edge. In the search a
+pop moves it past the popped word and every word behind it up to the next
+line marker among the words below the synchronized write pointer, or to that
+pointer where no marker follows (release 2.3, DR-31). The Gray read pointer
+follows the head pointer by one position a core cycle, and moves at the pop
+edge itself when it is level with the head, so it still changes one bit at a
+core edge, and the lane sees words given back no later than one pop a core
+cycle would give them. Release 2.3 adds no register to the read side.
 
 At EB_DEPTH = 16 the buffers hold 4 x 16 x 16 = 1,024 flip-flops in the lane
 domains, 512 more than in release 1.x. Pointers have 5 bits, four index bits
@@ -175,7 +187,11 @@ each lane.
   whose marker does not is released, its marker is popped in the same cycle,
   and the lane searches on. The state is wait while at least one lane is held.
   When all four lanes are held the state becomes locked. Discards do not wait
-  for row slots, so a lane can lose one word a core cycle.
+  for row slots. A discard takes with the head word every word behind it up
+  to the lane's next line marker that the core sees, or every word that the
+  core sees where no marker follows (release 2.3, DR-31), so a lane's head in
+  the search is always its oldest marker not yet judged, or its buffer is
+  empty.
 * Locked. A row is popped from all four buffers together when all four are
   non-empty and the previous row slot has ended. The first row popped is the
   row of the four held markers.
@@ -678,6 +694,14 @@ the 6.0 ns bound at the slow corner (OpenSTA on the sign-off's parasitics).
 The Gray bus report on that layout gives a worst delay of 1.344 ns and a
 bit skew of 0.272 ns at the slow corner, 0.549 and 0.103 ns at the fast.
 
+The search pop of release 2.3 reads the line-marker bit of every buffer word,
+under the same bound and below the same synchronized write pointer. On the
+ECO's layout of run R2.3 the worst such path, lane 3's line bit of word 1
+into its head pointer, has +0.409 ns of slack against the 6.0 ns bound at the
+slow corner. The worst path of the block, +0.126 ns, is a core path of the
+same logic: from the wrap bit of lane 1's synchronized write pointer through
+the masks and the search into lane 1's head pointer (the sign-off's timing).
+
 Marker-to-strobe latency
 ------------------------
 
@@ -707,21 +731,30 @@ insertion delays and the output path) comes from the timing reports.
 
 The path does not grow with the depth. The last lane's marker word is the
 newest word of its lane, and at the lock that lane's buffer holds only this
-word: in the search every earlier word was discarded as soon as the core saw
-it, one word a core cycle against one word a lane cycle written. The marker is
-therefore at the head as soon as the second synchronizer stage shows it. In
+word. In the search a discard takes the head word with every word behind it
+up to the next line marker, so no word waits behind another that the search
+has let go. A lane that held a marker and lets it go, because another lane's
+head carries the frame marker or because a lane overflowed in the wait state,
+shows its next marker, or an empty buffer, in the next cycle, however many
+words came while it held (DR-31). Every later word is discarded as soon as
+the core sees it, one word a core cycle against one word a lane cycle
+written. The marker is therefore at the head as soon as the second
+synchronizer stage shows it. In
 the locked state the latest lane paces the pops, and a row slot of three core
 cycles is shorter than a lane cycle, so each of its words, the marker
 included, finds its buffer empty. The path is the same at EB_DEPTH = 16 as at
-8, and the bound stays 123.35 ns. The testbench measures
-the path at 0 and at 10 words of skew besides the workload run. The figures
-of release 2.0 are to come from its bench run and its routed timing.
+8, and the bound stays 123.35 ns. The testbench measures the path at 0 and
+at 10 words of skew (test=skew_sweep) and over every strobe of the workload
+run, which goes on into test=marker_backlog: a lock on a frame marker that
+lets go the markers that lanes 1 to 3 held on a 16-word line, with the line's
+words behind them (DR-31). The workload run's figure is the worst of both.
 
-Release 2.1 adds no stage to the path. The eligible mark is registered with
-its word at the write edge and read by the deskew in the lock cycle, as the
-line marker is. In run R2.1 the bench figure was 88.82 ns and the report on
-the ECO's routed layout 92.63 ns, 101.73 ns in the worst phase with a
-metastable first stage, against 123.35 ns.
+The eligible mark (release 2.1) is registered with its word at the write edge
+and read by the deskew in the lock cycle, as the line marker is, and the
+search pop of release 2.3 adds no cycle. In run R2.3 the bench figure was
+88.82 ns and the report on the ECO's routed layout 92.64 ns,
+101.75 ns in the worst phase with a metastable first stage, against
+123.35 ns.
 
 Skew absorbed by the elastic buffers
 ------------------------------------
@@ -1300,13 +1333,14 @@ within the last word, and keeps the 303.55 ns step (section Skew absorbed by
 the elastic buffers). The time of each run at depth 16 is to come from the
 bench run of release 2.0.
 
-Release 2.1 signs off under the configuration pdr16-eco. It includes release
-2.0's locked limits and holds a frozen table taken from release 2.0's DEF:
-the ports, pins, pin order, outline, the placement of every release 2.0 cell
-and the clock tree. Its exceptions are the release 2.0 gates that the ECO
-removes and the new flip-flops, which join the lane clock trees. Goals hold
-the ECO's figures: no cell moved or resized, at most 340 release 2.0 cells
-removed, at most 1,000 cells added and at most 2,400 nets routed again.
+Releases 2.1 to 2.3 sign off under the configuration pdr16-eco. It includes
+release 2.0's locked limits and holds a frozen table taken from release 2.0's
+DEF: the ports, pins, pin order, outline, the placement of every release 2.0
+cell and the clock tree. Its exceptions are the release 2.0 cells that the
+ECO removes and the new flip-flops, which join the clock trees. Goals hold
+the ECO's figures, set from the plan before each release run: no cell moved
+or resized, and for release 2.3 at most 648 release 2.0 cells removed, at
+most 2,400 cells added and at most 4,800 nets routed again.
 
 Release 2.0's bench took 39.5 s of the 40 s in its sign-off's bench check,
 with the coverage runs beside it, and the new test needed room (DR-27). The

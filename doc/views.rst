@@ -229,6 +229,13 @@ same 214 signal pins and outline, and 793 compared arcs a corner within
 beside release 2.1's is the setup of ``core_rst_n`` against ``pclk``, which
 the pclk domain now samples in its synchronizer.
 
+``make views`` on release 2.3's layout (run R2.3) passed with no fault: the
+same 214 signal pins and outline, and 793 compared arcs a corner within
+3.1 ps (slow), 3.3 ps (typ) and 4.9 ps (fast) of flat timing. Its models
+keep release 2.2's 817 arcs a corner; the largest change against release
+2.2's views is the setup of ``psel`` against ``pclk``, +0.72 ns at the slow
+corner.
+
 On release 2.0's layout L1 every bad view was refused as well:
 
 =========================  ===========================================================

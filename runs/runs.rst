@@ -446,6 +446,83 @@ cell count leaves out fill and the eight macros.
      - main rules 0; extra rules 0
      - 1,302,948
      - 35,814
+   * - RE23-1
+     - working tree
+     - 16
+     - release 2.3's first ECO layout: the search target as head plus offset; flow's timing missed
+     - -1.163 (flow)
+     - -6.145 (flow)
+     - +0.177 / +0.090 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - 2,137 planned, 620 removed
+   * - RE23-2
+     - working tree
+     - 16
+     - ECO layout with masked line bits and 40 new pointer flip-flops: clock slew 163.19 ps at the typical corner on a far leaf
+     - +0.607 (flow)
+     - 0
+     - +0.177 / +0.076 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - 2,068 planned, 649 removed
+   * - RE23-3
+     - working tree
+     - 16
+     - the same search with no new register
+     - -0.179 (sign-off)
+     - -0.349 (sign-off)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,957 planned, 648 removed
+   * - RE23-4
+     - 5b6179d
+     - 16
+     - first line bit found over every word, write pointer checked after
+     - -0.058 (sign-off)
+     - -0.106 (sign-off)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,866 planned, 631 removed
+   * - RE23-5
+     - ceaa4be
+     - 16
+     - RE23-4 with the ECO's repair margin 0.8 ns: every sign-off check passed; routed-netlist runs and the four-state reset run failed on unwritten words
+     - +0.289 (sign-off)
+     - 0
+     - +0.185 / +0.043 (sign-off)
+     - n/a
+     - router 0
+     - 1,311,254
+     - 2,206 added, 631 removed
+   * - RE23-6
+     - 248b066
+     - 16
+     - RE23-3's RTL at the repair margin 0.8 ns; DEF f7b24790..., the release layout
+     - +0.126 (sign-off)
+     - 0
+     - +0.185 / +0.044 (sign-off)
+     - n/a
+     - router 0
+     - 1,311,703
+     - 2,296 added, 648 removed
+   * - R2.3
+     - b3ba19c
+     - 16
+     - release run of release 2.3, ``make signoff`` in a clean clone: SIGNOFF PASS pdr16-eco and every own check; DEF RE23-6's byte for byte
+     - +0.126
+     - 0
+     - +0.185 / +0.044
+     - n/a
+     - main rules 0; extra rules not finished at this commit
+     - 1,311,703
+     - 36,792
 
 Records
 -------
@@ -505,6 +582,12 @@ Records
   release 2.1 and the kit's extra DRC rules: the run record "Release 2.2"
   (verdict lines in ``runs/reports/signoff_2_2.txt``, the core reset runs on
   release 2.1's routed netlist in ``runs/reports/reset_crossing_2_1.txt``).
+* Release 2.3, its development layouts RE23-1 to RE23-6, its release run
+  R2.3, the new tests failing on release 2.2 and the kit's extra DRC rules:
+  the run record "Release 2.3" (verdict lines in
+  ``runs/reports/signoff_2_3.txt``, the views against release 2.0's and
+  release 2.2's in ``runs/reports/views_change_2_3.rpt`` and
+  ``runs/reports/views_change_2_2_to_2_3.rpt``).
 * Hand-off reports of E1: ``runs/reports/gray_buses.rpt`` (``make report-gray``)
   and ``runs/reports/marker_strobe.rpt`` (``make report-marker-strobe``).
   Release 1.1 (run R1.1): ``runs/reports/gray_buses_1_1.rpt``,
