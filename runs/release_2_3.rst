@@ -108,9 +108,11 @@ The kit's extra DRC rules
 
 ``signoff run signoff/pdr16_eco_latchup.toml --only drc`` with a patience of
 2 started in the release run's clean clone on its layout (DEF f7b24790...),
-beside the release run. It had not finished at this record's commit: the
-latch-up part ran on one core for more than 95 minutes, against 70 minutes in
-all on release 2.2's layout.
+beside the release run. It had not finished when this record was last
+written: the extra rules' deck, which holds the latch-up rules, had run on
+one core for 2 h 25 min (started at 01:50, 04:14 at the last look), against
+70 minutes in all on release 2.2's layout. The extra rules are therefore
+open for release 2.3.
 
 CI: ``.ci/run`` passed from a clean clone of b3ba19c in 613 s, beside the
 release run.

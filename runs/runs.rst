@@ -520,7 +520,7 @@ cell count leaves out fill and the eight macros.
      - 0
      - +0.185 / +0.044
      - n/a
-     - main rules 0; extra rules not finished at this commit
+     - main rules 0; extra rules not finished (2 h 25 min)
      - 1,311,703
      - 36,792
 

@@ -109,7 +109,7 @@ checks. The R2.2 column is release 2.2's layout (commit 623998a, run R2.2).
 | cells | about 34,000 placed at depth 16 (specification) | 29,555 synthesized, 36,792 placed | 28,632, 35,814 | sign-off |
 | LVS, routing, antennas | clean | clean | clean | sign-off |
 | DRC, the kit's main rules | clean | clean | clean | sign-off |
-| DRC, the kit's extra rules | clean | not finished at this commit: the run on the release layout, started beside R2.3, was still in the latch-up part after 95 minutes | every part clean, LU.c and LU.c1 included (70 minutes) | sign-off's drc check without `--release`, patience 2 |
+| DRC, the kit's extra rules | clean | not signed off: the run on the release layout, started beside R2.3, had not finished after 2 h 25 min on one core in the extra rules' deck, which holds the latch-up rules; the main rules are clean (R2.3) | every part clean, LU.c and LU.c1 included (70 minutes) | sign-off's drc check without `--release`, patience 2 |
 | power at the slow corner, workload | none set | 21.82 mW | 21.75 mW | sign-off |
 | equivalence, routed netlist against RTL, scan held off | equivalent | equivalent to the patched RTL | equivalent | `make eco-equiv`, sign-off |
 | scan shift through every chain of the routed netlist | every bit through | 8 chains (1814, 1814, 1814, 292, 292, 292, 292, 604 flops), 7,214 flops | the same | `make scan-shift` |
@@ -159,6 +159,11 @@ Open, and known weaknesses (review table and release note, in `doc/`):
 * The deskew bench models the read side's search pop in its own buffers;
   the read side itself runs in the top-level bench alone. The backlog case at
   EB_DEPTH 32 is in the deskew bench only.
+* The kit's extra DRC rules have no result on release 2.3's layout: their run
+  (patience 2) had not finished after 2 h 25 min on one core when this README
+  was last written; on release 2.2's layout they were clean in 70 minutes.
+  The ECO changes only standard cells and their routes inside release 2.0's
+  rows.
 * The setup slack at the slow corner fell from 0.605 ns to 0.126 ns, on the
   search pop's path from the write pointer's synchronizer into the head
   pointer; the ECO's repair now aims 0.8 ns beyond the period in its second
