@@ -725,34 +725,44 @@ slot_strobe at the pin (clock-to-output and output path, about   about 100.6
 ===============================================================  =============
 
 A metastable first stage adds one core cycle (8.47 ns), which leaves about
-14 ns of margin. No stage may be added on this path. The testbench measures the
-time at the ports over random lane-to-core phases, and the static part (the
-insertion delays and the output path) comes from the timing reports.
+14 ns of margin. At EB_DEPTH = 32 a lock on a frame marker can come one core
+cycle later (below): the deskew then registers the event at 98.15 ns, and
+slot_strobe reaches the pin at about 109.1 ns, 117.6 ns with a metastable
+first stage, which leaves about 5.8 ns. No stage may be added on this path.
+The testbench measures the time at the ports over random lane-to-core
+phases, and the static part (the insertion delays and the output path) comes
+from the timing reports.
 
-The path does not grow with the depth. The last lane's marker word is the
-newest word of its lane, and at the lock that lane's buffer holds only this
-word. In the search a discard takes the head word with every word behind it
-up to the next line marker, so no word waits behind another that the search
-has let go. A lane that held a marker and lets it go, because another lane's
-head carries the frame marker or because a lane overflowed in the wait state,
-shows its next marker, or an empty buffer, in the next cycle, however many
-words came while it held (DR-31). Every later word is discarded as soon as
-the core sees it, one word a core cycle against one word a lane cycle
-written. The marker is therefore at the head as soon as the second
-synchronizer stage shows it. In
-the locked state the latest lane paces the pops, and a row slot of three core
-cycles is shorter than a lane cycle, so each of its words, the marker
-included, finds its buffer empty. The path is the same at EB_DEPTH = 16 as at
-8, and the bound stays 123.35 ns. The testbench measures the path at 0 and
-at 10 words of skew (test=skew_sweep) and over every strobe of the workload
-run, which goes on into test=marker_backlog: a lock on a frame marker that
-lets go the markers that lanes 1 to 3 held on a 16-word line, with the line's
-words behind them (DR-31). The workload run's figure is the worst of both.
+The last lane's marker word is the newest word of its lane, and at the lock
+that lane's buffer holds only this word. In the search a discard takes the
+head word with every word behind it up to the next line marker, so no word
+waits behind another that the search has let go. A lane that held a marker
+and lets it go because another lane's head carries the frame marker shows its
+next marker, or an empty buffer, in the next cycle, however many words came
+while it held (DR-31); after an overflow in the wait state the restart pops
+only the held marker, and the discard in the next cycle takes the words
+behind it, so the next marker shows a cycle later. Every later word is
+discarded as soon as the core sees it, one word a core cycle against one
+word a lane cycle written. The marker is therefore at the head as soon as the
+second synchronizer stage shows it. In the locked state the latest lane paces
+the pops, and a row slot of three core cycles is shorter than a lane cycle,
+so each of its words, the marker included, finds its buffer empty. Lines have
+16 words or more, so a held lane's next marker is the 17th word behind its
+held marker or later; at EB_DEPTH = 8 and 16 that word is never in the buffer
+when the last lane's marker reaches its head, and the bound stays 123.35 ns.
+At EB_DEPTH = 32 a held lane can already hold its frame marker when the last
+lane's frame marker reaches its head. The lock then comes one core cycle
+later, which adds 8.47 ns to the path (about 109.1 ns, 117.6 ns with a
+metastable first stage). The testbench measures the path at EB_DEPTH = 16,
+at 0 and at 10 words of skew (test=skew_sweep) and over every strobe of the
+workload run, which goes on into test=marker_backlog: a lock on a frame
+marker that lets go the markers that lanes 1 to 3 held on a 16-word line,
+with the line's words behind them (DR-31). The workload run's figure is the
+worst of both.
 
-The eligible mark (release 2.1) is registered with its word at the write edge
-and read by the deskew in the lock cycle, as the line marker is, and the
-search pop of release 2.3 adds no cycle. In run R2.3 the bench figure was
-88.82 ns and the report on the ECO's routed layout 92.64 ns,
+The eligible mark is registered with its word at the write edge and read by
+the deskew in the lock cycle, as the line marker is. In run R2.3 the bench
+figure was 88.82 ns and the report on the ECO's routed layout 92.64 ns,
 101.75 ns in the worst phase with a metastable first stage, against
 123.35 ns.
 

@@ -158,7 +158,12 @@ Open, and known weaknesses (review table and release note, in `doc/`):
   test=marker_backlog and the deskew bench show the defect.
 * The deskew bench models the read side's search pop in its own buffers;
   the read side itself runs in the top-level bench alone. The backlog case at
-  EB_DEPTH 32 is in the deskew bench only.
+  EB_DEPTH 32 is in the deskew bench only. There the line-marker event comes
+  one core cycle after the last lane's frame marker reaches the core, against
+  none in its two backlog trials at depth 16 (the specification's
+  Marker-to-strobe latency puts that case at about 109.1 ns at the pin,
+  117.6 ns with a metastable first stage); the top-level bench, which runs at
+  depth 16, does not measure it at the pins.
 * The kit's extra DRC rules have no result on release 2.3's layout: their run
   (patience 2) had not finished after 2 h 25 min on one core when this README
   was last written; on release 2.2's layout they were clean in 70 minutes.
