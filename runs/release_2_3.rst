@@ -107,12 +107,22 @@ The kit's extra DRC rules
 -------------------------
 
 ``signoff run signoff/pdr16_eco_latchup.toml --only drc`` with a patience of
-2 started in the release run's clean clone on its layout (DEF f7b24790...),
-beside the release run. It had not finished when this record was last
-written: the extra rules' deck, which holds the latch-up rules, had run on
-one core for 2 h 25 min (started at 01:50, 04:14 at the last look), against
-70 minutes in all on release 2.2's layout. The extra rules are therefore
-open for release 2.3.
+2 ran in a clean clone of b3ba19c on the release run's layout (DEF
+f7b24790..., GDS 2ba69805..., as the report's inputs name them), on its own
+after the release run, started at 05:12 on 2026-12-23. Every part of the
+kit's deck with its extra rules ended clean, the latch-up part included, in
+4,948 s (82 minutes)::
+
+  PASS  drc          3 of 3 items passed, 4948 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_512x16_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+          note: density was not checked
+  Rule LU.c: 0 error(s)
+  Rule LU.c1: 0 error(s)
+
+The latch-up rules LU.c and LU.c1 took 4,809 s on one core; the times of
+every part are in ``runs/reports/drc_extra_2_3.txt``. A first run of the same
+command, started beside the release run, had run for at least 2 h 25 min
+when its session ended, and left no result.
 
 CI: ``.ci/run`` passed from a clean clone of b3ba19c in 613 s, beside the
 release run.

@@ -520,7 +520,7 @@ cell count leaves out fill and the eight macros.
      - 0
      - +0.185 / +0.044
      - n/a
-     - main rules 0; extra rules not finished (2 h 25 min)
+     - main rules 0; extra rules 0 (82 min)
      - 1,311,703
      - 36,792
 
@@ -587,7 +587,8 @@ Records
   the run record "Release 2.3" (verdict lines in
   ``runs/reports/signoff_2_3.txt``, the views against release 2.0's and
   release 2.2's in ``runs/reports/views_change_2_3.rpt`` and
-  ``runs/reports/views_change_2_2_to_2_3.rpt``).
+  ``runs/reports/views_change_2_2_to_2_3.rpt``, the extra DRC rules in
+  ``runs/reports/drc_extra_2_3.txt``).
 * Hand-off reports of E1: ``runs/reports/gray_buses.rpt`` (``make report-gray``)
   and ``runs/reports/marker_strobe.rpt`` (``make report-marker-strobe``).
   Release 1.1 (run R1.1): ``runs/reports/gray_buses_1_1.rpt``,

@@ -109,7 +109,7 @@ checks. The R2.2 column is release 2.2's layout (commit 623998a, run R2.2).
 | cells | about 34,000 placed at depth 16 (specification) | 29,555 synthesized, 36,792 placed | 28,632, 35,814 | sign-off |
 | LVS, routing, antennas | clean | clean | clean | sign-off |
 | DRC, the kit's main rules | clean | clean | clean | sign-off |
-| DRC, the kit's extra rules | clean | not signed off: the run on the release layout, started beside R2.3, had not finished after 2 h 25 min on one core in the extra rules' deck, which holds the latch-up rules; the main rules are clean (R2.3) | every part clean, LU.c and LU.c1 included (70 minutes) | sign-off's drc check without `--release`, patience 2 |
+| DRC, the kit's extra rules | clean | every part clean, LU.c and LU.c1 included, on release 2.3's layout (82 minutes; run record "Release 2.3") | every part clean, LU.c and LU.c1 included (70 minutes) | sign-off's drc check without `--release`, patience 2 |
 | power at the slow corner, workload | none set | 21.82 mW | 21.75 mW | sign-off |
 | equivalence, routed netlist against RTL, scan held off | equivalent | equivalent to the patched RTL | equivalent | `make eco-equiv`, sign-off |
 | scan shift through every chain of the routed netlist | every bit through | 8 chains (1814, 1814, 1814, 292, 292, 292, 292, 604 flops), 7,214 flops | the same | `make scan-shift` |
@@ -138,7 +138,8 @@ and the deskew bench's three backlog trials failing on release 2.2's deskew;
 test=marker_skip for the search pop's landing places; equivalence of the
 ECO's routed netlist with the patched RTL; timing in both modes at all three
 corners; crossings; structure, electrical limits, placement, grid, routing,
-antennas, DRC with the kit's main rules, LVS, power and static IR drop; the
+antennas, DRC with the kit's main rules and, in a run of its own on the
+release layout, with its extra rules, LVS, power and static IR drop; the
 frozen layout; clock trees, Gray buses and marker-to-strobe, whose figure
 covers the finding's case; the scan shift through all eight chains and the
 four-state reset runs; the floorplan and scan check's rules on the ECO's
@@ -164,11 +165,6 @@ Open, and known weaknesses (review table and release note, in `doc/`):
   Marker-to-strobe latency puts that case at about 109.1 ns at the pin,
   117.6 ns with a metastable first stage); the top-level bench, which runs at
   depth 16, does not measure it at the pins.
-* The kit's extra DRC rules have no result on release 2.3's layout: their run
-  (patience 2) had not finished after 2 h 25 min on one core when this README
-  was last written; on release 2.2's layout they were clean in 70 minutes.
-  The ECO changes only standard cells and their routes inside release 2.0's
-  rows.
 * The setup slack at the slow corner fell from 0.605 ns to 0.126 ns, on the
   search pop's path from the write pointer's synchronizer into the head
   pointer; the ECO's repair now aims 0.8 ns beyond the period in its second
